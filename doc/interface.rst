@@ -260,7 +260,9 @@ For each DirtyEvict the host sends exactly one GO_WritePull or
 GO_WritePull_Drop. After GO_WritePull the block sends the line on D2H data,
 with ``poison`` set if any word is uncorrectable. After GO_WritePull_Drop it
 sends nothing. The line is no longer owned from the moment the DirtyEvict is
-sent.
+sent. No RdOwn is sent for a line while a DirtyEvict of the same line is
+unanswered or its pulled data has not yet been sent, so the host never sees
+both open for one line.
 
 4.5 Snoops
 ----------
@@ -288,8 +290,14 @@ arrive later wait and then miss. When a fill has just been written, at least
 the oldest request held for that line is carried out before a snoop can take
 the line, so every grant completes at least one request.
 
-The block holds one snoop at a time whose line is being filled; snoops that
-arrive behind it wait on the H2D request channel.
+The block holds one snoop at a time whose line is being filled, and snoops
+that arrive behind it wait on the H2D request channel. A held snoop looks the
+line up again when it is released, so a line pulled meanwhile is answered
+RspIHitI.
+
+The host must never send a snoop of a line ahead of the GO that it sent
+earlier for that line. A snoop that overtook its GO would be answered RspIHitI
+while the line is then installed, which leaves two owners.
 
 4.6 Flow control and order
 --------------------------

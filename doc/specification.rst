@@ -1,0 +1,872 @@
+..
+   ===========================================================================
+   specification.rst
+   Block specification, floorplan and clocking of Heron-PXC
+   ===========================================================================
+
+=========================
+Heron-PXC specification
+=========================
+
+1 Design
+========
+
+Heron-PXC is the coherent atomic proxy cache of the SmartNIC. It carries out
+64-bit atomic operations for two engines on 64-byte lines that it owns, and it
+gains and gives up ownership of those lines over six CXL.cache channels. The
+cache holds 64 KB in four slices of 64 sets and 4 ways, with eight 64-bit
+words to a line. The block is built in ASAP7 at 1.0 GHz as a top level,
+``heron_pxc``, over four placed copies (``u_slice0`` to ``u_slice3``) of one
+hardened partition, ``heron_slice``.
+
+What is seen at the pins and registers is specified in the Heron-PXC
+interface specification and is not repeated here.
+
+The units of the two levels are listed in the following table.
+
+=====  ====================  ===================================================
+Level  Unit                  Function
+=====  ====================  ===================================================
+top    engine ports          request and response registers of both engines at
+                             their pins
+top    crossbar              slice hash, request credits and 2:1 arbitration for
+                             each slice, ``wake``, response buffers and the merge
+                             for each port
+top    ownership tracker     16 entries, one for each outstanding RdOwn, indexed
+                             by CQID
+top    snoop dispatch        snoop lookup in the tracker and the DirtyEvict rows,
+                             sending snoops to a slice, snoop response
+top    fill ECC encoder      eight (72,64) encoders on the fill line, error
+                             injection and the poison pattern
+top    writeback checker     eight (72,64) decoders on the line from a slice,
+                             poison on an uncorrectable word
+top    line buffer           64 rows of one line in two 64x256 SRAMs
+top    link interface        the six CXL.cache channels, registered in byte lanes
+                             at their pins
+top    register block        handshake on ``clk_csr`` into ``clk``, control,
+                             status and counters
+slice  tag pipeline          four 64x28 tag SRAMs (one for each way), hit compare
+                             and tree pseudo-LRU in flops
+slice  data array            eight 256x64 word SRAMs and one 256x64 check-byte
+                             SRAM
+slice  word ECC              check and correction of one word, encoding of one
+                             check byte
+slice  ALU                   fetch-add, AND, OR, XOR, swap, compare-swap, signed
+                             and unsigned minimum and maximum
+slice  pending queue         ``PENDING_DEPTH`` entries (8 planned, 6 to 10
+                             allowed) of requests waiting for ownership or a way
+slice  slice control         stage valids, hazards, bypass selection, SRAM slot
+                             reservation, fill, eviction and snoop sequencing
+=====  ====================  ===================================================
+
+Each unit is at full size from the first synthesis. ``PENDING_DEPTH`` is
+the only sizing parameter, and it moves the slice area most.
+
+2 Addressing
+============
+
+A request names a byte address ``addr[39:0]``, of which the line address is
+``addr[39:6]`` and the word index ``addr[5:3]``. The slice is the exclusive OR
+of ``addr[7:6]`` with four higher bit pairs (Heron-PXC interface
+specification, section 3.6), which spreads consecutive lines and strided
+streams over the four slices. The set is ``addr[13:8]`` and the tag is
+``addr[39:14]``. A tag SRAM word holds the 26-bit tag and two state bits
+(Invalid, Modified or evicting), and the line address is rebuilt from tag, set
+and slice.
+
+A data SRAM row is ``{way, set}``. Word ``w`` of a line is stored in word SRAM
+``w``, and its check byte is byte ``w`` of the same row of the check-byte
+SRAM.
+
+3 Slice pipeline
+================
+
+3.1 Stages
+----------
+
+An uncontended atomic hit passes the edges in the following table. Edge E0 is
+the ``clk`` edge at which the engine port accepts the request. Each row gives
+what is loaded at that edge and the work of the cycle that follows it.
+
+=====  ==============================================  ===============================================
+Edge   Loaded                                          Work in the next cycle
+=====  ==============================================  ===============================================
+E0     engine port input register (top)                slice hash, arbitration, broadcast along the strip
+E1     crossbar register beside the slice, ``wake``    wire to the slice pins
+E2     S1, slice input register                        tag SRAM address and enable, hazard compare
+E3     S2, tag SRAM outputs                            tag compare, hit or miss, way, launch decision
+E4     S3, match register (launch edge)                word and check-byte SRAM address and enable
+E5     S4, data SRAM read                              word and check byte selected
+E6     S5                                              syndrome and single-bit correction
+E7     S6                                              ALU with its operand bypass
+E8     S7, result and old word                         check-byte encoding, check row merge
+E9     S8, response FIFO, ``rsp_valid`` flop           SRAM write address and data, response to top
+E10    data SRAM write, merge register (top)           response to the port pins
+E11    engine response register (top)                  response valid at the port
+=====  ==============================================  ===============================================
+
+S1 is loaded from the slice pins, from the input buffer, or from a replay out
+of the pending queue. Replays go first, oldest first.
+
+3.2 Launch rule
+---------------
+
+An op is launched when it moves from S2 to S3. Ops past S2 do not stall,
+because their SRAM edges and bypass distances are fixed. An op launched at
+edge L reads its word SRAM and the check-byte SRAM at L+1 and writes them at
+L+6. Each data SRAM has a reservation shift register of these edges. S2
+launches an op only when all of the following hold:
+
+- its read edge and its write edge are free on both SRAMs that it uses
+- no fill, victim read or snoop read is waiting for a slot
+- the response FIFO and the response credits have room for each op between
+  S3 and the FIFO
+- any older op on the same line between S3 and S8 can be served by the
+  bypasses of section 3.3
+
+An op that fails one of these waits in S2, and S1 holds behind it. An op that
+misses, hits a line that is being filled, evicted or snooped, or finds an older
+pending entry of its line, goes to the pending queue instead (section 3.4).
+
+A fill writes all nine data SRAMs and one tag SRAM at one edge, and a victim
+read or snoop read reads all nine data SRAMs at one edge. While one of them is
+waiting, S2 launches nothing, same-word followers included, and the waiting
+operation takes the first edge at which all nine SRAMs are free. The last op
+launched before the stop writes six edges after its launch, so the wait is at
+most 8 cycles.
+
+3.3 Bypasses
+------------
+
+The bypasses are these, and no others:
+
+- the result word of the op one ahead and of the op two ahead, into the S6
+  operand
+- the check row of the op one ahead, and of a one-entry last-written-row
+  register, into the S7 merge
+
+A same-word follower served by a bypass reads no SRAM. The ALU, its operand
+multiplexer and the bypass form one cycle, so the ALU is a flat 64-bit design
+with a parallel-prefix adder. The error flag of a word travels with it through
+the bypasses.
+
+3.4 Pending queue and credits
+-----------------------------
+
+Each pending entry holds a request and the reason it waits. The entries leave
+the queue on the events in the following table. A replay keeps its entry until
+it completes.
+
+===================================  ============================================================
+Wait reason                          Replayed when
+===================================  ============================================================
+fill of its line (RdOwn sent)        the fill is written, oldest first, or with DATA_ERR when the
+                                     fill fails
+eviction or snoop of its line        the pull, drop or snoop completes, so the oldest misses and
+                                     sends RdOwn again
+older entry of the same line         that entry replays
+no eligible way in its set           a way of the set becomes eligible (fill written, pull, drop,
+                                     snoop invalidation, or the last op on the set leaving S8)
+no miss credit                       a miss credit returns
+===================================  ============================================================
+
+A request whose line has an older entry in the queue goes to the queue even
+when it hits. Each line therefore replays in arrival order, and the same-word
+order of each port is kept.
+
+The top holds ``PENDING_DEPTH`` request credits for each slice and spends one
+for each request sent. The slice returns a credit when the request launches
+from S2 as a hit, or when it completes after waiting in the queue. A slice
+therefore holds no more requests than it has pending entries, no op waits
+in S2 for an entry, and each replay reaches S1. The input buffer, which holds
+requests that arrive while S1 is stalled, has ``PENDING_DEPTH`` entries.
+
+4 Coherence
+===========
+
+Heron-PXC holds a line only with ownership, and only in the Modified
+state. The message encodings, the CQID map and the snoop answers are given
+in the Heron-PXC interface specification, section 4.
+
+4.1 Line buffer rows
+--------------------
+
+The line buffer holds lines that cannot move on at once. Its 64 rows are
+divided as the following table gives.
+
+=======  =====  ==============================  ====================================
+Rows     Count  Use                             Identified by
+=======  =====  ==============================  ====================================
+0-15     16     fill data waiting for its slot  tracker entry, CQID 0 to 15
+16-55    40     DirtyEvict line                 CQID 16 to 55
+56-63    8      snooped line                    ``snp_id`` 0 to 7
+=======  =====  ==============================  ====================================
+
+The two single-port SRAMs make one line access a cycle between them. The H2D
+and D2H data paths pass the buffer by when nothing has to wait, so one line a
+cycle can pass in each direction. A miss costs the buffer two accesses at
+most, and none when its data cuts through to the fill bus and D2H data is
+ready for the pulled victim.
+
+4.2 Miss and fill
+-----------------
+
+A miss goes to the pending queue. The oldest entry of a line with no RdOwn
+outstanding picks a victim by tree pseudo-LRU among the eligible ways of its
+set. A way is eligible when it has no fill, eviction or snoop in progress and
+no op between S3 and S8. The slice then sends ``miss_`` for the line, and the
+way is reserved for the fill until the fill is written or fails. If no way is
+eligible, the entry waits and replays when one becomes eligible.
+
+For each miss the top takes a tracker entry, whose index is the RdOwn CQID,
+and sends RdOwn. The host returns a GO and the data in either order. Data
+whose GO (state Modified or Exclusive) is already in, for a slice with no fill
+outstanding and a way already free, goes from the H2D data register through
+the fill encoder straight onto the fill bus. Other data is written to the
+entry's fill row and sent when those conditions are met. The slice writes the
+line with state Modified, because the waiting atomic writes it at once, and
+answers ``fill_done``. The tracker entry and its fill row are freed only then.
+
+Once a fill is written, the oldest request waiting for that line launches
+before a snoop or a victim choice can take the line, so each grant completes
+at least one request. The other entries of the line then replay in order.
+
+4.3 Eviction
+------------
+
+A victim that holds a Modified line is marked evicting, and the top sends
+DirtyEvict for it with the CQID of a free DirtyEvict row. The line stays in
+its way until the host answers, and it is no longer owned from the moment the
+DirtyEvict is sent.
+
+On GO_WritePull the top sends a pull on ``own_``. The slice reads the line in
+one slot and sends it on ``wb_``, and the top passes it through the writeback
+checker to D2H data with the UQID from ``rspdata``. The line goes into its row
+only while D2H data is not ready, and the row is freed when the data is sent.
+On GO_WritePull_Drop the top sends a drop, the slice frees the way without a
+read, and the row is freed. After a pull or a drop, lookups of the old line
+miss.
+
+4.4 Snoops
+----------
+
+SnpData and SnpCur are handled as SnpInv. The top first looks up the snooped
+line in the tracker and in the DirtyEvict rows, and acts as the following
+table gives.
+
+=============================================  ==============================================
+Lookup result                                  Action
+=============================================  ==============================================
+tracker entry, no GO yet                       RspIHitI from the top
+tracker entry, GO in, fill not yet confirmed   snoop held, H2D request not ready, until
+                                               ``fill_done``, then sent to the slice
+DirtyEvict row, already pulled                 RspIHitI from the top
+DirtyEvict row, not yet pulled                 sent to the slice, row marked snooped if the
+                                               slice returns the line
+no entry and no row                            sent to the slice
+=============================================  ==============================================
+
+Before a snoop is sent to a slice, one of the eight snoop rows is reserved
+for it, and the snoop waits if none is free. The top sends a slice one snoop
+at a time. The slice lets the ops between S3 and S8 on the line finish, and
+later ops on the line wait in the pending queue. If the line is Modified or
+evicting, the slice reads it in one slot, sends it on ``wb_`` and invalidates
+the way. An evicting way stays reserved for its fill. The top then sends
+RspIFwdM and passes the line through the writeback checker to D2H data with
+the snoop UQID, through the snoop row if D2H data is not ready. A slice that
+holds no copy answers without a line, and the top sends RspIHitI.
+
+A DirtyEvict row that was snooped before its pull answers the later
+GO_WritePull with D2H data with ``bogus`` set, without a read, and sends the
+slice a drop so that the way is freed. A snoop that arrives after
+GO_WritePull gets RspIHitI. When a snoop completes, the pending entries of its
+line replay, so the oldest misses and sends RdOwn.
+
+4.5 Errors and poison
+---------------------
+
+A GO in state Invalid or Error, or data with ``goerr``, makes the top send a
+fill with ``fill_error`` and no data. The slice then frees the way and
+completes the waiting requests of that line with DATA_ERR.
+
+Words are protected by a Hsiao (72,64) code. An op whose word is
+uncorrectable after S5 returns DATA_ERR and writes nothing, and with
+``cfg_ecc_correct`` low a single-bit error is treated the same way. A
+corrected word is written back by any op that writes.
+
+Poisoned fill data is stored with its encoded check byte XORed with 0x03 in
+each word. All columns of the code have odd weight, so two inverted check
+bits always give an even-weight syndrome that decodes as a double error. A
+fixed check pattern is not used, because about 28% of data values would then
+decode as good or as corrected. The writeback checker corrects single-bit
+errors and sets ``poison`` on a line that has an uncorrectable word, so a
+poisoned line leaves the block poisoned.
+
+5 Slice boundary protocol
+=========================
+
+5.1 Rules
+---------
+
+All slice ports are on ``clk``. All slice inputs except ``wake`` are captured
+in flops near their pins, and all slice outputs leave from flops. A strobe is
+high for one cycle for each event.
+
+The top drives ``wake`` from a flop. It is high in each cycle in which any
+input strobe of that slice (``req_valid``, ``rsp_credit``, ``fill_valid``,
+``miss_credit``, ``own_valid``, ``wb_ack``, ``snp_valid``) is high or a
+``cfg_`` input changes, and while the core reset is asserted. The root clock
+gate of the slice opens on ``wake``, on any work inside the slice and during
+reset, so an input present in cycle N is captured at the edge that ends
+cycle N.
+
+The slice ``rst_n`` is the output of the core reset synchronizer, registered
+once in the top. The slice registers it again on its ungated clock and uses
+the result as the synchronous reset of every other flop. After reset the
+slice sweeps its 64 tag rows to invalid, one row a cycle, then raises
+``stat_init_done`` and keeps it high.
+
+5.2 Groups
+----------
+
+The port groups follow the protocols in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Group
+     - Protocol
+   * - ``req_``
+     - One request a cycle at most. The top holds ``PENDING_DEPTH`` credits
+       for each slice, starting full after reset, spends one for each request
+       sent, and gets one back for each ``req_credit`` strobe. The slice
+       returns a credit when the request launches from S2 as a hit, or when it
+       completes after waiting in the pending queue. The input buffer that
+       holds requests while S1 is stalled has ``PENDING_DEPTH`` entries.
+   * - ``rsp_``
+     - One response a cycle at most, from the head of the 8-entry response
+       FIFO. The slice holds 4 response credits, starting full, spends one for
+       each ``rsp_valid`` strobe and gets one back for each ``rsp_credit``
+       strobe. The top holds a 4-entry buffer for each slice.
+   * - ``fill_``
+     - Broadcast to all slices and taken by the slice that ``fill_slice``
+       names. The top sends a slice at most one fill until the slice answers
+       with ``fill_done``, which carries ``fill_id``. The slice holds the fill
+       in its input register until it writes all nine data SRAMs and the tag
+       in one slot, at most 8 cycles after it arrived. With ``fill_error`` set
+       the slice writes no data, frees the way, completes the line's waiting
+       requests with DATA_ERR, then answers ``fill_done``.
+   * - ``miss_``
+     - One strobe for each miss that sends RdOwn for ``miss_addr`` into
+       ``miss_way``. With ``miss_victim`` set the way holds a Modified line at
+       ``miss_victim_addr``, now marked evicting, and DirtyEvict is sent for
+       it. The slice holds 2 miss credits, starting full, and gets one back
+       for each ``miss_credit`` strobe. The way stays reserved for the fill
+       until the fill is written or fails.
+   * - ``own_``
+     - A pull (``OWN_PULL``) or a drop (``OWN_DROP``) of the evicting line at
+       ``own_addr`` in ``own_way``. A pull reads the line in one slot and
+       sends it on ``wb_`` with ``wb_id`` equal to ``own_id``. Both free the
+       claim of the victim on the way, so the fill can be written.
+   * - ``wb_``
+     - A line out, of kind ``WB_PULL`` or ``WB_SNOOP``, with its eight words
+       and eight check bytes as stored. ``wb_valid`` is a level held until the
+       top returns a ``wb_ack`` strobe. The slice lowers ``wb_valid`` at the
+       edge after it captures ``wb_ack``, so the top takes no second line from
+       a slice for two cycles after an acknowledge.
+   * - ``snp_``
+     - A snoop of ``snp_addr`` with the snoop row ``snp_id``. The slice lets
+       the ops between S3 and S8 on that line finish. If the line is Modified
+       or evicting, it then reads the line in one slot, sends it on ``wb_``
+       with kind ``WB_SNOOP`` and ``wb_id`` equal to ``snp_id``, and
+       invalidates the way. An evicting way stays reserved for its fill.
+       ``snp_done`` follows, with ``snp_done_hit`` set if a line was sent. The
+       top sends a slice at most one snoop until ``snp_done``. A line written
+       by a fill is not taken by a snoop until the oldest request waiting for
+       it has launched.
+   * - ``cfg_``
+     - ``cfg_ecc_correct`` follows ``CONTROL.ecc_correct``.
+   * - ``stat_``
+     - ``stat_init_done`` is a level. The others are one-cycle strobes for the
+       counters: a hit launched, a miss sent, a victim evicted, a corrected
+       word and an uncorrectable word read by an op.
+
+6 Resets
+========
+
+6.1 Core reset
+--------------
+
+``rst_n`` reaches only a reset synchronizer, which asserts with it and
+releases two ``clk`` edges after it rises. The synchronizer output is the
+synchronous reset of the top, and registered once it is the ``rst_n`` of the
+slices. It also gates the valid and ready outputs of the engine and
+CXL.cache ports, so they fall with ``rst_n`` without waiting for a clock edge.
+``wake`` is high and all clock gates are forced open while the reset is
+asserted, so the synchronous resets act.
+
+The link partner resets its CXL.cache state for this block together with
+``rst_n``. Lines owned are lost without writeback, and outstanding RdOwn,
+DirtyEvict and snoops are abandoned on both sides. Host software flushes the
+cache before a planned reset.
+
+After release each slice sweeps its 64 tag rows to invalid. The ports open
+when all four slices report ``stat_init_done`` and the top has finished its
+initialization, at most 80 ``clk`` cycles after ``rst_n`` rises, and
+``STATUS.init_done`` then reads 1. A core reset leaves the ``clk_csr`` side
+of the register port alone. An access in progress completes after the core
+reset ends, with the register values at reset, and a write whose handshake
+has started is carried out once.
+
+6.2 Register port reset
+-----------------------
+
+``rst_csr_n`` passes through a second synchronizer on ``clk_csr`` and resets
+only the ``clk_csr`` side of the register handshake. ``csr_ack`` is low while
+it is asserted. An access cut by it is dropped, and a write then takes effect
+once or not at all. The core keeps running and keeps its register values.
+
+6.3 Ports during and after reset
+--------------------------------
+
+The behaviour of each port group around either reset is given in the following
+table. An access offered in the first cycle after either reset ends is held by
+its handshake until the port is ready, then carried out once.
+
+========================  =======================  ==========================  ========================
+Port group                During ``rst_n``         After ``rst_n``, before     During ``rst_csr_n``
+                                                   ``init_done``
+========================  =======================  ==========================  ========================
+engine request ready      low, asynchronously      low                         unaffected
+engine response valid     low, asynchronously      low                         unaffected
+D2H valid, H2D ready      low, asynchronously      low                         unaffected
+``csr_ack``               access waits for core    access completes            low, access dropped
+========================  =======================  ==========================  ========================
+
+7 Memories
+==========
+
+The memories are the fakeram macros of the kit, each used only through a
+wrapper that owns its enable. They are listed in the following table. The
+power figures are the power while enabled, counted for each enabled cycle.
+
+========  ===============  ===============  ======  ==========  =========================================
+Wrapper   Macro            Size (um)        Copies  Power       Enabled on
+========  ===============  ===============  ======  ==========  =========================================
+mem_tag   fakeram7_64x28   14.63 x 6.00     16      0.8 mW      lookup, fill, eviction and snoop state
+                                                                change, reset sweep
+mem_data  fakeram_256x64   16.72 x 42.00    36      3.0 mW      word and check-byte SRAM of a hit, all
+                                                                nine on fill, victim read and snoop read
+mem_line  fakeram7_64x256  33.25 x 46.80    2       5.0 mW      both together, for one line a cycle
+========  ===============  ===============  ======  ==========  =========================================
+
+Each slice holds 4 tag SRAMs and 9 data SRAMs, and the top holds the two line
+SRAMs, so 54 macros are placed. The enables of each slice operation are
+given in the following table.
+
+=========================  ===========================  =====================
+Operation                  Data SRAMs enabled           Tag SRAMs enabled
+=========================  ===========================  =====================
+atomic hit                 2 at its read edge, the      4 at lookup
+                           same 2 at its write edge
+same-word follower         2 at its write edge only     4 at lookup
+fill                       9, write                     1, write
+victim read, snoop read    9, read                      1, state write
+victim choice, drop        none                         1, state write
+idle                       none                         none
+=========================  ===========================  =====================
+
+The kit ships LEF and typical-only Liberty for the three macros (218 ps clock
+to output, 50 ps setup and hold) and no usable simulation model. Timing
+figures on SRAM paths are therefore estimates. The constraints derate the
+SRAM views by 10% to cover the missing corners, and the project writes a
+simulation model of each macro. At FF the SRAM inputs need about
+63 ps of hold against 35 to 45 ps of clock to output at the launching flops,
+so each SRAM pin edge is given room for hold buffers.
+
+8 Clocking and scan
+===================
+
+8.1 Clocks
+----------
+
+The clocks are listed in the following table.
+
+=============  ===========  ===========  ===========================================
+Clock          Functional   Scan shift   Domain
+=============  ===========  ===========  ===========================================
+``clk``        1.0 GHz      100 MHz      core, both levels
+``clk_csr``    100 MHz      100 MHz      register port side of the handshake only
+=============  ===========  ===========  ===========================================
+
+``clk_csr`` is asynchronous to ``clk``. The request and acknowledge of the
+handshake cross through two-stage synchronizers. The address, write flag and
+data are held stable across the crossing and are qualified by the
+synchronized request or acknowledge, so they carry no synchronizer. These
+crossings are constrained by a maximum delay with no hold check, and no
+other path is excepted between the clocks.
+
+8.2 Clock gates
+---------------
+
+Each clock gate is the ICG cell of the kit behind one wrapper, with its test
+enable on ``scan_en``. Its enable is forced on while the reset of its domain
+is asserted, because the SDFH scan flops have no reset pin and the
+synchronous resets need clock edges.
+
+Each slice has one root gate. It opens on ``wake``, on any work inside the
+slice (a stage valid, a write still to come, a queued replay, a waiting fill,
+pull or snoop, a non-empty response FIFO or input buffer, a held ``wb_``
+line, the tag sweep) and during reset. The only flop on the ungated slice
+clock registers ``rst_n``. Below the root gate, branch gates enabled by their
+load enables cover the wide register groups (input buffer, pending entries,
+fill input register, ``wb_`` output register and pipeline data registers).
+In the top, branch gates cover the crossbar registers, the fill and writeback
+registers, the tracker and row entries, the response buffers and the link
+data registers. At least 90% of the flops of each level sit behind a gate.
+
+``wake`` is the one slice input that is not registered. It drives the enable
+of the root gate, whose clock pin is earlier than the slice leaves by the
+slice insertion delay, so the ``wake`` path is timed against the root gate
+and not against the leaves.
+
+8.3 Clock tree and boundary skew
+--------------------------------
+
+``clk`` enters on the north edge, and its trunk comes down the channel between
+slices 1 and 2 to the strip, then runs east and west along the strip. Each
+slice takes ``clk`` on its south edge from the strip. The top tree balances
+the strip registers to the leaf latency of the slices, which carry their trees
+inside them.
+
+Each path across the slice boundary runs from a flop on one side to a flop
+on the other in one period. The slice constraints give each boundary input
+and output 440 ps, which is half the period less a 60 ps allowance for the
+skew left between the strip registers and the slice leaves. Flat timing
+across the hierarchy checks the real paths, setup at SS and hold at FF.
+
+8.4 Scan
+--------
+
+The modes are ``func`` and ``shift``. In shift mode ``scan_en`` and
+``test_mode`` are 1 and both clocks run at 100 MHz. ``test_mode`` passes the
+raw reset pins through the reset synchronizers, so the tester controls the
+resets directly. All flops but the reset synchronizers are SDFH scan
+flops with a synchronous reset.
+
+The 80 chains are numbered as the following table gives. No chain holds more
+than 400 flops.
+
+==============  =============================  =======
+Chains          Owner                          Count
+==============  =============================  =======
+0-23            top                            24
+24+14s to       slice ``s`` (s = 0 to 3)       14 each
+24+14s+13
+==============  =============================  =======
+
+9 Floorplan
+===========
+
+9.1 Top level
+-------------
+
+The top outline is 482 um by 300 um. The four slices stand in a row along the
+north edge, 10 um apart, each with all of its pins on its south edge facing a
+datapath strip 110 um high along the south edge. All engine and CXL.cache
+pins are on the south edge, interleaved by byte in the pin order of the fabric
+neighbour, which the pin file fixes at RTL freeze. ``clk``, ``clk_csr``,
+``rst_n``, ``rst_csr_n``, the register port and the scan ports are on the
+north edge. Each port register stands within about 20 um of its pin.
+
+The strip is laid out in byte lanes under the pins. The eight lanes of each
+64-bit word are adjacent, so each ECC encoder and decoder sits over its
+lanes. The request broadcast, the fill bus and the writeback merge chain each
+run once along the strip and not once for each slice. The tracker and the
+snoop dispatch sit in the middle of the strip. The two line SRAMs stand apart,
+each under the lanes of its half of the line, so that their blockages do not
+share one vertical cut (section 10.4).
+
+9.2 Slice
+---------
+
+The slice outline is planned at 108 um by 180 um and is fixed at RTL freeze
+from the measured cell area. The eight word SRAMs stand in two columns of four
+on the west and east edges, mirrored so that their pins face a central logic
+column of about 70 um. The check-byte SRAM is placed at the top of that
+column and the four tag SRAMs near the bottom, next to the request pins.
+Requests enter at the bottom, the tag pipeline is nearest them, and the word
+ECC and the ALU sit in the middle of the column within about 100 um of each
+word SRAM. The halo at each SRAM pin edge leaves room for about five hold
+buffers. All slice pins are on the south edge on M3 and M5.
+
+A channel between macros, or between a macro and the core edge, that holds
+no standard cells is at most 12 um wide on both levels.
+
+9.3 Layers, power grid and bumps
+--------------------------------
+
+The routing and power layers are assigned as the following table gives.
+
+=======  ===============================  ==========================================
+Level    Signal layers                    Power
+=======  ===============================  ==========================================
+slice    M1 to M6                         M1 and M2 rails, M5 and M6 straps, supply
+                                          pins on the M6 straps
+top      M1 to M7                         M7 straps over the slices, M8 and M9
+                                          meshes fed from the bumps
+=======  ===============================  ==========================================
+
+Bump sites lie on a 50 um grid over the block, with VDD and VSS on alternate
+sites in a checkerboard and a 16 um pad on each. The outline holds about 60
+sites. The IR analysis feeds each rail at points on the M9 straps under its
+pads.
+
+10 Budgets and derivations
+==========================
+
+10.1 Planned sizes
+------------------
+
+The planned sizes are given in the following table. Utilization is
+standard-cell and macro area over core area in the routed database, without
+fill and decap cells. Cell, flop and standard-cell area figures are estimates
+until synthesis, and the measured figures are in the run records.
+
+======================================  ============  ==================
+Figure                                  Slice         Top
+======================================  ============  ==================
+cells (estimate)                        24,000        17,000
+flops (estimate)                        5,400         9,000
+macro area                              6,671 um2     3,112 um2
+standard-cell area after repair (est.)  3,900 um2     4,500 um2
+utilization                             54%           follows the outline
+scan chains of at most 400 flops        14            24, and 56 passed on
+======================================  ============  ==================
+
+10.2 Slice outline
+------------------
+
+The nine data SRAMs take 9 x 16.72 x 42 = 6,320 um2 and the four tag SRAMs
+4 x 14.63 x 6 = 351 um2, so the macro area is 6,671 um2. With 3,900 um2 of
+standard cells at 54% utilization the core needs
+(6,671 + 3,900) / 0.54 = 19,576 um2.
+
+The width follows from the macro columns. Two columns of word SRAMs take
+2 x 16.72 = 33.4 um, and the central column takes the remaining 74.6 um of a
+108 um outline. The height follows from four stacked word SRAMs of 42 um,
+168 um in all, with 12 um left for halos. The outline of 108 um by 180 um
+gives 19,440 um2 and a utilization of 54.4%. ``PENDING_DEPTH`` moves the
+standard-cell area most, so the outline is set again from the synthesized
+area at RTL freeze.
+
+10.3 Top outline
+----------------
+
+Four slices of 108 um with three 10 um gaps take 462 um, and 10 um margins at
+the east and west edges give 482 um. The slice row of 180 um, the strip of
+110 um and a 10 um margin at the north edge give 300 um. The ratio is
+482 / 300 = 1.61, against the required 1.6:1. The two line SRAMs take
+2 x 33.25 x 46.8 = 3,112 um2.
+
+The strip is sized by its wiring and not by its cells. Its 53,020 um2 hold
+about 7,600 um2 of standard cells and SRAMs. Counted with the slices as
+macros, top utilization is about 59%.
+
+The south edge carries 532 engine pins and 1,212 CXL.cache pins, 1,744 in
+all, at an average pitch of 276 nm. On M5 alone they would take about one
+track in six.
+
+10.4 Strip height
+-----------------
+
+Outside the slices the top can route horizontally only on M2, M4 and M6. The
+track pitches of the tech LEF and the track settings of the platform are
+given in the following table, with the tracks that a 110 um strip offers.
+
+=====  ===================================  ==============  ====================
+Layer  Horizontal track pitch               Tracks per um   Tracks in 110 um
+=====  ===================================  ==============  ====================
+M2     7 tracks in each 270 nm row          25.9            2,850
+M4     48 nm                                20.8            2,290
+M6     64 nm                                15.6            1,720
+=====  ===================================  ==============  ====================
+
+About 1,700 wires run along the strip (request broadcast, responses, fill
+bus and writeback chain), of which the fill bus and the writeback chain take
+620 and 619. Beside the line SRAMs the count rises past 2,200. These counts
+are estimates from the bus widths. M2 is left to the local wiring of the
+strip cells and is not counted for wires that run the length of the strip.
+
+An SRAM 46.8 um high blocks M1 to M4 over its height, so a vertical cut
+through a line SRAM in a strip of height h offers
+h / 0.064 + (h - 46.8) / 0.048 tracks on M6 and M4. The strip height is
+chosen so that this cut uses no more than about three quarters of its tracks:
+
+- h = 85 um gives 2,124 tracks, fewer than the 2,200 wires
+- h = 107 um gives the 2,933 tracks that three-quarter use needs
+- h = 110 um gives 3,035 tracks, 72% used beside a line SRAM, and 4,010
+  tracks, 42% used, elsewhere
+
+If both line SRAMs shared one cut, M4 would be blocked over 93.6 um and the
+cut would offer 2,060 tracks, fewer than the wires. The SRAMs therefore stand
+apart. Global routing of the top checks these estimates.
+
+10.5 Latency and throughput
+---------------------------
+
+The response of an uncontended hit is valid at the port at E11, 11 cycles
+after acceptance, which leaves one cycle of the 12-cycle bound.
+
+An op reads at L+1 and writes at L+6, five edges apart. A slice that launches
+one op every other cycle on edges of one parity therefore reads on one parity
+and writes on the other, and its single-port SRAMs do not see a read and a
+write at one edge. Each slice takes one hit every other cycle, and two ports
+spread over four slices give two hits a cycle. A linear address stream does
+not keep each slice on one parity, so the measured pattern is fixed. Port 0
+alternates between lines of slices 0 and 1 and port 1 between lines of
+slices 2 and 3, each op to another word.
+
+A run of ops from one port to one word completes one a cycle, because each
+follower takes its operand from the op one ahead and skips the read.
+
+10.6 Link rate
+--------------
+
+One 64-byte line a cycle at 1.0 GHz is 64 GB/s. A x16 link at 32 GT/s carries
+16 x 32 Gb/s = 512 Gb/s, which is 64 GB/s in each direction. The fill bus,
+the writeback path and the cut-through of the line buffer each move one line
+a cycle, so the block keeps up with the link in both directions at once.
+
+10.7 SRAM power
+---------------
+
+SRAM power is counted at the stated power while enabled, times the enabled
+fraction in the power window, with the fraction of the busiest copy applied
+to all copies. All SRAM power figures are estimates, because they rest on the
+stated figures and the typical-only views.
+
+From the tables of section 7, an atomic hit costs four data SRAM enables and
+four tag SRAM enables, 4 x 3.0 + 4 x 0.8 = 15.2 pJ at 1.0 GHz. A slice
+taking one hit every other cycle spends 7.6 mW on SRAMs, and the spread
+pattern with four slices spends 30.4 mW. A miss with a Modified victim costs
+22 data SRAM enables (fill, victim read, and the replayed hit), about 11 tag
+SRAM enables and up to two line buffer accesses, 75 to 85 pJ.
+At one line a cycle, the full-load phase therefore spends about 80 mW on
+SRAMs. Idle spends nothing.
+
+10.8 IR drop
+------------
+
+Static IR drop may reach 3% of the supply on each rail at 1.25 times full
+load. The drops of the two levels add, so the limit is shared as 2.4% for the
+top and 0.6% for the slice. The larger share goes to the top, which carries
+the current of all four slices from the bumps. Static drop scales with
+current, so at the full-load workload that sign-off simulates the limits are
+2.4 / 1.25 = 1.92% for the top and 0.6 / 1.25 = 0.48% for the slice. The
+power window is the full-load phase of the workload run. The IR figure rests
+on the stated SRAM power and is an estimate.
+
+10.9 Scan chains
+----------------
+
+A slice of about 5,400 flops needs 5,400 / 400 = 13.5, so 14 chains, with room
+for 5,600 flops. The top of about 9,000 flops needs 22.5, and 24 chains leave
+room for 9,600. The four slices pass 56 chains through the top, so the block
+has 80 scan inputs and outputs. The counts are set again from the synthesized
+flop counts, and a slice that grows past 5,600 flops changes the scan port
+width.
+
+11 Targets and verification
+===========================
+
+11.1 Targets
+------------
+
+The targets of the block are listed in the following table, with the check
+or run that measures them. Timing is taken at SS, 0.63 V, 100 C with 5% OCV,
+and hold at FF as well. Power is taken at TT with testbench activity. The
+measured figures are in the README and the run records.
+
+=======================================  ===========================================  =================================
+Target                                   Limit                                        Measured by
+=======================================  ===========================================  =================================
+setup and hold, both levels              no violation, uncertainty 30 ps and 8 ps     sign-off timing, flat timing
+port budgets                             Heron-PXC integration notes, section 5       sign-off timing
+atomic hit latency                       at most 12 cycles                            bench run workload
+spread hits                              at least 2,000 per 1,000 cycles              bench run workload
+same-word hits                           at least 1,000 per 1,000 cycles              bench run workload
+SLVT cells                               at most 32% of cells                         project script
+slice utilization                        54%                                          floorplan check
+channels without cells                   at most 12 um                                floorplan check
+idle standard-cell power                 at most 15% of full load                     project power script
+quarter-load standard-cell power         at most 40% of full load                     project power script
+flops behind clock gates                 at least 90%                                 project script
+data SRAMs enabled                       at most 2 for each hit, none while idle      project script, slice assertions
+static IR drop                           1.92% top, 0.48% slice at full load          sign-off IR
+scan chains                              at most 400 flops                            scan shift simulation
+=======================================  ===========================================  =================================
+
+11.2 Testbench runs
+-------------------
+
+One self-checking top-level testbench, written from the Heron-PXC interface
+specification, tests both levels. Its runs are named as the following table
+gives.
+
+==============  ===========================================================================
+Run             Covers
+==============  ===========================================================================
+workload        latency, spread and same-word throughput, then full-load, quarter-load and
+                idle phases for power, with the link rates of the full-load phase
+basic           every opcode and status, hit and miss
+order           same-word order of one port, two ports on one word
+backpressure    engine responses held, two slices answering one port, D2H and H2D stalls
+snoop           every row of the snoop table, snoops against runs, fills and evictions
+evict           pull and fill in both orders, GO and data in both orders, drop, no eligible way
+errors          poison, injected single and double errors, GO-I, GO-Err and ``goerr``
+pending         more misses to one slice than the pending queue holds, slot waits
+reset_core      ``rst_n`` alone in mid-traffic, access in the first cycle after it
+reset_csr       ``rst_csr_n`` alone in mid-access, access in the first cycle after it
+registers       every register and counter
+random          random traffic, delays, back-pressure and snoops against the reference model
+==============  ===========================================================================
+
+The full-load phase has both engine ports offering an atomic every cycle,
+each a miss to a new line in a warm cache so that each miss evicts a
+Modified victim, while the host model answers at once. Quarter load offers a
+quarter of that rate, and idle runs the clock with no traffic.
+
+11.3 Protocol models
+--------------------
+
+The coherence and replay rules are checked by two Murphi models at the
+smallest size at which requests collide (two lines in one set of one slice,
+two atomics, one snoop). The models precede the RTL of the tracker, snoop
+dispatch, pending queue and slice control. The message model covers the
+CXL.cache messages between the block and the host, and treats a message that
+a state does not expect as an error. The pipeline
+model covers the slice pipeline cycle by cycle with the tables of section 3
+and only the stated stalls and bypasses. Both check ownership, data, order
+and deadlock. The protocol model record gives what each model leaves out,
+the states reached and each counterexample, and each counterexample becomes a
+case of the testbench.
+
+11.4 Estimates and measurements
+-------------------------------
+
+The figures of this document fall into the classes of the following table.
+
+==========================================  =================================================
+Figure                                      Status
+==========================================  =================================================
+cell, flop and standard-cell area counts    estimate, measured at synthesis
+slice outline                               planned, fixed at RTL freeze from measured area
+strip wire counts                           estimate, checked by global routing of the top
+latency and throughput                      measured by the workload run
+standard-cell power in each phase           measured at TT with workload activity
+SRAM power                                  estimate, rests on stated figures
+SRAM timing and hold margins                estimate, rests on typical-only views
+IR drop                                     measured by sign-off, estimate in its SRAM share
+==========================================  =================================================

@@ -1,0 +1,276 @@
+// ============================================================================
+// heron_crossbar.sv
+// Slice hash, request arbitration and response merge
+// ============================================================================
+
+module heron_crossbar #(
+  parameter int PENDING_DEPTH = 8
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  // engine port heads
+  input  logic [1:0]            head_valid,
+  output logic [1:0]            head_taken,
+  input  logic [1:0][39:3]      head_addr,
+  input  logic [1:0][3:0]       head_op,
+  input  logic [1:0][63:0]      head_opa,
+  input  logic [1:0][63:0]      head_opb,
+  input  logic [1:0][11:0]      head_tag,
+
+  // requests to the slices
+  output logic [3:0]            slice_req_valid,
+  output logic [3:0]            slice_req_port,
+  output logic [3:0][3:0]       slice_req_op,
+  output logic [3:0][39:3]      slice_req_addr,
+  output logic [3:0][63:0]      slice_req_opa,
+  output logic [3:0][63:0]      slice_req_opb,
+  output logic [3:0][11:0]      slice_req_tag,
+  input  logic [3:0]            slice_req_credit,
+
+  // responses from the slices
+  input  logic [3:0]            slice_rsp_valid,
+  input  logic [3:0]            slice_rsp_port,
+  input  logic [3:0][63:0]      slice_rsp_data,
+  input  logic [3:0][11:0]      slice_rsp_tag,
+  input  logic [3:0][1:0]       slice_rsp_status,
+  output logic [3:0]            slice_rsp_credit,
+
+  // merge registers towards the engine ports
+  output logic [1:0]            merge_valid,
+  input  logic [1:0]            merge_free,
+  output logic [1:0][63:0]      merge_data,
+  output logic [1:0][11:0]      merge_tag,
+  output logic [1:0][1:0]       merge_status,
+
+  output logic [3:0]            wake_next
+);
+
+  localparam int CREDIT_W = $clog2(PENDING_DEPTH + 1);
+  localparam int REQ_W    = 1 + 4 + 37 + 64 + 64 + 12;
+  localparam int RSP_W    = 1 + 64 + 12 + 2;
+
+  // ---------------------------------------------------------------- slice hash
+  logic [1:0][1:0] head_slice;
+
+  for (genvar p = 0; p < 2; p++) begin : g_hash
+    assign head_slice[p] = head_addr[p][7:6]
+                         ^ head_addr[p][15:14]
+                         ^ head_addr[p][23:22]
+                         ^ head_addr[p][31:30]
+                         ^ head_addr[p][39:38];
+  end
+
+  // ---------------------------------------------------------------- request arbitration
+  logic [3:0][1:0]          grant;
+  logic [3:0]               grant_any;
+  logic [3:0]               priority_q;
+  logic [3:0][CREDIT_W-1:0] credit_q;
+  logic [3:0]               credit_return_q;
+  logic [3:0]               req_valid_q;
+  logic [3:0][REQ_W-1:0]    req_q;
+  logic [1:0][REQ_W-1:0]    head_payload;
+
+  for (genvar p = 0; p < 2; p++) begin : g_payload
+    assign head_payload[p] = {1'(p), head_op[p], head_addr[p], head_opa[p], head_opb[p], head_tag[p]};
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_request
+    logic [1:0]       want;
+    logic             has_credit;
+    logic             req_gclk;
+    logic [REQ_W-1:0] payload_q;
+
+    assign want[0]    = head_valid[0] & (head_slice[0] == 2'(s));
+    assign want[1]    = head_valid[1] & (head_slice[1] == 2'(s));
+    assign has_credit = (credit_q[s] != '0);
+
+    // Port 1 wins a tie while priority_q is set; the loser of a tie wins the next one.
+    assign grant[s][0]  = has_credit & want[0] & (~want[1] | ~priority_q[s]);
+    assign grant[s][1]  = has_credit & want[1] & (~want[0] | priority_q[s]);
+    assign grant_any[s] = grant[s][0] | grant[s][1];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        priority_q[s]      <= 1'b0;
+        credit_q[s]        <= CREDIT_W'(PENDING_DEPTH);
+        credit_return_q[s] <= 1'b0;
+        req_valid_q[s]     <= 1'b0;
+      end else begin
+        if (has_credit && want[0] && want[1]) begin
+          priority_q[s] <= grant[s][0];
+        end
+
+        credit_q[s]        <= credit_q[s] - CREDIT_W'(grant_any[s]) + CREDIT_W'(credit_return_q[s]);
+        credit_return_q[s] <= slice_req_credit[s];
+        req_valid_q[s]     <= grant_any[s];
+      end
+    end
+
+    // crossbar register beside the slice
+    heron_clock_gate u_req_gate (
+      .clk         (clk),
+      .enable      (grant_any[s] | ~rst_n),
+      .test_enable (scan_en),
+      .gclk        (req_gclk)
+    );
+
+    always_ff @(posedge req_gclk) begin
+      if (!rst_n) begin
+        payload_q <= '0;
+      end else begin
+        payload_q <= grant[s][1] ? head_payload[1] : head_payload[0];
+      end
+    end
+
+    assign req_q[s] = payload_q;
+
+    assign slice_req_valid[s] = req_valid_q[s];
+    assign {slice_req_port[s], slice_req_op[s], slice_req_addr[s],
+            slice_req_opa[s], slice_req_opb[s], slice_req_tag[s]} = req_q[s];
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_taken
+    assign head_taken[p] = grant[0][p] | grant[1][p] | grant[2][p] | grant[3][p];
+  end
+
+  // ---------------------------------------------------------------- response buffers
+  // A response goes straight to the merge register when its buffer is empty
+  // and it wins, which keeps the hit latency at 11 cycles.
+  logic [3:0]            rsp_head_valid;
+  logic [3:0][RSP_W-1:0] rsp_head;
+  logic [3:0]            rsp_taken;
+  logic [3:0]            rsp_credit_q;
+
+  for (genvar s = 0; s < 4; s++) begin : g_response
+    logic             fifo_empty;
+    logic             fifo_full;
+    logic [2:0]       fifo_count;
+    logic [RSP_W-1:0] fifo_head;
+    logic [RSP_W-1:0] incoming;
+    logic             fifo_push;
+    logic             fifo_pop;
+    logic             fifo_gclk;
+
+    assign incoming  = {slice_rsp_port[s], slice_rsp_data[s], slice_rsp_tag[s], slice_rsp_status[s]};
+    assign fifo_push = slice_rsp_valid[s] & ~(fifo_empty & rsp_taken[s]);
+    assign fifo_pop  = rsp_taken[s] & ~fifo_empty;
+
+    assign rsp_head_valid[s] = ~fifo_empty | slice_rsp_valid[s];
+    assign rsp_head[s]       = fifo_empty ? incoming : fifo_head;
+
+    heron_clock_gate u_fifo_gate (
+      .clk         (clk),
+      .enable      (fifo_push | fifo_pop | ~rst_n),
+      .test_enable (scan_en),
+      .gclk        (fifo_gclk)
+    );
+
+    heron_fifo #(
+      .WIDTH (RSP_W),
+      .DEPTH (4)
+    ) u_rsp_fifo (
+      .clk       (fifo_gclk),
+      .rst_n     (rst_n),
+      .push      (fifo_push),
+      .push_data (incoming),
+      .pop       (fifo_pop),
+      .head      (fifo_head),
+      .empty     (fifo_empty),
+      .full      (fifo_full),
+      .count     (fifo_count)
+    );
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        rsp_credit_q[s] <= 1'b0;
+      end else begin
+        rsp_credit_q[s] <= rsp_taken[s];
+      end
+    end
+  end
+
+  assign slice_rsp_credit = rsp_credit_q;
+
+  // ---------------------------------------------------------------- merge per port
+  logic [1:0][1:0]       last_q;
+  logic [1:0][1:0]       winner;
+  logic [1:0]            merge_load;
+  logic [1:0]            merge_valid_q;
+  logic [1:0][RSP_W-2:0] merge_q;
+
+  for (genvar p = 0; p < 2; p++) begin : g_merge
+    logic [3:0]       candidate;
+    logic             merge_gclk;
+    logic [RSP_W-1:0] chosen;
+    logic [RSP_W-2:0] payload_q;
+
+    for (genvar s = 0; s < 4; s++) begin : g_candidate
+      assign candidate[s] = rsp_head_valid[s] & (rsp_head[s][RSP_W-1] == 1'(p));
+    end
+
+    // round robin, starting after the last winner
+    always_comb begin
+      winner[p] = last_q[p];
+      for (int step = 4; step >= 1; step--) begin
+        if (candidate[2'(last_q[p] + 2'(step))]) begin
+          winner[p] = 2'(last_q[p] + 2'(step));
+        end
+      end
+    end
+
+    assign merge_load[p] = (candidate != 4'b0) & (~merge_valid_q[p] | merge_free[p]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        last_q[p]        <= 2'd3;
+        merge_valid_q[p] <= 1'b0;
+      end else begin
+        if (merge_load[p]) begin
+          last_q[p] <= winner[p];
+        end
+
+        if (~merge_valid_q[p] | merge_free[p]) begin
+          merge_valid_q[p] <= merge_load[p];
+        end
+      end
+    end
+
+    heron_clock_gate u_merge_gate (
+      .clk         (clk),
+      .enable      (merge_load[p] | ~rst_n),
+      .test_enable (scan_en),
+      .gclk        (merge_gclk)
+    );
+
+    assign chosen = rsp_head[winner[p]];
+
+    always_ff @(posedge merge_gclk) begin
+      if (!rst_n) begin
+        payload_q <= '0;
+      end else begin
+        payload_q <= chosen[RSP_W-2:0];
+      end
+    end
+
+    assign merge_q[p] = payload_q;
+
+    assign merge_valid[p]                                 = merge_valid_q[p];
+    assign {merge_data[p], merge_tag[p], merge_status[p]} = merge_q[p];
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_rsp_taken
+    logic [1:0] taken_by;
+
+    assign taken_by[0]  = merge_load[0] & (winner[0] == 2'(s));
+    assign taken_by[1]  = merge_load[1] & (winner[1] == 2'(s));
+    assign rsp_taken[s] = rsp_head_valid[s] & (rsp_head[s][RSP_W-1] ? taken_by[1] : taken_by[0]);
+  end
+
+  // ---------------------------------------------------------------- slice wake
+  for (genvar s = 0; s < 4; s++) begin : g_wake
+    assign wake_next[s] = grant_any[s] | rsp_taken[s];
+  end
+
+endmodule

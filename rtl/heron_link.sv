@@ -1,0 +1,224 @@
+// ============================================================================
+// heron_link.sv
+// CXL.cache channel registers at the pins
+// ============================================================================
+
+module heron_link (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         port_open,
+
+  // D2H request pins
+  output logic         d2h_req_valid,
+  input  logic         d2h_req_ready,
+  output logic [4:0]   d2h_req_opcode,
+  output logic [39:6]  d2h_req_addr,
+  output logic [11:0]  d2h_req_cqid,
+  output logic         d2h_req_nt,
+
+  // D2H response pins
+  output logic         d2h_rsp_valid,
+  input  logic         d2h_rsp_ready,
+  output logic [4:0]   d2h_rsp_opcode,
+  output logic [11:0]  d2h_rsp_uqid,
+
+  // D2H data pins
+  output logic         d2h_data_valid,
+  input  logic         d2h_data_ready,
+  output logic [11:0]  d2h_data_uqid,
+  output logic [511:0] d2h_data_data,
+  output logic         d2h_data_poison,
+  output logic         d2h_data_bogus,
+
+  // H2D request pins
+  input  logic         h2d_req_valid,
+  output logic         h2d_req_ready,
+  input  logic [2:0]   h2d_req_opcode,
+  input  logic [39:6]  h2d_req_addr,
+  input  logic [11:0]  h2d_req_uqid,
+
+  // H2D response pins
+  input  logic         h2d_rsp_valid,
+  output logic         h2d_rsp_ready,
+  input  logic [3:0]   h2d_rsp_opcode,
+  input  logic [11:0]  h2d_rsp_rspdata,
+  input  logic [11:0]  h2d_rsp_cqid,
+
+  // H2D data pins
+  input  logic         h2d_data_valid,
+  output logic         h2d_data_ready,
+  input  logic [11:0]  h2d_data_cqid,
+  input  logic [511:0] h2d_data_data,
+  input  logic         h2d_data_poison,
+  input  logic         h2d_data_goerr,
+
+  // D2H sources
+  input  logic         req_push,
+  output logic         req_push_ready,
+  input  logic [4:0]   req_opcode,
+  input  logic [39:6]  req_addr,
+  input  logic [11:0]  req_cqid,
+  input  logic         rsp_push,
+  output logic         rsp_push_ready,
+  input  logic [4:0]   rsp_opcode,
+  input  logic [11:0]  rsp_uqid,
+  input  logic         data_push,
+  output logic         data_push_ready,
+  input  logic [11:0]  data_uqid,
+  input  logic [511:0] data_data,
+  input  logic         data_poison,
+  input  logic         data_bogus,
+
+  // H2D registers
+  output logic         snoop_valid,
+  input  logic         snoop_taken,
+  output logic [2:0]   snoop_opcode,
+  output logic [39:6]  snoop_addr,
+  output logic [11:0]  snoop_uqid,
+  output logic         grant_valid,
+  output logic [3:0]   grant_opcode,
+  output logic [11:0]  grant_rspdata,
+  output logic [11:0]  grant_cqid,
+  output logic         line_valid,
+  output logic [11:0]  line_cqid,
+  output logic [511:0] line_data,
+  output logic         line_poison,
+  output logic         line_goerr
+);
+
+  // ================================================================ D2H
+  logic main_req_valid;
+  logic main_rsp_valid;
+  logic main_data_valid;
+
+  heron_skid #(
+    .WIDTH (5 + 34 + 12)
+  ) u_d2h_req (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (req_push),
+    .in_ready  (req_push_ready),
+    .in_data   ({req_opcode, req_addr, req_cqid}),
+    .out_valid (main_req_valid),
+    .out_ready (d2h_req_ready & port_open),
+    .out_data  ({d2h_req_opcode, d2h_req_addr, d2h_req_cqid})
+  );
+
+  heron_skid #(
+    .WIDTH (5 + 12)
+  ) u_d2h_rsp (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (rsp_push),
+    .in_ready  (rsp_push_ready),
+    .in_data   ({rsp_opcode, rsp_uqid}),
+    .out_valid (main_rsp_valid),
+    .out_ready (d2h_rsp_ready & port_open),
+    .out_data  ({d2h_rsp_opcode, d2h_rsp_uqid})
+  );
+
+  heron_skid #(
+    .WIDTH (12 + 512 + 2)
+  ) u_d2h_data (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (data_push),
+    .in_ready  (data_push_ready),
+    .in_data   ({data_uqid, data_data, data_poison, data_bogus}),
+    .out_valid (main_data_valid),
+    .out_ready (d2h_data_ready & port_open),
+    .out_data  ({d2h_data_uqid, d2h_data_data, d2h_data_poison, d2h_data_bogus})
+  );
+
+  assign d2h_req_valid  = main_req_valid & port_open;
+  assign d2h_rsp_valid  = main_rsp_valid & port_open;
+  assign d2h_data_valid = main_data_valid & port_open;
+  assign d2h_req_nt     = 1'b0;
+
+  // ================================================================ H2D
+  // Snoops can wait, so their channel has a skid register. Responses and
+  // data always move on in the next cycle, so their ready is the port state.
+  logic snoop_ready;
+
+  heron_skid #(
+    .WIDTH (3 + 34 + 12)
+  ) u_h2d_req (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (h2d_req_valid & port_open),
+    .in_ready  (snoop_ready),
+    .in_data   ({h2d_req_opcode, h2d_req_addr, h2d_req_uqid}),
+    .out_valid (snoop_valid),
+    .out_ready (snoop_taken),
+    .out_data  ({snoop_opcode, snoop_addr, snoop_uqid})
+  );
+
+  assign h2d_req_ready  = snoop_ready & port_open;
+  assign h2d_rsp_ready  = port_open;
+  assign h2d_data_ready = port_open;
+
+  // ---------------------------------------------------------------- response and data registers
+  logic grant_load;
+  logic line_load;
+  logic grant_gclk;
+  logic line_gclk;
+
+  assign grant_load = h2d_rsp_valid & port_open;
+  assign line_load  = h2d_data_valid & port_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_valid <= 1'b0;
+      line_valid  <= 1'b0;
+    end else begin
+      grant_valid <= grant_load;
+      line_valid  <= line_load;
+    end
+  end
+
+  heron_clock_gate u_grant_gate (
+    .clk         (clk),
+    .enable      (grant_load | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (grant_gclk)
+  );
+
+  heron_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (line_load | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (line_gclk)
+  );
+
+  always_ff @(posedge grant_gclk) begin
+    if (!rst_n) begin
+      grant_opcode  <= '0;
+      grant_rspdata <= '0;
+      grant_cqid    <= '0;
+    end else begin
+      grant_opcode  <= h2d_rsp_opcode;
+      grant_rspdata <= h2d_rsp_rspdata;
+      grant_cqid    <= h2d_rsp_cqid;
+    end
+  end
+
+  always_ff @(posedge line_gclk) begin
+    if (!rst_n) begin
+      line_cqid   <= '0;
+      line_data   <= '0;
+      line_poison <= 1'b0;
+      line_goerr  <= 1'b0;
+    end else begin
+      line_cqid   <= h2d_data_cqid;
+      line_data   <= h2d_data_data;
+      line_poison <= h2d_data_poison;
+      line_goerr  <= h2d_data_goerr;
+    end
+  end
+
+endmodule

@@ -1,0 +1,89 @@
+// ============================================================================
+// heron_skid.sv
+// Two-entry pipeline register with registered ready
+// ============================================================================
+
+module heron_skid #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic             main_valid_q;
+  logic [WIDTH-1:0] main_data_q;
+  logic             skid_valid_q;
+  logic [WIDTH-1:0] skid_data_q;
+  logic             advance;
+  logic             in_fire;
+  logic             main_load;
+  logic             skid_load;
+  logic             main_gclk;
+  logic             skid_gclk;
+
+  // ---------------------------------------------------------------- handshake
+  assign in_ready  = ~skid_valid_q;
+  assign in_fire   = in_valid & ~skid_valid_q;
+  assign advance   = ~main_valid_q | out_ready;
+  assign main_load = advance & (skid_valid_q | in_fire);
+  assign skid_load = ~advance & in_fire;
+
+  assign out_valid = main_valid_q;
+  assign out_data  = main_data_q;
+
+  // ---------------------------------------------------------------- valid flags
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+    end else begin
+      if (advance) begin
+        main_valid_q <= skid_valid_q | in_fire;
+        skid_valid_q <= 1'b0;
+      end else if (in_fire) begin
+        skid_valid_q <= 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- data registers
+  heron_clock_gate u_main_gate (
+    .clk         (clk),
+    .enable      (main_load | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (main_gclk)
+  );
+
+  heron_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (skid_gclk)
+  );
+
+  always_ff @(posedge main_gclk) begin
+    if (!rst_n) begin
+      main_data_q <= '0;
+    end else begin
+      main_data_q <= skid_valid_q ? skid_data_q : in_data;
+    end
+  end
+
+  always_ff @(posedge skid_gclk) begin
+    if (!rst_n) begin
+      skid_data_q <= '0;
+    end else begin
+      skid_data_q <= in_data;
+    end
+  end
+
+endmodule

@@ -1,0 +1,24 @@
+// ============================================================================
+// mem_line.sv
+// Line buffer SRAM, 64 rows of 256 bits
+// ============================================================================
+
+module mem_line (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [5:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata
+);
+
+  fakeram7_64x256 u_sram (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (enable & write),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
