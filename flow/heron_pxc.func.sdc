@@ -1,0 +1,101 @@
+# ============================================================================
+# heron_pxc.func.sdc
+# Top-level constraints, functional mode
+# ============================================================================
+
+# ---------------------------------------------------------------- clocks
+
+create_clock -name clk     -period 1000  [get_ports clk]
+create_clock -name clk_csr -period 10000 [get_ports clk_csr]
+set_clock_uncertainty -setup 30 [get_clocks {clk clk_csr}]
+set_clock_uncertainty -hold  8  [get_clocks {clk clk_csr}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks {clk clk_csr}]
+}
+
+# ---------------------------------------------------------------- test mode
+
+# Scan is idle in functional operation.
+set_case_analysis 0 [get_ports scan_en]
+# The reset synchronizer bypass is off in functional operation.
+set_case_analysis 0 [get_ports test_mode]
+
+# ---------------------------------------------------------------- loads and drivers
+
+set_load 4 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+# ---------------------------------------------------------------- derates
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The line SRAMs have a typical view only.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram*]
+
+# ---------------------------------------------------------------- port budgets on clk
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set engine_in   [get_ports -filter "direction == input"  eng*]
+set engine_out  [get_ports -filter "direction == output" eng*]
+set link_in     [get_ports -filter "direction == input"  {h2d_* d2h_*}]
+set link_out    [get_ports -filter "direction == output" {h2d_* d2h_*}]
+set scan_in     [get_ports scan_in*]
+set scan_out    [get_ports scan_out*]
+
+set_input_delay  {*}$outside -max 450 $engine_in
+set_input_delay  {*}$outside -min 0   $engine_in
+set_output_delay {*}$outside -max 450 $engine_out
+set_output_delay {*}$outside -min 0   $engine_out
+
+set_input_delay  {*}$outside -max 550 $link_in
+set_input_delay  {*}$outside -min 0   $link_in
+set_output_delay {*}$outside -max 500 $link_out
+set_output_delay {*}$outside -min 0   $link_out
+
+# The scan ports carry no functional data but still time against clk.
+set_input_delay  {*}$outside -max 500 $scan_in
+set_input_delay  {*}$outside -min 0   $scan_in
+set_output_delay {*}$outside -max 500 $scan_out
+set_output_delay {*}$outside -min 0   $scan_out
+
+# ---------------------------------------------------------------- register port on clk_csr
+
+set csr_outside [at_mean_arrival clk_csr]
+
+set csr_in  [get_ports -filter "direction == input"  csr_*]
+set csr_out [get_ports -filter "direction == output" csr_*]
+
+set_input_delay  {*}$csr_outside -max 4000 $csr_in
+set_input_delay  {*}$csr_outside -min 0    $csr_in
+set_output_delay {*}$csr_outside -max 4000 $csr_out
+set_output_delay {*}$csr_outside -min 0    $csr_out
+
+# ---------------------------------------------------------------- clock domain crossings
+
+# The register handshake crosses between clk_csr and clk through two-flop
+# synchronizers, and its address, data and direction stay stable from the
+# request until the acknowledge, so no crossing has a hold check. Into clk
+# the bound is the 4000 ps register port budget plus one core period,
+# because the payload is taken straight from the pins. Into clk_csr it is
+# one register port period.
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk_csr] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk_csr] -to [get_clocks clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_csr]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_csr]
+
+# ---------------------------------------------------------------- asynchronous resets
+
+# rst_n and rst_csr_n reach only their reset synchronizers, which assert
+# asynchronously and release on the second edge. Each is bounded by one
+# period of its own clock, and has no hold check.
+set_max_delay 1000 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 10000 -from [get_ports rst_csr_n]
+set_false_path -hold -from [get_ports rst_csr_n]

@@ -1,0 +1,40 @@
+# ============================================================================
+# heron_slice.pdn.tcl
+# Slice power grid, M1 to M6
+# ============================================================================
+
+source flow/platform.tcl
+
+read_db $out/1_floorplan.odb
+
+# ---------------------------------------------------------------- supplies
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# ---------------------------------------------------------------- standard-cell grid
+
+# The M6 straps are the slice's supply pins, which the top's M7 straps meet.
+define_pdn_grid -name core -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# ---------------------------------------------------------------- SRAM grid
+
+# The SRAM supply pins are M4 bars across each macro. M5 straps over the
+# macro pick them up and join the M6 straps above.
+define_pdn_grid -name srams -macro -cells {fakeram_256x64 fakeram7_64x28} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+
+pdngen
+
+write_db $out/2_pdn.odb

@@ -1,0 +1,30 @@
+# ============================================================================
+# heron_slice.targets.tcl
+# Floorplan and scan targets of the slice
+# ============================================================================
+
+# ---------------------------------------------------------------- outline
+set target(utilization)        0.54
+set target(utilization_window) 0.04
+set target(core_margin_um)     1.08
+set target(bottom_band_um)     12.0
+
+# ---------------------------------------------------------------- macros
+set target(macro_halo_um)      1.0
+set target(channel_max_um)     12.0
+set target(check_sram)         {*check*}
+set target(macro_facing)       {{fakeram* centre}}
+set target(tag_gap_um)         20.0
+set target(tag_lift_um)        4.32
+
+# ---------------------------------------------------------------- pins
+set target(pin_layers)         {-hor_layers M4 -ver_layers {M3 M5}}
+set target(pin_spacing)        {-min_distance 1 -min_distance_in_tracks -corner_avoidance 0.5}
+# Every pin name pattern, its edge and its layers.
+set target(pins)               {{* bottom {M3 M5}}}
+
+# ---------------------------------------------------------------- placement, routing and scan
+set target(min_layer)          M2
+set target(max_layer)          M6
+set target(place_density)      0.65
+set target(chain_max)          400

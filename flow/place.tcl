@@ -1,0 +1,46 @@
+# ============================================================================
+# place.tcl
+# Timing-driven placement, electrical repair and legalization
+# ============================================================================
+
+source flow/platform.tcl
+source flow/$design.targets.tcl
+
+read_db $out/2_pdn.odb
+read_libraries SS
+set_cells_and_parasitics
+read_sdc flow/$design.func.sdc
+set_routing_layers -signal $target(min_layer)-$target(max_layer) -clock M4-$target(max_layer)
+
+# ---------------------------------------------------------------- port buffers
+
+buffer_ports
+
+# ---------------------------------------------------------------- global placement
+
+# A first pass without the pins gives the pin placer real cell positions.
+global_placement -skip_io -density $target(place_density)
+source flow/$design.pins.tcl
+place_pins {*}$target(pin_layers) {*}$target(pin_spacing)
+
+global_placement -timing_driven -routability_driven -density $target(place_density)
+
+# ---------------------------------------------------------------- electrical repair
+
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_R/H
+repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_R/L
+
+# ---------------------------------------------------------------- legalization
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ---------------------------------------------------------------- reports
+
+estimate_parasitics -placement
+report_stage 3_place
+write_db $out/3_place.odb
+write_def $out/3_place.def

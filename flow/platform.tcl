@@ -1,0 +1,144 @@
+# ============================================================================
+# platform.tcl
+# ASAP7 views, cell exclusions and parasitics
+# ============================================================================
+
+set platform  $::env(PLATFORM_DIR)
+set design    $::env(DESIGN)
+set out       $::env(OUT)
+set slice_out [file dirname $out]/heron_slice
+
+set_thread_count $::env(THREADS)
+
+# ---------------------------------------------------------------- physical views
+
+set tech_lef   $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs  [list $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                     $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                     $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set ram_lefs   [list $platform/lef/fakeram7_64x28.lef \
+                     $platform/lef/fakeram_256x64.lef \
+                     $platform/lef/fakeram7_64x256.lef]
+
+set site       asap7sc7p5t
+set tap_cell   TAPCELL_ASAP7_75t_R
+
+# ---------------------------------------------------------------- timing views
+
+# Flops and clock buffers stay RVT. Synthesis maps logic to RVT and LVT, and
+# repair may also reach for SLVT.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
+
+proc liberty_files {corner} {
+    global platform design slice_out
+    set lib_dir $platform/lib/NLDM
+    set files {}
+    foreach vt {R L SL} {
+        foreach group {AO INVBUF OA SIMPLE} {
+            lappend files {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*.lib.gz]
+        }
+        lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+    }
+
+    # The SRAMs have a typical view only. The SDC derates them by 10%.
+    foreach ram {fakeram7_64x28 fakeram_256x64 fakeram7_64x256} {
+        lappend files $lib_dir/$ram.lib
+    }
+    if {$design eq "heron_pxc"} {
+        lappend files $slice_out/heron_slice_$corner.lib
+    }
+    return $files
+}
+
+proc read_libraries {corner} {
+    global platform
+    source $platform/liberty_suppressions.tcl
+    foreach lib [liberty_files $corner] {
+        read_liberty $lib
+    }
+}
+
+# Both need a linked design.
+proc set_cells_and_parasitics {} {
+    global platform dont_use
+    set_dont_use $dont_use
+    source $platform/setRC.tcl
+
+    # The platform leaves M8 and M9 without resistance, which stops the drop
+    # analysis. These are the extraction rules' values.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# ---------------------------------------------------------------- pins
+
+# Spreads ordered pin groups over one span of an edge, each group taking a
+# share of the span in proportion to its pin count.
+proc spread_pin_groups {edge from to groups} {
+    set count 0
+    foreach group $groups {
+        incr count [llength $group]
+    }
+    set x $from
+    foreach group $groups {
+        set span [expr {($to - $from) * [llength $group] / double($count)}]
+        set_io_pin_constraint -pin_names $group -region [format "%s:%.3f-%.3f" $edge $x [expr {$x + $span}]]
+        set x [expr {$x + $span}]
+    }
+}
+
+proc bus_bits {name first last} {
+    set bits {}
+    for {set i $first} {$i <= $last} {incr i} {
+        lappend bits "$name\[$i\]"
+    }
+    return $bits
+}
+
+# ---------------------------------------------------------------- reports
+
+proc report_stage {stage} {
+    global out
+    set reports $out/reports
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+        -fields {slew cap input_pins fanout} -digits 1 > $reports/${stage}_setup.rpt
+    report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/${stage}_hold.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_drv.rpt
+    set file [open $reports/${stage}_summary.txt w]
+    puts $file "wns_ps       [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+    puts $file "tns_ps       [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+    puts $file "hold_ws_ps   [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+    close $file
+
+    set counts [dict create cells 0 RVT 0 LVT 0 SLVT 0 flops 0 buffers 0 taps 0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock]} continue
+        if {[string match TAPCELL* $master]} {
+            dict incr counts taps
+            continue
+        }
+        dict incr counts cells
+        switch -glob $master {
+            *_ASAP7_75t_SL { dict incr counts SLVT }
+            *_ASAP7_75t_L  { dict incr counts LVT }
+            *_ASAP7_75t_R  { dict incr counts RVT }
+        }
+        if {[string match DFF* $master] || [string match SDF* $master]} {
+            dict incr counts flops
+        }
+        if {[string match BUF* $master]} {
+            dict incr counts buffers
+        }
+    }
+    set file [open $reports/${stage}_cells.txt w]
+    dict for {name count} $counts {
+        puts $file [format "%-8s %7d  %5.1f%%" $name $count [expr {100.0 * $count / max(1, [dict get $counts cells])}]]
+    }
+    close $file
+
+    report_wns
+    report_tns
+    report_worst_slack -min
+    report_design_area
+}
