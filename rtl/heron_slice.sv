@@ -6,7 +6,7 @@
 module heron_slice
   import heron_pkg::*;
 #(
-  parameter int PENDING_DEPTH = 8,
+  parameter int PENDING_DEPTH = 6,
   parameter int SCAN_CHAINS   = 14
 ) (
   input  logic                    clk,
@@ -401,7 +401,9 @@ module heron_slice
   );
 
   // ---------------------------------------------------------------- fill, pull, drop and snoop
-  heron_slice_lineop u_lineop (
+  heron_slice_lineop #(
+    .PENDING_DEPTH (PENDING_DEPTH)
+  ) u_lineop (
     .clk               (gclk),
     .rst_n             (rst_q),
     .scan_en           (scan_en),

@@ -6,7 +6,7 @@
 module heron_slice_ctrl
   import heron_pkg::*;
 #(
-  parameter int PENDING_DEPTH = 8
+  parameter int PENDING_DEPTH = 6
 ) (
   input  logic                             clk,
   input  logic                             rst_n,

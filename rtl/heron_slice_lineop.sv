@@ -5,7 +5,9 @@
 
 module heron_slice_lineop
   import heron_pkg::*;
-(
+#(
+  parameter int PENDING_DEPTH = 6
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -100,16 +102,19 @@ module heron_slice_lineop
   output logic         busy
 );
 
+  localparam int MISS_ENTRIES = PENDING_DEPTH / 2;
+
   // ---------------------------------------------------------------- miss table
   // One entry for each RdOwn in flight, holding the way reserved for its
   // fill. A fill on the bus is taken only if it matches an entry.
-  logic [1:0]  table_valid;
-  logic [33:0] table_line [2];
-  logic [1:0]  table_way  [2];
-  logic [1:0]  credits;
-  logic        miss_credit_q;
-  logic        grant_fill;
-  logic [1:0]  fill_match;
+  logic [MISS_ENTRIES-1:0] table_valid;
+  logic [33:0]             table_line [MISS_ENTRIES];
+  logic [1:0]              table_way  [MISS_ENTRIES];
+  logic [MISS_ENTRIES-1:0] table_alloc;
+  logic [1:0]              credits;
+  logic                    miss_credit_q;
+  logic                    grant_fill;
+  logic [MISS_ENTRIES-1:0] fill_match;
 
   logic        fill_raw;
   logic        fill_pending;
@@ -118,37 +123,38 @@ module heron_slice_lineop
   logic [3:0]  fill_id_q;
   logic        fill_error_q;
 
-  for (genvar entry = 0; entry < 2; entry++) begin : g_table
+  // lowest free entry, one-hot
+  assign table_alloc = ~table_valid & (table_valid + 1'b1);
+
+  for (genvar entry = 0; entry < MISS_ENTRIES; entry++) begin : g_table
     assign fill_match[entry] = table_valid[entry] & (table_line[entry] == fill_line) & (table_way[entry] == fill_way_q);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        table_valid[entry] <= 1'b0;
+        table_line[entry]  <= '0;
+        table_way[entry]   <= '0;
+      end else begin
+        if (miss_go && table_alloc[entry]) begin
+          table_valid[entry] <= 1'b1;
+          table_line[entry]  <= miss_line;
+          table_way[entry]   <= miss_way;
+        end
+        if (grant_fill && fill_match[entry]) begin
+          table_valid[entry] <= 1'b0;
+        end
+      end
+    end
   end
 
+  // miss credits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      table_valid   <= '0;
-      table_line[0] <= '0;
-      table_line[1] <= '0;
-      table_way[0]  <= '0;
-      table_way[1]  <= '0;
       credits       <= 2'd2;
       miss_credit_q <= 1'b0;
     end else begin
       miss_credit_q <= miss_credit;
       credits       <= credits - 2'(miss_go) + 2'(miss_credit_q);
-      if (miss_go && !table_valid[0]) begin
-        table_valid[0] <= 1'b1;
-        table_line[0]  <= miss_line;
-        table_way[0]   <= miss_way;
-      end else if (miss_go) begin
-        table_valid[1] <= 1'b1;
-        table_line[1]  <= miss_line;
-        table_way[1]   <= miss_way;
-      end
-      if (grant_fill && fill_match[0]) begin
-        table_valid[0] <= 1'b0;
-      end
-      if (grant_fill && fill_match[1]) begin
-        table_valid[1] <= 1'b0;
-      end
     end
   end
 
@@ -158,7 +164,7 @@ module heron_slice_lineop
   always_comb begin
     table_hit     = 1'b0;
     reserved_ways = '0;
-    for (int entry = 0; entry < 2; entry++) begin
+    for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
       if (table_valid[entry] && table_line[entry] == s2_line) begin
         table_hit = 1'b1;
       end
@@ -219,19 +225,21 @@ module heron_slice_lineop
   end
 
   // ---------------------------------------------------------------- pull and drop queue
-  logic [43:0] own_head;
-  logic        own_empty;
-  logic        own_full;
-  logic [1:0]  own_count;
-  logic        own_pop;
-  logic [1:0]  own_head_kind;
-  logic [33:0] own_head_line;
-  logic [1:0]  own_head_way;
-  logic [5:0]  own_head_id;
+  // Every victim in the table can be pulled or dropped back to back, so the
+  // queue has one entry for each miss table entry.
+  logic [43:0]                       own_head;
+  logic                              own_empty;
+  logic                              own_full;
+  logic [$clog2(MISS_ENTRIES+1)-1:0] own_count;
+  logic                              own_pop;
+  logic [1:0]                        own_head_kind;
+  logic [33:0]                       own_head_line;
+  logic [1:0]                        own_head_way;
+  logic [5:0]                        own_head_id;
 
   heron_fifo #(
     .WIDTH (44),
-    .DEPTH (2)
+    .DEPTH (MISS_ENTRIES)
   ) u_own_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -510,14 +518,14 @@ module heron_slice_lineop
     end
   end
 
-  assign busy = fill_raw | fill_pending | (own_count != 2'd0) | snoop_active | slot_busy | wb_valid | wb_ack_q
+  assign busy = fill_raw | fill_pending | (own_count != '0) | snoop_active | slot_busy | wb_valid | wb_ack_q
               | fill_done | snp_done | miss_credit_q | recent_fill;
 
   // ---------------------------------------------------------------- checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(own_valid && own_full))
-        else $error("pull or drop arrives with both entries taken");
+        else $error("pull or drop arrives with the queue full");
       assert (!(snp_valid && snoop_active))
         else $error("second snoop before snp_done");
       assert (!(miss_go && !credit_ok))

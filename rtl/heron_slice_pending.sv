@@ -4,7 +4,7 @@
 // ============================================================================
 
 module heron_slice_pending #(
-  parameter int PENDING_DEPTH = 8
+  parameter int PENDING_DEPTH = 6
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
