@@ -139,13 +139,12 @@ module heron_slice
   logic [181:0]             s2_request;
   logic [INDEX_W-1:0]       alloc_index;
   logic [PENDING_DEPTH-1:0] entry_valid;
+  logic                     leave_valid;
   logic                     queue_valid;
   logic                     queue_new;
   logic [INDEX_W-1:0]       queue_index;
   logic [2:0]               queue_reason;
   logic [PENDING_DEPTH-1:0] queue_same;
-  logic                     free_valid;
-  logic [INDEX_W-1:0]       free_index;
   logic                     take;
   logic                     replay_valid;
   logic [INDEX_W-1:0]       replay_index;
@@ -192,8 +191,8 @@ module heron_slice
   logic        slots_free;
 
   logic [4:0]   hazard_hit;
-  logic [169:0] hazard_line;
-  logic [14:0]  hazard_word;
+  logic [135:0] hazard_line;
+  logic [11:0]  hazard_word;
   logic [5:0]   busy_hit;
   logic [47:0]  busy_row;
   logic         set_free_valid;
@@ -267,13 +266,12 @@ module heron_slice
     .s2_request        (s2_request),
     .alloc_index       (alloc_index),
     .entry_valid       (entry_valid),
+    .leave_valid       (leave_valid),
     .queue_valid       (queue_valid),
     .queue_new         (queue_new),
     .queue_index       (queue_index),
     .queue_reason      (queue_reason),
     .queue_same        (queue_same),
-    .free_valid        (free_valid),
-    .free_index        (free_index),
     .take              (take),
     .replay_valid      (replay_valid),
     .replay_index      (replay_index),
@@ -308,7 +306,7 @@ module heron_slice
     .touch_valid       (touch_valid),
     .touch_set         (touch_set),
     .touch_way         (touch_way),
-    .slots_free          (slots_free),
+    .slots_free        (slots_free),
     .hazard_hit        (hazard_hit),
     .hazard_line       (hazard_line),
     .hazard_word       (hazard_word),
@@ -342,9 +340,9 @@ module heron_slice
     .snoop_read    (snoop_read),
     .snoop_set     (snoop_line[7:2]),
     .write_load    (victim_write | lineop_tag_write),
-    .write_way     (victim_write ? victim_way : lineop_tag_way),
-    .write_set     (victim_write ? s2_set : lineop_tag_set),
-    .write_data    (victim_write ? victim_data : lineop_tag_data),
+    .write_way     (lineop_tag_write ? lineop_tag_way : victim_way),
+    .write_set     (lineop_tag_write ? lineop_tag_set : s2_set),
+    .write_data    (lineop_tag_write ? lineop_tag_data : victim_data),
     .write_pending (tag_write_pending),
     .s2_first      (s2_first),
     .s2_set        (s2_set),
@@ -372,13 +370,12 @@ module heron_slice
     .s2_request       (s2_request),
     .alloc_index      (alloc_index),
     .entry_valid      (entry_valid),
+    .leave_valid      (leave_valid),
     .queue_valid      (queue_valid),
     .queue_new        (queue_new),
     .queue_index      (queue_index),
     .queue_reason     (queue_reason),
     .queue_same       (queue_same),
-    .free_valid       (free_valid),
-    .free_index       (free_index),
     .take             (take),
     .replay_valid     (replay_valid),
     .replay_index     (replay_index),
@@ -446,7 +443,7 @@ module heron_slice
     .snoop_active      (snoop_active),
     .snoop_line        (snoop_line),
     .snoop_protect     (snoop_protect),
-    .slots_free          (slots_free),
+    .slots_free        (slots_free),
     .stop              (stop),
     .slot_write        (slot_write),
     .slot_read         (slot_read),

@@ -29,13 +29,12 @@ module heron_slice_ctrl
   output logic [181:0]                     s2_request,
   input  logic [$clog2(PENDING_DEPTH)-1:0] alloc_index,
   input  logic [PENDING_DEPTH-1:0]         entry_valid,
+  output logic                             leave_valid,
   output logic                             queue_valid,
   output logic                             queue_new,
   output logic [$clog2(PENDING_DEPTH)-1:0] queue_index,
   output logic [2:0]                       queue_reason,
   output logic [PENDING_DEPTH-1:0]         queue_same,
-  output logic                             free_valid,
-  output logic [$clog2(PENDING_DEPTH)-1:0] free_index,
   output logic                             take,
   input  logic                             replay_valid,
   input  logic [$clog2(PENDING_DEPTH)-1:0] replay_index,
@@ -78,8 +77,8 @@ module heron_slice_ctrl
 
   // launched ops
   input  logic [4:0]                       hazard_hit,
-  input  logic [169:0]                     hazard_line,
-  input  logic [14:0]                      hazard_word,
+  input  logic [135:0]                     hazard_line,
+  input  logic [11:0]                      hazard_word,
   input  logic [5:0]                       busy_hit,
   input  logic [47:0]                      busy_row,
   output logic                             s2_valid,
@@ -117,38 +116,74 @@ module heron_slice_ctrl
   logic s1_advance;
 
   // ---------------------------------------------------------------- input buffer
-  logic [181:0]                       pin_request;
-  logic [181:0]                       buffer_head;
-  logic                               buffer_empty;
-  logic                               buffer_full;
-  logic                               buffer_push;
-  logic                               buffer_pop;
-  logic                               buffer_clk;
-  logic [$clog2(PENDING_DEPTH+1)-1:0] buffer_count;
+  // Every arriving request is written at the write pointer, whether it is
+  // kept or goes straight to S1, so the storage never waits for the S2
+  // decision. Only the pointers and the count follow that decision.
+  localparam int COUNT_W = $clog2(PENDING_DEPTH + 1);
+
+  localparam logic [INDEX_W-1:0] LAST_SLOT  = INDEX_W'(N - 1);
+  localparam logic [COUNT_W-1:0] FULL_COUNT = COUNT_W'(N);
+
+  logic [181:0]       pin_request;
+  logic [181:0]       buffer_entry [N];
+  logic [181:0]       buffer_head;
+  logic [INDEX_W-1:0] buffer_read;
+  logic [INDEX_W-1:0] buffer_write;
+  logic [COUNT_W-1:0] buffer_count;
+  logic               buffer_empty;
+  logic               buffer_full;
+  logic               buffer_push;
+  logic               buffer_pop;
 
   assign pin_request = {req_port, req_op, req_addr, req_opa, req_opb, req_tag};
 
-  heron_clock_gate u_buffer_gate (
-    .clk         (clk),
-    .enable      (buffer_push | buffer_pop | !rst_n),
-    .test_enable (scan_en),
-    .gclk        (buffer_clk)
-  );
+  for (genvar slot = 0; slot < N; slot++) begin : g_buffer
+    logic         slot_clk;
+    logic [181:0] stored;
 
-  heron_fifo #(
-    .WIDTH (182),
-    .DEPTH (PENDING_DEPTH)
-  ) u_buffer (
-    .clk       (buffer_clk),
-    .rst_n     (rst_n),
-    .push      (buffer_push),
-    .push_data (pin_request),
-    .pop       (buffer_pop),
-    .head      (buffer_head),
-    .empty     (buffer_empty),
-    .full      (buffer_full),
-    .count     (buffer_count)
-  );
+    heron_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      ((req_valid & (buffer_write == INDEX_W'(slot))) | !rst_n),
+      .test_enable (scan_en),
+      .gclk        (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= pin_request;
+      end
+    end
+
+    assign buffer_entry[slot] = stored;
+  end
+
+  assign buffer_head  = buffer_entry[buffer_read];
+  assign buffer_empty = (buffer_count == '0);
+  assign buffer_full  = (buffer_count == FULL_COUNT);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_read  <= '0;
+      buffer_write <= '0;
+      buffer_count <= '0;
+    end else begin
+      if (buffer_pop) begin
+        buffer_read <= (buffer_read == LAST_SLOT) ? '0 : buffer_read + 1'b1;
+      end
+
+      if (buffer_push) begin
+        buffer_write <= (buffer_write == LAST_SLOT) ? '0 : buffer_write + 1'b1;
+      end
+
+      if (buffer_push && !buffer_pop) begin
+        buffer_count <= buffer_count + 1'b1;
+      end else if (buffer_pop && !buffer_push) begin
+        buffer_count <= buffer_count - 1'b1;
+      end
+    end
+  end
 
   // ---------------------------------------------------------------- S1 input register
   // Replays first, then the buffer, then the pins, so requests keep their
@@ -219,26 +254,46 @@ module heron_slice_ctrl
   assign s1_read       = s1_advance;
 
   // ---------------------------------------------------------------- replacement state
+  // A touch is applied one edge after its launch or fill, from registers.
+  // The lookup in S1 sees a registered touch of its set through the bypass,
+  // so S2 gets the state that an immediate update would have given.
   logic [2:0] plru [64];
   logic [2:0] s1_plru;
+  logic       hit;
+  logic [1:0] hit_way;
   logic       touch_hit;
   logic [5:0] touch_hit_set;
   logic [1:0] touch_hit_way;
-  logic       hit;
-  logic [1:0] hit_way;
+  logic       touch_fill;
+  logic [5:0] touch_fill_set;
+  logic [1:0] touch_fill_way;
 
-  assign s1_plru = plru[s1_set];
-
-  assign touch_hit     = launch & launch_hit;
-  assign touch_hit_set = s2_set;
-  assign touch_hit_way = hit_way;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      touch_hit      <= 1'b0;
+      touch_hit_set  <= '0;
+      touch_hit_way  <= '0;
+      touch_fill     <= 1'b0;
+      touch_fill_set <= '0;
+      touch_fill_way <= '0;
+    end else begin
+      touch_hit      <= launch & launch_hit;
+      touch_hit_set  <= s2_set;
+      touch_hit_way  <= hit_way;
+      touch_fill     <= touch_valid;
+      touch_fill_set <= touch_set;
+      touch_fill_way <= touch_way;
+    end
+  end
 
   for (genvar set = 0; set < 64; set++) begin : g_plru
+    logic       hit_here;
     logic       touch_now;
     logic [1:0] touch_now_way;
 
-    assign touch_now     = (touch_hit && touch_hit_set == 6'(set)) || (touch_valid && touch_set == 6'(set));
-    assign touch_now_way = (touch_hit && touch_hit_set == 6'(set)) ? touch_hit_way : touch_way;
+    assign hit_here      = touch_hit & (touch_hit_set == 6'(set));
+    assign touch_now     = hit_here | (touch_fill & (touch_fill_set == 6'(set)));
+    assign touch_now_way = hit_here ? touch_hit_way : touch_fill_way;
 
     // each bit points away from the way used last
     always_ff @(posedge clk) begin
@@ -255,7 +310,36 @@ module heron_slice_ctrl
     end
   end
 
+  // S1 bypass
+  logic [2:0] s1_plru_stored;
+  logic       s1_hit_here;
+  logic       s1_touch;
+  logic [1:0] s1_touch_way;
+
+  assign s1_plru_stored = plru[s1_set];
+
+  assign s1_hit_here  = touch_hit & (touch_hit_set == s1_set);
+  assign s1_touch     = s1_hit_here | (touch_fill & (touch_fill_set == s1_set));
+  assign s1_touch_way = s1_hit_here ? touch_hit_way : touch_fill_way;
+
+  always_comb begin
+    s1_plru = s1_plru_stored;
+    if (s1_touch) begin
+      s1_plru[0] = ~s1_touch_way[1];
+      if (s1_touch_way[1]) begin
+        s1_plru[2] = ~s1_touch_way[0];
+      end else begin
+        s1_plru[1] = ~s1_touch_way[0];
+      end
+    end
+  end
+
   // ---------------------------------------------------------------- S2 register
+  logic [2:0]         s1_word;
+  logic [4:0]         s1_same_line;
+  logic [4:0]         s1_same_word;
+  logic [4:0]         s2_same_line;
+  logic [4:0]         s2_same_word;
   logic [INDEX_W-1:0] s2_index;
   logic               s2_replay;
   logic               s2_error;
@@ -302,14 +386,14 @@ module heron_slice_ctrl
     if (!rst_n) begin
       s2_request    <= '0;
       s2_mask       <= '0;
-      s2_line_match       <= '0;
+      s2_line_match <= '0;
       s2_match_prev <= 1'b0;
       s2_plru       <= '0;
     end else begin
       s2_request    <= s1_request;
       s2_mask       <= s1_mask;
-      s2_line_match       <= s1_match;
-      s2_match_prev <= (s1_line == s2_line);
+      s2_line_match <= s1_match;
+      s2_match_prev <= s1_same_line[0];
       s2_plru       <= s1_plru;
     end
   end
@@ -331,10 +415,34 @@ module heron_slice_ctrl
   logic       bypassed;
   logic       hazard;
 
-  for (genvar ahead = 0; ahead < 5; ahead++) begin : g_ahead
-    assign same_line[ahead] = hazard_hit[ahead] & (hazard_line[34*ahead +: 34] == s2_line);
-    assign same_word[ahead] = same_line[ahead] & (hazard_word[3*ahead +: 3] == s2_word);
+  // The line and word compares are made in S1 against the ops that will be
+  // one to five ahead once it reaches S2, and shifted along while it waits
+  // there, so S2 only qualifies them with the stage valids.
+  assign s1_word = s1_request[142:140];
+
+  assign s1_same_line[0] = (s1_line == s2_line);
+  assign s1_same_word[0] = s1_same_line[0] & (s1_word == s2_word);
+
+  for (genvar ahead = 1; ahead < 5; ahead++) begin : g_s1_ahead
+    assign s1_same_line[ahead] = (s1_line == hazard_line[34*(ahead-1) +: 34]);
+    assign s1_same_word[ahead] = s1_same_line[ahead] & (s1_word == hazard_word[3*(ahead-1) +: 3]);
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_same_line <= '0;
+      s2_same_word <= '0;
+    end else if (s1_advance) begin
+      s2_same_line <= s1_same_line;
+      s2_same_word <= s1_same_word;
+    end else begin
+      s2_same_line <= {s2_same_line[3:0], 1'b0};
+      s2_same_word <= {s2_same_word[3:0], 1'b0};
+    end
+  end
+
+  assign same_line = hazard_hit & s2_same_line;
+  assign same_word = hazard_hit & s2_same_word;
 
   assign bypassed       = same_word[0] | same_word[1];
   assign s2_bypass_word = {~same_word[0] & same_word[1], same_word[0]};
@@ -499,12 +607,11 @@ module heron_slice_ctrl
     end
   end
 
+  assign leave_valid = s2_leave;
   assign queue_valid = queue;
   assign queue_new   = ~s2_replay;
   assign queue_index = s2_index;
   assign queue_same  = line_match & entry_valid;
-  assign free_valid  = launch & s2_replay;
-  assign free_index  = s2_index;
 
   // evicting mark on the victim
   assign victim_write = miss_go & ~free_found;
@@ -529,7 +636,9 @@ module heron_slice_ctrl
       stat_hit   <= launch & ~s2_error;
       stat_miss  <= miss_go;
       stat_evict <= miss_go & ~free_found;
-      if (miss_go) begin
+      // Loaded for every op in S2, so the fields do not wait for the miss
+      // decision. They are read only with miss_valid.
+      if (s2_valid) begin
         miss_addr        <= s2_line;
         miss_way         <= chosen_way;
         miss_victim      <= ~free_found;

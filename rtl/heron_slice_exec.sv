@@ -35,8 +35,8 @@ module heron_slice_exec
 
   // stage view for S2, index 0 is S3
   output logic [4:0]   hazard_hit,
-  output logic [169:0] hazard_line,
-  output logic [14:0]  hazard_word,
+  output logic [135:0] hazard_line,
+  output logic [11:0]  hazard_word,
   output logic [5:0]   busy_hit,
   output logic [47:0]  busy_row,
   output logic         set_free_valid,
@@ -390,7 +390,7 @@ module heron_slice_exec
   // ---------------------------------------------------------------- S7 result and old word
   logic        s7_port;
   logic [11:0] s7_tag;
-  logic [33:0] s7_line;
+  logic [5:0]  s7_set;
   logic [2:0]  s7_word;
   logic [1:0]  s7_way;
   logic [1:0]  s7_bypass_row;
@@ -403,7 +403,7 @@ module heron_slice_exec
     if (!rst_n) begin
       s7_port       <= 1'b0;
       s7_tag        <= '0;
-      s7_line       <= '0;
+      s7_set        <= '0;
       s7_word       <= '0;
       s7_way        <= '0;
       s7_bypass_row <= '0;
@@ -416,7 +416,7 @@ module heron_slice_exec
     end else begin
       s7_port       <= s6_port;
       s7_tag        <= s6_tag;
-      s7_line       <= s6_line;
+      s7_set        <= s6_line[7:2];
       s7_word       <= s6_word;
       s7_way        <= s6_way;
       s7_bypass_row <= s6_bypass_row;
@@ -477,7 +477,7 @@ module heron_slice_exec
       s8_write <= 1'b0;
       s8_row   <= '0;
     end else begin
-      s8_set   <= s7_line[7:2];
+      s8_set   <= s7_set;
       s8_word  <= s7_word;
       s8_way   <= s7_way;
       s8_new   <= s7_new;
@@ -504,17 +504,20 @@ module heron_slice_exec
 
   // ---------------------------------------------------------------- stage view
   assign hazard_hit  = {s7_valid & s7_hit, s6_valid & s6_hit, s5_valid & s5_hit, s4_valid & s4_hit, s3_valid & s3_hit};
-  assign hazard_line = {s7_line, s6_line, s5_line, s4_line, s3_line};
-  assign hazard_word = {s7_word, s6_word, s5_word, s4_word, s3_word};
+  assign hazard_line = {s6_line, s5_line, s4_line, s3_line};
+  assign hazard_word = {s6_word, s5_word, s4_word, s3_word};
   assign busy_hit    = {s8_valid & s8_hit, hazard_hit};
-  assign busy_row    = {s8_way, s8_set, s7_way, s7_line[7:2], s6_way, s6_line[7:2],
+  assign busy_row    = {s8_way, s8_set, s7_way, s7_set, s6_way, s6_line[7:2],
                         s5_way, s5_line[7:2], s4_way, s4_line[7:2], s3_way, s3_line[7:2]};
 
   // The last op of a set leaving S8 frees its way for victim choice.
-  logic [4:0] same_set;
+  logic [29:0] stage_set;
+  logic [4:0]  same_set;
+
+  assign stage_set = {s7_set, s6_line[7:2], s5_line[7:2], s4_line[7:2], s3_line[7:2]};
 
   for (genvar stage = 0; stage < 5; stage++) begin : g_same_set
-    assign same_set[stage] = hazard_hit[stage] & (hazard_line[34*stage+2 +: 6] == s8_set);
+    assign same_set[stage] = hazard_hit[stage] & (stage_set[6*stage +: 6] == s8_set);
   end
 
   assign set_free_valid = s8_valid & s8_hit & ~|same_set;

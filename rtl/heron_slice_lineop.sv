@@ -135,10 +135,14 @@ module heron_slice_lineop
         table_line[entry]  <= '0;
         table_way[entry]   <= '0;
       end else begin
+        // A free entry takes the line in S2 at every edge and becomes valid
+        // only with the miss, so its address does not wait for the decision.
+        if (table_alloc[entry]) begin
+          table_line[entry] <= miss_line;
+          table_way[entry]  <= miss_way;
+        end
         if (miss_go && table_alloc[entry]) begin
           table_valid[entry] <= 1'b1;
-          table_line[entry]  <= miss_line;
-          table_way[entry]   <= miss_way;
         end
         if (grant_fill && fill_match[entry]) begin
           table_valid[entry] <= 1'b0;

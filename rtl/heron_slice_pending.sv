@@ -19,13 +19,12 @@ module heron_slice_pending #(
   input  logic [181:0]                     s2_request,
   output logic [$clog2(PENDING_DEPTH)-1:0] alloc_index,
   output logic [PENDING_DEPTH-1:0]         entry_valid,
+  input  logic                             leave_valid,
   input  logic                             queue_valid,
   input  logic                             queue_new,
   input  logic [$clog2(PENDING_DEPTH)-1:0] queue_index,
   input  logic [2:0]                       queue_reason,
   input  logic [PENDING_DEPTH-1:0]         queue_same,
-  input  logic                             free_valid,
-  input  logic [$clog2(PENDING_DEPTH)-1:0] free_index,
 
   // replay into S1
   input  logic                             take,
@@ -149,8 +148,7 @@ module heron_slice_pending #(
     logic        set_hit;
     logic        older_waiting;
     logic        write_new;
-    logic        write_again;
-    logic        release_entry;
+    logic        leave_entry;
     logic        request_clk;
 
     assign line          = request[i][176:143];
@@ -164,8 +162,7 @@ module heron_slice_pending #(
                          | ((reason[i] == REASON_OLDER) & ~older_waiting);
 
     assign write_new     = queue_valid & queue_new & (alloc_index == INDEX_W'(i));
-    assign write_again   = queue_valid & ~queue_new & (queue_index == INDEX_W'(i));
-    assign release_entry = free_valid & (free_index == INDEX_W'(i));
+    assign leave_entry   = leave_valid & (queue_new ? (alloc_index == INDEX_W'(i)) : (queue_index == INDEX_W'(i)));
 
     assign s1_match[i]   = (line == s1_line);
 
@@ -200,20 +197,16 @@ module heron_slice_pending #(
         filled[i]     <= 1'b0;
         filled_way[i] <= '0;
         reason[i]     <= '0;
-      end else if (write_new || write_again) begin
-        valid[i]      <= 1'b1;
-        ready[i]      <= queue_wake;
+      end else if (leave_entry) begin
+        // The entry of the op leaving S2 is written whether the op queues or
+        // launches, so only the valid and flag bits wait for that decision.
+        valid[i]      <= queue_valid;
+        ready[i]      <= queue_valid & queue_wake;
         flight[i]     <= 1'b0;
-        error[i]      <= queue_line_hit & event_error;
-        filled[i]     <= queue_line_hit & event_fill;
+        error[i]      <= queue_valid & queue_line_hit & event_error;
+        filled[i]     <= queue_valid & queue_line_hit & event_fill;
         filled_way[i] <= event_way;
         reason[i]     <= queue_reason;
-      end else if (release_entry) begin
-        valid[i]      <= 1'b0;
-        ready[i]      <= 1'b0;
-        flight[i]     <= 1'b0;
-        error[i]      <= 1'b0;
-        filled[i]     <= 1'b0;
       end else if (take && selected[i]) begin
         ready[i]      <= 1'b0;
         flight[i]     <= 1'b1;

@@ -41,6 +41,8 @@ module heron_slice_tags
 );
 
   // ---------------------------------------------------------------- tag write register
+  // The address and data are taken at every edge and used only while
+  // write_pending is set, so they do not wait for the victim decision.
   logic [1:0]  pending_way;
   logic [5:0]  pending_set;
   logic [27:0] pending_data;
@@ -53,11 +55,9 @@ module heron_slice_tags
       pending_data  <= '0;
     end else begin
       write_pending <= write_load;
-      if (write_load) begin
-        pending_way  <= write_way;
-        pending_set  <= write_set;
-        pending_data <= write_data;
-      end
+      pending_way   <= write_way;
+      pending_set   <= write_set;
+      pending_data  <= write_data;
     end
   end
 
@@ -130,7 +130,19 @@ module heron_slice_tags
       end
     end
 
-    assign s2_match[way]           = (s2_entry[25:0] == s2_tag) & (s2_entry[27:26] != TAG_INVALID);
+    // Each source is compared on its own and the match bit is selected,
+    // which keeps the source mux off the path from the SRAM output.
+    logic read_match;
+    logic held_match;
+    logic pending_match;
+    logic s2_tag_match;
+
+    assign read_match    = (read_data[way][25:0] == s2_tag);
+    assign held_match    = (held[way][25:0] == s2_tag);
+    assign pending_match = (pending_data[25:0] == s2_tag);
+    assign s2_tag_match  = s2_forward ? pending_match : (s2_first ? read_match : held_match);
+
+    assign s2_match[way]           = s2_tag_match & (s2_entry[27:26] != TAG_INVALID);
     assign s2_state[2*way +: 2]    = s2_entry[27:26];
     assign s2_tags[26*way +: 26]   = s2_entry[25:0];
 
