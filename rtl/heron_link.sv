@@ -73,6 +73,7 @@ module heron_link (
   // H2D registers
   output logic         snoop_valid,
   input  logic         snoop_taken,
+  input  logic         snoop_busy_next,
   output logic [2:0]   snoop_opcode,
   output logic [39:6]  snoop_addr,
   output logic [11:0]  snoop_uqid,
@@ -140,27 +141,50 @@ module heron_link (
   assign d2h_req_nt     = 1'b0;
 
   // ================================================================ H2D
-  // Snoops can wait, so their channel has a skid register. Responses and
-  // data always move on in the next cycle, so their ready is the port state.
-  logic snoop_ready;
-
-  heron_skid #(
-    .WIDTH (3 + 34 + 12)
-  ) u_h2d_req (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (h2d_req_valid & port_open),
-    .in_ready  (snoop_ready),
-    .in_data   ({h2d_req_opcode, h2d_req_addr, h2d_req_uqid}),
-    .out_valid (snoop_valid),
-    .out_ready (snoop_taken),
-    .out_data  ({snoop_opcode, snoop_addr, snoop_uqid})
-  );
-
-  assign h2d_req_ready  = snoop_ready & port_open;
+  // Responses and data always move on in the next cycle, so their ready is
+  // the port state.
   assign h2d_rsp_ready  = port_open;
   assign h2d_data_ready = port_open;
+
+  // ---------------------------------------------------------------- snoop register
+  // A snoop is taken only when this register and the snoop stage are both
+  // empty. Its lookup then runs in the cycle after it is taken, before any
+  // GO that the host sent later can reach the tracker.
+  logic snoop_open_q;
+  logic snoop_load;
+  logic snoop_gclk;
+
+  assign h2d_req_ready = snoop_open_q & port_open;
+  assign snoop_load    = h2d_req_valid & h2d_req_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snoop_open_q <= 1'b0;
+      snoop_valid  <= 1'b0;
+    end else begin
+      snoop_open_q <= ~snoop_load & ~(snoop_valid & ~snoop_taken) & ~snoop_busy_next;
+      snoop_valid  <= snoop_load | (snoop_valid & ~snoop_taken);
+    end
+  end
+
+  heron_clock_gate u_snoop_gate (
+    .clk         (clk),
+    .enable      (snoop_load | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (snoop_gclk)
+  );
+
+  always_ff @(posedge snoop_gclk) begin
+    if (!rst_n) begin
+      snoop_opcode <= '0;
+      snoop_addr   <= '0;
+      snoop_uqid   <= '0;
+    end else begin
+      snoop_opcode <= h2d_req_opcode;
+      snoop_addr   <= h2d_req_addr;
+      snoop_uqid   <= h2d_req_uqid;
+    end
+  end
 
   // ---------------------------------------------------------------- response and data registers
   logic grant_load;

@@ -99,7 +99,7 @@ module heron_pxc
   output logic [31:0]             csr_rdata
 );
 
-  localparam int PENDING_DEPTH = 8;
+  localparam int PENDING_DEPTH = 6;
 
   // ================================================================ resets
   // rst_n reaches only the synchronizer. Its output gates the port handshakes
@@ -342,6 +342,7 @@ module heron_pxc
   logic         d2h_data_push_bogus;
   logic         snoop_valid;
   logic         snoop_taken;
+  logic         snoop_busy_next;
   logic [2:0]   snoop_opcode;
   logic [39:6]  snoop_addr;
   logic [11:0]  snoop_uqid;
@@ -409,6 +410,7 @@ module heron_pxc
     .data_bogus      (d2h_data_push_bogus),
     .snoop_valid     (snoop_valid),
     .snoop_taken     (snoop_taken),
+    .snoop_busy_next (snoop_busy_next),
     .snoop_opcode    (snoop_opcode),
     .snoop_addr      (snoop_addr),
     .snoop_uqid      (snoop_uqid),
@@ -496,6 +498,9 @@ module heron_pxc
   logic                 row_alloc_snooped;
   logic                 row_alloc_snoop_match;
   logic [3:0]           alloc_block;
+  logic [39:6]          check_addr;
+  logic                 check_served;
+  logic                 check_row_open;
   logic [1:0]           release_valid;
   logic [1:0][3:0]      release_entry;
   logic                 fill_write;
@@ -528,6 +533,9 @@ module heron_pxc
     .miss_snoop_match      (queue_snoop_match),
     .miss_pop              (queue_pop),
     .alloc_block           (alloc_block),
+    .check_addr            (check_addr),
+    .check_served          (check_served),
+    .check_row_open        (check_row_open),
     .row_free_any          (row_free_any),
     .row_free_index        (row_free_index),
     .row_alloc             (row_alloc),
@@ -690,6 +698,10 @@ module heron_pxc
     .request_opcode       (snoop_opcode),
     .request_addr         (snoop_addr),
     .request_uqid         (snoop_uqid),
+    .busy_next            (snoop_busy_next),
+    .check_addr           (check_addr),
+    .check_served         (check_served),
+    .check_row_open       (check_row_open),
     .entry_valid          (entry_valid),
     .entry_go             (entry_go),
     .entry_slice          (entry_slice),

@@ -16,6 +16,12 @@ module heron_snoop
   input  logic [2:0]            request_opcode,
   input  logic [39:6]           request_addr,
   input  logic [11:0]           request_uqid,
+  output logic                  busy_next,
+
+  // open DirtyEvict row check of a miss
+  input  logic [39:6]           check_addr,
+  output logic                  check_served,
+  output logic                  check_row_open,
 
   // tracker and writeback rows
   input  logic [15:0]           entry_valid,
@@ -59,39 +65,53 @@ module heron_snoop
 
   // ---------------------------------------------------------------- lookup
   // The compare of the registered snoop address against 56 lines takes the
-  // whole cycle, so its result is registered with the snoop.
+  // whole cycle, so its result is registered with the snoop. A snoop held
+  // for a fill repeats the lookup with its own address every other cycle
+  // and decides on the newest, so a line pulled meanwhile is seen. Cycles
+  // without a snoop lookup serve the miss check of the tracker.
   logic [1:0]  request_slice;
+  logic [33:0] lookup_addr;
   logic [15:0] entry_match;
   logic [39:0] row_match;
+  logic        relook_q;
+  logic [33:0] held_addr_q;
 
   assign request_slice = request_addr[7:6] ^ request_addr[15:14] ^ request_addr[23:22]
                        ^ request_addr[31:30] ^ request_addr[39:38];
 
+  assign check_served = ~relook_q & ~request_valid;
+  assign lookup_addr  = relook_q ? held_addr_q : (request_valid ? request_addr : check_addr);
+
   for (genvar e = 0; e < 16; e++) begin : g_entry_match
-    assign entry_match[e] = entry_valid[e] & (entry_addr[e] == request_addr);
+    assign entry_match[e] = entry_valid[e] & (entry_addr[e] == lookup_addr);
   end
 
   for (genvar i = 0; i < 40; i++) begin : g_row_match
-    assign row_match[i] = row_valid[i] & (row_addr[i] == request_addr);
+    assign row_match[i] = row_valid[i] & (row_addr[i] == lookup_addr);
   end
+
+  assign check_row_open = row_match != 40'b0;
 
   // ---------------------------------------------------------------- dispatch stage
   logic        held_valid_q;
   logic        held_known_q;
-  logic [33:0] held_addr_q;
   logic [11:0] held_uqid_q;
   logic [1:0]  held_slice_q;
   logic [15:0] held_entry_q;
+  logic [15:0] held_go_q;
   logic [39:0] held_row_q;
   logic        held_gclk;
+  logic        match_gclk;
   logic        held_load;
   logic        held_accept;
   logic        held_done;
+  logic        held_wait;
 
   logic [15:0] entry_live;
   logic [39:0] row_live;
   logic        entry_hit;
   logic        entry_granted;
+  logic        entry_no_go;
   logic        row_hit_pulled;
   logic        answer_now;
   logic        to_slice;
@@ -108,27 +128,41 @@ module heron_snoop
     assign row_live[i] = held_row_q[i] & row_valid[i] & (row_slice[i] == held_slice_q);
   end
 
+  // GO state is taken at the lookup, so that a GO which the host sent after
+  // the snoop does not change the answer while the snoop waits for a row.
+  // An entry without GO then is answered RspIHitI even if it has since
+  // been granted.
   assign entry_hit      = |entry_live;
-  assign entry_granted  = |(entry_live & entry_go);
+  assign entry_granted  = |(entry_live & held_go_q);
+  assign entry_no_go    = |(held_entry_q & ~held_go_q);
   assign row_hit_pulled = |(row_live & row_pulled);
 
+  // A snoop decides only on a lookup made after its hold ended.
+  assign held_wait  = held_valid_q & held_known_q & entry_granted;
   assign drop       = held_valid_q & ~held_known_q;
-  assign answer_now = held_valid_q & held_known_q & ~entry_granted & (entry_hit | row_hit_pulled) & snoop_free_any;
-  assign to_slice   = held_valid_q & held_known_q & ~entry_hit & ~row_hit_pulled & snoop_free_any
-                    & ~active_q[held_slice_q];
+  assign answer_now = held_valid_q & held_known_q & ~relook_q & ~entry_granted & (entry_no_go | row_hit_pulled)
+                    & snoop_free_any;
+  assign to_slice   = held_valid_q & held_known_q & ~relook_q & ~entry_hit & ~entry_no_go & ~row_hit_pulled
+                    & snoop_free_any & ~active_q[held_slice_q];
   assign held_done  = drop | answer_now | to_slice;
 
   assign held_accept   = ~held_valid_q | held_done;
   assign held_load     = request_valid & held_accept;
   assign request_taken = held_load;
+  assign busy_next     = held_accept ? request_valid : held_valid_q;
 
   assign protocol_error = drop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_valid_q <= 1'b0;
-    end else if (held_accept) begin
-      held_valid_q <= request_valid;
+      relook_q     <= 1'b0;
+    end else begin
+      if (held_accept) begin
+        held_valid_q <= request_valid;
+      end
+
+      relook_q <= held_wait & ~relook_q;
     end
   end
 
@@ -145,15 +179,31 @@ module heron_snoop
       held_addr_q  <= '0;
       held_uqid_q  <= '0;
       held_slice_q <= '0;
-      held_entry_q <= '0;
-      held_row_q   <= '0;
     end else begin
       held_known_q <= (request_opcode == H2D_SNPDATA) | (request_opcode == H2D_SNPINV)
                     | (request_opcode == H2D_SNPCUR);
       held_addr_q  <= request_addr;
       held_uqid_q  <= request_uqid;
       held_slice_q <= request_slice;
+    end
+  end
+
+  // lookup result, reloaded on every repeat
+  heron_clock_gate u_match_gate (
+    .clk         (clk),
+    .enable      (held_load | relook_q | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (match_gclk)
+  );
+
+  always_ff @(posedge match_gclk) begin
+    if (!rst_n) begin
+      held_entry_q <= '0;
+      held_go_q    <= '0;
+      held_row_q   <= '0;
+    end else begin
       held_entry_q <= entry_match;
+      held_go_q    <= entry_go;
       held_row_q   <= row_match;
     end
   end

@@ -21,6 +21,11 @@ module heron_tracker
   output logic [3:0]            miss_pop,
   input  logic [3:0]            alloc_block,
 
+  // open DirtyEvict row check, run on the snoop lookup
+  output logic [39:6]           check_addr,
+  input  logic                  check_served,
+  input  logic                  check_row_open,
+
   // writeback row allocation
   input  logic                  row_free_any,
   input  logic [5:0]            row_free_index,
@@ -118,10 +123,6 @@ module heron_tracker
   // one a cycle.
   logic                  entry_free_any;
   logic [3:0]            entry_free_index;
-  logic [3:0]            alloc_candidate;
-  logic [1:0]            alloc_last_q;
-  logic [1:0]            alloc_slice;
-  logic                  alloc;
   logic                  evict_pending_q;
   logic [33:0]           evict_addr_q;
   logic [5:0]            evict_row_q;
@@ -138,20 +139,64 @@ module heron_tracker
     end
   end
 
+  // No RdOwn may leave while a DirtyEvict of its line is open. A queue head
+  // is selected, checked against the 40 rows on the snoop lookup in a cycle
+  // without a snoop, then allocated. A row added during the check cannot
+  // match it, because rows are allocated only here and a line belongs to
+  // one slice.
+  logic [3:0]  select_candidate;
+  logic [1:0]  select_last_q;
+  logic [1:0]  select_slice;
+  logic        select_any;
+  logic        select_load;
+  logic        check_valid_q;
+  logic [1:0]  check_slice_q;
+  logic        checked_q;
+  logic        check_request;
+  logic        row_open_q;
+  logic        check_gclk;
+  logic        check_pass;
+  logic        check_drop;
+  logic        check_free;
+  logic        alloc_valid_q;
+  logic [1:0]  alloc_slice_q;
+  logic [1:0]  alloc_slice;
+  logic        alloc_ready;
+  logic        alloc;
+  logic        alloc_drop;
+  logic        alloc_free;
+
+  // select
   for (genvar s = 0; s < 4; s++) begin : g_candidate
-    assign alloc_candidate[s] = miss_valid[s] & ~alloc_block[s] & (~miss_victim[s] | row_free_any);
+    assign select_candidate[s] = miss_valid[s] & ~alloc_block[s] & (~miss_victim[s] | row_free_any)
+                               & ~(check_valid_q & (check_slice_q == 2'(s)))
+                               & ~(alloc_valid_q & (alloc_slice == 2'(s)));
   end
 
   always_comb begin
-    alloc_slice = alloc_last_q;
+    select_slice = select_last_q;
     for (int step = 4; step >= 1; step--) begin
-      if (alloc_candidate[2'(alloc_last_q + 2'(step))]) begin
-        alloc_slice = 2'(alloc_last_q + 2'(step));
+      if (select_candidate[2'(select_last_q + 2'(step))]) begin
+        select_slice = 2'(select_last_q + 2'(step));
       end
     end
   end
 
-  assign alloc = (alloc_candidate != 4'b0) & entry_free_any & d2h_req_ready & ~evict_pending_q;
+  assign select_any  = select_candidate != 4'b0;
+  assign select_load = check_free & select_any;
+
+  // check
+  assign check_request = check_valid_q & ~checked_q;
+  assign check_pass    = checked_q & ~row_open_q & alloc_free;
+  assign check_drop    = checked_q & row_open_q;
+  assign check_free    = ~check_valid_q | check_pass | check_drop;
+
+  // allocate
+  assign alloc_slice = alloc_slice_q;
+  assign alloc_ready = ~alloc_block[alloc_slice] & (~miss_victim[alloc_slice] | row_free_any);
+  assign alloc       = alloc_valid_q & alloc_ready & entry_free_any & d2h_req_ready & ~evict_pending_q;
+  assign alloc_drop  = alloc_valid_q & ~alloc_ready;
+  assign alloc_free  = ~alloc_valid_q | alloc | alloc_drop;
 
   for (genvar s = 0; s < 4; s++) begin : g_pop
     assign miss_pop[s] = alloc & (alloc_slice == 2'(s));
@@ -168,14 +213,37 @@ module heron_tracker
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      alloc_last_q    <= 2'd3;
+      select_last_q   <= 2'd3;
+      check_valid_q   <= 1'b0;
+      check_slice_q   <= 2'd0;
+      checked_q       <= 1'b0;
+      row_open_q      <= 1'b0;
+      alloc_valid_q   <= 1'b0;
+      alloc_slice_q   <= 2'd0;
       evict_pending_q <= 1'b0;
       evict_addr_q    <= '0;
       evict_row_q     <= '0;
       miss_credit_q   <= 4'b0;
     end else begin
-      if (alloc) begin
-        alloc_last_q <= alloc_slice;
+      if (check_free) begin
+        check_valid_q <= select_any;
+        check_slice_q <= select_slice;
+        checked_q     <= 1'b0;
+      end else if (check_request && check_served) begin
+        checked_q <= 1'b1;
+      end
+
+      if (check_request && check_served) begin
+        row_open_q <= check_row_open;
+      end
+
+      if (select_load) begin
+        select_last_q <= select_slice;
+      end
+
+      if (alloc_free) begin
+        alloc_valid_q <= check_pass;
+        alloc_slice_q <= check_slice_q;
       end
 
       if (row_alloc) begin
@@ -191,6 +259,23 @@ module heron_tracker
   end
 
   assign miss_credit = miss_credit_q;
+
+  // The checked line address is held in a register to keep the queue mux
+  // out of the lookup path.
+  heron_clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (select_load | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (check_gclk)
+  );
+
+  always_ff @(posedge check_gclk) begin
+    if (!rst_n) begin
+      check_addr <= '0;
+    end else begin
+      check_addr <= miss_addr[select_slice];
+    end
+  end
 
   // ---------------------------------------------------------------- D2H request
   assign d2h_req_push   = alloc | (evict_pending_q & d2h_req_ready);
@@ -379,13 +464,13 @@ module heron_tracker
 
     always_ff @(posedge entry_gclk) begin
       if (!rst_n) begin
-        entry_addr_q       <= '0;
-        entry_slice_q       <= '0;
-        entry_way_q <= '0;
+        entry_addr_q  <= '0;
+        entry_slice_q <= '0;
+        entry_way_q   <= '0;
       end else begin
-        entry_addr_q       <= miss_addr[alloc_slice];
-        entry_slice_q       <= alloc_slice;
-        entry_way_q <= miss_way[alloc_slice];
+        entry_addr_q  <= miss_addr[alloc_slice];
+        entry_slice_q <= alloc_slice;
+        entry_way_q   <= miss_way[alloc_slice];
       end
     end
 
