@@ -103,21 +103,21 @@ Every operation works on the aligned 64-bit word at ``addr[39:3]`` and returns
 the word as it was before. The operations are listed in the following table,
 where ``old`` is the stored word and ``new`` the word written.
 
-====  ========  =============================================================
-op    Name      new
-====  ========  =============================================================
-0     FADD      ``old + opa``, modulo 2\ :sup:`64`
-1     AND       ``old & opa``
-2     OR        ``old | opa``
-3     XOR       ``old ^ opa``
-4     SWAP      ``opa``
-5     CAS       ``opb`` if ``old == opa``, else ``old`` (no write)
-6     SMIN      the smaller of ``old`` and ``opa`` as signed numbers
-7     SMAX      the larger of ``old`` and ``opa`` as signed numbers
-8     UMIN      the smaller of ``old`` and ``opa`` as unsigned numbers
-9     UMAX      the larger of ``old`` and ``opa`` as unsigned numbers
-10-15 reserved  nothing is written
-====  ========  =============================================================
+=====  ========  ============================================================
+op     Name      new
+=====  ========  ============================================================
+0      FADD      ``old + opa``, modulo 2\ :sup:`64`
+1      AND       ``old & opa``
+2      OR        ``old | opa``
+3      XOR       ``old ^ opa``
+4      SWAP      ``opa``
+5      CAS       ``opb`` if ``old == opa``, else ``old`` (no write)
+6      SMIN      the smaller of ``old`` and ``opa`` as signed numbers
+7      SMAX      the larger of ``old`` and ``opa`` as signed numbers
+8      UMIN      the smaller of ``old`` and ``opa`` as unsigned numbers
+9      UMAX      the larger of ``old`` and ``opa`` as unsigned numbers
+10-15  reserved  nothing is written
+=====  ========  ============================================================
 
 3.3 Status
 ----------
@@ -174,6 +174,37 @@ The slice of a line is ``addr[7:6]`` exclusive-ORed with ``addr[15:14]``,
 ``addr[23:22]``, ``addr[31:30]`` and ``addr[39:38]``. Within a slice, the set is
 ``addr[13:8]`` and the tag ``addr[39:14]``. A slice has 64 sets of 4 ways.
 
+3.7 Word ECC
+------------
+
+Each stored word carries a check byte of a (72,64) SEC-DED code. Check bit
+``r`` is the exclusive OR of the data bits whose column has bit ``r`` set. The
+columns of the data bits are given in the following table, where the column of
+data bit ``b + k`` stands in row ``b`` under ``+k``. Check bit ``r`` has the
+column with only bit ``r`` set.
+
+==========  ====  ====  ====  ====  ====  ====  ====  ====
+Data bits   +0    +1    +2    +3    +4    +5    +6    +7
+==========  ====  ====  ====  ====  ====  ====  ====  ====
+0-7         0x07  0x0B  0x13  0x23  0x43  0x83  0x0D  0x15
+8-15        0x25  0x45  0x85  0x19  0x29  0x49  0x89  0x31
+16-23       0x51  0x91  0x61  0xA1  0xC1  0x0E  0x16  0x26
+24-31       0x46  0x86  0x1A  0x2A  0x4A  0x8A  0x32  0x52
+32-39       0x92  0x62  0xA2  0xC2  0x1C  0x2C  0x4C  0x8C
+40-47       0x34  0x54  0x94  0x64  0xA4  0xC4  0x38  0x58
+48-55       0x98  0x68  0xA8  0xC8  0x70  0xB0  0xD0  0xE0
+56-63       0x1F  0x3E  0x7C  0xF8  0xF1  0xE3  0xC7  0x8F
+==========  ====  ====  ====  ====  ====  ====  ====  ====
+
+The syndrome of a read is the stored check byte XORed with the check byte
+encoded from the stored data. A syndrome equal to a column is a single-bit
+error in that bit, and every other nonzero syndrome is uncorrectable. An
+``ERR_INJECT`` mask equal to the column of data bit ``i`` therefore makes the
+next read of each word of the filled line correct bit ``i``, so the word is
+returned with that bit inverted, with status OK while ``ecc_correct`` is 1.
+Poisoned data is stored with check bits 0 and 1 inverted, which no column
+matches.
+
 4 CXL.cache channels
 ====================
 
@@ -184,16 +215,16 @@ The six channels are valid/ready, like the engine ports, with the fields in
 the following table. The block drives the D2H channels and the ready of the
 H2D channels.
 
-===========  ===  =====================================================================
-Channel      Dir  Fields besides ``valid`` and ``ready``
-===========  ===  =====================================================================
-D2H request  out  ``opcode[4:0]``, ``addr[39:6]``, ``cqid[11:0]``, ``nt``
-D2H response out  ``opcode[4:0]``, ``uqid[11:0]``
-D2H data     out  ``uqid[11:0]``, ``data[511:0]``, ``poison``, ``bogus``
-H2D request  in   ``opcode[2:0]``, ``addr[39:6]``, ``uqid[11:0]``
-H2D response in   ``opcode[3:0]``, ``rspdata[11:0]``, ``rsppre[1:0]``, ``cqid[11:0]``
-H2D data     in   ``cqid[11:0]``, ``data[511:0]``, ``poison``, ``goerr``
-===========  ===  =====================================================================
+============  ===  =====================================================================
+Channel       Dir  Fields besides ``valid`` and ``ready``
+============  ===  =====================================================================
+D2H request   out  ``opcode[4:0]``, ``addr[39:6]``, ``cqid[11:0]``, ``nt``
+D2H response  out  ``opcode[4:0]``, ``uqid[11:0]``
+D2H data      out  ``uqid[11:0]``, ``data[511:0]``, ``poison``, ``bogus``
+H2D request   in   ``opcode[2:0]``, ``addr[39:6]``, ``uqid[11:0]``
+H2D response  in   ``opcode[3:0]``, ``rspdata[11:0]``, ``rsppre[1:0]``, ``cqid[11:0]``
+H2D data      in   ``cqid[11:0]``, ``data[511:0]``, ``poison``, ``goerr``
+============  ===  =====================================================================
 
 Each data message carries a whole line of 64 bytes, byte ``k`` on
 ``data[8k+7:8k]``. Word ``w`` of the line is ``data[64w+63:64w]``.
@@ -204,20 +235,20 @@ Each data message carries a whole line of 64 bytes, byte ``k`` on
 The block uses the opcodes in the following table and no others. The values
 follow the CXL.cache channel tables.
 
-================  ===========  ======  =============================================
-Channel           Name         Value   Use
-================  ===========  ======  =============================================
-D2H request       RdOwn        0x02    gain ownership of a missed line
-D2H request       DirtyEvict   0x0A    give up a Modified victim
-D2H response      RspIHitI     0x04    snoop found no owned line
-D2H response      RspIFwdM     0x0F    snoop took the Modified line, data follows
-H2D request       SnpData      1       snoop, handled as SnpInv
-H2D request       SnpInv       2       snoop
-H2D request       SnpCur       3       snoop, handled as SnpInv
-H2D response      GO           0x4     grant for a RdOwn, state in ``rspdata[3:0]``
-H2D response      GO_WritePull 0x5     pull for a DirtyEvict, UQID in ``rspdata``
-H2D response      GO_WritePull_Drop 0x8 DirtyEvict dropped, no data is sent
-================  ===========  ======  =============================================
+============  =================  =====  ============================================
+Channel       Name               Value  Use
+============  =================  =====  ============================================
+D2H request   RdOwn              0x02   gain ownership of a missed line
+D2H request   DirtyEvict         0x0A   give up a Modified victim
+D2H response  RspIHitI           0x04   snoop found no owned line
+D2H response  RspIFwdM           0x0F   snoop took the Modified line, data follows
+H2D request   SnpData            1      snoop, handled as SnpInv
+H2D request   SnpInv             2      snoop
+H2D request   SnpCur             3      snoop, handled as SnpInv
+H2D response  GO                 0x4    grant for a RdOwn, state in ``rspdata[3:0]``
+H2D response  GO_WritePull       0x5    pull for a DirtyEvict, UQID in ``rspdata``
+H2D response  GO_WritePull_Drop  0x8    DirtyEvict dropped, no data is sent
+============  =================  =====  ============================================
 
 A GO carries the granted state in ``rspdata[3:0]``: Modified (0x6) and
 Exclusive (0x2) grant ownership, Invalid (0x3) and Error (0x4) refuse it.
