@@ -369,6 +369,53 @@ module heron_slice_lineop
     end
   end
 
+  // ---------------------------------------------------------------- queued victim rows
+  // The top may send the fill of a way while the pull or drop of its victim
+  // still waits in the queue. The fill is held until that entry completes,
+  // because the invalidating tag write of the victim would clear the new line.
+  logic [MISS_ENTRIES-1:0] queued_valid;
+  logic [7:0]              queued_row [MISS_ENTRIES];
+  logic [MISS_ENTRIES-1:0] queued_done;
+  logic [MISS_ENTRIES-1:0] queued_clear;
+  logic [MISS_ENTRIES-1:0] queued_free;
+  logic [MISS_ENTRIES-1:0] queued_alloc;
+  logic [MISS_ENTRIES-1:0] queued_fill;
+  logic                    fill_wait;
+
+  for (genvar entry = 0; entry < MISS_ENTRIES; entry++) begin : g_queued
+    assign queued_done[entry] = queued_valid[entry] & (queued_row[entry] == {own_head_way, own_head_line[7:2]});
+    assign queued_fill[entry] = queued_valid[entry] & (queued_row[entry] == {fill_way_q, fill_line[7:2]});
+  end
+
+  // one entry each, lowest first
+  assign queued_clear = {MISS_ENTRIES{busy_own}} & queued_done & (~queued_done + 1'b1);
+  assign queued_free  = ~queued_valid | queued_clear;
+  assign queued_alloc = queued_free & (~queued_free + 1'b1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queued_valid <= '0;
+      for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+        queued_row[entry] <= '0;
+      end
+      fill_wait <= 1'b0;
+    end else begin
+      for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+        if (queued_clear[entry]) begin
+          queued_valid[entry] <= 1'b0;
+        end
+        if (own_valid && queued_alloc[entry]) begin
+          queued_valid[entry] <= 1'b1;
+          queued_row[entry]   <= {own_way, own_addr[7:2]};
+        end
+      end
+
+      // Registered so that the wide slot write enable gains no compare. The
+      // pull or drop always arrives before its fill, so no push is missed.
+      fill_wait <= |(queued_fill & ~queued_clear);
+    end
+  end
+
   // ---------------------------------------------------------------- slot arbiter
   // Fill first, then pull or drop, then snoop. Each takes an edge at which
   // all nine data SRAMs are free, and the cycle after it is left empty for
@@ -381,7 +428,7 @@ module heron_slice_lineop
   logic grant_snoop;
   logic slot_busy;
 
-  assign fill_request  = fill_pending;
+  assign fill_request  = fill_pending & ~fill_wait;
   assign own_request   = ~own_empty & ((own_head_kind == OWN_DROP) | ~wb_valid);
   assign snoop_request = (snoop_phase == SNOOP_SLOT) & (~snoop_hit | ~wb_valid);
 
@@ -417,7 +464,9 @@ module heron_slice_lineop
     end
   end
 
-  assign stop    = fill_request | own_request | snoop_request | slot_busy;
+  // A fill held behind its victim still stops launches, which keeps the
+  // victim compare off the S2 decision.
+  assign stop    = fill_pending | own_request | snoop_request | slot_busy;
   assign own_pop = busy_own;
 
   assign snoop_ways = (snoop_hit && snoop_line[7:2] == s2_line[7:2]) ? 4'd1 << snoop_way : 4'd0;
@@ -538,6 +587,8 @@ module heron_slice_lineop
         else $error("line read while the wb register is full");
       assert (!(own_valid && own_kind != OWN_PULL && own_kind != OWN_DROP))
         else $error("unknown pull or drop kind");
+      assert (!(grant_fill && |queued_fill))
+        else $error("fill written before the pull or drop of its way");
     end
   end
 
