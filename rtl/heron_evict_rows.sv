@@ -31,6 +31,7 @@ module heron_evict_rows
 
   // snoop dispatch
   input  logic [39:0]           row_snoop_set,
+  input  logic [39:0]           row_snoop_hold,
   input  logic [3:0]            slice_done,
   input  logic [3:0]            slice_done_hit,
   output logic                  snoop_free_any,
@@ -481,7 +482,7 @@ module heron_evict_rows
           own_pending_next = 1'b1;
           own_drop_next    = 1'b1;
           bogus_next       = 1'b1;
-        end else if (snoop_wait_next) begin
+        end else if (snoop_wait_next || row_snoop_hold[i]) begin
           defer_next = 1'b1;
         end else begin
           own_pending_next = 1'b1;

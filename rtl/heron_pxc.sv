@@ -593,6 +593,7 @@ module heron_pxc
 
   // ================================================================ writeback rows
   logic [39:0]          row_snoop_set;
+  logic [39:0]          row_snoop_hold;
   logic                 snoop_free_any;
   logic [2:0]           snoop_free_index;
   logic                 snoop_alloc;
@@ -636,6 +637,7 @@ module heron_pxc
     .h2d_rsp_cqid          (grant_cqid),
     .protocol_error        (rows_protocol_error),
     .row_snoop_set         (row_snoop_set),
+    .row_snoop_hold        (row_snoop_hold),
     .slice_done            (snoop_slice_done),
     .slice_done_hit        (snoop_slice_done_hit),
     .snoop_free_any        (snoop_free_any),
@@ -711,6 +713,7 @@ module heron_pxc
     .row_slice            (row_slice),
     .row_addr             (row_addr),
     .row_snoop_set        (row_snoop_set),
+    .row_snoop_hold       (row_snoop_hold),
     .alloc_block          (alloc_block),
     .snoop_free_any       (snoop_free_any),
     .snoop_free_index     (snoop_free_index),

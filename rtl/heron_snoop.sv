@@ -33,6 +33,7 @@ module heron_snoop
   input  logic [39:0][1:0]      row_slice,
   input  logic [39:0][39:6]     row_addr,
   output logic [39:0]           row_snoop_set,
+  output logic [39:0]           row_snoop_hold,
   output logic [3:0]            alloc_block,
 
   // snoop rows
@@ -100,6 +101,7 @@ module heron_snoop
   logic [15:0] held_entry_q;
   logic [15:0] held_go_q;
   logic [39:0] held_row_q;
+  logic [39:0] held_pulled_q;
   logic        held_gclk;
   logic        match_gclk;
   logic        held_load;
@@ -135,7 +137,7 @@ module heron_snoop
   assign entry_hit      = |entry_live;
   assign entry_granted  = |(entry_live & held_go_q);
   assign entry_no_go    = |(held_entry_q & ~held_go_q);
-  assign row_hit_pulled = |(row_live & row_pulled);
+  assign row_hit_pulled = |(row_live & held_pulled_q);
 
   // A snoop decides only on a lookup made after its hold ended.
   assign held_wait  = held_valid_q & held_known_q & entry_granted;
@@ -200,11 +202,13 @@ module heron_snoop
     if (!rst_n) begin
       held_entry_q <= '0;
       held_go_q    <= '0;
-      held_row_q   <= '0;
+      held_row_q    <= '0;
+      held_pulled_q <= '0;
     end else begin
-      held_entry_q <= entry_match;
-      held_go_q    <= entry_go;
-      held_row_q   <= row_match;
+      held_entry_q  <= entry_match;
+      held_go_q     <= entry_go;
+      held_row_q    <= row_match;
+      held_pulled_q <= row_match & row_pulled;
     end
   end
 
@@ -219,7 +223,13 @@ module heron_snoop
   assign snoop_alloc_index    = snoop_free_index;
   assign snoop_alloc_uqid     = held_uqid_q;
   assign snoop_alloc_to_slice = to_slice;
-  assign row_snoop_set        = to_slice ? (row_live & ~row_pulled) : 40'd0;
+  assign row_snoop_set        = to_slice ? (row_live & ~held_pulled_q) : 40'd0;
+
+  // A snoop that found a row not yet pulled is bound for the slice. A pull
+  // of that row arriving before the snoop is dispatched waits for the
+  // snoop's answer, so the answer follows the state at the lookup.
+  assign row_snoop_hold = (held_valid_q & held_known_q & ~entry_hit & ~entry_no_go)
+                        ? (held_row_q & ~held_pulled_q) : 40'd0;
 
   // ---------------------------------------------------------------- snoop bus
   logic [3:0] snp_valid_q;
