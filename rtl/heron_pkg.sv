@@ -18,6 +18,9 @@ package heron_pkg;
   localparam int LINE_BITS   = 512;
   localparam int LINE_CHECKS = 64;
 
+  // pending-queue depth of a slice, 6 to 10 allowed
+  localparam int SLICE_PENDING_DEPTH = 6;
+
   // ---------------------------------------------------------------- engine opcodes
   localparam logic [3:0] OP_FADD = 4'd0;
   localparam logic [3:0] OP_AND  = 4'd1;

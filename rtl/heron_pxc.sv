@@ -99,7 +99,9 @@ module heron_pxc
   output logic [31:0]             csr_rdata
 );
 
-  localparam int PENDING_DEPTH = 6;
+  // The slices are a hardened block, placed without parameter overrides,
+  // so the crossbar's credits come from the same package value.
+  localparam int PENDING_DEPTH = SLICE_PENDING_DEPTH;
 
   // ================================================================ resets
   // rst_n reaches only the synchronizer. Its output gates the port handshakes
@@ -878,9 +880,7 @@ module heron_pxc
 
   // ================================================================ slices
 
-  heron_slice #(
-    .PENDING_DEPTH (PENDING_DEPTH)
-  ) u_slice0 (
+  heron_slice u_slice0 (
     .clk              (clk),
     .rst_n            (slice_rst_n_q),
     .scan_en          (scan_en),
@@ -945,9 +945,7 @@ module heron_pxc
     .stat_ecc_uncorr  (stat_ecc_uncorr[0])
   );
 
-  heron_slice #(
-    .PENDING_DEPTH (PENDING_DEPTH)
-  ) u_slice1 (
+  heron_slice u_slice1 (
     .clk              (clk),
     .rst_n            (slice_rst_n_q),
     .scan_en          (scan_en),
@@ -1012,9 +1010,7 @@ module heron_pxc
     .stat_ecc_uncorr  (stat_ecc_uncorr[1])
   );
 
-  heron_slice #(
-    .PENDING_DEPTH (PENDING_DEPTH)
-  ) u_slice2 (
+  heron_slice u_slice2 (
     .clk              (clk),
     .rst_n            (slice_rst_n_q),
     .scan_en          (scan_en),
@@ -1079,9 +1075,7 @@ module heron_pxc
     .stat_ecc_uncorr  (stat_ecc_uncorr[2])
   );
 
-  heron_slice #(
-    .PENDING_DEPTH (PENDING_DEPTH)
-  ) u_slice3 (
+  heron_slice u_slice3 (
     .clk              (clk),
     .rst_n            (slice_rst_n_q),
     .scan_en          (scan_en),

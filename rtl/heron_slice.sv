@@ -6,7 +6,7 @@
 module heron_slice
   import heron_pkg::*;
 #(
-  parameter int PENDING_DEPTH = 6,
+  parameter int PENDING_DEPTH = SLICE_PENDING_DEPTH,
   parameter int SCAN_CHAINS   = 14
 ) (
   input  logic                    clk,
