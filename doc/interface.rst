@@ -46,9 +46,9 @@ While ``rst_n`` is low, and from its rising edge until the tag sweep has
 ended, every valid and ready output of the engine and CXL.cache ports is low.
 These outputs fall with ``rst_n`` without waiting for a clock edge. The tag
 sweep writes every tag row to invalid and takes 64 cycles after the reset
-synchronizer releases, which is two ``clk`` edges after ``rst_n`` rises. The
-first request can be accepted at most 80 ``clk`` cycles after ``rst_n`` rises,
-and ``STATUS.init_done`` reads 1 from then on.
+synchronizer releases, which is two ``clk`` edges after ``rst_n`` rises.
+``eng0_req_ready`` and ``eng1_req_ready`` rise exactly 69 ``clk`` cycles after
+``rst_n`` rises, and ``STATUS.init_done`` reads 1 from then on.
 
 A core reset does not disturb the register port. A register access in progress
 completes after the reset ends, with the register values of section 6 at
@@ -202,8 +202,9 @@ error in that bit, and every other nonzero syndrome is uncorrectable. An
 ``ERR_INJECT`` mask equal to the column of data bit ``i`` therefore makes the
 next read of each word of the filled line correct bit ``i``, so the word is
 returned with that bit inverted, with status OK while ``ecc_correct`` is 1.
-Poisoned data is stored with check bits 0 and 1 inverted, which no column
-matches.
+A line sent on D2H data has every word with a single-bit error corrected in
+the same way, whatever the value of ``ecc_correct``. Poisoned data is stored
+with check bits 0 and 1 inverted, which no column matches.
 
 4 CXL.cache channels
 ====================
@@ -273,10 +274,11 @@ D2H data for a DirtyEvict carries the UQID that its GO_WritePull gave in
 4.4 Miss
 --------
 
-A request that misses is held, and the block sends RdOwn for its line. When
-the chosen way holds a valid line, the block also sends DirtyEvict for that
-victim, in either order with the RdOwn. At most 16 RdOwn and 40 DirtyEvict are
-outstanding.
+A request that misses is held, and the block sends RdOwn for its line. The
+way is chosen among the invalid ways of the set whenever one is free, so a set
+fills all four ways before any line of it is evicted. When the chosen way
+holds a valid line, the block also sends DirtyEvict for that victim, in either
+order with the RdOwn. At most 16 RdOwn and 40 DirtyEvict are outstanding.
 
 For each RdOwn the host sends exactly one GO and exactly one H2D data message
 with its CQID, in either order. A GO in state Modified or Exclusive with data

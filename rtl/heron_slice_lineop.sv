@@ -102,7 +102,10 @@ module heron_slice_lineop
   output logic         busy
 );
 
-  localparam int MISS_ENTRIES = PENDING_DEPTH / 2;
+  // Each slice may hold a quarter of the tracker's RdOwn, as long as its
+  // pending queue has an entry for each of them.
+  localparam int SHARE        = TRACKER_ENTRIES / 4;
+  localparam int MISS_ENTRIES = (PENDING_DEPTH < SHARE) ? PENDING_DEPTH : SHARE;
 
   // ---------------------------------------------------------------- miss table
   // One entry for each RdOwn in flight, holding the way reserved for its

@@ -169,6 +169,27 @@ package heron_ref_model;
   endfunction
 
   // ==========================================================================
+  // Word ECC columns
+  // ==========================================================================
+
+  localparam logic [7:0] DATA_COLUMNS [64] = '{
+    8'h07, 8'h0B, 8'h13, 8'h23, 8'h43, 8'h83, 8'h0D, 8'h15,
+    8'h25, 8'h45, 8'h85, 8'h19, 8'h29, 8'h49, 8'h89, 8'h31,
+    8'h51, 8'h91, 8'h61, 8'hA1, 8'hC1, 8'h0E, 8'h16, 8'h26,
+    8'h46, 8'h86, 8'h1A, 8'h2A, 8'h4A, 8'h8A, 8'h32, 8'h52,
+    8'h92, 8'h62, 8'hA2, 8'hC2, 8'h1C, 8'h2C, 8'h4C, 8'h8C,
+    8'h34, 8'h54, 8'h94, 8'h64, 8'hA4, 8'hC4, 8'h38, 8'h58,
+    8'h98, 8'h68, 8'hA8, 8'hC8, 8'h70, 8'hB0, 8'hD0, 8'hE0,
+    8'h1F, 8'h3E, 8'h7C, 8'hF8, 8'hF1, 8'hE3, 8'hC7, 8'h8F
+  };
+
+  // Data bit whose column equals the syndrome, or -1
+  function automatic int data_bit_of(logic [7:0] syndrome);
+    foreach (DATA_COLUMNS[i]) if (DATA_COLUMNS[i] == syndrome) return i;
+    return -1;
+  endfunction
+
+  // ==========================================================================
   // Initial memory contents
   // ==========================================================================
 
@@ -248,6 +269,10 @@ package heron_ref_model;
 
     function void set_error(word_error_t error);
       foreach (states[i]) states[i].error = error;
+    endfunction
+
+    function void flip(int data_bit);
+      foreach (states[i]) states[i].value[data_bit] = ~states[i].value[data_bit];
     endfunction
 
     function void set_value(logic [63:0] value, word_error_t error);
@@ -553,15 +578,28 @@ package heron_ref_model;
       return 1;
     endfunction
 
-    // A fill was granted and its data delivered
+    // A fill was granted and its data delivered. A mask equal to a data
+    // column reads as that data bit corrected, in every word of the line.
     function void fill(logic [33:0] line, bit poison);
       word_error_t state;
-      state = WORD_CLEAN;
-      if (poison) state = WORD_DOUBLE;
-      else if (inject_armed && $countones(inject_mask) == 1) state = WORD_SINGLE;
-      else if (inject_armed && $countones(inject_mask) != 0) state = WORD_DOUBLE;
+      int          data_bit;
+      state    = WORD_CLEAN;
+      data_bit = -1;
+      if (poison) begin
+        state = WORD_DOUBLE;
+      end else if (inject_armed && $countones(inject_mask) == 1) begin
+        state = WORD_SINGLE;
+      end else if (inject_armed && data_bit_of(inject_mask) >= 0) begin
+        state    = WORD_SINGLE;
+        data_bit = data_bit_of(inject_mask);
+      end else if (inject_armed && $countones(inject_mask) != 0) begin
+        state = WORD_DOUBLE;
+      end
       inject_armed = 0;
-      for (int w = 0; w < 8; w++) word({line, w[2:0]}).set_error(state);
+      for (int w = 0; w < 8; w++) begin
+        word({line, w[2:0]}).set_error(state);
+        if (data_bit >= 0) word({line, w[2:0]}).flip(data_bit);
+      end
     endfunction
 
     // GO-I, GO-Err or goerr data: every request waiting on the line fails

@@ -171,8 +171,12 @@ module heron_tb;
   // Reset behaviour at the ports
   // ==========================================================================
 
+  localparam int OPEN_EDGES = 69;
+
   longint       release_cycle;
   bit           watch_release;
+  longint       release_edges;
+  longint       open_edges;
 
   function automatic bit ports_quiet();
     return !eng0_req_ready && !eng1_req_ready && !eng0_rsp_valid && !eng1_rsp_valid &&
@@ -202,7 +206,34 @@ module heron_tb;
   always @(posedge rst_n) begin
     release_cycle = cycle;
     watch_release = 1;
+    release_edges = 0;
+    open_edges    = -1;
   end
+
+  // Request ready of both ports, sampled between edges
+  always @(posedge clk) begin
+    if (rst_n) release_edges <= release_edges + 1;
+  end
+
+  always @(negedge clk) begin
+    if (rst_n && open_edges < 0 && eng0_req_ready && eng1_req_ready) open_edges = release_edges;
+  end
+
+  task automatic expect_open(string what);
+    int waited = 0;
+    while (open_edges < 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 200) begin
+        bench_error($sformatf("%s: request ready never rose", what));
+        bench_fail_now();
+      end
+    end
+    if (open_edges != OPEN_EDGES) begin
+      bench_error($sformatf("%s: request ready rose %0d clk cycles after rst_n, expected exactly %0d", what,
+                            open_edges, OPEN_EDGES));
+    end
+  endtask
 
   // Every valid and ready output falls with rst_n, without a clock edge
   always @(negedge rst_n) begin
@@ -344,6 +375,19 @@ module heron_tb;
     end
   endtask
 
+  // Wait until the host has sent both the GO and the data of a line
+  task automatic wait_fill(logic [33:0] line);
+    int waited = 0;
+    while (!host.fill_sent_at.exists(line)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) begin
+        bench_error($sformatf("no fill of line 0x%09h", line));
+        bench_fail_now();
+      end
+    end
+  endtask
+
   // Wait for a DirtyEvict and return its line
   task automatic wait_evict(longint count_before, output logic [33:0] line);
     int waited = 0;
@@ -430,9 +474,7 @@ module heron_tb;
     rst_csr_n = 1;
     rst_n     = 1;
     wait_ready("power-on");
-    if (cycle - release_cycle > 80) begin
-      bench_error($sformatf("first request ready %0d cycles after reset", cycle - release_cycle));
-    end
+    expect_open("power-on");
   endtask
 
   // ==========================================================================
@@ -442,7 +484,7 @@ module heron_tb;
   initial begin
     model       = new();
     cycle_limit = 40000;
-    if (test_name == "workload") cycle_limit = 60000;
+    if (test_name == "workload" || test_name == "errors" || test_name == "registers") cycle_limit = 60000;
     rst_n     = 0;
     rst_csr_n = 0;
     if (test_name == "random") void'($urandom(seed));
@@ -1001,6 +1043,8 @@ module heron_tb;
     logic [33:0] victim;
     longint      evicts;
 
+    four_ways();
+
     fill_set(1, 5, 10);
 
     // Pull before fill
@@ -1095,6 +1139,88 @@ module heron_tb;
     evict_cases();
 
     flush();
+  endtask
+
+  task automatic four_ways();
+    logic [39:0] lines[$];
+    logic [39:0] held;
+    logic [39:0] fresh;
+    logic [33:0] victim;
+    logic [33:0] owned[$];
+    longint      evicts;
+    longint      rdowns;
+
+    // Four lines in one set of every slice, then a hit on each
+    evicts = host.count_evict;
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int tag = 1; tag < 5; tag++) warm_one(addr_of(slice, 60, tag, tag));
+    end
+    if (host.count_evict != evicts) bench_error("four lines of one set sent DirtyEvict");
+    rdowns = host.count_rdown;
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int tag = 1; tag < 5; tag++) push(tag % 2, addr_of(slice, 60, tag, 0), OP_FADD, 64'd2);
+    end
+    wait_idle("four lines hit");
+    if (host.count_rdown != rdowns) bench_error("a hit on one of four lines held in a set sent RdOwn");
+
+    // A run on each of the four lines, cut by a snoop, then refilled
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int tag = 1; tag < 5; tag++) begin
+        for (int delay = 0; delay < 6; delay++) begin
+          for (int n = 0; n < 12; n++) push(n % 2, addr_of(slice, 60, tag, 3 * (n % 2)), OP_FADD, 64'd1);
+          host.snoop(line_at(slice, 60, tag), H2D_SNPINV, delay);
+          wait_idle("run cut by a snoop");
+        end
+      end
+    end
+
+    // Hits on all four lines of a set, and a miss into it at each offset
+    for (int slice = 0; slice < 4; slice++) begin
+      lines.delete();
+      for (int tag = 1; tag < 5; tag++) begin
+        warm_one(addr_of(slice, 61, tag));
+        lines.push_back(addr_of(slice, 61, tag));
+      end
+      for (int offset = 0; offset < 12; offset++) begin
+        evicts = host.count_evict;
+        fresh  = addr_of(slice, 61, 10 + offset);
+        for (int n = 0; n < 24; n++) push(0, lines[n % 4] + 40'(8 * ((n / 4) % 8)), OP_FADD, 64'(n + 1));
+        run_cycles(offset);
+        push(1, fresh, OP_FADD, 64'd1);
+        wait_idle("miss among hits");
+        foreach (lines[i]) if (host.count_evict != evicts && line_of(lines[i]) == host.last_evict_line) lines[i] = fresh;
+      end
+    end
+
+    // Three hits in flight and a miss beside a held fill, at several offsets
+    for (int slice = 0; slice < 4; slice++) begin
+      lines.delete();
+      for (int tag = 1; tag < 5; tag++) begin
+        warm_one(addr_of(slice, 62, tag));
+        lines.push_back(addr_of(slice, 62, tag));
+      end
+      for (int round = 0; round < 15; round++) begin
+        held  = addr_of(slice, 62, 20 + 2 * round);
+        fresh = addr_of(slice, 62, 21 + 2 * round);
+        host.line_hold_go[line_of(held)] = 1;
+        evicts = host.count_evict;
+        push(1, held, OP_FADD, 64'd1);
+        wait_evict(evicts, victim);
+        for (int i = 0; i < lines.size(); i++) if (line_of(lines[i]) == victim) lines.delete(i);
+        for (int k = 0; k < 3; k++) push(0, lines[(round / 5 + k) % 3] + 40'(8 * (round % 8)), OP_FADD, 64'(k + 1));
+        run_cycles(round % 5);
+        push(1, fresh, OP_FADD, 64'd1);
+        run_cycles(40);
+        host.release_line(line_of(held));
+        wait_idle("three hits and a miss beside a held fill");
+        host.owned_lines(owned);
+        lines.delete();
+        foreach (owned[i]) begin
+          if (slice_of({owned[i], 6'd0}) == 2'(slice) && set_of({owned[i], 6'd0}) == 6'd62) lines.push_back({owned[i], 6'd0});
+        end
+        if (lines.size() != 4) bench_error($sformatf("a full set holds %0d lines after misses into it", lines.size()));
+      end
+    end
   endtask
 
   task automatic evict_cases();
@@ -1274,6 +1400,22 @@ module heron_tb;
     host.snoop(line_at(0, 50, 1), H2D_SNPINV);
     host.snoop(line_at(1, 50, 1), H2D_SNPINV);
     wait_idle("error writebacks");
+
+    // A mask equal to a data column: that bit is corrected, on every slice
+    register_write(REG_CNT_CLEAR, 32'd0);
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int i = 0; i < 64; i++) begin
+        line = line_at(slice, 16 + i % 16, 300 + i / 16);
+        register_write(REG_ERR_INJECT, 32'h100 | 32'(DATA_COLUMNS[i]));
+        model.inject_armed = 1;
+        model.inject_mask  = DATA_COLUMNS[i];
+        push(i % 2, addr_of(slice, 16 + i % 16, 300 + i / 16, i % 8), OP_OR, 64'd0);
+        wait_fill(line);
+      end
+    end
+    wait_idle("data columns");
+    register_expect(REG_ECC_CORR, 32'd256);
+    register_expect(REG_ECC_UNCORR, 32'd0);
 
     // GO-I, GO-Err and goerr data with requests waiting
     register_write(REG_CNT_CLEAR, 32'd0);
@@ -1475,6 +1617,7 @@ module heron_tb;
     start_traffic(400, 2);
     run_cycles(150);
     core_reset_during(0, REG_ERR_INJECT, '0, rdata, completed);
+    expect_open("core reset during a register read");
     if (!completed) bench_error("register read cut by the core reset did not complete");
     if (rdata != 32'h0) bench_error($sformatf("register read across the core reset returned 0x%08h, expected the reset value 0", rdata));
 
@@ -1497,6 +1640,7 @@ module heron_tb;
     start_traffic(300, 20);
     run_cycles(120);
     core_reset_during(1, REG_ERR_INJECT, 32'h055, rdata, completed);
+    expect_open("core reset during a register write");
     if (!completed) bench_error("register write cut by the core reset did not complete");
     wait_idle("second core reset");
     register_expect(REG_ERR_INJECT, 32'h055);
@@ -1518,6 +1662,7 @@ module heron_tb;
       push(1, addr_of(2, 4, 9, 0), OP_FADD, 64'd3);
     join
     do register_read(REG_STATUS, value); while (!value[0]);
+    expect_open("core reset between register accesses");
     wait_idle("third core reset");
     for (int n = 0; n < 40; n++) push(n % 2, addr_of(n % 4, 4, 9, n % 8), OP_FADD, 64'(n));
     wait_idle("traffic after reset");
@@ -1596,11 +1741,16 @@ module heron_tb;
     logic [11:0] unmapped[$];
     logic [11:0] counters[$];
     logic [39:0] lines[$];
+    logic [39:0] tracked[$];
     logic [31:0] value;
     longint      rdowns;
     longint      evicts;
     longint      snoops;
     longint      accepted;
+    longint      data_errors;
+    logic [33:0] line;
+    int          waited;
+    int          count;
 
     // Reset values
     register_expect(REG_ID, HERON_ID);
@@ -1704,6 +1854,29 @@ module heron_tb;
     wait_idle("held answers");
     register_expect(REG_STATUS, 32'h1);
 
+    // As many RdOwn outstanding as the block sends for 16 misses, then a
+    // hit on each line. Half the lines have address bit 31 set.
+    for (int n = 0; n < 16; n++) tracked.push_back(addr_of(n % 4, 56 + n / 4, 1 | ((n % 2) << 17)));
+    host.hold_rdown = 1;
+    foreach (tracked[n]) push(n % 2, tracked[n], OP_FADD, 64'(n + 1));
+    waited = 0;
+    while (waited < 200) begin
+      rdowns = host.count_rdown;
+      @(posedge clk);
+      waited = (host.count_rdown == rdowns) ? waited + 1 : 0;
+    end
+    register_read(REG_STATUS, value);
+    $display("%0d RdOwn outstanding for 16 misses", host.rdown_in_use());
+    if (value[12:8] != 5'(host.rdown_in_use())) begin
+      bench_error($sformatf("STATUS 0x%08h with %0d RdOwn outstanding", value, host.rdown_in_use()));
+    end
+    host.release_all();
+    wait_idle("sixteen misses");
+    rdowns = host.count_rdown;
+    foreach (tracked[n]) push(n % 2, tracked[n] + 40'd8, OP_FADD, 64'(n + 1));
+    wait_idle("hits after sixteen misses");
+    if (host.count_rdown != rdowns) bench_error("a hit after sixteen outstanding misses sent RdOwn");
+
     // Port enables: a disabled port takes nothing and still answers
     host.go_delay_min = 200;
     host.go_delay_max = 200;
@@ -1761,6 +1934,28 @@ module heron_tb;
     register_expect(REG_STATUS, 32'h3, 32'h3);
     register_write(REG_STATUS, 32'h2);
     register_expect(REG_STATUS, 32'h1, 32'h3);
+
+    // Every other syndrome of two or more bits is uncorrectable
+    register_write(REG_CNT_CLEAR, 32'd0);
+    data_errors = eng0.status_count[ST_DATA_ERR] + eng1.status_count[ST_DATA_ERR];
+    count       = 0;
+    for (int mask = 1; mask < 256; mask++) begin
+      if ($countones(mask) == 1 || data_bit_of(8'(mask)) >= 0) continue;
+      register_write(REG_ERR_INJECT, 32'h100 | 32'(mask));
+      model.inject_armed = 1;
+      model.inject_mask  = 8'(mask);
+      line = line_at(count % 4, 20 + (count / 4) % 16, 400 + count / 64);
+      push(count % 2, addr_of(count % 4, 20 + (count / 4) % 16, 400 + count / 64, count % 8), OP_FADD, 64'd1);
+      wait_fill(line);
+      count++;
+    end
+    wait_idle("uncorrectable syndromes");
+    data_errors = eng0.status_count[ST_DATA_ERR] + eng1.status_count[ST_DATA_ERR] - data_errors;
+    if (data_errors != longint'(count)) begin
+      bench_error($sformatf("%0d of %0d uncorrectable syndromes returned DATA_ERR", data_errors, count));
+    end
+    register_expect(REG_ECC_UNCORR, 32'(count));
+    register_expect(REG_ECC_CORR, 32'd0);
 
     flush();
   endtask
