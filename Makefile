@@ -69,22 +69,24 @@ $(SLICE)/heron_slice_FF.lib: CORNER = FF
 $(SLICE)/synth.v: flow/synth.tcl $(RTL_FILES) $(SS_LIBS)
 	$(YOSYS) flow/synth.tcl > $(@D)/logs/synth.log
 
-$(SLICE)/1_floorplan.odb: $(SLICE)/synth.v flow/platform.tcl flow/heron_slice.floorplan.tcl \
-                          flow/heron_slice.targets.tcl flow/heron_slice.pins.tcl flow/heron_slice.func.sdc
+SLICE_SETUP  := flow/platform.tcl flow/heron_slice.targets.tcl flow/heron_slice.pins.tcl \
+                flow/heron_slice.func.sdc
+
+$(SLICE)/1_floorplan.odb: $(SLICE)/synth.v flow/heron_slice.floorplan.tcl $(SLICE_SETUP)
 	$(OPENROAD) flow/heron_slice.floorplan.tcl > $(@D)/logs/1_floorplan.log
 
-$(SLICE)/2_pdn.odb: $(SLICE)/1_floorplan.odb flow/heron_slice.pdn.tcl
+$(SLICE)/2_pdn.odb: $(SLICE)/1_floorplan.odb flow/heron_slice.pdn.tcl $(SLICE_SETUP)
 	$(OPENROAD) flow/heron_slice.pdn.tcl > $(@D)/logs/2_pdn.log
 
-$(SLICE)/3_place.odb $(SLICE)/3_place.def &: $(SLICE)/2_pdn.odb flow/place.tcl flow/heron_slice.targets.tcl flow/heron_slice.pins.tcl \
-                      flow/heron_slice.func.sdc
+$(SLICE)/3_place.odb: $(SLICE)/2_pdn.odb flow/place.tcl $(SLICE_SETUP)
 	$(OPENROAD) flow/place.tcl > $(@D)/logs/3_place.log
 
 # The views for the top come from the placed slice, one corner a session.
-$(SLICE)/heron_slice.lef $(SLICE)/heron_slice_SS.lib &: $(SLICE)/3_place.odb flow/abstract.tcl
+$(SLICE)/heron_slice.lef $(SLICE)/heron_slice_SS.lib &: $(SLICE)/3_place.odb flow/abstract.tcl $(SLICE_SETUP)
 	$(OPENROAD) flow/abstract.tcl > $(@D)/logs/abstract_SS.log
 
-$(SLICE)/heron_slice_TT.lib $(SLICE)/heron_slice_FF.lib: $(SLICE)/heron_slice_%.lib: $(SLICE)/3_place.odb flow/abstract.tcl
+$(SLICE)/heron_slice_TT.lib $(SLICE)/heron_slice_FF.lib: $(SLICE)/heron_slice_%.lib: \
+        $(SLICE)/3_place.odb flow/abstract.tcl $(SLICE_SETUP)
 	$(OPENROAD) flow/abstract.tcl > $(@D)/logs/abstract_$*.log
 
 # ---------------------------------------------------------------- heron_pxc
@@ -97,42 +99,43 @@ $(TOP)/%: CORNER = SS
 $(TOP)/synth.v: flow/synth.tcl $(RTL_FILES) $(SS_LIBS)
 	$(YOSYS) flow/synth.tcl > $(@D)/logs/synth.log
 
-$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(SLICE)/heron_slice.lef $(SLICE)/heron_slice_SS.lib \
-                        flow/platform.tcl flow/heron_pxc.floorplan.tcl flow/heron_pxc.targets.tcl \
-                        flow/heron_pxc.pins.tcl flow/heron_pxc.func.sdc
+TOP_SETUP    := flow/platform.tcl flow/heron_pxc.targets.tcl flow/heron_pxc.pins.tcl \
+                flow/heron_pxc.func.sdc $(SLICE)/heron_slice.lef $(SLICE)/heron_slice_SS.lib
+
+$(TOP)/1_floorplan.odb: $(TOP)/synth.v flow/heron_pxc.floorplan.tcl $(TOP_SETUP)
 	$(OPENROAD) flow/heron_pxc.floorplan.tcl > $(@D)/logs/1_floorplan.log
 
-$(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb flow/heron_pxc.pdn.tcl
+$(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb flow/heron_pxc.pdn.tcl $(TOP_SETUP)
 	$(OPENROAD) flow/heron_pxc.pdn.tcl > $(@D)/logs/2_pdn.log
 
-$(TOP)/3_place.odb $(TOP)/3_place.def &: $(TOP)/2_pdn.odb flow/place.tcl flow/heron_pxc.targets.tcl flow/heron_pxc.pins.tcl \
-                    flow/heron_pxc.func.sdc
+$(TOP)/3_place.odb: $(TOP)/2_pdn.odb flow/place.tcl $(TOP_SETUP)
 	$(OPENROAD) flow/place.tcl > $(@D)/logs/3_place.log
 
 # ---------------------------------------------------------------- checks
 
+CHECK_RUN  = openroad -no_init -no_splash -exit -threads $(THREADS)
+
 # CI takes the slice through placement. It fails on an unconstrained
 # endpoint, on any STA warning while the SDC is read (a name that matches
 # nothing), on an illegal macro and on an unconnected supply pin.
-ci-flow: DESIGN = heron_slice
 ci-flow: $(SLICE)/3_place.odb
-	DESIGN=heron_slice OUT=$(SLICE) openroad -no_init -no_splash -exit -threads $(THREADS) \
-	    flow/check_place.tcl 2>&1 | tee $(SLICE)/logs/check_place.log
+	DESIGN=heron_slice OUT=$(SLICE) $(CHECK_RUN) flow/check_place.tcl 2>&1 \
+	    | tee $(SLICE)/logs/check_place.log
 	! grep -H "WARNING STA\|ERROR" $(SLICE)/logs/check_place.log
-	ODB=$(SLICE)/3_place.odb TARGETS=flow/heron_slice.targets.tcl openroad -no_init -no_splash -exit \
-	    scripts/check_floorplan.tcl 2>&1 | tee $(SLICE)/logs/check_floorplan.log
+	ODB=$< TARGETS=flow/heron_slice.targets.tcl $(CHECK_RUN) scripts/check_floorplan.tcl 2>&1 \
+	    | tee $(SLICE)/logs/check_floorplan.log
 
 check-floorplan: $(SLICE)/3_place.odb $(TOP)/3_place.odb
-	ODB=$(SLICE)/3_place.odb TARGETS=flow/heron_slice.targets.tcl openroad -no_init -no_splash -exit \
-	    scripts/check_floorplan.tcl 2>&1 | tee $(SLICE)/logs/check_floorplan.log
-	ODB=$(TOP)/3_place.odb TARGETS=flow/heron_pxc.targets.tcl openroad -no_init -no_splash -exit \
-	    scripts/check_floorplan.tcl 2>&1 | tee $(TOP)/logs/check_floorplan.log
+	ODB=$(SLICE)/3_place.odb TARGETS=flow/heron_slice.targets.tcl $(CHECK_RUN) scripts/check_floorplan.tcl 2>&1 \
+	    | tee $(SLICE)/logs/check_floorplan.log
+	ODB=$(TOP)/3_place.odb TARGETS=flow/heron_pxc.targets.tcl $(CHECK_RUN) scripts/check_floorplan.tcl 2>&1 \
+	    | tee $(TOP)/logs/check_floorplan.log
 
 # The bad targets file puts every slice pin on the north edge, so the check
 # must fail on pins.
 check-floorplan-case: $(SLICE)/3_place.odb
-	! ODB=$(SLICE)/3_place.odb TARGETS=tests/cases/floorplan_slice_pins_north.tcl openroad -no_init -no_splash -exit \
-	    scripts/check_floorplan.tcl 2>&1 | tee $(SLICE)/logs/check_floorplan_case.log
+	! ODB=$< TARGETS=tests/cases/floorplan_slice_pins_north.tcl $(CHECK_RUN) scripts/check_floorplan.tcl 2>&1 \
+	    | tee $(SLICE)/logs/check_floorplan_case.log
 	grep -q "^FAIL  pins" $(SLICE)/logs/check_floorplan_case.log
 
 early: $(SLICE)/3_place.odb $(TOP)/3_place.odb
@@ -143,11 +146,9 @@ early: $(SLICE)/3_place.odb $(TOP)/3_place.odb
 
 images: $(SLICE)/3_place.png $(TOP)/3_place.png
 
-$(SLICE)/3_place.png: $(SLICE)/3_place.def flow/image.py
-	DEF=$< PNG=$@ klayout -zz -r flow/image.py
-
-$(TOP)/3_place.png: $(TOP)/3_place.def $(SLICE)/heron_slice.lef flow/image.py
-	DEF=$< PNG=$@ EXTRA_LEF=$(SLICE)/heron_slice.lef klayout -zz -r flow/image.py
+# The picture is drawn without a display by Qt's offscreen platform.
+%/3_place.png: %/3_place.odb flow/image.tcl
+	ODB=$< PNG=$@ QT_QPA_PLATFORM=offscreen $(CHECK_RUN) flow/image.tcl > $*/logs/image.log
 
 # ---------------------------------------------------------------- clean
 

@@ -19,11 +19,6 @@ read_sdc flow/heron_pxc.func.sdc
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-proc um {value} {
-    global dbu
-    return [expr {round($value * $dbu)}]
-}
-
 # ---------------------------------------------------------------- slices and SRAMs by query
 
 set slices    {}
@@ -36,7 +31,13 @@ foreach name [lsort -dictionary $names] {
     set inst [$block findInst $name]
     switch [[$inst getMaster] getName] {
         heron_slice     { lappend slices $inst }
-        fakeram7_64x256 { lappend line_srams $inst }
+        fakeram7_64x256 {
+            if {[string match $target(low_half_sram) $name]} {
+                set line_srams [linsert $line_srams 0 $inst]
+            } else {
+                lappend line_srams $inst
+            }
+        }
     }
 }
 if {[llength $slices] != 4 || [llength $line_srams] != 2} {
@@ -101,8 +102,8 @@ foreach inst $line_srams half {low high} orientation {MY R0} {
 
 # ---------------------------------------------------------------- halos and pins
 
+set halo [expr {round($target(macro_halo_um) * $dbu)}]
 foreach inst [concat $slices $line_srams] {
-    set halo [um $target(macro_halo_um)]
     odb::dbBox_create $inst $halo $halo $halo $halo
     $inst setPlacementStatus FIRM
 }

@@ -52,22 +52,33 @@ spread_pin_groups bottom 1.0 [expr {$width - 1.0}] $south
 
 # The low half's lanes span the first 64 lane groups, the high half's the
 # last 64. The floorplan centres each line SRAM under its half.
-set lane_pins 0
+set south_pins 0
 foreach group $south {
-    incr lane_pins [llength $group]
+    incr south_pins [llength $group]
 }
-set first_lane  [expr {1.0 + ($width - 2.0) * [llength [lindex $south 0]] / $lane_pins}]
-set lane_span(low)  [list $first_lane [expr {$first_lane + ($width - 2.0) * 512 / $lane_pins}]]
-set last_lane   [expr {$width - 1.0 - ($width - 2.0) * [llength [lindex $south end]] / $lane_pins}]
-set lane_span(high) [list [expr {$last_lane - ($width - 2.0) * 512 / $lane_pins}] $last_lane]
+set first_lane  [expr {1.0 + ($width - 2.0) * [llength [lindex $south 0]] / $south_pins}]
+set lane_span(low)  [list $first_lane [expr {$first_lane + ($width - 2.0) * 512 / $south_pins}]]
+set last_lane   [expr {$width - 1.0 - ($width - 2.0) * [llength [lindex $south end]] / $south_pins}]
+set lane_span(high) [list [expr {$last_lane - ($width - 2.0) * 512 / $south_pins}] $last_lane]
 
 # ---------------------------------------------------------------- north
 
-# Clocks and resets sit over the channel between slices 1 and 2, where the
-# clock trunk comes down. Each slice's scan chains sit over that slice.
-set centre [expr {$width / 2}]
-set clocks [concat [ports_matching clk*] [ports_matching rst*] [ports_matching scan_en] [ports_matching test_mode]]
-set_io_pin_constraint -pin_names $clocks -region [format "top:%.3f-%.3f" [expr {$centre - 4}] [expr {$centre + 4}]]
+# The slice row covers the north edge and blocks M1 to M6, so every north pin
+# stands over one of the three channels between slices and its net drops
+# through that channel to the strip. Clocks and resets take the middle
+# channel, where the clock trunk comes down.
+set edges {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "heron_slice"} {
+        set box [$inst getBBox]
+        lappend edges [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+    }
+}
+set edges [lsort -real -index 0 $edges]
+set channels {}
+foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+    lappend channels [list [expr {[lindex $left 1] + 0.5}] [expr {[lindex $right 0] - 0.5}]]
+}
 
 proc slice_scan {slice} {
     set first [expr {24 + 14 * $slice}]
@@ -75,6 +86,12 @@ proc slice_scan {slice} {
     return [concat [bus_bits scan_in $first $last] [bus_bits scan_out $first $last]]
 }
 
+set clocks   [concat [ports_matching clk*] [ports_matching rst*] [ports_matching scan_en] [ports_matching test_mode]]
 set top_scan [concat [bus_bits scan_in 0 23] [bus_bits scan_out 0 23]]
-spread_pin_groups top 1.0 [expr {$centre - 5}] [list [slice_scan 0] [ports_matching csr_*] [slice_scan 1]]
-spread_pin_groups top [expr {$centre + 5}] [expr {$width - 1.0}] [list [slice_scan 2] $top_scan [slice_scan 3]]
+
+lassign [lindex $channels 0] from to
+spread_pin_groups top $from $to [list [slice_scan 0] [ports_matching csr_*] [slice_scan 1]]
+lassign [lindex $channels 1] from to
+spread_pin_groups top $from $to [list $top_scan $clocks]
+lassign [lindex $channels 2] from to
+spread_pin_groups top $from $to [list [slice_scan 2] [slice_scan 3]]

@@ -19,11 +19,6 @@ read_sdc flow/heron_slice.func.sdc
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-proc um {value} {
-    global dbu
-    return [expr {round($value * $dbu)}]
-}
-
 proc snap {value grid} {
     return [expr {ceil($value / $grid - 1e-9) * $grid}]
 }
@@ -140,8 +135,8 @@ foreach inst $tag_srams index {0 1 2 3} {
 
 # ---------------------------------------------------------------- halos
 
+set halo [expr {round($target(macro_halo_um) * $dbu)}]
 foreach inst [concat $word_srams $check_sram $tag_srams] {
-    set halo [um $target(macro_halo_um)]
     odb::dbBox_create $inst $halo $halo $halo $halo
     $inst setPlacementStatus FIRM
 }

@@ -27,7 +27,7 @@ set_load 4 [all_outputs]
 # The views for the top are written without drivers, because
 # write_timing_model would count them into every arc the top times again.
 if {![info exists ::writing_views]} {
-    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 
 # ---------------------------------------------------------------- derates

@@ -27,4 +27,5 @@ set target(pins)               {{* bottom {M3 M5}}}
 set target(min_layer)          M2
 set target(max_layer)          M6
 set target(place_density)      0.65
+set target(place_options)      {-timing_driven}
 set target(chain_max)          400

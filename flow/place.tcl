@@ -10,6 +10,12 @@ read_db $out/2_pdn.odb
 read_libraries SS
 set_cells_and_parasitics
 read_sdc flow/$design.func.sdc
+
+# The flow leaves scan_en and test_mode free, so that port buffering and
+# repair reach their nets and shift paths get hold repair later. Sign-off
+# holds them by case analysis in each mode.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 set_routing_layers -signal $target(min_layer)-$target(max_layer) -clock M4-$target(max_layer)
 
 # ---------------------------------------------------------------- port buffers
@@ -23,7 +29,7 @@ global_placement -skip_io -density $target(place_density)
 source flow/$design.pins.tcl
 place_pins {*}$target(pin_layers) {*}$target(pin_spacing)
 
-global_placement -timing_driven -routability_driven -density $target(place_density)
+global_placement {*}$target(place_options) -density $target(place_density)
 
 # ---------------------------------------------------------------- electrical repair
 
@@ -38,9 +44,14 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# ---------------------------------------------------------------- supplies
+
+# Port, repair and tie cells came after the grid and need their supply pins
+# joined to it.
+global_connect
+
 # ---------------------------------------------------------------- reports
 
 estimate_parasitics -placement
 report_stage 3_place
 write_db $out/3_place.odb
-write_def $out/3_place.def

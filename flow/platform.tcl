@@ -29,13 +29,15 @@ set tap_cell   TAPCELL_ASAP7_75t_R
 # repair may also reach for SLVT.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
 
-proc liberty_files {corner} {
+proc read_libraries {corner} {
     global platform design slice_out
+    source $platform/liberty_suppressions.tcl
+
     set lib_dir $platform/lib/NLDM
     set files {}
     foreach vt {R L SL} {
-        foreach group {AO INVBUF OA SIMPLE} {
-            lappend files {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*.lib.gz]
+        foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            lappend files $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${release}.lib.gz
         }
         lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
     }
@@ -47,13 +49,8 @@ proc liberty_files {corner} {
     if {$design eq "heron_pxc"} {
         lappend files $slice_out/heron_slice_$corner.lib
     }
-    return $files
-}
 
-proc read_libraries {corner} {
-    global platform
-    source $platform/liberty_suppressions.tcl
-    foreach lib [liberty_files $corner] {
+    foreach lib $files {
         read_liberty $lib
     }
 }

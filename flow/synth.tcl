@@ -40,12 +40,14 @@ set sources [lsearch -all -inline -not -exact $sources $package]
 # The top sees each slice as a black box with the RTL's ports. The slice is
 # elaborated alone first, then its body is dropped.
 if {$design eq "heron_pxc"} {
-    read_slang $package {*}$sources --top heron_slice
+    read_slang $package {*}$sources --top heron_slice --ignore-assertions --no-implicit-memories
     blackbox heron_slice
     set sources [lsearch -all -inline -not -glob $sources */heron_slice*.sv]
 }
 
-read_slang $package {*}$sources --top $design --ignore-assertions
+# Every memory is an SRAM macro behind its wrapper, so arrays in the RTL are
+# kept as flops rather than inferred as memories.
+read_slang $package {*}$sources --top $design --ignore-assertions --no-implicit-memories
 hierarchy -check -top $design
 
 # ---------------------------------------------------------------- generic synthesis
@@ -60,7 +62,9 @@ tee -q -o $out/reports/synth_generic.txt stat
 
 # ---------------------------------------------------------------- technology mapping
 
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF* ICG*}
+# DFFHQx4 has no scan twin, so plain flops go to DFFHQN, which scan later
+# swaps for SDFH.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
 
 set dont_use_args {}
 foreach pattern $dont_use {
@@ -80,7 +84,10 @@ set liberty_args {}
 foreach lib $logic_libs {
     lappend liberty_args -liberty $lib
 }
-abc {*}$liberty_args {*}$dont_use_args -constr $constraints -D $::env(CLOCK_PS)
+# The platform's speed script keeps the ALU's prefix adder as a tree. Plain
+# abc -D rebuilt it as a ripple chain, 1,062 ps against 634 ps at SS.
+abc {*}$liberty_args {*}$dont_use_args -constr $constraints -D $::env(CLOCK_PS) \
+    -script $::env(FLOW_HOME)/scripts/abc_speed.script
 
 # ---------------------------------------------------------------- clean-up
 
