@@ -23,7 +23,7 @@ RTL_FILES    := $(wildcard $(RTL_DIR)/*.sv)
 export PLATFORM_DIR LIB_DIR RTL_DIR THREADS CLOCK_PS
 
 .PHONY: all flow slice top clean-flow ci-flow early check-floorplan \
-        check-floorplan-case images
+        check-floorplan-case images ci ci-function ci-early ci-physical model
 .DELETE_ON_ERROR:
 
 all: flow
@@ -142,6 +142,31 @@ early: $(SLICE)/3_place.odb $(TOP)/3_place.odb
 	signoff run signoff/heron_slice.toml --early $(SLICE)/3_place.odb
 	signoff run signoff/heron_pxc.toml --early $(TOP)/3_place.odb
 
+# ---------------------------------------------------------------- continuous integration
+
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT  := $(BUILD)/signoff
+
+# The testbench with its mutants on the top, and on the slice as it stands
+# in the top.
+ci-function:
+	signoff run signoff/heron_pxc.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	    --out $(SIGNOFF_OUT)/ci-heron_pxc
+	signoff run signoff/heron_slice.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	    --out $(SIGNOFF_OUT)/ci-heron_slice
+
+# Constraints of each level against its limits: the placed slice, and the
+# top's netlist with the slice's views.
+ci-early: $(SLICE)/3_place.odb $(SLICE)/heron_slice.lef $(SLICE)/heron_slice_SS.lib \
+          $(SLICE)/heron_slice_TT.lib $(SLICE)/heron_slice_FF.lib $(TOP)/synth.v
+	signoff run signoff/heron_slice.toml --early $(SLICE)/3_place.odb --out $(SIGNOFF_OUT)/early-heron_slice
+	signoff run signoff/heron_pxc.toml --early $(TOP)/synth.v --out $(SIGNOFF_OUT)/early-heron_pxc
+
+ci-physical: ci-flow check-floorplan-case ci-early
+
+ci:
+	scripts/ci.sh
+
 # ---------------------------------------------------------------- pictures
 
 images: $(SLICE)/3_place.png $(TOP)/3_place.png
@@ -149,6 +174,10 @@ images: $(SLICE)/3_place.png $(TOP)/3_place.png
 # The picture is drawn without a display by Qt's offscreen platform.
 %/3_place.png: %/3_place.odb flow/image.tcl
 	ODB=$< PNG=$@ QT_QPA_PLATFORM=offscreen $(CHECK_RUN) flow/image.tcl > $*/logs/image.log
+
+# ---------------------------------------------------------------- protocol models
+
+include model/model.mk
 
 # ---------------------------------------------------------------- clean
 

@@ -20,6 +20,21 @@ sdc  = ["flow/heron_pxc.func.sdc"]
 name = "shift"
 sdc  = ["flow/heron_pxc.shift.sdc"]
 
+# ---------------------------------------------------------------- port budgets
+# The specification budgets the functional ports. Scan ports take half the
+# period in functional mode, and every port 40% of the 10 ns shift period.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # ---------------------------------------------------------------- memories
 [[macro]]
 name  = "fakeram7_64x28"
@@ -32,6 +47,13 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
+
+# ---------------------------------------------------------------- hardened slice
+[[macro]]
+name = "heron_slice"
+lef  = "build/heron_slice/heron_slice.lef"
+gds  = "build/heron_slice/final.gds"
+lib  = { slow = "build/heron_slice/heron_slice_SS.lib", typical = "build/heron_slice/heron_slice_TT.lib", fast = "build/heron_slice/heron_slice_FF.lib" }
 
 # ---------------------------------------------------------------- simulation
 [sim]

@@ -20,6 +20,31 @@ sdc  = ["flow/heron_slice.func.sdc"]
 name = "shift"
 sdc  = ["flow/heron_slice.shift.sdc"]
 
+# ---------------------------------------------------------------- boundary budgets
+# Half the period at each side of the partition boundary, less 60 ps for the
+# skew between the top's strip registers and the slice's leaf registers.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.44]
+output_ns = [0.0, 0.44]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the slice has no reset synchronizer to bypass; the port keeps the slice's ports equal to the top's scan interface"
+
 # ---------------------------------------------------------------- memories
 [[macro]]
 name  = "fakeram7_64x28"
