@@ -92,7 +92,8 @@
   "macros": [
     "fakeram7_64x28",
     "fakeram_256x64",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "heron_slice"
   ],
   "platform": "asap7",
   "flow": {
