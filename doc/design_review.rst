@@ -250,3 +250,57 @@ listed in the following table.
      - A request whose line has an older pending entry waits behind it, and
        the order of one port on one word is specified as kept.
      - bench run order
+
+4 Protocol models
+=================
+
+The protocol models found four more faults in the plan, listed in the
+following table. Each counterexample is also a case of the bench run named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-26
+     - The host granted a line and then snooped it for another agent, and the
+       snoop reached the block ahead of the GO. The block answered RspIHitI
+       and then installed the line, which left two owners.
+     - serious
+     - The host must not send a snoop ahead of an earlier GO of the same
+       line. The block takes a snoop only when snoop dispatch is empty and
+       answers it by the GO state at its lookup, so a later GO cannot
+       overtake it inside the block.
+     - message model, bench run snoop
+   * - DR-27
+     - A snoop was held while its line was filled. The filled line was then
+       chosen as a victim and pulled before the snoop was released, and the
+       snoop, looked up before the eviction, took the line from the slice.
+       The pull found no line.
+     - serious
+     - A held snoop repeats its lookup when released, and a pulled row
+       answers it with RspIHitI.
+     - message model, bench run evict
+   * - DR-28
+     - A snoop took an evicting line, and a queued atomic of that line then
+       missed and sent RdOwn before the host had answered the DirtyEvict. A
+       host that took the DirtyEvict after the new grant freed a line that
+       the block owned again.
+     - serious
+     - No RdOwn is sent while a DirtyEvict of its line is unanswered or its
+       pulled data is unsent. The miss waits at the head of its slice's miss
+       queue in the top.
+     - message model, bench run evict
+   * - DR-29
+     - An op wrote a row and loaded the last-written-row register. Its line
+       was snooped, another line was filled into the same row, and the next
+       op on the new line merged its check byte into the register, so the
+       new line took the old line's check bytes.
+     - serious
+     - The register is selected only for an op two stages behind an op of
+       the same line, and every other op merges into the row that it read.
+     - pipeline model, bench run evict

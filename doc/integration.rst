@@ -12,12 +12,12 @@ Heron-PXC integration notes
 =======
 
 Heron-PXC is the coherent atomic proxy cache of the SmartNIC, a hard block
-of about 482 um by 300 um in ASAP7 that runs at 1.0 GHz. It faces two engines
-on its request and response ports and the CXL.cache link on six channels, all
-on its long south edge, and it is controlled through a register port on its
-own 100 MHz clock on the north edge. Inside it four placed copies of one
-slice partition stand in a row along the north, over a datapath strip along
-the south edge.
+planned at about 482 um by 300 um in ASAP7 that runs at 1.0 GHz. It faces two
+engines on its request and response ports and the CXL.cache link on six
+channels, all on its long south edge, and it is controlled through a register
+port on its own 100 MHz clock on the north edge. Inside it four placed copies
+of one slice partition stand in a row along the north, over a datapath strip
+along the south edge.
 
 The signals, encodings, registers and ordering rules at the pins are given in
 the Heron-PXC interface specification. How the block is built, and the
@@ -44,7 +44,7 @@ The engine and CXL.cache ports are timed on ``clk`` and the register port on
 ``clk_csr``. The block allows 30 ps of setup uncertainty and 8 ps of hold
 uncertainty on both clocks, which must cover the jitter of the clock source
 and the skew that the chip tree leaves at the ``clk`` pin. The Liberty views
-of the block carry the insertion delay from the clock pin to the port
+of the block will carry the insertion delay from the clock pin to the port
 registers, and the chip tree must balance the neighbours against it.
 
 2.2 Resets
@@ -63,12 +63,12 @@ snoops are abandoned on both sides, so the host must send no GO, data or
 snoop for a transaction from before the reset. Host software flushes the
 cache before a planned reset.
 
-During ``rst_n`` the valid and ready outputs of the engine and CXL.cache
-ports are low, and they fall with ``rst_n`` without waiting for a clock edge.
-They stay low after release until the tag sweep has ended, at most 80 ``clk``
-cycles after ``rst_n`` rises. Neighbours must accept a ready held low for
-that time. A register access in progress during ``rst_n`` waits for the core
-and completes after the reset ends.
+During ``rst_n`` the valid and ready outputs of the engine and CXL.cache ports
+are low, and they fall with ``rst_n`` without waiting for a clock edge. They
+stay low after release until the tag sweep has ended, and the engine request
+readies rise exactly 69 ``clk`` cycles after ``rst_n`` rises. Neighbours must
+accept a ready held low for that time. A register access in progress during ``rst_n`` waits for the
+core and completes after the reset ends.
 
 ``rst_csr_n`` resets only the ``clk_csr`` side of the register handshake. An
 access cut by it is dropped, and a write then takes effect once or not at
@@ -93,8 +93,9 @@ layers                 M8 and M9 reserved for the block power meshes
 The block keeps static IR drop within 3% of the supply on each rail at 1.25
 times its full load, measured from the bumps inward, so any drop above the
 bumps is outside its budget. The power of the idle, quarter-load and
-full-load phases is measured at TT with testbench activity and is recorded
-in the run records. Its SRAM share is an estimate (section 8).
+full-load phases will be measured at TT with testbench activity, and its
+SRAM share will be an estimate (section 8). Neither the power nor the IR
+drop has been measured yet.
 
 4 Pins
 ======
@@ -114,9 +115,11 @@ north   245    ``clk``, ``clk_csr``, ``rst_n``, ``rst_csr_n``, ``csr_``,
 ======  =====  =========================================================
 
 The south pins follow the pin order of the fabric neighbour, interleaved by
-byte, so each channel is spread along the whole edge. The pin file, which fixes the order,
-layer and position of each pin, is written at RTL freeze. Until then the pins
-are grouped by channel and byte lane, and their positions are provisional.
+byte, so each channel is spread along the whole edge. The pin file, which
+fixes the order, layer and position of each pin, is written at RTL freeze.
+Until then the pins are grouped by channel and byte lane, and their
+positions are provisional. The north pins stand over the three channels
+between the slices.
 
 The block routes signals on M1 to M7 and uses M8 and M9 for power, so no chip
 signal can cross it.
@@ -124,12 +127,12 @@ signal can cross it.
 4.2 Port registers, drivers and loads
 -------------------------------------
 
-Each engine and CXL.cache port has its register inside the block within
-about 20 um of its pin. The valid and ready outputs pass one gate after their
-register, which holds them low during the core reset (section 2.2). The block is timed with a BUFx4_ASAP7_75t_R
-(RVT) driving each input and a 4 fF load on each output. A neighbour with a
-weaker driver or a longer route to the pin must close its share of the
-budget with that difference.
+Each engine and CXL.cache port has its register inside the block within about
+20 um of its pin. The valid and ready outputs pass one gate after their
+register, which holds them low during the core reset (section 2.2). The block
+is timed with a BUFx4_ASAP7_75t_R (RVT) driving each input and a 4 fF load on
+each output. A neighbour with a weaker driver or a longer route to the pin
+must close its share of the budget with that difference.
 
 5 Port budgets
 ==============
@@ -165,18 +168,24 @@ Port                Width  Use
 ``scan_out``        80     chain outputs
 ==================  =====  =================================================
 
-Chains 0 to 23 are the top and chains 24 to 79 pass through the four slices,
-14 each. No chain holds more than 400 flops. In shift mode both clocks run at
-100 MHz, and ``rst_n`` and ``rst_csr_n`` reach the flops without passing the
-synchronizers, so the tester controls the resets directly. Only shift mode is constrained, and no
-at-speed capture mode is defined.
+In the plan chains 0 to 23 are the top and chains 24 to 79 pass through the
+four slices, 14 each. No chain holds more than 400 flops. In shift mode both
+clocks run at 100 MHz, and ``rst_n`` and ``rst_csr_n`` reach the flops
+without passing the synchronizers, so the tester controls the resets
+directly. Only shift mode is constrained, and no at-speed capture mode is
+defined.
+
+Scan has not been inserted yet. The flop counts of both synthesized levels
+are above the room that the planned chains give, so the chain counts and
+the width of ``scan_in`` and ``scan_out`` will change at scan insertion.
 
 7 Hand-off views
 ================
 
-``make handoff`` builds the views of each level from its routed database
-into ``build/handoff/NAME/``, where NAME is ``heron_pxc`` or ``heron_slice``.
-The views are listed in the following table.
+The views in the following table will be delivered for each level, where
+NAME is ``heron_pxc`` or ``heron_slice``. They are written from the routed
+database of the level. Neither level has been routed yet, so none of these
+views is built, and the Makefile has no target for them yet.
 
 ===========  ======================  ===========================================
 View         File                    Source
@@ -184,8 +193,8 @@ View         File                    Source
 GDS          ``NAME.gds``            routed database with the kit cell and SRAM
                                      layouts merged
 LEF          ``NAME.lef``            abstract of the routed database
-Liberty      ``NAME_ss.lib``,        timing model at each corner, one corner a
-             ``NAME_tt.lib``,        session
+Liberty      ``NAME_ss.lib``,        timing model at each corner
+             ``NAME_tt.lib``,
              ``NAME_ff.lib``
 netlist      ``NAME.v``              final netlist with scan and clock tree
 SPEF         ``NAME.spef``           extraction with the RC rules of the kit
@@ -195,7 +204,15 @@ SDC          ``NAME.func.sdc``,      constraints of each mode
 
 The pin file of the top and the IR map join these views at hand-off. The
 Liberty views rest on the typical-only SRAM views (section 8), so their
-figures on SRAM paths are estimates.
+figures on SRAM paths will be estimates. The abstract and timing model of
+the placed slice that the flow writes today serve only the placement of the
+top and are not hand-off views.
+
+The four slices are one hardened block, instantiated in the top without
+parameter overrides. ``SLICE_PENDING_DEPTH`` in the shared package sets the
+pending-queue depth of the slice and the request credits that the top holds
+for it, so both sides always agree. A change of that constant means
+hardening the slice again and rebuilding the top.
 
 8 SRAM figures
 ==============
@@ -222,12 +239,17 @@ The following items are open at the time of writing:
 
 - The pin file is written at RTL freeze, and pin positions are provisional
   until then.
-- The slice outline is fixed at RTL freeze from the measured cell area, and
-  the top outline follows it.
-- The scan chain counts are set from the synthesized flop counts, and a
-  change alters the width of ``scan_in`` and ``scan_out``.
-- The 60 ps allowance for skew at the slice boundary is planned and is
-  confirmed by flat timing.
+- The slice outline is set from the synthesized cell area, and the top
+  outline grows with it. The placed outlines are given in the run records
+  Slice placement and Top placement.
+- The scan chain counts will change at scan insertion, and with them the
+  width of ``scan_in`` and ``scan_out`` (section 6).
+- The 60 ps allowance for skew at the slice boundary is planned and will be
+  checked by flat timing, which has not been run.
+- The top does not yet meet the period at placement (run record Top
+  placement).
+- Clock trees, routing and the hand-off views of both levels have not been
+  built (section 7).
 - SRAM timing, SRAM power and the IR drop rest on typical-only views and the
   stated SRAM power, and stay estimates.
 - No at-speed capture mode is defined.

@@ -53,14 +53,23 @@ slice  word ECC              check and correction of one word, encoding of one
                              check byte
 slice  ALU                   fetch-add, AND, OR, XOR, swap, compare-swap, signed
                              and unsigned minimum and maximum
-slice  pending queue         ``PENDING_DEPTH`` entries (8 planned, 6 to 10
-                             allowed) of requests waiting for ownership or a way
+slice  pending queue         ``PENDING_DEPTH`` entries of requests waiting for
+                             ownership or a way
 slice  slice control         stage valids, hazards, bypass selection, SRAM slot
-                             reservation, fill, eviction and snoop sequencing
+                             reservation, fill, eviction and snoop sequencing,
+                             miss table of up to 4 RdOwn
 =====  ====================  ===================================================
 
 Each unit is at full size from the first synthesis. ``PENDING_DEPTH`` is
-the only sizing parameter, and it moves the slice area most.
+the only sizing parameter, and it moves the slice area most. The
+requirements allow 6 to 10 entries with 8 planned. Trial synthesis put both
+levels above their planned size, so the depth is 6, the smallest allowed
+(run record Trial synthesis, section 2). The value is set once, as
+``SLICE_PENDING_DEPTH`` in the shared package. The slice takes it as the
+default of its ``PENDING_DEPTH`` parameter and is instantiated in the top
+without parameter overrides, because a hardened block is placed as it was
+hardened. The request credits of the crossbar are read from the same
+constant.
 
 2 Addressing
 ============
@@ -145,6 +154,13 @@ The bypasses are these, and no others:
 - the check row of the op one ahead, and of a one-entry last-written-row
   register, into the S7 merge
 
+The last-written-row register holds the check row of the op that last left
+S8. It is selected only for an op two stages behind an op of the same line,
+with no op of that line one stage ahead, and every other op merges into the
+row that it read. An op that follows a fill into a row therefore merges
+into the filled row and not into a row of the line that the way held before.
+The pipeline model found this case (section 11.3).
+
 A same-word follower served by a bypass reads no SRAM. The ALU, its operand
 multiplexer and the bypass form one cycle, so the ALU is a flat 64-bit design
 with a parallel-prefix adder. The error flag of a word travels with it through
@@ -167,7 +183,7 @@ eviction or snoop of its line        the pull, drop or snoop completes, so the o
 older entry of the same line         that entry replays
 no eligible way in its set           a way of the set becomes eligible (fill written, pull, drop,
                                      snoop invalidation, or the last op on the set leaving S8)
-no miss credit                       a miss credit returns
+no miss credit, or miss table full   a miss credit returns, or a fill is written or fails
 ===================================  ============================================================
 
 A request whose line has an older entry in the queue goes to the queue even
@@ -180,6 +196,13 @@ from S2 as a hit, or when it completes after waiting in the queue. A slice
 therefore holds no more requests than it has pending entries, no op waits
 in S2 for an entry, and each replay reaches S1. The input buffer, which holds
 requests that arrive while S1 is stalled, has ``PENDING_DEPTH`` entries.
+
+A slice holds at most 4 RdOwn at a time, a quarter of the 16 tracker entries.
+The count is the smaller of that quarter and ``PENDING_DEPTH``, because each
+RdOwn has at least one pending entry waiting for it. The miss table of the
+slice has one entry for each RdOwn, holding its line and the way reserved
+for its fill. A miss is sent only with a free table entry and a miss credit
+(section 5.2).
 
 4 Coherence
 ===========
@@ -212,20 +235,42 @@ ready for the pulled victim.
 -----------------
 
 A miss goes to the pending queue. The oldest entry of a line with no RdOwn
-outstanding picks a victim by tree pseudo-LRU among the eligible ways of its
-set. A way is eligible when it has no fill, eviction or snoop in progress and
-no op between S3 and S8. The slice then sends ``miss_`` for the line, and the
-way is reserved for the fill until the fill is written or fails. If no way is
-eligible, the entry waits and replays when one becomes eligible.
+outstanding chooses a way among the eligible ways of its set. A way is
+eligible when it has no fill, eviction or snoop in progress and no op
+between S3 and S8. An eligible invalid way is taken before any Modified one,
+so a set fills all four ways before it evicts. Among eligible Modified ways
+the victim is chosen by tree pseudo-LRU. The pseudo-LRU bits of a set are
+updated by each hit launch and each fill without error, one edge after the
+event, and the lookup in S1 sees a pending update of its set through a
+bypass. The slice then sends ``miss_`` for the line, and the way is reserved
+for the fill until the fill is written or fails. If no way is eligible, the
+entry waits and replays when one becomes eligible.
 
-For each miss the top takes a tracker entry, whose index is the RdOwn CQID,
-and sends RdOwn. The host returns a GO and the data in either order. Data
-whose GO (state Modified or Exclusive) is already in, for a slice with no fill
-outstanding and a way already free, goes from the H2D data register through
-the fill encoder straight onto the fill bus. Other data is written to the
-entry's fill row and sent when those conditions are met. The slice writes the
-line with state Modified, because the waiting atomic writes it at once, and
-answers ``fill_done``. The tracker entry and its fill row are freed only then.
+Each miss enters a two-entry miss queue of its slice in the top. The head
+of a queue is checked against the 40 DirtyEvict rows by the snoop
+unit's line compare, in a cycle in which that compare has no snoop to look
+up. While a row of the same line is in use (DirtyEvict not yet answered, or
+pulled data not yet sent) the miss stays at the head of its queue and is
+checked again. This keeps a RdOwn and a DirtyEvict of one line from being
+open at once, because a host that took the old DirtyEvict after the new
+grant would free a line that the block owns again. The message model found
+this case (section 11.3).
+
+A checked miss takes a tracker entry, whose index is the RdOwn CQID, and
+RdOwn is sent. The host returns a GO and the data in either order. Data
+whose GO (state Modified or Exclusive) is already in, for a slice with no
+fill outstanding and a victim that has left its way, goes from the H2D data
+register through the fill encoder straight onto the fill bus. Other data is
+written to the entry's fill row and sent when those conditions are met.
+
+The fill bus is shared, and ``fill_valid`` is driven only to the slice of
+the tracker entry. That slice takes the fill by matching its line and way
+against its own miss table. A fill whose way still has a queued pull or
+drop waits in the slice until that pull or drop has written its tag,
+because the invalidating tag write of the victim would otherwise clear the
+new line. The slice writes the line with state Modified, because the
+waiting atomic writes it at once, and answers ``fill_done``. The tracker
+entry and its fill row are freed only then.
 
 Once a fill is written, the oldest request waiting for that line launches
 before a snoop or a victim choice can take the line, so each grant completes
@@ -239,32 +284,51 @@ DirtyEvict for it with the CQID of a free DirtyEvict row. The line stays in
 its way until the host answers, and it is no longer owned from the moment the
 DirtyEvict is sent.
 
-On GO_WritePull the top sends a pull on ``own_``. The slice reads the line in
-one slot and sends it on ``wb_``, and the top passes it through the writeback
-checker to D2H data with the UQID from ``rspdata``. The line goes into its row
-only while D2H data is not ready, and the row is freed when the data is sent.
-On GO_WritePull_Drop the top sends a drop, the slice frees the way without a
-read, and the row is freed. After a pull or a drop, lookups of the old line
-miss.
+On GO_WritePull the top sends a pull on ``own_``. The slice queues it in its
+pull and drop queue, which has one entry for each RdOwn that the slice can
+hold. The slice reads the line in one slot and sends it on ``wb_``, and the
+top passes it through the writeback checker to D2H data with the UQID from
+``rspdata``. The line goes into its row only while D2H data is not ready,
+and the row is freed when the data is sent. On GO_WritePull_Drop the top
+sends a drop, the slice frees the way without a read, and the row is freed.
+After a pull or a drop, lookups of the old line miss.
 
 4.4 Snoops
 ----------
 
-SnpData and SnpCur are handled as SnpInv. The top first looks up the snooped
-line in the tracker and in the DirtyEvict rows, and acts as the following
-table gives.
+SnpData and SnpCur are handled as SnpInv. The H2D request register takes a
+snoop only when both it and the dispatch stage behind it are empty, so the
+block accepts at most one snoop every three cycles. The lookup in the
+tracker and the DirtyEvict rows runs in the cycle after the snoop is
+taken, before any GO that the host sent later can reach the tracker. The
+GO state of a matching tracker entry and the pulled state of a matching row
+are recorded at the lookup, and the snoop is answered by them even if
+either changes while the snoop waits for a snoop row or for its slice. The
+top acts as the following table gives.
 
 =============================================  ==============================================
 Lookup result                                  Action
 =============================================  ==============================================
-tracker entry, no GO yet                       RspIHitI from the top
+tracker entry, no GO at the lookup             RspIHitI from the top
 tracker entry, GO in, fill not yet confirmed   snoop held, H2D request not ready, until
-                                               ``fill_done``, then sent to the slice
-DirtyEvict row, already pulled                 RspIHitI from the top
-DirtyEvict row, not yet pulled                 sent to the slice, row marked snooped if the
+                                               ``fill_done``, then the lookup is repeated
+DirtyEvict row, pulled at the lookup           RspIHitI from the top
+DirtyEvict row, not pulled at the lookup       sent to the slice, row marked snooped if the
                                                slice returns the line
 no entry and no row                            sent to the slice
 =============================================  ==============================================
+
+A held snoop repeats its lookup when the fill is confirmed and acts on the
+new result. While it was held, the filled line can have been chosen as a
+victim and pulled, and the repeated lookup then finds the pulled row and
+answers RspIHitI. Without the repeat the snoop would reach the slice after
+the pull, and the pull would find no line. The message model found this
+case (section 11.3).
+
+A pull of a row that a snoop found not yet pulled waits in the top until
+that snoop has been answered. The snoop then takes the line, and the pull
+sends ``bogus`` data as the Heron-PXC interface specification, section 4.5,
+requires.
 
 Before a snoop is sent to a slice, one of the eight snoop rows is reserved
 for it, and the snoop waits if none is free. The top sends a slice one snoop
@@ -278,9 +342,15 @@ holds no copy answers without a line, and the top sends RspIHitI.
 
 A DirtyEvict row that was snooped before its pull answers the later
 GO_WritePull with D2H data with ``bogus`` set, without a read, and sends the
-slice a drop so that the way is freed. A snoop that arrives after
-GO_WritePull gets RspIHitI. When a snoop completes, the pending entries of its
-line replay, so the oldest misses and sends RdOwn.
+slice a drop so that the way is freed. When a snoop completes, the pending
+entries of its line replay, so the oldest misses and sends RdOwn.
+
+The answers above hold only if the host never sends a snoop of a line ahead
+of a GO that it sent earlier for that line. A snoop that overtook its GO
+would be answered RspIHitI while the line is then installed, which leaves
+two owners. The interface specification places this rule on the host, and
+the testbench host keeps it. The message model found this case (section
+11.3).
 
 4.5 Errors and poison
 ---------------------
@@ -312,6 +382,13 @@ All slice ports are on ``clk``. All slice inputs except ``wake`` are captured
 in flops near their pins, and all slice outputs leave from flops. A strobe is
 high for one cycle for each event.
 
+The four slices are instances of one hardened block, ``u_slice0`` to
+``u_slice3``, and are instantiated without parameter overrides. Their
+``PENDING_DEPTH`` is the default taken from ``SLICE_PENDING_DEPTH`` in the
+shared package, which also sets the request credits that the crossbar holds
+for each slice. A change of depth is therefore made in the package alone and
+needs the slice to be hardened again.
+
 The top drives ``wake`` from a flop. It is high in each cycle in which any
 input strobe of that slice (``req_valid``, ``rsp_credit``, ``fill_valid``,
 ``miss_credit``, ``own_valid``, ``wb_ack``, ``snp_valid``) is high or a
@@ -339,42 +416,53 @@ The port groups follow the protocols in the following table.
      - Protocol
    * - ``req_``
      - One request a cycle at most. The top holds ``PENDING_DEPTH`` credits
-       for each slice, starting full after reset, spends one for each request
-       sent, and gets one back for each ``req_credit`` strobe. The slice
-       returns a credit when the request launches from S2 as a hit, or when it
-       completes after waiting in the pending queue. The input buffer that
-       holds requests while S1 is stalled has ``PENDING_DEPTH`` entries.
+       (6) for each slice, starting full after reset, spends one for each
+       request sent, and gets one back for each ``req_credit`` strobe. The
+       slice returns a credit when the request launches from S2 as a hit, or
+       when it completes after waiting in the pending queue. The input buffer
+       that holds requests while S1 is stalled has ``PENDING_DEPTH`` entries.
    * - ``rsp_``
      - One response a cycle at most, from the head of the 8-entry response
        FIFO. The slice holds 4 response credits, starting full, spends one for
        each ``rsp_valid`` strobe and gets one back for each ``rsp_credit``
        strobe. The top holds a 4-entry buffer for each slice.
-   * - ``fill_``
-     - Broadcast to all slices and taken by the slice that ``fill_slice``
-       names. The top sends a slice at most one fill until the slice answers
-       with ``fill_done``, which carries ``fill_id``. The slice holds the fill
-       in its input register until it writes all nine data SRAMs and the tag
-       in one slot, at most 8 cycles after it arrived. With ``fill_error`` set
-       the slice writes no data, frees the way, completes the line's waiting
-       requests with DATA_ERR, then answers ``fill_done``.
    * - ``miss_``
      - One strobe for each miss that sends RdOwn for ``miss_addr`` into
        ``miss_way``. With ``miss_victim`` set the way holds a Modified line at
        ``miss_victim_addr``, now marked evicting, and DirtyEvict is sent for
-       it. The slice holds 2 miss credits, starting full, and gets one back
-       for each ``miss_credit`` strobe. The way stays reserved for the fill
-       until the fill is written or fails.
+       it. The slice holds 2 miss credits, starting full, which match the
+       two-entry miss queue of the slice in the top, and gets one back for
+       each ``miss_credit`` strobe. It sends a miss only with a credit and a
+       free entry in its miss table, which holds up to 4 RdOwn. The way stays
+       reserved for the fill until the fill is written or fails.
+   * - ``fill_``
+     - ``fill_valid`` is one strobe for each slice, and the top raises only
+       the strobe of the slice whose miss the fill answers. The other fill
+       signals form one bus to all slices. The slice takes a fill by matching
+       ``fill_addr`` and ``fill_way`` against its miss table. ``fill_slice``
+       is carried on the bus but is not needed by the slice, which ignores
+       it. The top sends a slice at most one fill until the slice answers
+       with ``fill_done``, which carries ``fill_id``. The slice holds the fill
+       in its input register until it writes all nine data SRAMs and the tag
+       in one slot. A fill whose way has a queued pull or drop waits until
+       that pull or drop has written its tag, and otherwise it is written at
+       most 8 cycles after it arrived. With ``fill_error`` set the slice
+       writes no data, frees the way, completes the line's waiting requests
+       with DATA_ERR, then answers ``fill_done``.
    * - ``own_``
      - A pull (``OWN_PULL``) or a drop (``OWN_DROP``) of the evicting line at
-       ``own_addr`` in ``own_way``. A pull reads the line in one slot and
-       sends it on ``wb_`` with ``wb_id`` equal to ``own_id``. Both free the
-       claim of the victim on the way, so the fill can be written.
+       ``own_addr`` in ``own_way``. The slice queues it in a pull and drop
+       queue with one entry for each RdOwn that it can hold, 4 in all, and
+       serves the queue in order. A pull reads the line in one slot and sends
+       it on ``wb_`` with ``wb_id`` equal to ``own_id``. Both free the claim
+       of the victim on the way, so the fill can be written.
    * - ``wb_``
      - A line out, of kind ``WB_PULL`` or ``WB_SNOOP``, with its eight words
        and eight check bytes as stored. ``wb_valid`` is a level held until the
        top returns a ``wb_ack`` strobe. The slice lowers ``wb_valid`` at the
        edge after it captures ``wb_ack``, so the top takes no second line from
-       a slice for two cycles after an acknowledge.
+       a slice for two cycles after an acknowledge. The slice reads no line
+       for ``wb_`` while ``wb_valid`` is high.
    * - ``snp_``
      - A snoop of ``snp_addr`` with the snoop row ``snp_id``. The slice lets
        the ops between S3 and S8 on that line finish. If the line is Modified
@@ -413,9 +501,10 @@ cache before a planned reset.
 
 After release each slice sweeps its 64 tag rows to invalid. The ports open
 when all four slices report ``stat_init_done`` and the top has finished its
-initialization, at most 80 ``clk`` cycles after ``rst_n`` rises, and
-``STATUS.init_done`` then reads 1. A core reset leaves the ``clk_csr`` side
-of the register port alone. An access in progress completes after the core
+initialization. They open exactly 69 ``clk`` cycles after ``rst_n`` rises
+(Heron-PXC interface specification, section 2.1), and ``STATUS.init_done``
+then reads 1. A core reset leaves the ``clk_csr`` side of the register port
+alone. An access in progress completes after the core
 reset ends, with the register values at reset, and a write whose handshake
 has started is carried out once.
 
@@ -555,8 +644,9 @@ raw reset pins through the reset synchronizers, so the tester controls the
 resets directly. All flops but the reset synchronizers are SDFH scan
 flops with a synchronous reset.
 
-The 80 chains are numbered as the following table gives. No chain holds more
-than 400 flops.
+The 80 planned chains are numbered as the following table gives. No chain
+holds more than 400 flops. The counts are set again at scan insertion from
+the synthesized flop counts (section 10.9).
 
 ==============  =============================  =======
 Chains          Owner                          Count
@@ -572,13 +662,17 @@ Chains          Owner                          Count
 9.1 Top level
 -------------
 
-The top outline is 482 um by 300 um. The four slices stand in a row along the
+The top outline is planned at 482 um by 300 um and grows only when the
+hardened slices no longer fit in it. The outline of the placed top is given
+in the run record Top placement. The four slices stand in a row along the
 north edge, 10 um apart, each with all of its pins on its south edge facing a
 datapath strip 110 um high along the south edge. All engine and CXL.cache
 pins are on the south edge, interleaved by byte in the pin order of the fabric
 neighbour, which the pin file fixes at RTL freeze. ``clk``, ``clk_csr``,
 ``rst_n``, ``rst_csr_n``, the register port and the scan ports are on the
-north edge. Each port register stands within about 20 um of its pin.
+north edge, over the three channels between the slices. Their nets would
+otherwise cross the slices, where the top has only M7 for signals. Each port
+register stands within about 20 um of its pin.
 
 The strip is laid out in byte lanes under the pins. The eight lanes of each
 64-bit word are adjacent, so each ECC encoder and decoder sits over its
@@ -591,9 +685,13 @@ share one vertical cut (section 10.4).
 9.2 Slice
 ---------
 
-The slice outline is planned at 108 um by 180 um and is fixed at RTL freeze
-from the measured cell area. The eight word SRAMs stand in two columns of four
-on the west and east edges, mirrored so that their pins face a central logic
+The slice outline is planned at 108 um by 180 um. The floorplan script keeps
+the height of four word SRAMs and a band for the request logic, and sets the
+width from the synthesized cell area at the 54% utilization target. The
+outline and utilization of the placed slice are given in the run record
+Slice placement, runs 1 to 3.
+
+The eight word SRAMs stand in two columns of four on the west and east edges, mirrored so that their pins face a central logic
 column of about 70 um. The check-byte SRAM is placed at the top of that
 column and the four tag SRAMs near the bottom, next to the request pins.
 Requests enter at the bottom, the tag pipeline is nearest them, and the word
@@ -631,8 +729,11 @@ pads.
 
 The planned sizes are given in the following table. Utilization is
 standard-cell and macro area over core area in the routed database, without
-fill and decap cells. Cell, flop and standard-cell area figures are estimates
-until synthesis, and the measured figures are in the run records.
+fill and decap cells. Cell, flop and standard-cell area figures are the
+estimates of the plan. Synthesis has since put both levels above them, and
+the measured counts are given in the run record Trial synthesis and the
+measured utilization in the run records of the placements. The derivations
+below keep the planned figures.
 
 ======================================  ============  ==================
 Figure                                  Slice         Top
@@ -658,8 +759,8 @@ The width follows from the macro columns. Two columns of word SRAMs take
 108 um outline. The height follows from four stacked word SRAMs of 42 um,
 168 um in all, with 12 um left for halos. The outline of 108 um by 180 um
 gives 19,440 um2 and a utilization of 54.4%. ``PENDING_DEPTH`` moves the
-standard-cell area most, so the outline is set again from the synthesized
-area at RTL freeze.
+standard-cell area most, so the floorplan script sets the width again from
+the synthesized area (section 9.2).
 
 10.3 Top outline
 ----------------
@@ -667,12 +768,13 @@ area at RTL freeze.
 Four slices of 108 um with three 10 um gaps take 462 um, and 10 um margins at
 the east and west edges give 482 um. The slice row of 180 um, the strip of
 110 um and a 10 um margin at the north edge give 300 um. The ratio is
-482 / 300 = 1.61, against the required 1.6:1. The two line SRAMs take
-2 x 33.25 x 46.8 = 3,112 um2.
+482 / 300 = 1.61, against the required 1.6:1. A wider slice widens the top
+by four times the difference. The two line SRAMs take 2 x 33.25 x 46.8 =
+3,112 um2.
 
-The strip is sized by its wiring and not by its cells. Its 53,020 um2 hold
-about 7,600 um2 of standard cells and SRAMs. Counted with the slices as
-macros, top utilization is about 59%.
+The strip is sized by its wiring and not by its cells. Its 53,020 um2 were
+planned to hold about 7,600 um2 of standard cells and SRAMs, which gives an
+estimated top utilization of about 59% with the slices counted as macros.
 
 The south edge carries 532 engine pins and 1,212 CXL.cache pins, 1,744 in
 all, at an average pitch of 276 nm. On M5 alone they would take about one
@@ -776,7 +878,10 @@ for 5,600 flops. The top of about 9,000 flops needs 22.5, and 24 chains leave
 room for 9,600. The four slices pass 56 chains through the top, so the block
 has 80 scan inputs and outputs. The counts are set again from the synthesized
 flop counts, and a slice that grows past 5,600 flops changes the scan port
-width.
+width. The synthesized counts in the run record Trial synthesis are above
+the room of both levels, so the chain counts and the width of ``scan_in``
+and ``scan_out`` will change when scan is inserted, which has not been done
+yet.
 
 11 Targets and verification
 ===========================
@@ -824,12 +929,13 @@ basic           every opcode and status, hit and miss
 order           same-word order of one port, two ports on one word
 backpressure    engine responses held, two slices answering one port, D2H and H2D stalls
 snoop           every row of the snoop table, snoops against runs, fills and evictions
-evict           pull and fill in both orders, GO and data in both orders, drop, no eligible way
+evict           pull and fill in both orders, GO and data in both orders, drop, no eligible way,
+                four ways of one set in every slice
 errors          poison, injected single and double errors, GO-I, GO-Err and ``goerr``
 pending         more misses to one slice than the pending queue holds, slot waits
 reset_core      ``rst_n`` alone in mid-traffic, access in the first cycle after it
 reset_csr       ``rst_csr_n`` alone in mid-access, access in the first cycle after it
-registers       every register and counter
+registers       every register and counter, a full tracker
 random          random traffic, delays, back-pressure and snoops against the reference model
 ==============  ===========================================================================
 
@@ -838,20 +944,34 @@ each a miss to a new line in a warm cache so that each miss evicts a
 Modified victim, while the host model answers at once. Quarter load offers a
 quarter of that rate, and idle runs the clock with no traffic.
 
+Each counterexample of the protocol models is a case of one run. The snoop
+run holds the snoop behind its GO and the replay after a snoop. The evict
+run holds the victim behind hits in flight, the fill after the
+last-written-row register, the held snoop that meets a pull and the RdOwn
+behind an open DirtyEvict.
+
 11.3 Protocol models
 --------------------
 
 The coherence and replay rules are checked by two Murphi models at the
 smallest size at which requests collide (two lines in one set of one slice,
-two atomics, one snoop). The models precede the RTL of the tracker, snoop
+one snoop). The committed runs have three atomics in the message model and
+four in the pipeline model. The models precede the RTL of the tracker, snoop
 dispatch, pending queue and slice control. The message model covers the
 CXL.cache messages between the block and the host, and treats a message that
 a state does not expect as an error. The pipeline
 model covers the slice pipeline cycle by cycle with the tables of section 3
 and only the stated stalls and bypasses. Both check ownership, data, order
-and deadlock. The protocol model record gives what each model leaves out,
-the states reached and each counterexample, and each counterexample becomes a
-case of the testbench.
+and deadlock. The record Heron-PXC protocol models gives what each model
+leaves out, the states reached and each counterexample, and each
+counterexample becomes a case of the testbench.
+
+Four rules of this specification come from the models. The host sends no
+snoop ahead of an earlier GO of the same line, and a held snoop repeats its
+lookup when released (section 4.4). No RdOwn is sent while a DirtyEvict of
+its line is open (section 4.2). The last-written-row register is selected
+only for an op two stages behind an op of the same line (section 3.3). The
+faults that these rules remove are listed in the Heron-PXC design review.
 
 11.4 Estimates and measurements
 -------------------------------
@@ -861,8 +981,11 @@ The figures of this document fall into the classes of the following table.
 ==========================================  =================================================
 Figure                                      Status
 ==========================================  =================================================
-cell, flop and standard-cell area counts    estimate, measured at synthesis
-slice outline                               planned, fixed at RTL freeze from measured area
+cell, flop and standard-cell area counts    estimate, measured in the run record Trial
+                                            synthesis
+utilization and slack                       measured at placement, run records only
+slice outline                               planned, set by the floorplan script from the
+                                            synthesized area
 strip wire counts                           estimate, checked by global routing of the top
 latency and throughput                      measured by the workload run
 standard-cell power in each phase           measured at TT with workload activity

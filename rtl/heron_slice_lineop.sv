@@ -182,9 +182,8 @@ module heron_slice_lineop
   end
 
   // ---------------------------------------------------------------- fill capture
-  // Fills to every slice pass the bus. The register takes the next one
-  // unless it holds a fill of this slice, which a fill of another slice
-  // must not overwrite.
+  // The register takes the next fill unless it holds one that matches the
+  // miss table and waits for its slot, which no later fill may overwrite.
   logic fill_mine;
   logic fill_hold;
   logic fill_capture;
