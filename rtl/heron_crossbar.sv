@@ -144,14 +144,17 @@ module heron_crossbar #(
   logic [3:0]            rsp_credit_q;
 
   for (genvar s = 0; s < 4; s++) begin : g_response
-    logic             fifo_empty;
-    logic             fifo_full;
-    logic [2:0]       fifo_count;
-    logic [RSP_W-1:0] fifo_head;
-    logic [RSP_W-1:0] incoming;
-    logic             fifo_push;
-    logic             fifo_pop;
-    logic             fifo_gclk;
+    logic [RSP_W-1:0]      incoming;
+    logic                  fifo_empty;
+    logic                  fifo_full;
+    logic                  fifo_push;
+    logic                  fifo_pop;
+    logic                  push_accept;
+    logic [3:0]            read_q;
+    logic [RSP_W-1:0]      fifo_head;
+    logic [1:0]            write_q;
+    logic [2:0]            count_q;
+    logic [3:0][RSP_W-1:0] slot_q;
 
     assign incoming  = {slice_rsp_port[s], slice_rsp_data[s], slice_rsp_tag[s], slice_rsp_status[s]};
     assign fifo_push = slice_rsp_valid[s] & ~(fifo_empty & rsp_taken[s]);
@@ -160,27 +163,63 @@ module heron_crossbar #(
     assign rsp_head_valid[s] = ~fifo_empty | slice_rsp_valid[s];
     assign rsp_head[s]       = fifo_empty ? incoming : fifo_head;
 
-    heron_clock_gate u_fifo_gate (
-      .clk         (clk),
-      .enable      (fifo_push | fifo_pop | ~rst_n),
-      .test_enable (scan_en),
-      .gclk        (fifo_gclk)
-    );
+    // pointers and count
+    assign fifo_empty  = (count_q == 3'd0);
+    assign fifo_full   = (count_q == 3'd4);
+    assign push_accept = fifo_push & (~fifo_full | fifo_pop);
 
-    heron_fifo #(
-      .WIDTH (RSP_W),
-      .DEPTH (4)
-    ) u_rsp_fifo (
-      .clk       (fifo_gclk),
-      .rst_n     (rst_n),
-      .push      (fifo_push),
-      .push_data (incoming),
-      .pop       (fifo_pop),
-      .head      (fifo_head),
-      .empty     (fifo_empty),
-      .full      (fifo_full),
-      .count     (fifo_count)
-    );
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_q  <= 4'b0001;
+        write_q <= '0;
+        count_q <= '0;
+      end else begin
+        if (fifo_pop) begin
+          read_q <= {read_q[2:0], read_q[3]};
+        end
+
+        if (push_accept) begin
+          write_q <= write_q + 2'd1;
+        end
+
+        if (push_accept && !fifo_pop) begin
+          count_q <= count_q + 3'd1;
+        end else if (fifo_pop && !push_accept) begin
+          count_q <= count_q - 3'd1;
+        end
+      end
+    end
+
+    // head slot, one-hot read pointer
+    always_comb begin
+      fifo_head = '0;
+      for (int k = 0; k < 4; k++) begin
+        fifo_head = fifo_head | (read_q[k] ? slot_q[k] : '0);
+      end
+    end
+
+    // slots, one clock gate each
+    for (genvar k = 0; k < 4; k++) begin : g_slot
+      logic             slot_gclk;
+      logic [RSP_W-1:0] slot_data_q;
+
+      heron_clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      ((push_accept & (write_q == 2'(k))) | ~rst_n),
+        .test_enable (scan_en),
+        .gclk        (slot_gclk)
+      );
+
+      always_ff @(posedge slot_gclk) begin
+        if (!rst_n) begin
+          slot_data_q <= '0;
+        end else begin
+          slot_data_q <= incoming;
+        end
+      end
+
+      assign slot_q[k] = slot_data_q;
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

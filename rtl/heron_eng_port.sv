@@ -49,9 +49,6 @@ module heron_eng_port (
   logic [REQ_W-1:0] head_data;
   logic             rsp_valid_q;
   logic [RSP_W-1:0] rsp_q;
-  logic             rsp_taken;
-  logic             rsp_load;
-  logic             rsp_gclk;
 
   // ---------------------------------------------------------------- request input
   // The pin ready comes from the skid flop, qualified by reset and the
@@ -76,34 +73,24 @@ module heron_eng_port (
   assign {head_addr, head_op, head_opa, head_opb, head_tag} = head_data;
 
   // ---------------------------------------------------------------- response output
-  assign rsp_valid  = rsp_valid_q & port_open;
-  assign rsp_taken  = rsp_valid & rsp_ready;
-  assign merge_free = ~rsp_valid_q | rsp_taken;
-  assign rsp_load   = merge_valid & merge_free;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rsp_valid_q <= 1'b0;
-    end else if (merge_free) begin
-      rsp_valid_q <= merge_valid;
-    end
-  end
-
-  heron_clock_gate u_rsp_gate (
-    .clk         (clk),
-    .enable      (rsp_load | ~rst_n),
-    .test_enable (scan_en),
-    .gclk        (rsp_gclk)
+  // The merge decides from the registered state of the skid entry, never
+  // from rsp_ready, whose 450 ps of outside delay leaves no time for the
+  // merge and the FIFO pop behind it.
+  heron_skid #(
+    .WIDTH (RSP_W)
+  ) u_response (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (merge_valid),
+    .in_ready  (merge_free),
+    .in_data   ({merge_data, merge_tag, merge_status}),
+    .out_valid (rsp_valid_q),
+    .out_ready (rsp_ready & port_open),
+    .out_data  (rsp_q)
   );
 
-  always_ff @(posedge rsp_gclk) begin
-    if (!rst_n) begin
-      rsp_q <= '0;
-    end else begin
-      rsp_q <= {merge_data, merge_tag, merge_status};
-    end
-  end
-
+  assign rsp_valid                       = rsp_valid_q & port_open;
   assign {rsp_data, rsp_tag, rsp_status} = rsp_q;
 
 endmodule

@@ -14,7 +14,6 @@ module heron_evict_rows
   output logic                  row_free_any,
   output logic [5:0]            row_free_index,
   input  logic                  row_alloc,
-  input  logic [5:0]            row_alloc_index,
   input  logic [39:6]           row_alloc_addr,
   input  logic [1:0]            row_alloc_slice,
   input  logic [1:0]            row_alloc_way,
@@ -88,7 +87,7 @@ module heron_evict_rows
   output logic [4:0]            d2h_rsp_opcode,
   output logic [11:0]           d2h_rsp_uqid,
 
-  output logic [3:0]            ecc_uncorr,
+  output logic [7:0]            ecc_uncorr,
   output logic [3:0]            wake_next
 );
 
@@ -181,12 +180,16 @@ module heron_evict_rows
   end
 
   // ---------------------------------------------------------------- check and route
-  logic [511:0] checked;
-  logic         checked_poison;
-  logic [3:0]   checked_uncorr;
-  logic         merge_pull;
-  logic [5:0]   merge_row;
-  logic [2:0]   merge_snoop;
+  logic [511:0]          checked;
+  logic                  checked_poison;
+  logic [7:0]            checked_uncorr;
+  logic                  merge_pull;
+  logic [2:0]            merge_snoop;
+  logic [ROWS-1:0]       merge_select;
+  logic [SNOOP_ROWS-1:0] merge_snoop_select;
+  logic [11:0]           merge_row_uqid;
+  logic [3:0]            merge_row_entry;
+  logic [11:0]           merge_snoop_uqid;
 
   heron_wb_check u_wb_check (
     .data          (merge_data_q),
@@ -197,7 +200,6 @@ module heron_evict_rows
   );
 
   assign merge_pull  = (merge_kind_q == WB_PULL);
-  assign merge_row   = merge_id_q - 6'(EVICT_ROW_FIRST);
   assign merge_snoop = merge_id_q[2:0];
 
   // The line goes to D2H data when the output buffer can take it and no
@@ -208,7 +210,7 @@ module heron_evict_rows
   assign merge_done           = merge_to_d2h | merge_to_buffer;
   assign buffer_write_row     = merge_pull ? merge_id_q : 6'(SNOOP_ROW_FIRST + int'(merge_snoop));
   assign buffer_write_data    = checked;
-  assign ecc_uncorr           = merge_done ? checked_uncorr : 4'd0;
+  assign ecc_uncorr           = merge_done ? checked_uncorr : 8'd0;
 
   // ================================================================ DirtyEvict rows
   logic [ROWS-1:0]        valid_q;
@@ -234,47 +236,78 @@ module heron_evict_rows
   assign row_addr   = addr_q;
 
   // ---------------------------------------------------------------- free row
+  // The tracker allocates the lowest free row in the same cycle. Rows decode
+  // their allocation from the one-hot vector, and the binary index is only
+  // used for the CQID.
+  logic [ROWS-1:0] free_first;
+  logic            free_seen;
+
   always_comb begin
-    row_free_any   = 1'b0;
+    free_seen      = 1'b0;
     row_free_index = 6'd0;
-    for (int i = ROWS - 1; i >= 0; i--) begin
-      if (!valid_q[i]) begin
-        row_free_any   = 1'b1;
-        row_free_index = 6'(i);
-      end
+    for (int i = 0; i < ROWS; i++) begin
+      free_first[i]  = ~valid_q[i] & ~free_seen;
+      free_seen      = free_seen | ~valid_q[i];
+      row_free_index = row_free_index | (free_first[i] ? 6'(i) : 6'd0);
     end
   end
 
+  assign row_free_any = free_seen;
+
   // ---------------------------------------------------------------- pull and drop messages
-  logic       rsp_pull;
-  logic       rsp_drop;
-  logic       rsp_in_range;
-  logic [5:0] rsp_row;
-  logic       rsp_known;
+  logic            rsp_in_range;
+  logic [5:0]      rsp_row;
+  logic [ROWS-1:0] rsp_select;
+  logic [ROWS-1:0] rsp_open;
+  logic            rsp_known;
+  logic            rsp_pull;
+  logic            rsp_drop;
 
   assign rsp_in_range = (h2d_rsp_cqid >= 12'(EVICT_ROW_FIRST)) & (h2d_rsp_cqid <= 12'(EVICT_ROW_LAST));
   assign rsp_row      = 6'(h2d_rsp_cqid - 12'(EVICT_ROW_FIRST));
-  assign rsp_known    = h2d_rsp_valid & rsp_in_range & valid_q[rsp_row] & ~pulled_q[rsp_row];
-  assign rsp_pull     = rsp_known & (h2d_rsp_opcode == H2D_GO_WRITEPULL);
-  assign rsp_drop     = rsp_known & (h2d_rsp_opcode == H2D_GO_WRITEPULL_DROP);
+
+  for (genvar i = 0; i < ROWS; i++) begin : g_rsp_select
+    assign rsp_select[i] = rsp_in_range & (rsp_row == 6'(i));
+  end
+
+  assign rsp_open  = rsp_select & valid_q & ~pulled_q;
+  assign rsp_known = h2d_rsp_valid & (rsp_open != '0);
+  assign rsp_pull  = rsp_known & (h2d_rsp_opcode == H2D_GO_WRITEPULL);
+  assign rsp_drop  = rsp_known & (h2d_rsp_opcode == H2D_GO_WRITEPULL_DROP);
 
   assign protocol_error = h2d_rsp_valid & rsp_in_range & ~rsp_known
                         & ((h2d_rsp_opcode == H2D_GO_WRITEPULL) | (h2d_rsp_opcode == H2D_GO_WRITEPULL_DROP));
 
   // ---------------------------------------------------------------- own scheduling
-  logic       own_any;
-  logic [5:0] own_row;
-  logic [3:0] own_valid_q;
-  logic       own_gclk;
+  // lowest pending row, one-hot
+  logic [ROWS-1:0] own_first;
+  logic            own_any;
+  logic [5:0]      own_row;
+  logic [33:0]     own_row_addr;
+  logic [1:0]      own_row_slice;
+  logic [1:0]      own_row_way;
+  logic [3:0]      own_row_entry;
+  logic            own_row_drop;
+  logic [3:0]      own_valid_q;
+  logic            own_gclk;
 
   always_comb begin
-    own_any = 1'b0;
-    own_row = 6'd0;
-    for (int i = ROWS - 1; i >= 0; i--) begin
-      if (own_pending_q[i]) begin
-        own_any = 1'b1;
-        own_row = 6'(i);
-      end
+    own_any       = 1'b0;
+    own_row       = 6'd0;
+    own_row_addr  = '0;
+    own_row_slice = '0;
+    own_row_way   = '0;
+    own_row_entry = '0;
+    own_row_drop  = 1'b0;
+    for (int i = 0; i < ROWS; i++) begin
+      own_first[i]  = own_pending_q[i] & ~own_any;
+      own_any       = own_any | own_pending_q[i];
+      own_row       = own_row | (own_first[i] ? 6'(i) : 6'd0);
+      own_row_addr  = own_row_addr | (own_first[i] ? addr_q[i] : 34'd0);
+      own_row_slice = own_row_slice | (own_first[i] ? slice_q[i] : 2'd0);
+      own_row_way   = own_row_way | (own_first[i] ? way_q[i] : 2'd0);
+      own_row_entry = own_row_entry | (own_first[i] ? entry_q[i] : 4'd0);
+      own_row_drop  = own_row_drop | (own_first[i] & own_drop_q[i]);
     end
   end
 
@@ -283,7 +316,7 @@ module heron_evict_rows
       own_valid_q <= 4'b0;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        own_valid_q[s] <= own_any & (slice_q[own_row] == 2'(s));
+        own_valid_q[s] <= own_any & (own_row_slice == 2'(s));
       end
     end
   end
@@ -302,9 +335,9 @@ module heron_evict_rows
       own_way  <= '0;
       own_id   <= '0;
     end else begin
-      own_kind <= own_drop_q[own_row] ? OWN_DROP : OWN_PULL;
-      own_addr <= addr_q[own_row];
-      own_way  <= way_q[own_row];
+      own_kind <= own_row_drop ? OWN_DROP : OWN_PULL;
+      own_addr <= own_row_addr;
+      own_way  <= own_row_way;
       own_id   <= own_row + 6'(EVICT_ROW_FIRST);
     end
   end
@@ -313,20 +346,22 @@ module heron_evict_rows
 
   // A dropped victim frees its way when the drop is sent, a pulled one when
   // its line has left the slice.
-  assign release_valid[0] = own_any & own_drop_q[own_row];
-  assign release_entry[0] = entry_q[own_row];
+  assign release_valid[0] = own_any & own_row_drop;
+  assign release_entry[0] = own_row_entry;
   assign release_valid[1] = merge_done & merge_pull;
-  assign release_entry[1] = entry_q[merge_row];
+  assign release_entry[1] = merge_row_entry;
 
   // ---------------------------------------------------------------- D2H data sources
   // Priority: line read from the buffer last cycle, merge register, bogus
   // data, then a new buffer read, which is issued only in a cycle with no
   // other push so that the output buffer is sure to take its data.
+  logic [ROWS-1:0]       bogus_first;
   logic                  bogus_any;
-  logic [5:0]            bogus_row;
+  logic [11:0]           bogus_uqid;
   logic                  bogus_push;
-  logic [ROWS-1:0]       read_candidate_row;
-  logic [SNOOP_ROWS-1:0] read_candidate_snoop;
+  logic [ROWS-1:0]       read_first_row;
+  logic [SNOOP_ROWS-1:0] read_first_snoop;
+  logic                  read_any_row;
   logic                  read_any;
   logic [5:0]            read_row;
   logic                  read_issue;
@@ -338,13 +373,12 @@ module heron_evict_rows
   logic [11:0]           merge_uqid;
 
   always_comb begin
-    bogus_any = 1'b0;
-    bogus_row = 6'd0;
-    for (int i = ROWS - 1; i >= 0; i--) begin
-      if (bogus_q[i]) begin
-        bogus_any = 1'b1;
-        bogus_row = 6'(i);
-      end
+    bogus_any  = 1'b0;
+    bogus_uqid = '0;
+    for (int i = 0; i < ROWS; i++) begin
+      bogus_first[i] = bogus_q[i] & ~bogus_any;
+      bogus_any      = bogus_any | bogus_q[i];
+      bogus_uqid     = bogus_uqid | (bogus_first[i] ? uqid_q[i] : 12'd0);
     end
   end
 
@@ -361,39 +395,37 @@ module heron_evict_rows
   logic [SNOOP_ROWS-1:0][11:0] snoop_uqid_q;
 
   // ---------------------------------------------------------------- buffer reads for D2H data
-  assign read_candidate_row   = buffered_q;
-  assign read_candidate_snoop = snoop_buffered_q;
+  // DirtyEvict rows go ahead of snoop rows, lowest first.
+  logic snoop_read_seen;
 
   always_comb begin
-    read_any = 1'b0;
-    read_row = 6'd0;
-    for (int r = SNOOP_ROWS - 1; r >= 0; r--) begin
-      if (read_candidate_snoop[r]) begin
-        read_any = 1'b1;
-        read_row = 6'(SNOOP_ROW_FIRST + r);
-      end
+    read_any_row = 1'b0;
+    read_row     = 6'd0;
+    read_uqid    = '0;
+    read_poison  = 1'b0;
+    for (int i = 0; i < ROWS; i++) begin
+      read_first_row[i] = buffered_q[i] & ~read_any_row;
+      read_any_row      = read_any_row | buffered_q[i];
+      read_row          = read_row | (read_first_row[i] ? 6'(EVICT_ROW_FIRST + i) : 6'd0);
+      read_uqid         = read_uqid | (read_first_row[i] ? uqid_q[i] : 12'd0);
+      read_poison       = read_poison | (read_first_row[i] & poison_q[i]);
     end
-    for (int i = ROWS - 1; i >= 0; i--) begin
-      if (read_candidate_row[i]) begin
-        read_any = 1'b1;
-        read_row = 6'(EVICT_ROW_FIRST + i);
-      end
+
+    snoop_read_seen = read_any_row;
+    for (int r = 0; r < SNOOP_ROWS; r++) begin
+      read_first_snoop[r] = snoop_buffered_q[r] & ~snoop_read_seen;
+      snoop_read_seen     = snoop_read_seen | snoop_buffered_q[r];
+      read_row            = read_row | (read_first_snoop[r] ? 6'(SNOOP_ROW_FIRST + r) : 6'd0);
+      read_uqid           = read_uqid | (read_first_snoop[r] ? snoop_uqid_q[r] : 12'd0);
+      read_poison         = read_poison | (read_first_snoop[r] & snoop_poison_q[r]);
     end
+
+    read_any = snoop_read_seen;
   end
 
   assign buffer_read_request = read_any & d2h_data_ready & ~read_pending_q & ~merge_valid_q & ~bogus_any;
   assign buffer_read_row     = read_row;
   assign read_issue          = buffer_read_request & buffer_read_grant;
-
-  always_comb begin
-    if (read_row >= 6'(SNOOP_ROW_FIRST)) begin
-      read_uqid   = snoop_uqid_q[read_row[2:0]];
-      read_poison = snoop_poison_q[read_row[2:0]];
-    end else begin
-      read_uqid   = uqid_q[read_row - 6'(EVICT_ROW_FIRST)];
-      read_poison = poison_q[read_row - 6'(EVICT_ROW_FIRST)];
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -411,11 +443,27 @@ module heron_evict_rows
     end
   end
 
+  // ---------------------------------------------------------------- merge register row
+  always_comb begin
+    merge_row_uqid   = '0;
+    merge_row_entry  = '0;
+    merge_snoop_uqid = '0;
+    for (int i = 0; i < ROWS; i++) begin
+      merge_select[i] = (merge_id_q == 6'(EVICT_ROW_FIRST + i));
+      merge_row_uqid  = merge_row_uqid | (merge_select[i] ? uqid_q[i] : 12'd0);
+      merge_row_entry = merge_row_entry | (merge_select[i] ? entry_q[i] : 4'd0);
+    end
+    for (int r = 0; r < SNOOP_ROWS; r++) begin
+      merge_snoop_select[r] = (merge_snoop == 3'(r));
+      merge_snoop_uqid      = merge_snoop_uqid | (merge_snoop_select[r] ? snoop_uqid_q[r] : 12'd0);
+    end
+  end
+
   // ---------------------------------------------------------------- D2H data push
-  assign merge_uqid = merge_pull ? uqid_q[merge_row] : snoop_uqid_q[merge_snoop];
+  assign merge_uqid = merge_pull ? merge_row_uqid : merge_snoop_uqid;
 
   assign d2h_data_push   = read_pending_q | merge_to_d2h | bogus_push;
-  assign d2h_data_uqid   = read_pending_q ? read_uqid_q : (merge_to_d2h ? merge_uqid : uqid_q[bogus_row]);
+  assign d2h_data_uqid   = read_pending_q ? read_uqid_q : (merge_to_d2h ? merge_uqid : bogus_uqid);
   assign d2h_data_data   = read_pending_q ? buffer_rdata : (merge_to_d2h ? checked : 512'd0);
   assign d2h_data_poison = read_pending_q ? read_poison_q : (merge_to_d2h & checked_poison);
   assign d2h_data_bogus  = ~read_pending_q & ~merge_to_d2h;
@@ -431,6 +479,7 @@ module heron_evict_rows
     logic        line_here;
     logic        bogus_here;
     logic        read_here;
+    logic        state_gclk;
     logic        static_gclk;
     logic        uqid_gclk;
     logic [33:0] row_addr_q;
@@ -439,6 +488,8 @@ module heron_evict_rows
     logic [3:0]  row_entry_q;
     logic [11:0] row_uqid_q;
 
+    logic [10:0] state_q;
+    logic        valid_next;
     logic        pulled_next;
     logic        snoop_wait_next;
     logic        snooped_next;
@@ -450,14 +501,14 @@ module heron_evict_rows
     logic        poison_next;
     logic        bogus_next;
 
-    assign alloc_here    = row_alloc & (row_alloc_index == 6'(i));
-    assign pull_here     = rsp_pull & (rsp_row == 6'(i));
-    assign drop_here     = rsp_drop & (rsp_row == 6'(i));
+    assign alloc_here    = row_alloc & free_first[i];
+    assign pull_here     = rsp_pull & rsp_select[i];
+    assign drop_here     = rsp_drop & rsp_select[i];
     assign done_here     = slice_done[slice_q[i]];
     assign done_hit_here = slice_done_hit[slice_q[i]];
-    assign own_here      = own_any & (own_row == 6'(i));
-    assign line_here     = merge_done & merge_pull & (merge_row == 6'(i));
-    assign bogus_here    = bogus_push & (bogus_row == 6'(i));
+    assign own_here      = own_first[i];
+    assign line_here     = merge_done & merge_pull & merge_select[i];
+    assign bogus_here    = bogus_push & bogus_first[i];
     assign read_here     = read_pending_q & (read_row_q == 6'(EVICT_ROW_FIRST + i));
 
     // The events of one cycle are applied in this order, each seeing the
@@ -521,48 +572,32 @@ module heron_evict_rows
       if (read_here) begin
         buffered_next = 1'b0;
       end
+
+      valid_next = ~(pulled_next & ~defer_next & ~own_pending_next & ~line_wait_next
+                     & ~buffered_next & ~bogus_next);
     end
 
-    always_ff @(posedge clk) begin
+    // row state, clocked only while the row is allocated
+    heron_clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (alloc_here | valid_q[i] | ~rst_n),
+      .test_enable (scan_en),
+      .gclk        (state_gclk)
+    );
+
+    always_ff @(posedge state_gclk) begin
       if (!rst_n) begin
-        valid_q[i]       <= 1'b0;
-        pulled_q[i]      <= 1'b0;
-        snoop_wait_q[i]  <= 1'b0;
-        snooped_q[i]     <= 1'b0;
-        defer_q[i]       <= 1'b0;
-        own_pending_q[i] <= 1'b0;
-        own_drop_q[i]    <= 1'b0;
-        line_wait_q[i]   <= 1'b0;
-        buffered_q[i]    <= 1'b0;
-        poison_q[i]      <= 1'b0;
-        bogus_q[i]       <= 1'b0;
+        state_q <= '0;
       end else if (alloc_here) begin
-        valid_q[i]       <= 1'b1;
-        pulled_q[i]      <= 1'b0;
-        snoop_wait_q[i]  <= row_alloc_snoop_match & ~slice_done[row_alloc_slice];
-        snooped_q[i]     <= row_alloc_snooped;
-        defer_q[i]       <= 1'b0;
-        own_pending_q[i] <= 1'b0;
-        own_drop_q[i]    <= 1'b0;
-        line_wait_q[i]   <= 1'b0;
-        buffered_q[i]    <= 1'b0;
-        poison_q[i]      <= 1'b0;
-        bogus_q[i]       <= 1'b0;
-      end else if (valid_q[i]) begin
-        valid_q[i]       <= ~(pulled_next & ~defer_next & ~own_pending_next & ~line_wait_next
-                              & ~buffered_next & ~bogus_next);
-        pulled_q[i]      <= pulled_next;
-        snoop_wait_q[i]  <= snoop_wait_next;
-        snooped_q[i]     <= snooped_next;
-        defer_q[i]       <= defer_next;
-        own_pending_q[i] <= own_pending_next;
-        own_drop_q[i]    <= own_drop_next;
-        line_wait_q[i]   <= line_wait_next;
-        buffered_q[i]    <= buffered_next;
-        poison_q[i]      <= poison_next;
-        bogus_q[i]       <= bogus_next;
+        state_q <= {1'b1, 1'b0, row_alloc_snoop_match & ~slice_done[row_alloc_slice], row_alloc_snooped, 7'd0};
+      end else begin
+        state_q <= {valid_next, pulled_next, snoop_wait_next, snooped_next, defer_next, own_pending_next,
+                    own_drop_next, line_wait_next, buffered_next, poison_next, bogus_next};
       end
     end
+
+    assign {valid_q[i], pulled_q[i], snoop_wait_q[i], snooped_q[i], defer_q[i], own_pending_q[i],
+            own_drop_q[i], line_wait_q[i], buffered_q[i], poison_q[i], bogus_q[i]} = state_q;
 
     // victim address, slice, way and tracker entry
     heron_clock_gate u_static_gate (
@@ -610,9 +645,11 @@ module heron_evict_rows
   end
 
   // ---------------------------------------------------------------- snoop row updates
-  logic       snoop_rsp_any;
-  logic [2:0] snoop_rsp_row;
-  logic       snoop_rsp_push;
+  logic [SNOOP_ROWS-1:0] snoop_rsp_first;
+  logic                  snoop_rsp_any;
+  logic                  snoop_rsp_hit;
+  logic [11:0]           snoop_rsp_uqid;
+  logic                  snoop_rsp_push;
 
   always_comb begin
     snoop_free_any   = 1'b0;
@@ -626,20 +663,21 @@ module heron_evict_rows
   end
 
   always_comb begin
-    snoop_rsp_any = 1'b0;
-    snoop_rsp_row = 3'd0;
-    for (int r = SNOOP_ROWS - 1; r >= 0; r--) begin
-      if (snoop_rsp_pending_q[r]) begin
-        snoop_rsp_any = 1'b1;
-        snoop_rsp_row = 3'(r);
-      end
+    snoop_rsp_any  = 1'b0;
+    snoop_rsp_hit  = 1'b0;
+    snoop_rsp_uqid = '0;
+    for (int r = 0; r < SNOOP_ROWS; r++) begin
+      snoop_rsp_first[r] = snoop_rsp_pending_q[r] & ~snoop_rsp_any;
+      snoop_rsp_any      = snoop_rsp_any | snoop_rsp_pending_q[r];
+      snoop_rsp_hit      = snoop_rsp_hit | (snoop_rsp_first[r] & snoop_hit_q[r]);
+      snoop_rsp_uqid     = snoop_rsp_uqid | (snoop_rsp_first[r] ? snoop_uqid_q[r] : 12'd0);
     end
   end
 
   assign snoop_rsp_push = snoop_rsp_any & d2h_rsp_ready;
   assign d2h_rsp_push   = snoop_rsp_push;
-  assign d2h_rsp_opcode = snoop_hit_q[snoop_rsp_row] ? D2H_RSPIFWDM : D2H_RSPIHITI;
-  assign d2h_rsp_uqid   = snoop_uqid_q[snoop_rsp_row];
+  assign d2h_rsp_opcode = snoop_rsp_hit ? D2H_RSPIFWDM : D2H_RSPIHITI;
+  assign d2h_rsp_uqid   = snoop_rsp_uqid;
 
   for (genvar r = 0; r < SNOOP_ROWS; r++) begin : g_snoop_row
     logic        alloc_here;
@@ -655,9 +693,9 @@ module heron_evict_rows
     logic        buffered_next;
 
     assign alloc_here = snoop_alloc & (snoop_alloc_index == 3'(r));
-    assign line_here  = merge_done & ~merge_pull & (merge_snoop == 3'(r));
+    assign line_here  = merge_done & ~merge_pull & merge_snoop_select[r];
     assign read_here  = read_pending_q & (read_row_q == 6'(SNOOP_ROW_FIRST + r));
-    assign rsp_here   = snoop_rsp_push & (snoop_rsp_row == 3'(r));
+    assign rsp_here   = snoop_rsp_push & snoop_rsp_first[r];
 
     always_comb begin
       wait_done_next   = snoop_wait_done_q[r] & ~snoop_done[r];
@@ -718,7 +756,7 @@ module heron_evict_rows
 
   // ---------------------------------------------------------------- slice wake
   for (genvar s = 0; s < 4; s++) begin : g_wake
-    assign wake_next[s] = (own_any & (slice_q[own_row] == 2'(s)))
+    assign wake_next[s] = (own_any & (own_row_slice == 2'(s)))
                         | (merge_load & (merge_slice == 2'(s)));
   end
 

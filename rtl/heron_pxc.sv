@@ -492,7 +492,6 @@ module heron_pxc
   logic                 row_free_any;
   logic [5:0]           row_free_index;
   logic                 row_alloc;
-  logic [5:0]           row_alloc_index;
   logic [39:6]          row_alloc_addr;
   logic [1:0]           row_alloc_slice;
   logic [1:0]           row_alloc_way;
@@ -541,7 +540,6 @@ module heron_pxc
     .row_free_any          (row_free_any),
     .row_free_index        (row_free_index),
     .row_alloc             (row_alloc),
-    .row_alloc_index       (row_alloc_index),
     .row_alloc_addr        (row_alloc_addr),
     .row_alloc_slice       (row_alloc_slice),
     .row_alloc_way         (row_alloc_way),
@@ -616,7 +614,7 @@ module heron_pxc
   logic                 wb_read_grant;
   logic [5:0]           wb_read_row;
   logic                 rows_protocol_error;
-  logic [3:0]           wb_uncorr;
+  logic [7:0]           wb_uncorr;
   logic [3:0]           rows_wake;
 
   heron_evict_rows u_evict_rows (
@@ -626,7 +624,6 @@ module heron_pxc
     .row_free_any          (row_free_any),
     .row_free_index        (row_free_index),
     .row_alloc             (row_alloc),
-    .row_alloc_index       (row_alloc_index),
     .row_alloc_addr        (row_alloc_addr),
     .row_alloc_slice       (row_alloc_slice),
     .row_alloc_way         (row_alloc_way),
@@ -764,7 +761,7 @@ module heron_pxc
   logic            count_snoops_q;
   logic            protocol_error_q;
   logic [1:0]      go_errors_q;
-  logic [3:0]      wb_uncorr_q;
+  logic [7:0]      wb_uncorr_q;
   logic [4:0]      entries_in_use;
   logic [4:0]      entries_in_use_q;
   logic [4:0][3:0] rows_group;
@@ -773,15 +770,23 @@ module heron_pxc
   logic [2:0]      count_hits;
   logic [2:0]      count_ecc_corr;
   logic [3:0]      count_ecc_uncorr;
+  logic [2:0]      count_hits_q;
+  logic [2:0]      count_ecc_corr_q;
+  logic [3:0]      count_ecc_uncorr_q;
 
+  // The increments are registered ahead of the counters, because the word
+  // count of the writeback check and the 32-bit add do not fit in one cycle.
   always_comb begin
     count_hits       = 3'd0;
     count_ecc_corr   = 3'd0;
-    count_ecc_uncorr = wb_uncorr_q;
+    count_ecc_uncorr = 4'd0;
     for (int s = 0; s < 4; s++) begin
       count_hits       = count_hits + 3'(stat_hit_q[s]);
       count_ecc_corr   = count_ecc_corr + 3'(stat_ecc_corr_q[s]);
       count_ecc_uncorr = count_ecc_uncorr + 4'(stat_ecc_uncorr_q[s]);
+    end
+    for (int w = 0; w < 8; w++) begin
+      count_ecc_uncorr = count_ecc_uncorr + 4'(wb_uncorr_q[w]);
     end
   end
 
@@ -801,27 +806,34 @@ module heron_pxc
 
   always_ff @(posedge clk) begin
     if (!core_rst_n_q) begin
-      count_misses_q   <= 1'b0;
-      count_evicts_q   <= 1'b0;
-      count_snoops_q   <= 1'b0;
-      protocol_error_q <= 1'b0;
-      go_errors_q      <= '0;
-      wb_uncorr_q      <= '0;
-      entries_in_use_q <= '0;
-      rows_in_use_q    <= '0;
-      rows_group_q     <= '0;
+      count_misses_q     <= 1'b0;
+      count_evicts_q     <= 1'b0;
+      count_snoops_q     <= 1'b0;
+      protocol_error_q   <= 1'b0;
+      go_errors_q        <= '0;
+      wb_uncorr_q        <= '0;
+      count_hits_q       <= '0;
+      count_ecc_corr_q   <= '0;
+      count_ecc_uncorr_q <= '0;
+      entries_in_use_q   <= '0;
+      rows_in_use_q      <= '0;
+      rows_group_q       <= '0;
     end else begin
-      count_misses_q   <= d2h_req_valid & d2h_req_ready & (d2h_req_opcode == D2H_RDOWN);
-      count_evicts_q   <= d2h_req_valid & d2h_req_ready & (d2h_req_opcode == D2H_DIRTYEVICT);
-      count_snoops_q   <= h2d_req_valid & h2d_req_ready;
-      protocol_error_q <= tracker_protocol_error | rows_protocol_error | snoop_protocol_error;
-      go_errors_q      <= go_errors;
-      wb_uncorr_q      <= wb_uncorr;
+      count_misses_q     <= d2h_req_valid & d2h_req_ready & (d2h_req_opcode == D2H_RDOWN);
+      count_evicts_q     <= d2h_req_valid & d2h_req_ready & (d2h_req_opcode == D2H_DIRTYEVICT);
+      count_snoops_q     <= h2d_req_valid & h2d_req_ready;
+      protocol_error_q   <= tracker_protocol_error | rows_protocol_error | snoop_protocol_error;
+      go_errors_q        <= go_errors;
+      wb_uncorr_q        <= wb_uncorr;
 
-      entries_in_use_q <= entries_in_use;
-      rows_group_q     <= rows_group;
-      rows_in_use_q    <= 6'(rows_group_q[0]) + 6'(rows_group_q[1]) + 6'(rows_group_q[2])
-                        + 6'(rows_group_q[3]) + 6'(rows_group_q[4]);
+      count_hits_q       <= count_hits;
+      count_ecc_corr_q   <= count_ecc_corr;
+      count_ecc_uncorr_q <= count_ecc_uncorr;
+
+      entries_in_use_q   <= entries_in_use;
+      rows_group_q       <= rows_group;
+      rows_in_use_q      <= 6'(rows_group_q[0]) + 6'(rows_group_q[1]) + 6'(rows_group_q[2])
+                          + 6'(rows_group_q[3]) + 6'(rows_group_q[4]);
     end
   end
 
@@ -842,12 +854,12 @@ module heron_pxc
     .entries_in_use   (entries_in_use_q),
     .rows_in_use      (rows_in_use_q),
     .protocol_error   (protocol_error_q),
-    .count_hits       (count_hits),
+    .count_hits       (count_hits_q),
     .count_misses     (count_misses_q),
     .count_snoops     (count_snoops_q),
     .count_evicts     (count_evicts_q),
-    .count_ecc_corr   (count_ecc_corr),
-    .count_ecc_uncorr (count_ecc_uncorr),
+    .count_ecc_corr   (count_ecc_corr_q),
+    .count_ecc_uncorr (count_ecc_uncorr_q),
     .count_go_errors  (go_errors_q),
     .port_enable      (port_enable),
     .ecc_correct      (ecc_correct),

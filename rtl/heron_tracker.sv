@@ -30,7 +30,6 @@ module heron_tracker
   input  logic                  row_free_any,
   input  logic [5:0]            row_free_index,
   output logic                  row_alloc,
-  output logic [5:0]            row_alloc_index,
   output logic [39:6]           row_alloc_addr,
   output logic [1:0]            row_alloc_slice,
   output logic [1:0]            row_alloc_way,
@@ -203,7 +202,6 @@ module heron_tracker
   end
 
   assign row_alloc             = alloc & miss_victim[alloc_slice];
-  assign row_alloc_index       = row_free_index;
   assign row_alloc_addr        = miss_victim_addr[alloc_slice];
   assign row_alloc_slice       = alloc_slice;
   assign row_alloc_way         = miss_way[alloc_slice];
@@ -518,6 +516,10 @@ module heron_tracker
   logic [7:0]   mask;
   logic [63:0]  line_check;
   logic [3:0]   fill_valid_q;
+  logic [15:0]  fill_select;
+  logic [39:6]  fill_entry_addr;
+  logic [1:0]   fill_entry_slice;
+  logic [1:0]   fill_entry_way;
   logic         meta_gclk;
   logic         data_gclk;
 
@@ -527,6 +529,19 @@ module heron_tracker
   assign line           = read_pending_q ? buffer_rdata : h2d_data_data;
   assign line_poison    = read_pending_q ? poison_q[read_entry_q] : h2d_data_poison;
   assign mask           = inject_arm ? inject_mask : 8'h00;
+
+  // fields of the filled entry, read through a one-hot select
+  always_comb begin
+    fill_entry_addr  = '0;
+    fill_entry_slice = '0;
+    fill_entry_way   = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      fill_select[e]   = (fill_entry == 4'(e));
+      fill_entry_addr  = fill_entry_addr | (fill_select[e] ? addr_q[e] : 34'd0);
+      fill_entry_slice = fill_entry_slice | (fill_select[e] ? slice_q[e] : 2'd0);
+      fill_entry_way   = fill_entry_way | (fill_select[e] ? way_q[e] : 2'd0);
+    end
+  end
   assign inject_used    = fill_data_load & inject_arm;
 
   heron_fill_enc u_fill_enc (
@@ -541,7 +556,7 @@ module heron_tracker
       fill_valid_q <= 4'b0;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        fill_valid_q[s] <= fill_load & (slice_q[fill_entry] == 2'(s));
+        fill_valid_q[s] <= fill_load & (fill_entry_slice == 2'(s));
       end
     end
   end
@@ -568,10 +583,10 @@ module heron_tracker
       fill_way   <= '0;
       fill_error <= 1'b0;
     end else begin
-      fill_slice <= slice_q[fill_entry];
+      fill_slice <= fill_entry_slice;
       fill_id    <= fill_entry;
-      fill_addr  <= addr_q[fill_entry];
-      fill_way   <= way_q[fill_entry];
+      fill_addr  <= fill_entry_addr;
+      fill_way   <= fill_entry_way;
       fill_error <= ~fill_data_load;
     end
   end
@@ -590,7 +605,7 @@ module heron_tracker
 
   // ---------------------------------------------------------------- slice wake
   for (genvar s = 0; s < 4; s++) begin : g_wake
-    assign wake_next[s] = miss_pop[s] | (fill_load & (slice_q[fill_entry] == 2'(s)));
+    assign wake_next[s] = miss_pop[s] | (fill_load & (fill_entry_slice == 2'(s)));
   end
 
 endmodule
