@@ -104,10 +104,13 @@ module heron_pxc
   localparam int PENDING_DEPTH = SLICE_PENDING_DEPTH;
 
   // ================================================================ resets
-  // rst_n reaches only the synchronizer. Its output gates the port handshakes
-  // directly, so they drop with the pin, and is registered once for the
-  // top's own flops and once for the slices.
+  // rst_n reaches only synchronizers. The core's output is registered once
+  // for the top's own flops and once for the slices. A second one gates the
+  // port handshakes directly, so they drop with the pin. It is kept apart
+  // because the core's synchronizer stands by the reset pin on the north
+  // edge, and its wire to the south-edge ports took 170 ps of their budget.
   logic core_rst_sync_n;
+  logic port_rst_sync_n;
   logic core_rst_n_q;
   logic slice_rst_n_q;
   logic csr_rst_sync_n;
@@ -117,6 +120,13 @@ module heron_pxc
     .rst_async_n (rst_n),
     .test_mode   (test_mode),
     .rst_sync_n  (core_rst_sync_n)
+  );
+
+  heron_reset_sync u_port_reset (
+    .clk         (clk),
+    .rst_async_n (rst_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (port_rst_sync_n)
   );
 
   heron_reset_sync u_csr_reset (
@@ -208,7 +218,7 @@ module heron_pxc
     end
   end
 
-  assign port_open = core_rst_sync_n & init_done_q;
+  assign port_open = port_rst_sync_n & init_done_q;
 
   // ================================================================ engine ports
   logic [1:0]       head_valid;
