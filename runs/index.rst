@@ -26,11 +26,14 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 3    slice, ABC speed script    place       +75.7    0            +0.6    --        --     11,372
 4    top, first placement       place       --       --           --      33,420    --     --
 5    top, north pins moved      place       -445.6   -685,680.5   +25.2   56        --     --
+6    slice, commit 9ca7ebc      place       +47.0    0            +0.3    --        --     11,411
+7    top, commit 9ca7ebc        place       -167.3   -17,011.7    +25.3   --        --     98,889
+8    top, commit d4d6a75        place       -172.2   -26,620.2    +25.2   --        --     98,851
 ===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
 on snapshots of the RTL taken between two commits, and their records say
-which.
+which. Runs 7 and 8 place the top on the slice of run 6.
 
 2 Records
 =========
@@ -39,6 +42,6 @@ The records are in this folder, one for each decision:
 
 - ``trial-synthesis.rst``: cell counts of the first synthesis and the choice
   of ``PENDING_DEPTH``.
-- ``slice-placement.rst``: runs 1 to 3.
-- ``top-placement.rst``: runs 4 and 5, and the top's open paths.
+- ``slice-placement.rst``: runs 1 to 3 and 6.
+- ``top-placement.rst``: runs 4, 5, 7 and 8, and the top's open paths.
 - ``verification.rst``: the protocol models, the testbench and the mutants.

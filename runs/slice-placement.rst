@@ -57,7 +57,7 @@ with RVT and LVT cells, against 1,062 ps before.
 3 Third placement
 =================
 
-Run 3, with the speed script and the RTL of commit ``f00dc5b``, meets the
+Run 3, with the speed script and the RTL of commit ``dc939e7``, meets the
 period at placement:
 
 .. code-block:: text
@@ -84,5 +84,24 @@ Run  WNS ps      TNS ps       Worst path
 2    -211.3      -35,217.4    ALU as a ripple chain, 29 cells
 3    +75.7       0            ``wake`` into the root clock gate
 ===  ==========  ===========  ==========================================
+
+5 Fourth placement
+==================
+
+Run 6 places the slice of commit ``9ca7ebc``, in which a slice holds four
+RdOwn instead of three. It still meets the period, with the ALU again the
+worst path:
+
+.. code-block:: text
+
+   wns_ps       47.0
+   tns_ps       0.0
+   hold_ws_ps   0.3
+   Design area 11411 um^2 54% utilization.
+
+Synthesis gave 34,044 cells, of which 4,091 are buffers, and 7,160 flops.
+``scripts/cell_shares.tcl`` counts no SLVT cell and 7,159 of the 7,160 flops
+behind a clock gate; the one left is the reset register on the free-running
+clock.
 
 Not run yet: scan insertion, clock tree, routing and the sign-off corners.

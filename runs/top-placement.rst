@@ -4,9 +4,9 @@
    Placement of heron_pxc at 1.0 GHz
    ===========================================================================
 
-===========================
-Top placement, runs 4 and 5
-===========================
+=======================================
+Top placement, runs 4, 5, 7 and 8
+=======================================
 
 1 Congestion
 ============
@@ -48,10 +48,60 @@ about 14 cells after their 450 ps input budget. Run 5 was made on a
 snapshot of the RTL with the slices' parameter override removed, which
 commit ``dc939e7`` then made in the repository.
 
-3 Open
+3 Shorter paths
+===============
+
+Commit ``9ca7ebc`` registered the response ready at the engine pins behind a
+skid pair, read the DirtyEvict rows and the tracker through one-hot selects
+and clocked row state only while a row is in use. The top then synthesized
+to 57,798 cells, 51,313 of them without buffers and ties (57,671 and 51,238
+for commit ``d4d6a75`` in run 8). Run 7 placed it
+on the slice of run 6:
+
+.. code-block:: text
+
+   wns_ps       -167.3
+   tns_ps       -17011.7
+   hold_ws_ps   25.3
+   Design area 98889 um^2 63% utilization.
+
+The worst path ran from the core reset synchronizer, which stands by the
+reset pin on the north edge, to ``eng0_req_ready`` on the south edge, where
+the handshakes are gated by it. Commit ``d4d6a75`` gave the port gating a
+synchronizer of its own. Run 8 shows that synthesis merged the two equal
+synchronizers into one, so the path is unchanged:
+
+.. code-block:: text
+
+   wns_ps       -172.2
+   tns_ps       -26620.2
+   hold_ws_ps   25.2
+
+The failing endpoints of run 8 lie in the writeback merge register
+(``u_evict_rows.merge_data_q``, 319, and ``merge_check_q``, 49), the line
+buffer's write data (72), the DirtyEvict rows (58) and the fill and own
+addresses to the slices (27). ``scripts/cell_shares.tcl`` counts no SLVT
+cell and 10,749 of 11,294 flops (95.2%) behind a clock gate.
+
+4 Before and after
+==================
+
+The top's placements compare as follows.
+
+===  ==========  ===========  ================================================
+Run  WNS ps      TNS ps       Worst path
+===  ==========  ===========  ================================================
+5    -445.6      -685,680.5   DirtyEvict row select into ``own_valid``
+7    -167.3      -17,011.7    reset synchronizer to ``eng0_req_ready``
+8    -172.2      -26,620.2    reset synchronizer to ``eng1_rsp_valid``
+===  ==========  ===========  ================================================
+
+5 Open
 ======
 
-The response ready must be registered at the pin, the row selects made
-one-hot and the line buffer's address path shortened. These are RTL work.
-The grid check at the top also waits for the bump sources of the IR
+The port-gating synchronizer must be kept apart from the core's in
+synthesis (a keep attribute on its flops), the writeback merge must be
+split so that the checker and the merge register take a cycle each, and the
+line buffer's write data must come from a register. These are the next
+runs. The grid check at the top also waits for the bump sources of the IR
 analysis.

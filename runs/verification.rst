@@ -27,8 +27,8 @@ stages behind a write to the same row.
 ===========
 
 The testbench has twelve runs, which together take about 12 s of wall time
-in Verilator. All twelve pass on the RTL of commit ``f00dc5b``, and so do
-random seeds 1 to 120 of the random run. The workload run prints the
+in Verilator. All twelve pass on the RTL of commit ``d4d6a75``, and random seeds 1 to
+120 of the random run pass on commit ``9ca7ebc``. The workload run prints the
 following figures.
 
 .. code-block:: text
@@ -63,13 +63,23 @@ control logic. On the first draw the bench caught 21 of 30 and 14 of 20. New
 steps then tested every data column of the ECC code through ERR_INJECT,
 every uncorrectable syndrome, the exact 69 cycles from reset release to
 ready, four lines in one set of every slice and a full tracker. The bench
-then caught 25 of 30 and 14 of 20, against bars of 26 and 14. Of the
-remaining survivors, a counter's clock-gate enable stuck at 1 changes no
-output, and an inverted clock on a snoop row's register captures the same
-value in a simulation without delays. A victim-eligibility bit one stage
-deep and a snoop-wait flag at row allocation were not reached by the steps
-tried. The tracker's entry 14 became reachable only when a slice was
-allowed four RdOwn.
+then caught 25 of 30 and 14 of 20, against bars of 26 and 14. The tracker's
+entry 14 became reachable only when a slice was allowed four RdOwn, and
+the top's later changes moved part of the draw. On commit ``d4d6a75`` the
+check passes with 27 of 30 and 16 of 20 caught.
+
+The survivors left on that commit are listed below with the reason no test
+reaches them yet.
+
+- A victim-eligibility bit one stage deep in slice 0. It matters only for a
+  lone hit on way 2 or 3 four stages ahead of a miss while every other way
+  is busy, which 15 rounds of directed hits and misses did not produce.
+- A counter's clock-gate enable stuck at 1, which changes no output.
+- A DirtyEvict row's drop flag inverted, the row select of an H2D
+  response and the free-row search, not yet analysed.
+- The pseudo-LRU touch of one set in slice 2, whose replacement order the
+  specification leaves to the design, so no test can demand it.
+- The reset of a pending-queue register in slice 1, not yet analysed.
 
 4 Not run
 =========

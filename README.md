@@ -12,7 +12,7 @@ macros in all.
 
 ![heron_slice placed](runs/heron_slice_place.png)
 
-The picture shows `heron_slice` after placement (run 3 of the run table):
+The picture shows `heron_slice` after placement (run 6 of the run table):
 the eight word SRAMs in two mirrored columns, the check-byte SRAM at the top
 of the logic column and the four tag SRAMs at the bottom beside the pins.
 The top is in `runs/heron_pxc_place.png`.
@@ -22,8 +22,9 @@ The top is in `runs/heron_pxc_place.png`.
 The design is not signed off. Both levels are synthesized at full size and
 placed on their designed floorplans. Scan, clock trees, routing, GDS and
 the full sign-off runs have not been done yet. Figures below come from
-commit `fe3d7b2` and the runs named in the last column, whose records are in
-`runs/`.
+commit `d4d6a75` (runs 6 and 8, the testbench and the mutant check) or from
+the earlier commit that the run named in the last column records. The
+records are in `runs/`.
 
 The targets of the requirements against what has been measured so far are
 given in the following table.
@@ -34,19 +35,19 @@ given in the following table.
 | hits spread over slices | at least 2,000 per 1,000 cycles | 2,000 | bench, workload |
 | hits to one word, one port | at least 1,000 per 1,000 cycles | 1,000 | bench, workload |
 | link lines at full load | one a cycle in each direction at most | 427 (H2D), 426 (D2H) per 1,000 cycles | bench, workload |
-| setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +75.7 ps at placement, ideal clock | run 3 |
-| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -445.6 ps at placement, ideal clock | run 5 |
+| setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +47.0 ps at placement, ideal clock | run 6 |
+| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -172.2 ps at placement, ideal clock | run 8 |
 | hold at FF | met, 8 ps uncertainty | not run | -- |
-| SLVT cells | at most 32% | 0% (slice), 0% (top) | runs 3 and 5 |
-| slice utilization | 54% | 54.2% | run 3 |
-| plain channels | at most 12 um | none wider without rows | run 3 |
-| flops behind clock gates | at least 90% | 99.99% (slice), 91.6% (top) | runs 3 and 5 |
+| SLVT cells | at most 32% | 0% (slice), 0% (top) | runs 6 and 8 |
+| slice utilization | 54% | 54% | run 6 |
+| plain channels | at most 12 um | none wider without rows | CI, slice |
+| flops behind clock gates | at least 90% | 7,159 of 7,160 (slice), 95.2% (top) | runs 6 and 8 |
 | data SRAMs per atomic hit, idle | at most 2, none idle | held by RTL assertions in every bench run | bench |
 | idle and quarter-load power | at most 15% and 40% of full load | not run | -- |
 | static IR drop | at most 3% at 1.25 times full load | not run | -- |
 | scan chains | at most 400 flops | no scan yet | -- |
-| cells, slice | 24,000 planned | 33,541 (29,548 without buffers) | trial synthesis |
-| cells, top | 17,000 planned | 65,329 (56,981 without buffers) | trial synthesis |
+| cells, slice | 24,000 planned | 34,044 (29,953 without buffers) | run 6 |
+| cells, top | 17,000 planned | 57,671 (51,238 without buffers and ties) | run 8 |
 
 The cell shares come from `scripts/cell_shares.tcl`, the utilization and
 channels from `scripts/check_floorplan.tcl`.
@@ -57,18 +58,20 @@ channels from `scripts/check_floorplan.tcl`.
   and their tests (`doc/`).
 - Two protocol models checked with rumur, whose four rule changes are built.
 - The RTL of both levels and a self-checking testbench of twelve runs, all
-  passing, with random seeds 1 to 120. The mutant check passes with 26 of 30
-  and 14 of 20 caught.
+  passing, with random seeds 1 to 120. The mutant check passes with 27 of 30
+  and 16 of 20 caught.
 - Constraints of both levels and modes. The early constraint runs of both
   levels pass.
 - Synthesis, floorplan, power grid and placement of both levels.
 
 ## Open
 
-- Timing of the top at placement (run 5): the response ready inputs, the
-  DirtyEvict row selects and the line buffer's address path are too deep.
-- Size: the top is more than three times its estimate, and the slice about
-  24% over.
+- Timing of the top at placement (run 8): the port gating still hangs on the
+  core's reset synchronizer, because synthesis merged its own copy into it,
+  and the writeback merge and the line buffer's write data are too deep.
+- Size: the top is three times its estimate, and 238 cells over the 51,000
+  that the sign-off size check allows; the slice is about 25% over its
+  estimate.
 - Scan, clock trees, routing, GDS, power, IR drop, hold and the full sign-off
   runs of both levels, flat timing, coverage, the scan shift simulation and
   the four-state simulation.
