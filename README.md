@@ -77,6 +77,9 @@ channels from `scripts/check_floorplan.tcl`.
   the four-state simulation.
 - The bump sources of the top's grid.
 
+The timing and size misses of the top stand in `signoff/pending` with their
+figures.
+
 ## Use
 
 The project needs Yosys (with its built-in `read_slang`), OpenROAD, OpenSTA,
