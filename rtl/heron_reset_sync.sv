@@ -10,8 +10,10 @@ module heron_reset_sync (
   output logic rst_sync_n
 );
 
-  logic stage1_q;
-  logic stage2_q;
+  // The top holds two synchronizers of one reset, placed at opposite edges,
+  // so synthesis must not merge their flops.
+  (* keep *) logic stage1_q;
+  (* keep *) logic stage2_q;
 
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
