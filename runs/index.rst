@@ -29,11 +29,12 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 6    slice, commit 9ca7ebc      place       +47.0    0            +0.3    --        --     11,411
 7    top, commit 9ca7ebc        place       -167.3   -17,011.7    +25.3   --        --     98,889
 8    top, commit d4d6a75        place       -172.2   -26,620.2    +25.2   --        --     98,851
+9    top, commit fda9d6b        place       -215.6   -14,580.9    +25.1   --        --     --
 ===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
 on snapshots of the RTL taken between two commits, and their records say
-which. Runs 7 and 8 place the top on the slice of run 6.
+which. Runs 7 to 9 place the top on the slice of run 6.
 
 2 Records
 =========
@@ -43,5 +44,5 @@ The records are in this folder, one for each decision:
 - ``trial-synthesis.rst``: cell counts of the first synthesis and the choice
   of ``PENDING_DEPTH``.
 - ``slice-placement.rst``: runs 1 to 3 and 6.
-- ``top-placement.rst``: runs 4, 5, 7 and 8, and the top's open paths.
+- ``top-placement.rst``: runs 4, 5 and 7 to 9, and the top's open paths.
 - ``verification.rst``: the protocol models, the testbench and the mutants.

@@ -96,11 +96,26 @@ Run  WNS ps      TNS ps       Worst path
 8    -172.2      -26,620.2    reset synchronizer to ``eng1_rsp_valid``
 ===  ==========  ===========  ================================================
 
+Commit ``fda9d6b`` put a keep attribute on the synchronizers' stage
+registers, and a trial synthesis then kept ``u_port_reset``. Run 9 halves
+the total negative slack but not the worst path, which still starts at
+``u_core_reset.stage2_q`` and now ends at ``eng1_rsp_valid`` and
+``eng1_req_ready``:
+
+.. code-block:: text
+
+   wns_ps       -215.6
+   tns_ps       -14580.9
+   hold_ws_ps   25.1
+
+So some part of the engine ports' output gating still reads the core's
+synchronizer. Run 9 was not analysed further.
+
 5 Open
 ======
 
-The port-gating synchronizer must be kept apart from the core's in
-synthesis (a keep attribute on its flops), the writeback merge must be
+Every engine and link output must be gated from the ports' own
+synchronizer alone, the writeback merge must be
 split so that the checker and the merge register take a cycle each, and the
 line buffer's write data must come from a register. These are the next
 runs. The grid check at the top also waits for the bump sources of the IR

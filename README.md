@@ -22,8 +22,8 @@ The top is in `runs/heron_pxc_place.png`.
 The design is not signed off. Both levels are synthesized at full size and
 placed on their designed floorplans. Scan, clock trees, routing, GDS and
 the full sign-off runs have not been done yet. Figures below come from
-commit `d4d6a75` (runs 6 and 8, the testbench and the mutant check) or from
-the earlier commit that the run named in the last column records. The
+commit `fda9d6b` (run 9, the testbench and the mutant check) or from the
+earlier commit that the run named in the last column records. The
 records are in `runs/`.
 
 The targets of the requirements against what has been measured so far are
@@ -36,7 +36,7 @@ given in the following table.
 | hits to one word, one port | at least 1,000 per 1,000 cycles | 1,000 | bench, workload |
 | link lines at full load | one a cycle in each direction at most | 427 (H2D), 426 (D2H) per 1,000 cycles | bench, workload |
 | setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +47.0 ps at placement, ideal clock | run 6 |
-| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -172.2 ps at placement, ideal clock | run 8 |
+| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -215.6 ps at placement, ideal clock | run 9 |
 | hold at FF | met, 8 ps uncertainty | not run | -- |
 | SLVT cells | at most 32% | 0% (slice), 0% (top) | runs 6 and 8 |
 | slice utilization | 54% | 54% | run 6 |
@@ -66,9 +66,9 @@ channels from `scripts/check_floorplan.tcl`.
 
 ## Open
 
-- Timing of the top at placement (run 8): the port gating still hangs on the
-  core's reset synchronizer, because synthesis merged its own copy into it,
-  and the writeback merge and the line buffer's write data are too deep.
+- Timing of the top at placement (run 9): part of the engine ports' output
+  gating still reads the core's reset synchronizer on the north edge, and
+  the writeback merge and the line buffer's write data are too deep.
 - Size: the top is three times its estimate, and 238 cells over the 51,000
   that the sign-off size check allows; the slice is about 25% over its
   estimate.
