@@ -20,9 +20,17 @@ TOP          := $(BUILD)/heron_pxc
 
 RTL_FILES    := $(wildcard $(RTL_DIR)/*.sv)
 
+# The slice is built from its own modules, the package and the shared leaf
+# cells, so a change in a top-only unit leaves it as it is.
+TOP_ONLY_RTL := $(addprefix $(RTL_DIR)/, heron_pxc.sv heron_eng_port.sv heron_crossbar.sv \
+                  heron_skid.sv heron_miss_queue.sv heron_tracker.sv heron_evict_rows.sv \
+                  heron_snoop.sv heron_fill_enc.sv heron_wb_check.sv heron_line_buffer.sv \
+                  heron_link.sv heron_csr.sv mem_line.sv)
+SLICE_RTL    := $(filter-out $(TOP_ONLY_RTL), $(RTL_FILES))
+
 export PLATFORM_DIR LIB_DIR RTL_DIR THREADS CLOCK_PS
 
-.PHONY: all flow slice top clean-flow ci-flow early check-floorplan \
+.PHONY: all flow slice top views signoff signoff-slice signoff-top clean-flow ci-flow early check-floorplan \
         check-floorplan-case images ci ci-function ci-early ci-physical model
 .DELETE_ON_ERROR:
 
@@ -58,7 +66,7 @@ $(LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib
 
 # ---------------------------------------------------------------- heron_slice
 
-slice: $(SLICE)/3_place.odb $(SLICE)/heron_slice.lef \
+slice: $(SLICE)/final.gds $(SLICE)/heron_slice.lef \
        $(SLICE)/heron_slice_SS.lib $(SLICE)/heron_slice_TT.lib $(SLICE)/heron_slice_FF.lib
 
 $(SLICE)/%: DESIGN = heron_slice
@@ -66,32 +74,38 @@ $(SLICE)/%: CORNER = SS
 $(SLICE)/heron_slice_TT.lib: CORNER = TT
 $(SLICE)/heron_slice_FF.lib: CORNER = FF
 
-$(SLICE)/synth.v: flow/synth.tcl $(RTL_FILES) $(SS_LIBS)
+$(SLICE)/synth.v: flow/synth.tcl $(SLICE_RTL) $(SS_LIBS)
 	$(YOSYS) flow/synth.tcl > $(@D)/logs/synth.log
 
 SLICE_SETUP  := flow/platform.tcl flow/heron_slice.targets.tcl flow/heron_slice.pins.tcl \
                 flow/heron_slice.func.sdc
 
-$(SLICE)/1_floorplan.odb: $(SLICE)/synth.v flow/heron_slice.floorplan.tcl $(SLICE_SETUP)
+$(SLICE)/1_floorplan.odb: $(SLICE)/synth.v flow/heron_slice.floorplan.tcl flow/scan_swap.tcl $(SLICE_SETUP)
 	$(OPENROAD) flow/heron_slice.floorplan.tcl > $(@D)/logs/1_floorplan.log
 
 $(SLICE)/2_pdn.odb: $(SLICE)/1_floorplan.odb flow/heron_slice.pdn.tcl $(SLICE_SETUP)
 	$(OPENROAD) flow/heron_slice.pdn.tcl > $(@D)/logs/2_pdn.log
 
-$(SLICE)/3_place.odb: $(SLICE)/2_pdn.odb flow/place.tcl $(SLICE_SETUP)
+$(SLICE)/3_place.odb: $(SLICE)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(SLICE_SETUP)
 	$(OPENROAD) flow/place.tcl > $(@D)/logs/3_place.log
 
-# The views for the top come from the placed slice, one corner a session.
-$(SLICE)/heron_slice.lef $(SLICE)/heron_slice_SS.lib &: $(SLICE)/3_place.odb flow/abstract.tcl $(SLICE_SETUP)
+# The views for the top come from the routed slice, one corner a session.
+# CI, which stops at placement, makes them from the placed slice with
+# VIEW_STAGE=3_place.
+VIEW_STAGE   ?= final
+VIEW_INPUTS  := $(SLICE)/$(VIEW_STAGE).odb $(if $(filter final,$(VIEW_STAGE)),$(SLICE)/final.spef)
+export VIEW_STAGE
+
+$(SLICE)/heron_slice.lef $(SLICE)/heron_slice_SS.lib &: $(VIEW_INPUTS) flow/abstract.tcl $(SLICE_SETUP)
 	$(OPENROAD) flow/abstract.tcl > $(@D)/logs/abstract_SS.log
 
 $(SLICE)/heron_slice_TT.lib $(SLICE)/heron_slice_FF.lib: $(SLICE)/heron_slice_%.lib: \
-        $(SLICE)/3_place.odb flow/abstract.tcl $(SLICE_SETUP)
+        $(VIEW_INPUTS) flow/abstract.tcl $(SLICE_SETUP)
 	$(OPENROAD) flow/abstract.tcl > $(@D)/logs/abstract_$*.log
 
 # ---------------------------------------------------------------- heron_pxc
 
-top: $(TOP)/3_place.odb
+top: $(TOP)/final.gds
 
 $(TOP)/%: DESIGN = heron_pxc
 $(TOP)/%: CORNER = SS
@@ -102,14 +116,59 @@ $(TOP)/synth.v: flow/synth.tcl $(RTL_FILES) $(SS_LIBS)
 TOP_SETUP    := flow/platform.tcl flow/heron_pxc.targets.tcl flow/heron_pxc.pins.tcl \
                 flow/heron_pxc.func.sdc $(SLICE)/heron_slice.lef $(SLICE)/heron_slice_SS.lib
 
-$(TOP)/1_floorplan.odb: $(TOP)/synth.v flow/heron_pxc.floorplan.tcl $(TOP_SETUP)
+$(TOP)/1_floorplan.odb: $(TOP)/synth.v flow/heron_pxc.floorplan.tcl flow/scan_swap.tcl $(TOP_SETUP)
 	$(OPENROAD) flow/heron_pxc.floorplan.tcl > $(@D)/logs/1_floorplan.log
 
 $(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb flow/heron_pxc.pdn.tcl $(TOP_SETUP)
 	$(OPENROAD) flow/heron_pxc.pdn.tcl > $(@D)/logs/2_pdn.log
 
-$(TOP)/3_place.odb: $(TOP)/2_pdn.odb flow/place.tcl $(TOP_SETUP)
+$(TOP)/3_place.odb: $(TOP)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(TOP_SETUP)
 	$(OPENROAD) flow/place.tcl > $(@D)/logs/3_place.log
+
+# ---------------------------------------------------------------- clock tree, routing and GDS
+
+# Both levels take the same stages from placement on. The top's setup adds
+# the slice's views.
+GDS_LIBS     := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
+KIT_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(foreach ram,fakeram7_64x28 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(ram).lef)
+
+define backend
+$(1)/4_cts.odb: $(1)/3_place.odb flow/cts.tcl $(2)
+	$$(OPENROAD) flow/cts.tcl > $$(@D)/logs/4_cts.log
+
+$(1)/5_grt.odb: $(1)/4_cts.odb flow/grt.tcl $(2)
+	$$(OPENROAD) flow/grt.tcl > $$(@D)/logs/5_grt.log
+
+$(1)/6_route.odb: $(1)/5_grt.odb flow/route.tcl $(2)
+	$$(OPENROAD) flow/route.tcl > $$(@D)/logs/6_route.log
+
+$(1)/final.odb $(1)/final.def $(1)/final.v $(1)/final.sdc $(1)/final.spef &: $(1)/6_route.odb flow/final.tcl $(2)
+	$$(OPENROAD) flow/final.tcl > $$(@D)/logs/final.log
+
+# KLayout finds the LEFs relative to the DEF's folder. The SRAMs have no
+# layout in the kit and stay empty cells.
+$(1)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(3)
+	$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ \
+	    --lef-files $(KIT_LEFS) $(3) --reference-dir $(1)
+
+$(1)/final.gds: $(1)/final.def $(1)/klayout.lyt $(4)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$$(DESIGN) -rd in_def=$(1)/final.def \
+	    -rd in_files="$(GDS_LIBS) $(4)" -rd seal_file= -rd out_file=$$@ \
+	    -rd tech_file=$(1)/klayout.lyt -rd layer_map= \
+	    -r $$(FLOW_HOME)/util/def2stream.py > $(1)/logs/gds.log 2>&1
+endef
+
+$(eval $(call backend,$(SLICE),$(SLICE_SETUP),,))
+$(eval $(call backend,$(TOP),$(TOP_SETUP),$(SLICE)/heron_slice.lef,$(SLICE)/final.gds))
+
+# The top's tree is balanced to the routed slice's leaf latency.
+$(TOP)/4_cts.odb: $(SLICE)/final.odb flow/heron_pxc.clock.tcl
+
+# Hand-off views of each level
+views: $(foreach level,$(SLICE) $(TOP),$(addprefix $(level)/final.,odb def v sdc spef gds)) \
+       $(SLICE)/heron_slice.lef $(foreach corner,SS TT FF,$(SLICE)/heron_slice_$(corner).lib)
 
 # ---------------------------------------------------------------- checks
 
@@ -125,10 +184,13 @@ ci-flow: $(SLICE)/3_place.odb
 	ODB=$< TARGETS=flow/heron_slice.targets.tcl $(CHECK_RUN) scripts/check_floorplan.tcl 2>&1 \
 	    | tee $(SLICE)/logs/check_floorplan.log
 
-check-floorplan: $(SLICE)/3_place.odb $(TOP)/3_place.odb
-	ODB=$(SLICE)/3_place.odb TARGETS=flow/heron_slice.targets.tcl $(CHECK_RUN) scripts/check_floorplan.tcl 2>&1 \
+# The placed databases by default, the routed ones with CHECK_STAGE=final.
+CHECK_STAGE ?= 3_place
+
+check-floorplan: $(SLICE)/$(CHECK_STAGE).odb $(TOP)/$(CHECK_STAGE).odb
+	ODB=$(SLICE)/$(CHECK_STAGE).odb TARGETS=flow/heron_slice.targets.tcl $(CHECK_RUN) scripts/check_floorplan.tcl 2>&1 \
 	    | tee $(SLICE)/logs/check_floorplan.log
-	ODB=$(TOP)/3_place.odb TARGETS=flow/heron_pxc.targets.tcl $(CHECK_RUN) scripts/check_floorplan.tcl 2>&1 \
+	ODB=$(TOP)/$(CHECK_STAGE).odb TARGETS=flow/heron_pxc.targets.tcl $(CHECK_RUN) scripts/check_floorplan.tcl 2>&1 \
 	    | tee $(TOP)/logs/check_floorplan.log
 
 # The bad targets file puts every slice pin on the north edge, so the check
@@ -137,6 +199,9 @@ check-floorplan-case: $(SLICE)/3_place.odb
 	! ODB=$< TARGETS=tests/cases/floorplan_slice_pins_north.tcl $(CHECK_RUN) scripts/check_floorplan.tcl 2>&1 \
 	    | tee $(SLICE)/logs/check_floorplan_case.log
 	grep -q "^FAIL  pins" $(SLICE)/logs/check_floorplan_case.log
+	! ODB=$< TARGETS=tests/cases/floorplan_slice_chain_limit.tcl $(CHECK_RUN) scripts/check_floorplan.tcl 2>&1 \
+	    | tee $(SLICE)/logs/check_floorplan_chain_case.log
+	grep -q "^FAIL  chains" $(SLICE)/logs/check_floorplan_chain_case.log
 
 early: $(SLICE)/3_place.odb $(TOP)/3_place.odb
 	signoff run signoff/heron_slice.toml --early $(SLICE)/3_place.odb
@@ -167,19 +232,347 @@ ci-physical: ci-flow check-floorplan-case ci-early
 ci:
 	scripts/ci.sh
 
+# ---------------------------------------------------------------- sign-off
+
+# Every level from a clean checkout to GDS, the sign-off command on each,
+# the slice first, then the project's own checks. Each step runs even when
+# an earlier one fails, and the target fails if any did.
+SIGNOFF_STEPS := signoff-slice signoff-top scan-shift fourstate flat-timing cell-shares \
+                 check-floorplan power sram-enables
+
+signoff: views
+	status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    $(MAKE) --no-print-directory $$step SCAN_FROM=routed FLAT_FROM=routed CHECK_STAGE=final \
+	        SHARES_ODBS="$(SLICE)/final.odb $(TOP)/final.odb" || { echo "signoff step $$step failed"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff-slice: views
+	signoff run signoff/heron_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/heron_slice
+
+signoff-top: views
+	signoff run signoff/heron_pxc.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/heron_pxc
+
 # ---------------------------------------------------------------- pictures
 
-images: $(SLICE)/3_place.png $(TOP)/3_place.png
+images: $(SLICE)/3_place.png $(TOP)/3_place.png $(SLICE)/final.png $(TOP)/final.png \
+        $(TOP)/5_grt_congestion.png
 
 # The picture is drawn without a display by Qt's offscreen platform.
 %/3_place.png: %/3_place.odb flow/image.tcl
 	ODB=$< PNG=$@ QT_QPA_PLATFORM=offscreen $(CHECK_RUN) flow/image.tcl > $*/logs/image.log
 
+%/final.png: %/final.odb flow/image.tcl
+	ODB=$< PNG=$@ QT_QPA_PLATFORM=offscreen $(CHECK_RUN) flow/image.tcl > $*/logs/image_final.log
+
+%/5_grt_congestion.png: %/5_grt.odb scripts/heat_map.py
+	$(PYTHON_EXE) scripts/heat_map.py $*/reports/5_grt_congestion.csv $@
+
 # ---------------------------------------------------------------- protocol models
 
 include model/model.mk
+
+# ---- project checks: flat timing and shares
+
+.PHONY: flat-timing flat-timing-case cell-shares cell-shares-case floorplan-limits-case
+
+CHECK_OUT      ?= $(BUILD)/checks
+STA_RUN         = sta -no_init -no_splash -threads $(THREADS) -exit
+
+# Flat timing links the top's netlist with the slice's netlist in each of
+# its four copies, and reads the parasitics of each level. Routed levels
+# give their own netlists and extracted SPEF. FLAT_FROM=placed takes both
+# from placed databases, with the placement's estimate of the wires.
+FLAT_FROM      ?= routed
+FLAT_OUT       ?= $(CHECK_OUT)/flat
+FLAT_SLICE_ODB ?= $(SLICE)/3_place.odb
+FLAT_TOP_ODB   ?= $(TOP)/3_place.odb
+
+ifeq ($(FLAT_FROM),placed)
+FLAT_PARASITICS    := estimated
+FLAT_SLICE_NETLIST := $(FLAT_OUT)/heron_slice.v
+FLAT_SLICE_SPEF    := $(FLAT_OUT)/heron_slice.spef
+FLAT_TOP_NETLIST   := $(FLAT_OUT)/heron_pxc.v
+FLAT_TOP_SPEF      := $(FLAT_OUT)/heron_pxc.spef
+else
+FLAT_PARASITICS    := extracted
+FLAT_SLICE_NETLIST := $(SLICE)/final.v
+FLAT_SLICE_SPEF    := $(SLICE)/final.spef
+FLAT_TOP_NETLIST   := $(TOP)/final.v
+FLAT_TOP_SPEF      := $(TOP)/final.spef
+endif
+
+$(FLAT_OUT)/heron_slice.v $(FLAT_OUT)/heron_slice.spef &: $(FLAT_SLICE_ODB) scripts/flat_timing_estimate.tcl
+	mkdir -p $(@D)
+	DESIGN=heron_slice OUT=$(<D) ODB=$< NETLIST=$(FLAT_OUT)/heron_slice.v SPEF=$(FLAT_OUT)/heron_slice.spef \
+	    $(CHECK_RUN) scripts/flat_timing_estimate.tcl > $(FLAT_OUT)/heron_slice_estimate.log
+
+$(FLAT_OUT)/heron_pxc.v $(FLAT_OUT)/heron_pxc.spef &: $(FLAT_TOP_ODB) scripts/flat_timing_estimate.tcl
+	mkdir -p $(@D)
+	DESIGN=heron_pxc OUT=$(<D) ODB=$< NETLIST=$(FLAT_OUT)/heron_pxc.v SPEF=$(FLAT_OUT)/heron_pxc.spef \
+	    $(CHECK_RUN) scripts/flat_timing_estimate.tcl > $(FLAT_OUT)/heron_pxc_estimate.log
+
+# Setup at SS and hold at FF, each corner in a session of its own. Both
+# run, and either failing fails the target.
+flat-timing: $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) \
+             scripts/flat_timing.tcl flow/heron_pxc.func.sdc
+	mkdir -p $(FLAT_OUT)
+	status=0; \
+	for corner in SS FF; do \
+	    CORNER=$$corner OUT=$(FLAT_OUT) PARASITICS=$(FLAT_PARASITICS) SDC=flow/heron_pxc.func.sdc \
+	    TOP_DESIGN=heron_pxc TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	    SLICE_DESIGN=heron_slice SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+	        $(STA_RUN) scripts/flat_timing.tcl 2>&1 | tee $(FLAT_OUT)/flat_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# The case's boundary path misses setup only with both levels' wires
+# joined, and a slice SPEF that is not there must stop the check.
+FLAT_CASE      := tests/cases/flat_boundary
+FLAT_CASE_RUN   = CORNER=SS OUT=$(FLAT_OUT)/case PARASITICS=extracted SDC=$(FLAT_CASE)/func.sdc \
+                  TOP_DESIGN=flat_boundary_top TOP_NETLIST=$(FLAT_CASE)/top.v TOP_SPEF=$(FLAT_CASE)/top.spef \
+                  SLICE_DESIGN=flat_boundary_slice SLICE_NETLIST=$(FLAT_CASE)/slice.v
+
+flat-timing-case:
+	mkdir -p $(FLAT_OUT)/case
+	! $(FLAT_CASE_RUN) SLICE_SPEF=$(FLAT_CASE)/slice.spef $(STA_RUN) scripts/flat_timing.tcl 2>&1 \
+	    | tee $(FLAT_OUT)/case/boundary.log
+	grep -q "^FAIL  setup top to slice" $(FLAT_OUT)/case/boundary.log
+	! $(FLAT_CASE_RUN) SLICE_SPEF=$(FLAT_CASE)/absent.spef $(STA_RUN) scripts/flat_timing.tcl 2>&1 \
+	    | tee $(FLAT_OUT)/case/absent.log
+	grep -q "^FAIL  flat_setup_SS .*cannot read" $(FLAT_OUT)/case/absent.log
+
+# SLVT share and gated flops of each placed or routed level.
+SHARES_ODBS    ?= $(SLICE)/3_place.odb $(TOP)/3_place.odb
+
+cell-shares: $(SHARES_ODBS) scripts/cell_shares.tcl
+	mkdir -p $(CHECK_OUT)
+	status=0; \
+	for odb in $(SHARES_ODBS); do \
+	    level=$$(basename $$(dirname $$odb)); \
+	    ODB=$$odb $(CHECK_RUN) scripts/cell_shares.tcl 2>&1 | tee $(CHECK_OUT)/cell_shares_$$level.log || status=1; \
+	done; \
+	exit $$status
+
+# The case netlist is over the SLVT share, under the gated share, holds a
+# scan flop and has a synchronizer behind a clock gate.
+cell-shares-case:
+	mkdir -p $(CHECK_OUT)
+	! NETLIST=tests/cases/shares_slvt_ungated.v DESIGN=shares_slvt_ungated OUT=$(CHECK_OUT) \
+	    $(CHECK_RUN) scripts/cell_shares.tcl 2>&1 | tee $(CHECK_OUT)/cell_shares_case.log
+	grep -q "^FAIL  slvt" $(CHECK_OUT)/cell_shares_case.log
+	grep -q "^FAIL  gated .* 1 scan flops" $(CHECK_OUT)/cell_shares_case.log
+	grep -q "^FAIL  synchronizers" $(CHECK_OUT)/cell_shares_case.log
+
+# The case moves the slice's west SRAM column off the core edge, leaving a
+# 15 um channel without cells, and its targets ask for 70% utilization, so
+# the check must fail on both.
+FLOORPLAN_CASE_ODB ?= $(SLICE)/3_place.odb
+
+floorplan-limits-case: $(FLOORPLAN_CASE_ODB)
+	mkdir -p $(CHECK_OUT)
+	ODB=$< CASE_ODB=$(CHECK_OUT)/slice_dead_channel.odb $(CHECK_RUN) \
+	    tests/cases/floorplan_slice_dead_channel.tcl > $(CHECK_OUT)/slice_dead_channel.log
+	! ODB=$(CHECK_OUT)/slice_dead_channel.odb TARGETS=tests/cases/floorplan_slice_dense.tcl \
+	    $(CHECK_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(CHECK_OUT)/floorplan_limits_case.log
+	grep -q "^FAIL  utilization" $(CHECK_OUT)/floorplan_limits_case.log
+	grep -q "^FAIL  channels" $(CHECK_OUT)/floorplan_limits_case.log
+
+# ---- project checks: scan and reset simulation
+
+.PHONY: scan-shift scan-shift-slice scan-shift-top scan-shift-case \
+        fourstate fourstate-slice fourstate-top fourstate-case
+
+SIM_DIR      := $(BUILD)/sim
+SIM_CELLS    := $(SIM_DIR)/cells.v
+SIM_LIBS     := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
+                  $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
+
+# Cell models come from the kit's Liberty at run time. The clock gate has
+# no function there and is taken from tb/models with the SRAM models.
+$(SIM_CELLS): $(SIM_LIBS)
+	mkdir -p $(@D)
+	yosys -q -l $(SIM_DIR)/cells.log \
+	    -p "$(foreach lib,$(SIM_LIBS),read_liberty -ignore_miss_func $(lib);) opt_clean -purge; write_verilog -noattr $@"
+
+# The chains are flushed on the netlists of the placed databases, or on
+# the routed levels' final.v with SCAN_FROM=routed. The top's run links the
+# slice's netlist into each of its four copies.
+SCAN_FROM         ?= placed
+SCAN_SIMULATOR    ?= icarus
+SCAN_SLICE_ODB    ?= $(SLICE)/3_place.odb
+SCAN_TOP_ODB      ?= $(TOP)/3_place.odb
+SCAN_SLICE_CHAINS ?= $(SLICE)/reports/scan_chains.txt
+SCAN_TOP_CHAINS   ?= $(TOP)/reports/scan_chains.txt
+
+ifeq ($(SCAN_FROM),routed)
+SCAN_SLICE_NETLIST := $(SLICE)/final.v
+SCAN_TOP_NETLIST   := $(TOP)/final.v
+else
+SCAN_SLICE_NETLIST := $(SIM_DIR)/heron_slice_3_place.v
+SCAN_TOP_NETLIST   := $(SIM_DIR)/heron_pxc_3_place.v
+endif
+
+WRITE_NETLIST = mkdir -p $(@D) && \
+                openroad -no_init -no_splash -exit <(echo "read_db $<; write_verilog $@") > $(@:.v=.log)
+
+$(SIM_DIR)/heron_slice_3_place.v: $(SCAN_SLICE_ODB)
+	$(WRITE_NETLIST)
+
+$(SIM_DIR)/heron_pxc_3_place.v: $(SCAN_TOP_ODB)
+	$(WRITE_NETLIST)
+
+SCAN_RUN = CELLS=$(SIM_CELLS) SIMULATOR=$(SCAN_SIMULATOR) THREADS=$(THREADS) tclsh scripts/scan_shift.tcl
+
+scan-shift: scan-shift-slice scan-shift-top
+
+scan-shift-slice: $(SIM_CELLS) $(SCAN_SLICE_NETLIST) $(SCAN_SLICE_CHAINS)
+	DESIGN=heron_slice NETLIST=$(SCAN_SLICE_NETLIST) CHAINS=$(SCAN_SLICE_CHAINS) \
+	    OUT=$(SLICE)/scan_shift $(SCAN_RUN)
+
+scan-shift-top: $(SIM_CELLS) $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN_SLICE_NETLIST) $(SCAN_SLICE_CHAINS)
+	DESIGN=heron_pxc NETLIST=$(SCAN_TOP_NETLIST) CHAINS=$(SCAN_TOP_CHAINS) \
+	    SLICE_NETLIST=$(SCAN_SLICE_NETLIST) SLICE_CHAINS=$(SCAN_SLICE_CHAINS) \
+	    OUT=$(TOP)/scan_shift $(SCAN_RUN)
+
+# The two-chain case must pass as written. With an inverter inside chain 0,
+# or with a flop left out of its list, chain 0 must fail.
+SCAN_CASE = DESIGN=scan_case OUT=$(SIM_DIR)/cases/$(1) NETLIST=tests/cases/$(2) CHAINS=tests/cases/$(3) $(SCAN_RUN)
+
+scan-shift-case: $(SIM_CELLS)
+	$(call SCAN_CASE,scan_good,scan_two_chains.v,scan_two_chains.txt)
+	! $(call SCAN_CASE,scan_inverted,scan_two_chains_inverted.v,scan_two_chains.txt)
+	grep -Eq "^0 +scan_case +clk +5 +5 +no +FAIL" $(SIM_DIR)/cases/scan_inverted/scan_shift.rpt
+	! $(call SCAN_CASE,scan_short,scan_two_chains.v,scan_two_chains_short.txt)
+	grep -Eq "^0 +scan_case +clk +4 +5 +yes +FAIL" $(SIM_DIR)/cases/scan_short/scan_shift.rpt
+	grep -q "^FAIL  scan flop core_q_reg\[2\] is on no chain" $(SIM_DIR)/cases/scan_short/scan_shift.rpt
+
+# The reset simulation runs on the synthesized netlists.
+FOURSTATE_SLICE_NETLIST ?= $(SLICE)/synth.v
+FOURSTATE_TOP_NETLIST   ?= $(TOP)/synth.v
+
+FOURSTATE_RUN = CELLS=$(SIM_CELLS) tclsh scripts/fourstate.tcl
+
+fourstate: fourstate-slice fourstate-top
+
+fourstate-slice: $(SIM_CELLS) $(FOURSTATE_SLICE_NETLIST)
+	DESIGN=heron_slice NETLIST=$(FOURSTATE_SLICE_NETLIST) OUT=$(SLICE)/fourstate $(FOURSTATE_RUN)
+
+fourstate-top: $(SIM_CELLS) $(FOURSTATE_TOP_NETLIST) $(FOURSTATE_SLICE_NETLIST)
+	DESIGN=heron_pxc NETLIST=$(FOURSTATE_TOP_NETLIST) SLICE_NETLIST=$(FOURSTATE_SLICE_NETLIST) \
+	    OUT=$(TOP)/fourstate $(FOURSTATE_RUN)
+
+# The case's ready flop has no reset, so the check must fail on it alone.
+# Its read data has no reset either, which is allowed while csr_ack is low.
+fourstate-case: $(SIM_CELLS)
+	! DESIGN=fourstate_case NETLIST=tests/cases/fourstate_unreset_ready.v \
+	    OUT=$(SIM_DIR)/cases/fourstate_unreset_ready $(FOURSTATE_RUN)
+	grep -Eq "^out_ready .* FAIL$$" $(SIM_DIR)/cases/fourstate_unreset_ready/fourstate.rpt
+	grep -Eq "^csr_rdata .* unknown only while csr_ack low$$" $(SIM_DIR)/cases/fourstate_unreset_ready/fourstate.rpt
+	grep -q "^FOURSTATE FAIL  failures: 1$$" $(SIM_DIR)/cases/fourstate_unreset_ready/fourstate.rpt
+
+# ---- project checks: power and SRAM enables
+
+.PHONY: power power-case sram-enables sram-enables-case
+
+POWER_DIR        ?= $(BUILD)/power
+ENABLES_DIR      ?= $(BUILD)/sram_enables
+BENCH_FILES      := $(shell jq -r '.bench.files[]' designs/heron_pxc.json)
+HARNESS_FILES    := scripts/power/heron_harness_pkg.sv $(wildcard tb/models/*.sv) $(BENCH_FILES) \
+                    scripts/power/heron_sram_probe.sv scripts/power/heron_harness.sv
+VERILATE         := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                    -j $(THREADS) --top-module heron_harness -o harness
+
+# The routed netlists and their SPEF are taken once they exist, else the
+# synthesized netlists with pin loads alone. POWER_WINDOWS names a file of
+# FIGURE lines that replaces the run's own phase windows.
+POWER_SLICE_NETLIST ?= $(firstword $(wildcard $(SLICE)/final.v) $(SLICE)/synth.v)
+POWER_TOP_NETLIST   ?= $(firstword $(wildcard $(TOP)/final.v) $(TOP)/synth.v)
+POWER_SLICE_SPEF    ?= $(if $(filter %/final.v,$(POWER_SLICE_NETLIST)),$(wildcard $(SLICE)/final.spef))
+POWER_TOP_SPEF      ?= $(if $(filter %/final.v,$(POWER_TOP_NETLIST)),$(wildcard $(TOP)/final.spef))
+POWER_WINDOWS       ?=
+
+POWER_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
+                $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
+
+# Cell models come from the kit's Liberty. The clock gate has no function
+# there and is taken from tb/models.
+$(POWER_DIR)/cells.v: $(POWER_LIBS)
+	mkdir -p $(@D)
+	yosys -q -l $(@D)/cells.log \
+	    -p "$(foreach lib,$(POWER_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+# The gate-level build traces every net, underscored names included. Its
+# C++ is compiled without optimization, because the runs take seconds and
+# the compile most of the time.
+$(POWER_DIR)/sim/harness: $(POWER_DIR)/cells.v $(POWER_SLICE_NETLIST) $(POWER_TOP_NETLIST) $(HARNESS_FILES)
+	mkdir -p $(@D)
+	$(VERILATE) --trace --trace-underscore -MAKEFLAGS OPT_FAST=-O0 --Mdir $(@D) \
+	    $(RTL_DIR)/heron_pkg.sv $(POWER_DIR)/cells.v \
+	    $(POWER_SLICE_NETLIST) $(POWER_TOP_NETLIST) $(HARNESS_FILES) > $(@D)/build.log 2>&1
+
+power: $(POWER_DIR)/sim/harness
+	POWER_DIR=$(POWER_DIR) HARNESS=$< THREADS=$(THREADS) POWER_WINDOWS=$(POWER_WINDOWS) \
+	    SLICE_NETLIST=$(POWER_SLICE_NETLIST) TOP_NETLIST=$(POWER_TOP_NETLIST) \
+	    SLICE_SPEF=$(POWER_SLICE_SPEF) TOP_SPEF=$(POWER_TOP_SPEF) scripts/power.sh
+
+# The case's idle window draws 28% of the full-load power in the top, so
+# the check must fail on the idle ratio alone.
+power-case:
+	mkdir -p $(POWER_DIR)
+	! tclsh scripts/power/power_report.tcl 1000 none tests/cases/power_idle_high 2>&1 \
+	    | tee $(POWER_DIR)/case.log
+	grep -q "^FAIL  idle/full .* top 28.0%" $(POWER_DIR)/case.log
+	grep -q "^PASS  quarter/full" $(POWER_DIR)/case.log
+
+# Hits are taken from the slices' launches in the RTL, so the enables of
+# each are known by their edges.
+$(ENABLES_DIR)/sim/harness: $(RTL_FILES) $(HARNESS_FILES) scripts/power/heron_launch_probe.sv
+	mkdir -p $(@D)
+	$(VERILATE) --assert --Mdir $(@D) $(shell jq -r '.files[]' designs/heron_pxc.json) \
+	    $(HARNESS_FILES) scripts/power/heron_launch_probe.sv > $(@D)/build.log 2>&1
+
+sram-enables: $(ENABLES_DIR)/sim/harness
+	for run in workload basic; do \
+	    $< +test=$$run +period_ns=1 +trace=$(ENABLES_DIR)/$$run.trace > $(ENABLES_DIR)/$$run.log 2>&1 & \
+	done; wait
+	tclsh scripts/sram_enables.tcl 1000 $(foreach run,workload basic,$(ENABLES_DIR)/$(run).trace $(ENABLES_DIR)/$(run).log) \
+	    | tee $(ENABLES_DIR)/report.txt
+
+# The case's trace has one hit that enables three data SRAMs, a follower
+# that reads and one enable in the idle window.
+sram-enables-case:
+	mkdir -p $(ENABLES_DIR)
+	! tclsh scripts/sram_enables.tcl 1000 tests/cases/sram_enables_bad.trace tests/cases/sram_enables_bad.log 2>&1 \
+	    | tee $(ENABLES_DIR)/case.log
+	grep -q "^FAIL  SRAMs per hit " $(ENABLES_DIR)/case.log
+	grep -q "^FAIL  follower reads " $(ENABLES_DIR)/case.log
+	grep -q "^FAIL  idle window " $(ENABLES_DIR)/case.log
 
 # ---------------------------------------------------------------- clean
 
 clean-flow:
 	rm -rf $(SLICE) $(TOP) $(LIB_DIR)
+
+# ---- pin file
+
+.PHONY: pin-file pin-order-case
+
+PIN_FILE       := flow/heron_pxc.pin_order.txt
+
+# The top's south-edge order is written from the ports of its synthesized
+# netlist and committed. A south port that the order misses, or a name in
+# it that is no port, stops the generator.
+pin-file: $(TOP)/synth.v scripts/pin_file.tcl flow/heron_pxc.targets.tcl
+	tclsh scripts/pin_file.tcl $< $(PIN_FILE)
+
+$(TOP)/1_floorplan.odb $(TOP)/3_place.odb: $(PIN_FILE)
+
+# The case file swaps the h2d_data_data lanes of bytes 0 and 1, so the
+# check must fail on the order of the top's pins.
+pin-order-case: $(TOP)/1_floorplan.odb
+	mkdir -p $(CHECK_OUT)
+	! ODB=$< TARGETS=flow/heron_pxc.targets.tcl PIN_ORDER=tests/cases/pin_order_swapped_lanes.txt \
+	    $(CHECK_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(CHECK_OUT)/pin_order_case.log
+	grep -q "^FAIL  pin_order .* out of order: 2 " $(CHECK_OUT)/pin_order_case.log

@@ -7,13 +7,22 @@ source flow/platform.tcl
 
 set corner $::env(CORNER)
 
-read_db $out/3_place.odb
+set stage  $::env(VIEW_STAGE)
+
+read_db $out/$stage.odb
 read_libraries $corner
 set_cells_and_parasitics
 
 set ::writing_views 1
+if {$stage eq "final"} {
+    set ::clock_tree_built 1
+}
 read_sdc flow/heron_slice.func.sdc
-estimate_parasitics -placement
+if {$stage eq "final"} {
+    read_spef $out/final.spef
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name heron_slice_$corner $out/heron_slice_$corner.lib
 

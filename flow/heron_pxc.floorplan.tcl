@@ -118,4 +118,5 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 set_routing_layers -signal $target(min_layer)-$target(max_layer) -clock M4-$target(max_layer)
 
 report_design_area
+source flow/scan_swap.tcl
 write_db $out/1_floorplan.odb

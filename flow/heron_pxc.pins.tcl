@@ -1,17 +1,12 @@
 # ============================================================================
 # heron_pxc.pins.tcl
-# Top pin groups, link and engines south, control north
+# Top pins, link and engines south from the pin file
 # ============================================================================
 
-# South edge, west to east: engine 0, the low half of both data channels,
-# the narrow CXL.cache fields, the high half of both data channels, engine 1.
-# Each data channel is grouped by byte lane until the interleaved order is
-# fixed at RTL freeze.
-
 set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
-set width [expr {[$die dx] / double($dbu)}]
 
 proc ports_matching {pattern} {
     set names {}
@@ -24,42 +19,116 @@ proc ports_matching {pattern} {
     return [lsort -dictionary $names]
 }
 
-proc byte_lanes {channel first last} {
-    set groups {}
-    for {set byte $first} {$byte <= $last} {incr byte} {
-        lappend groups [bus_bits ${channel}_data_data [expr {8 * $byte}] [expr {8 * $byte + 7}]]
-    }
-    return $groups
-}
-
 # ---------------------------------------------------------------- south
 
-set narrow {}
-foreach pattern {h2d_req_* h2d_rsp_* h2d_data_* d2h_req_* d2h_rsp_* d2h_data_*} {
-    foreach name [ports_matching $pattern] {
-        if {![string match *_data_data* $name]} {
-            lappend narrow $name
+# The pin file holds the fabric neighbour's order, west to east, with the
+# two data channels interleaved by byte. scripts/pin_file.tcl writes it.
+set pin_file flow/heron_pxc.pin_order.txt
+set south  {}
+set layers {}
+set file [open $pin_file]
+while {[gets $file line] >= 0} {
+    if {[regexp {^\s*(#.*)?$} $line]} continue
+    if {![regexp {^(\S+)\s+(\S+)$} $line -> name layer]} {
+        close $file
+        error "$pin_file: cannot parse '$line'"
+    }
+    lappend south $name
+    dict set layers $layer 1
+}
+close $file
+
+set errors {}
+set listed [dict create]
+foreach name $south {
+    if {[dict exists $listed $name]} {
+        lappend errors "$name listed twice"
+    }
+    dict set listed $name 1
+    if {[$block findBTerm $name] eq "NULL"} {
+        lappend errors "$name is not a port"
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    foreach rule $target(pins) {
+        if {[string match [lindex $rule 0] $name]} {
+            if {[lindex $rule 1] eq "bottom" && ![dict exists $listed $name]} {
+                lappend errors "$name is a south port missing from the file"
+            }
+            break
         }
     }
 }
-
-set south [list [ports_matching eng0_*]]
-lappend south {*}[byte_lanes h2d 0 31] {*}[byte_lanes d2h 0 31]
-lappend south $narrow
-lappend south {*}[byte_lanes h2d 32 63] {*}[byte_lanes d2h 32 63]
-lappend south [ports_matching eng1_*]
-spread_pin_groups bottom 1.0 [expr {$width - 1.0}] $south
-
-# The low half's lanes span the first 64 lane groups, the high half's the
-# last 64. The floorplan centres each line SRAM under its half.
-set south_pins 0
-foreach group $south {
-    incr south_pins [llength $group]
+if {[dict size $layers] != 1} {
+    lappend errors "one layer expected, found [dict keys $layers]"
 }
-set first_lane  [expr {1.0 + ($width - 2.0) * [llength [lindex $south 0]] / $south_pins}]
-set lane_span(low)  [list $first_lane [expr {$first_lane + ($width - 2.0) * 512 / $south_pins}]]
-set last_lane   [expr {$width - 1.0 - ($width - 2.0) * [llength [lindex $south end]] / $south_pins}]
-set lane_span(high) [list [expr {$last_lane - ($width - 2.0) * 512 / $south_pins}] $last_lane]
+if {[llength $errors]} {
+    error "$pin_file does not match the design, [llength $errors] faults: [lrange $errors 0 9]"
+}
+
+# One pitch of whole M5 tracks, the widest that fits between the corner
+# keep-outs, with the row centred on the edge. The pin length is the
+# shortest that meets the layer's minimum area.
+set layer     [$tech findLayer [dict keys $layers]]
+set from      [expr {round(1.0 * $dbu)}]
+set to        [expr {[$die xMax] - round(1.0 * $dbu)}]
+set tracks    {}
+foreach x [[$block findTrackGrid $layer] getGridX] {
+    if {$x >= $from && $x <= $to} {
+        lappend tracks $x
+    }
+}
+set step [expr {([llength $tracks] - 1) / ([llength $south] - 1)}]
+if {$step < 1} {
+    error "[llength $south] south pins need more than the [llength $tracks] [$layer getName] tracks of the edge"
+}
+set first [expr {([llength $tracks] - 1 - $step * ([llength $south] - 1)) / 2}]
+
+set grid        [$tech getManufacturingGrid]
+set pin_width   [$layer getWidth]
+set pin_length  [expr {int(ceil([$layer getArea] * $dbu * $dbu / $pin_width / (2.0 * $grid))) * 2 * $grid}]
+set pin_size    [list [expr {$pin_width / double($dbu)}] [expr {$pin_length / double($dbu)}]]
+set pin_y       [expr {([$die yMin] + $pin_length / 2) / double($dbu)}]
+
+set position [dict create]
+set index 0
+foreach name $south {
+    set x [lindex $tracks [expr {$first + $step * $index}]]
+    incr index
+    dict set position $name $x
+    place_pin -pin_name $name -layer [$layer getName] -location [list [expr {$x / double($dbu)}] $pin_y] \
+        -pin_size $pin_size
+}
+puts [format "south pins: %d on %s from %.3f to %.3f um, pitch %.3f um (%d tracks), from %s" \
+    [llength $south] [$layer getName] [expr {[lindex $tracks $first] / double($dbu)}] \
+    [expr {[dict get $position [lindex $south end]] / double($dbu)}] \
+    [expr {([lindex $tracks $step] - [lindex $tracks 0]) / double($dbu)}] $step $pin_file]
+
+# The floorplan check reads the pin file that the database was placed from.
+set property [odb::dbStringProperty_find $block pin_order]
+if {$property eq "NULL"} {
+    odb::dbStringProperty_create $block pin_order $pin_file
+} else {
+    $property setValue $pin_file
+}
+
+# Each half of the line spans its byte lanes of both data channels. The
+# floorplan centres each line SRAM under its half.
+set lane_span(low)  {}
+set lane_span(high) {}
+foreach name $south {
+    if {![regexp {^(h2d|d2h)_data_data\[([0-9]+)\]$} $name -> channel bit]} continue
+    set half [expr {$bit < 256 ? "low" : "high"}]
+    set x [expr {[dict get $position $name] / double($dbu)}]
+    if {![llength $lane_span($half)]} {
+        set lane_span($half) [list $x $x]
+    }
+    lassign $lane_span($half) west east
+    set lane_span($half) [list [expr {min($west, $x)}] [expr {max($east, $x)}]]
+}
+puts [format "lane spans: low %.3f to %.3f um, high %.3f to %.3f um" {*}$lane_span(low) {*}$lane_span(high)]
 
 # ---------------------------------------------------------------- north
 
@@ -80,14 +149,19 @@ foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
     lappend channels [list [expr {[lindex $left 1] + 0.5}] [expr {[lindex $right 0] - 0.5}]]
 }
 
+# Chain counts as the RTL package sets them
+set top_chains   36
+set slice_chains 20
+
 proc slice_scan {slice} {
-    set first [expr {24 + 14 * $slice}]
-    set last  [expr {$first + 13}]
+    global top_chains slice_chains
+    set first [expr {$top_chains + $slice_chains * $slice}]
+    set last  [expr {$first + $slice_chains - 1}]
     return [concat [bus_bits scan_in $first $last] [bus_bits scan_out $first $last]]
 }
 
 set clocks   [concat [ports_matching clk*] [ports_matching rst*] [ports_matching scan_en] [ports_matching test_mode]]
-set top_scan [concat [bus_bits scan_in 0 23] [bus_bits scan_out 0 23]]
+set top_scan [concat [bus_bits scan_in 0 [expr {$top_chains - 1}]] [bus_bits scan_out 0 [expr {$top_chains - 1}]]]
 
 lassign [lindex $channels 0] from to
 spread_pin_groups top $from $to [list [slice_scan 0] [ports_matching csr_*] [slice_scan 1]]

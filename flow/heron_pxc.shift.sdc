@@ -47,8 +47,19 @@ set engine_in   [get_ports -filter "direction == input"  eng*]
 set engine_out  [get_ports -filter "direction == output" eng*]
 set link_in     [get_ports -filter "direction == input"  {h2d_* d2h_*}]
 set link_out    [get_ports -filter "direction == output" {h2d_* d2h_*}]
-set scan_in     [get_ports scan_in*]
-set scan_out    [get_ports scan_out*]
+# The last of the top's own chains holds the clk_csr flops and is timed on
+# clk_csr below.
+set csr_chain   35
+set scan_in     {}
+set scan_out    {}
+foreach port [get_ports {scan_in* scan_out*}] {
+    if {[get_full_name $port] in [list "scan_in\[$csr_chain\]" "scan_out\[$csr_chain\]"]} continue
+    if {[string match scan_in* [get_full_name $port]]} {
+        lappend scan_in $port
+    } else {
+        lappend scan_out $port
+    }
+}
 
 # Shift runs at 100 MHz. Every port takes 40% of the period.
 foreach ports [list $engine_in $link_in $scan_in] {
@@ -71,6 +82,11 @@ set_input_delay  {*}$csr_outside -max 4000 $csr_in
 set_input_delay  {*}$csr_outside -min 0    $csr_in
 set_output_delay {*}$csr_outside -max 4000 $csr_out
 set_output_delay {*}$csr_outside -min 0    $csr_out
+
+set_input_delay  {*}$csr_outside -max 4000 [get_ports "scan_in\[$csr_chain\]"]
+set_input_delay  {*}$csr_outside -min 0    [get_ports "scan_in\[$csr_chain\]"]
+set_output_delay {*}$csr_outside -max 4000 [get_ports "scan_out\[$csr_chain\]"]
+set_output_delay {*}$csr_outside -min 0    [get_ports "scan_out\[$csr_chain\]"]
 
 # ---------------------------------------------------------------- clock domain crossings
 

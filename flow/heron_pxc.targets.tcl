@@ -39,3 +39,24 @@ set target(max_layer)          M7
 set target(place_density)      0.55
 set target(place_options)      {-timing_driven}
 set target(chain_max)          400
+
+# ---------------------------------------------------------------- clock tree and repair
+set target(clock_root_buffer)         BUFx12f_ASAP7_75t_R
+set target(clock_buffers)             {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set target(root_gate_cell)            ICGx4_ASAP7_75t_R
+set target(ram_clock_buffer)          BUFx4_ASAP7_75t_R
+set target(ram_clock_lead_ps)         40
+set target(ram_clock_buffer_ps)       30
+set target(ram_clock_wire_ps_um)      0.3
+set target(clock_delay_derate)        1.0
+set target(keep_clock_delay)          1
+set target(clock_cluster_size)        20
+set target(clock_cluster_diameter_um) 25
+set target(setup_margin_ps)           10
+set target(hold_margin_ps)            15
+set target(route_adjustment)          0.25
+set target(route_layer_adjustments)   {}
+set target(fill_cells)                {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set target(clock_balance_ps)          15
+set target(clock_delay_buffer)        BUFx4_ASAP7_75t_R
+set target(clock_delay_step_ps)       20

@@ -74,7 +74,8 @@ set sram_height  [expr {[[[lindex $word_srams 0] getMaster] getHeight] / double(
 set tag_width    [expr {[[[lindex $tag_srams 0] getMaster] getWidth] / double($dbu)}]
 set tag_height   [expr {[[[lindex $tag_srams 0] getMaster] getHeight] / double($dbu)}]
 
-set core_height  [snap [expr {4 * $sram_height + $target(bottom_band_um)}] 0.27]
+set sram_pitch   [expr {$sram_height + $target(sram_gap_um)}]
+set core_height  [snap [expr {4 * $sram_pitch + $target(bottom_band_um)}] 0.27]
 set core_area    [expr {($cell_area + $macro_area) / $target(utilization)}]
 set min_width    [expr {3 * $sram_width + 2 * $tag_width + $target(tag_gap_um)}]
 set core_width   [snap [expr {max($core_area / $core_height, $min_width)}] 0.216]
@@ -98,11 +99,13 @@ source $platform/openRoad/make_tracks.tcl
 # logic column, and words 4 to 7 down the east edge. Both columns are flush
 # with the core edges and its top, leaving the band at the bottom for the
 # request logic. Origins sit on the M4 pitch so the SRAM pins meet tracks.
+# Stacked SRAMs stand a small gap apart: abutted, the lowest read data pin
+# of one lay too close to the next one's blockage for the M4 spacing rule.
 set core_top   [expr {$margin + $core_height}]
 set east_x     [expr {$margin + $core_width - $sram_width}]
 foreach inst $word_srams index {0 1 2 3 4 5 6 7} {
     set row [expr {$index % 4}]
-    set y [expr {floor(($core_top - ($row + 1) * $sram_height) / 0.048) * 0.048}]
+    set y [expr {floor(($core_top - $row * $sram_pitch - $sram_height) / 0.048) * 0.048}]
     if {$index < 4} {
         place_macro -macro_name [$inst getName] -location [list $margin $y] -orientation MY
     } else {
@@ -125,7 +128,7 @@ set centre_x [expr {$margin + $core_width / 2}]
 set left_x   [expr {floor(($centre_x - $target(tag_gap_um) / 2 - $tag_width) / 0.054) * 0.054}]
 set right_x  [expr {ceil(($centre_x + $target(tag_gap_um) / 2) / 0.054) * 0.054}]
 foreach inst $tag_srams index {0 1 2 3} {
-    set y [expr {floor(($margin + $target(tag_lift_um) + ($index % 2) * $tag_height) / 0.048) * 0.048}]
+    set y [expr {floor(($margin + $target(tag_lift_um) + ($index % 2) * ($tag_height + $target(sram_gap_um))) / 0.048) * 0.048}]
     if {$index < 2} {
         place_macro -macro_name [$inst getName] -location [list $left_x $y] -orientation MY
     } else {
@@ -155,4 +158,5 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 set_routing_layers -signal $target(min_layer)-$target(max_layer) -clock M4-$target(max_layer)
 
 report_design_area
+source flow/scan_swap.tcl
 write_db $out/1_floorplan.odb

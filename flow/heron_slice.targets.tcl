@@ -11,6 +11,7 @@ set target(bottom_band_um)     12.0
 
 # ---------------------------------------------------------------- macros
 set target(macro_halo_um)      1.0
+set target(sram_gap_um)        0.96
 set target(channel_max_um)     12.0
 set target(check_sram)         {*check*}
 set target(macro_facing)       {{fakeram* centre}}
@@ -26,6 +27,24 @@ set target(pins)               {{* bottom {M3 M5}}}
 # ---------------------------------------------------------------- placement, routing and scan
 set target(min_layer)          M2
 set target(max_layer)          M6
-set target(place_density)      0.65
+set target(place_density)      0.60
 set target(place_options)      {-timing_driven}
 set target(chain_max)          400
+
+# ---------------------------------------------------------------- clock tree and repair
+set target(clock_root_buffer)         BUFx12f_ASAP7_75t_R
+set target(clock_buffers)             {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set target(root_gate_cell)            ICGx4_ASAP7_75t_R
+set target(ram_clock_buffer)          BUFx4_ASAP7_75t_R
+set target(ram_clock_lead_ps)         40
+set target(ram_clock_buffer_ps)       30
+set target(ram_clock_wire_ps_um)      0.3
+set target(clock_delay_derate)        1.0
+set target(keep_clock_delay)          1
+set target(clock_cluster_size)        20
+set target(clock_cluster_diameter_um) 25
+set target(setup_margin_ps)           10
+set target(hold_margin_ps)            15
+set target(route_adjustment)          0.25
+set target(route_layer_adjustments)   {}
+set target(fill_cells)                {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -26,6 +26,7 @@ buffer_ports
 
 # A first pass without the pins gives the pin placer real cell positions.
 global_placement -skip_io -density $target(place_density)
+source flow/scan_stitch.tcl
 source flow/$design.pins.tcl
 place_pins {*}$target(pin_layers) {*}$target(pin_spacing)
 

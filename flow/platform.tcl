@@ -29,10 +29,8 @@ set tap_cell   TAPCELL_ASAP7_75t_R
 # repair may also reach for SLVT.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
 
-proc read_libraries {corner} {
+proc library_files {corner} {
     global platform design slice_out
-    source $platform/liberty_suppressions.tcl
-
     set lib_dir $platform/lib/NLDM
     set files {}
     foreach vt {R L SL} {
@@ -49,9 +47,26 @@ proc read_libraries {corner} {
     if {$design eq "heron_pxc"} {
         lappend files $slice_out/heron_slice_$corner.lib
     }
+    return $files
+}
 
-    foreach lib $files {
+proc read_libraries {corner} {
+    global platform
+    source $platform/liberty_suppressions.tcl
+    foreach lib [library_files $corner] {
         read_liberty $lib
+    }
+}
+
+# Setup is repaired at SS and hold at FF in one session.
+proc read_corner_libraries {corners} {
+    global platform
+    source $platform/liberty_suppressions.tcl
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [library_files $corner] {
+            read_liberty -corner $corner $lib
+        }
     }
 }
 
@@ -65,6 +80,18 @@ proc set_cells_and_parasitics {} {
     # analysis. These are the extraction rules' values.
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# ---------------------------------------------------------------- flow constraints
+
+# The flow leaves scan_en and test_mode free, so that buffering and hold
+# repair reach their nets, but does not repair them for setup at 1 GHz:
+# scan shifts at 100 MHz, which sign-off times in the shift mode.
+proc read_flow_constraints {} {
+    global design
+    read_sdc flow/$design.func.sdc
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 # ---------------------------------------------------------------- pins
@@ -90,6 +117,46 @@ proc bus_bits {name first last} {
         lappend bits "$name\[$i\]"
     }
     return $bits
+}
+
+# ---------------------------------------------------------------- clock measurements
+
+# Flop clock pins reached from the clk port through buffers and gates
+proc register_clock_pins {} {
+    set block [ord::get_db_block]
+    set pins {}
+    set pending [list [[$block findBTerm clk] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master] || [string match ICG* $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
+                lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $pins
+}
+
+proc mean_arrival {pin_names} {
+    set total 0.0
+    set count 0
+    foreach name $pin_names {
+        set arrival [get_property [get_pins $name] arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF"} continue
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    return [expr {$count ? $total / $count : 0.0}]
 }
 
 # ---------------------------------------------------------------- reports

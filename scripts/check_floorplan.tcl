@@ -26,10 +26,6 @@ proc result {name passed detail} {
     }
 }
 
-proc not_applicable {name reason} {
-    puts [format "N/A   %-13s %s" $name $reason]
-}
-
 proc um {value} {
     global dbu
     return [expr {$value / double($dbu)}]
@@ -44,14 +40,18 @@ foreach inst [$block getInsts] {
 
 # ---------------------------------------------------------------- utilization
 
+# Standard-cell and macro area over core area. Fill and decap are left out,
+# so a routed database gives the figure of its placement.
 set cell_area  0.0
 set macro_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] in {CORE_SPACER}} continue
-    if {[string match DECAP* [$master getName]] || [string match FILLER* [$master getName]]} continue
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[$master isBlock]} {
+    if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]
+            || [string match FILLER* [$master getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+    } elseif {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
     } else {
         set cell_area [expr {$cell_area + $area}]
@@ -61,8 +61,8 @@ set core_area   [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 result utilization \
     [expr {abs($utilization - $target(utilization)) <= $target(utilization_window)}] \
-    [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.0f%% +- %.0f" \
-        [expr {100 * $utilization}] $cell_area $macro_area $core_area \
+    [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2; fill and decap %.0f um2 left out), target %.0f%% +- %.0f" \
+        [expr {100 * $utilization}] $cell_area $macro_area $core_area $spare_area \
         [expr {100 * $target(utilization)}] [expr {100 * $target(utilization_window)}]]
 
 # ---------------------------------------------------------------- halos and keep-outs
@@ -139,6 +139,80 @@ foreach bterm [$block getBTerms] {
 result pins [expr {![llength $misplaced]}] \
     "$pin_count signal pins; off their edge or layer: [llength $misplaced] [lrange $misplaced 0 9]"
 
+# The pin file is the one that the pins script recorded in the database,
+# or PIN_ORDER when that is set. Its pins must stand west to east in the
+# file's order, and no other pin may stand on the south edge.
+set pin_file {}
+set property [odb::dbStringProperty_find $block pin_order]
+if {[info exists ::env(PIN_ORDER)]} {
+    set pin_file $::env(PIN_ORDER)
+} elseif {$property ne "NULL"} {
+    set pin_file [$property getValue]
+}
+
+if {$pin_file eq ""} {
+    puts [format "NOTE  %-13s %s" pin_order "no pin file recorded in the database, order not checked"]
+} else {
+    set order {}
+    set problems {}
+    if {[catch {open $pin_file} file]} {
+        lappend problems "cannot read $pin_file"
+    } else {
+        while {[gets $file line] >= 0} {
+            if {[regexp {^\s*(#.*)?$} $line]} continue
+            if {[regexp {^(\S+)\s+\S+$} $line -> name]} {
+                lappend order $name
+            } else {
+                lappend problems "unparsed line '$line'"
+            }
+        }
+        close $file
+    }
+
+    set listed [dict create]
+    set west {}
+    set previous {}
+    set swapped {}
+    set pitches {}
+    foreach name $order {
+        dict set listed $name 1
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
+            lappend problems "$name has no pin"
+            continue
+        }
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        if {[edge_of $box] ne "bottom"} {
+            lappend problems "$name is not on the south edge"
+            continue
+        }
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {$west ne ""} {
+            if {$x <= $west} {
+                lappend swapped "$name west of $previous"
+            } else {
+                lappend pitches [expr {$x - $west}]
+            }
+        }
+        set west $x
+        set previous $name
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND} || [dict exists $listed [$bterm getName]]} continue
+        foreach bpin [$bterm getBPins] {
+            if {[edge_of [lindex [$bpin getBoxes] 0]] eq "bottom"} {
+                lappend problems "[$bterm getName] is on the south edge but not in the file"
+            }
+        }
+    }
+    set pitch_range none
+    if {[llength $pitches]} {
+        set pitch_range [format "%.3f to %.3f um" [um [tcl::mathfunc::min {*}$pitches]] [um [tcl::mathfunc::max {*}$pitches]]]
+    }
+    result pin_order [expr {[llength $order] && ![llength $swapped] && ![llength $problems]}] \
+        "[llength $order] pins of $pin_file, pitch $pitch_range; out of order: [llength $swapped] [lrange $swapped 0 4]; other faults: [llength $problems] [lrange $problems 0 4]"
+}
+
 # ---------------------------------------------------------------- macro orientation
 
 # The pin edge of a master is found from its signal pins, then turned by
@@ -202,77 +276,93 @@ result orientation [expr {![llength $wrong]}] \
 
 # ---------------------------------------------------------------- channels
 
-# A channel is the gap between a macro and the nearest macro or core edge
-# in each direction. One wider than the limit must hold rows for cells.
+# A channel is the gap between a macro and the nearest macro or core edge in
+# each direction, over the span that both sides share. One wider than the
+# limit must hold placed standard cells. Fill, decap, taps and antenna
+# diodes do not count, so a routed database reads like a placed one.
 proc overlaps {low1 high1 low2 high2} {
     return [expr {$low1 < $high2 && $low2 < $high1}]
 }
 
-proc row_area {left bottom right top} {
-    set area 0
-    foreach row [[ord::get_db_block] getRows] {
-        set box [$row getBBox]
-        set dx [expr {min($right, [$box xMax]) - max($left, [$box xMin])}]
-        set dy [expr {min($top, [$box yMax]) - max($bottom, [$box yMin])}]
-        if {$dx > 0 && $dy > 0} {
-            set area [expr {$area + double($dx) * $dy}]
-        }
+set cell_boxes {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced]
+            || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
+        continue
     }
-    return $area
+    set box [$inst getBBox]
+    lappend cell_boxes [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
+proc cells_in {left bottom right top} {
+    global cell_boxes
+    set count 0
+    foreach {x0 y0 x1 y1} $cell_boxes {
+        if {$x0 < $right && $left < $x1 && $y0 < $top && $bottom < $y1} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Each gap is its two edges and the span along them.
 set limit [expr {round($target(channel_max_um) * $dbu)}]
-set dead {}
+set empty {}
+set wide 0
 set widest 0
 foreach inst $macros {
     set box [$inst getBBox]
     set gaps [dict create \
-        east  [list [$box xMax] [$core xMax]] \
-        west  [list [$core xMin] [$box xMin]] \
-        north [list [$box yMax] [$core yMax]] \
-        south [list [$core yMin] [$box yMin]]]
+        east  [list [$box xMax] [$core xMax] [$box yMin] [$box yMax]] \
+        west  [list [$core xMin] [$box xMin] [$box yMin] [$box yMax]] \
+        north [list [$box yMax] [$core yMax] [$box xMin] [$box xMax]] \
+        south [list [$core yMin] [$box yMin] [$box xMin] [$box xMax]]]
     foreach other $macros {
         if {$other eq $inst} continue
         set obox [$other getBBox]
         if {[overlaps [$box yMin] [$box yMax] [$obox yMin] [$obox yMax]]} {
+            set from [expr {max([$box yMin], [$obox yMin])}]
+            set to   [expr {min([$box yMax], [$obox yMax])}]
             if {[$obox xMin] >= [$box xMax] && [$obox xMin] < [lindex [dict get $gaps east] 1]} {
-                dict set gaps east [list [$box xMax] [$obox xMin]]
+                dict set gaps east [list [$box xMax] [$obox xMin] $from $to]
             }
             if {[$obox xMax] <= [$box xMin] && [$obox xMax] > [lindex [dict get $gaps west] 0]} {
-                dict set gaps west [list [$obox xMax] [$box xMin]]
+                dict set gaps west [list [$obox xMax] [$box xMin] $from $to]
             }
         }
         if {[overlaps [$box xMin] [$box xMax] [$obox xMin] [$obox xMax]]} {
+            set from [expr {max([$box xMin], [$obox xMin])}]
+            set to   [expr {min([$box xMax], [$obox xMax])}]
             if {[$obox yMin] >= [$box yMax] && [$obox yMin] < [lindex [dict get $gaps north] 1]} {
-                dict set gaps north [list [$box yMax] [$obox yMin]]
+                dict set gaps north [list [$box yMax] [$obox yMin] $from $to]
             }
             if {[$obox yMax] <= [$box yMin] && [$obox yMax] > [lindex [dict get $gaps south] 0]} {
-                dict set gaps south [list [$obox yMax] [$box yMin]]
+                dict set gaps south [list [$obox yMax] [$box yMin] $from $to]
             }
         }
     }
-    dict for {direction span} $gaps {
-        lassign $span low high
+    dict for {direction gap} $gaps {
+        lassign $gap low high from to
         set width [expr {$high - $low}]
         if {$width <= $limit} {
             set widest [expr {max($widest, $width)}]
             continue
         }
+        incr wide
         if {$direction in {east west}} {
-            set rows [row_area $low [$box yMin] $high [$box yMax]]
-            set area [expr {double($width) * [$box getDY]}]
+            set count [cells_in $low $from $high $to]
         } else {
-            set rows [row_area [$box xMin] $low [$box xMax] $high]
-            set area [expr {double($width) * [$box getDX]}]
+            set count [cells_in $from $low $to $high]
         }
-        if {$rows < 0.5 * $area} {
-            lappend dead [format "%s %s %.1f um" [$inst getName] $direction [um $width]]
+        if {!$count} {
+            lappend empty [format "%s %s %.1f um" [$inst getName] $direction [um $width]]
         }
     }
 }
-result channels [expr {![llength $dead]}] \
-    [format "channels over %.1f um without rows: %d %s; widest narrower channel %.1f um" \
-        $target(channel_max_um) [llength $dead] $dead [um $widest]]
+result channels [expr {![llength $empty]}] \
+    [format "%d channels over %.1f um, without cells: %s; widest channel within the limit %.1f um" \
+        $wide $target(channel_max_um) [concat [llength $empty] $empty] [um $widest]]
 
 # ---------------------------------------------------------------- routing layers
 
@@ -296,46 +386,115 @@ result layers [expr {[$block getMinRoutingLayer] == $min_level && [$block getMax
 # ---------------------------------------------------------------- scan chains
 
 # A chain runs from a scan_in port through the SI and QN pins of SDFH flops
-# to a scan_out port.
-set scan_flops {}
-foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-        lappend scan_flops $inst
+# to the scan_out port of the same index, through any buffers that repair
+# put on the way. A scan_in that reaches a block's scan_in pin passes
+# through to that block.
+proc buffer_output {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master findMTerm CLK] ne "NULL" || [string match TIE* [$master getName]]} {
+        return NULL
     }
+    set inputs 0
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        if {[$iterm getIoType] eq "INPUT"} {
+            incr inputs
+        } elseif {[$iterm getNet] ne "NULL"} {
+            lappend outputs [$iterm getNet]
+        }
+    }
+    if {$inputs != 1 || [llength $outputs] != 1} {
+        return NULL
+    }
+    return [lindex $outputs 0]
 }
-if {![llength $scan_flops]} {
-    not_applicable chains "no scan flops in this database, so no chain to measure"
-} else {
-    set lengths {}
-    set stitched 0
-    foreach bterm [$block getBTerms] {
-        if {![string match scan_in* [$bterm getName]]} continue
-        set net [$bterm getNet]
-        set length 0
-        while {$net ne "NULL"} {
-            set next "NULL"
-            foreach iterm [$net getITerms] {
-                if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-                    set flop [$iterm getInst]
-                    incr length
-                    foreach output [$flop getITerms] {
-                        if {[[$output getMTerm] getName] in {Q QN}} {
-                            set next [$output getNet]
-                        }
-                    }
-                    break
+
+proc chain_next {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net  [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+                lappend found [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set pin [[$iterm getMTerm] getName]
+            if {[$master isBlock]} {
+                if {[string match scan_in* $pin]} {
+                    lappend found [list block [$inst getName]]
+                }
+            } elseif {[string match SDF* [$master getName]]} {
+                if {$pin eq "SI"} {
+                    lappend found [list flop $inst]
+                }
+            } else {
+                set output [buffer_output $inst]
+                if {$output ne "NULL"} {
+                    lappend nets $output
                 }
             }
-            set net $next
-            if {$length > 100000} break
         }
-        lappend lengths $length
-        incr stitched $length
     }
-    set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
-    result chains [expr {$longest <= $target(chain_max) && $stitched == [llength $scan_flops]}] \
-        "[llength $lengths] chains, longest $longest, limit $target(chain_max); $stitched of [llength $scan_flops] scan flops stitched"
+    return $found
 }
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+
+set lengths {}
+set broken {}
+set passed 0
+set stitched [dict create]
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} continue
+    set net [$bterm getNet]
+    set length 0
+    while {1} {
+        set found {}
+        if {$net ne "NULL"} {
+            set found [chain_next $net]
+        }
+        lassign [lindex $found 0] kind item
+        if {[llength $found] == 1 && $kind eq "block" && $length == 0} {
+            incr passed
+            break
+        }
+        if {[llength $found] == 1 && $kind eq "port"} {
+            if {$item ne "scan_out\[$index\]"} {
+                lappend broken "scan_in\[$index\] ends on $item"
+            }
+            lappend lengths $length
+            break
+        }
+        if {[llength $found] != 1 || $kind ne "flop"} {
+            lappend broken "scan_in\[$index\] reaches [llength $found] scan pins after $length flops"
+            break
+        }
+        if {[dict exists $stitched [$item getName]]} {
+            lappend broken "scan_in\[$index\] meets [$item getName] twice"
+            break
+        }
+        dict set stitched [$item getName] $index
+        incr length
+        set net [[$item findITerm QN] getNet]
+    }
+}
+set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
+set shortest [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}]
+result chains [expr {$scan_flops > 0 && [llength $lengths] > 0 && ![llength $broken] \
+                     && $longest <= $target(chain_max) && [dict size $stitched] == $scan_flops}] \
+    "[llength $lengths] chains of $shortest to $longest flops, limit $target(chain_max); $passed passed to blocks; [dict size $stitched] of $scan_flops scan flops stitched; broken: [llength $broken] [lrange $broken 0 4]"
 
 # ---------------------------------------------------------------- verdict
 

@@ -13,7 +13,7 @@ mkdir -p "$logs"
 # floorplan checks and the early constraint runs on the other.
 make ci-function SIGNOFF_JOBS=8 > "$logs/function.log" 2>&1 &
 function_pid=$!
-make ci-physical THREADS=4 > "$logs/physical.log" 2>&1 &
+make ci-physical THREADS=4 VIEW_STAGE=3_place > "$logs/physical.log" 2>&1 &
 physical_pid=$!
 
 wait $function_pid

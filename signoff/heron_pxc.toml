@@ -35,6 +35,19 @@ modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the floorplan swaps every flop but the synchronizers for an SDFH scan flop, and placement stitches the chains in place of the RTL's tied scan outputs"
+
+# ---------------------------------------------------------------- coverage
+[[coverage.exclude]]
+module = "heron_slice_lineop"
+text   = ["default: begin"]
+reason = "the snoop phase register is reset to idle and only ever loaded with one of its six named codes, so the two spare codes of the case never occur"
+
 # ---------------------------------------------------------------- memories
 [[macro]]
 name  = "fakeram7_64x28"

@@ -21,6 +21,15 @@ name = "shift"
 sdc  = ["flow/heron_slice.shift.sdc"]
 
 # ---------------------------------------------------------------- boundary budgets
+# wake alone is not registered in the slice and feeds the root clock gate,
+# a gated subtree ahead of the leaves, so its period is split 300/700.
+[[timing.port]]
+name      = "wake"
+modes     = ["func"]
+input_ns  = [0.0, 0.30]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
 # Half the period at each side of the partition boundary, less 60 ps for the
 # skew between the top's strip registers and the slice's leaf registers.
 [[timing.port]]
@@ -44,6 +53,19 @@ load_ff   = 4
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "the slice has no reset synchronizer to bypass; the port keeps the slice's ports equal to the top's scan interface"
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the floorplan swaps every flop but the synchronizers for an SDFH scan flop, and placement stitches the chains in place of the RTL's tied scan outputs"
+
+# ---------------------------------------------------------------- coverage
+[[coverage.exclude]]
+module = "heron_slice_lineop"
+text   = ["default: begin"]
+reason = "the snoop phase register is reset to idle and only ever loaded with one of its six named codes, so the two spare codes of the case never occur"
 
 # ---------------------------------------------------------------- memories
 [[macro]]

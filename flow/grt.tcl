@@ -1,0 +1,59 @@
+# ============================================================================
+# grt.tcl
+# Global routing, antenna repair and timing at global route
+# ============================================================================
+
+source flow/platform.tcl
+source flow/$design.targets.tcl
+
+read_db $out/4_cts.odb
+read_corner_libraries {SS FF}
+set_cells_and_parasitics
+set ::clock_tree_built 1
+read_flow_constraints
+
+# ---------------------------------------------------------------- layers
+
+set_routing_layers -signal $target(min_layer)-$target(max_layer) -clock M4-$target(max_layer)
+set_global_routing_layer_adjustment $target(min_layer)-$target(max_layer) $target(route_adjustment)
+foreach {layer adjustment} $target(route_layer_adjustments) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ---------------------------------------------------------------- global route
+
+global_route -congestion_iterations 30 \
+    -congestion_report_file $out/reports/5_grt_congestion.rpt \
+    -verbose
+
+# The congestion map is kept as a table and drawn outside the tool. A
+# failure here leaves the table out, and the picture's own rule then fails.
+if {[catch {gui::dump_heatmap Routing $out/reports/5_grt_congestion.csv} message]} {
+    puts "congestion map not written: $message"
+}
+
+# ---------------------------------------------------------------- antennas
+
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+
+# ---------------------------------------------------------------- timing on global routes
+
+estimate_parasitics -global_routing
+report_stage 5_grt_before_repair
+
+repair_design
+repair_timing -setup -setup_margin $target(setup_margin_ps) -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $target(hold_margin_ps) -setup_margin 0
+
+# Repair moved and added cells, which are legalized and routed again.
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $out/reports/5_grt_incremental_congestion.rpt
+
+estimate_parasitics -global_routing
+report_stage 5_grt
+write_db $out/5_grt.odb
+write_guides $out/5_grt.guide
