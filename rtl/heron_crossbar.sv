@@ -136,8 +136,10 @@ module heron_crossbar #(
   end
 
   // ---------------------------------------------------------------- response buffers
-  // A response goes straight to the merge register when its buffer is empty
-  // and it wins, which keeps the hit latency at 11 cycles.
+  // Every response is written to its slice's buffer, and one that finds the
+  // buffer empty can also win the merge in the cycle it arrives, which keeps
+  // the hit latency at 11 cycles. A taken entry leaves the buffer one edge
+  // later, so the buffer pointers never wait for the merge of the far port.
   logic [3:0]            rsp_head_valid;
   logic [3:0][RSP_W-1:0] rsp_head;
   logic [3:0]            rsp_taken;
@@ -145,56 +147,58 @@ module heron_crossbar #(
 
   for (genvar s = 0; s < 4; s++) begin : g_response
     logic [RSP_W-1:0]      incoming;
-    logic                  fifo_empty;
-    logic                  fifo_full;
-    logic                  fifo_push;
-    logic                  fifo_pop;
-    logic                  push_accept;
+    logic                  pop_q;
+    logic                  waiting;
     logic [3:0]            read_q;
+    logic [3:0]            head_select;
     logic [RSP_W-1:0]      fifo_head;
     logic [1:0]            write_q;
     logic [2:0]            count_q;
     logic [3:0][RSP_W-1:0] slot_q;
 
-    assign incoming  = {slice_rsp_port[s], slice_rsp_data[s], slice_rsp_tag[s], slice_rsp_status[s]};
-    assign fifo_push = slice_rsp_valid[s] & ~(fifo_empty & rsp_taken[s]);
-    assign fifo_pop  = rsp_taken[s] & ~fifo_empty;
+    assign incoming = {slice_rsp_port[s], slice_rsp_data[s], slice_rsp_tag[s], slice_rsp_status[s]};
 
-    assign rsp_head_valid[s] = ~fifo_empty | slice_rsp_valid[s];
-    assign rsp_head[s]       = fifo_empty ? incoming : fifo_head;
+    // entries not yet taken, and the oldest of them
+    assign waiting     = count_q > 3'(pop_q);
+    assign head_select = pop_q ? {read_q[2:0], read_q[3]} : read_q;
+
+    always_comb begin
+      fifo_head = '0;
+      for (int k = 0; k < 4; k++) begin
+        fifo_head = fifo_head | (head_select[k] ? slot_q[k] : '0);
+      end
+    end
+
+    assign rsp_head_valid[s] = waiting | slice_rsp_valid[s];
+    assign rsp_head[s]       = waiting ? fifo_head : incoming;
 
     // pointers and count
-    assign fifo_empty  = (count_q == 3'd0);
-    assign fifo_full   = (count_q == 3'd4);
-    assign push_accept = fifo_push & (~fifo_full | fifo_pop);
-
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        pop_q   <= 1'b0;
         read_q  <= 4'b0001;
         write_q <= '0;
         count_q <= '0;
       end else begin
-        if (fifo_pop) begin
+        pop_q <= rsp_taken[s];
+
+        if (pop_q) begin
           read_q <= {read_q[2:0], read_q[3]};
         end
 
-        if (push_accept) begin
+        if (slice_rsp_valid[s]) begin
           write_q <= write_q + 2'd1;
         end
 
-        if (push_accept && !fifo_pop) begin
-          count_q <= count_q + 3'd1;
-        end else if (fifo_pop && !push_accept) begin
-          count_q <= count_q - 3'd1;
-        end
+        count_q <= count_q + 3'(slice_rsp_valid[s]) - 3'(pop_q);
       end
     end
 
-    // head slot, one-hot read pointer
-    always_comb begin
-      fifo_head = '0;
-      for (int k = 0; k < 4; k++) begin
-        fifo_head = fifo_head | (read_q[k] ? slot_q[k] : '0);
+    // The slice sends only with a credit, so the four slots never overflow.
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(slice_rsp_valid[s] && count_q == 3'd4 && !pop_q))
+          else $error("response buffer overflow");
       end
     end
 
@@ -205,7 +209,7 @@ module heron_crossbar #(
 
       heron_clock_gate u_slot_gate (
         .clk         (clk),
-        .enable      ((push_accept & (write_q == 2'(k))) | ~rst_n),
+        .enable      ((slice_rsp_valid[s] & (write_q == 2'(k))) | ~rst_n),
         .test_enable (scan_en),
         .gclk        (slot_gclk)
       );
@@ -233,14 +237,18 @@ module heron_crossbar #(
   assign slice_rsp_credit = rsp_credit_q;
 
   // ---------------------------------------------------------------- merge per port
-  logic [1:0][1:0]       last_q;
-  logic [1:0][1:0]       winner;
+  // Round robin from the slice after the last winner. The order masks come
+  // from the registered last winner, so only the candidates are late.
+  logic [1:0][3:0]       rsp_grant;
   logic [1:0]            merge_load;
   logic [1:0]            merge_valid_q;
   logic [1:0][RSP_W-2:0] merge_q;
 
   for (genvar p = 0; p < 2; p++) begin : g_merge
     logic [3:0]       candidate;
+    logic [1:0]       last_q;
+    logic [3:0][3:0]  ahead;
+    logic [1:0]       winner;
     logic             merge_gclk;
     logic [RSP_W-1:0] chosen;
     logic [RSP_W-2:0] payload_q;
@@ -249,13 +257,25 @@ module heron_crossbar #(
       assign candidate[s] = rsp_head_valid[s] & (rsp_head[s][RSP_W-1] == 1'(p));
     end
 
-    // round robin, starting after the last winner
+    // ahead[s] holds the slices that come before slice s in this cycle's order
     always_comb begin
-      winner[p] = last_q[p];
-      for (int step = 4; step >= 1; step--) begin
-        if (candidate[2'(last_q[p] + 2'(step))]) begin
-          winner[p] = 2'(last_q[p] + 2'(step));
+      for (int s = 0; s < 4; s++) begin
+        for (int t = 0; t < 4; t++) begin
+          ahead[s][t] = 2'(t - int'(last_q) - 1) < 2'(s - int'(last_q) - 1);
         end
+      end
+    end
+
+    for (genvar s = 0; s < 4; s++) begin : g_grant
+      assign rsp_grant[p][s] = candidate[s] & ~|(candidate & ahead[s]);
+    end
+
+    always_comb begin
+      winner = '0;
+      chosen = '0;
+      for (int s = 0; s < 4; s++) begin
+        winner = winner | (rsp_grant[p][s] ? 2'(s) : 2'd0);
+        chosen = chosen | (rsp_grant[p][s] ? rsp_head[s] : '0);
       end
     end
 
@@ -263,11 +283,11 @@ module heron_crossbar #(
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        last_q[p]        <= 2'd3;
+        last_q           <= 2'd3;
         merge_valid_q[p] <= 1'b0;
       end else begin
         if (merge_load[p]) begin
-          last_q[p] <= winner[p];
+          last_q <= winner;
         end
 
         if (~merge_valid_q[p] | merge_free[p]) begin
@@ -282,8 +302,6 @@ module heron_crossbar #(
       .test_enable (scan_en),
       .gclk        (merge_gclk)
     );
-
-    assign chosen = rsp_head[winner[p]];
 
     always_ff @(posedge merge_gclk) begin
       if (!rst_n) begin
@@ -300,11 +318,7 @@ module heron_crossbar #(
   end
 
   for (genvar s = 0; s < 4; s++) begin : g_rsp_taken
-    logic [1:0] taken_by;
-
-    assign taken_by[0]  = merge_load[0] & (winner[0] == 2'(s));
-    assign taken_by[1]  = merge_load[1] & (winner[1] == 2'(s));
-    assign rsp_taken[s] = rsp_head_valid[s] & (rsp_head[s][RSP_W-1] ? taken_by[1] : taken_by[0]);
+    assign rsp_taken[s] = (merge_load[0] & rsp_grant[0][s]) | (merge_load[1] & rsp_grant[1][s]);
   end
 
   // ---------------------------------------------------------------- slice wake

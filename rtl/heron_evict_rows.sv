@@ -45,7 +45,6 @@ module heron_evict_rows
   // lookup view for snoops
   output logic [39:0]           row_valid,
   output logic [39:0]           row_pulled,
-  output logic [39:0][1:0]      row_slice,
   output logic [39:0][39:6]     row_addr,
 
   // pull and drop towards the slices
@@ -93,16 +92,44 @@ module heron_evict_rows
 
   localparam int ROWS       = EVICT_ROW_LAST - EVICT_ROW_FIRST + 1;
   localparam int SNOOP_ROWS = SNOOP_ROW_LAST - SNOOP_ROW_FIRST + 1;
+  localparam int GROUPS     = ROWS / 8;
+
+  // Lowest set bit of a row vector, one-hot. It is found in groups of eight
+  // rows, so that each bit waits for two short OR trees and not for a
+  // forty-row priority chain.
+  function automatic logic [ROWS-1:0] lowest_row(input logic [ROWS-1:0] rows);
+    logic [GROUPS-1:0] group_any;
+    logic [GROUPS-1:0] groups_below;
+    logic [7:0]        rows_below;
+
+    for (int g = 0; g < GROUPS; g++) begin
+      group_any[g] = |rows[8*g +: 8];
+    end
+    for (int i = 0; i < ROWS; i++) begin
+      groups_below  = group_any & ((GROUPS'(1) << (i / 8)) - GROUPS'(1));
+      rows_below    = rows[8*(i/8) +: 8] & ((8'd1 << (i % 8)) - 8'd1);
+      lowest_row[i] = rows[i] & ~|groups_below & ~|rows_below;
+    end
+  endfunction
 
   // ================================================================ writeback merge
-  // One line a cycle is taken from the slices into the merge register. A
-  // slice keeps wb_valid high for two cycles after its ack, so it is
-  // skipped for those two cycles.
+  // One line a cycle is taken from the slices into the merge register. The
+  // slice is picked one cycle ahead, so that the select of the 576-bit
+  // multiplexer comes from flops and not from the far slices' wb_valid. A
+  // slice keeps wb_valid high for two cycles after its ack, so it is skipped
+  // while it is picked and for those two cycles.
+  //
+  // The syndrome's parity trees are split across the merge register, which
+  // holds two partial syndromes of each word beside its check byte. The
+  // cycle after the register then only corrects, and flags poison.
   logic [3:0]   ack_q;
   logic [3:0]   ack_late_q;
   logic [3:0]   eligible;
-  logic [1:0]   merge_last_q;
-  logic [1:0]   merge_slice;
+  logic [1:0]   pick_slice;
+  logic [1:0]   pick_last_q;
+  logic [3:0]   pick_next;
+  logic [3:0]   pick_q;
+  logic         pick_load;
   logic         merge_accept;
   logic         merge_load;
   logic         merge_valid_q;
@@ -110,6 +137,8 @@ module heron_evict_rows
   logic [5:0]   merge_id_q;
   logic [511:0] merge_data_q;
   logic [63:0]  merge_check_q;
+  logic [63:0]  merge_low_q;
+  logic [63:0]  merge_high_q;
   logic         merge_gclk;
   logic         merge_to_d2h;
   logic         merge_to_buffer;
@@ -117,35 +146,43 @@ module heron_evict_rows
   logic         read_pending_q;
 
   for (genvar s = 0; s < 4; s++) begin : g_eligible
-    assign eligible[s] = wb_valid[s] & ~ack_q[s] & ~ack_late_q[s];
+    assign eligible[s] = wb_valid[s] & ~pick_q[s] & ~ack_q[s] & ~ack_late_q[s];
   end
 
+  // round robin, starting after the last pick
   always_comb begin
-    merge_slice = merge_last_q;
+    pick_slice = pick_last_q;
     for (int step = 4; step >= 1; step--) begin
-      if (eligible[2'(merge_last_q + 2'(step))]) begin
-        merge_slice = 2'(merge_last_q + 2'(step));
+      if (eligible[2'(pick_last_q + 2'(step))]) begin
+        pick_slice = 2'(pick_last_q + 2'(step));
       end
     end
   end
 
+  for (genvar s = 0; s < 4; s++) begin : g_pick_next
+    assign pick_next[s] = (eligible != 4'b0) & (pick_slice == 2'(s));
+  end
+
   assign merge_accept = ~merge_valid_q | merge_to_d2h;
-  assign merge_load   = merge_accept & (eligible != 4'b0);
+  assign merge_load   = merge_accept & (pick_q != 4'b0);
+  assign pick_load    = (pick_q == 4'b0) | merge_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_q         <= 4'b0;
       ack_late_q    <= 4'b0;
-      merge_last_q  <= 2'd3;
+      pick_last_q   <= 2'd3;
+      pick_q        <= 4'b0;
       merge_valid_q <= 1'b0;
     end else begin
-      for (int s = 0; s < 4; s++) begin
-        ack_q[s] <= merge_load & (merge_slice == 2'(s));
-      end
+      ack_q      <= merge_load ? pick_q : 4'b0;
       ack_late_q <= ack_q;
 
-      if (merge_load) begin
-        merge_last_q <= merge_slice;
+      if (pick_load) begin
+        pick_q <= pick_next;
+        if (eligible != 4'b0) begin
+          pick_last_q <= pick_slice;
+        end
       end
 
       if (merge_load) begin
@@ -165,17 +202,78 @@ module heron_evict_rows
     .gclk        (merge_gclk)
   );
 
+  // one-hot select of the picked slice
+  logic [1:0]   picked_kind;
+  logic [5:0]   picked_id;
+  logic [511:0] picked_data;
+  logic [63:0]  picked_check;
+  logic [63:0]  picked_low;
+  logic [63:0]  picked_high;
+
+  always_comb begin
+    picked_kind = '0;
+    picked_id   = '0;
+    for (int s = 0; s < 4; s++) begin
+      picked_kind = picked_kind | (pick_q[s] ? wb_kind[s] : 2'd0);
+      picked_id   = picked_id | (pick_q[s] ? wb_id[s] : 6'd0);
+    end
+  end
+
+  // Each word's lanes take their select from a copy of the pick of their
+  // own, because one register cannot reach 576 multiplexers spread over the
+  // strip in time. The copies are kept, or synthesis would merge them.
+  for (genvar w = 0; w < 8; w++) begin : g_word
+    logic [3:0]  pick_word_q;
+    logic [63:0] word_data;
+    logic [7:0]  word_check;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pick_word_q <= 4'b0;
+      end else if (pick_load) begin
+        pick_word_q <= pick_next;
+      end
+    end
+
+    always_comb begin
+      word_data  = '0;
+      word_check = '0;
+      for (int s = 0; s < 4; s++) begin
+        word_data  = word_data | (pick_word_q[s] ? wb_data[s][64*w +: 64] : 64'd0);
+        word_check = word_check | (pick_word_q[s] ? wb_check[s][8*w +: 8] : 8'd0);
+      end
+    end
+
+    assign picked_data[64*w +: 64] = word_data;
+    assign picked_check[8*w +: 8]  = word_check;
+
+    // partial syndromes of the low and the high data half
+    heron_ecc_enc u_low (
+      .data  ({32'd0, word_data[31:0]}),
+      .check (picked_low[8*w +: 8])
+    );
+
+    heron_ecc_enc u_high (
+      .data  ({word_data[63:32], 32'd0}),
+      .check (picked_high[8*w +: 8])
+    );
+  end
+
   always_ff @(posedge merge_gclk) begin
     if (!rst_n) begin
       merge_kind_q  <= '0;
       merge_id_q    <= '0;
       merge_data_q  <= '0;
       merge_check_q <= '0;
+      merge_low_q   <= '0;
+      merge_high_q  <= '0;
     end else begin
-      merge_kind_q  <= wb_kind[merge_slice];
-      merge_id_q    <= wb_id[merge_slice];
-      merge_data_q  <= wb_data[merge_slice];
-      merge_check_q <= wb_check[merge_slice];
+      merge_kind_q  <= picked_kind;
+      merge_id_q    <= picked_id;
+      merge_data_q  <= picked_data;
+      merge_check_q <= picked_check;
+      merge_low_q   <= picked_low;
+      merge_high_q  <= picked_high;
     end
   end
 
@@ -187,13 +285,11 @@ module heron_evict_rows
   logic [2:0]            merge_snoop;
   logic [ROWS-1:0]       merge_select;
   logic [SNOOP_ROWS-1:0] merge_snoop_select;
-  logic [11:0]           merge_row_uqid;
   logic [3:0]            merge_row_entry;
-  logic [11:0]           merge_snoop_uqid;
 
   heron_wb_check u_wb_check (
     .data          (merge_data_q),
-    .check         (merge_check_q),
+    .syndrome      (merge_check_q ^ merge_low_q ^ merge_high_q),
     .corrected     (checked),
     .poison        (checked_poison),
     .uncorrectable (checked_uncorr)
@@ -211,6 +307,34 @@ module heron_evict_rows
   assign buffer_write_row     = merge_pull ? merge_id_q : 6'(SNOOP_ROW_FIRST + int'(merge_snoop));
   assign buffer_write_data    = checked;
   assign ecc_uncorr           = merge_done ? checked_uncorr : 8'd0;
+
+  // ---------------------------------------------------------------- line done
+  // A line that has left the merge register updates its row one cycle
+  // later. The checker's poison flag then loads a few flops here instead of
+  // all 48 rows, and a buffered row becomes readable one cycle later.
+  logic       line_done_q;
+  logic       line_pull_q;
+  logic       line_buffered_q;
+  logic       line_poison_q;
+  logic [5:0] line_id_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_done_q     <= 1'b0;
+      line_pull_q     <= 1'b0;
+      line_buffered_q <= 1'b0;
+      line_poison_q   <= 1'b0;
+      line_id_q       <= '0;
+    end else begin
+      line_done_q <= merge_done;
+      if (merge_done) begin
+        line_pull_q     <= merge_pull;
+        line_buffered_q <= ~merge_to_d2h;
+        line_poison_q   <= checked_poison;
+        line_id_q       <= merge_id_q;
+      end
+    end
+  end
 
   // ================================================================ DirtyEvict rows
   logic [ROWS-1:0]        valid_q;
@@ -232,7 +356,6 @@ module heron_evict_rows
 
   assign row_valid  = valid_q;
   assign row_pulled = pulled_q;
-  assign row_slice  = slice_q;
   assign row_addr   = addr_q;
 
   // ---------------------------------------------------------------- free row
@@ -243,11 +366,10 @@ module heron_evict_rows
   logic            free_seen;
 
   always_comb begin
-    free_seen      = 1'b0;
+    free_first     = lowest_row(~valid_q);
+    free_seen      = ~&valid_q;
     row_free_index = 6'd0;
     for (int i = 0; i < ROWS; i++) begin
-      free_first[i]  = ~valid_q[i] & ~free_seen;
-      free_seen      = free_seen | ~valid_q[i];
       row_free_index = row_free_index | (free_first[i] ? 6'(i) : 6'd0);
     end
   end
@@ -279,8 +401,10 @@ module heron_evict_rows
                         & ((h2d_rsp_opcode == H2D_GO_WRITEPULL) | (h2d_rsp_opcode == H2D_GO_WRITEPULL_DROP));
 
   // ---------------------------------------------------------------- own scheduling
-  // lowest pending row, one-hot
+  // The lowest pending row is picked one cycle ahead of its message, so the
+  // priority search and the read of the row's fields take a cycle each.
   logic [ROWS-1:0] own_first;
+  logic [ROWS-1:0] own_pick_q;
   logic            own_any;
   logic [5:0]      own_row;
   logic [33:0]     own_row_addr;
@@ -291,8 +415,18 @@ module heron_evict_rows
   logic [3:0]      own_valid_q;
   logic            own_gclk;
 
+  assign own_first = lowest_row(own_pending_q & ~own_pick_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      own_pick_q <= '0;
+    end else begin
+      own_pick_q <= own_first;
+    end
+  end
+
   always_comb begin
-    own_any       = 1'b0;
+    own_any       = |own_pick_q;
     own_row       = 6'd0;
     own_row_addr  = '0;
     own_row_slice = '0;
@@ -300,14 +434,12 @@ module heron_evict_rows
     own_row_entry = '0;
     own_row_drop  = 1'b0;
     for (int i = 0; i < ROWS; i++) begin
-      own_first[i]  = own_pending_q[i] & ~own_any;
-      own_any       = own_any | own_pending_q[i];
-      own_row       = own_row | (own_first[i] ? 6'(i) : 6'd0);
-      own_row_addr  = own_row_addr | (own_first[i] ? addr_q[i] : 34'd0);
-      own_row_slice = own_row_slice | (own_first[i] ? slice_q[i] : 2'd0);
-      own_row_way   = own_row_way | (own_first[i] ? way_q[i] : 2'd0);
-      own_row_entry = own_row_entry | (own_first[i] ? entry_q[i] : 4'd0);
-      own_row_drop  = own_row_drop | (own_first[i] & own_drop_q[i]);
+      own_row       = own_row | (own_pick_q[i] ? 6'(i) : 6'd0);
+      own_row_addr  = own_row_addr | (own_pick_q[i] ? addr_q[i] : 34'd0);
+      own_row_slice = own_row_slice | (own_pick_q[i] ? slice_q[i] : 2'd0);
+      own_row_way   = own_row_way | (own_pick_q[i] ? way_q[i] : 2'd0);
+      own_row_entry = own_row_entry | (own_pick_q[i] ? entry_q[i] : 4'd0);
+      own_row_drop  = own_row_drop | (own_pick_q[i] & own_drop_q[i]);
     end
   end
 
@@ -357,7 +489,6 @@ module heron_evict_rows
   // other push so that the output buffer is sure to take its data.
   logic [ROWS-1:0]       bogus_first;
   logic                  bogus_any;
-  logic [11:0]           bogus_uqid;
   logic                  bogus_push;
   logic [ROWS-1:0]       read_first_row;
   logic [SNOOP_ROWS-1:0] read_first_snoop;
@@ -368,19 +499,11 @@ module heron_evict_rows
   logic [5:0]            read_row_q;
   logic [11:0]           read_uqid_q;
   logic                  read_poison_q;
-  logic [11:0]           read_uqid;
   logic                  read_poison;
-  logic [11:0]           merge_uqid;
+  logic [11:0]           lookup_uqid;
 
-  always_comb begin
-    bogus_any  = 1'b0;
-    bogus_uqid = '0;
-    for (int i = 0; i < ROWS; i++) begin
-      bogus_first[i] = bogus_q[i] & ~bogus_any;
-      bogus_any      = bogus_any | bogus_q[i];
-      bogus_uqid     = bogus_uqid | (bogus_first[i] ? uqid_q[i] : 12'd0);
-    end
-  end
+  assign bogus_first = lowest_row(bogus_q);
+  assign bogus_any   = |bogus_q;
 
   assign bogus_push = bogus_any & d2h_data_ready & ~read_pending_q & ~merge_valid_q;
 
@@ -399,16 +522,13 @@ module heron_evict_rows
   logic snoop_read_seen;
 
   always_comb begin
-    read_any_row = 1'b0;
-    read_row     = 6'd0;
-    read_uqid    = '0;
-    read_poison  = 1'b0;
+    read_first_row = lowest_row(buffered_q);
+    read_any_row   = |buffered_q;
+    read_row       = 6'd0;
+    read_poison    = 1'b0;
     for (int i = 0; i < ROWS; i++) begin
-      read_first_row[i] = buffered_q[i] & ~read_any_row;
-      read_any_row      = read_any_row | buffered_q[i];
-      read_row          = read_row | (read_first_row[i] ? 6'(EVICT_ROW_FIRST + i) : 6'd0);
-      read_uqid         = read_uqid | (read_first_row[i] ? uqid_q[i] : 12'd0);
-      read_poison       = read_poison | (read_first_row[i] & poison_q[i]);
+      read_row    = read_row | (read_first_row[i] ? 6'(EVICT_ROW_FIRST + i) : 6'd0);
+      read_poison = read_poison | (read_first_row[i] & poison_q[i]);
     end
 
     snoop_read_seen = read_any_row;
@@ -416,7 +536,6 @@ module heron_evict_rows
       read_first_snoop[r] = snoop_buffered_q[r] & ~snoop_read_seen;
       snoop_read_seen     = snoop_read_seen | snoop_buffered_q[r];
       read_row            = read_row | (read_first_snoop[r] ? 6'(SNOOP_ROW_FIRST + r) : 6'd0);
-      read_uqid           = read_uqid | (read_first_snoop[r] ? snoop_uqid_q[r] : 12'd0);
       read_poison         = read_poison | (read_first_snoop[r] & snoop_poison_q[r]);
     end
 
@@ -437,7 +556,7 @@ module heron_evict_rows
       read_pending_q <= read_issue;
       if (read_issue) begin
         read_row_q    <= read_row;
-        read_uqid_q   <= read_uqid;
+        read_uqid_q   <= lookup_uqid;
         read_poison_q <= read_poison;
       end
     end
@@ -445,27 +564,43 @@ module heron_evict_rows
 
   // ---------------------------------------------------------------- merge register row
   always_comb begin
-    merge_row_uqid   = '0;
-    merge_row_entry  = '0;
-    merge_snoop_uqid = '0;
+    merge_row_entry = '0;
     for (int i = 0; i < ROWS; i++) begin
       merge_select[i] = (merge_id_q == 6'(EVICT_ROW_FIRST + i));
-      merge_row_uqid  = merge_row_uqid | (merge_select[i] ? uqid_q[i] : 12'd0);
       merge_row_entry = merge_row_entry | (merge_select[i] ? entry_q[i] : 4'd0);
     end
     for (int r = 0; r < SNOOP_ROWS; r++) begin
       merge_snoop_select[r] = (merge_snoop == 3'(r));
-      merge_snoop_uqid      = merge_snoop_uqid | (merge_snoop_select[r] ? snoop_uqid_q[r] : 12'd0);
+    end
+  end
+
+  // ---------------------------------------------------------------- UQID lookup
+  // The merge register, bogus data and a new buffer read share one row
+  // select, because no cycle needs the UQID of more than one of them. The
+  // merge register goes first while it holds a line, then bogus data.
+  logic [ROWS-1:0]       uqid_row_select;
+  logic [SNOOP_ROWS-1:0] uqid_snoop_select;
+
+  always_comb begin
+    lookup_uqid = '0;
+    for (int i = 0; i < ROWS; i++) begin
+      uqid_row_select[i] = merge_valid_q ? merge_select[i] : (bogus_any ? bogus_first[i] : read_first_row[i]);
+      lookup_uqid        = lookup_uqid | (uqid_row_select[i] ? uqid_q[i] : 12'd0);
+    end
+    for (int r = 0; r < SNOOP_ROWS; r++) begin
+      uqid_snoop_select[r] = merge_valid_q ? (~merge_pull & merge_snoop_select[r])
+                                           : (~bogus_any & read_first_snoop[r]);
+      lookup_uqid          = lookup_uqid | (uqid_snoop_select[r] ? snoop_uqid_q[r] : 12'd0);
     end
   end
 
   // ---------------------------------------------------------------- D2H data push
-  assign merge_uqid = merge_pull ? merge_row_uqid : merge_snoop_uqid;
-
   assign d2h_data_push   = read_pending_q | merge_to_d2h | bogus_push;
-  assign d2h_data_uqid   = read_pending_q ? read_uqid_q : (merge_to_d2h ? merge_uqid : bogus_uqid);
+  assign d2h_data_uqid   = read_pending_q ? read_uqid_q : lookup_uqid;
   assign d2h_data_data   = read_pending_q ? buffer_rdata : (merge_to_d2h ? checked : 512'd0);
-  assign d2h_data_poison = read_pending_q ? read_poison_q : (merge_to_d2h & checked_poison);
+  // Poison is gated by the registered merge valid, which is enough, because
+  // bogus data is pushed only while the merge register is empty.
+  assign d2h_data_poison = read_pending_q ? read_poison_q : (merge_valid_q & checked_poison);
   assign d2h_data_bogus  = ~read_pending_q & ~merge_to_d2h;
 
   // ---------------------------------------------------------------- row updates
@@ -506,8 +641,8 @@ module heron_evict_rows
     assign drop_here     = rsp_drop & rsp_select[i];
     assign done_here     = slice_done[slice_q[i]];
     assign done_hit_here = slice_done_hit[slice_q[i]];
-    assign own_here      = own_first[i];
-    assign line_here     = merge_done & merge_pull & merge_select[i];
+    assign own_here      = own_pick_q[i];
+    assign line_here     = line_done_q & line_pull_q & (line_id_q == 6'(EVICT_ROW_FIRST + i));
     assign bogus_here    = bogus_push & bogus_first[i];
     assign read_here     = read_pending_q & (read_row_q == 6'(EVICT_ROW_FIRST + i));
 
@@ -565,8 +700,8 @@ module heron_evict_rows
 
       if (line_here) begin
         line_wait_next = 1'b0;
-        buffered_next  = ~merge_to_d2h;
-        poison_next    = checked_poison;
+        buffered_next  = line_buffered_q;
+        poison_next    = line_poison_q;
       end
 
       if (read_here) begin
@@ -693,7 +828,7 @@ module heron_evict_rows
     logic        buffered_next;
 
     assign alloc_here = snoop_alloc & (snoop_alloc_index == 3'(r));
-    assign line_here  = merge_done & ~merge_pull & merge_snoop_select[r];
+    assign line_here  = line_done_q & ~line_pull_q & (line_id_q[2:0] == 3'(r));
     assign read_here  = read_pending_q & (read_row_q == 6'(SNOOP_ROW_FIRST + r));
     assign rsp_here   = snoop_rsp_push & snoop_rsp_first[r];
 
@@ -701,8 +836,8 @@ module heron_evict_rows
       wait_done_next   = snoop_wait_done_q[r] & ~snoop_done[r];
       rsp_pending_next = (snoop_rsp_pending_q[r] & ~rsp_here) | snoop_done[r];
       hit_next         = snoop_done[r] ? snoop_done_hit[r] : snoop_hit_q[r];
-      data_sent_next   = snoop_data_sent_q[r] | (line_here & merge_to_d2h) | read_here;
-      buffered_next    = (snoop_buffered_q[r] & ~read_here) | (line_here & ~merge_to_d2h);
+      data_sent_next   = snoop_data_sent_q[r] | (line_here & ~line_buffered_q) | read_here;
+      buffered_next    = (snoop_buffered_q[r] & ~read_here) | (line_here & line_buffered_q);
     end
 
     always_ff @(posedge clk) begin
@@ -731,7 +866,7 @@ module heron_evict_rows
         snoop_data_sent_q[r]   <= data_sent_next;
         snoop_buffered_q[r]    <= buffered_next;
         if (line_here) begin
-          snoop_poison_q[r] <= checked_poison;
+          snoop_poison_q[r] <= line_poison_q;
         end
       end
     end
@@ -756,8 +891,7 @@ module heron_evict_rows
 
   // ---------------------------------------------------------------- slice wake
   for (genvar s = 0; s < 4; s++) begin : g_wake
-    assign wake_next[s] = (own_any & (own_row_slice == 2'(s)))
-                        | (merge_load & (merge_slice == 2'(s)));
+    assign wake_next[s] = (own_any & (own_row_slice == 2'(s))) | (merge_load & pick_q[s]);
   end
 
 endmodule

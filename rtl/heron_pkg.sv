@@ -21,6 +21,11 @@ package heron_pkg;
   // pending-queue depth of a slice, 6 to 10 allowed
   localparam int SLICE_PENDING_DEPTH = 6;
 
+  // scan chains of at most 400 flops, from the synthesized flop counts
+  // (7,160 a slice, 11,294 at the top) with room for the last RTL changes
+  localparam int SLICE_SCAN_CHAINS = 20;
+  localparam int TOP_SCAN_CHAINS   = 36;
+
   // ---------------------------------------------------------------- engine opcodes
   localparam logic [3:0] OP_FADD = 4'd0;
   localparam logic [3:0] OP_AND  = 4'd1;

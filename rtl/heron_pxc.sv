@@ -6,7 +6,7 @@
 module heron_pxc
   import heron_pkg::*;
 #(
-  parameter int SCAN_CHAINS = 80
+  parameter int SCAN_CHAINS = TOP_SCAN_CHAINS + 4 * SLICE_SCAN_CHAINS
 ) (
   input  logic                    clk,
   input  logic                    clk_csr,
@@ -106,9 +106,9 @@ module heron_pxc
   // ================================================================ resets
   // rst_n reaches only synchronizers. The core's output is registered once
   // for the top's own flops and once for the slices. A second one gates the
-  // port handshakes directly, so they drop with the pin. It is kept apart
-  // because the core's synchronizer stands by the reset pin on the north
-  // edge, and its wire to the south-edge ports took 170 ps of their budget.
+  // port handshakes directly, so they drop with the pin. It drives nothing
+  // else, so that the ports' output budgets do not carry the core's reset
+  // net across the die.
   logic core_rst_sync_n;
   logic port_rst_sync_n;
   logic core_rst_n_q;
@@ -122,7 +122,9 @@ module heron_pxc
     .rst_sync_n  (core_rst_sync_n)
   );
 
-  heron_reset_sync u_port_reset (
+  heron_reset_sync #(
+    .STAGES (3)
+  ) u_port_reset (
     .clk         (clk),
     .rst_async_n (rst_n),
     .test_mode   (test_mode),
@@ -614,7 +616,6 @@ module heron_pxc
   logic [7:0]           snoop_done_hit;
   logic [39:0]          row_valid;
   logic [39:0]          row_pulled;
-  logic [39:0][1:0]     row_slice;
   logic [39:0][39:6]    row_addr;
   logic                 wb_write_request;
   logic                 wb_write_grant;
@@ -659,7 +660,6 @@ module heron_pxc
     .snoop_done_hit        (snoop_done_hit),
     .row_valid             (row_valid),
     .row_pulled            (row_pulled),
-    .row_slice             (row_slice),
     .row_addr              (row_addr),
     .own_valid             (own_valid),
     .own_kind              (own_kind),
@@ -719,7 +719,6 @@ module heron_pxc
     .entry_addr           (entry_addr),
     .row_valid            (row_valid),
     .row_pulled           (row_pulled),
-    .row_slice            (row_slice),
     .row_addr             (row_addr),
     .row_snoop_set        (row_snoop_set),
     .row_snoop_hold       (row_snoop_hold),
@@ -896,9 +895,9 @@ module heron_pxc
   end
 
   // ================================================================ scan
-  // The top's own 24 chains are tied off here and connected by scan
+  // The top's own chains are tied off here and connected by scan
   // insertion. The slices' chains pass through.
-  assign scan_out[23:0] = '0;
+  assign scan_out[TOP_SCAN_CHAINS-1:0] = '0;
 
   // ================================================================ slices
 
@@ -907,8 +906,8 @@ module heron_pxc
     .rst_n            (slice_rst_n_q),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[24 +: 14]),
-    .scan_out         (scan_out[24 +: 14]),
+    .scan_in          (scan_in[TOP_SCAN_CHAINS + 0 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_out         (scan_out[TOP_SCAN_CHAINS + 0 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .wake             (wake_q[0]),
     .req_valid        (slice_req_valid[0]),
     .req_port         (slice_req_port[0]),
@@ -972,8 +971,8 @@ module heron_pxc
     .rst_n            (slice_rst_n_q),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[38 +: 14]),
-    .scan_out         (scan_out[38 +: 14]),
+    .scan_in          (scan_in[TOP_SCAN_CHAINS + 1 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_out         (scan_out[TOP_SCAN_CHAINS + 1 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .wake             (wake_q[1]),
     .req_valid        (slice_req_valid[1]),
     .req_port         (slice_req_port[1]),
@@ -1037,8 +1036,8 @@ module heron_pxc
     .rst_n            (slice_rst_n_q),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[52 +: 14]),
-    .scan_out         (scan_out[52 +: 14]),
+    .scan_in          (scan_in[TOP_SCAN_CHAINS + 2 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_out         (scan_out[TOP_SCAN_CHAINS + 2 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .wake             (wake_q[2]),
     .req_valid        (slice_req_valid[2]),
     .req_port         (slice_req_port[2]),
@@ -1102,8 +1101,8 @@ module heron_pxc
     .rst_n            (slice_rst_n_q),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[66 +: 14]),
-    .scan_out         (scan_out[66 +: 14]),
+    .scan_in          (scan_in[TOP_SCAN_CHAINS + 3 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
+    .scan_out         (scan_out[TOP_SCAN_CHAINS + 3 * SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS]),
     .wake             (wake_q[3]),
     .req_valid        (slice_req_valid[3]),
     .req_port         (slice_req_port[3]),

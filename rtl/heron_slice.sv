@@ -7,7 +7,7 @@ module heron_slice
   import heron_pkg::*;
 #(
   parameter int PENDING_DEPTH = SLICE_PENDING_DEPTH,
-  parameter int SCAN_CHAINS   = 14
+  parameter int SCAN_CHAINS   = SLICE_SCAN_CHAINS
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -242,8 +242,14 @@ module heron_slice
   logic rsp_busy;
 
   // ---------------------------------------------------------------- root gate enable
-  assign root_enable = wake | ~rst_q | ctrl_busy | exec_busy | pending_busy | lineop_busy | rsp_busy
+  // wake arrives half a period after the leaf clock and meets the root gate,
+  // which is clocked a whole subtree earlier. It therefore enters the enable
+  // in the last gate, and synthesis keeps the internal terms apart.
+  (* keep *) logic work_any;
+
+  assign work_any    = ~rst_q | ctrl_busy | exec_busy | pending_busy | lineop_busy | rsp_busy
                      | sweep_active | tag_write_pending | rsp_credit_q;
+  assign root_enable = wake | work_any;
 
   // ---------------------------------------------------------------- S1, S2 and launch
   heron_slice_ctrl #(

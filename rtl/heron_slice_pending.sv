@@ -113,6 +113,7 @@ module heron_slice_pending #(
   logic [181:0] request    [N];
   logic [N-1:0] selected;
   logic [N-1:0] wake;
+  logic [N-1:0] older_release;
 
   assign entry_valid = valid;
   assign waiting     = valid & ~ready & ~flight;
@@ -160,6 +161,7 @@ module heron_slice_pending #(
                          | ((reason[i] == REASON_WAY) & set_hit)
                          | ((reason[i] == REASON_CREDIT) & credit_wake)
                          | ((reason[i] == REASON_OLDER) & ~older_waiting);
+    assign older_release[i] = waiting[i] & (reason[i] == REASON_OLDER) & ~older_waiting;
 
     assign write_new     = queue_valid & queue_new & (alloc_index == INDEX_W'(i));
     assign leave_entry   = leave_valid & (queue_new ? (alloc_index == INDEX_W'(i)) : (queue_index == INDEX_W'(i)));
@@ -280,7 +282,10 @@ module heron_slice_pending #(
     end
   end
 
-  assign busy = |(valid & (ready | flight)) | |(waiting & wake) | event_line_valid | event_set_valid | event_credit;
+  // Every wake but the older entry's release comes with an event term, so
+  // only that release is decoded here. The root gate enable then stays a
+  // few gates deep.
+  assign busy = |(valid & (ready | flight)) | |older_release | event_line_valid | event_set_valid | credit_wake;
 
   // ---------------------------------------------------------------- checks
   always_ff @(posedge clk) begin

@@ -30,7 +30,6 @@ module heron_snoop
   input  logic [15:0][39:6]     entry_addr,
   input  logic [39:0]           row_valid,
   input  logic [39:0]           row_pulled,
-  input  logic [39:0][1:0]      row_slice,
   input  logic [39:0][39:6]     row_addr,
   output logic [39:0]           row_snoop_set,
   output logic [39:0]           row_snoop_hold,
@@ -104,6 +103,7 @@ module heron_snoop
   logic [39:0] held_pulled_q;
   logic        held_gclk;
   logic        match_gclk;
+  logic        row_gclk;
   logic        held_load;
   logic        held_accept;
   logic        held_done;
@@ -120,15 +120,15 @@ module heron_snoop
   logic        drop;
   logic [3:0]  active_q;
 
-  // A match is still good if the entry or row is valid and in the snoop's
-  // slice, because no miss of that slice is allocated while the snoop is here.
+  // An entry match is still good if the entry is valid and in the snoop's
+  // slice, because no miss of that slice is allocated while the snoop is
+  // here. A row match is dropped when its row is freed, so a row that is
+  // still matched is the one that the lookup found.
   for (genvar e = 0; e < 16; e++) begin : g_entry_live
     assign entry_live[e] = held_entry_q[e] & entry_valid[e] & (entry_slice[e] == held_slice_q);
   end
 
-  for (genvar i = 0; i < 40; i++) begin : g_row_live
-    assign row_live[i] = held_row_q[i] & row_valid[i] & (row_slice[i] == held_slice_q);
-  end
+  assign row_live = held_row_q & row_valid;
 
   // GO state is taken at the lookup, so that a GO which the host sent after
   // the snoop does not change the answer while the snoop waits for a row.
@@ -200,15 +200,30 @@ module heron_snoop
 
   always_ff @(posedge match_gclk) begin
     if (!rst_n) begin
-      held_entry_q <= '0;
-      held_go_q    <= '0;
-      held_row_q    <= '0;
+      held_entry_q  <= '0;
+      held_go_q     <= '0;
       held_pulled_q <= '0;
     end else begin
       held_entry_q  <= entry_match;
       held_go_q     <= entry_go;
-      held_row_q    <= row_match;
       held_pulled_q <= row_match & row_pulled;
+    end
+  end
+
+  heron_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (held_load | relook_q | held_valid_q | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (row_gclk)
+  );
+
+  always_ff @(posedge row_gclk) begin
+    if (!rst_n) begin
+      held_row_q <= '0;
+    end else if (held_load || relook_q) begin
+      held_row_q <= row_match;
+    end else begin
+      held_row_q <= held_row_q & row_valid;
     end
   end
 

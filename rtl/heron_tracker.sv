@@ -316,10 +316,19 @@ module heron_tracker
   assign data_event = h2d_data_valid & (h2d_data_cqid < 12'(ENTRIES))
                     & valid_q[data_index] & ~data_q[data_index];
 
+  // The state of each entry is combined ahead of the CQID lookup. The
+  // scheduled fill of the same slice is checked after it, because its own
+  // lookup by pick_q runs in parallel.
+  logic [ENTRIES-1:0] straight_ready;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_straight_ready
+    assign straight_ready[e] = valid_q[e] & ~data_q[e] & go_q[e] & ~go_err_q[e] & ~victim_q[e]
+                             & ~fill_busy_q[slice_q[e]];
+  end
+
   assign straight_slice = slice_q[data_index];
-  assign straight       = data_event & go_q[data_index] & ~go_err_q[data_index] & ~h2d_data_goerr
-                        & ~victim_q[data_index] & ~fill_busy_q[straight_slice] & ~read_pending_q
-                        & ~(pick_live & (pick_slice == straight_slice));
+  assign straight       = h2d_data_valid & (h2d_data_cqid < 12'(ENTRIES)) & straight_ready[data_index]
+                        & ~h2d_data_goerr & ~read_pending_q & ~(pick_live & (pick_slice == straight_slice));
   assign store          = data_event & ~straight & ~h2d_data_goerr & ~(go_q[data_index] & go_err_q[data_index]);
 
   assign buffer_write     = store;
@@ -520,6 +529,9 @@ module heron_tracker
   logic [39:6]  fill_entry_addr;
   logic [1:0]   fill_entry_slice;
   logic [1:0]   fill_entry_way;
+  logic         stored_load;
+  logic [1:0]   stored_slice;
+  logic [3:0]   fill_to_slice;
   logic         meta_gclk;
   logic         data_gclk;
 
@@ -530,16 +542,27 @@ module heron_tracker
   assign line_poison    = read_pending_q ? poison_q[read_entry_q] : h2d_data_poison;
   assign mask           = inject_arm ? inject_mask : 8'h00;
 
-  // fields of the filled entry, read through a one-hot select
+  // The slice of a fill from the buffer or of an error fill comes from
+  // registers, so the late straight decision only picks between two slices.
+  assign stored_load      = read_pending_q | (pick_live & pick_error_q);
+  assign stored_slice     = read_pending_q ? slice_q[read_entry_q] : pick_slice;
+  assign fill_entry_slice = straight ? straight_slice : stored_slice;
+
+  for (genvar s = 0; s < 4; s++) begin : g_fill_to_slice
+    assign fill_to_slice[s] = straight ? (straight_slice == 2'(s)) : (stored_load & (stored_slice == 2'(s)));
+  end
+
+  // Fields of the filled entry, read through a one-hot select. The three
+  // candidate entries are decoded from their registers, so that the late
+  // straight decision only steers the one-hot select.
   always_comb begin
-    fill_entry_addr  = '0;
-    fill_entry_slice = '0;
-    fill_entry_way   = '0;
+    fill_entry_addr = '0;
+    fill_entry_way  = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      fill_select[e]   = (fill_entry == 4'(e));
-      fill_entry_addr  = fill_entry_addr | (fill_select[e] ? addr_q[e] : 34'd0);
-      fill_entry_slice = fill_entry_slice | (fill_select[e] ? slice_q[e] : 2'd0);
-      fill_entry_way   = fill_entry_way | (fill_select[e] ? way_q[e] : 2'd0);
+      fill_select[e]  = read_pending_q ? (read_entry_q == 4'(e))
+                                       : (straight ? (data_index == 4'(e)) : (pick_q == 4'(e)));
+      fill_entry_addr = fill_entry_addr | (fill_select[e] ? addr_q[e] : 34'd0);
+      fill_entry_way  = fill_entry_way | (fill_select[e] ? way_q[e] : 2'd0);
     end
   end
   assign inject_used    = fill_data_load & inject_arm;
@@ -555,9 +578,7 @@ module heron_tracker
     if (!rst_n) begin
       fill_valid_q <= 4'b0;
     end else begin
-      for (int s = 0; s < 4; s++) begin
-        fill_valid_q[s] <= fill_load & (fill_entry_slice == 2'(s));
-      end
+      fill_valid_q <= fill_to_slice;
     end
   end
 
@@ -605,7 +626,7 @@ module heron_tracker
 
   // ---------------------------------------------------------------- slice wake
   for (genvar s = 0; s < 4; s++) begin : g_wake
-    assign wake_next[s] = miss_pop[s] | (fill_load & (fill_entry_slice == 2'(s)));
+    assign wake_next[s] = miss_pop[s] | fill_to_slice[s];
   end
 
 endmodule

@@ -96,6 +96,7 @@ module heron_host
     logic [2:0]   opcode;
     logic [4:0]   expected;
     bit           either;
+    bit           revert;
     bit           answered;
     bit           data_done;
     longint       issued;
@@ -115,6 +116,7 @@ module heron_host
   int           drop_snooped_pct    = 0;
   int           d2h_ready_pct       = 100;
   bit           d2h_block           = 0;
+  bit           d2h_data_block      = 0;
   bit           h2d_stall           = 0;
   bit           hold_rdown          = 0;
   bit           hold_evict          = 0;
@@ -171,9 +173,12 @@ module heron_host
   longint       count_d2h_data;
   longint       count_hiti;
   longint       count_fwdm;
+  longint       count_drop_behind_snoop;
+  longint       count_drop_first;
   longint       last_snoop_latency;
   longint       last_pull_latency;
   logic [33:0]  last_evict_line;
+  logic [33:0]  evict_log[$];
   logic [4:0]   last_snoop_answer[logic [33:0]];
   longint       fill_sent_at[logic [33:0]];
   longint       rdown_seen[logic [33:0]];
@@ -194,17 +199,19 @@ module heron_host
   endfunction
 
   function automatic void clear_counters();
-    count_rdown    = 0;
-    count_evict    = 0;
-    count_snoop    = 0;
-    count_pull     = 0;
-    count_drop     = 0;
-    count_bogus    = 0;
-    count_poisoned = 0;
-    count_h2d_data = 0;
-    count_d2h_data = 0;
-    count_hiti     = 0;
-    count_fwdm     = 0;
+    count_rdown             = 0;
+    count_evict             = 0;
+    count_snoop             = 0;
+    count_pull              = 0;
+    count_drop              = 0;
+    count_bogus             = 0;
+    count_poisoned          = 0;
+    count_h2d_data          = 0;
+    count_d2h_data          = 0;
+    count_hiti              = 0;
+    count_fwdm              = 0;
+    count_drop_behind_snoop = 0;
+    count_drop_first        = 0;
   endfunction
 
   function automatic int random_between(int low, int high);
@@ -272,6 +279,12 @@ module heron_host
     hold_rdown = 0;
     hold_evict = 0;
     release_line('0, 1);
+  endfunction
+
+  // An open snoop, tested for its key first so that the read adds none
+  function automatic bit snoop_open(logic [11:0] uqid);
+    if (!snoops.exists(uqid)) return 0;
+    return !snoops[uqid].answered && !snoops[uqid].data_done;
   endfunction
 
   function automatic bit snoop_busy(logic [33:0] line);
@@ -436,8 +449,19 @@ module heron_host
     end else begin
       evict[cqid].answered = 1;
       if (item.opcode == H2D_GO_WRITEPULL_DROP) begin
+        logic [11:0] uqid;
         count_drop++;
-        if (evict[cqid].deliberate) model.revert_line(item.line);
+        uqid = evict[cqid].snoop_uqid;
+        // A drop sent behind a snoop of the evicting line may free the way
+        // before the snoop reads it. The snoop then finds no line, and the
+        // line is lost as the drop says.
+        if (evict[cqid].snooped && snoop_open(uqid)) begin
+          count_drop_behind_snoop++;
+          snoops[uqid].either = 1;
+          snoops[uqid].revert = evict[cqid].deliberate;
+        end else if (evict[cqid].deliberate) begin
+          model.revert_line(item.line);
+        end
         evict[cqid] = '{default: '0};
       end else begin
         count_pull++;
@@ -476,8 +500,9 @@ module heron_host
       block_owns.delete(item.line);
       evict_race[item.line] = 1;
     end else if (found >= 0) begin
-      entry.expected        = D2H_RSPIFWDM;
-      evict[found].snooped  = 1;
+      entry.expected          = D2H_RSPIFWDM;
+      evict[found].snooped    = 1;
+      evict[found].snoop_uqid = item.id;
     end
     snoops[item.id] = entry;
     count_snoop++;
@@ -538,6 +563,7 @@ module heron_host
       evict[index].active = 1;
       evict[index].line   = line;
       last_evict_line     = line;
+      evict_log.push_back(line);
       if (block_owns.exists(line) && block_owns[line]) begin
         block_owns.delete(line);
       end else if (evict_race.exists(line)) begin
@@ -593,6 +619,10 @@ module heron_host
     if (snoops.exists(uqid) && snoops[uqid].either) begin
       snoops[uqid].either   = 0;
       snoops[uqid].expected = found ? D2H_RSPIFWDM : D2H_RSPIHITI;
+      if (snoops[uqid].revert && !found) begin
+        model.revert_line(snoops[uqid].line);
+        count_drop_first++;
+      end
     end
     foreach (evict[c]) begin
       if (evict[c].active && evict[c].undecided && evict[c].snoop_uqid == uqid) begin
@@ -832,7 +862,7 @@ module heron_host
     end
     d2h_req_ready  <= !d2h_block && int'($urandom_range(99)) < d2h_ready_pct;
     d2h_rsp_ready  <= !d2h_block && int'($urandom_range(99)) < d2h_ready_pct;
-    d2h_data_ready <= !d2h_block && int'($urandom_range(99)) < d2h_ready_pct;
+    d2h_data_ready <= !d2h_block && !d2h_data_block && int'($urandom_range(99)) < d2h_ready_pct;
   end
 
 endmodule

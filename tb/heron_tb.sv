@@ -50,8 +50,8 @@ module heron_tb;
 
   logic          scan_en;
   logic          test_mode;
-  logic [79:0]   scan_in;
-  logic [79:0]   scan_out;
+  logic [TOP_SCAN_CHAINS + 4 * SLICE_SCAN_CHAINS - 1:0] scan_in;
+  logic [TOP_SCAN_CHAINS + 4 * SLICE_SCAN_CHAINS - 1:0] scan_out;
 
   logic          eng0_req_valid;
   logic          eng0_req_ready;
@@ -121,9 +121,10 @@ module heron_tb;
   logic [31:0]   csr_wdata;
   logic [31:0]   csr_rdata;
 
-  assign scan_en   = 1'b0;
-  assign test_mode = 1'b0;
-  assign scan_in   = '0;
+  assign scan_en = 1'b0;
+  assign scan_in = '0;
+
+  initial test_mode = 1'b0;
 
   heron_pxc dut (.*);
 
@@ -185,7 +186,7 @@ module heron_tb;
   endfunction
 
   function automatic string port_levels();
-    return $sformatf({"eng ready %b%b, eng rsp valid %b%b, d2h valid %b%b%b, h2d ready %b%b%b"},
+    return $sformatf("eng ready %b%b, eng rsp valid %b%b, d2h valid %b%b%b, h2d ready %b%b%b",
                      eng0_req_ready, eng1_req_ready, eng0_rsp_valid, eng1_rsp_valid,
                      d2h_req_valid, d2h_rsp_valid, d2h_data_valid,
                      h2d_req_ready, h2d_rsp_ready, h2d_data_ready);
@@ -219,7 +220,7 @@ module heron_tb;
     if (rst_n && open_edges < 0 && eng0_req_ready && eng1_req_ready) open_edges = release_edges;
   end
 
-  task automatic expect_open(string what);
+  task automatic expect_open(string what, int edges = OPEN_EDGES);
     int waited = 0;
     while (open_edges < 0) begin
       @(posedge clk);
@@ -229,9 +230,9 @@ module heron_tb;
         bench_fail_now();
       end
     end
-    if (open_edges != OPEN_EDGES) begin
+    if (open_edges != edges) begin
       bench_error($sformatf("%s: request ready rose %0d clk cycles after rst_n, expected exactly %0d", what,
-                            open_edges, OPEN_EDGES));
+                            open_edges, edges));
     end
   endtask
 
@@ -485,6 +486,7 @@ module heron_tb;
     model       = new();
     cycle_limit = 40000;
     if (test_name == "workload" || test_name == "errors" || test_name == "registers") cycle_limit = 60000;
+    if (test_name == "evict") cycle_limit = 80000;
     rst_n     = 0;
     rst_csr_n = 0;
     if (test_name == "random") void'($urandom(seed));
@@ -1113,6 +1115,8 @@ module heron_tb;
     wait_idle("drop after snoop");
     host.drop_snooped_pct = 0;
 
+    drop_behind_snoop();
+
     // Three hits and a miss in one set: the hits' updates survive
     fill_set(2, 9, 10);
     for (int round = 0; round < 4; round++) begin
@@ -1138,7 +1142,292 @@ module heron_tb;
 
     evict_cases();
 
+    // Every set empty again for the replacement order
     flush();
+    replacement_order();
+    snooped_rows();
+    writeback_rows();
+
+    flush();
+  endtask
+
+  // Order number index, 0 to 23, of four lines
+  function automatic void permutation(int index, output int rank[4]);
+    int pool[$];
+    int radix;
+    pool  = '{0, 1, 2, 3};
+    radix = 6;
+    for (int k = 0; k < 4; k++) begin
+      int digit;
+      digit   = (index / radix) % (4 - k);
+      rank[k] = pool[digit];
+      pool.delete(digit);
+      if (k < 3) radix /= (3 - k);
+    end
+  endfunction
+
+  // Wait until the engines have sent everything and only the given number
+  // of requests is still unanswered
+  task automatic wait_responses(int left, string what);
+    int waited = 0;
+    while (eng0.busy() || eng1.busy() || model.outstanding_total() != left) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) begin
+        bench_error($sformatf("%s: %0d requests unanswered, expected %0d", what, model.outstanding_total(), left));
+        bench_fail_now();
+      end
+    end
+  endtask
+
+  // Snoop every line held in one set, so that the set is empty again
+  task automatic clear_set(int slice, int set);
+    logic [33:0] owned[$];
+    host.owned_lines(owned);
+    foreach (owned[i]) begin
+      if (slice_of({owned[i], 6'd0}) == 2'(slice) && set_of({owned[i], 6'd0}) == 6'(set)) host.snoop(owned[i], H2D_SNPINV);
+    end
+    wait_idle("clear a set");
+  endtask
+
+  // Tree pseudo-LRU never evicts either of the two lines touched last in a
+  // full set. Every set of every slice gets four lines, hit in one of the 24
+  // orders, and then a miss, one set after another, so that the fills of
+  // other sets fall between the hits of a set and its miss. A hit on one of
+  // the two victim candidates follows the miss at once, and must wait if its
+  // line has just been chosen. Sets 0 to 23 and 24 to 47 each take every
+  // order once, the first with the hit on the older candidate.
+  task automatic replacement_order();
+    int          rank[4];
+    logic [33:0] victim;
+    longint      evicts;
+
+    evicts = host.count_evict;
+    for (int tag = 0; tag < 4; tag++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        for (int set = 0; set < 64; set++) push((slice + set) % 2, addr_of(slice, set, 700 + tag), OP_FADD, 64'd1);
+      end
+    end
+    wait_idle("four lines in every set", 30000);
+    if (host.count_evict != evicts) bench_error("four lines in each empty set sent DirtyEvict");
+
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int set = 0; set < 64; set++) begin
+        permutation((slice * 64 + set) % 24, rank);
+        for (int k = 0; k < 4; k++) push(set % 2, addr_of(slice, set, 700 + rank[k], k), OP_FADD, 64'd1);
+      end
+    end
+    wait_idle("hits in every set");
+
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int set = 0; set < 64; set++) begin
+        permutation((slice * 64 + set) % 24, rank);
+        evicts = host.count_evict;
+        push(0, addr_of(slice, set, 704), OP_FADD, 64'd1);
+        push(0, addr_of(slice, set, 700 + rank[(set / 24) % 2], 5), OP_FADD, 64'd1);
+        wait_evict(evicts, victim);
+        if (victim != line_at(slice, set, 700 + rank[0]) && victim != line_at(slice, set, 700 + rank[1])) begin
+          bench_error($sformatf("slice %0d set %0d: evicted line 0x%09h, one of the two lines touched last", slice, set,
+                                victim));
+        end
+        wait_idle("miss into a full set");
+      end
+    end
+  endtask
+
+  // Sixteen victims held at once, each snooped before its pull, so every
+  // pull must send bogus data
+  task automatic snooped_rows();
+    int     logged;
+    int     waited;
+    longint bogus;
+
+    host.hold_evict = 1;
+    logged = host.evict_log.size();
+    bogus  = host.count_bogus;
+    for (int n = 0; n < 16; n++) push(n % 2, addr_of(n % 4, 16 + n / 4, 720), OP_FADD, 64'(n));
+    waited = 0;
+    while (host.evict_log.size() < logged + 16) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) begin
+        bench_error($sformatf("%0d DirtyEvict for 16 misses into full sets", host.evict_log.size() - logged));
+        bench_fail_now();
+      end
+    end
+    for (int n = 0; n < 16; n++) host.snoop(host.evict_log[logged + n], H2D_SNPINV);
+    wait_snoops();
+    host.release_all();
+    wait_idle("snooped rows");
+    if (host.count_bogus - bogus != 16) begin
+      bench_error($sformatf("%0d of 16 pulls after a snoop sent bogus data", host.count_bogus - bogus));
+    end
+  endtask
+
+  localparam int WRITEBACK_ROWS = EVICT_ROW_LAST - EVICT_ROW_FIRST + 1;
+
+  // With D2H data held, pulled lines stay in their writeback rows until
+  // every row is taken, while more victims wait than there are rows.
+  task automatic writeback_rows();
+    logic [31:0] value;
+    longint      evicts;
+    int          waited;
+
+    host.d2h_data_block = 1;
+    for (int n = 0; n < 64; n++) push(n % 2, addr_of(n % 4, n / 4, 710, n % 8), OP_FADD, 64'(n));
+    waited = 0;
+    while (waited < 200) begin
+      evicts = host.count_evict;
+      @(posedge clk);
+      waited = (host.count_evict == evicts) ? waited + 1 : 0;
+    end
+    register_read(REG_STATUS, value);
+    $display("%0d writeback rows in use with D2H data held, %0d DirtyEvict unanswered and %0d pulled lines unsent",
+             value[21:16], host.evict_in_use(), host.pulls.num());
+    if (value[21:16] != 6'(WRITEBACK_ROWS) || host.evict_in_use() + host.pulls.num() < WRITEBACK_ROWS) begin
+      bench_error($sformatf("STATUS 0x%08h with D2H data held: not every writeback row in use", value));
+    end
+    host.d2h_data_block = 0;
+    wait_idle("writeback rows drained");
+  endtask
+
+  // Two ways of a set are evicting and a third has a hit in flight, so a
+  // miss must evict the fourth line. The hit line is also the one touched
+  // last, so pseudo-LRU prefers the fourth line whatever the timing.
+  task automatic victim_beside_hit();
+    logic [39:0] lines[$];
+    logic [39:0] left[$];
+    logic [33:0] victim;
+    logic [33:0] first;
+    longint      evicts;
+    int          order[$];
+
+    for (int gap = 0; gap < 9; gap++) begin
+      lines.delete();
+      for (int tag = 0; tag < 4; tag++) begin
+        lines.push_back(addr_of(0, 45, 720 + 8 * gap + tag));
+        warm_one(lines[tag]);
+      end
+      host.hold_evict = 1;
+
+      // first victim, held
+      order = '{1, 3, 0, 2};
+      foreach (order[k]) push(0, lines[order[k]] + 40'(8 * k), OP_FADD, 64'd1);
+      wait_responses(0, "hits before the first miss");
+      evicts = host.count_evict;
+      push(0, addr_of(0, 45, 720 + 8 * gap + 4), OP_FADD, 64'd1);
+      wait_evict(evicts, first);
+
+      // second victim, held
+      left.delete();
+      foreach (lines[i]) if (line_of(lines[i]) != first) left.push_back(lines[i]);
+      if (first == line_of(lines[1])) begin
+        order = '{3, 2, 0};
+        foreach (order[k]) push(0, lines[order[k]] + 40'(8 * k), OP_FADD, 64'd1);
+      end else begin
+        for (int k = 0; k < 3; k++) push(0, left[2 - k] + 40'(8 * k), OP_FADD, 64'd1);
+      end
+      wait_responses(1, "hits before the second miss");
+      evicts = host.count_evict;
+      push(0, addr_of(0, 45, 720 + 8 * gap + 5), OP_FADD, 64'd1);
+      wait_evict(evicts, victim);
+      left.delete();
+      foreach (lines[i]) if (line_of(lines[i]) != first && line_of(lines[i]) != victim) left.push_back(lines[i]);
+
+      // a hit on one of the two left, then a miss
+      evicts = host.count_evict;
+      push(0, left[1] + 40'd16, OP_FADD, 64'd1);
+      push(0, addr_of(0, 45, 720 + 8 * gap + 6), OP_FADD, 64'd1, 0, gap);
+      wait_evict(evicts, victim);
+      if (victim != line_of(left[0])) begin
+        bench_error($sformatf("gap %0d: miss evicted line 0x%09h, expected 0x%09h, the only line with no hit in flight",
+                              gap, victim, line_of(left[0])));
+      end
+      host.release_all();
+      wait_idle("victim beside a hit");
+      clear_set(0, 45);
+    end
+  endtask
+
+  // The set holds one Modified line, two ways wait for held GOs and a fill
+  // of the fourth has just been written. The filled line keeps its waiting
+  // request, so a miss at any moment around the fill evicts the Modified
+  // line. The waiting request is moved over the pending entries by queueing
+  // more requests on a held line ahead of it.
+  task automatic victim_beside_fill();
+    logic [39:0] modified;
+    logic [39:0] held[2];
+    logic [39:0] filled;
+    logic [33:0] victim;
+    logic [39:0] queued[$];
+    longint      evicts;
+    int          base;
+
+    base = 800;
+    for (int position = 0; position < 5; position++) begin
+      for (int gap = 1; gap < 5; gap++) begin
+        modified = addr_of(1, 46, base);
+        held[0]  = addr_of(1, 46, base + 1);
+        held[1]  = addr_of(1, 46, base + 2);
+        filled   = addr_of(1, 46, base + 3);
+        warm_one(modified);
+        host.line_hold_go[line_of(held[0])] = 1;
+        host.line_hold_go[line_of(held[1])] = 1;
+        host.line_hold_data[line_of(filled)] = 1;
+        queued = '{held[0], held[1]};
+        for (int n = 2; n < position; n++) queued.push_front(held[0] + 40'(8 * n));
+        queued.insert(position, filled);
+        foreach (queued[i]) push(0, queued[i], OP_FADD, 64'(i + 1));
+        wait_rdown(line_of(held[0]));
+        wait_rdown(line_of(held[1]));
+        wait_rdown(line_of(filled), 1);
+        run_cycles(4);
+        evicts = host.count_evict;
+        host.release_line(line_of(filled));
+        run_cycles(gap);
+        push(1, addr_of(1, 46, base + 4), OP_FADD, 64'd1);
+        wait_evict(evicts, victim);
+        if (victim != line_of(modified)) begin
+          bench_error($sformatf("entry %0d, gap %0d: miss evicted line 0x%09h, expected 0x%09h, not the line just filled",
+                                position, gap, victim, line_of(modified)));
+        end
+        host.release_all();
+        wait_idle("victim beside a fill");
+        clear_set(1, 46);
+        base += 8;
+      end
+    end
+  endtask
+
+  // A snoop of an evicting line, then a deliberate GO_WritePull_Drop of it
+  // at each distance. The snoop either takes the line or finds the way that
+  // the drop freed, and both outcomes must occur over the sweep.
+  task automatic drop_behind_snoop();
+    logic [33:0] victim;
+    longint      evicts;
+    longint      races;
+    longint      lost;
+
+    fill_set(0, 44, 1);
+    races = host.count_drop_behind_snoop;
+    lost  = host.count_drop_first;
+    for (int delay = 0; delay < 12; delay++) begin
+      host.hold_evict = 1;
+      host.drop_next  = 1;
+      evicts = host.count_evict;
+      push(delay % 2, addr_of(0, 44, 10 + delay, delay % 8), OP_FADD, 64'(delay + 1));
+      wait_evict(evicts, victim);
+      host.snoop(victim, H2D_SNPINV);
+      while (host.snoops.num() == 0) @(posedge clk);
+      run_cycles(delay);
+      host.release_all();
+      wait_idle("drop behind a snoop");
+    end
+    races = host.count_drop_behind_snoop - races;
+    lost  = host.count_drop_first - lost;
+    $display("drop behind a snoop: %0d of %0d drops reached the block before the snoop's answer, %0d took the way first",
+             races, 12, lost);
+    if (lost == 0 || lost == races) bench_error("the drop never, or always, took the way ahead of the snoop");
   endtask
 
   task automatic four_ways();
@@ -1170,6 +1459,20 @@ module heron_tb;
           for (int n = 0; n < 12; n++) push(n % 2, addr_of(slice, 60, tag, 3 * (n % 2)), OP_FADD, 64'd1);
           host.snoop(line_at(slice, 60, tag), H2D_SNPINV, delay);
           wait_idle("run cut by a snoop");
+        end
+      end
+    end
+
+    // One request to each of the four lines at each distance behind a snoop
+    // of that line, so that some request reaches the tag compare just as the
+    // snoop invalidates the way
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int tag = 1; tag < 5; tag++) begin
+        for (int gap = 0; gap < 16; gap++) begin
+          host.snoop(line_at(slice, 60, tag), H2D_SNPINV);
+          run_cycles(gap);
+          push(gap % 2, addr_of(slice, 60, tag, 1), OP_FADD, 64'd1);
+          wait_idle("request behind a snoop");
         end
       end
     end
@@ -1305,6 +1608,9 @@ module heron_tb;
     run_cycles(60);
     host.release_all();
     wait_idle("RdOwn behind DirtyEvict");
+
+    victim_beside_hit();
+    victim_beside_fill();
   endtask
 
   // ==========================================================================
@@ -1666,6 +1972,24 @@ module heron_tb;
     wait_idle("third core reset");
     for (int n = 0; n < 40; n++) push(n % 2, addr_of(n % 4, 4, 9, n % 8), OP_FADD, 64'(n));
     wait_idle("traffic after reset");
+
+    // With test_mode high the synchronizers pass rst_n straight through,
+    // so the ports open two edges sooner than in functional mode.
+    @(negedge clk);
+    test_mode = 1'b1;
+    rst_n     = 0;
+    #0.001;
+    host.reset_block();
+    model.reset_core();
+    run_cycles(10);
+    #0.2;
+    rst_n = 1;
+    wait_ready("core reset in test mode");
+    expect_open("core reset in test mode", OPEN_EDGES - 2);
+    test_mode = 1'b0;
+    register_expect(REG_STATUS, 32'h1, 32'h1);
+    for (int n = 0; n < 40; n++) push(n % 2, addr_of(n % 4, 5, 9, n % 8), OP_FADD, 64'(n));
+    wait_idle("traffic after a reset in test mode");
 
     flush();
   endtask
