@@ -25,7 +25,7 @@ RTL_FILES    := $(wildcard $(RTL_DIR)/*.sv)
 TOP_ONLY_RTL := $(addprefix $(RTL_DIR)/, heron_pxc.sv heron_eng_port.sv heron_crossbar.sv \
                   heron_skid.sv heron_miss_queue.sv heron_tracker.sv heron_evict_rows.sv \
                   heron_snoop.sv heron_fill_enc.sv heron_wb_check.sv heron_line_buffer.sv \
-                  heron_link.sv heron_csr.sv mem_line.sv)
+                  heron_link.sv heron_csr.sv mem_line.sv heron_reset_sync.sv heron_sync.sv)
 SLICE_RTL    := $(filter-out $(TOP_ONLY_RTL), $(RTL_FILES))
 
 export PLATFORM_DIR LIB_DIR RTL_DIR THREADS CLOCK_PS
@@ -266,8 +266,12 @@ images: $(SLICE)/3_place.png $(TOP)/3_place.png $(SLICE)/final.png $(TOP)/final.
 %/final.png: %/final.odb flow/image.tcl
 	ODB=$< PNG=$@ QT_QPA_PLATFORM=offscreen $(CHECK_RUN) flow/image.tcl > $*/logs/image_final.log
 
+# The map is drawn from the router's guides. They carry no database units,
+# so these are read from the tech LEF that every database is built on.
 %/5_grt_congestion.png: %/5_grt.odb scripts/heat_map.py
-	$(PYTHON_EXE) scripts/heat_map.py $*/reports/5_grt_congestion.csv $@
+	$(PYTHON_EXE) scripts/heat_map.py $*/5_grt.guide $*/logs/5_grt.log $@ \
+	    --dbu-per-micron $$(awk '/DATABASE MICRONS/ {print $$3}' $(word 1,$(KIT_LEFS))) \
+	    | tee $*/reports/5_grt_guide_usage.rpt
 
 # ---------------------------------------------------------------- protocol models
 
@@ -576,3 +580,63 @@ pin-order-case: $(TOP)/1_floorplan.odb
 	! ODB=$< TARGETS=flow/heron_pxc.targets.tcl PIN_ORDER=tests/cases/pin_order_swapped_lanes.txt \
 	    $(CHECK_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(CHECK_OUT)/pin_order_case.log
 	grep -q "^FAIL  pin_order .* out of order: 2 " $(CHECK_OUT)/pin_order_case.log
+
+# ---- bump sources and IR map
+
+.PHONY: bump-sources bump-sources-case ir-map ir-map-case
+
+BUMP_SOURCES := signoff/heron_pxc.bumps.toml
+IR_DIR       := $(SIGNOFF_OUT)/heron_pxc/ir
+IR_MAP_DIR   ?= $(TOP)
+
+# Signoff's power corner is the typical one, so the rails sit at 0.70 V.
+IR_SUPPLY_V  ?= 0.70
+
+# The feed points under the top's pads are committed, and written again
+# whenever the grid is rebuilt, so that sign-off never reads stale points.
+bump-sources: $(BUMP_SOURCES)
+
+$(BUMP_SOURCES): $(TOP)/2_pdn.odb scripts/bump_sources.tcl
+	ODB=$< OUT=$@ $(CHECK_RUN) scripts/bump_sources.tcl
+
+signoff-top: $(BUMP_SOURCES)
+
+# One case moves a pad between strap pairs and the other has no VSS pad, so
+# the generator must stop on each.
+bump-sources-case: $(TOP)/2_pdn.odb
+	mkdir -p $(CHECK_OUT)
+	! ODB=$< BUMPS=tests/cases/bumps_off_straps.txt OUT=$(CHECK_OUT)/bumps_off_straps.toml \
+	    $(CHECK_RUN) scripts/bump_sources.tcl 2>&1 | tee $(CHECK_OUT)/bumps_off_straps.log
+	grep -q "no M9 strap of VDD under the VDD pad at (252.748, 126.335)" $(CHECK_OUT)/bumps_off_straps.log
+	! ODB=$< BUMPS=tests/cases/bumps_no_ground.txt OUT=$(CHECK_OUT)/bumps_no_ground.toml \
+	    $(CHECK_RUN) scripts/bump_sources.tcl 2>&1 | tee $(CHECK_OUT)/bumps_no_ground.log
+	grep -q "supply net VSS has no bump" $(CHECK_OUT)/bumps_no_ground.log
+
+# One map a rail from the top's last sign-off run
+IR_TABLES := $(wildcard $(IR_DIR)/*.voltage.csv)
+
+ir-map:
+	test -n "$(IR_TABLES)" || { echo "ir-map: no voltage table in $(IR_DIR)"; exit 1; }
+	status=0; \
+	for table in $(IR_TABLES); do \
+	    net=$$(basename $$table .voltage.csv); \
+	    $(PYTHON_EXE) scripts/ir_map.py $$table $(IR_MAP_DIR)/ir_$$net.png --supply $(IR_SUPPLY_V) \
+	        --sources $(BUMP_SOURCES) --net $$net || status=1; \
+	done; \
+	exit $$status
+
+# The small table must give its known worst pin. A row without its voltage,
+# and a current table in place of the voltages, must stop the map.
+IR_CASE := tests/cases/ir_map
+
+ir-map-case:
+	mkdir -p $(CHECK_OUT)
+	$(PYTHON_EXE) scripts/ir_map.py $(IR_CASE)/VDD.voltage.csv $(CHECK_OUT)/ir_map_case.png --supply 0.70 \
+	    --sources $(IR_CASE)/sources.toml --tile-um 5 | tee $(CHECK_OUT)/ir_map_case.log
+	grep -q "worst drop 9.20 mV (1.314% of 0.7 V) at u_cell_5_0/VDD" $(CHECK_OUT)/ir_map_case.log
+	! $(PYTHON_EXE) scripts/ir_map.py $(IR_CASE)/VDD.short_row.csv $(CHECK_OUT)/ir_map_short_row.png \
+	    --supply 0.70 2>&1 | tee $(CHECK_OUT)/ir_map_short_row.log
+	grep -q "VDD.short_row.csv:17: 5 fields" $(CHECK_OUT)/ir_map_short_row.log
+	! $(PYTHON_EXE) scripts/ir_map.py $(IR_CASE)/VDD.current_columns.csv $(CHECK_OUT)/ir_map_current.png \
+	    --supply 0.70 2>&1 | tee $(CHECK_OUT)/ir_map_current.log
+	grep -q "unknown format" $(CHECK_OUT)/ir_map_current.log

@@ -13,8 +13,11 @@ read_db $out/$stage.odb
 read_libraries $corner
 set_cells_and_parasitics
 
+# Views from a stage with a clock tree carry its latency. Without one, the
+# timing model's clock tree path is meaningless and hides the slice's
+# output paths from the top.
 set ::writing_views 1
-if {$stage eq "final"} {
+if {$stage ne "3_place"} {
     set ::clock_tree_built 1
 }
 read_sdc flow/heron_slice.func.sdc

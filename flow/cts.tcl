@@ -90,7 +90,9 @@ if {!$target(keep_clock_delay)} {
 
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the net
 # of its own gated branch whose clock arrival, with that buffer, lands the
-# chosen lead ahead of the mean register latency, nearer nets first. Its
+# chosen lead ahead of the mean register latency at SS. Distance is charged
+# heavily, because a long clock wire is slow at every corner while the cells
+# speed up at FF, which left a far-fed SRAM 160 ps late there. Its
 # inputs need about 60 ps of hold at FF, which would otherwise take some
 # five hold buffers a pin, and its read data gains the same time.
 proc is_clock_buffer {inst} {
@@ -140,14 +142,14 @@ foreach entry $ram_clocks {
     set best_cost 1e18
     foreach net [branch_nets $root_name] {
         set driver [net_driver $net]
-        if {$driver eq ""} continue
+        if {$driver eq "" || [string match clkbuf_ram_* [[$driver getInst] getName]]} continue
         set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
         set arrival [get_property [get_pins $driver_name] arrival_max_rise]
         if {$arrival eq "" || $arrival eq "INF"} continue
         lassign [[$driver getInst] getLocation] x y
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
         set lands [expr {$arrival + $target(ram_clock_buffer_ps) + $target(ram_clock_wire_ps_um) * $distance}]
-        set cost  [expr {abs($lands - $ram_target) + 0.1 * $distance}]
+        set cost  [expr {abs($lands - $ram_target) + $target(ram_clock_distance_ps_um) * $distance}]
         if {$cost < $best_cost} {
             set feed $net
             set best_cost $cost

@@ -38,6 +38,7 @@ proc clock_ancestors {pin_name} {
 }
 
 # Puts a chain of buffers between a net's driver and all its loads.
+set ::clock_delay_count 0
 proc delay_net {net_name count master_name} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
@@ -56,8 +57,11 @@ proc delay_net {net_name count master_name} {
     }
     set feed $net
     for {set index 0} {$index < $count} {incr index} {
-        set name "clkdelay_${index}_$net_name"
+        set name "clkdelay_[incr ::clock_delay_count]"
         set buffer [odb::dbInst_create $block $master $name]
+        if {$buffer eq "NULL"} {
+            error "clock balance: cannot create $name"
+        }
         $buffer setLocation {*}$location
         $buffer setPlacementStatus PLACED
         set next [odb::dbNet_create $block ${name}_out]
@@ -72,28 +76,48 @@ proc delay_net {net_name count master_name} {
     }
 }
 
-# The first net of the branch under which the pin lies, below the net that
-# it shares with the other pin.
-proc branch_root {pin_name other_name} {
-    set own   [clock_ancestors $pin_name]
-    set other {}
-    foreach net [clock_ancestors $other_name] {
-        lappend other [$net getName]
+# Names of every net above any of the given clock pins
+proc ancestor_names {pin_names} {
+    set names [dict create]
+    foreach pin_name $pin_names {
+        foreach net [clock_ancestors $pin_name] {
+            dict set names [$net getName] 1
+        }
     }
-    set root [lindex $own 0]
-    foreach net $own {
-        if {[$net getName] in $other} break
-        set root $net
+    return $names
+}
+
+# The nets directly below the shared trunk that lead only to the given
+# pins: each load of a shared net whose output net no other pin shares.
+proc exclusive_roots {pin_names other_names} {
+    set own   [ancestor_names $pin_names]
+    set other [ancestor_names $other_names]
+    set block [ord::get_db_block]
+    set roots {}
+    dict for {name unused} $own {
+        if {![dict exists $other $name]} continue
+        foreach iterm [[$block findNet $name] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                set below [[$output getNet] getName]
+                if {[dict exists $own $below] && ![dict exists $other $below]} {
+                    lappend roots $below
+                }
+            }
+        }
     }
-    return $root
+    return [lsort -unique $roots]
 }
 
 proc balance_slices {slice_latency_ps} {
     global target
     estimate_parasitics -placement
     set register_pins [register_clock_pins]
+    set slice_pins    {u_slice0/clk u_slice1/clk u_slice2/clk u_slice3/clk}
     set registers [mean_arrival $register_pins]
-    set slices    [expr {[mean_arrival {u_slice0/clk u_slice1/clk u_slice2/clk u_slice3/clk}] + $slice_latency_ps}]
+    set slices    [expr {[mean_arrival $slice_pins] + $slice_latency_ps}]
     puts [format "clock balance: %d strip registers at %.1f ps, slice leaves at %.1f ps" \
         [llength $register_pins] $registers $slices]
 
@@ -101,14 +125,54 @@ proc balance_slices {slice_latency_ps} {
     if {abs($gap) <= $target(clock_balance_ps)} {
         return 0
     }
-    set register_pin [lindex $register_pins 0]
-    if {$gap > 0} {
-        set root [branch_root u_slice0/clk $register_pin]
-    } else {
-        set root [branch_root $register_pin u_slice0/clk]
-    }
     set count [expr {max(1, int(round(abs($gap) / $target(clock_delay_step_ps))))}]
-    puts [format "clock balance: %d x %s at the root of %s" $count $target(clock_delay_buffer) [$root getName]]
-    delay_net [$root getName] $count $target(clock_delay_buffer)
+    if {$gap > 0} {
+        # The slices are early. Each slice pin whose own net also feeds
+        # registers gets a chain of its own.
+        set others [ancestor_names $register_pins]
+        set block [ord::get_db_block]
+        foreach pin_name $slice_pins {
+            lassign [split $pin_name /] inst_name term_name
+            set iterm [[$block findInst $inst_name] findITerm $term_name]
+            if {[dict exists $others [[$iterm getNet] getName]]} {
+                puts [format "clock balance: %d x %s before %s" $count $target(clock_delay_buffer) $pin_name]
+                delay_pin $iterm $count $target(clock_delay_buffer)
+            }
+        }
+        set roots [exclusive_roots $slice_pins $register_pins]
+    } else {
+        set roots [exclusive_roots $register_pins $slice_pins]
+        if {![llength $roots]} {
+            error "clock balance: no branch leads only to the strip registers"
+        }
+    }
+    foreach root $roots {
+        puts [format "clock balance: %d x %s at the root of %s" $count $target(clock_delay_buffer) $root]
+        delay_net $root $count $target(clock_delay_buffer)
+    }
     return $count
+}
+
+# Puts a chain of buffers in front of one clock pin.
+proc delay_pin {iterm count master_name} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set feed   [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    $iterm disconnect
+    for {set index 0} {$index < $count} {incr index} {
+        set name "clkdelay_[incr ::clock_delay_count]"
+        set buffer [odb::dbInst_create $block $master $name]
+        if {$buffer eq "NULL"} {
+            error "clock balance: cannot create $name"
+        }
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        set next [odb::dbNet_create $block ${name}_out]
+        $next setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $next
+        set feed $next
+    }
+    $iterm connect $feed
 }

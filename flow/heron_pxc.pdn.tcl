@@ -47,9 +47,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
 
-# Each M9 pair sits under a column of pads, VDD 2 um left of the pad centre
-# and VSS 2 um right of it, with a second pair between pad columns. The M8
-# pairs follow the pad rows the same way.
+# Each M9 pair sits under a column of pads, VSS 3.6 um left of the pad
+# centre and VDD 2 um right of it, with a second pair between pad columns.
+# The M8 pairs follow the pad rows the same way.
 set half   [expr {$pitch / 2}]
 set core   [$block getCoreArea]
 set m8_offset [expr {fmod($y0 - 3.6 - [$core yMin] / double($dbu), $half)}]

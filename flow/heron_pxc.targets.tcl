@@ -48,7 +48,8 @@ set target(ram_clock_buffer)          BUFx4_ASAP7_75t_R
 set target(ram_clock_lead_ps)         40
 set target(ram_clock_buffer_ps)       30
 set target(ram_clock_wire_ps_um)      0.3
-set target(clock_delay_derate)        1.0
+set target(ram_clock_distance_ps_um)  1.5
+set target(clock_delay_derate)        0.0
 set target(keep_clock_delay)          1
 set target(clock_cluster_size)        20
 set target(clock_cluster_diameter_um) 25

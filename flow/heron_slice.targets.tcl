@@ -39,12 +39,13 @@ set target(ram_clock_buffer)          BUFx4_ASAP7_75t_R
 set target(ram_clock_lead_ps)         40
 set target(ram_clock_buffer_ps)       30
 set target(ram_clock_wire_ps_um)      0.3
+set target(ram_clock_distance_ps_um)  1.5
 set target(clock_delay_derate)        1.0
 set target(keep_clock_delay)          1
 set target(clock_cluster_size)        20
 set target(clock_cluster_diameter_um) 25
 set target(setup_margin_ps)           10
 set target(hold_margin_ps)            15
-set target(route_adjustment)          0.25
+set target(route_adjustment)          0.20
 set target(route_layer_adjustments)   {}
 set target(fill_cells)                {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -11,10 +11,10 @@ read_libraries SS
 set_cells_and_parasitics
 read_sdc flow/$design.func.sdc
 
-# The flow leaves scan_en and test_mode free, so that port buffering and
-# repair reach their nets and shift paths get hold repair later. Sign-off
-# holds them by case analysis in each mode.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# The flow leaves scan_en free, so that port buffering and repair reach its
+# net and shift paths get hold repair later. Sign-off holds it by case
+# analysis in each mode.
+unset_case_analysis [get_ports scan_en]
 
 set_routing_layers -signal $target(min_layer)-$target(max_layer) -clock M4-$target(max_layer)
 

@@ -84,14 +84,15 @@ proc set_cells_and_parasitics {} {
 
 # ---------------------------------------------------------------- flow constraints
 
-# The flow leaves scan_en and test_mode free, so that buffering and hold
-# repair reach their nets, but does not repair them for setup at 1 GHz:
-# scan shifts at 100 MHz, which sign-off times in the shift mode.
+# The flow leaves scan_en free, so that buffering and hold repair reach its
+# net, but does not repair it for setup at 1 GHz: scan shifts at 100 MHz,
+# which sign-off times in the shift mode. test_mode keeps its functional
+# value, since its reset bypass is no path in either mode's timing.
 proc read_flow_constraints {} {
     global design
     read_sdc flow/$design.func.sdc
-    unset_case_analysis [get_ports {scan_en test_mode}]
-    set_false_path -setup -from [get_ports {scan_en test_mode}]
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # ---------------------------------------------------------------- pins

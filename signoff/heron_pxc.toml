@@ -3,7 +3,7 @@
 # Sign-off configuration of the Heron-PXC top level
 # ============================================================================
 
-include = "signoff/heron_pxc.limits.toml"
+include = ["signoff/heron_pxc.limits.toml", "signoff/heron_pxc.bumps.toml"]
 design  = "designs/heron_pxc.json"
 
 [files]

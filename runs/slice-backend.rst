@@ -1,0 +1,136 @@
+..
+   ===========================================================================
+   slice-backend.rst
+   Scan, clock tree and routing of heron_slice
+   ===========================================================================
+
+===================================================
+Slice scan, clock tree and routing, runs 10 to 18
+===================================================
+
+1 Scan
+======
+
+Scan is inserted by two scripts of the flow. ``flow/scan_swap.tcl`` rebuilds
+every DFFHQN flop as the SDFH flop of the same drive after the floorplan,
+and ``flow/scan_stitch.tcl`` stitches the chains by location after the
+first global placement. The slice's 7,160 flops form 20 chains of 358, all
+on ``clk``, with no lockup latch. At the top, 11,286 scan flops form 35
+chains of 320 or 321 on ``clk`` and one of 56 on ``clk_csr``, and the eight
+reset synchronizer flops stay plain. The placed slice with scan met timing
+at SS with ideal clocks (run 13: +6.0 ps; run 15: +34.2 ps; run 18:
++37.0 ps). The floorplan check walks every chain from its ``scan_in`` to its
+``scan_out`` and passed on runs 13 to 18.
+
+2 Root gate and wake
+====================
+
+The first clock tree (run 11) failed at the root gate:
+
+.. code-block:: text
+
+   Startpoint: wake (input port clocked by clk)
+   Endpoint: u_root_gate.u_icg (rising clock gating-check end-point clocked by clk)
+   ...
+                            -339.0   slack (VIOLATED)
+
+``wake`` is budgeted 440 ps from the mean leaf arrival (542 ps), while the
+root gate is clocked at 89 ps, a whole gated subtree (about 450 ps) earlier.
+Synthesis had also placed ``wake`` at the far end of a chain of AND5 gates
+that combined the enable's internal terms. Three changes followed. The
+internal terms are combined apart from ``wake`` on a kept net
+(``work_any``), so the ``wake`` path is one OR gate. The flow sizes every
+gate on the clock port's net to ICGx4. The pending queue's busy term no
+longer decodes each entry's wake: every wake but the older entry's release
+comes with an event term that is already in the enable. The second critical
+path (``u_pending.event_line`` through a 34-bit compare into the root gate,
+-325.5 ps in run 14) went with it.
+
+Even with the ``wake`` path down to a port buffer and one OR gate, run 13
+missed by 35.2 ps at global route, because the gated subtree is longer than
+the 440 ps budget allows. ``wake`` is the one slice input without a register
+beside its pin, so its period is now split 300 ps in the slice and 700 ps in
+the top, where a register beside the slice drives it. The slice SDC and the
+slice's sign-off configuration carry that split with its reason.
+
+3 Clock tree
+============
+
+The tree builder's dummy loads stopped the first run (``CTS-0118 No
+phyiscal master cell found for dummy cell INVx5_ASAP7_75t_R``), so the flow
+builds without them. Its latency balancing inserts chains of delay buffers
+on the free branch and on the gated trunk. Run 15 took them out again to
+shorten the gated subtree. That left the reset register (``rst_q``, on the
+free clock) 550 ps ahead of the leaves, and hold repair stopped at its
+buffer limit:
+
+.. code-block:: text
+
+   107.18 source latency rst_q_reg/CLK ^
+  -662.55 target latency wb_check[63]_reg/CLK ^
+  -563.37 hold skew
+   [INFO RSZ-0032] Inserted 7518 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+The slice therefore keeps the builder's delay buffers.
+
+The SRAM clock pins are taken off the clock net before the tree is built,
+since the builder otherwise puts them on a macro tree of their own. Each
+then gets a buffer of its own beside its pin. Run 11 hung them on the
+nearest leaf net, which put seven SRAMs on one leaf 126 um away and clocked
+them at 957 ps against 434 ps for the flops. Runs 12 and 13 fed each from
+one or three levels above the nearest leaf, which left some word SRAMs on
+the gated root and 300 ps early (6,229 hold buffers in run 16). Since run 17
+the feed is chosen by clock arrival: the net of the SRAM's own branch whose
+arrival, with the buffer and an estimate of the wire, lands 40 ps ahead of
+the mean register latency at SS. Run 17 charged distance at 0.1 ps/um and
+fed the check-byte SRAM over 144 um, which left it 160 ps late at FF
+(hold -89.4 ps at its write data). The charge is now 1.5 ps/um. Run 18 was
+built before a later fix, so three of its SRAMs are fed through another
+SRAM's buffer and land about 35 ps later than aimed.
+
+About 5,800 hold buffers remain in run 18. Most sit on scan paths: the
+chains are stitched by location before the tree exists, so neighbouring
+flops on different gated branches differ by up to 100 ps, and the flow
+times ``scan_en`` free so that the shift paths get their hold repair.
+
+4 Routing
+=========
+
+Run 12, without scan, routed in 1 h 40 min at 8 threads (15 GB) and ended
+with eight M4 spacing markers that no iteration removed:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+       srcs: inst:u_data.g_word\[3\].u_word.u_sram net:u_data.g_word\[2\].u_word.rdata\[0\]
+       bbox = (17.7760, 55.1520) - (17.8000, 55.2000) on Layer M4
+
+Each lies between the lowest read data pin of one SRAM and the blockage of
+the SRAM abutted below it, in both word columns and both tag stacks. The
+stacked SRAMs now stand 0.96 um apart. Run 18's first global route
+overflowed on 16 edges of M3 and M5 with the stock layer adjustment of
+0.25. With 0.20 it had none.
+
+5 Runs
+======
+
+The runs of this record compare as follows. Slack is at SS, hold at FF,
+both with OCV derates and uncertainty, and both from the stage's own
+report with propagated clocks.
+
+===  ==========================================  ======  =======  =======  ===========
+Run  Change                                      Stage   WNS ps   Hold ps  Hold buffers
+===  ==========================================  ======  =======  =======  ===========
+11   first tree, SRAMs on the nearest leaf       CTS     -339.0   -416.6   --
+12   kept wake term, ICGx4 root, SRAM buffers    GRT     0.0      +15.0    5,290
+13   scan, SRAMs fed three levels up             GRT     -35.2    +15.0    413
+15   delay buffers removed                       CTS     --       --       7,518 (stopped)
+16   delay buffers kept, wake split 300/700      CTS     0.0      +10.7    6,229
+17   SRAM feed by arrival, 0.1 ps/um             CTS     0.0      -89.4    1,091
+18   SRAM gap, density 0.60, adjustment 0.20     GRT     +10.1    -1.5     5,813
+===  ==========================================  ======  =======  =======  ===========
+
+Runs 11, 12 and 13 were made before scan or before the pending-queue change
+and are kept for their diagnosis. Runs 14 to 17 stopped at the clock tree
+and were not routed. Run 14 was stopped by a script edited under it.

@@ -1,0 +1,174 @@
+# ============================================================================
+# bump_sources.tcl
+# Supply feed points under the top's bump pads
+# ============================================================================
+
+# Run by openroad on the top's database in ODB. The bump sites are read from
+# BUMPS, by default the bumps.txt beside the database, and the feed points
+# are written as a [power] table to OUT.
+
+read_db $::env(ODB)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set bump_file [expr {[info exists ::env(BUMPS)] ? $::env(BUMPS)
+                     : [file join [file dirname $::env(ODB)] bumps.txt]}]
+set out_file  $::env(OUT)
+set layer     M9
+set step_um   4.0
+
+proc stop {message} {
+    puts stderr "bump_sources: $message"
+    exit 1
+}
+
+proc um {value} {
+    global dbu
+    return [expr {$value / double($dbu)}]
+}
+
+# ---------------------------------------------------------------- bump sites
+
+if {![file readable $bump_file]} {
+    stop "cannot read $bump_file"
+}
+set bumps {}
+set handle [open $bump_file]
+set line_number 0
+while {[gets $handle line] >= 0} {
+    incr line_number
+    if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} {
+        continue
+    }
+    if {[scan $line "%s %f %f %f %s" net x y pad extra] != 4 || $pad <= 0} {
+        stop "$bump_file:$line_number: expected NET X Y PAD, read '$line'"
+    }
+    lappend bumps [list $net $x $y $pad]
+}
+close $handle
+if {[llength $bumps] == 0} {
+    stop "no bump sites in $bump_file"
+}
+
+# ---------------------------------------------------------------- supply straps
+
+# Every supply net of the block must be fed, and every net with a bump must
+# be a supply net.
+set straps [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    set boxes {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+                lappend boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+            }
+        }
+    }
+    dict set straps [$net getName] $boxes
+}
+foreach bump $bumps {
+    if {![dict exists $straps [lindex $bump 0]]} {
+        stop "bump net [lindex $bump 0] is no supply net of [$block getName]"
+    }
+}
+
+# ---------------------------------------------------------------- feed points
+
+# A strap counts under a pad when its centre line crosses the pad. Its run
+# under the pad is cut into pieces of about step_um, and each piece gives
+# the point at its middle, so no point lies on the edge of a pad or a wire.
+set points [dict create]
+set seen   [dict create]
+foreach net [dict keys $straps] {
+    dict set points $net {}
+}
+foreach bump $bumps {
+    lassign $bump net x y pad
+    set left   [expr {$x - $pad / 2}]
+    set right  [expr {$x + $pad / 2}]
+    set bottom [expr {$y - $pad / 2}]
+    set top    [expr {$y + $pad / 2}]
+    set found 0
+    foreach box [dict get $straps $net] {
+        lassign $box x0 y0 x1 y1
+        if {$x1 - $x0 <= $y1 - $y0} {
+            set centre [expr {($x0 + $x1) / 2}]
+            if {$centre < $left || $centre > $right} {
+                continue
+            }
+            set start [expr {max($y0, $bottom)}]
+            set end   [expr {min($y1, $top)}]
+        } else {
+            set centre [expr {($y0 + $y1) / 2}]
+            if {$centre < $bottom || $centre > $top} {
+                continue
+            }
+            set start [expr {max($x0, $left)}]
+            set end   [expr {min($x1, $right)}]
+        }
+        set run [expr {$end - $start}]
+        if {$run <= 0} {
+            continue
+        }
+        set count [expr {max(1, round($run / $step_um))}]
+        for {set i 0} {$i < $count} {incr i} {
+            set along [expr {$start + ($i + 0.5) * $run / $count}]
+            if {$x1 - $x0 <= $y1 - $y0} {
+                set point [format "%.3f %.3f" $centre $along]
+            } else {
+                set point [format "%.3f %.3f" $along $centre]
+            }
+            incr found
+            if {![dict exists $seen $net $point]} {
+                dict set seen $net $point 1
+                dict lappend points $net $point
+            }
+        }
+    }
+    if {$found == 0} {
+        stop [format "no %s strap of %s under the %s pad at (%.3f, %.3f)" $layer $net $net $x $y]
+    }
+}
+dict for {net feed} $points {
+    if {[llength $feed] == 0} {
+        stop "supply net $net has no bump, so it gets no feed point"
+    }
+}
+
+# ---------------------------------------------------------------- TOML
+
+set handle [open $out_file w]
+puts $handle "# [string repeat = 76]"
+puts $handle "# [file tail $out_file]"
+puts $handle "# Supply feed points of the top's bump pads"
+puts $handle "# [string repeat = 76]"
+puts $handle ""
+puts $handle "# Generated by scripts/bump_sources.tcl from the top's 2_pdn.odb and"
+puts $handle "# bumps.txt. Regenerate with make bump-sources after a change of the"
+puts $handle "# grid or the bump map, and do not edit by hand."
+puts $handle ""
+puts $handle "\[power\]"
+dict for {net feed} $points {
+    puts $handle "sources.$net = \["
+    foreach point $feed {
+        lassign $point x y
+        puts $handle [format "    \[\"%s\", %8s, %8s\]," $layer $x $y]
+    }
+    puts $handle "\]"
+}
+close $handle
+
+dict for {net feed} $points {
+    set pads 0
+    foreach bump $bumps {
+        if {[lindex $bump 0] eq $net} {
+            incr pads
+        }
+    }
+    puts [format "bump_sources: %-4s %3d pads %4d points on %s" $net $pads [llength $feed] $layer]
+}
+puts "bump_sources: wrote $out_file"
