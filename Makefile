@@ -212,12 +212,12 @@ early: $(SLICE)/3_place.odb $(TOP)/3_place.odb
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT  := $(BUILD)/signoff
 
-# The testbench with its mutants on the top, and on the slice as it stands
-# in the top.
+# The testbench with its coverage and mutants on the top, and with its
+# coverage on the slice as it stands in the top.
 ci-function:
-	signoff run signoff/heron_pxc.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	signoff run signoff/heron_pxc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	    --out $(SIGNOFF_OUT)/ci-heron_pxc
-	signoff run signoff/heron_slice.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	signoff run signoff/heron_slice.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
 	    --out $(SIGNOFF_OUT)/ci-heron_slice
 
 # Constraints of each level against its limits: the placed slice, and the

@@ -164,20 +164,19 @@ Port                Width  Use
 ==================  =====  =================================================
 ``scan_en``         1      1 in shift mode, 0 in functional mode
 ``test_mode``       1      1 in shift mode, bypasses the reset synchronizers
-``scan_in``         80     chain inputs
-``scan_out``        80     chain outputs
+``scan_in``         116    chain inputs
+``scan_out``        116    chain outputs
 ==================  =====  =================================================
 
-In the plan chains 0 to 23 are the top and chains 24 to 79 pass through the
-four slices, 14 each. No chain holds more than 400 flops. In shift mode both
+Chains 0 to 35 are the top's own and chains 36 to 115 pass through the four
+slices, 20 each. No chain holds more than 400 flops. In shift mode both
 clocks run at 100 MHz, and ``rst_n`` and ``rst_csr_n`` reach the flops
 without passing the synchronizers, so the tester controls the resets
 directly. Only shift mode is constrained, and no at-speed capture mode is
 defined.
 
-Scan has not been inserted yet. The flop counts of both synthesized levels
-are above the room that the planned chains give, so the chain counts and
-the width of ``scan_in`` and ``scan_out`` will change at scan insertion.
+The chains are stitched by location in the placement stage. Each SDFH flop
+passes its bit inverted, so a chain of odd length inverts the pattern.
 
 7 Hand-off views
 ================
@@ -242,8 +241,6 @@ The following items are open at the time of writing:
 - The slice outline is set from the synthesized cell area, and the top
   outline grows with it. The placed outlines are given in the run records
   Slice placement and Top placement.
-- The scan chain counts will change at scan insertion, and with them the
-  width of ``scan_in`` and ``scan_out`` (section 6).
 - The 60 ps allowance for skew at the slice boundary is planned and will be
   checked by flat timing, which has not been run.
 - The top does not yet meet the period at placement (run record Top

@@ -48,7 +48,9 @@ These outputs fall with ``rst_n`` without waiting for a clock edge. The tag
 sweep writes every tag row to invalid and takes 64 cycles after the reset
 synchronizer releases, which is two ``clk`` edges after ``rst_n`` rises.
 ``eng0_req_ready`` and ``eng1_req_ready`` rise exactly 69 ``clk`` cycles after
-``rst_n`` rises, and ``STATUS.init_done`` reads 1 from then on.
+``rst_n`` rises, and ``STATUS.init_done`` reads 1 from then on. With
+``test_mode`` high the synchronizers are passed by, and the readies rise 67
+cycles after ``rst_n`` rises.
 
 A core reset does not disturb the register port. A register access in progress
 completes after the reset ends, with the register values of section 6 at
@@ -403,8 +405,8 @@ uncorrectable one. The counters are 32 bits wide and wrap.
 7 Scan
 ======
 
-The scan ports are ``scan_en``, ``test_mode``, ``scan_in[79:0]`` and
-``scan_out[79:0]``. In functional mode ``scan_en`` and ``test_mode`` are 0. In
+The scan ports are ``scan_en``, ``test_mode``, ``scan_in[115:0]`` and
+``scan_out[115:0]``. In functional mode ``scan_en`` and ``test_mode`` are 0. In
 shift mode both clocks run at 100 MHz, and each chain holds at most 400 flops.
 
 8 Meeting requests
@@ -424,6 +426,8 @@ atomic and snoop, one line                       atomics already started finish 
 fill and snoop, one line                         snoop held until the fill is written and the
                                                  oldest waiting request is carried out
 eviction and snoop, one line                     RspIFwdM with the line; the pull sends bogus data
+eviction, snoop, then GO_WritePull_Drop          order free: RspIFwdM with the line, or RspIHitI
+                                                 when the drop reaches the way first
 GO-I or GO-Err with requests waiting             each waiting request returns DATA_ERR
 more misses to one slice than it can hold        request ready falls; nothing is lost
 core reset in mid-transfer                       every transfer in flight is lost on both sides

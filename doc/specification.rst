@@ -293,6 +293,15 @@ and the row is freed when the data is sent. On GO_WritePull_Drop the top
 sends a drop, the slice frees the way without a read, and the row is freed.
 After a pull or a drop, lookups of the old line miss.
 
+The top takes one line a cycle from the four slices. It picks the slice one
+cycle before it loads the line into its merge register, so that the select
+of the 576-bit multiplexer comes from flops. The parity trees of the
+writeback checker are split across the merge register, which holds two
+partial syndromes of each word beside its check byte. The correction
+and the poison flag follow in the cycle after the load, in which the line
+is sent on. The row of a line records its poison flag and becomes readable
+one cycle after the line has left the merge register.
+
 4.4 Snoops
 ----------
 
@@ -486,11 +495,15 @@ The port groups follow the protocols in the following table.
 6.1 Core reset
 --------------
 
-``rst_n`` reaches only a reset synchronizer, which asserts with it and
-releases two ``clk`` edges after it rises. The synchronizer output is the
-synchronous reset of the top, and registered once it is the ``rst_n`` of the
-slices. It also gates the valid and ready outputs of the engine and
-CXL.cache ports, so they fall with ``rst_n`` without waiting for a clock edge.
+``rst_n`` reaches only reset synchronizers, which assert with it. The core
+synchronizer releases two ``clk`` edges after ``rst_n`` rises. Its output is
+the synchronous reset of the top, and registered once it is the ``rst_n`` of
+the slices. The ports have a synchronizer of their own, which releases three
+edges after ``rst_n`` rises. With the flag that the tag sweep has ended it
+gates the valid and ready outputs of the engine and CXL.cache ports, so
+these fall with ``rst_n`` without waiting for a clock edge. It drives
+nothing else, and its last stage stands by the ports, so that the gate net
+does not cross the die from the reset pin within the output budget.
 ``wake`` is high and all clock gates are forced open while the reset is
 asserted, so the synchronous resets act.
 
@@ -617,8 +630,12 @@ data registers. At least 90% of the flops of each level sit behind a gate.
 
 ``wake`` is the one slice input that is not registered. It drives the enable
 of the root gate, whose clock pin is earlier than the slice leaves by the
-slice insertion delay, so the ``wake`` path is timed against the root gate
-and not against the leaves.
+gated subtree, while its boundary budget of 440 ps counts from the leaves.
+The ``wake`` path therefore holds only a port buffer and the last OR gate of
+the enable: the internal work terms are combined apart from it (a kept net,
+``work_any``), and the gated subtree below the root gate must stay under
+about 400 ps at SS. The root gate is sized up in the flow for the same
+reason.
 
 8.3 Clock tree and boundary skew
 --------------------------------
@@ -644,16 +661,17 @@ raw reset pins through the reset synchronizers, so the tester controls the
 resets directly. All flops but the reset synchronizers are SDFH scan
 flops with a synchronous reset.
 
-The 80 planned chains are numbered as the following table gives. No chain
-holds more than 400 flops. The counts are set again at scan insertion from
-the synthesized flop counts (section 10.9).
+The 116 chains are numbered as the following table gives. No chain holds
+more than 400 flops. The counts follow from the synthesized flop counts
+(section 10.9) and are set in the package (``TOP_SCAN_CHAINS``,
+``SLICE_SCAN_CHAINS``).
 
 ==============  =============================  =======
 Chains          Owner                          Count
 ==============  =============================  =======
-0-23            top                            24
-24+14s to       slice ``s`` (s = 0 to 3)       14 each
-24+14s+13
+0-35            top                            36
+36+20s to       slice ``s`` (s = 0 to 3)       20 each
+36+20s+19
 ==============  =============================  =======
 
 9 Floorplan
@@ -743,7 +761,7 @@ flops (estimate)                        5,400         9,000
 macro area                              6,671 um2     3,112 um2
 standard-cell area after repair (est.)  3,900 um2     4,500 um2
 utilization                             54%           follows the outline
-scan chains of at most 400 flops        14            24, and 56 passed on
+scan chains of at most 400 flops        20            36, and 80 passed on
 ======================================  ============  ==================
 
 10.2 Slice outline
@@ -873,15 +891,14 @@ on the stated SRAM power and is an estimate.
 10.9 Scan chains
 ----------------
 
-A slice of about 5,400 flops needs 5,400 / 400 = 13.5, so 14 chains, with room
-for 5,600 flops. The top of about 9,000 flops needs 22.5, and 24 chains leave
-room for 9,600. The four slices pass 56 chains through the top, so the block
-has 80 scan inputs and outputs. The counts are set again from the synthesized
-flop counts, and a slice that grows past 5,600 flops changes the scan port
-width. The synthesized counts in the run record Trial synthesis are above
-the room of both levels, so the chain counts and the width of ``scan_in``
-and ``scan_out`` will change when scan is inserted, which has not been done
-yet.
+The plan's estimates (5,400 flops a slice, 9,000 at the top) gave 14 and 24
+chains. The trial synthesis gave 7,160 flops a slice and 11,294 at the top,
+which need 17.9 and 28.2 chains of 400. The slice takes 20 chains (room for
+8,000 flops) and the top 36 of its own (room for 14,400), which leaves room
+for the registers that the last timing changes add before RTL freeze. The
+four slices pass 80 chains through the top, so the block has 116 scan inputs
+and outputs. The chains of the ``clk_csr`` domain are separate from those of
+``clk``.
 
 11 Targets and verification
 ===========================

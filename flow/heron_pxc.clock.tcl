@@ -131,13 +131,18 @@ proc balance_slices {slice_latency_ps} {
         # registers gets a chain of its own.
         set others [ancestor_names $register_pins]
         set block [ord::get_db_block]
+        set chained 0
         foreach pin_name $slice_pins {
             lassign [split $pin_name /] inst_name term_name
             set iterm [[$block findInst $inst_name] findITerm $term_name]
             if {[dict exists $others [[$iterm getNet] getName]]} {
                 puts [format "clock balance: %d x %s before %s" $count $target(clock_delay_buffer) $pin_name]
                 delay_pin $iterm $count $target(clock_delay_buffer)
+                incr chained
             }
+        }
+        if {$chained} {
+            return $count
         }
         set roots [exclusive_roots $slice_pins $register_pins]
     } else {

@@ -70,10 +70,12 @@ set_input_delay  {*}$outside -min 0   $link_in
 set_output_delay {*}$outside -max 500 $link_out
 set_output_delay {*}$outside -min 0   $link_out
 
-# The scan ports carry no functional data but still time against clk.
-set_input_delay  {*}$outside -max 500 $scan_in
+# The scan ports carry no functional data but still time against clk. The
+# outside takes a tenth of the period, since the slices' chains cross the
+# strip to the north pins.
+set_input_delay  {*}$outside -max 100 $scan_in
 set_input_delay  {*}$outside -min 0   $scan_in
-set_output_delay {*}$outside -max 500 $scan_out
+set_output_delay {*}$outside -max 100 $scan_out
 set_output_delay {*}$outside -min 0   $scan_out
 
 # ---------------------------------------------------------------- register port on clk_csr
@@ -88,9 +90,9 @@ set_input_delay  {*}$csr_outside -min 0    $csr_in
 set_output_delay {*}$csr_outside -max 4000 $csr_out
 set_output_delay {*}$csr_outside -min 0    $csr_out
 
-set_input_delay  {*}$csr_outside -max 500  [get_ports "scan_in\[$csr_chain\]"]
+set_input_delay  {*}$csr_outside -max 1000 [get_ports "scan_in\[$csr_chain\]"]
 set_input_delay  {*}$csr_outside -min 0    [get_ports "scan_in\[$csr_chain\]"]
-set_output_delay {*}$csr_outside -max 500  [get_ports "scan_out\[$csr_chain\]"]
+set_output_delay {*}$csr_outside -max 1000 [get_ports "scan_out\[$csr_chain\]"]
 set_output_delay {*}$csr_outside -min 0    [get_ports "scan_out\[$csr_chain\]"]
 
 # ---------------------------------------------------------------- clock domain crossings

@@ -5,4 +5,5 @@
 
 read_db $::env(ODB)
 
-save_image -resolution 0.1 $::env(PNG)
+# About 1,000 pixels across the top and 250 across the slice.
+save_image -resolution 0.5 $::env(PNG)

@@ -29,6 +29,10 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $out/reports/6_route_antennas.rpt
 
+# The routed database is kept before the filler, which a detailed route of
+# over an hour must not depend on.
+write_db $out/6_route_unfilled.odb
+
 # ---------------------------------------------------------------- filler
 
 filler_placement $target(fill_cells)

@@ -30,11 +30,26 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 7    top, commit 9ca7ebc        place       -167.3   -17,011.7    +25.3   --        --     98,889
 8    top, commit d4d6a75        place       -172.2   -26,620.2    +25.2   --        --     98,851
 9    top, commit fda9d6b        place       -215.6   -14,580.9    +25.1   --        --     --
+11   slice, first clock tree    CTS         -339.0   --           -416.6  --        --     --
+12   slice, no scan             route       0.0      0            +15.0   0         8      --
+13   slice, scan                GRT         -35.2    --           +15.0   0         --     --
+15   slice, delay buffers out   CTS         --       --           --      --        --     --
+16   slice, wake split 300/700  CTS         0.0      0            +10.7   --        --     --
+17   slice, SRAM feed by time   CTS         0.0      0            -89.4   --        --     --
+18   slice, commit a67f8e6      ROUTE_ROW
+19   top, RTL of 13:17          place       -153.0   -883.7       +37.0   --        --     --
+20   top, commit a67f8e6        CTS         -250.0   -187,399.5   --      --        --     --
 ===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
 on snapshots of the RTL taken between two commits, and their records say
-which. Runs 7 to 9 place the top on the slice of run 6.
+which. Runs 7 to 9 place the top on the slice of run 6. From run 11 on, slack
+comes from the stage's report with propagated clocks and hold is at FF.
+Run 14 was stopped by a script edited under it and gave no figure. Run 20's
+placement gives -31.6 ps and -126.6 ps with ``test_mode`` held at its
+functional value (runs/top-backend.rst); its clock tree stage was stopped
+during hold repair, after setup repair had left -250.0 ps. Runs 19 and 20
+place the top on views of run 18's slice after its clock tree.
 
 2 Records
 =========
@@ -45,4 +60,8 @@ The records are in this folder, one for each decision:
   of ``PENDING_DEPTH``.
 - ``slice-placement.rst``: runs 1 to 3 and 6.
 - ``top-placement.rst``: runs 4, 5 and 7 to 9, and the top's open paths.
-- ``verification.rst``: the protocol models, the testbench and the mutants.
+- ``slice-backend.rst``: scan, clock tree and routing of the slice, runs 10
+  to 18.
+- ``top-backend.rst``: the top's placement and clock tree, runs 19 and 20.
+- ``verification.rst``: the protocol models, the testbench, the mutants,
+  coverage and the project's own checks.

@@ -131,6 +131,9 @@ Run  Change                                      Stage   WNS ps   Hold ps  Hold 
 18   SRAM gap, density 0.60, adjustment 0.20     GRT     +10.1    -1.5     5,813
 ===  ==========================================  ======  =======  =======  ===========
 
-Runs 11, 12 and 13 were made before scan or before the pending-queue change
-and are kept for their diagnosis. Runs 14 to 17 stopped at the clock tree
+Run 10 stopped at the end of placement with a Tcl error (``Ambiguous
+command name "e"``) while the placement script was being edited in the same
+checkout; since then each run takes a copy of the scripts. Runs 11, 12 and
+13 were made before scan or before the pending-queue change and are kept
+for their diagnosis. Runs 14 to 17 stopped at the clock tree
 and were not routed. Run 14 was stopped by a script edited under it.

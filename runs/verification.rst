@@ -27,17 +27,18 @@ stages behind a write to the same row.
 ===========
 
 The testbench has twelve runs, which together take about 12 s of wall time
-in Verilator. All twelve pass on the RTL of commit ``d4d6a75``, and random seeds 1 to
-120 of the random run pass on commit ``9ca7ebc``. The workload run prints the
-following figures.
+in Verilator. All twelve pass on the RTL of commits ``d4d6a75`` and
+``a67f8e6``, and random seeds 1 to 120 of the random run pass on commit
+``9ca7ebc``. The workload run of commit ``a67f8e6`` prints the following
+figures.
 
 .. code-block:: text
 
    FIGURE hit_latency_cycles 11
    FIGURE spread_hits_per_kcycle 2000
    FIGURE word_hits_per_kcycle 1000
-   FIGURE h2d_lines_per_kcycle 427
-   FIGURE d2h_lines_per_kcycle 426
+   FIGURE h2d_lines_per_kcycle 425
+   FIGURE d2h_lines_per_kcycle 423
 
 The bench found these faults in the RTL, each fixed at its cause.
 
@@ -55,34 +56,70 @@ a snoop answered RspIHitI after a later        random seed 38                  t
 GO_WritePull                                                                   and the pull waits for the snoop's answer
 =============================================  ==============================  ===========================================
 
-3 Mutants
-=========
+3 Mutants and coverage
+======================
 
 The sign-off tool's mutant check draws 30 mutants over all modules and 20 in
-control logic. On the first draw the bench caught 21 of 30 and 14 of 20. New
-steps then tested every data column of the ECC code through ERR_INJECT,
-every uncorrectable syndrome, the exact 69 cycles from reset release to
-ready, four lines in one set of every slice and a full tracker. The bench
-then caught 25 of 30 and 14 of 20, against bars of 26 and 14. The tracker's
-entry 14 became reachable only when a slice was allowed four RdOwn, and
-the top's later changes moved part of the draw. On commit ``d4d6a75`` the
-check passes with 27 of 30 and 16 of 20 caught.
+control logic. On the first draw the bench caught 21 of 30 and 14 of 20, and
+on commit ``d4d6a75`` 27 of 30 and 16 of 20. The bench then gained the
+replacement order in every set of every slice, sixteen snooped evictions,
+D2H data held until all 40 writeback rows are in use, a drop behind a snoop
+of an evicting line, a request at each of 16 distances behind a snoop, a
+miss beside a fill while the waiting request sits in each pending entry, and
+a core reset with ``test_mode`` high. Each patch in ``tests/cases`` named
+``bench_*.patch`` is one RTL defect that one of these runs was seen to catch.
+On commit ``a67f8e6`` the check catches 28 of 30 and 20 of 20, and coverage
+reaches 99.88% of lines (1,663 of 1,665) and 99.83% of branches (600 of
+601), against bars of 90%. The one exclusion is the ``default`` item of the
+snoop phase in ``heron_slice_lineop``, a register that is reset to idle and
+loaded only with its six named codes.
 
-The survivors left on that commit are listed below with the reason no test
-reaches them yet.
+Two mutants survive:
 
-- A victim-eligibility bit one stage deep in slice 0. It matters only for a
-  lone hit on way 2 or 3 four stages ahead of a miss while every other way
-  is busy, which 15 rounds of directed hits and misses did not produce.
-- A counter's clock-gate enable stuck at 1, which changes no output.
-- A DirtyEvict row's drop flag inverted, the row select of an H2D
-  response and the free-row search, not yet analysed.
-- The pseudo-LRU touch of one set in slice 2, whose replacement order the
-  specification leaves to the design, so no test can demand it.
-- The reset of a pending-queue register in slice 1, not yet analysed.
+- The S7 term of the victim-eligibility vector in slice 0. While a hit is in
+  S7 its write reservation on the check-byte SRAM holds every reading op in
+  S2, and the ops that skip that read never choose a victim, so no input
+  reaches it. The proof did not finish within the tool's minute.
+- A counter's clock-gate enable stuck at 1, which only wastes power.
 
-4 Not run
+The uncovered lines are a drop that cancels a snoop in its drain cycle
+(``heron_slice_lineop``, lines 351 and 352). With the top's present
+latencies the earliest drop behind a snoop is granted one cycle later.
+
+4 Project checks
+================
+
+The project's own checks ran on the netlists of the trial and placed
+databases of this session. Each was first seen to fail on its bad input in
+``tests/cases``.
+
+=====================  ==========================================================  ==========
+Check                  Result                                                      Netlists
+=====================  ==========================================================  ==========
+scan shift             PASS: slice 20 chains of 358; top 35 of 320 or 321 on clk,  placed
+                       1 of 56 on clk_csr and 80 through the slices
+four-state reset       PASS: every output known after reset on both levels;        synthesized
+                       readies rise 69 edges after ``rst_n``
+SRAM enables           PASS: 12,580 hits, at most 2 data SRAMs each, no follower   RTL
+                       read, none in the 4,000 idle cycles
+power at TT            PASS: idle 3.0% and quarter load 28.1% of full load         synthesized
+cell shares            PASS: no SLVT cell; 99.99% (slice) and 95.2% (top) gated    placed
+flat timing            FAIL: -345.1 ps on the writeback merge across the boundary  placed
+=====================  ==========================================================  ==========
+
+The power figures come from the gate-level netlists of the morning's RTL
+with activity of the workload run and no clock tree: the script gives each
+clock gate's output a 20 ps transition in place of the tree. Standard-cell
+power at TT was 27.0 mW at full load, 7.6 mW at quarter load and 0.82 mW
+idle for the block. The SRAMs add an estimated 60.7 mW, 16.4 mW and 0 mW by
+the stated figures per enable. The flat timing run joined a top placement
+of the morning with the slice of run 10, both with estimated parasitics;
+its -345.1 ps path was hidden from the top's own timing by the views of that
+slice (runs/top-backend.rst) and is addressed in commit ``a67f8e6``. None
+of these checks has yet run on the routed databases.
+
+5 Not run
 =========
 
-Coverage, gate-level simulation, the scan shift simulation and the
-four-state simulation have not been run yet.
+Gate-level simulation has not been run by the project; the sign-off tool's
+``gatesim`` check does it.

@@ -21,13 +21,15 @@ name = "shift"
 sdc  = ["flow/heron_pxc.shift.sdc"]
 
 # ---------------------------------------------------------------- port budgets
-# The specification budgets the functional ports. Scan ports take half the
-# period in functional mode, and every port 40% of the 10 ns shift period.
+# The specification budgets the functional ports. Scan ports carry nothing
+# in functional mode, so the outside takes only a tenth of the period there
+# and the slices' chains can cross the strip to the north pins. Every port
+# takes 40% of the 10 ns shift period.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name      = "*"
