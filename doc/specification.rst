@@ -498,12 +498,12 @@ The port groups follow the protocols in the following table.
 ``rst_n`` reaches only reset synchronizers, which assert with it. The core
 synchronizer releases two ``clk`` edges after ``rst_n`` rises. Its output is
 the synchronous reset of the top, and registered once it is the ``rst_n`` of
-the slices. The ports have a synchronizer of their own, which releases three
-edges after ``rst_n`` rises. With the flag that the tag sweep has ended it
-gates the valid and ready outputs of the engine and CXL.cache ports, so
-these fall with ``rst_n`` without waiting for a clock edge. It drives
-nothing else, and its last stage stands by the ports, so that the gate net
-does not cross the die from the reset pin within the output budget.
+the slices. Each port group (engine 0, engine 1 and the link) has a
+synchronizer of its own, which releases three edges after ``rst_n`` rises,
+and its own copy of the flag that the tag sweep has ended. Together they
+gate the valid and ready outputs of the group, so these fall with ``rst_n``
+without waiting for a clock edge. They drive nothing else, so that no gate
+net has to reach both ends of the south edge within the output budget.
 ``wake`` is high and all clock gates are forced open while the reset is
 asserted, so the synchronous resets act.
 

@@ -105,15 +105,16 @@ module heron_pxc
 
   // ================================================================ resets
   // rst_n reaches only synchronizers. The core's output is registered once
-  // for the top's own flops and once for the slices. A second one gates the
-  // port handshakes directly, so they drop with the pin. It drives nothing
-  // else, so that the ports' output budgets do not carry the core's reset
-  // net across the die.
-  logic core_rst_sync_n;
-  logic port_rst_sync_n;
-  logic core_rst_n_q;
-  logic slice_rst_n_q;
-  logic csr_rst_sync_n;
+  // for the top's own flops and once for the slices. Each port group
+  // (engine 0, engine 1, the link) has a synchronizer of its own, which
+  // gates its handshakes directly, so they drop with the pin. They drive
+  // nothing else, because one gate net cannot reach both ends of the south
+  // edge within the 450 ps output budget.
+  logic       core_rst_sync_n;
+  logic [2:0] port_rst_sync_n;
+  logic       core_rst_n_q;
+  logic       slice_rst_n_q;
+  logic       csr_rst_sync_n;
 
   heron_reset_sync u_core_reset (
     .clk         (clk),
@@ -124,11 +125,29 @@ module heron_pxc
 
   heron_reset_sync #(
     .STAGES (3)
-  ) u_port_reset (
+  ) u_eng0_reset (
     .clk         (clk),
     .rst_async_n (rst_n),
     .test_mode   (test_mode),
-    .rst_sync_n  (port_rst_sync_n)
+    .rst_sync_n  (port_rst_sync_n[0])
+  );
+
+  heron_reset_sync #(
+    .STAGES (3)
+  ) u_eng1_reset (
+    .clk         (clk),
+    .rst_async_n (rst_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (port_rst_sync_n[1])
+  );
+
+  heron_reset_sync #(
+    .STAGES (3)
+  ) u_link_reset (
+    .clk         (clk),
+    .rst_async_n (rst_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (port_rst_sync_n[2])
   );
 
   heron_reset_sync u_csr_reset (
@@ -206,18 +225,26 @@ module heron_pxc
 
   // ================================================================ port state
   // Every valid and ready at the pins is held low from reset until all four
-  // slices have swept their tags.
-  logic       init_done_q;
-  logic       port_open;
+  // slices have swept their tags. Each port group has its own copy of the
+  // init flag for the same reason as its own synchronizer, and the copies
+  // are kept, or synthesis would merge them.
+  logic [2:0] init_done_q;
+  logic [2:0] port_open;
   logic [1:0] port_enable;
   logic       ecc_correct;
 
-  always_ff @(posedge clk) begin
-    if (!core_rst_n_q) begin
-      init_done_q <= 1'b0;
-    end else begin
-      init_done_q <= &stat_init_done;
+  for (genvar g = 0; g < 3; g++) begin : g_port_open
+    logic done_q;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!core_rst_n_q) begin
+        done_q <= 1'b0;
+      end else begin
+        done_q <= &stat_init_done;
+      end
     end
+
+    assign init_done_q[g] = done_q;
   end
 
   assign port_open = port_rst_sync_n & init_done_q;
@@ -240,7 +267,7 @@ module heron_pxc
     .clk          (clk),
     .rst_n        (core_rst_n_q),
     .scan_en      (scan_en),
-    .port_open    (port_open),
+    .port_open    (port_open[0]),
     .port_enable  (port_enable[0]),
     .req_valid    (eng0_req_valid),
     .req_ready    (eng0_req_ready),
@@ -272,7 +299,7 @@ module heron_pxc
     .clk          (clk),
     .rst_n        (core_rst_n_q),
     .scan_en      (scan_en),
-    .port_open    (port_open),
+    .port_open    (port_open[1]),
     .port_enable  (port_enable[1]),
     .req_valid    (eng1_req_valid),
     .req_ready    (eng1_req_ready),
@@ -374,7 +401,7 @@ module heron_pxc
     .clk             (clk),
     .rst_n           (core_rst_n_q),
     .scan_en         (scan_en),
-    .port_open       (port_open),
+    .port_open       (port_open[2]),
     .d2h_req_valid   (d2h_req_valid),
     .d2h_req_ready   (d2h_req_ready),
     .d2h_req_opcode  (d2h_req_opcode),
@@ -859,7 +886,7 @@ module heron_pxc
     .clk              (clk),
     .rst_n            (core_rst_n_q),
     .scan_en          (scan_en),
-    .init_done        (init_done_q),
+    .init_done        (init_done_q[2]),
     .entries_in_use   (entries_in_use_q),
     .rows_in_use      (rows_in_use_q),
     .protocol_error   (protocol_error_q),

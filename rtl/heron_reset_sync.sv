@@ -12,13 +12,12 @@ module heron_reset_sync #(
   output logic rst_sync_n
 );
 
-  // The top holds two synchronizers of one reset, placed at opposite edges.
-  // Synthesis merges equal registers, so the one at the ports has a third
-  // stage: merged or not, that last stage is its own and stands by the
-  // ports.
+  // The top holds several synchronizers of one reset, one by each group of
+  // ports. Synthesis merges equal registers, and a keep on the wires alone
+  // did not stop it, so the registers themselves are kept.
   (* keep *) logic [STAGES-1:0] stage_q;
 
-  always_ff @(posedge clk or negedge rst_async_n) begin
+  (* keep *) always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
       stage_q <= '0;
     end else begin
