@@ -39,6 +39,7 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 18   slice, commit a67f8e6      ROUTE_ROW
 19   top, RTL of 13:17          place       -153.0   -883.7       +37.0   --        --     --
 20   top, commit a67f8e6        CTS         -250.0   -187,399.5   --      --        --     --
+21   top, commit 0d946a9        place       -29.7    -106.2       +35.6   --        --     --
 ===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made

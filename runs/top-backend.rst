@@ -54,6 +54,16 @@ port group. Synthesis of commit ``a67f8e6`` gave 54,725 cells, of which 5,666
 are BUFx2 and 2 ties, so 49,057 logic cells against the 51,000 that the size
 check allows, and 11,505 flops.
 
+Run 21 placed the RTL of commit ``0d946a9``, in which engine 0, engine 1
+and the link each have a synchronizer and an init-done flag of their own, on
+the same slice views with ``test_mode`` held. It gave -29.7 ps and
+-106.2 ps, hold +35.6 ps, with four failing endpoints, all on the line
+buffer's write data (``fill_write_row[1]_reg`` to
+``u_line_buffer.u_high.u_sram/wd_in[129]``). Its synthesis gave 53,754
+cells, 48,692 without buffers and ties, and 11,515 flops. A placement of
+the same RTL without the keep on the synchronizers' registers merged the
+three synchronizers again and missed by 122.5 ps at ``eng0_req_ready``.
+
 3 Clock tree
 ============
 

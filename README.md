@@ -40,6 +40,7 @@ in the following table.
 | setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +37.0 ps at placement; +10.1 ps at global route | run 18 |
 | hold at FF, slice | met, 8 ps uncertainty | -1.5 ps at global route | run 18 |
 | setup at SS, top | met, 30 ps uncertainty, 5% OCV | -31.6 ps at placement, ideal clock; -250 ps after the clock tree | run 20 |
+| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -29.7 ps at placement, ideal clock (commit `0d946a9`) | run 21 |
 | SLVT cells | at most 32% | 0.4% (slice at global route), 0% (top at placement) | runs 18 and 20 |
 | slice utilization | 54% | 57.1% at placement with scan | run 18 |
 | plain channels | at most 12 um | none wider without cells | run 18, CI |
@@ -99,8 +100,9 @@ Every miss stands in `signoff/pending` with its figure.
 The slice's RTL is frozen at commit `a67f8e6`, from which runs 18 to 20
 were built; a later change to it needs a reason from a report, a review or
 a failing test, given in its commit message. The top's RTL is not frozen:
-run 20 shows that its clock-gate enables and the flag that opens the ports
-still need changes. The pin file of the south edge,
+run 20 shows that its clock-gate enables still need changes, and run 21
+(commit `0d946a9`, one synchronizer and init-done flag for each port group)
+that the line buffer's write data does. The pin file of the south edge,
 `flow/heron_pxc.pin_order.txt`, is written by `scripts/pin_file.tcl`, and the
 floorplan places the pins from it. The slice outline follows the
 synthesized area at 54% utilization, with the SRAM columns fixing its
