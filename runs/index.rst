@@ -13,8 +13,9 @@ Heron-PXC run table
 
 Every run that decided something is listed in the following table. Slack is
 at SS with OCV derates and uncertainty and ideal clocks, as the placement
-stage reports it. Overflow is the global router's total after placement. No
-run has reached detailed routing, so there is no DRC count yet. Area is
+stage reports it. Overflow is the global router's total. The DRC count is
+the detailed router's markers at the end of routing. Run 18's hold is from
+global route, since its final stage reads SS alone. Area is
 standard-cell plus macro area, and for the top it counts the slices as
 macros.
 
@@ -36,7 +37,7 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 15   slice, delay buffers out   CTS         --       --           --      --        --     --
 16   slice, wake split 300/700  CTS         0.0      0            +10.7   --        --     --
 17   slice, SRAM feed by time   CTS         0.0      0            -89.4   --        --     --
-18   slice, commit a67f8e6      ROUTE_ROW
+18   slice, commit a67f8e6      final       -50.6    -1,998.0     -1.5    0         0      12,934
 19   top, RTL of 13:17          place       -153.0   -883.7       +37.0   --        --     --
 20   top, commit a67f8e6        CTS         -250.0   -187,399.5   --      --        --     --
 21   top, commit 0d946a9        place       -29.7    -106.2       +35.6   --        --     --

@@ -112,12 +112,39 @@ stacked SRAMs now stand 0.96 um apart. Run 18's first global route
 overflowed on 16 edges of M3 and M5 with the stock layer adjustment of
 0.25. With 0.20 it had none.
 
+The rerun of run 18 routed in 43 min 46 s at 14 threads (15.8 GB), from
+17,975 markers after the first pass to none after the fifth, with 417,173 um
+of wire and 509,882 vias. Its filler step stopped the first time with
+``DPL-0050 No fillers found for LVTN``, before the database was written, so
+the route stage now writes the routed database first and lists fillers of
+all three thresholds. The final stage's timing at SS on the extracted
+parasitics:
+
+.. code-block:: text
+
+   wns max -50.60
+   tns max -1998.04
+   Startpoint: u_lineop.slot_busy_reg
+   Endpoint: u_data.u_check.u_sram (rising edge-triggered flip-flop clocked by clk)
+   Design area 12934 um^2 61% utilization.
+
+The failing paths end at the check-byte SRAM and a word SRAM. The
+check-byte SRAM's clock runs through word 0's SRAM buffer and then its own
+(the cascade that the script has since excluded), so it is clocked about
+45 ps after the mean register latency, not 40 ps before it. Its inputs then
+took eight hold buffers each, which setup cannot afford. The GDS of run 18
+was written (the SRAMs are empty cells, since the kit has no layout for
+them), and so were its views. Utilization at the routed database is 61%,
+over the 54% target, because of the 5,813 hold buffers and the repair
+after the tree.
+
 5 Runs
 ======
 
 The runs of this record compare as follows. Slack is at SS, hold at FF,
 both with OCV derates and uncertainty, and both from the stage's own
-report with propagated clocks.
+report with propagated clocks. The final stage reads SS alone, so it gives
+no hold figure at FF.
 
 ===  ==========================================  ======  =======  =======  ===========
 Run  Change                                      Stage   WNS ps   Hold ps  Hold buffers
@@ -129,6 +156,7 @@ Run  Change                                      Stage   WNS ps   Hold ps  Hold 
 16   delay buffers kept, wake split 300/700      CTS     0.0      +10.7    6,229
 17   SRAM feed by arrival, 0.1 ps/um             CTS     0.0      -89.4    1,091
 18   SRAM gap, density 0.60, adjustment 0.20     GRT     +10.1    -1.5     5,813
+18   the same, routed and extracted              final   -50.6    --       5,813
 ===  ==========================================  ======  =======  =======  ===========
 
 Run 10 stopped at the end of placement with a Tcl error (``Ambiguous

@@ -10,20 +10,19 @@ copies of the slice partition `heron_slice`. Each slice holds a 4-way,
 tracker, snoop dispatch, ECC and a 64-line buffer in two more, 54 SRAM
 macros in all.
 
-![heron_slice placed](runs/heron_slice_place.png)
+![heron_slice routed](runs/heron_slice_final.png)
 
-The picture shows `heron_slice` after placement with scan (run 18 of the run
-table):
+The picture shows `heron_slice` after routing (run 18 of the run table):
 the eight word SRAMs in two mirrored columns, the check-byte SRAM at the top
 of the logic column and the four tag SRAMs at the bottom beside the pins.
 The top after placement is in `runs/heron_pxc_place.png`.
 
 ## Status
 
-The design is not signed off. The slice is placed with scan, has its clock tree and
-was routed without a DRC marker in run 18, but that database was lost at the
-filler step and its rerun had not finished when these figures were taken. The top is placed with scan and
-has its clock tree (run 20), but is not routed. Figures below come from
+The design is not signed off. The slice is routed with no DRC marker and
+has its GDS and views (run 18), but misses setup by 50.6 ps at SS on its
+extracted parasitics, and no sign-off run has been made on it. The top is
+placed with scan and has its clock tree (run 20), but is not routed. Figures below come from
 commit `a67f8e6` (the RTL of runs 18 and 20, the testbench and the
 mutant check) or from the run named in the last column, whose record in
 `runs/` gives its commit.
@@ -37,12 +36,12 @@ in the following table.
 | hits spread over slices | at least 2,000 per 1,000 cycles | 2,000 | bench, workload |
 | hits to one word, one port | at least 1,000 per 1,000 cycles | 1,000 | bench, workload |
 | link lines at full load | one a cycle in each direction at most | 425 (H2D), 423 (D2H) per 1,000 cycles | bench, workload |
-| setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +37.0 ps at placement; +10.1 ps at global route | run 18 |
+| setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +37.0 ps at placement; +10.1 ps at global route; -50.6 ps routed and extracted | run 18 |
 | hold at FF, slice | met, 8 ps uncertainty | -1.5 ps at global route | run 18 |
 | setup at SS, top | met, 30 ps uncertainty, 5% OCV | -31.6 ps at placement, ideal clock; -250 ps after the clock tree | run 20 |
 | setup at SS, top | met, 30 ps uncertainty, 5% OCV | -29.7 ps at placement, ideal clock (commit `0d946a9`) | run 21 |
 | SLVT cells | at most 32% | 0.4% (slice at global route), 0% (top at placement) | runs 18 and 20 |
-| slice utilization | 54% | 57.1% at placement with scan | run 18 |
+| slice utilization | 54% | 57.1% at placement with scan; 61% routed | run 18 |
 | plain channels | at most 12 um | none wider without cells | run 18, CI |
 | flops behind clock gates | at least 90% | 7,159 of 7,160 (slice), 95.2% (top) | project check, placed |
 | data SRAMs per atomic hit, idle | at most 2, none idle | at most 2 in 12,580 hits, none in 4,000 idle cycles | project check, RTL |
@@ -75,16 +74,15 @@ figures, and are estimates.
 - The top's pin file for the south edge (`flow/heron_pxc.pin_order.txt`,
   channels interleaved by byte), from which the pins are placed.
 - The slice's clock tree (root gate sized up, SRAM clocks hung on the
-  register tree 40 ps ahead of the mean latency) and its global route
-  without overflow, meeting setup at SS.
+  register tree 40 ps ahead of the mean latency), its global route without
+  overflow, and its detailed route with no DRC marker, GDS and views.
 
 ## Open
 
-- The slice's final database: run 18 routed it without a DRC marker, but
-  the filler step stopped (DPL-0050, no LVT filler listed) before the
-  database was written. The flow now writes the routed database before the
-  filler and lists fillers of all three thresholds. The rerun, the slice's
-  GDS, views and its full sign-off run are open.
+- The slice's setup after routing (-50.6 ps at the check-byte and word
+  SRAMs, whose clock came through another SRAM's buffer in run 18; the
+  script no longer does that), its utilization of 61% at the routed
+  database against 54%, and its full sign-off run.
 - The top: its clock tree has an insertion delay of about 1 ns, and timing
   after the tree misses by 250 ps (clock-gate enables and the slices' scan
   chains across the strip). It is not routed, so it has no GDS, power, IR
