@@ -29,6 +29,13 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off the tree: [llength $ram_clocks]"
 
+# ---------------------------------------------------------------- slice clock pins
+
+if {$design eq "heron_pxc"} {
+    source flow/heron_pxc.clock.tcl
+    take_slice_clocks
+}
+
 # ---------------------------------------------------------------- root gates
 
 # A gate on the clock port's own net drives a whole branch, and a stronger
@@ -57,6 +64,16 @@ clock_tree_synthesis \
     -dont_use_dummy_load \
     -delay_buffer_derate $target(clock_delay_derate) \
     -repair_clock_nets
+
+# ---------------------------------------------------------------- gate balance
+
+if {$design eq "heron_pxc"} {
+    set ::clock_tree_built 1
+    read_flow_constraints
+    foreach level {gates gates leaves} {
+        balance_gates $level
+    }
+}
 
 # ---------------------------------------------------------------- delay buffers
 
@@ -182,7 +199,7 @@ detailed_placement
 # The slice's own registers sit its measured leaf latency below its clock
 # pin. Each round sets the delay chain and measures again.
 if {$design eq "heron_pxc"} {
-    source flow/heron_pxc.clock.tcl
+    build_slice_branch
     set file [open $slice_out/reports/clock_latency.txt]
     set slice_latency [lindex [read $file] 1]
     close $file
@@ -207,9 +224,9 @@ report_stage 4_cts_before_repair
 
 # ---------------------------------------------------------------- repair
 
-repair_design
-repair_timing -setup -setup_margin $target(setup_margin_ps) -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $target(hold_margin_ps) -setup_margin 0
+repair_design -slew_margin $target(slew_margin_pct) -cap_margin $target(cap_margin_pct)
+repair_timing -setup -setup_margin $target(setup_margin_ps) -repair_tns $target(repair_tns_pct) -skip_last_gasp
+repair_timing -hold -hold_margin $target(hold_margin_ps) -setup_margin 0 -max_buffer_percent $target(hold_buffer_pct)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -34,9 +34,9 @@ global_route -congestion_iterations 30 \
 estimate_parasitics -global_routing
 report_stage 5_grt_before_repair
 
-repair_design
-repair_timing -setup -setup_margin $target(setup_margin_ps) -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $target(hold_margin_ps) -setup_margin 0
+repair_design -slew_margin $target(slew_margin_pct) -cap_margin $target(cap_margin_pct)
+repair_timing -setup -setup_margin $target(setup_margin_ps) -repair_tns $target(repair_tns_pct) -skip_last_gasp
+repair_timing -hold -hold_margin $target(hold_margin_ps) -setup_margin 0 -max_buffer_percent $target(hold_buffer_pct)
 
 # Repair moved and added cells, which are legalized and routed again.
 detailed_placement

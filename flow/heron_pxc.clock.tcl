@@ -3,11 +3,85 @@
 # Top clock tree balanced to the slices' leaf latency
 # ============================================================================
 
-# The tree builder hangs the four slices on a macro branch of their own and
-# the strip's registers on a register branch, both from the root at the
-# north pin. A slice's registers sit a whole internal tree below its clock
-# pin, so the branch that comes out early is delayed by a chain of buffers
-# at its root until the slices' leaves and the strip's registers meet.
+# The tree builder would hang the slices' clock pins on its macro tree with
+# the clock gates, and delay every gate by the slices' own insertion delay
+# (about 450 ps), which left the strip's registers near 1 ns. The slice pins
+# are therefore taken off the net before the tree is built and given a
+# branch of their own from the clk pin. Whichever side then comes out early
+# is delayed by a chain of buffers at its root until the slices' leaves and
+# the strip's registers meet.
+
+set slice_clock_pins {u_slice0/clk u_slice1/clk u_slice2/clk u_slice3/clk}
+
+proc pin_iterm {pin_name} {
+    lassign [split $pin_name /] inst_name term_name
+    return [[[ord::get_db_block] findInst $inst_name] findITerm $term_name]
+}
+
+proc take_slice_clocks {} {
+    global slice_clock_pins
+    foreach pin_name $slice_clock_pins {
+        [pin_iterm $pin_name] disconnect
+    }
+}
+
+# Buffers every spacing or less along a straight line, the last one at the
+# end point. Returns the net of the last buffer.
+set ::slice_branch_count 0
+proc buffer_line {feed from to master_name spacing_um} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set dbu    [$block getDbUnitsPerMicron]
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    set count  [expr {max(1, int(ceil($length / $spacing_um)))}]
+    for {set index 1} {$index <= $count} {incr index} {
+        set name "clkslice_[incr ::slice_branch_count]"
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation [expr {int($x0 + ($x1 - $x0) * $index / double($count))}] \
+                            [expr {int($y0 + ($y1 - $y0) * $index / double($count))}]
+        $buffer setPlacementStatus PLACED
+        set next [odb::dbNet_create $block ${name}_out]
+        $next setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $next
+        set feed $next
+    }
+    return $feed
+}
+
+# Down the channel between slices 1 and 2 to just under the slices, then
+# west and east to a split between each pair, then to each pin.
+proc build_slice_branch {} {
+    global target slice_clock_pins
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set port  [$block findBTerm clk]
+    lassign [$port getFirstPinLocation] found pin_x pin_y
+
+    set points {}
+    foreach pin_name $slice_clock_pins {
+        lassign [[pin_iterm $pin_name] getAvgXY] found x y
+        lappend points [list [expr {int($x)}] [expr {int($y)}]]
+    }
+    set split_y [expr {[lindex $points 0 1] - int($target(slice_branch_drop_um) * $dbu)}]
+    set west_x  [expr {([lindex $points 0 0] + [lindex $points 1 0]) / 2}]
+    set east_x  [expr {([lindex $points 2 0] + [lindex $points 3 0]) / 2}]
+
+    set master  $target(slice_branch_buffer)
+    set spacing $target(slice_branch_spacing_um)
+    set trunk [buffer_line [$port getNet] [list $pin_x $pin_y] [list $pin_x $split_y] $master $spacing]
+    set west  [buffer_line $trunk [list $pin_x $split_y] [list $west_x $split_y] $master $spacing]
+    set east  [buffer_line $trunk [list $pin_x $split_y] [list $east_x $split_y] $master $spacing]
+    foreach pin_name $slice_clock_pins point $points side [list $west $west $east $east] \
+            split_x [list $west_x $west_x $east_x $east_x] {
+        lassign $point x y
+        set feed [buffer_line $side [list $split_x $split_y] [list $x $split_y] $master $spacing]
+        [pin_iterm $pin_name] connect $feed
+        puts [format "slice branch: %s fed by %s" $pin_name [$feed getName]]
+    }
+}
 
 # Nets from a clock pin up to the port, through buffers and gates
 proc clock_ancestors {pin_name} {
@@ -114,8 +188,9 @@ proc exclusive_roots {pin_names other_names} {
 proc balance_slices {slice_latency_ps} {
     global target
     estimate_parasitics -placement
+    global slice_clock_pins
     set register_pins [register_clock_pins]
-    set slice_pins    {u_slice0/clk u_slice1/clk u_slice2/clk u_slice3/clk}
+    set slice_pins    $slice_clock_pins
     set registers [mean_arrival $register_pins]
     set slices    [expr {[mean_arrival $slice_pins] + $slice_latency_ps}]
     puts [format "clock balance: %d strip registers at %.1f ps, slice leaves at %.1f ps" \
@@ -181,3 +256,101 @@ proc delay_pin {iterm count master_name} {
     }
     $iterm connect $feed
 }
+
+# ---------------------------------------------------------------- gate balance
+
+# The tree builder leaves the registers behind the clock gates, and the free
+# ones on each leaf net, up to 200 ps apart. Each group that comes early is
+# delayed to the group latency at the 90th percentile: a clock gate by a
+# chain in front of its clock pin, which also gives its enable that time,
+# and a free leaf net by a chain after its driver. A second pass does the
+# same for every leaf net, which evens out the subtrees of the large gates.
+proc clock_groups {level} {
+    set block [ord::get_db_block]
+    set groups [dict create]
+    set pending [list [list [[$block findBTerm clk] getNet] ""]]
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net gate
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master]} {
+                lappend pending [list [[$inst findITerm GCLK] getNet] "[$inst getName]/CLK"]
+            } elseif {[string match BUF* $master]} {
+                lappend pending [list [[$inst findITerm Y] getNet] $gate]
+            } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
+                if {$level eq "gates" && $gate ne ""} {
+                    set key $gate
+                } else {
+                    set key "net:[$net getName]"
+                }
+                dict lappend groups $key "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $groups
+}
+
+# Puts a chain of buffers between a net and some of its loads, placed at
+# their mean location.
+proc delay_loads {net_name pin_names count master_name} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set feed   [$block findNet $net_name]
+    set iterms {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin_name $pin_names {
+        set iterm [pin_iterm $pin_name]
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend iterms $iterm
+    }
+    set x [expr {int($sum_x / [llength $iterms])}]
+    set y [expr {int($sum_y / [llength $iterms])}]
+    for {set index 0} {$index < $count} {incr index} {
+        set name "clkdelay_[incr ::clock_delay_count]"
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set next [odb::dbNet_create $block ${name}_out]
+        $next setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $next
+        set feed $next
+    }
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $feed
+    }
+}
+
+proc balance_gates {level} {
+    global target
+    estimate_parasitics -placement
+    set means  [dict create]
+    set groups [clock_groups $level]
+    dict for {key pins} $groups {
+        dict set means $key [mean_arrival $pins]
+    }
+    set sorted [lsort -real [dict values $means]]
+    set goal   [lindex $sorted [expr {int($target(gate_balance_quantile) * ([llength $sorted] - 1))}]]
+    set added 0
+    dict for {key mean} $means {
+        set count [expr {int(round(($goal - $mean) / $target(clock_delay_step_ps)))}]
+        if {$count <= 0} continue
+        if {[string match net:* $key]} {
+            delay_loads [string range $key 4 end] [dict get $groups $key] $count $target(clock_delay_buffer)
+        } else {
+            delay_pin [pin_iterm $key] $count $target(clock_delay_buffer)
+        }
+        incr added $count
+    }
+    puts [format "%s balance: %d groups from %.1f to %.1f ps, goal %.1f ps, %d buffers" $level \
+        [dict size $means] [lindex $sorted 0] [lindex $sorted end] $goal $added]
+    return $added
+}
+

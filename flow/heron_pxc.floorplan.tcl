@@ -52,11 +52,13 @@ set sram_height  [expr {[[[lindex $line_srams 0] getMaster] getHeight] / double(
 # ---------------------------------------------------------------- outline
 
 # The slices stand in a row along the north edge over the datapath strip.
-# The outline grows past its target only if the slices no longer fit.
+# The outline grows past its target only if the slices no longer fit, and
+# then keeps its aspect ratio by giving the strip the extra height.
 set margin      $target(core_margin_um)
 set row_width   [expr {4 * $slice_width + 3 * $target(slice_gap_um)}]
 set die_width   [expr {max($target(die_width_um), $row_width + 2 * $target(slice_gap_um) + 2 * $margin)}]
-set die_height  [expr {max($target(die_height_um), $slice_height + $target(strip_height_um) + $target(slice_top_gap_um) + 2 * $margin)}]
+set die_height  [expr {max($target(die_height_um), $slice_height + $target(strip_height_um) + $target(slice_top_gap_um) + 2 * $margin,
+                          $die_width / $target(aspect_ratio))}]
 set die_width   [expr {ceil($die_width / 0.216) * 0.216}]
 set die_height  [expr {ceil($die_height / 0.27) * 0.27}]
 

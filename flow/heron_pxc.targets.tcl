@@ -6,8 +6,9 @@
 # ---------------------------------------------------------------- outline
 set target(die_width_um)       482.0
 set target(die_height_um)      300.0
+set target(aspect_ratio)       1.6
 set target(core_margin_um)     2.16
-set target(utilization)        0.60
+set target(utilization)        0.55
 set target(utilization_window) 0.06
 
 # ---------------------------------------------------------------- slices and SRAMs
@@ -53,12 +54,20 @@ set target(clock_delay_derate)        0.0
 set target(keep_clock_delay)          1
 set target(clock_cluster_size)        20
 set target(clock_cluster_diameter_um) 25
+set target(slew_margin_pct)           20
+set target(cap_margin_pct)            10
 set target(setup_margin_ps)           10
-set target(hold_margin_ps)            15
+set target(repair_tns_pct)            30
+set target(hold_margin_ps)            10
+set target(hold_buffer_pct)           40
 set target(route_adjustment)          0.25
 set target(route_layer_adjustments)   {}
 set target(fill_cells)                {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                                        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set target(clock_balance_ps)          15
+set target(slice_branch_buffer)       BUFx12f_ASAP7_75t_R
+set target(slice_branch_spacing_um)   140.0
+set target(slice_branch_drop_um)      4.0
+set target(gate_balance_quantile)     0.9
 set target(clock_delay_buffer)        BUFx4_ASAP7_75t_R
 set target(clock_delay_step_ps)       34

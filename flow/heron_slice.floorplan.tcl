@@ -55,8 +55,9 @@ set check_sram [lindex $check_srams 0]
 # ---------------------------------------------------------------- outline
 
 # The height is the column of four word SRAMs over a band for the request
-# logic. The width follows from the synthesized area at the target
-# utilization.
+# logic. The width was fixed at RTL freeze from the standard-cell area of
+# the routed slice of run 18 (6,263 um2) at the target utilization, since
+# scan, the clock tree and hold repair add a third to the synthesized area.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -76,7 +77,7 @@ set tag_height   [expr {[[[lindex $tag_srams 0] getMaster] getHeight] / double($
 
 set sram_pitch   [expr {$sram_height + $target(sram_gap_um)}]
 set core_height  [snap [expr {4 * $sram_pitch + $target(bottom_band_um)}] 0.27]
-set core_area    [expr {($cell_area + $macro_area) / $target(utilization)}]
+set core_area    [expr {($target(routed_cell_area) + $macro_area) / $target(utilization)}]
 set min_width    [expr {3 * $sram_width + 2 * $tag_width + $target(tag_gap_um)}]
 set core_width   [snap [expr {max($core_area / $core_height, $min_width)}] 0.216]
 
@@ -84,9 +85,9 @@ set margin       $target(core_margin_um)
 set die_width    [expr {$core_width + 2 * $margin}]
 set die_height   [expr {$core_height + 2 * $margin}]
 
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, utilization %.1f%%" \
-    $cell_area $macro_area $core_width $core_height \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "outline: cells %.0f um2 synthesized, %.0f um2 routed, macros %.0f um2, core %.3f x %.3f um, utilization %.1f%% routed" \
+    $cell_area $target(routed_cell_area) $macro_area $core_width $core_height \
+    [expr {100.0 * ($target(routed_cell_area) + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_width $die_height] \

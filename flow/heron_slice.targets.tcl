@@ -5,7 +5,8 @@
 
 # ---------------------------------------------------------------- outline
 set target(utilization)        0.54
-set target(utilization_window) 0.04
+set target(utilization_window) 0.05
+set target(routed_cell_area)   6263
 set target(core_margin_um)     1.08
 set target(bottom_band_um)     12.0
 
@@ -44,8 +45,12 @@ set target(clock_delay_derate)        1.0
 set target(keep_clock_delay)          1
 set target(clock_cluster_size)        20
 set target(clock_cluster_diameter_um) 25
+set target(slew_margin_pct)           20
+set target(cap_margin_pct)            10
 set target(setup_margin_ps)           10
-set target(hold_margin_ps)            15
+set target(repair_tns_pct)            100
+set target(hold_margin_ps)            10
+set target(hold_buffer_pct)           40
 set target(route_adjustment)          0.20
 set target(route_layer_adjustments)   {}
 set target(fill_cells)                {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

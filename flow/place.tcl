@@ -35,7 +35,7 @@ global_placement {*}$target(place_options) -density $target(place_density)
 # ---------------------------------------------------------------- electrical repair
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $target(slew_margin_pct) -cap_margin $target(cap_margin_pct)
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_R/H
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_R/L
 

@@ -93,6 +93,14 @@ proc read_flow_constraints {} {
     read_sdc flow/$design.func.sdc
     unset_case_analysis [get_ports scan_en]
     set_false_path -setup -from [get_ports scan_en]
+
+    # With scan_en free, every scan input would be timed at 1 GHz. Scan data
+    # is captured only in the shift mode, at 100 MHz, so the flow gives those
+    # paths ten cycles for setup and keeps their hold check at the launch
+    # edge. Sign-off times both modes with their own constraints.
+    set shift_ends [concat [get_pins -quiet */SI] [get_pins -quiet u_slice*/scan_in*]]
+    set_multicycle_path -setup 10 -to $shift_ends
+    set_multicycle_path -hold 9 -to $shift_ends
 }
 
 # ---------------------------------------------------------------- pins
