@@ -54,6 +54,16 @@ what   = "unread_input"
 names  = ["test_mode"]
 reason = "the slice has no reset synchronizer to bypass; the port keeps the slice's ports equal to the top's scan interface"
 
+[[allow]]
+what   = "unread_input"
+names  = ["fill_slice*"]
+reason = "the top sends each slice its own fill_valid, and the slice takes a fill by matching its outstanding misses, so the broadcast slice number is not needed inside"
+
+[[allow]]
+what   = "constant_output"
+names  = ["wb_kind[1]"]
+reason = "the writeback kind has two codes, pull and snoop, in a two-bit field of the interface, so its upper bit is always 0"
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0 }
