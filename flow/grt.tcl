@@ -24,7 +24,7 @@ foreach {layer adjustment} $target(route_layer_adjustments) {
 
 # A few overflowing edges are left to the detailed router, which resolves
 # them locally. The count is in the log and in the run table.
-global_route -congestion_iterations 30 \
+global_route -congestion_iterations $target(congestion_iterations) \
     -congestion_report_file $out/reports/5_grt_congestion.rpt \
     -allow_congestion \
     -verbose
@@ -35,7 +35,12 @@ estimate_parasitics -global_routing
 report_stage 5_grt_before_repair
 
 repair_design -slew_margin $target(slew_margin_pct) -cap_margin $target(cap_margin_pct)
-repair_timing -setup -setup_margin $target(setup_margin_ps) -repair_tns $target(repair_tns_pct) -skip_last_gasp
+# The top's setup repair after the tree ran for 23 minutes and left most of
+# its misses, which need a change of structure, so global route repairs only
+# its hold there.
+if {$target(grt_setup_repair)} {
+    repair_timing -setup -setup_margin $target(setup_margin_ps) -repair_tns $target(repair_tns_pct) -skip_last_gasp
+}
 repair_timing -hold -hold_margin $target(hold_margin_ps) -setup_margin 0 -max_buffer_percent $target(hold_buffer_pct)
 
 # Repair moved and added cells, which are legalized and routed again.
