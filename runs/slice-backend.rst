@@ -5,7 +5,7 @@
    ===========================================================================
 
 ===================================================
-Slice scan, clock tree and routing, runs 10 to 18
+Slice scan, clock tree and routing, runs 10 to 22
 ===================================================
 
 1 Scan
@@ -138,7 +138,67 @@ them), and so were its views. Utilization at the routed database is 61%,
 over the 54% target, because of the 5,813 hold buffers and the repair
 after the tree.
 
-5 Runs
+5 Run 22: the outline at 54%
+============================
+
+The outline was fixed from run 18's routed standard-cell area (6,263 um2)
+at 54%, so that the core is now 130.464 by 183.870 um. The script also took
+the fixes that runs 17 and 18 called for: each SRAM's clock buffer is fed
+from a net of the register tree and never from another SRAM's buffer,
+repair keeps 20% slew and 10% capacitance margin, and scan inputs are timed
+at the shift period.
+
+The first tree of run 22 stopped in hold repair:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 5092 endpoints with hold violations.
+   final |  0 |  7531 |  0 |  +4.5% | -11.975 | -61.784 | u_data.g_word[2].u_word.u_sram/wd_in[34]
+   [ERROR RSZ-0060] Max buffer count reached.
+
+Hold repair works to its margin at FF with no setup loss allowed, and the
+SRAMs' write data needs about 60 ps at FF, so it took more buffers than the
+default 20% of the design allows. The margin is now 10 ps, which sign-off
+of run 18 passed with room, and the limit 40%. The second tree inserted
+6,833 hold buffers and left +16.6 ps and +6.8 ps of hold. Global route had
+no overflow, and detailed route ended with no marker after nine passes in
+1 h 8 min at 6 threads (17.8 GB peak), with 391,367 um of wire and 457,965
+vias.
+
+On extracted parasitics the final stage gave -4.1 ps on four endpoints,
+and the sign-off run on that database found eleven pins over the 320 ps
+slew limit at SS and sixteen at FF, all loads of one net that a BUFx10
+drives to 83 pins. An ECO stage was written to meet both on the routed
+database with its extracted parasitics (``repair_timing -setup -sequence
+vt_swap``, then the fastest flavor for each driver whose net missed a
+300 ps slew), by changing only the threshold flavor of cells, which keeps
+every footprint:
+
+.. code-block:: text
+
+   wns max -4.08
+   [INFO RSZ-0051] Resized 4 instances: 0 up, 0 up match, 0 down, 4 VT
+   slew: place5642 BUFx10_ASAP7_75t_L to BUFx10_ASAP7_75t_SL
+
+That gave +5.4 ps at SS, but it did not stand. The tool stops (signal 11
+in ``grt::GlobalRouter::addDirtyNet``) on the first swap unless the global
+router's incremental mode has been started, and in that mode the swaps
+took the wires off the swapped cells' nets. Sign-off's LVS then failed:
+
+.. code-block:: text
+
+   fail gds/wires: 12 wires, vias or pins of the database are missing from the GDS
+   fail opens: 10 of 43745 nets open: net5546 (_42637_/C on M1 at 70.173 131.085 um does not reach _42215_/C), ...
+
+Routing those nets again with ``global_route -end_incremental`` and
+``detailed_route`` reported 685,572 markers a third of the way through its
+first pass at 20 GB, and was stopped. The ECO script was therefore taken
+out of the flow again, and the slice is handed over from the detailed route
+as it is, at -4.1 ps. A swap that leaves the wiring alone (on the DEF, or
+in a session without the global router) is open work. The routed
+utilization is 53% (12,721 um2), against 61% in run 18.
+
+6 Runs
 ======
 
 The runs of this record compare as follows. Slack is at SS, hold at FF,
@@ -157,6 +217,9 @@ Run  Change                                      Stage   WNS ps   Hold ps  Hold 
 17   SRAM feed by arrival, 0.1 ps/um             CTS     0.0      -89.4    1,091
 18   SRAM gap, density 0.60, adjustment 0.20     GRT     +10.1    -1.5     5,813
 18   the same, routed and extracted              final   -50.6    --       5,813
+22   outline at 54%, hold margin 10 ps           GRT     +11.2    +10.0    7,449
+22   the same, routed and extracted              final   -4.1     --       7,449
+22   threshold swaps, wires lost, not kept       ECO     +5.4     --       7,449
 ===  ==========================================  ======  =======  =======  ===========
 
 Run 10 stopped at the end of placement with a Tcl error (``Ambiguous

@@ -85,3 +85,58 @@ for a BUFx4 that gives about 34 ps, so that the slices came 600 ps late and
 the next round delayed the registers in turn. The insertion delay of about
 1 ns is long, and its 5% derate costs setup and hold on every path whose
 clock branches part early. A shorter top tree is open work.
+
+4 Clock tree trials
+===================
+
+The tree stage of run 20 was repeated without timing repair on run 20's
+placement, to find where the insertion delay comes from. Each trial reports
+the clock arrival at SS, with estimated parasitics, at the clock gates' clock
+pins, at the strip's 11,445 registers and at the slices' clock pins. The
+slices' leaves sit 449 ps below their pins (run 18).
+
+.. code-block:: text
+
+   clkbuf_0_clk              BUFx12f   (278.6,  65.8)  arrival  217.2
+   delaybuf_104_clk ... 117  BUFx12f   14 in a row     arrival  326 to 609
+   clkbuf_2_2_0_clk          BUFx12f   (329.9,  87.4)  arrival  632.9
+   clkbuf_leaf_6_clk         BUFx8     (264.2,  79.5)  arrival  744.9
+   u_tracker.u_data_gate.u_icg/CLK
+
+The tree builder put the slices' clock pins and the 212 clock gates on one
+macro tree, and counted the slices' own insertion delay as that of a sink.
+It then delayed every clock gate by 14 buffers (about 300 ps) to meet the
+slices' leaves, so that the strip's registers came at 960 ps. With the
+slice pins taken off the net (trial 3) the strip's registers came at 612 ps
+without any chain. The slices now get a branch of their own, built by the
+flow from the clk pin down the channel between slices 1 and 2 and split
+west and east under the slices. Whichever side is early is then delayed at
+its root, as before.
+
+The strip's registers still spread over 200 ps, because the gated
+subtrees differ in depth. Each clock gate whose registers come early now
+gets a chain of buffers in front of its clock pin, which also gives its
+enable that time, and then each leaf net gets a chain after its driver, both
+up to the group latency at the 90th percentile. The first version of the
+leaf step delayed whole nets that fed several groups, which put some
+registers 180 ps late (trial 5); it now moves only the group's own loads.
+
+The trials compare as follows.
+
+=====  ==========================================  =========  ================  ==========  ========
+Trial  Change                                      Gates ps   Registers ps      Slices ps   WNS ps
+=====  ==========================================  =========  ================  ==========  ========
+1      run 20's settings                           867        958 (834-1054)    389         -234.5
+2      macro clusters of 10 in 60 um, levels       883        961 (843-1048)    362         -265.4
+3      slice pins off the tree                     529        612 (504-718)     --          --
+4      slice branch, buffers every 60 um           822        908 (801-1015)    459         -285.5
+5      gate balance, branch every 140 um           735        844 (792-1027)    397         -281.7
+6      loads of a group only, BUFx16f every 50 um  825        934 (883-967)     480         -245.0
+7      leaf balance, BUFx12f every 140 um          669        792 (767-840)     335         -239.6
+=====  ==========================================  =========  ================  ==========  ========
+
+The slice branch is the longest part of the tree: about 400 um from the pin
+to each slice pin, at 0.75 to 1.05 ps/um at SS, so that the slices' leaves
+cannot come before about 780 ps. The worst paths before repair in trial 7
+are the slices' writeback data into the merge registers and the enables of
+the clock gates at the ports, which the next section takes up.
