@@ -487,6 +487,12 @@ module heron_tb;
     cycle_limit = 40000;
     if (test_name == "workload" || test_name == "errors" || test_name == "registers") cycle_limit = 60000;
     if (test_name == "evict") cycle_limit = 80000;
+    // Both resets fall 1 ps in, so that the asynchronous resets act from
+    // whatever value the simulator gave the registers at the start.
+    watch_release = 0;
+    rst_n         = 1;
+    rst_csr_n     = 1;
+    #0.001;
     rst_n     = 0;
     rst_csr_n = 0;
     if (test_name == "random") void'($urandom(seed));
