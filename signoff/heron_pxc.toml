@@ -72,4 +72,4 @@ lib  = { slow = "build/heron_slice/heron_slice_SS.lib", typical = "build/heron_s
 
 # ---------------------------------------------------------------- simulation
 [sim]
-models = ["tb/models/ICGx1_ASAP7_75t_R.sv"]
+models = ["tb/models/ICG_ASAP7_75t.sv"]

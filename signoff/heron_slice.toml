@@ -92,4 +92,4 @@ model = ["tb/models/fakeram7_64x256.sv"]
 
 # ---------------------------------------------------------------- simulation
 [sim]
-models = ["tb/models/ICGx1_ASAP7_75t_R.sv"]
+models = ["tb/models/ICG_ASAP7_75t.sv"]
