@@ -20,6 +20,22 @@ foreach {layer adjustment} $target(route_layer_adjustments) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# ---------------------------------------------------------------- clock rules
+
+# The top's first global route disabled the tree's double-spacing rule on
+# one clock net after another and started its rounds again each time, for
+# over half an hour. The top's clock nets route without the rule.
+if {!$target(clock_ndr)} {
+    set cleared 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr cleared
+        }
+    }
+    puts "clock rules: $cleared nets without their non-default rule"
+}
+
 # ---------------------------------------------------------------- global route
 
 # A few overflowing edges are left to the detailed router, which resolves

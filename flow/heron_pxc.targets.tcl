@@ -62,7 +62,8 @@ set target(hold_margin_ps)            10
 set target(hold_buffer_pct)           40
 set target(route_adjustment)          0.15
 set target(route_layer_adjustments)   {}
-set target(congestion_iterations)     10
+set target(congestion_iterations)     3
+set target(clock_ndr)                 0
 set target(grt_setup_repair)          0
 set target(fill_cells)                {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                                        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
