@@ -224,6 +224,26 @@ report_stage 4_cts_before_repair
 
 # ---------------------------------------------------------------- repair
 
+# Repair sized and swapped the tree's own buffers for speed (run 23), which
+# moved the strip's registers 150 ps ahead of the slices' leaves. Every cell
+# that drives a clock net is kept as built.
+set clock_cells {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend clock_cells [$inst getName]
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            lappend clock_cells [$inst getName]
+            break
+        }
+    }
+}
+set_dont_touch [get_cells $clock_cells]
+puts "repair: [llength $clock_cells] clock cells kept as built"
+
 repair_design -slew_margin $target(slew_margin_pct) -cap_margin $target(cap_margin_pct)
 repair_timing -setup -setup_margin $target(setup_margin_ps) -repair_tns $target(repair_tns_pct) -skip_last_gasp
 repair_timing -hold -hold_margin $target(hold_margin_ps) -setup_margin 0 -max_buffer_percent $target(hold_buffer_pct)
