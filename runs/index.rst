@@ -41,6 +41,10 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 19   top, RTL of 13:17          place       -153.0   -883.7       +37.0   --        --     --
 20   top, commit a67f8e6        CTS         -250.0   -187,399.5   --      --        --     --
 21   top, commit 0d946a9        place       -29.7    -106.2       +35.6   --        --     --
+22   slice, outline at 54%      final       -4.1     -7.7         +10.0   0         0      12,721
+23   top, outline 1.6:1         place       -65.1    -279.2       +40.0   --        --     111,936
+23   the same                   CTS         -165.8   -34,284.0    +4.8    --        --     112,959
+23   the same                   GRT         --       --           --      158,957   --     --
 ===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
@@ -51,7 +55,11 @@ Run 14 was stopped by a script edited under it and gave no figure. Run 20's
 placement gives -31.6 ps and -126.6 ps with ``test_mode`` held at its
 functional value (runs/top-backend.rst); its clock tree stage was stopped
 during hold repair, after setup repair had left -250.0 ps. Runs 19 and 20
-place the top on views of run 18's slice after its clock tree.
+place the top on views of run 18's slice after its clock tree. Run 22 is the
+slice of the frozen RTL with the scripts of commit ``c5b0437``; its hold is
+from global route. Run 23 is the top of the frozen RTL with the same
+scripts, on the views of run 22's slice after its tree; its global route
+overflowed and it was not routed (runs/top-backend.rst).
 
 2 Records
 =========
@@ -63,7 +71,8 @@ The records are in this folder, one for each decision:
 - ``slice-placement.rst``: runs 1 to 3 and 6.
 - ``top-placement.rst``: runs 4, 5 and 7 to 9, and the top's open paths.
 - ``slice-backend.rst``: scan, clock tree and routing of the slice, runs 10
-  to 18.
-- ``top-backend.rst``: the top's placement and clock tree, runs 19 and 20.
+  to 18 and 22.
+- ``top-backend.rst``: the top's placement, clock tree and global route,
+  runs 19 to 24, and the clock tree trials.
 - ``verification.rst``: the protocol models, the testbench, the mutants,
   coverage and the project's own checks.

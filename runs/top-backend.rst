@@ -5,7 +5,7 @@
    ===========================================================================
 
 ================================================
-Top placement and clock tree, runs 19 and 20
+Top placement and clock tree, runs 19 to 24
 ================================================
 
 1 Slice views
@@ -140,3 +140,64 @@ to each slice pin, at 0.75 to 1.05 ps/um at SS, so that the slices' leaves
 cannot come before about 780 ps. The worst paths before repair in trial 7
 are the slices' writeback data into the merge registers and the enables of
 the clock gates at the ports, which the next section takes up.
+
+5 Run 23
+========
+
+Run 23 places the RTL of commit ``0d946a9`` in the outline that the slice
+of run 22 now sets: 584.9 by 365.6 um, so that the top keeps its aspect
+ratio of 1.6 with a strip of about 170 um. Placement with ideal clocks gave
+-65.1 ps (TNS -279.2 ps), on the slices' writeback data into the merge
+registers. The tree of section 4 was built on the slice views of run 22's
+tree (mean leaf latency 454.1 ps); the routed slice's views, which sign-off
+uses, give 430.5 ps.
+
+.. code-block:: text
+
+   gates balance: 249 groups from 530.2 to 663.3 ps, goal 635.9 ps, 204 buffers
+   leaves balance: 1063 groups from 584.2 to 684.5 ps, goal 662.4 ps, 517 buffers
+   clock balance: 11455 strip registers at 679.4 ps, slice leaves at 807.3 ps
+   clock balance: 4 x BUFx4_ASAP7_75t_R at the root of net31711
+   clock balance: 11455 strip registers at 838.3 ps, slice leaves at 869.4 ps
+
+Before repair the tree left -242.3 ps (1,548 endpoints) and -73.2 ps of
+hold. Setup repair over 30% of the endpoints ran for 23 minutes and ended
+at -165.8 ps with 2,543 cells resized, 2,148 of them to another threshold;
+hold repair added 7,215 buffers and left +4.8 ps. The worst paths after
+repair run from a slice's response valid into the crossbar's merge
+registers (``u_slice0/rsp_valid`` to ``merge_data[25]_reg``), and from the
+ports' ready inputs into the enables of the clock gates at the ports
+(``d2h_data_ready`` to ``u_link.u_d2h_data.u_skid_gate.u_icg/ENA``, 219 ps of
+logic behind a 550 ps input budget and a gate clocked about 200 ps ahead
+of the registers). Repair had also moved the tree itself: it swapped the
+root chain and most of the strip's clock buffers to SLVT, which brought the
+strip's registers about 150 ps ahead of the slices' leaves and opened the
+slice-to-merge paths. The flow now keeps every cell that drives a clock
+net, and every clock gate, as built during repair (run 24).
+
+Global route with 30 rounds and an adjustment of 0.25 was still removing
+overflow after 20 minutes, at its eighth round, and was stopped. With ten
+rounds and 0.15 it restarted its rounds each time it dropped a clock net's
+double-spacing rule, and was stopped after half an hour. With the rules
+cleared (452 nets), three rounds and 0.15 it ended in 4 minutes:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             3582106        944855           26.38%            11 /  3 / 96653
+   M3             4320660       1138261           26.34%             4 /  9 / 10770
+   M4             3378084        731595           21.66%            10 /  2 / 36980
+   Total         18975502       3876922           20.43%            36 / 26 / 158957
+
+The congestion map is drawn from the guides of a second global route with
+the same settings and no repair, which ended with a total overflow of
+180,001 (``runs/heron_pxc_congestion.png``, DR-9). The overflow sits in a band about 50 um deep under the slices'
+south edges, deepest under slices 1 and 2 and around the two line SRAMs,
+while the lower half of the strip is nearly empty. Placement pulled the
+strip's logic up against the slices' 5,200 pins, at a density of 0.55,
+with the timing-driven placer. With that overflow the top was not taken to
+detailed routing. Spreading the strip's logic over its full height (a lower
+density, routability-driven placement or padding in the band) is the next
+step; the repair and timing at global route (-638 ps on detoured wires)
+mean nothing until then.
+

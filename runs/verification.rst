@@ -89,37 +89,68 @@ latencies the earliest drop behind a snoop is granted one cycle later.
 4 Project checks
 ================
 
-The project's own checks ran on the netlists of the trial and placed
-databases of this session. Each was first seen to fail on its bad input in
-``tests/cases``.
+The project's own checks ran first on the netlists of the trial and placed
+databases, and then on the routed slice of run 22 and the top of run 23
+after its clock tree. Each was first seen to fail on its bad input in
+``tests/cases``. The following table gives the latest result of each.
 
-=====================  ==========================================================  ==========
+=====================  ==========================================================  ===================
 Check                  Result                                                      Netlists
-=====================  ==========================================================  ==========
-scan shift             PASS: slice 20 chains of 358; top 35 of 320 or 321 on clk,  placed
-                       1 of 56 on clk_csr and 80 through the slices
+=====================  ==========================================================  ===================
+scan shift             PASS: slice 20 chains of 358, all 7,160 flops               routed slice
+scan shift             PASS: top 35 of 320 or 321 on clk, 1 of 56 on clk_csr and   placed
+                       80 through the slices
 four-state reset       PASS: every output known after reset on both levels;        synthesized
                        readies rise 69 edges after ``rst_n``
 SRAM enables           PASS: 12,580 hits, at most 2 data SRAMs each, no follower   RTL
                        read, none in the 4,000 idle cycles
 power at TT            PASS: idle 3.0% and quarter load 28.1% of full load         synthesized
-cell shares            PASS: no SLVT cell; 99.99% (slice) and 95.2% (top) gated    placed
-flat timing            FAIL: -345.1 ps on the writeback merge across the boundary  placed
-=====================  ==========================================================  ==========
+cell shares            PASS: slice 0.28% SLVT, 7,159 of 7,160 flops gated;         routed slice, top
+                       top 2.75% SLVT, 94.5% gated                                 after its tree
+floorplan              PASS: slice 53.0% routed, channels, pins, chains; top       routed slice,
+                       53.4% placed, with the pin order of the pin file            placed top
+flat timing            FAIL: setup at SS -261.2 ps inside the top, -203.7 ps       routed slice, top
+                       slice to top, -4.1 ps inside each slice; hold at FF         after its tree
+                       -58.7 ps inside the top, -13.2 ps slice to top
+=====================  ==========================================================  ===================
 
 The power figures come from the gate-level netlists of the morning's RTL
 with activity of the workload run and no clock tree: the script gives each
 clock gate's output a 20 ps transition in place of the tree. Standard-cell
 power at TT was 27.0 mW at full load, 7.6 mW at quarter load and 0.82 mW
 idle for the block. The SRAMs add an estimated 60.7 mW, 16.4 mW and 0 mW by
-the stated figures per enable. The flat timing run joined a top placement
-of the morning with the slice of run 10, both with estimated parasitics;
-its -345.1 ps path was hidden from the top's own timing by the views of that
-slice (runs/top-backend.rst) and is addressed in commit ``a67f8e6``. None
-of these checks has yet run on the routed databases.
+the stated figures per enable. Power has not run on a routed level, since
+the top is not routed.
+
+The flat timing run joined run 23's top after its tree, with parasitics
+estimated from its placement, to run 22's routed slice with its extracted
+SPEF, both with propagated clocks. Its setup at SS by group:
+
+.. code-block:: text
+
+   top to slice                 70.1          0.0         0  fill_data[386]_reg/QN -> u_slice0/slot_data[386]_reg/D
+   slice to top               -203.7     -33402.4       295  u_slice0/rsp_valid_reg/QN -> merge_data[25]_reg/D
+   inside top                 -261.2     -42370.5      1241  eng0_rsp_ready -> u_eng0.u_response.u_skid_gate.u_icg/ENA
+   inside u_slice0              -4.1         -7.7         2  u_slice0/u_exec.s6_op[2]_reg/QN -> u_slice0/u_exec.s7_new[42]_reg/D
+
+Hold at FF gave -58.7 ps inside the top (1,102 endpoints), -13.2 ps from
+slice to top (61) and +3.4 ps inside each slice, the same as the
+slice's own sign-off run. The setup misses are those of the top's own
+timing after its tree (run 23), whose clock buffers repair had swapped to
+SLVT, and the slice's last 4.1 ps. The top's hold misses here, against
++4.8 ps in its own tree stage, have not been traced yet.
+
+The scan shift check of the routed slice first stopped at elaboration,
+because repair had used ``ICGx4_ASAP7_75t_SL`` and only
+``ICGx1_ASAP7_75t_R`` had a model. ``tb/models/ICG_ASAP7_75t.sv`` now
+models every size and flavor of the clock gate.
 
 5 Not run
 =========
 
 Gate-level simulation has not been run by the project; the sign-off tool's
-``gatesim`` check does it.
+``gatesim`` check does it. On run 22's slice it first failed every run from
+its random starts, because the bench set ``rst_n`` low at time 0, which
+gives the asynchronous resets no falling edge when the simulator starts the
+signal at 0. Both resets now fall 1 ps into each run, and the check passes
+all 24 runs on the slice's synthesized and routed netlists.

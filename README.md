@@ -12,20 +12,24 @@ macros in all.
 
 ![heron_slice routed](runs/heron_slice_final.png)
 
-The picture shows `heron_slice` after routing (run 18 of the run table):
-the eight word SRAMs in two mirrored columns, the check-byte SRAM at the top
-of the logic column and the four tag SRAMs at the bottom beside the pins.
-The top after placement is in `runs/heron_pxc_place.png`.
+The picture shows `heron_slice` after routing (run 22 of the run table), at
+130.5 by 183.9 um of core: the eight word SRAMs in two mirrored columns,
+the check-byte SRAM at the top of the logic column and the four tag SRAMs
+at the bottom beside the pins. The top after placement is in
+`runs/heron_pxc_place.png`.
 
 ## Status
 
 The design is not signed off. The slice is routed with no DRC marker and
-has its GDS and views (run 18), but misses setup by 50.6 ps at SS on its
-extracted parasitics, and no sign-off run has been made on it. The top is
-placed with scan and has its clock tree (run 20), but is not routed. Figures below come from
-commit `a67f8e6` (the RTL of runs 18 and 20, the testbench and the
-mutant check) or from the run named in the last column, whose record in
-`runs/` gives its commit.
+has its GDS and views (run 22). Its full sign-off run passes LVS, DRC,
+equivalence, crossings, the grid, placement, routing, power and the
+gate-level runs, and misses setup at SS by 4.1 ps, the slew limit on one
+net, clock skew at five port registers, its share of the IR drop and the
+mutant bar. The top has its clock tree (run 23) and misses setup by
+165.8 ps after it; its global route overflowed, so it has no detailed route,
+GDS or sign-off run. Figures below come from the run named in the last
+column, whose record in `runs/` gives its commit, or from commit `0d946a9`
+(the frozen RTL, the testbench and the top's mutant check).
 
 The targets of the requirements against what has been measured are given
 in the following table.
@@ -36,20 +40,23 @@ in the following table.
 | hits spread over slices | at least 2,000 per 1,000 cycles | 2,000 | bench, workload |
 | hits to one word, one port | at least 1,000 per 1,000 cycles | 1,000 | bench, workload |
 | link lines at full load | one a cycle in each direction at most | 425 (H2D), 423 (D2H) per 1,000 cycles | bench, workload |
-| setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +37.0 ps at placement; +10.1 ps at global route; -50.6 ps routed and extracted | run 18 |
-| hold at FF, slice | met, 8 ps uncertainty | -1.5 ps at global route | run 18 |
-| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -31.6 ps at placement, ideal clock; -250 ps after the clock tree | run 20 |
-| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -29.7 ps at placement, ideal clock (commit `0d946a9`) | run 21 |
-| SLVT cells | at most 32% | 0.4% (slice at global route), 0% (top at placement) | runs 18 and 20 |
-| slice utilization | 54% | 57.1% at placement with scan; 61% routed | run 18 |
-| plain channels | at most 12 um | none wider without cells | run 18, CI |
-| flops behind clock gates | at least 90% | 7,159 of 7,160 (slice), 95.2% (top) | project check, placed |
+| setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +23.4 ps placed; +11.2 ps at global route; -4.1 ps routed and extracted, two endpoints in sign-off | run 22 |
+| hold at FF, slice | met, 8 ps uncertainty | +10.0 ps at global route; met in sign-off | run 22 |
+| slew, slice | at most 320 ps | 327 ps at SS, 337 ps at FF, on the loads of one net | run 22 |
+| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -65.1 ps placed, ideal clock; -165.8 ps after the clock tree | run 23 |
+| hold at FF, top | met, 8 ps uncertainty | +4.8 ps after the clock tree | run 23 |
+| clock insertion, top | balanced to the slices' leaves | about 870 ps, strip registers within 74 ps of each other (trial 7) | run 23 |
+| SLVT cells | at most 32% | 0.28% (slice, routed), 2.75% (top after the clock tree) | runs 22 and 23 |
+| slice utilization | 54% | 50.1% placed, 53% routed | run 22 |
+| outline, top | about 1.6:1 | 584.9 by 365.6 um, 1.60:1 | run 23 |
+| plain channels | at most 12 um | none wider without cells | run 22, CI |
+| flops behind clock gates | at least 90% | 7,159 of 7,160 (slice, routed), 94.5% (top after its tree) | runs 22 and 23 |
 | data SRAMs per atomic hit, idle | at most 2, none idle | at most 2 in 12,580 hits, none in 4,000 idle cycles | project check, RTL |
 | idle and quarter-load power | at most 15% and 40% of full load | 3.0% and 28.1% (estimate, no clock tree) | project check, synthesized |
-| static IR drop | at most 3% at 1.25 times full load | not run | -- |
-| scan chains | at most 400 flops | 20 of 358 (slice); 35 of 320 or 321 and 1 of 56 (top) | runs 18 and 20 |
-| cells, slice | 24,000 planned | 45,065 at global route (15,050 buffers, 5,813 of them for hold) | run 18 |
-| cells, top | 17,000 planned | 49,057 at synthesis without buffers and ties (54,725 in all) | run 20 |
+| static IR drop | at most 3% at 1.25 times full load, 0.48% of it the slice's at full load | slice alone 1.19% (VDD) and 1.26% (VSS); top not run | run 22 |
+| scan chains | at most 400 flops | 20 of 358 (slice, shifted on the routed netlist); 35 of 320 or 321 and 1 of 56 (top) | runs 22 and 23 |
+| cells, slice | 24,000 planned | 42,277 at global route (7,449 hold buffers) | run 22 |
+| cells, top | 17,000 planned | 48,692 at synthesis without buffers and ties; 71,471 after the clock tree | runs 21 and 23 |
 
 Power, SLVT share, gated flops, SRAM enables, scan chains, utilization and
 channels come from the project's own checks (`make power`, `make
@@ -64,46 +71,54 @@ figures, and are estimates.
   and their tests (`doc/`).
 - Two protocol models checked with rumur, whose four rule changes are built.
 - The RTL of both levels and a self-checking testbench of twelve runs, all
-  passing. The mutant check catches 28 of 30 and 20 of 20, and coverage
+  passing. The mutant check catches 28 of 30 and 19 of 20, and coverage
   reaches 99.9% of lines and 99.8% of branches; both run in CI.
 - Constraints of both levels and modes; the early constraint runs of both
   levels pass.
 - Scan at both levels, stitched by location within each clock domain.
-- Placement of both levels within 5% of the period at SS (slice +37.0 ps,
-  top -31.6 ps).
+- The slice outline, fixed at RTL freeze from the routed area of run 18 at
+  54%, and the top's outline at 1.6:1.
 - The top's pin file for the south edge (`flow/heron_pxc.pin_order.txt`,
   channels interleaved by byte), from which the pins are placed.
-- The slice's clock tree (root gate sized up, SRAM clocks hung on the
-  register tree 40 ps ahead of the mean latency), its global route without
-  overflow, and its detailed route with no DRC marker, GDS and views.
+- The slice to GDS and views (run 22): clock tree with the SRAM clocks on
+  the register tree, global route without overflow, detailed route with no
+  DRC marker, LVS, equivalence, crossings, grid, placement and corners
+  passing in its sign-off run.
+- The top's clock structure: the slices' pins on a branch of their own from
+  the clk pin, and the strip's gated groups and leaf nets balanced, which
+  took its insertion from about 1 ns to about 870 ps and the strip's spread
+  from 214 to 74 ps.
 
 ## Open
 
-- The slice's setup after routing (-50.6 ps at the check-byte and word
-  SRAMs, whose clock came through another SRAM's buffer in run 18; the
-  script no longer does that), its utilization of 61% at the routed
-  database against 54%, and its full sign-off run.
-- The top: its clock tree has an insertion delay of about 1 ns, and timing
-  after the tree misses by 250 ps (clock-gate enables and the slices' scan
-  chains across the strip). It is not routed, so it has no GDS, power, IR
-  or sign-off run yet, and flat timing has not run on routed levels.
-- The congestion map of the top's global route (DR-9), the IR map with the
-  bump sources of `signoff/heron_pxc.bumps.toml`, and the power of the routed
-  levels.
+- The slice's last 4.1 ps of setup and one net over the slew limit. A
+  threshold-swap ECO met both, but the tool took the wires off the swapped
+  cells' nets, so it was not kept (`runs/slice-backend.rst`). Also its clock
+  skew at five port registers, clock slew at two pins, its own IR drop
+  (1.2% against its 0.48% share) and the mutants drawn over its modules
+  (22 of 30 caught, against 26).
+- The top's setup after its tree (-165.8 ps): slice responses and
+  writeback data into the crossbar and merge registers, and port readies
+  into the enables of the clock gates at the ports. Repair had also swapped
+  the tree's buffers to SLVT; the flow now keeps every clock cell as built.
+- The top's routing: its global route overflowed by 158,957 in a band under
+  the slices' pins, where placement packed the strip's logic
+  (`runs/heron_pxc_congestion.png`, DR-9). So the top has no detailed
+  route, GDS, power, IR or sign-off run, and flat timing has run only on the
+  routed slice with the top after its tree.
 
 Every miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
-The slice's RTL is frozen at commit `a67f8e6`, from which runs 18 to 20
-were built; a later change to it needs a reason from a report, a review or
-a failing test, given in its commit message. The top's RTL is not frozen:
-run 20 shows that its clock-gate enables still need changes, and run 21
-(commit `0d946a9`, one synchronizer and init-done flag for each port group)
-that the line buffer's write data does. The pin file of the south edge,
-`flow/heron_pxc.pin_order.txt`, is written by `scripts/pin_file.tcl`, and the
-floorplan places the pins from it. The slice outline follows the
-synthesized area at 54% utilization, with the SRAM columns fixing its
+The RTL is frozen: the slice's at commit `a67f8e6`, the top's at commit
+`0d946a9`, from which runs 22 and 23 were built. A later change to either
+needs a reason from a report, a review or a failing test, given in its
+commit message. The pin file of the south edge,
+`flow/heron_pxc.pin_order.txt`, is written by `scripts/pin_file.tcl` in the
+fabric neighbor's order, and the floorplan places the pins from it. The
+slice outline is fixed from the standard-cell area of the routed slice of
+run 18 (6,263 um2) at 54% utilization, with the SRAM columns fixing its
 height.
 
 ## Use
