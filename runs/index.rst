@@ -45,6 +45,7 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 23   top, outline 1.6:1         place       -65.1    -279.2       +40.0   --        --     111,936
 23   the same                   CTS         -165.8   -34,284.0    +4.8    --        --     112,959
 23   the same                   GRT         --       --           --      158,957   --     --
+24   top, clock cells kept      CTS         -137.7   -992.6       +7.6    --        --     112,876
 ===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
@@ -59,7 +60,8 @@ place the top on views of run 18's slice after its clock tree. Run 22 is the
 slice of the frozen RTL with the scripts of commit ``c5b0437``; its hold is
 from global route. Run 23 is the top of the frozen RTL with the same
 scripts, on the views of run 22's slice after its tree; its global route
-overflowed and it was not routed (runs/top-backend.rst).
+overflowed and it was not routed (runs/top-backend.rst). Run 24 builds the
+tree again on run 23's placement with commit ``896f63d``.
 
 2 Records
 =========

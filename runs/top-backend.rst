@@ -201,3 +201,38 @@ density, routability-driven placement or padding in the band) is the next
 step; the repair and timing at global route (-638 ps on detoured wires)
 mean nothing until then.
 
+6 Run 24
+========
+
+Run 24 builds the tree again on run 23's placement, with every clock gate
+and every cell that drives a clock net set dont_touch before repair, and
+with the views of run 22's routed slice (mean leaf latency 430.5 ps). The
+same repair then ends far closer:
+
+.. code-block:: text
+
+   repair: 2563 clock cells kept as built
+   0*    | -220.412 | -126148.8 | -67644.7 | 1533 | u_link.u_d2h_data.u_skid_gate.u_icg/ENA
+   final | -139.332 | -110673.5 |  -1025.5 |   74 | u_link.u_d2h_data.u_skid_gate.u_icg/ENA
+   [INFO RSZ-0032] Inserted 6117 hold buffers.
+
+The stage gives -137.7 ps, TNS -992.6 ps and hold +7.6 ps, against -165.8 ps
+and -34.3 ns in run 23, and the slices' paths into the merge registers no
+longer fail. What is left are the ports' ready inputs into the enables of
+the clock gates of their skid buffers (``d2h_data_ready`` -137.7 ps,
+``eng0_rsp_ready`` -90.5 ps). There the skid register's load depends on the
+ready through ``advance``, and the gate is clocked ahead of its registers.
+Moving the ready out of the gate's enable into the registers' data select,
+so that the gate opens on the early terms alone, is the RTL change these
+runs call for. Run 24 was not routed, since its placement is run 23's.
+
+The top's runs compare as follows.
+
+===  ==========================================  =======  ===========  =======  ============
+Run  Change                                      WNS ps   TNS ps       Hold ps  Hold buffers
+===  ==========================================  =======  ===========  =======  ============
+20   stock tree, slices on the macro tree        -250.0   -187,399.5   --       --
+23   slice branch, gate and leaf balance         -165.8   -34,284.0    +4.8     7,215
+24   the same, clock cells kept in repair        -137.7   -992.6       +7.6     6,117
+===  ==========================================  =======  ===========  =======  ============
+

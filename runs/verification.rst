@@ -86,6 +86,28 @@ The uncovered lines are a drop that cancels a snoop in its drain cycle
 (``heron_slice_lineop``, lines 351 and 352). With the top's present
 latencies the earliest drop behind a snoop is granted one cycle later.
 
+The slice's own configuration draws its mutants over the slice's modules
+alone. On run 22's sign-off run the bench caught 22 of those 30 and 15 of
+20, against 26 and 14. Three tests were added from the specification: two
+ops on one line two cycles apart with every word read back and the ECC
+counters at 0 (run ``order``), a hit on the line that the miss just before
+it chose as victim, with a later miss that must still send its RdOwn (run
+``evict``), and hits whose latency must not change while another request
+of their slice waits for a way (run ``pending``). They catch three more, 25
+of 30, one short of the bar. By the reading of the RTL the five left change
+nothing that the specification states:
+
+- a clock gate of input slot 0 on the inverted clock, which writes the same
+  data half a cycle early into a slot that the credits keep from being read
+  in that cycle;
+- the root clock gate held open, which only costs power;
+- the pending row of a free entry written, which every use gates by its
+  valid bit;
+- ``s6_line`` without its reset, which takes the reset ``s5_line`` at the
+  second reset edge that even the shortest ``rst_n`` pulse gives;
+- entry 3 taking entry 4 as older, which only saves replays until the next
+  event on their line.
+
 4 Project checks
 ================
 

@@ -794,6 +794,19 @@ module heron_tb;
     for (int n = 0; n < 8; n++) push(0, cold, OP_CAS, 64'hAAAA + 64'(n), 64'hAAAA + 64'(n + 1));
     wait_idle("cas chain");
 
+    // Two ops of one line two cycles apart, with a request to another slice
+    // between them, then every word of the line read. The second op merges
+    // its check byte into the row that the first one wrote, so any other
+    // check byte it disturbs shows up as a corrected word.
+    push(0, addr_of(1, 12, 5, 0), OP_FADD, 64'd3);
+    push(0, shared, OP_FADD, 64'd1);
+    push(0, addr_of(1, 12, 5, 1), OP_FADD, 64'd5);
+    wait_idle("two ops apart");
+    for (int word = 0; word < 8; word++) push(0, addr_of(1, 12, 5, word), OP_OR, 64'd0);
+    wait_idle("line read back");
+    register_expect(REG_ECC_CORR, 32'd0);
+    register_expect(REG_ECC_UNCORR, 32'd0);
+
     flush();
   endtask
 
@@ -1153,8 +1166,39 @@ module heron_tb;
     replacement_order();
     snooped_rows();
     writeback_rows();
+    hit_on_chosen_victim();
 
     flush();
+  endtask
+
+  // A miss chooses the line of a hit that follows it at once. The hit must
+  // wait for the eviction and not miss, because a RdOwn of a line whose
+  // DirtyEvict is still open holds back the slice's later misses in the
+  // top. Each set takes its four lines in order and is then hit so that a
+  // different way is the pseudo-LRU victim in each.
+  task automatic hit_on_chosen_victim();
+    int          touch[4][2];
+    logic [33:0] victim;
+    logic [39:0] other;
+
+    touch = '{'{1, 3}, '{0, 3}, '{3, 0}, '{2, 0}};
+    for (int way = 0; way < 4; way++) begin
+      clear_set(1, 60 + way);
+      for (int tag = 0; tag < 4; tag++) warm_one(addr_of(1, 60 + way, 800 + tag, tag));
+      for (int k = 0; k < 2; k++) push(0, addr_of(1, 60 + way, 800 + touch[way][k], 1), OP_FADD, 64'd1);
+      wait_idle("victim candidates");
+
+      victim = line_at(1, 60 + way, 800 + way);
+      other  = addr_of(1, 59, 810 + way, 2);
+      host.line_hold_pull[victim] = 1;
+      push(0, addr_of(1, 60 + way, 804, 0), OP_FADD, 64'd1);
+      push(0, addr_of(1, 60 + way, 800 + way, 5), OP_FADD, 64'd1);
+      run_cycles(20);
+      push(1, other, OP_FADD, 64'd1);
+      wait_rdown(line_of(other));
+      host.release_line(victim);
+      wait_idle("hit on a chosen victim");
+    end
   endtask
 
   // Order number index, 0 to 23, of four lines
@@ -1824,6 +1868,63 @@ module heron_tb;
     warm_one(addr_of(0, 30, 1));
   endtask
 
+  // A request that found no eligible way replays only when a way of its set
+  // becomes eligible, so two hits to other sets of the slice keep the
+  // uncontended latency while it waits.
+  task automatic way_wait_latency();
+    logic [39:0] first;
+    logic [39:0] second;
+    logic [33:0] refused;
+    longint      first_alone;
+    longint      second_alone;
+
+    first  = addr_of(3, 49, 1, 2);
+    second = addr_of(3, 50, 1, 6);
+    warm_one(first);
+    warm_one(second);
+    push(0, first, OP_FADD, 64'd1);
+    wait_idle("way wait, first hit alone");
+    first_alone = eng0.last_latency;
+    push(1, second, OP_FADD, 64'd1);
+    wait_idle("way wait, second hit alone");
+    second_alone = eng1.last_latency;
+
+    // Four misses take every way of set 48, the third is refused, and a
+    // fifth waits for a way
+    refused = line_at(3, 48, 3);
+    for (int tag = 1; tag < 7; tag++) host.line_hold_data[line_at(3, 48, tag)] = 1;
+    host.line_answer[refused]  = ANSWER_GO_I;
+    host.line_hold_go[refused] = 1;
+    for (int tag = 1; tag < 6; tag++) push(0, addr_of(3, 48, tag, tag), OP_FADD, 64'(tag), 0, 4);
+    for (int tag = 1; tag < 5; tag++) wait_rdown(line_at(3, 48, tag));
+    run_cycles(20);
+
+    // The refused line frees its way for the fifth, and a sixth miss then
+    // finds no eligible way
+    host.release_line(refused);
+    wait_responses(4, "refused miss");
+    wait_rdown(line_at(3, 48, 5));
+    push(0, addr_of(3, 48, 6, 6), OP_FADD, 64'd6);
+    run_cycles(30);
+
+    // Two hits at spacings from 6 to 12 cycles. The waiting requests hold
+    // all but one request credit of the slice, and the first hit has
+    // launched and returned it by the sixth cycle.
+    for (int spacing = 6; spacing < 13; spacing++) begin
+      push(0, first, OP_FADD, 64'd1);
+      run_cycles(spacing);
+      push(1, second, OP_FADD, 64'd1);
+      wait_responses(5, "hits beside a request waiting for a way");
+      if (eng0.last_latency != first_alone || eng1.last_latency != second_alone) begin
+        bench_error($sformatf("hits %0d cycles apart took %0d and %0d cycles while a request waits for a way, %0d and %0d alone",
+                              spacing, eng0.last_latency, eng1.last_latency, first_alone, second_alone));
+      end
+    end
+
+    host.release_all();
+    wait_idle("way wait");
+  endtask
+
   task automatic test_pending();
     logic [39:0] lines[$];
     longint      fill_base;
@@ -1877,6 +1978,8 @@ module heron_tb;
     if (fill_run - fill_base > 16 || pull_run - pull_base > 16 || snoop_run - snoop_base > 16) begin
       bench_error("a fill, pull or snoop waited more than 16 cycles behind a same-word run");
     end
+
+    way_wait_latency();
 
     flush();
   endtask

@@ -25,9 +25,9 @@ has its GDS and views (run 22). Its full sign-off run passes LVS, DRC,
 equivalence, crossings, the grid, placement, routing, power and the
 gate-level runs, and misses setup at SS by 4.1 ps, the slew limit on one
 net, clock skew at five port registers, its share of the IR drop and the
-mutant bar. The top has its clock tree (run 23) and misses setup by
-165.8 ps after it; its global route overflowed, so it has no detailed route,
-GDS or sign-off run. Figures below come from the run named in the last
+mutant bar. The top has its clock tree (run 24) and misses setup by
+137.7 ps after it, at the ports' ready inputs; its global route (run 23)
+overflowed, so it has no detailed route, GDS or sign-off run. Figures below come from the run named in the last
 column, whose record in `runs/` gives its commit, or from commit `0d946a9`
 (the frozen RTL, the testbench and the top's mutant check).
 
@@ -43,8 +43,8 @@ in the following table.
 | setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +23.4 ps placed; +11.2 ps at global route; -4.1 ps routed and extracted, two endpoints in sign-off | run 22 |
 | hold at FF, slice | met, 8 ps uncertainty | +10.0 ps at global route; met in sign-off | run 22 |
 | slew, slice | at most 320 ps | 327 ps at SS, 337 ps at FF, on the loads of one net | run 22 |
-| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -65.1 ps placed, ideal clock; -165.8 ps after the clock tree | run 23 |
-| hold at FF, top | met, 8 ps uncertainty | +4.8 ps after the clock tree | run 23 |
+| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -65.1 ps placed, ideal clock (run 23); -137.7 ps after the clock tree, TNS -0.99 ns (run 24) | runs 23 and 24 |
+| hold at FF, top | met, 8 ps uncertainty | +7.6 ps after the clock tree | run 24 |
 | clock insertion, top | balanced to the slices' leaves | about 870 ps, strip registers within 74 ps of each other (trial 7) | run 23 |
 | SLVT cells | at most 32% | 0.28% (slice, routed), 2.75% (top after the clock tree) | runs 22 and 23 |
 | slice utilization | 54% | 50.1% placed, 53% routed | run 22 |
@@ -96,11 +96,12 @@ figures, and are estimates.
   cells' nets, so it was not kept (`runs/slice-backend.rst`). Also its clock
   skew at five port registers, clock slew at two pins, its own IR drop
   (1.2% against its 0.48% share) and the mutants drawn over its modules
-  (22 of 30 caught, against 26).
-- The top's setup after its tree (-165.8 ps): slice responses and
-  writeback data into the crossbar and merge registers, and port readies
-  into the enables of the clock gates at the ports. Repair had also swapped
-  the tree's buffers to SLVT; the flow now keeps every clock cell as built.
+  (25 of 30 caught, against 26).
+- The top's setup after its tree (-137.7 ps, run 24): the ports' ready
+  inputs into the enables of the clock gates of their skid buffers, which
+  needs the ready moved out of the gates' enables (an RTL change with run
+  24 as its reason). Run 23 had also lost 150 ps to repair swapping the
+  tree's own buffers, which the flow now prevents.
 - The top's routing: its global route overflowed by 158,957 in a band under
   the slices' pins, where placement packed the strip's logic
   (`runs/heron_pxc_congestion.png`, DR-9). So the top has no detailed
