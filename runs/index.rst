@@ -46,6 +46,7 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 23   the same                   CTS         -165.8   -34,284.0    +4.8    --        --     112,959
 23   the same                   GRT         --       --           --      158,957   --     --
 24   top, clock cells kept      CTS         -137.7   -992.6       +7.6    --        --     112,876
+25   top, density 0.40          place       -268.4   -7,750.0     +40.8   10,626    --     112,082
 ===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
@@ -61,7 +62,10 @@ slice of the frozen RTL with the scripts of commit ``c5b0437``; its hold is
 from global route. Run 23 is the top of the frozen RTL with the same
 scripts, on the views of run 22's slice after its tree; its global route
 overflowed and it was not routed (runs/top-backend.rst). Run 24 builds the
-tree again on run 23's placement with commit ``896f63d``.
+tree again on run 23's placement with commit ``896f63d``. Run 25 places the
+top with a density of 0.40 and routability-driven placement, settings that
+are not in the committed flow; its overflow is from a global route of that
+placement.
 
 2 Records
 =========
@@ -75,6 +79,6 @@ The records are in this folder, one for each decision:
 - ``slice-backend.rst``: scan, clock tree and routing of the slice, runs 10
   to 18 and 22.
 - ``top-backend.rst``: the top's placement, clock tree and global route,
-  runs 19 to 24, and the clock tree trials.
+  runs 19 to 25, and the clock tree trials.
 - ``verification.rst``: the protocol models, the testbench, the mutants,
   coverage and the project's own checks.

@@ -1,11 +1,11 @@
 ..
    ===========================================================================
    top-backend.rst
-   Placement and clock tree of heron_pxc after scan, runs 19 and 20
+   Placement, clock tree and global route of heron_pxc
    ===========================================================================
 
 ================================================
-Top placement and clock tree, runs 19 to 24
+Top placement and clock tree, runs 19 to 25
 ================================================
 
 1 Slice views
@@ -225,6 +225,14 @@ ready through ``advance``, and the gate is clocked ahead of its registers.
 Moving the ready out of the gate's enable into the registers' data select,
 so that the gate opens on the early terms alone, is the RTL change these
 runs call for. Run 24 was not routed, since its placement is run 23's.
+
+Run 25 placed the top again from run 23's grid with a density of 0.40 and
+the routability-driven placer, to judge the overflow at global route before
+any tree. Its global route, with the settings of run 23, ended with a total
+overflow of 10,626 against 158,957 (M2 1,978 against 96,653, M3 6,654
+against 10,770), still in the band under the slices, but placement timing
+fell from -65.1 ps to -268.4 ps as the logic spread. It is kept as the
+starting point for the next placement and was not committed to the flow.
 
 The top's runs compare as follows.
 

@@ -104,9 +104,11 @@ figures, and are estimates.
   tree's own buffers, which the flow now prevents.
 - The top's routing: its global route overflowed by 158,957 in a band under
   the slices' pins, where placement packed the strip's logic
-  (`runs/heron_pxc_congestion.png`, DR-9). So the top has no detailed
-  route, GDS, power, IR or sign-off run, and flat timing has run only on the
-  routed slice with the top after its tree.
+  (`runs/heron_pxc_congestion.png`, DR-9). A placement at a density of
+  0.40 with the routability-driven placer (run 25) cut it to 10,626, at
+  -268.4 ps of placement timing. So the top has no detailed route, GDS,
+  power, IR or sign-off run, and flat timing has run only on the routed
+  slice with the top after its tree.
 
 Every miss stands in `signoff/pending` with its figure.
 
