@@ -82,3 +82,7 @@ The records are in this folder, one for each decision:
   runs 19 to 25, and the clock tree trials.
 - ``verification.rst``: the protocol models, the testbench, the mutants,
   coverage and the project's own checks.
+- ``signoff.csv``: the main figures of the slice's last full sign-off run
+  (run 22), written by ``signoff run signoff/heron_slice.toml --record``.
+  Each later run is held to them within 2%, and the file is written again
+  by that command whenever a change moves them.

@@ -21,15 +21,18 @@ at the bottom beside the pins. The top after placement is in
 ## Status
 
 The design is not signed off. The slice is routed with no DRC marker and
-has its GDS and views (run 22). Its full sign-off run passes LVS, DRC,
-equivalence, crossings, the grid, placement, routing, power and the
-gate-level runs, and misses setup at SS by 4.1 ps, the slew limit on one
-net, clock skew at five port registers, its share of the IR drop and the
-mutant bar. The top has its clock tree (run 24) and misses setup by
-137.7 ps after it, at the ports' ready inputs; its global route (run 23)
-overflowed, so it has no detailed route, GDS or sign-off run. Figures below come from the run named in the last
-column, whose record in `runs/` gives its commit, or from commit `0d946a9`
-(the frozen RTL, the testbench and the top's mutant check).
+has its GDS and views (run 22). Its full sign-off run with `--record`
+passes LVS, DRC, equivalence, crossings, the grid, placement, routing,
+power and the gate-level runs, and misses setup at SS by 4.1 ps, the slew
+limit on one net, clock skew at five port registers, its share of the IR
+drop and the mutant bar, each listed in `signoff/pending`. It ended SIGNOFF
+FAIL on one more item, a pending row for its record that was stale once the
+run had written `runs/signoff.csv`; that row is removed. The top has its
+clock tree (run 24) and misses setup by 137.7 ps after it, at the ports'
+ready inputs; its global route (run 23) overflowed, so it has no detailed
+route, GDS or sign-off run. Figures below come from the run named in the
+last column, whose record in `runs/` gives its commit, or from commit
+`0d946a9` (the frozen RTL, the testbench and the top's mutant check).
 
 The targets of the requirements against what has been measured are given
 in the following table.
