@@ -126,7 +126,8 @@ four-state reset       PASS: every output known after reset on both levels;     
                        readies rise 69 edges after ``rst_n``
 SRAM enables           PASS: 12,580 hits, at most 2 data SRAMs each, no follower   RTL
                        read, none in the 4,000 idle cycles
-power at TT            PASS: idle 3.0% and quarter load 28.1% of full load         synthesized
+power at TT            PASS: block idle 4.0% and quarter load 29.4% of full        routed slice,
+                       load; each slice 2.4% and 28.0 to 28.3%, top 9.1% and 33.0% synthesized top
 cell shares            PASS: slice 0.28% SLVT, 7,159 of 7,160 flops gated;         routed slice, top
                        top 2.75% SLVT, 94.5% gated                                 after its tree
 floorplan              PASS: slice 53.0% routed, channels, pins, chains; top       routed slice,
@@ -136,13 +137,16 @@ flat timing            FAIL: setup at SS -261.2 ps inside the top, -203.7 ps    
                        -58.7 ps inside the top, -13.2 ps slice to top
 =====================  ==========================================================  ===================
 
-The power figures come from the gate-level netlists of the morning's RTL
-with activity of the workload run and no clock tree: the script gives each
-clock gate's output a 20 ps transition in place of the tree. Standard-cell
-power at TT was 27.0 mW at full load, 7.6 mW at quarter load and 0.82 mW
-idle for the block. The SRAMs add an estimated 60.7 mW, 16.4 mW and 0 mW by
-the stated figures per enable. Power has not run on a routed level, since
-the top is not routed.
+The power figures come from the routed slice of run 22, with its tree and
+its extracted SPEF in each copy, and the top's synthesized netlist of the
+frozen RTL, with pin loads only and each clock gate's output taken at a
+20 ps transition in place of a tree, all driven by the workload run on the
+netlist. Standard-cell power at TT was 39.0 mW at full load, 11.5 mW at
+quarter load and 1.58 mW idle for the block (7.4, 2.1 and 0.18 mW a slice).
+The SRAMs add an estimated 58.9 mW, 15.5 mW and 0 mW by the stated figures
+per enable. The slices' root gates were open 99.7% of the cycles at full
+load, 25.4% at quarter load and never while idle. On the synthesized
+netlists of the morning the ratios had been 3.0% and 28.1%.
 
 The flat timing run joined run 23's top after its tree, with parasitics
 estimated from its placement, to run 22's routed slice with its extracted

@@ -55,7 +55,7 @@ in the following table.
 | plain channels | at most 12 um | none wider without cells | run 22, CI |
 | flops behind clock gates | at least 90% | 7,159 of 7,160 (slice, routed), 94.5% (top after its tree) | runs 22 and 23 |
 | data SRAMs per atomic hit, idle | at most 2, none idle | at most 2 in 12,580 hits, none in 4,000 idle cycles | project check, RTL |
-| idle and quarter-load power | at most 15% and 40% of full load | 3.0% and 28.1% (estimate, no clock tree) | project check, synthesized |
+| idle and quarter-load power | at most 15% and 40% of full load | 4.0% and 29.4% for the block (routed slice with its tree and SPEF, synthesized top); SRAMs estimated | project check, run 22 |
 | static IR drop | at most 3% at 1.25 times full load, 0.48% of it the slice's at full load | slice alone 1.19% (VDD) and 1.26% (VSS); top not run | run 22 |
 | scan chains | at most 400 flops | 20 of 358 (slice, shifted on the routed netlist); 35 of 320 or 321 and 1 of 56 (top) | runs 22 and 23 |
 | cells, slice | 24,000 planned | 42,277 at global route (7,449 hold buffers) | run 22 |
@@ -65,8 +65,8 @@ Power, SLVT share, gated flops, SRAM enables, scan chains, utilization and
 channels come from the project's own checks (`make power`, `make
 cell-shares`, `make sram-enables`, `make scan-shift`, `make
 check-floorplan`), which `runs/verification.rst` records. The power ratios
-rest on a synthesized netlist without a clock tree and on the stated SRAM
-figures, and are estimates.
+rest on the routed slice and the top's synthesized netlist without a clock
+tree, and on the stated SRAM figures, and are estimates.
 
 ## Closed
 
