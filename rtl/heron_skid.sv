@@ -25,8 +25,7 @@ module heron_skid #(
   logic [WIDTH-1:0] skid_data_q;
   logic             advance;
   logic             in_fire;
-  logic             main_load;
-  logic             skid_load;
+  logic             main_open;
   logic             main_gclk;
   logic             skid_gclk;
 
@@ -34,8 +33,7 @@ module heron_skid #(
   assign in_ready  = ~skid_valid_q;
   assign in_fire   = in_valid & ~skid_valid_q;
   assign advance   = ~main_valid_q | out_ready;
-  assign main_load = advance & (skid_valid_q | in_fire);
-  assign skid_load = ~advance & in_fire;
+  assign main_open = skid_valid_q | in_fire;
 
   assign out_valid = main_valid_q;
   assign out_data  = main_data_q;
@@ -56,16 +54,19 @@ module heron_skid #(
   end
 
   // ---------------------------------------------------------------- data registers
+  // The gates open on the early terms alone. out_ready arrives late from the
+  // port, so it selects the main register's data and never reaches a gate's
+  // enable, which is timed against an earlier clock than the registers.
   heron_clock_gate u_main_gate (
     .clk         (clk),
-    .enable      (main_load | ~rst_n),
+    .enable      (main_open | ~rst_n),
     .test_enable (scan_en),
     .gclk        (main_gclk)
   );
 
   heron_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_load | ~rst_n),
+    .enable      (in_fire | ~rst_n),
     .test_enable (scan_en),
     .gclk        (skid_gclk)
   );
@@ -73,7 +74,7 @@ module heron_skid #(
   always_ff @(posedge main_gclk) begin
     if (!rst_n) begin
       main_data_q <= '0;
-    end else begin
+    end else if (advance) begin
       main_data_q <= skid_valid_q ? skid_data_q : in_data;
     end
   end
