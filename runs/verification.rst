@@ -94,19 +94,43 @@ counters at 0 (run ``order``), a hit on the line that the miss just before
 it chose as victim, with a later miss that must still send its RdOwn (run
 ``evict``), and hits whose latency must not change while another request
 of their slice waits for a way (run ``pending``). They catch three more, 25
-of 30, one short of the bar. By the reading of the RTL the five left change
-nothing that the specification states:
+of 30, one short of the bar.
 
-- a clock gate of input slot 0 on the inverted clock, which writes the same
-  data half a cycle early into a slot that the credits keep from being read
-  in that cycle;
+One of the five left had been read as harmless. The ``own_valid`` term of
+the victim-row write in ``heron_slice_lineop`` also sets the entry's valid
+bit, so with the term stuck at 1 entry 3 of the pull and drop queue is taken
+without a pull or drop whenever entries 0 to 2 are in use. It copies the row
+of the last pull, and the fill of that way then waits for good. Run
+``evict`` now has the host hold the four GO_WritePull of four misses into a
+full set of each slice and send them back to back, which leaves three pulls
+queued behind the line in the writeback register. The mutant then leaves a
+request unanswered (``bench_queued_row_entry3.patch``). The random run
+catches it on 35 of seeds 1 to 100, but not on seed 1. The check now catches
+26 of 30 and 15 of 20, and coverage is 99.88% of lines (1,669 of 1,671) and
+99.83% of branches (604 of 605).
+
+The four left change nothing seen at the ports:
+
+- a clock gate of input slot 0 on the inverted clock. It writes the same
+  data half a cycle early, and misses a write only in the first cycle after
+  the root gate was shut, when the slice is empty and the request goes
+  straight to S1;
 - the root clock gate held open, which only costs power;
-- the pending row of a free entry written, which every use gates by its
-  valid bit;
-- ``s6_line`` without its reset, which takes the reset ``s5_line`` at the
-  second reset edge that even the shortest ``rst_n`` pulse gives;
-- entry 3 taking entry 4 as older, which only saves replays until the next
-  event on their line.
+- ``s6_line`` without its reset. Every use is qualified by the valid bit of
+  its stage, and it takes the reset ``s5_line`` at the second reset edge;
+- entry 3 taking entry 4 as older. This differs only after the oldest entry
+  of a line is woken by a returned miss credit or a freed way, which wakes no
+  other entry of that line. Entries 3 and 4 then hold each other until the
+  oldest entry's fill wakes the line, while the unmutated queue replays them
+  and queues them behind it again, so order, data and response count are
+  the same. The random run reaches this state (seeds 18, 33, 42 and 91), and
+  seeds 2 to 400 pass with the mutant.
+
+Working these cases through the pending queue also showed a case that no
+run has tried. An entry that is replaying when the fill-error event of its
+line arrives does not take the error flag, so by the reading of the RTL it
+would send RdOwn again instead of answering with a data error. No test
+covers it yet, and it is listed as open in the README.
 
 4 Project checks
 ================

@@ -1159,6 +1159,8 @@ module heron_tb;
     host.go_delay_max   = 0;
     host.pull_delay_max = 0;
 
+    four_pulls();
+
     evict_cases();
 
     // Every set empty again for the replacement order
@@ -1169,6 +1171,39 @@ module heron_tb;
     hit_on_chosen_victim();
 
     flush();
+  endtask
+
+  // Four misses of a slice evict the four lines of a full set, and the host
+  // holds the four GO_WritePull and then sends them back to back. The
+  // slice's pull and drop queue then holds three pulls while the first line
+  // is still in its writeback register.
+  task automatic four_pulls();
+    longint evicts;
+    longint pulls;
+    int     waited;
+
+    for (int slice = 0; slice < 4; slice++) begin
+      fill_set(slice, 48, 60);
+      host.hold_evict = 1;
+      evicts = host.count_evict;
+      pulls  = host.count_pull;
+      for (int tag = 64; tag < 68; tag++) push(tag % 2, addr_of(slice, 48, tag, tag % 8), OP_FADD, 64'(tag));
+      waited = 0;
+      while (host.count_evict < evicts + 4) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 2000) begin
+          bench_error($sformatf("slice %0d: %0d DirtyEvict for four misses into a full set", slice,
+                                host.count_evict - evicts));
+          bench_fail_now();
+        end
+      end
+      host.release_all();
+      wait_idle("four pulls of one slice");
+      if (host.count_pull - pulls != 4) begin
+        bench_error($sformatf("slice %0d: %0d GO_WritePull for four DirtyEvict", slice, host.count_pull - pulls));
+      end
+    end
   endtask
 
   // A miss chooses the line of a hit that follows it at once. The hit must
