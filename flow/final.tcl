@@ -6,7 +6,7 @@
 source flow/platform.tcl
 source flow/$design.targets.tcl
 
-read_db $out/6_route.odb
+read_db $out/7_eco.odb
 read_libraries SS
 set_cells_and_parasitics
 set ::clock_tree_built 1
