@@ -37,8 +37,10 @@ set target(bump_pad_um)        16.0
 # ---------------------------------------------------------------- placement, routing and scan
 set target(min_layer)          M2
 set target(max_layer)          M7
-set target(place_density)      0.55
-set target(place_options)      {-timing_driven}
+set target(place_density)      0.25
+set target(place_options)      {-timing_driven -routability_driven}
+set target(block_channels)     1
+set target(channel_master)     heron_slice
 set target(chain_max)          400
 
 # ---------------------------------------------------------------- clock tree and repair
@@ -62,7 +64,7 @@ set target(hold_margin_ps)            10
 set target(hold_buffer_pct)           40
 set target(route_adjustment)          0.15
 set target(route_layer_adjustments)   {}
-set target(congestion_iterations)     3
+set target(congestion_iterations)     15
 set target(clock_ndr)                 0
 set target(grt_setup_repair)          0
 set target(fill_cells)                {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

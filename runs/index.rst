@@ -47,6 +47,8 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 23   the same                   GRT         --       --           --      158,957   --     --
 24   top, clock cells kept      CTS         -137.7   -992.6       +7.6    --        --     112,876
 25   top, density 0.40          place       -268.4   -7,750.0     +40.8   10,626    --     112,082
+26   top, density 0.25          place       -164.9   -11,000.3    +39.7   1,658     --     112,081
+27   top, band under the slices place       --       --           --      --        --     --
 ===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
@@ -65,7 +67,9 @@ overflowed and it was not routed (runs/top-backend.rst). Run 24 builds the
 tree again on run 23's placement with commit ``896f63d``. Run 25 places the
 top with a density of 0.40 and routability-driven placement, settings that
 are not in the committed flow; its overflow is from a global route of that
-placement.
+placement. Run 26 places run 23's netlist at a density of 0.25 with the
+same placer options, and run 27 adds a partial blockage under the slices;
+run 27 was stopped in global placement (runs/top-backend.rst).
 
 2 Records
 =========

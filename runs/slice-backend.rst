@@ -193,10 +193,33 @@ took the wires off the swapped cells' nets. Sign-off's LVS then failed:
 Routing those nets again with ``global_route -end_incremental`` and
 ``detailed_route`` reported 685,572 markers a third of the way through its
 first pass at 20 GB, and was stopped. The ECO script was therefore taken
-out of the flow again, and the slice is handed over from the detailed route
-as it is, at -4.1 ps. A swap that leaves the wiring alone (on the DEF, or
-in a session without the global router) is open work. The routed
-utilization is 53% (12,721 um2), against 61% in run 18.
+out of the flow again. The routed utilization is 53% (12,721 um2), against
+61% in run 18.
+
+The threshold-swap stage that the flow now has (``flow/eco.tcl``) makes
+its swaps in a session that never starts the global router, with
+``replace_cell``, and writes them onto a fresh copy of the routed database
+with ``swapMaster``, since extraction rewrites the session's own wires and
+drops the router's patches. It leaves clock cells, registers and cells of
+port paths that meet alone, and takes a swap back if hold at either corner
+would fall below 5 ps. On run 22 it made five swaps:
+
+.. code-block:: text
+
+   place5642   BUFx10 L to SL   slew of net5642      337.4 -> 335.5 ps at FF
+   _42739_     XNOR2x2 R to L   u_exec.s7_new[42]     -4.08 -> +7.86 ps
+   _50087_     AND5x1 L to SL   u_tags.pending_data   -3.65 -> +3.51 ps
+   _50118_     OR5x1 L to SL    the same              +3.51 -> +9.90 ps
+   place6429   BUFx2 L to SL    u_lineop fill gate    +3.79 -> +20.97 ps
+
+``write_def`` of the routed and the swapped database differ in those five
+masters alone, and the slice's LEF and Liberty views come out the same. In
+sign-off setup at SS went from -4.1 ps to +5.4 ps with hold unchanged, and
+equivalence, LVS, DRC and corners pass. The slew net improved from 327.1
+to 320.7 ps at SS and from 337.4 to 335.5 ps at FF and still misses. The
+driver puts out about 50 ps, so nearly all of the slew is in the net's
+176 um of wire on M2 and M3, and faster loads only add input capacitance.
+The net must be split by a buffer, which a swap cannot do.
 
 6 Runs
 ======
@@ -220,6 +243,7 @@ Run  Change                                      Stage   WNS ps   Hold ps  Hold 
 22   outline at 54%, hold margin 10 ps           GRT     +11.2    +10.0    7,449
 22   the same, routed and extracted              final   -4.1     --       7,449
 22   threshold swaps, wires lost, not kept       ECO     +5.4     --       7,449
+22   threshold swaps on the routed wires         ECO     +5.4     --       7,449
 ===  ==========================================  ======  =======  =======  ===========
 
 Run 10 stopped at the end of placement with a Tcl error (``Ambiguous

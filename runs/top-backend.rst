@@ -244,3 +244,44 @@ Run  Change                                      WNS ps   TNS ps       Hold ps  
 24   the same, clock cells kept in repair        -137.7   -992.6       +7.6     6,117
 ===  ==========================================  =======  ===========  =======  ============
 
+
+7 Runs 26 and 27
+================
+
+The standard cells of the top cover 9,451 um2 of the 104,290 um2 that the
+slices and line SRAMs leave free, about 9%. At a density of 0.55 or 0.40 the
+placer therefore packs them into a fifth of the strip, under the slices'
+pins, and the strip's wires all run through that band. Run 26 places run
+23's netlist at a density of 0.25, timing- and routability-driven, so that
+the cells cover about 40% of the strip. It gave -164.9 ps placed (TNS
+-11.0 ns), better than run 25 at 0.40, and a global route of three rounds
+overflowed by 1,658:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             3580224        889566           24.85%             2 /  0 / 1623
+   M4             3378084        837551           24.79%             1 /  0 / 30
+   M6             2195591        467485           21.29%             1 /  0 / 4
+   Total         18973620       3781491           19.93%             5 /  0 / 1658
+
+Of those, 1,603 lie on seven two-pin nets between repair buffers that the
+placer had put into the channels between the slices. No horizontal layer
+crosses a slice, so the router could join two channels only on M2 over a
+slice, where the capacity is 0. With 15 rounds the overflow fell to 229,
+all of it on one such net (``net32776``, from the channel between slices 1
+and 2 to the one between slices 2 and 3). The placement had 7,692 cells in
+the channels and in the band north of the slices.
+
+Run 27 placed the same netlist with, in addition, a band of 30 um under the
+slices open to 15% of cells (a partial placement blockage). Its global
+placement had not converged after half an hour, with the wire length ten
+times that of run 26, and it was stopped.
+
+The flow now blocks the channels beside the slices during global placement,
+and opens them again for electrical repair, which buffers the nets from
+the north pins along the channels. The first run with the blockages left in
+place through legalization failed there (DPL-0036), on 75 repair buffers
+that lay inside the channels. Global route now runs 15 rounds, since the
+clock nets' rules, whose removal restarted the rounds in run 23, are
+cleared before it.
