@@ -87,6 +87,8 @@ The records are in this folder, one for each decision:
 - ``verification.rst``: the protocol models, the testbench, the mutants,
   coverage and the project's own checks.
 - ``signoff.csv``: the main figures of the slice's last full sign-off run
-  (run 22), written by ``signoff run signoff/heron_slice.toml --record``.
+  (run 22 with its threshold-swap stage, commit ``34ce9b5`` with the stage
+  of ``8a91ffc``), written by ``signoff run signoff/heron_slice.toml
+  --record``.
   Each later run is held to them within 2%, and the file is written again
   by that command whenever a change moves them.

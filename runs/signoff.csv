@@ -17,8 +17,8 @@ heron_slice,excepted_endpoints,0
 heron_slice,exceptions,2
 heron_slice,hold_slack_ns,0.003429
 heron_slice,period_ns,1
-heron_slice,power_mw,44.1839
-heron_slice,setup_slack_ns,-0.004077
+heron_slice,power_mw,44.184
+heron_slice,setup_slack_ns,0.005361
 heron_slice,synth_cells,34150
 heron_slice,timed_endpoints,31924
 heron_slice,wire_length_um,391368
