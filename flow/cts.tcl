@@ -224,6 +224,11 @@ report_stage 4_cts_before_repair
 
 # ---------------------------------------------------------------- repair
 
+# Electrical repair comes first, because it must buffer the enables of clock
+# gates, which a kept cell's pins refuse (RSZ-3006). It leaves clock nets
+# alone.
+repair_design -slew_margin $target(slew_margin_pct) -cap_margin $target(cap_margin_pct)
+
 # Repair sized and swapped the tree's own buffers for speed (run 23), which
 # moved the strip's registers 150 ps ahead of the slices' leaves. Every cell
 # that drives a clock net is kept as built.
@@ -244,7 +249,6 @@ foreach inst [$block getInsts] {
 set_dont_touch [get_cells $clock_cells]
 puts "repair: [llength $clock_cells] clock cells kept as built"
 
-repair_design -slew_margin $target(slew_margin_pct) -cap_margin $target(cap_margin_pct)
 repair_timing -setup -setup_margin $target(setup_margin_ps) -repair_tns $target(repair_tns_pct) -skip_last_gasp
 repair_timing -hold -hold_margin $target(hold_margin_ps) -setup_margin 0 -max_buffer_percent $target(hold_buffer_pct)
 detailed_placement

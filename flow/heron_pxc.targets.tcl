@@ -39,8 +39,8 @@ set target(min_layer)          M2
 set target(max_layer)          M7
 set target(place_density)      0.25
 set target(place_options)      {-timing_driven -routability_driven}
-set target(block_channels)     1
-set target(channel_master)     heron_slice
+set target(block_partition_row) 1
+set target(partition_master)  heron_slice
 set target(chain_max)          400
 
 # ---------------------------------------------------------------- clock tree and repair

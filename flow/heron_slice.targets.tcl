@@ -30,7 +30,7 @@ set target(min_layer)          M2
 set target(max_layer)          M6
 set target(place_density)      0.60
 set target(place_options)      {-timing_driven}
-set target(block_channels)     0
+set target(block_partition_row) 0
 set target(chain_max)          400
 
 # ---------------------------------------------------------------- clock tree and repair

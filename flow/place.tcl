@@ -22,34 +22,24 @@ set_routing_layers -signal $target(min_layer)-$target(max_layer) -clock M4-$targ
 
 buffer_ports
 
-# ---------------------------------------------------------------- channel blockages
+# ---------------------------------------------------------------- partition row blockage
 
 # No horizontal layer crosses a partition, so a cell in a channel between
-# partitions reaches the strip or the next channel only by a long detour.
-# The channels take no cells while the strip is placed.
-set channel_blockages {}
-if {$target(block_channels)} {
-    set block [ord::get_db_block]
-    set core  [$block getCoreArea]
-    set edges {}
+# partitions, or north of them, reaches the strip only by a long detour or
+# over a partition. The whole row of partitions takes no cells while the
+# strip is placed.
+set row_blockages {}
+if {$target(block_partition_row)} {
+    set block  [ord::get_db_block]
+    set core   [$block getCoreArea]
+    set bottom [$core yMax]
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq $target(channel_master)} {
-            set box [$inst getBBox]
-            lappend edges [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        if {[[$inst getMaster] getName] eq $target(partition_master)} {
+            set bottom [expr {min($bottom, [[$inst getBBox] yMin])}]
         }
     }
-    set edges  [lsort -integer -index 0 $edges]
-    set bottom [tcl::mathfunc::min {*}[lmap edge $edges {lindex $edge 2}]]
-    set top    [tcl::mathfunc::max {*}[lmap edge $edges {lindex $edge 3}]]
-    set left   [$core xMin]
-    foreach edge [concat $edges [list [list [$core xMax] [$core xMax]]]] {
-        set right [lindex $edge 0]
-        if {$right > $left} {
-            lappend channel_blockages [odb::dbBlockage_create $block $left $bottom $right $top]
-        }
-        set left [lindex $edge 1]
-    }
-    puts "channel blockages: [llength $channel_blockages] beside [llength $edges] partitions"
+    lappend row_blockages [odb::dbBlockage_create $block [$core xMin] $bottom [$core xMax] [$core yMax]]
+    puts [format "partition row blockage: from %.3f um to the core's top" [expr {$bottom / double([$block getDbUnitsPerMicron])}]]
 }
 
 # ---------------------------------------------------------------- global placement
@@ -63,8 +53,8 @@ place_pins {*}$target(pin_layers) {*}$target(pin_spacing)
 global_placement {*}$target(place_options) -density $target(place_density)
 
 # Repair buffers the nets from the north pins along the channels, so the
-# channels are opened before it.
-foreach blockage $channel_blockages {
+# row is opened before it.
+foreach blockage $row_blockages {
     odb::dbBlockage_destroy $blockage
 }
 
