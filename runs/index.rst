@@ -49,6 +49,9 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 25   top, density 0.40          place       -268.4   -7,750.0     +40.8   10,626    --     112,082
 26   top, density 0.25          place       -164.9   -11,000.3    +39.7   1,658     --     112,081
 27   top, band under the slices place       --       --           --      --        --     --
+28   top, commit 879130b        place       -329.3   -56,338.4    +38.3   324       --     112,465
+29   top, partition row blocked place       -234.1   -43,731.2    +39.6   0         --     112,510
+29   the same                   CTS         -86.8    -54,354.2    +7.0    --        --     --
 ===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
@@ -69,7 +72,11 @@ top with a density of 0.40 and routability-driven placement, settings that
 are not in the committed flow; its overflow is from a global route of that
 placement. Run 26 places run 23's netlist at a density of 0.25 with the
 same placer options, and run 27 adds a partial blockage under the slices;
-run 27 was stopped in global placement (runs/top-backend.rst).
+run 27 was stopped in global placement (runs/top-backend.rst). Runs 28
+and 29 place the RTL of commit ``879130b``, run 28 with the channels
+blocked during global placement and run 29 with the whole row of the
+slices blocked (commit ``7a5a3e8``); their overflow is from a global route
+of 15 rounds on the placement.
 
 2 Records
 =========
@@ -83,7 +90,7 @@ The records are in this folder, one for each decision:
 - ``slice-backend.rst``: scan, clock tree and routing of the slice, runs 10
   to 18 and 22.
 - ``top-backend.rst``: the top's placement, clock tree and global route,
-  runs 19 to 25, and the clock tree trials.
+  runs 19 to 29, and the clock tree trials.
 - ``verification.rst``: the protocol models, the testbench, the mutants,
   coverage and the project's own checks.
 - ``signoff.csv``: the main figures of the slice's last full sign-off run

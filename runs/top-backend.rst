@@ -278,10 +278,71 @@ slices open to 15% of cells (a partial placement blockage). Its global
 placement had not converged after half an hour, with the wire length ten
 times that of run 26, and it was stopped.
 
-The flow now blocks the channels beside the slices during global placement,
-and opens them again for electrical repair, which buffers the nets from
-the north pins along the channels. The first run with the blockages left in
-place through legalization failed there (DPL-0036), on 75 repair buffers
-that lay inside the channels. Global route now runs 15 rounds, since the
-clock nets' rules, whose removal restarted the rounds in run 23, are
-cleared before it.
+8 Runs 28 and 29
+================
+
+Run 28 places the RTL of commit ``879130b``, whose skid buffers keep the
+ports' ready inputs out of their clock gates' enables, at a density of 0.25
+with the channels beside the slices blocked during global placement. A
+first attempt that kept the blockages through legalization failed there
+(DPL-0036) on 75 repair buffers that electrical repair had put into the
+channels along the nets from the north pins, so the blockages are now
+removed before electrical repair. Run 28 then placed at -329.3 ps (TNS
+-56.3 ns). A global route of 15 rounds on its placement left 324 of
+overflow on M5, all on one net: the placer had put the port buffer of
+``scan_in[9]`` in the band north of slice 2, 65 um east of its pin above the
+channel, and repair joined it to its loads in the strip straight across the
+slice. The clock tree stage of run 28 stopped in electrical repair:
+
+.. code-block:: text
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_csr.u_rdata_gate.u_icg/ENA' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net u_csr.u_rdata_gate.enable
+
+The clock gates are kept as built for timing repair since run 24, and a
+kept cell's pins take no buffer. Electrical repair now runs before the
+clock cells are kept. Its second attempt repaired setup from -415.0 ps to
+-109.1 ps (1,567 endpoints left) and was stopped in hold repair once run 29
+had routed globally without overflow.
+
+Run 29 blocks the whole row of the slices, from their south edges to the
+core's top, during global placement, so that every cell of the top lies in
+the strip. It placed at -234.1 ps (TNS -43.7 ns), on the writeback merge
+(``u_evict_rows.g_word[0].pick_word_q[1]`` to ``merge_high_q[4]``) and a
+slice's wake output, and a global route of 15 rounds on that placement
+ended without overflow in 9 minutes:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             3534315        919901           26.03%             0 /  0 /  0
+   M3             4270680       1126842           26.39%             0 /  0 /  0
+   M4             3339552        836054           25.03%             0 /  0 /  0
+   M5             3258042        533313           16.37%             0 /  0 /  0
+   M6             2174745        487759           22.43%             0 /  0 /  0
+   M7             2177844        104696            4.81%             0 /  0 /  0
+   Total         18755178       4008565           21.37%             0 /  0 /  0
+
+The tree of run 29 balanced the strip's gated groups (267 groups from 564.5
+to 750.1 ps, 361 buffers in two rounds) and leaf nets (1,091 groups, 455
+buffers), and then the strip against the slices' leaves:
+
+.. code-block:: text
+
+   clock balance: 11455 strip registers at 745.5 ps, slice leaves at 783.4 ps
+   clock balance: 1 x BUFx4_ASAP7_75t_R at the root of net39595
+   clock balance: 11455 strip registers at 809.1 ps, slice leaves at 783.4 ps
+   clock balance: 1 x BUFx4_ASAP7_75t_R at the root of clkslice_1_out
+   clock balance: 11455 strip registers at 809.1 ps, slice leaves at 845.5 ps
+   clock balance: 1 x BUFx4_ASAP7_75t_R at the root of net39595
+
+Each BUFx4 at a root adds about 60 ps, not the 34 ps that the loop assumes,
+so the loop overshoots, and its third step was not measured again. Before
+repair the stage gave -381.2 ps (TNS -316.6 ns) and -122.0 ps of hold.
+Setup repair over 30% of the endpoints ended at -85.8 ps, and hold repair
+added 5,769 buffers. The stage ends at -86.8 ps (TNS -54.4 ns) and +7.0 ps
+of hold, with 77,551 cells of which 15,962 are taps, 3.45% SLVT and 94.5%
+of flops gated. The worst path now runs from ``eng0_rsp_ready`` through
+about 235 ps of wire and buffers into the data select of the response
+registers, which the spread placement put far from the pin, followed by
+the writeback merge.

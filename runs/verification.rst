@@ -153,7 +153,7 @@ SRAM enables           PASS: 12,580 hits, at most 2 data SRAMs each, no follower
 power at TT            PASS: block idle 4.0% and quarter load 29.4% of full        routed slice,
                        load; each slice 2.4% and 28.0 to 28.3%, top 9.1% and 33.0% synthesized top
 cell shares            PASS: slice 0.28% SLVT, 7,159 of 7,160 flops gated;         routed slice, top
-                       top 2.75% SLVT, 94.5% gated                                 after its tree
+                       top 3.45% SLVT, 10,877 of 11,515 gated (run 29)             after its tree
 floorplan              PASS: slice 53.0% routed, channels, pins, chains; top       routed slice,
                        53.4% placed, with the pin order of the pin file            placed top
 flat timing            FAIL: setup at SS -261.2 ps inside the top, -203.7 ps       routed slice, top

@@ -21,18 +21,17 @@ at the bottom beside the pins. The top after placement is in
 ## Status
 
 The design is not signed off. The slice is routed with no DRC marker and
-has its GDS and views (run 22). Its full sign-off run with `--record`
-passes LVS, DRC, equivalence, crossings, the grid, placement, routing,
-power and the gate-level runs, and misses setup at SS by 4.1 ps, the slew
-limit on one net, clock skew at five port registers, its share of the IR
-drop and the mutant bar, each listed in `signoff/pending`. It ended SIGNOFF
-FAIL on one more item, a pending row for its record that was stale once the
-run had written `runs/signoff.csv`; that row is removed. The top has its
-clock tree (run 24) and misses setup by 137.7 ps after it, at the ports'
-ready inputs; its global route (run 23) overflowed, so it has no detailed
-route, GDS or sign-off run. Figures below come from the run named in the
-last column, whose record in `runs/` gives its commit, or from commit
-`0d946a9` (the frozen RTL, the testbench and the top's mutant check).
+has its GDS and views (run 22, with the flow's threshold-swap stage). Its
+full sign-off run with `--record` ends SIGNOFF OPEN: 24 checks pass,
+setup and hold, LVS, DRC, equivalence, crossings, the grid, power, the
+gate-level runs and the mutant bar among them, and clock skew at five port
+registers, clock slew at two pins, the slew limit on one net and its share
+of the IR drop stay open in `signoff/pending`. The top places into its
+strip without overflow at global route (run 29), and has its clock tree at
+-86.8 ps of setup. Its detailed route, GDS and sign-off run are open.
+Figures below come from the run named in the last column, whose record in
+`runs/` gives its commit, or from commit `34ce9b5` (the testbench and the
+mutant checks of both levels).
 
 The targets of the requirements against what has been measured are given
 in the following table.
@@ -43,23 +42,23 @@ in the following table.
 | hits spread over slices | at least 2,000 per 1,000 cycles | 2,000 | bench, workload |
 | hits to one word, one port | at least 1,000 per 1,000 cycles | 1,000 | bench, workload |
 | link lines at full load | one a cycle in each direction at most | 425 (H2D), 423 (D2H) per 1,000 cycles | bench, workload |
-| setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +23.4 ps placed; +11.2 ps at global route; -4.1 ps routed and extracted, two endpoints in sign-off | run 22 |
+| setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +23.4 ps placed; +11.2 ps at global route; -4.1 ps routed and extracted; +5.4 ps after the threshold-swap stage in sign-off | run 22 |
 | hold at FF, slice | met, 8 ps uncertainty | +10.0 ps at global route; met in sign-off | run 22 |
-| slew, slice | at most 320 ps | 327 ps at SS, 337 ps at FF, on the loads of one net | run 22 |
-| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -65.1 ps placed, ideal clock (run 23); -137.7 ps after the clock tree, TNS -0.99 ns (run 24) | runs 23 and 24 |
-| hold at FF, top | met, 8 ps uncertainty | +7.6 ps after the clock tree | run 24 |
-| clock insertion, top | balanced to the slices' leaves | about 870 ps, strip registers within 74 ps of each other (trial 7) | run 23 |
-| SLVT cells | at most 32% | 0.28% (slice, routed), 2.75% (top after the clock tree) | runs 22 and 23 |
+| slew, slice | at most 320 ps | 320.7 ps at SS, 322.4 ps at TT and 335.5 ps at FF on the loads of one net, after the swap stage (327 and 337 ps before) | run 22 |
+| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -234.1 ps placed, ideal clock; -86.8 ps after the clock tree, TNS -54.4 ns | run 29 |
+| hold at FF, top | met, 8 ps uncertainty | +7.0 ps after the clock tree (5,769 hold buffers) | run 29 |
+| clock insertion, top | balanced to the slices' leaves | strip registers 809 ps and slice leaves 845 ps before the balance loop's last step of about 60 ps on the strip's root, which it did not measure | run 29 |
+| SLVT cells | at most 32% | 0.28% (slice, routed), 3.45% (top after the clock tree) | runs 22 and 29 |
 | slice utilization | 54% | 50.1% placed, 53% routed | run 22 |
-| outline, top | about 1.6:1 | 584.9 by 365.6 um, 1.60:1 | run 23 |
+| outline, top | about 1.6:1 | 584.9 by 365.6 um, 1.60:1 | run 29 |
 | plain channels | at most 12 um | none wider without cells | run 22, CI |
-| flops behind clock gates | at least 90% | 7,159 of 7,160 (slice, routed), 94.5% (top after its tree) | runs 22 and 23 |
+| flops behind clock gates | at least 90% | 7,159 of 7,160 (slice, routed), 10,877 of 11,515 (94.5%, top after its tree) | runs 22 and 29 |
 | data SRAMs per atomic hit, idle | at most 2, none idle | at most 2 in 12,580 hits, none in 4,000 idle cycles | project check, RTL |
 | idle and quarter-load power | at most 15% and 40% of full load | 4.0% and 29.4% for the block (routed slice with its tree and SPEF, synthesized top); SRAMs estimated | project check, run 22 |
 | static IR drop | at most 3% at 1.25 times full load, 0.48% of it the slice's at full load | slice alone 1.19% (VDD) and 1.26% (VSS); top not run | run 22 |
 | scan chains | at most 400 flops | 20 of 358 (slice, shifted on the routed netlist); 35 of 320 or 321 and 1 of 56 (top) | runs 22 and 23 |
 | cells, slice | 24,000 planned | 42,277 at global route (7,449 hold buffers) | run 22 |
-| cells, top | 17,000 planned | 48,692 at synthesis without buffers and ties; 71,471 after the clock tree | runs 21 and 23 |
+| cells, top | 17,000 planned | 48,692 at synthesis without buffers and ties; 77,551 after the clock tree, 15,962 of them taps | runs 21 and 29 |
 
 Power, SLVT share, gated flops, SRAM enables, scan chains, utilization and
 channels come from the project's own checks (`make power`, `make
@@ -74,8 +73,9 @@ tree, and on the stated SRAM figures, and are estimates.
   and their tests (`doc/`).
 - Two protocol models checked with rumur, whose four rule changes are built.
 - The RTL of both levels and a self-checking testbench of twelve runs, all
-  passing. The mutant check catches 28 of 30 and 19 of 20, and coverage
-  reaches 99.9% of lines and 99.8% of branches; both run in CI.
+  passing. The mutant check catches 28 of 30 and 19 of 20 on the top's
+  configuration and 26 of 30 and 15 of 20 on the slice's, and coverage
+  reaches 99.9% of lines and 99.8% of branches; all run in CI.
 - Constraints of both levels and modes; the early constraint runs of both
   levels pass.
 - Scan at both levels, stitched by location within each clock domain.
@@ -85,33 +85,35 @@ tree, and on the stated SRAM figures, and are estimates.
   channels interleaved by byte), from which the pins are placed.
 - The slice to GDS and views (run 22): clock tree with the SRAM clocks on
   the register tree, global route without overflow, detailed route with no
-  DRC marker, LVS, equivalence, crossings, grid, placement and corners
-  passing in its sign-off run.
+  DRC marker, and a threshold-swap stage on the routed wires that met setup
+  at SS. Its sign-off run passes 24 checks, slack, LVS, DRC and the
+  mutants among them.
 - The top's clock structure: the slices' pins on a branch of their own from
-  the clk pin, and the strip's gated groups and leaf nets balanced, which
-  took its insertion from about 1 ns to about 870 ps and the strip's spread
-  from 214 to 74 ps.
+  the clk pin, and the strip's gated groups and leaf nets balanced.
+- The top's placement over its whole strip (density 0.25, the slices' row
+  kept free of cells), which routes globally without overflow (run 29, DR-9).
 
 ## Open
 
-- The slice's last 4.1 ps of setup and one net over the slew limit. A
-  threshold-swap ECO met both, but the tool took the wires off the swapped
-  cells' nets, so it was not kept (`runs/slice-backend.rst`). Also its clock
-  skew at five port registers, clock slew at two pins, its own IR drop
-  (1.2% against its 0.48% share) and the mutants drawn over its modules
-  (25 of 30 caught, against 26).
-- The top's setup after its tree (-137.7 ps, run 24): the ports' ready
-  inputs into the enables of the clock gates of their skid buffers, which
-  needs the ready moved out of the gates' enables (an RTL change with run
-  24 as its reason). Run 23 had also lost 150 ps to repair swapping the
-  tree's own buffers, which the flow now prevents.
-- The top's routing: its global route overflowed by 158,957 in a band under
-  the slices' pins, where placement packed the strip's logic
-  (`runs/heron_pxc_congestion.png`, DR-9). A placement at a density of
-  0.40 with the routability-driven placer (run 25) cut it to 10,626, at
-  -268.4 ps of placement timing. So the top has no detailed route, GDS,
-  power, IR or sign-off run, and flat timing has run only on the routed
-  slice with the top after its tree.
+- The slice's clock skew at five port registers (84 ps against 50 ps), its
+  clock slew at two pins (84 ps against 60 ps), one net over the slew limit
+  (335.5 ps at FF against 320 ps), whose slew is in its wire and needs a
+  buffer, and its own IR drop (1.2% against its 0.48% share).
+- The top's setup after its tree (-86.8 ps, TNS -54.4 ns, run 29): the
+  engine ports' ready inputs reach their response registers through about
+  235 ps of wire, because the spread placement puts those registers far
+  from the pins, and the writeback merge across the four slices is long.
+  The plan's merge chain along the strip and registers held near their pins
+  are the next changes.
+- The top's detailed route, GDS, sign-off run, power and IR drop, and flat
+  timing on two routed levels. Flat timing has run only on the routed slice
+  with run 23's top after its tree.
+- By the reading of the pending queue, an entry that is replaying when the
+  fill-error event of its line arrives misses the error flag and would send
+  RdOwn again instead of answering with a data error. No test covers it
+  yet.
+- The top's clock balance loop assumes 34 ps for a BUFx4 at a root, which
+  gives about 60 ps, so it overshoots, and its last step is not measured.
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -120,7 +122,9 @@ Every miss stands in `signoff/pending` with its figure.
 The RTL is frozen: the slice's at commit `a67f8e6`, the top's at commit
 `0d946a9`, from which runs 22 and 23 were built. A later change to either
 needs a reason from a report, a review or a failing test, given in its
-commit message. The pin file of the south edge,
+commit message. One such change since: commit `879130b` keeps the ports'
+ready inputs out of the enables of the skid buffers' clock gates, with run
+24's report as its reason, and runs 28 and 29 are built from it. The pin file of the south edge,
 `flow/heron_pxc.pin_order.txt`, is written by `scripts/pin_file.tcl` in the
 fabric neighbor's order, and the floorplan places the pins from it. The
 slice outline is fixed from the standard-cell area of the routed slice of
