@@ -50,7 +50,22 @@ global_route -congestion_iterations $target(congestion_iterations) \
 estimate_parasitics -global_routing
 report_stage 5_grt_before_repair
 
+# The clock cells kept since the tree refuse a buffer on their enable and
+# test-enable pins (RSZ-3006), so they are free for electrical repair, which
+# leaves clock nets alone, and kept again for timing repair.
+set kept {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend kept $inst
+        $inst setDoNotTouch 0
+    }
+}
 repair_design -slew_margin $target(slew_margin_pct) -cap_margin $target(cap_margin_pct)
+foreach inst $kept {
+    $inst setDoNotTouch 1
+}
+puts "repair: [llength $kept] clock cells kept for timing repair"
+
 # The top's setup repair after the tree ran for 23 minutes and left most of
 # its misses, which need a change of structure, so global route repairs only
 # its hold there.
