@@ -15,7 +15,7 @@ macros in all.
 The picture shows `heron_slice` after routing (run 22 of the run table), at
 130.5 by 183.9 um of core: the eight word SRAMs in two mirrored columns,
 the check-byte SRAM at the top of the logic column and the four tag SRAMs
-at the bottom beside the pins. The top after placement is in
+at the bottom beside the pins. The top after placement (run 29) is in
 `runs/heron_pxc_place.png`.
 
 ## Status
