@@ -700,6 +700,13 @@ snoop dispatch sit in the middle of the strip. The two line SRAMs stand apart,
 each under the lanes of its half of the line, so that their blockages do not
 share one vertical cut (section 10.4).
 
+The strip's cells cover about a tenth of the area that the slices and line
+SRAMs leave free. They are spread over the whole strip at a placement
+density of 0.25, because a denser placement packs them under the slices'
+pins and the strip's wires then overflow there. The row of the slices, with
+its channels and the band north of it, takes no cells during global
+placement, since no horizontal layer crosses a slice.
+
 9.2 Slice
 ---------
 

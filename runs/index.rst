@@ -52,6 +52,7 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 28   top, commit 879130b        place       -329.3   -56,338.4    +38.3   324       --     112,465
 29   top, partition row blocked place       -234.1   -43,731.2    +39.6   0         --     112,510
 29   the same                   CTS         -86.8    -54,354.2    +7.0    --        --     --
+29   the same                   GRT         -417.9   -280,919.9   -87.2   0         --     113,627
 ===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
@@ -76,7 +77,8 @@ run 27 was stopped in global placement (runs/top-backend.rst). Runs 28
 and 29 place the RTL of commit ``879130b``, run 28 with the channels
 blocked during global placement and run 29 with the whole row of the
 slices blocked (commit ``7a5a3e8``); their overflow is from a global route
-of 15 rounds on the placement.
+of 15 rounds on the placement. Run 29's global route after its tree
+(commit ``a578699``) gives its figures before repair, which was stopped.
 
 2 Records
 =========

@@ -346,3 +346,39 @@ of flops gated. The worst path now runs from ``eng0_rsp_ready`` through
 about 235 ps of wire and buffers into the data select of the response
 registers, which the spread placement put far from the pin, followed by
 the writeback merge.
+
+Run 29's global route after the tree first stopped in electrical repair,
+on a kept clock gate's test-enable pin:
+
+.. code-block:: text
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_link.u_d2h_data.u_skid_gate.u_icg/SE' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net net38552
+
+The stage now frees the kept clock cells for electrical repair and keeps
+them again for hold repair. Its second attempt routed without overflow in
+13 minutes, in 11 of its 15 rounds, with 2,540,596 um of wire:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             3534393        934130           26.43%             0 /  0 /  0
+   M3             4270680       1156215           27.07%             0 /  0 /  0
+   M4             3339552        843063           25.24%             0 /  0 /  0
+   M5             3258042        543219           16.67%             0 /  0 /  0
+   M6             2174745        505510           23.24%             0 /  0 /  0
+   M7             2177844         99734            4.58%             0 /  0 /  0
+   Total         18755256       4081871           21.76%             0 /  0 /  0
+
+On the global routes, timing fell from -86.8 ps to -417.9 ps (TNS
+-280.9 ns) and hold from +7.0 ps to -87.2 ps, with 890 pins over the slew
+limit, the worst at 1,653 ps. The worst path runs from slice 0's writeback
+data through three wire buffers, an AO22 and an AOI221 that drive long
+wires at 183 and 339 ps of slew, into the merge registers. The router put
+most long wires on M2 to M4, whose resistance is several times that of the
+upper layers, while M7 carried 4.6% of its capacity. Electrical repair on
+these parasitics had not finished its first reporting interval of 82,446
+nets after 25 minutes, and the stage was stopped. The top was therefore not
+detail-routed. The next step is a global route that keeps the long nets
+on the upper layers, judged by its timing and slew on the global routes
+before any repair.
