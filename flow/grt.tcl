@@ -39,11 +39,13 @@ if {!$target(clock_ndr)} {
 # ---------------------------------------------------------------- global route
 
 # A few overflowing edges are left to the detailed router, which resolves
-# them locally. The count is in the log and in the run table.
+# them locally. The count is in the log and in the run table. The top's
+# long wires go to the layers of least resistance (run 29: -102.9 ps on the
+# global routes, against -417.9 ps without).
 global_route -congestion_iterations $target(congestion_iterations) \
     -congestion_report_file $out/reports/5_grt_congestion.rpt \
     -allow_congestion \
-    -verbose
+    -verbose {*}$target(route_options)
 
 # ---------------------------------------------------------------- timing on global routes
 

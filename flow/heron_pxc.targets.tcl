@@ -39,8 +39,8 @@ set target(min_layer)          M2
 set target(max_layer)          M7
 set target(place_density)      0.25
 set target(place_options)      {-timing_driven -routability_driven}
-set target(block_partition_row) 1
-set target(partition_master)  heron_slice
+set target(row_blockage)       1
+set target(row_master)         heron_slice
 set target(chain_max)          400
 
 # ---------------------------------------------------------------- clock tree and repair
@@ -63,6 +63,7 @@ set target(repair_tns_pct)            30
 set target(hold_margin_ps)            10
 set target(hold_buffer_pct)           40
 set target(route_adjustment)          0.15
+set target(route_options)             {-resistance_aware}
 set target(route_layer_adjustments)   {}
 set target(congestion_iterations)     15
 set target(clock_ndr)                 0

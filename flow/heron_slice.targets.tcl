@@ -30,7 +30,7 @@ set target(min_layer)          M2
 set target(max_layer)          M6
 set target(place_density)      0.60
 set target(place_options)      {-timing_driven}
-set target(block_partition_row) 0
+set target(row_blockage)       0
 set target(chain_max)          400
 
 # ---------------------------------------------------------------- clock tree and repair
@@ -53,6 +53,7 @@ set target(repair_tns_pct)            100
 set target(hold_margin_ps)            10
 set target(hold_buffer_pct)           40
 set target(route_adjustment)          0.20
+set target(route_options)             {}
 set target(route_layer_adjustments)   {}
 set target(congestion_iterations)     30
 set target(clock_ndr)                 1

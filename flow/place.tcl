@@ -29,12 +29,12 @@ buffer_ports
 # over a partition. The whole row of partitions takes no cells while the
 # strip is placed.
 set row_blockages {}
-if {$target(block_partition_row)} {
+if {$target(row_blockage)} {
     set block  [ord::get_db_block]
     set core   [$block getCoreArea]
     set bottom [$core yMax]
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq $target(partition_master)} {
+        if {[[$inst getMaster] getName] eq $target(row_master)} {
             set bottom [expr {min($bottom, [[$inst getBBox] yMin])}]
         }
     }

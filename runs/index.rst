@@ -53,6 +53,8 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 29   top, partition row blocked place       -234.1   -43,731.2    +39.6   0         --     112,510
 29   the same                   CTS         -86.8    -54,354.2    +7.0    --        --     --
 29   the same                   GRT         -417.9   -280,919.9   -87.2   0         --     113,627
+30   run 29, M2 and M3 at 0.45  GRT         -533.3   -324,097.7   -95.3   0         --     --
+31   run 29, resistance-aware   GRT         -102.9   -45,111.6    -18.5   0         --     --
 ===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
@@ -79,6 +81,9 @@ blocked during global placement and run 29 with the whole row of the
 slices blocked (commit ``7a5a3e8``); their overflow is from a global route
 of 15 rounds on the placement. Run 29's global route after its tree
 (commit ``a578699``) gives its figures before repair, which was stopped.
+Runs 30 and 31 route run 29's tree again without repair, with M2 and M3 at
+an adjustment of 0.45 and with the router's resistance-aware layer
+assignment.
 
 2 Records
 =========

@@ -382,3 +382,38 @@ nets after 25 minutes, and the stage was stopped. The top was therefore not
 detail-routed. The next step is a global route that keeps the long nets
 on the upper layers, judged by its timing and slew on the global routes
 before any repair.
+
+Two global routes of run 29's tree were then made without repair, to find
+a route that keeps the long nets off the resistive layers. The first raised
+the adjustment of M2 and M3 to 0.45. It moved wire up (M7 13.7% used, M5
+28.2%), but took 23 minutes, grew the wire to 2,735,891 um and gave
+-533.3 ps (TNS -324.1 ns), -95.3 ps of hold and 1,669 pins over the slew
+limit, so lowering the layers' capacity does not cure the slow wires. The
+second, with the router's ``-resistance_aware`` option, which assigns long
+wires to the layers of least resistance, also ended without overflow, with
+less wire (2,452,550 um) and M6 and M7 used more (28.8% and 9.5%), and gave
+-102.9 ps (TNS -45.1 ns), -18.5 ps of hold and 613 pins over the slew
+limit, against -417.9 ps, -87.2 ps and 890 on the stock assignment. It
+took 39 minutes. The worst paths are now the D2H data port's ready into its
+registers' data select, an evict-row register into ``d2h_data_uqid`` and the
+writeback merge. The flow's global route at the top now uses that option.
+The worst slew, 2,276 ps at ``_61346_/A``, is on one net that electrical
+repair has to split.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             3534393        880807           24.92%             0 /  0 /  0
+   M3             4270680        985475           23.08%             0 /  0 /  0
+   M4             3339552        772198           23.12%             0 /  0 /  0
+   M5             3258042        443572           13.61%             0 /  0 /  0
+   M6             2174745        625217           28.75%             0 /  0 /  0
+   M7             2177844        206851            9.50%             0 /  0 /  0
+   Total         18755256       3914120           20.87%             0 /  0 /  0
+
+Hold on the stock global routes fails on short scan paths between strip
+registers whose clocks arrive about 160 ps apart at FF (423.0 and 583.9 ps
+in the first trial), while the tree stage had repaired hold to +7.0 ps on
+its estimated clock wires. With the resistance-aware assignment the worst
+hold is -18.5 ps, which hold repair at global route is meant to take. The
+routed tree's skew is still to be measured by the project's scripts.

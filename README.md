@@ -27,8 +27,10 @@ setup and hold, LVS, DRC, equivalence, crossings, the grid, power, the
 gate-level runs and the mutant bar among them, and clock skew at five port
 registers, clock slew at two pins, the slew limit on one net and its share
 of the IR drop stay open in `signoff/pending`. The top places into its
-strip without overflow at global route (run 29), and has its clock tree at
--86.8 ps of setup. Its detailed route, GDS and sign-off run are open.
+strip without overflow at global route (run 29), also after its clock
+tree, but its timing on the global routes (-417.9 ps, 890 pins over the
+slew limit) was too far off to repair there or to route in detail, so its
+detailed route, GDS and sign-off run are open.
 Figures below come from the run named in the last column, whose record in
 `runs/` gives its commit, or from commit `34ce9b5` (the testbench and the
 mutant checks of both levels).
@@ -45,8 +47,8 @@ in the following table.
 | setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +23.4 ps placed; +11.2 ps at global route; -4.1 ps routed and extracted; +5.4 ps after the threshold-swap stage in sign-off | run 22 |
 | hold at FF, slice | met, 8 ps uncertainty | +10.0 ps at global route; met in sign-off | run 22 |
 | slew, slice | at most 320 ps | 320.7 ps at SS, 322.4 ps at TT and 335.5 ps at FF on the loads of one net, after the swap stage (327 and 337 ps before) | run 22 |
-| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -234.1 ps placed, ideal clock; -86.8 ps after the clock tree, TNS -54.4 ns | run 29 |
-| hold at FF, top | met, 8 ps uncertainty | +7.0 ps after the clock tree (5,769 hold buffers) | run 29 |
+| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -234.1 ps placed, ideal clock; -86.8 ps after the clock tree, TNS -54.4 ns; -417.9 ps on the global routes before repair | run 29 |
+| hold at FF, top | met, 8 ps uncertainty | +7.0 ps after the clock tree (5,769 hold buffers); -87.2 ps on the global routes before repair | run 29 |
 | clock insertion, top | balanced to the slices' leaves | strip registers 809 ps and slice leaves 845 ps before the balance loop's last step of about 60 ps on the strip's root, which it did not measure | run 29 |
 | SLVT cells | at most 32% | 0.28% (slice, routed), 3.45% (top after the clock tree) | runs 22 and 29 |
 | slice utilization | 54% | 50.1% placed, 53% routed | run 22 |
@@ -106,8 +108,14 @@ tree, and on the stated SRAM figures, and are estimates.
   The plan's merge chain along the strip and registers held near their pins
   are the next changes.
 - The top's detailed route, GDS, sign-off run, power and IR drop, and flat
-  timing on two routed levels. Flat timing has run only on the routed slice
-  with run 23's top after its tree.
+  timing on two routed levels. On the global routes after the tree, setup
+  fell from -86.8 to -417.9 ps and hold from +7.0 to -87.2 ps, with 890
+  pins over the slew limit, and repair there did not finish. A global
+  route with resistance-aware layer assignment (run 31), which the flow now
+  uses, gives -102.9 ps, -18.5 ps of hold and 613 slew misses on the same
+  tree; the stage with its repair is the next run (`runs/top-backend.rst`,
+  section 8). Flat timing has run only on the
+  routed slice with run 23's top after its tree.
 - By the reading of the pending queue, an entry that is replaying when the
   fill-error event of its line arrives misses the error flag and would send
   RdOwn again instead of answering with a data error. No test covers it
