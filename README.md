@@ -28,10 +28,11 @@ gate-level runs and the mutant bar among them, and clock skew at five port
 registers, clock slew at two pins, the slew limit on one net and its share
 of the IR drop stay open in `signoff/pending`. The top places into its
 strip without overflow at global route (run 29), also after its clock
-tree, but its timing on the global routes (-417.9 ps, 890 pins over the
-slew limit) was too far off to repair there or to route in detail, so its
-detailed route, GDS and sign-off run are open.
-Figures below come from the run named in the last column, whose record in
+tree, but its timing on the stock global routes (-417.9 ps, 890 pins over
+the slew limit) was too far off to repair there or to route in detail.
+Resistance-aware layer assignment brings that to -102.9 ps (run 31), and
+the flow now uses it. The top's detailed route, GDS and sign-off run are
+open. Figures below come from the run named in the last column, whose record in
 `runs/` gives its commit, or from commit `34ce9b5` (the testbench and the
 mutant checks of both levels).
 
@@ -114,8 +115,8 @@ tree, and on the stated SRAM figures, and are estimates.
   route with resistance-aware layer assignment (run 31), which the flow now
   uses, gives -102.9 ps, -18.5 ps of hold and 613 slew misses on the same
   tree; the stage with its repair is the next run (`runs/top-backend.rst`,
-  section 8). Flat timing has run only on the
-  routed slice with run 23's top after its tree.
+  section 8). Flat timing has run only on the routed slice with run 23's
+  top after its tree.
 - By the reading of the pending queue, an entry that is replaying when the
   fill-error event of its line arrives misses the error flag and would send
   RdOwn again instead of answering with a data error. No test covers it
