@@ -557,6 +557,49 @@ sram-enables-case:
 	grep -q "^FAIL  follower reads " $(ENABLES_DIR)/case.log
 	grep -q "^FAIL  idle window " $(ENABLES_DIR)/case.log
 
+# ---- project checks: fill error against a replaying entry
+
+.PHONY: replay-error replay-error-fix ci-misses
+
+REPLAY_DIR    ?= $(BUILD)/replay_error
+REPLAY_TB     := tests/heron_replay_error_tb.sv
+REPLAY_MODELS := tb/models/fakeram7_64x28.sv tb/models/fakeram_256x64.sv tb/models/ICG_ASAP7_75t.sv
+REPLAY_FIX    := tests/cases/replay_error_fix.patch
+REPLAY_BUILD   = verilator --binary --timing --timescale 1ns/1ps --assert -Wno-fatal -Wno-lint -Wno-style \
+                 -j $(THREADS) --top-module heron_replay_error_tb -o replay_error --Mdir $(@D) \
+                 $(1)/heron_pkg.sv $(filter-out %/heron_pkg.sv,$(addprefix $(1)/,$(notdir $(SLICE_RTL)))) \
+                 $(REPLAY_MODELS) $(REPLAY_TB) > $(@D)/build.log 2>&1
+REPLAY_RUN     = $< 2>&1 | tee $(<D)/replay_error.log && grep -q "^REPLAY-ERROR PASS" $(<D)/replay_error.log
+
+# The slice alone, with the SRAM and clock gate models.
+$(REPLAY_DIR)/sim/replay_error: $(SLICE_RTL) $(REPLAY_TB) $(REPLAY_MODELS)
+	mkdir -p $(@D)
+	$(call REPLAY_BUILD,$(RTL_DIR))
+
+replay-error: $(REPLAY_DIR)/sim/replay_error
+	$(REPLAY_RUN)
+
+# The candidate fix of the pending queue is applied to a copy of the slice
+# RTL, on which every run must pass.
+$(REPLAY_DIR)/fix/sim/replay_error: $(SLICE_RTL) $(REPLAY_FIX) $(REPLAY_TB) $(REPLAY_MODELS)
+	rm -rf $(REPLAY_DIR)/fix/rtl
+	mkdir -p $(REPLAY_DIR)/fix/rtl $(@D)
+	cp $(SLICE_RTL) $(REPLAY_DIR)/fix/rtl
+	patch -s -p1 -d $(REPLAY_DIR)/fix < $(REPLAY_FIX)
+	$(call REPLAY_BUILD,$(REPLAY_DIR)/fix/rtl)
+
+replay-error-fix: $(REPLAY_DIR)/fix/sim/replay_error
+	$(REPLAY_RUN)
+
+# The RTL misses this case, which signoff/pending lists. CI requires the
+# test to keep failing on it, and to pass on the candidate fix.
+ci-misses:
+	mkdir -p $(REPLAY_DIR)
+	! $(MAKE) --no-print-directory replay-error > $(REPLAY_DIR)/ci.log 2>&1
+	grep -q "got status OK, expected DATA_ERR" $(REPLAY_DIR)/sim/replay_error.log
+	$(MAKE) --no-print-directory replay-error-fix > $(REPLAY_DIR)/ci_fix.log 2>&1
+	@echo "PASS  listed miss replay-error still fails, and passes on the candidate fix"
+
 # ---------------------------------------------------------------- clean
 
 clean-flow:
