@@ -127,10 +127,39 @@ The four left change nothing seen at the ports:
   seeds 2 to 400 pass with the mutant.
 
 Working these cases through the pending queue also showed a case that no
-run has tried. An entry that is replaying when the fill-error event of its
-line arrives does not take the error flag, so by the reading of the RTL it
-would send RdOwn again instead of answering with a data error. No test
-covers it yet, and it is listed as open in the README.
+bench run had tried: an entry that is replaying when the fill-error event of
+its line arrives. ``tests/heron_replay_error_tb.sv`` now drives the slice
+alone into it (``make replay-error``). Two misses take both miss credits, a
+third miss on the failing line and four on other lines wait for a credit,
+and a request behind the third waits on its line. When one credit returns
+they replay in that order, and the fill of the third answers its RdOwn with
+``fill_error`` zero to three cycles later. The test checks that the
+request behind it is replaying in S1 or S2 in the cycle of the event (runs
+0 and 1) or already waiting again (runs 2 and 3), and fails with a message
+of its own when that state is not reached. On the frozen RTL runs 0 and 1
+fail:
+
+.. code-block:: text
+
+   cycle 120: fill-error event of line 0x00000040c applied, A entry 0 waiting, B entry 5 replaying in S1
+   FAIL  run 0: cycle 129: second RdOwn for line 0x00000040c, 12 cycles after its fill error
+   FAIL  run 0: B (tag 0x011, line 0x00000040c) got status OK, expected DATA_ERR
+   replay_error: 2 passed, 2 failed
+
+The replaying entry misses the error flag, queues again and sends a second
+RdOwn, and its request is answered OK. The candidate fix in
+``tests/cases/replay_error_fix.patch`` sets the flag on replaying entries of
+the line and keeps it when they queue again. On a copy of the RTL with it,
+all four runs pass (``make replay-error-fix``), as do the twelve bench runs
+and random seeds 2 to 40 (Verilator, not a sign-off run). The fix is not
+applied to the frozen RTL, the miss is listed in ``signoff/pending``, and CI
+requires the test to keep failing on the RTL and to pass on the fix. The
+fill timing of runs 0 and 1 is one that the slice's interface allows but
+that the top's tracker and link latency may not produce, and whether other
+stalls reach the same state at the top has not been measured. By the
+reading of ``heron_slice_ctrl`` and ``heron_slice_pending``, a new request
+held in S2 when the event arrives may miss the flag in the same way. No
+test covers that case.
 
 4 Project checks
 ================

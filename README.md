@@ -117,10 +117,11 @@ tree, and on the stated SRAM figures, and are estimates.
   tree; the stage with its repair is the next run (`runs/top-backend.rst`,
   section 8). Flat timing has run only on the routed slice with run 23's
   top after its tree.
-- By the reading of the pending queue, an entry that is replaying when the
-  fill-error event of its line arrives misses the error flag and would send
-  RdOwn again instead of answering with a data error. No test covers it
-  yet.
+- A pending entry that is replaying when the fill-error event of its line
+  arrives misses the error flag, answers OK and sends a second RdOwn. The
+  slice test `make replay-error` shows it on the frozen RTL, and a
+  candidate fix (`tests/cases/replay_error_fix.patch`) passes that test and
+  the bench, but is not applied (`runs/verification.rst`, section 3).
 - The top's clock balance loop assumes 34 ps for a BUFx4 at a root, which
   gives about 60 ps, so it overshoots, and its last step is not measured.
 
