@@ -4,6 +4,7 @@
 # ============================================================================
 
 source flow/platform.tcl
+source flow/$design.targets.tcl
 
 read_db $out/6_route.odb
 read_corner_libraries {SS FF}
@@ -30,7 +31,7 @@ foreach corner {SS FF} {
 # before the swap where that is already less.
 set setup_margin_ps 5.0
 set hold_floor_ps   5.0
-set swap_limit      100
+set swap_limit      $target(eco_swap_limit)
 
 # ---------------------------------------------------------------- figures
 
@@ -164,6 +165,7 @@ foreach corner {SS FF} {
     }
 }
 dict for {net_name net} $slew_nets {
+    if {[llength $swaps] >= $swap_limit} break
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {$driver eq ""} {
         puts "slew: $net_name is driven by a port and is left"

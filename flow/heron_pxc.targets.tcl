@@ -62,12 +62,15 @@ set target(setup_margin_ps)           10
 set target(repair_tns_pct)            30
 set target(hold_margin_ps)            10
 set target(hold_buffer_pct)           40
+set target(case_ports)                {test_mode}
+set target(port_buffer)               BUFx4_ASAP7_75t_R
 set target(route_adjustment)          0.15
 set target(route_options)             {-resistance_aware}
 set target(route_layer_adjustments)   {}
 set target(congestion_iterations)     15
 set target(clock_ndr)                 0
 set target(grt_setup_repair)          0
+set target(eco_swap_limit)            50
 set target(fill_cells)                {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                                        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set target(clock_balance_ps)          15

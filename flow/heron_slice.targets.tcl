@@ -52,11 +52,14 @@ set target(setup_margin_ps)           10
 set target(repair_tns_pct)            100
 set target(hold_margin_ps)            10
 set target(hold_buffer_pct)           40
+set target(case_ports)                {}
+set target(port_buffer)               BUFx4_ASAP7_75t_R
 set target(route_adjustment)          0.20
 set target(route_options)             {}
 set target(route_layer_adjustments)   {}
 set target(congestion_iterations)     30
 set target(clock_ndr)                 1
 set target(grt_setup_repair)          1
+set target(eco_swap_limit)            100
 set target(fill_cells)                {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                                        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
