@@ -227,7 +227,9 @@ report_stage 4_cts_before_repair
 # Electrical repair comes first, because it must buffer the enables of clock
 # gates, which a kept cell's pins refuse (RSZ-3006). It leaves clock nets
 # alone.
-repair_design -slew_margin $target(slew_margin_pct) -cap_margin $target(cap_margin_pct)
+with_case_ports_free {
+    repair_design -slew_margin $target(slew_margin_pct) -cap_margin $target(cap_margin_pct)
+}
 
 # Repair sized and swapped the tree's own buffers for speed (run 23), which
 # moved the strip's registers 150 ps ahead of the slices' leaves. Every cell

@@ -36,24 +36,6 @@ if {!$target(clock_ndr)} {
     puts "clock rules: $cleared nets without their non-default rule"
 }
 
-# ---------------------------------------------------------------- constant inputs
-
-# buffer_ports skips inputs under case analysis, so test_mode reached its
-# loads over the whole die straight from its pin (2,276 ps of slew at global
-# route in run 31). It gets a buffer 2 um below its pin on the north edge,
-# which repair then sizes and splits.
-if {[llength $target(case_ports)]} {
-    set block [ord::get_db_block]
-    set dbu   [$block getDbUnitsPerMicron]
-    foreach name $target(case_ports) {
-        lassign [[$block findBTerm $name] getFirstPinLocation] found x y
-        insert_buffer -net $name -buffer_cell $target(port_buffer) \
-            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 2.0}]] \
-            -buffer_name ${name}_port_buf -net_name ${name}_buffered
-    }
-    detailed_placement
-}
-
 # ---------------------------------------------------------------- global route
 
 # A few overflowing edges are left to the detailed router, which resolves
@@ -81,7 +63,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts "repair_design start [clock format [clock seconds]]"
-repair_design -verbose -slew_margin $target(slew_margin_pct) -cap_margin $target(cap_margin_pct)
+with_case_ports_free {
+    repair_design -verbose -slew_margin $target(slew_margin_pct) -cap_margin $target(cap_margin_pct)
+}
 foreach inst $kept {
     $inst setDoNotTouch 1
 }

@@ -27,6 +27,11 @@ set_case_analysis 1 [get_ports test_mode]
 set_load 4 [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
+# The slices' timing views give their pins no slew limit, so a net into a
+# slice was never repaired (2,052 ps at u_slice3/fill_data[195] on the global
+# routes of run 33). The kit's 320 ps holds for the whole design.
+set_max_transition 320 [current_design]
+
 # ---------------------------------------------------------------- derates
 
 set_timing_derate -early -cell_delay 0.95

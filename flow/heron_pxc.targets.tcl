@@ -63,7 +63,6 @@ set target(repair_tns_pct)            30
 set target(hold_margin_ps)            10
 set target(hold_buffer_pct)           40
 set target(case_ports)                {test_mode}
-set target(port_buffer)               BUFx4_ASAP7_75t_R
 set target(route_adjustment)          0.15
 set target(route_options)             {-resistance_aware}
 set target(route_layer_adjustments)   {}

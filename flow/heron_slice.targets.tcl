@@ -53,7 +53,6 @@ set target(repair_tns_pct)            100
 set target(hold_margin_ps)            10
 set target(hold_buffer_pct)           40
 set target(case_ports)                {}
-set target(port_buffer)               BUFx4_ASAP7_75t_R
 set target(route_adjustment)          0.20
 set target(route_options)             {}
 set target(route_layer_adjustments)   {}

@@ -20,7 +20,9 @@ set_routing_layers -signal $target(min_layer)-$target(max_layer) -clock M4-$targ
 
 # ---------------------------------------------------------------- port buffers
 
-buffer_ports
+with_case_ports_free {
+    buffer_ports
+}
 
 # ---------------------------------------------------------------- partition row blockage
 
@@ -61,7 +63,9 @@ foreach blockage $row_blockages {
 # ---------------------------------------------------------------- electrical repair
 
 estimate_parasitics -placement
-repair_design -slew_margin $target(slew_margin_pct) -cap_margin $target(cap_margin_pct)
+with_case_ports_free {
+    repair_design -slew_margin $target(slew_margin_pct) -cap_margin $target(cap_margin_pct)
+}
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_R/H
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_R/L
 

@@ -103,6 +103,20 @@ proc read_flow_constraints {} {
     set_multicycle_path -hold 9 -to $shift_ends
 }
 
+# Port buffering and electrical repair pass over nets that case analysis
+# holds constant, which left test_mode to cross the die from its pin (run
+# 33). The ports named in target(case_ports) are freed for them alone.
+proc with_case_ports_free {script} {
+    global target
+    foreach port $target(case_ports) {
+        unset_case_analysis [get_ports $port]
+    }
+    uplevel 1 $script
+    foreach port $target(case_ports) {
+        set_case_analysis 0 [get_ports $port]
+    }
+}
+
 # ---------------------------------------------------------------- pins
 
 # Spreads ordered pin groups over one span of an edge, each group taking a
