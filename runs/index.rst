@@ -55,6 +55,8 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 29   the same                   GRT         -417.9   -280,919.9   -87.2   0         --     113,627
 30   run 29, M2 and M3 at 0.45  GRT         -533.3   -324,097.7   -95.3   0         --     --
 31   run 29, resistance-aware   GRT         -102.9   -45,111.6    -18.5   0         --     --
+32   run 29's tree, stage       GRT         -285.9   -46,197.3    +10.0   0         --     114,005
+33   the same, test_mode buffer GRT         -252.5   -46,652.4    +2.6    0         --     114,018
 ===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
@@ -84,6 +86,9 @@ of 15 rounds on the placement. Run 29's global route after its tree
 Runs 30 and 31 route run 29's tree again without repair, with M2 and M3 at
 an adjustment of 0.45 and with the router's resistance-aware layer
 assignment.
+Runs 32 and 33 are the global-route stage with its repairs on run 29's
+tree, with the scripts of commits ``1ed369d`` and ``859ef2f``; their slack
+is after repair.
 
 2 Records
 =========
@@ -96,8 +101,8 @@ The records are in this folder, one for each decision:
 - ``top-placement.rst``: runs 4, 5 and 7 to 9, and the top's open paths.
 - ``slice-backend.rst``: scan, clock tree and routing of the slice, runs 10
   to 18 and 22.
-- ``top-backend.rst``: the top's placement, clock tree and global route,
-  runs 19 to 29, and the clock tree trials.
+- ``top-backend.rst``: the top's placement, clock tree and routing, runs
+  19 to 33, and the clock tree trials.
 - ``verification.rst``: the protocol models, the testbench, the mutants,
   coverage and the project's own checks.
 - ``signoff.csv``: the main figures of the slice's last full sign-off run

@@ -417,3 +417,70 @@ in the first trial), while the tree stage had repaired hold to +7.0 ps on
 its estimated clock wires. With the resistance-aware assignment the worst
 hold is -18.5 ps, which hold repair at global route is meant to take. The
 routed tree's skew is still to be measured by the project's scripts.
+
+9 Runs 32 and 33
+================
+
+Run 32 is the global-route stage of commit ``1ed369d`` on run 29's tree:
+resistance-aware layer assignment, electrical repair on the global routes
+with the kept clock cells freed, hold repair, legalization and an
+incremental route. Run 33 is the same stage of commit ``859ef2f``, which
+first puts a buffer under the ``test_mode`` pin. Both routed without
+overflow in about 40 minutes, and both repairs finished this time, in
+about 29 minutes for run 33:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             3533232        879103           24.88%             0 /  0 /  0
+   M3             4270680        996783           23.34%             0 /  0 /  0
+   M4             3339552        785730           23.53%             0 /  0 /  0
+   M5             3258042        452235           13.88%             0 /  0 /  0
+   M6             2174745        633006           29.11%             0 /  0 /  0
+   M7             2177844        202205            9.28%             0 /  0 /  0
+   Total         18754095       3949062           21.06%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 2476829 um
+   [INFO RSZ-0034] Found 1343 slew violations.
+   [INFO RSZ-0038] Inserted 1180 buffers in 1091 nets.
+   [INFO RSZ-0046] Found 612 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 3 hold buffers.
+
+The following table gives the figures of both runs on their global routes.
+
+=============================  ==============  ==============
+Figure                         Run 32          Run 33
+=============================  ==============  ==============
+WNS before repair              -102.9 ps       -110.3 ps
+hold before repair             -18.5 ps        -16.3 ps
+slew misses before repair      613             699
+buffers from electrical repair 1,114           1,180
+hold buffers                   843             3
+WNS after repair               -285.9 ps       -252.5 ps
+TNS after repair               -46.2 ns        -46.7 ns
+hold after repair              +10.0 ps        +2.6 ps
+cells (taps included)          79,508          79,500
+=============================  ==============  ==============
+
+Setup fell after repair in both runs, and the new worst path shows why:
+
+.. code-block:: text
+
+     2   87.8  114.3   86.3 1059.4 ^ place33597/Y (BUFx4_ASAP7_75t_R)
+              2052.0  687.1 1746.5 ^ u_slice3/fill_data[195] (heron_slice)
+   ...
+                            -252.5   slack (VIOLATED)
+
+The slices' timing views give their pins no slew limit, and neither SDC of
+the top set one, so no repair ever saw a net into a slice. A BUFx4 drives
+``fill_data[195]`` over about 500 um of wire into slice 3 and arrives with
+2,052 ps of slew. With ``set_max_transition 320`` on the design, the
+placement estimate of run 33's database shows 1,564 pins over the limit,
+1,404 of them slice pins (the fill data, wake and request buses), the rest
+``scan_out`` ports and ``test_mode``. The buffer under ``test_mode`` did not
+help either. Electrical repair passes over nets that case analysis holds
+constant, and ``_61346_/A`` still sees 2,980 ps. Both top SDCs now set the
+limit on the design, and the flow frees ``test_mode`` for port buffering
+and electrical repair (commit ``a68d0eb``). Those changes act from placement
+on, so run 33 was routed in detail as it stands, as the first full pass of
+the top, and run 36 places the top again with them.
