@@ -191,7 +191,7 @@ cleared (452 nets), three rounds and 0.15 it ended in 4 minutes:
 
 The congestion map is drawn from the guides of a second global route with
 the same settings and no repair, which ended with a total overflow of
-180,001 (``runs/heron_pxc_congestion.png``, DR-9). The overflow sits in a band about 50 um deep under the slices'
+180,001 (``runs/heron_pxc_congestion_run23.png``, DR-9). The overflow sits in a band about 50 um deep under the slices'
 south edges, deepest under slices 1 and 2 and around the two line SRAMs,
 while the lower half of the strip is nearly empty. Placement pulled the
 strip's logic up against the slices' 5,200 pins, at a density of 0.55,
@@ -484,3 +484,21 @@ limit on the design, and the flow frees ``test_mode`` for port buffering
 and electrical repair (commit ``a68d0eb``). Those changes act from placement
 on, so run 33 was routed in detail as it stands, as the first full pass of
 the top, and run 36 places the top again with them.
+
+The congestion map of run 33 (``runs/heron_pxc_congestion.png``, DR-9,
+made by ``make`` from the stage's guides) shows the busiest layer of each
+tile. Its red band lies under the slices' south edges, where the buses to
+the slices' 5,200 pins run, and it thins out over the lower half of the
+strip. The map counts the guides on each layer against its tracks, so it
+reads over 100% in 9,640 tiles (peak 168% on M5) where the router, which
+counts with its own capacity adjustments, reports no overflow:
+
+.. code-block:: text
+
+   layer   direction     tracks       max      mean   over 100%
+   M2      Horizontal      14.6    143.7%     11.6%        1132
+   M3      Vertical        15.8    126.3%     10.9%         503
+   M4      Horizontal      11.9    160.0%     11.4%        4590
+   M5      Vertical        11.9    168.4%      6.0%         290
+   M6      Horizontal       8.9    157.2%     12.6%        5295
+   M7      Vertical         8.9    123.5%      5.9%         363
