@@ -502,3 +502,16 @@ counts with its own capacity adjustments, reports no overflow:
    M5      Vertical        11.9    168.4%      6.0%         290
    M6      Horizontal       8.9    157.2%     12.6%        5295
    M7      Vertical         8.9    123.5%      5.9%         363
+
+Run 36 places run 29's netlist again with the scripts of commit
+``a68d0eb``. Port buffering and electrical repair now see the slice pins
+and ports under the design's 320 ps limit: repair found 3,182 slew
+violations and 2,610 long wires and inserted 7,221 buffers in 3,562 nets.
+The placement gives -238.5 ps (TNS -69.2 ns, against -234.1 ps and
+-43.7 ns in run 29) and +40.0 ps of hold. It leaves 148 pins over the
+limit, all of them output ports: 115 ``scan_out`` ports at up to 1,083 ps,
+which the slices' chains reach over the strip, and the ``csr_rdata`` ports
+at up to 856 ps. Repair does not take the wire between a port buffer and
+its pin, so those buffers must be placed at their pins. Run 36's clock tree
+stage was stopped after 45 minutes to keep memory for the detailed route of
+run 33.
