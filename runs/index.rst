@@ -57,6 +57,7 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 31   run 29, resistance-aware   GRT         -102.9   -45,111.6    -18.5   0         --     --
 32   run 29's tree, stage       GRT         -285.9   -46,197.3    +10.0   0         --     114,005
 33   the same, test_mode buffer GRT         -252.5   -46,652.4    +2.6    0         --     114,018
+33   the same                   final       -271.3   -135,110.0   -64.5   --        0      114,018
 ===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
@@ -88,7 +89,10 @@ an adjustment of 0.45 and with the router's resistance-aware layer
 assignment.
 Runs 32 and 33 are the global-route stage with its repairs on run 29's
 tree, with the scripts of commits ``1ed369d`` and ``859ef2f``; their slack
-is after repair.
+is after repair. Run 33 was routed in detail and taken to GDS with the
+scripts of ``859ef2f``; its final hold figure is at SS, the only corner the
+final stage reads. Run 36 places the top again with commit ``a68d0eb``
+(runs/top-backend.rst, section 9).
 
 2 Records
 =========
@@ -102,7 +106,7 @@ The records are in this folder, one for each decision:
 - ``slice-backend.rst``: scan, clock tree and routing of the slice, runs 10
   to 18 and 22.
 - ``top-backend.rst``: the top's placement, clock tree and routing, runs
-  19 to 33, and the clock tree trials.
+  19 to 36, and the clock tree trials.
 - ``verification.rst``: the protocol models, the testbench, the mutants,
   coverage and the project's own checks.
 - ``signoff.csv``: the main figures of the slice's last full sign-off run

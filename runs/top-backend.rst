@@ -515,3 +515,54 @@ at up to 856 ps. Repair does not take the wire between a port buffer and
 its pin, so those buffers must be placed at their pins. Run 36's clock tree
 stage was stopped after 45 minutes to keep memory for the detailed route of
 run 33.
+
+10 Run 33 to GDS
+================
+
+Run 33's global route was taken through detailed routing, the swap stage
+and the final stage with the scripts of commit ``859ef2f`` (route and final
+as in ``1ed369d``, the swap stage capped at 50 swaps). The detailed router
+ran at 11 threads for 1 hour 44 minutes, with a peak of 33 GB, and ended
+without a marker. Its markers fell from 36,439 after the first pass to
+10,884, 8,835, 368 and 40 in the next ones, and the last ones cleared in
+its small-box rounds. No antenna violation was found, so no diode round
+ran, and the filler took 3,193,291 instances:
+
+.. code-block:: text
+
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 2287115 um.
+   Total wire length on LAYER M2 = 471547 um.
+   Total wire length on LAYER M3 = 567464 um.
+   Total wire length on LAYER M4 = 471260 um.
+   Total wire length on LAYER M5 = 233741 um.
+   Total wire length on LAYER M6 = 373884 um.
+   Total wire length on LAYER M7 = 169216 um.
+   Total number of vias = 1370950.
+   [INFO DRT-0267] cpu time = 15:26:44, elapsed time = 01:43:44, memory = 24947.26 (MB), peak = 33065.87 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+
+On the extracted routes the swap stage read -271.3 ps of setup at SS (TNS
+-136.0 ns), -63.4 ps of hold and a worst slew of 3,069 ps at SS, on the
+``test_mode`` net. It made 51 swaps on 45 cells (45 to SLVT), which took
+TNS to -135.6 ns and left the worst path as it was. The final stage gives
+the following figures at SS, and the GDS (487 MB, with the slices' GDS of
+run 22) was streamed in six minutes.
+
+=========================  ==============================================
+Figure                     Run 33, final
+=========================  ==============================================
+setup, worst path          -271.3 ps, ``fill_data[113]_reg`` into slice 3
+setup, TNS                 -135.1 ns
+next paths                 -252.5 ps, slice 0's writeback into ``merge_low_q``
+hold at SS                 -64.5 ps, ``eng0_req_opb[50]`` into the request skid
+mean register latency      838.7 ps
+cells, area                79,500 cells, 114,018 um2 (54%)
+wire                       2,287,115 um, 1,370,950 vias
+=========================  ==============================================
+
+The worst setup paths are the nets into the slices that no slew limit
+covered (section 9). The hold misses are the engine request inputs into
+their skid registers, whose clock arrives about 60 ps after the mean
+arrival from which the ports' budgets count. Run 33's picture is
+``runs/heron_pxc_final.png``.
