@@ -37,6 +37,42 @@ modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "constant_output"
+names  = ["d2h_req_nt"]
+reason = "the interface sends every D2H request with nt at 0"
+
+[[allow]]
+what   = "constant_output"
+names  = ["d2h_req_opcode[0]", "d2h_req_opcode[2]", "d2h_req_opcode[4]"]
+reason = "the only D2H requests are RdOwn (0x02) and DirtyEvict (0x0A), whose codes have these bits clear"
+
+[[allow]]
+what   = "constant_output"
+names  = ["d2h_rsp_opcode[4]"]
+reason = "the only D2H responses are RspIHitI (0x04) and RspIFwdM (0x0F)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["d2h_req_cqid[7]", "d2h_req_cqid[8]", "d2h_req_cqid[9]", "d2h_req_cqid[10]", "d2h_req_cqid[11]"]
+reason = "the block numbers its D2H requests with CQIDs 0 to 55 in the 12-bit field"
+
+[[allow]]
+what   = "unread_input"
+names  = ["eng0_req_addr[0]", "eng0_req_addr[1]", "eng0_req_addr[2]", "eng1_req_addr[0]", "eng1_req_addr[1]", "eng1_req_addr[2]"]
+reason = "operations act on aligned 64-bit words, so the interface ignores the byte offset"
+
+[[allow]]
+what   = "unread_input"
+names  = ["h2d_rsp_rsppre"]
+reason = "the interface ignores rsppre"
+
+[[allow]]
+what   = "unread_input"
+names  = ["csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "the widest writable field is ERR_INJECT[8:0], and no register takes bits 31 to 9"
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0 }
