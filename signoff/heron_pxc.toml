@@ -73,6 +73,41 @@ what   = "unread_input"
 names  = ["csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
 reason = "the widest writable field is ERR_INJECT[8:0], and no register takes bits 31 to 9"
 
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_csr.core_ack_q_reg", "u_csr.request_q_reg"]
+reason = "request and acknowledge of the register handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_csr_n"]
+to     = ["u_csr_reset.stage_q[*]_reg"]
+reason = "the register port's reset is released through its own synchronizer on clk_csr"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.stage_q[*]_reg", "u_eng0_reset.stage_q[*]_reg", "u_eng1_reset.stage_q[*]_reg", "u_link_reset.stage_q[*]_reg"]
+reason = "the core reset is released through one synchronizer for the core and one for each port group"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr.payload_wdata_q[*]_reg", "u_csr.payload_addr_q[*]_reg", "u_csr.payload_write_q_reg"]
+reason = "address, write flag and data are held across the crossing and taken when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr.core_rdata_q[*]_reg"]
+to     = ["csr_rdata[*]_reg"]
+reason = "read data is held across the crossing and taken when the synchronized acknowledge arrives"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_slice*.wb_kind[1]"]
+to     = ["u_evict_rows.merge_kind_q[1]_reg"]
+reason = "bit 1 of the writeback kind is constant 0 in the slice, so the slice's timing view gives that pin no clocked arc"
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0 }
