@@ -190,7 +190,7 @@ foreach entry $ram_clocks {
     puts [format "%-40s fed from %-34s %6.1f um away, about %.0f ps" [$inst getName] [$feed getName] \
         $best_distance $best_lands]
 }
-global_connect
+connect_supplies
 
 detailed_placement
 
@@ -256,7 +256,7 @@ repair_timing -hold -hold_margin $target(hold_margin_ps) -setup_margin 0 -max_bu
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-global_connect
+connect_supplies
 
 # ---------------------------------------------------------------- reports
 

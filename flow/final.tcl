@@ -12,6 +12,10 @@ set_cells_and_parasitics
 set ::clock_tree_built 1
 read_sdc flow/$design.func.sdc
 
+# ---------------------------------------------------------------- supplies
+
+connect_supplies
+
 # ---------------------------------------------------------------- hand-off files
 
 # The database and the DEF are written before extraction, which drops the

@@ -83,7 +83,7 @@ repair_timing -hold -hold_margin $target(hold_margin_ps) -setup_margin 0 -max_bu
 # Repair moved and added cells, which are legalized and routed again.
 detailed_placement
 check_placement -verbose
-global_connect
+connect_supplies
 global_route -start_incremental
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $out/reports/5_grt_incremental_congestion.rpt

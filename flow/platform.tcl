@@ -103,6 +103,23 @@ proc read_flow_constraints {} {
     set_multicycle_path -hold 9 -to $shift_ends
 }
 
+# global_connect skips kept cells, so the clock cells that the tree stage
+# adds and keeps after its own connection had no supply nets (run 33). Every
+# cell is freed for the connection alone.
+proc connect_supplies {} {
+    set kept {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isDoNotTouch]} {
+            lappend kept $inst
+            $inst setDoNotTouch 0
+        }
+    }
+    global_connect
+    foreach inst $kept {
+        $inst setDoNotTouch 1
+    }
+}
+
 # Port buffering and electrical repair pass over nets that case analysis
 # holds constant, which left test_mode to cross the die from its pin (run
 # 33). The ports named in target(case_ports) are freed for them alone.

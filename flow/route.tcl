@@ -36,7 +36,7 @@ write_db $out/6_route_unfilled.odb
 # ---------------------------------------------------------------- filler
 
 filler_placement $target(fill_cells)
-global_connect
+connect_supplies
 check_placement -verbose
 
 # ---------------------------------------------------------------- reports
