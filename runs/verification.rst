@@ -165,32 +165,61 @@ test covers that case.
 ================
 
 The project's own checks ran first on the netlists of the trial and placed
-databases, and then on the routed slice of run 22 and the top of run 23
-after its clock tree. Each was first seen to fail on its bad input in
+databases, then on the routed slice of run 22 and the top of run 23 after
+its clock tree, and last on the routed slice of run 22 with the routed top
+of run 33. Each was first seen to fail on its bad input in
 ``tests/cases``. The following table gives the latest result of each.
 
 =====================  ==========================================================  ===================
 Check                  Result                                                      Netlists
 =====================  ==========================================================  ===================
 scan shift             PASS: slice 20 chains of 358, all 7,160 flops               routed slice
-scan shift             PASS: top 35 of 320 or 321 on clk, 1 of 56 on clk_csr and   placed
-                       80 through the slices
+scan shift             PASS: top 116 chains, 40,138 flops shifted (11,498 of the   routed slice,
+                       top's own and the slices' 80 chains)                        routed top
 four-state reset       PASS: every output known after reset on both levels;        synthesized
                        readies rise 69 edges after ``rst_n``
 SRAM enables           PASS: 12,580 hits, at most 2 data SRAMs each, no follower   RTL
                        read, none in the 4,000 idle cycles
-power at TT            PASS: block idle 4.0% and quarter load 29.4% of full        routed slice,
-                       load; each slice 2.4% and 28.0 to 28.3%, top 9.1% and 33.0% synthesized top
-cell shares            PASS: slice 0.28% SLVT, 7,159 of 7,160 flops gated;         routed slice, top
-                       top 3.45% SLVT, 10,877 of 11,515 gated (run 29)             after its tree
-floorplan              PASS: slice 53.0% routed, channels, pins, chains; top       routed slice,
-                       53.4% placed, with the pin order of the pin file            placed top
-flat timing            FAIL: setup at SS -261.2 ps inside the top, -203.7 ps       routed slice, top
-                       slice to top, -4.1 ps inside each slice; hold at FF         after its tree
-                       -58.7 ps inside the top, -13.2 ps slice to top
+power at TT            PASS: block idle 8.4% and quarter load 32.5% of full        routed slice,
+                       load; each slice 2.4% and 28.0 to 28.3%, top 14.0% and      routed top
+                       36.5%
+cell shares            PASS: slice 0.29% SLVT, 7,159 of 7,160 flops gated;         routed slice,
+                       top 3.42% SLVT, 10,877 of 11,515 gated                      routed top
+floorplan              PASS: slice 53.0%, channels, pins, chains; top 54.4% with   routed slice,
+                       the macros, 1,744 pins in the pin file's order, 36 chains   routed top
+flat timing            FAIL: setup at SS -554.8 ps top to slice, -255.1 ps slice   routed slice,
+                       to top, -236.3 ps inside the top, +5.4 ps in each slice;    routed top
+                       hold at FF -37.5 ps inside the top, +0.6 ps slice to top
+replay error           FAIL (listed): a replaying entry misses its line's fill     slice RTL
+                       error (section 3)
 =====================  ==========================================================  ===================
 
-The power figures come from the routed slice of run 22, with its tree and
+On the two routed levels (run 22's slice and run 33's top, each with its
+extracted SPEF) standard-cell power at TT is 61.2 mW at full load, 19.9 mW
+at quarter load and 5.1 mW idle for the block (7.3 to 7.4, 2.1 and 0.18 mW a
+slice, 31.8, 11.6 and 4.4 mW for the top). The top's idle power is its
+clock tree and leakage, 14.0% of its full load. The SRAMs add an estimated
+58.9, 15.5 and 0 mW, which gives 120.1, 35.4 and 5.1 mW in all.
+
+Flat timing of the two routed levels gives the following setup at SS:
+
+.. code-block:: text
+
+   group                      wns_ps       tns_ps   failing  worst path
+   top to slice               -554.8     -68392.4       774  fill_data[113]_reg/QN -> u_slice3/slot_data[113]_reg/D
+   slice to top               -255.1     -37833.4       365  u_slice0/wb_data[471]_reg/QN -> u_evict_rows.merge_low_q[57]_reg/D
+   inside top                 -236.3    -110159.1      2135  head_addr[40]_reg/QN -> slice_req_opa[97]_reg/D
+   inside u_slice0               5.4          0.0         0  u_slice0/u_lineop.slot_busy_reg/QN -> u_slice0/u_data.g_word[0].u_word.u_sram/wd_in[13]
+
+The worst paths cross the nets into the slices' pins, whose slew no limit
+covered in run 33 (``runs/top-backend.rst``, section 9). Flat timing reads
+them 284 ps worse than the top's own timing with the slice's view, whose
+input tables end far below the 2 ns slews of those nets; the cause was
+not traced further. Hold at FF misses only inside the
+top (-37.5 ps, 204 endpoints), on the engine request inputs into their
+skid registers.
+
+The figures of run 23's checks follow. The power figures came from the routed slice of run 22, with its tree and
 its extracted SPEF in each copy, and the top's synthesized netlist of the
 frozen RTL, with pin loads only and each clock gate's output taken at a
 20 ps transition in place of a tree, all driven by the workload run on the
