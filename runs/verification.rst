@@ -214,8 +214,8 @@ Flat timing of the two routed levels gives the following setup at SS:
 The worst paths cross the nets into the slices' pins, whose slew no limit
 covered in run 33 (``runs/top-backend.rst``, section 9). Flat timing reads
 them 284 ps worse than the top's own timing with the slice's view, whose
-input tables end far below the 2 ns slews of those nets; the cause was
-not traced further. Hold at FF misses only inside the
+setup and hold at each input pin are single values that do not grow with
+the slew arriving there. Hold at FF misses only inside the
 top (-37.5 ps, 204 endpoints), on the engine request inputs into their
 skid registers.
 
