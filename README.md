@@ -20,19 +20,23 @@ at the bottom beside the pins. The top after placement (run 29) is in
 
 ## Status
 
-The design is not signed off. The slice is routed with no DRC marker and
-has its GDS and views (run 22, with the flow's threshold-swap stage). Its
-full sign-off run with `--record` ends SIGNOFF OPEN: 24 checks pass,
-setup and hold, LVS, DRC, equivalence, crossings, the grid, power, the
-gate-level runs and the mutant bar among them, and clock skew at five port
-registers, clock slew at two pins, the slew limit on one net and its share
-of the IR drop stay open in `signoff/pending`. The top places into its
-strip without overflow at global route (run 29), also after its clock
-tree, but its timing on the stock global routes (-417.9 ps, 890 pins over
-the slew limit) was too far off to repair there or to route in detail.
-Resistance-aware layer assignment brings that to -102.9 ps (run 31), and
-the flow now uses it. The top's detailed route, GDS and sign-off run are
-open. Figures below come from the run named in the last column, whose record in
+The design is not signed off. Both levels are routed with no DRC marker
+from the router and have their GDS. The slice (run 22, with the flow's
+threshold-swap stage) has its views, and its full sign-off run with
+`--record` ends SIGNOFF OPEN: 24 checks pass, setup and hold, LVS, DRC,
+equivalence, crossings, the grid, power, the gate-level runs and the mutant
+bar among them, and clock skew at five port registers, clock slew at two
+pins, the slew limit on one net and its share of the IR drop stay open.
+The top (run 33) was routed in detail in 1 hour 44 minutes on run 29's
+tree and taken to GDS, and its first full sign-off run passes LVS,
+equivalence with its netlist and with the RTL, placement, the bench,
+coverage and the mutants. It misses setup by 271.3 ps and hold by 53.4 ps,
+has 2,731 pins over the slew limit on nets that no limit covered when it
+was placed, is 418 cells over the size bar, and fails the gate-level runs
+on the slices' RTL assertions at the first clock edge. Its structure,
+crossing and supply-pin failures are mended in the configuration and the
+flow and pass when checked again. Every miss stands in `signoff/pending`.
+Figures below come from the run named in the last column, whose record in
 `runs/` gives its commit, or from commit `34ce9b5` (the testbench and the
 mutant checks of both levels).
 
@@ -48,20 +52,20 @@ in the following table.
 | setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +23.4 ps placed; +11.2 ps at global route; -4.1 ps routed and extracted; +5.4 ps after the threshold-swap stage in sign-off | run 22 |
 | hold at FF, slice | met, 8 ps uncertainty | +10.0 ps at global route; met in sign-off | run 22 |
 | slew, slice | at most 320 ps | 320.7 ps at SS, 322.4 ps at TT and 335.5 ps at FF on the loads of one net, after the swap stage (327 and 337 ps before) | run 22 |
-| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -234.1 ps placed, ideal clock; -86.8 ps after the clock tree, TNS -54.4 ns; -417.9 ps on the global routes before repair | run 29 |
-| hold at FF, top | met, 8 ps uncertainty | +7.0 ps after the clock tree (5,769 hold buffers); -87.2 ps on the global routes before repair | run 29 |
+| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -234.1 ps placed, ideal clock; -86.8 ps after the clock tree (run 29); -252.5 ps at global route after repair; -271.3 ps routed in sign-off, TNS -140.9 ns, output setup -24.6 ps | run 33 |
+| hold at FF, top | met, 8 ps uncertainty | +7.0 ps after the clock tree (run 29); +2.6 ps at global route; -33.1 ps at FF and -53.4 ps at SS routed in sign-off, on the engine request inputs | run 33 |
 | clock insertion, top | balanced to the slices' leaves | strip registers 809 ps and slice leaves 845 ps before the balance loop's last step of about 60 ps on the strip's root, which it did not measure | run 29 |
-| SLVT cells | at most 32% | 0.28% (slice, routed), 3.45% (top after the clock tree) | runs 22 and 29 |
+| SLVT cells | at most 32% | 0.29% (slice, routed), 3.42% (top, routed) | runs 22 and 33 |
 | slice utilization | 54% | 50.1% placed, 53% routed | run 22 |
 | outline, top | about 1.6:1 | 584.9 by 365.6 um, 1.60:1 | run 29 |
 | plain channels | at most 12 um | none wider without cells | run 22, CI |
-| flops behind clock gates | at least 90% | 7,159 of 7,160 (slice, routed), 10,877 of 11,515 (94.5%, top after its tree) | runs 22 and 29 |
+| flops behind clock gates | at least 90% | 7,159 of 7,160 (slice, routed), 10,877 of 11,515 (94.5%, top, routed) | runs 22 and 33 |
 | data SRAMs per atomic hit, idle | at most 2, none idle | at most 2 in 12,580 hits, none in 4,000 idle cycles | project check, RTL |
-| idle and quarter-load power | at most 15% and 40% of full load | 4.0% and 29.4% for the block (routed slice with its tree and SPEF, synthesized top); SRAMs estimated | project check, run 22 |
+| idle and quarter-load power | at most 15% and 40% of full load | 8.4% and 32.5% for the block, both levels routed with their trees and SPEF; 61.2 mW of standard cells at full load, SRAMs estimated at 58.9 mW more | project check, runs 22 and 33 |
 | static IR drop | at most 3% at 1.25 times full load, 0.48% of it the slice's at full load | slice alone 1.19% (VDD) and 1.26% (VSS); top not run | run 22 |
-| scan chains | at most 400 flops | 20 of 358 (slice, shifted on the routed netlist); 35 of 320 or 321 and 1 of 56 (top) | runs 22 and 23 |
+| scan chains | at most 400 flops | 20 of 358 (slice); 35 of 320 to 327 and 1 of 56 (top), all 116 shifted on the routed netlists | runs 22 and 33 |
 | cells, slice | 24,000 planned | 42,277 at global route (7,449 hold buffers) | run 22 |
-| cells, top | 17,000 planned | 48,692 at synthesis without buffers and ties; 77,551 after the clock tree, 15,962 of them taps | runs 21 and 29 |
+| cells, top | 17,000 planned | 51,418 at synthesis without buffers and ties (size bar 51,000); 79,500 routed, 15,962 of them taps | runs 29 and 33 |
 
 Power, SLVT share, gated flops, SRAM enables, scan chains, utilization and
 channels come from the project's own checks (`make power`, `make
@@ -95,28 +99,48 @@ tree, and on the stated SRAM figures, and are estimates.
   the clk pin, and the strip's gated groups and leaf nets balanced.
 - The top's placement over its whole strip (density 0.25, the slices' row
   kept free of cells), which routes globally without overflow (run 29, DR-9).
+- The top to GDS (run 33): global route with resistance-aware layer
+  assignment and its repairs, detailed route with no marker and no antenna
+  violation, the swap stage, final and GDS, with the congestion map
+  (`runs/heron_pxc_congestion.png`) and the routed picture
+  (`runs/heron_pxc_final.png`). Its first full sign-off run passes LVS,
+  equivalence, the RTL comparison, placement, the bench, coverage and the
+  mutants, and its listed structure and crossings.
+- Power on the two routed levels (8.4% idle, 32.5% quarter load), scan
+  shift of all 116 chains on the routed netlists, cell shares and the
+  floorplan check on both routed levels.
 
 ## Open
 
+- The top's setup (-271.3 ps at SS, 2,406 endpoints) and hold (-53.4 ps at
+  SS, -33.1 ps at FF) in its sign-off run. The worst paths cross nets into
+  the slices that no slew limit covered when run 33 was placed, since the
+  slices' views give their pins none; both SDCs of the top now set the
+  kit's 320 ps on the design, and run 36 places the top with it (-238.5 ps,
+  148 output ports left over the limit, whose port buffers must sit at
+  their pins). The writeback merge across the slices and the engine ports'
+  readies are next, and the plan's merge chain along the strip is the RTL
+  step. The hold misses are the engine request inputs into skid registers
+  clocked about 60 ps after the mean arrival that the ports' budgets count
+  from.
+- The top's 2,731 pins over the slew limit and one over its capacitance
+  limit (run 33), from the same cause and from `test_mode`, which port
+  buffering and repair passed over while case analysis held it; the flow
+  now frees it for them.
+- The top's size: 51,418 cells against the bar of 51,000, since the skid
+  buffers' data select of commit `879130b`.
+- The top's gate-level runs fail at the first clock edge in the slices'
+  RTL assertions, which check under the slice's retimed reset while it
+  still holds its start value.
+- Flat timing of the two routed levels: -554.8 ps setup top to slice,
+  -255.1 ps slice to top, -236.3 ps inside the top, and -37.5 ps of hold
+  inside the top.
 - The slice's clock skew at five port registers (84 ps against 50 ps), its
   clock slew at two pins (84 ps against 60 ps), one net over the slew limit
   (335.5 ps at FF against 320 ps), whose slew is in its wire and needs a
   buffer, and its own IR drop (1.2% against its 0.48% share).
-- The top's setup after its tree (-86.8 ps, TNS -54.4 ns, run 29): the
-  engine ports' ready inputs reach their response registers through about
-  235 ps of wire, because the spread placement puts those registers far
-  from the pins, and the writeback merge across the four slices is long.
-  The plan's merge chain along the strip and registers held near their pins
-  are the next changes.
-- The top's detailed route, GDS, sign-off run, power and IR drop, and flat
-  timing on two routed levels. On the global routes after the tree, setup
-  fell from -86.8 to -417.9 ps and hold from +7.0 to -87.2 ps, with 890
-  pins over the slew limit, and repair there did not finish. A global
-  route with resistance-aware layer assignment (run 31), which the flow now
-  uses, gives -102.9 ps, -18.5 ps of hold and 613 slew misses on the same
-  tree; the stage with its repair is the next run (`runs/top-backend.rst`,
-  section 8). Flat timing has run only on the routed slice with run 23's
-  top after its tree.
+- The top's IR drop, clocks, DRC and routing checks of its sign-off run
+  had not finished when these figures were taken (see below).
 - A pending entry that is replaying when the fill-error event of its line
   arrives misses the error flag, answers OK and sends a second RdOwn. The
   slice test `make replay-error` shows it on the frozen RTL, and a
@@ -134,7 +158,8 @@ The RTL is frozen: the slice's at commit `a67f8e6`, the top's at commit
 needs a reason from a report, a review or a failing test, given in its
 commit message. One such change since: commit `879130b` keeps the ports'
 ready inputs out of the enables of the skid buffers' clock gates, with run
-24's report as its reason, and runs 28 and 29 are built from it. The pin file of the south edge,
+24's report as its reason, and runs 28, 29, 33 and 36 are built from it.
+The pin file of the south edge,
 `flow/heron_pxc.pin_order.txt`, is written by `scripts/pin_file.tcl` in the
 fabric neighbor's order, and the floorplan places the pins from it. The
 slice outline is fixed from the standard-cell area of the routed slice of
@@ -151,11 +176,12 @@ Debian package of that name.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants on both levels, the slice through placement with its checks, and the early constraint runs |
+| `make ci` | the test command: testbench, coverage and mutants on both levels, the slice through placement with its checks, the early constraint runs, and the listed replay-error miss |
 | `make slice`, `make top` | one level from synthesis to GDS, into `build/` |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks |
 | `make scan-shift`, `make fourstate`, `make flat-timing`, `make power`, `make sram-enables`, `make cell-shares`, `make check-floorplan` | the project's own checks |
+| `make replay-error`, `make replay-error-fix` | the slice test of a fill error on a replaying entry, on the RTL and on a copy with the candidate fix |
 | `make pin-file`, `make bump-sources` | the generated pin file and IR sources |
 | `make model` | the two protocol models |
 | `make images` | pictures of the placed and routed levels and the congestion map |
