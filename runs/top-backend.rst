@@ -566,3 +566,63 @@ covered (section 9). The hold misses are the engine request inputs into
 their skid registers, whose clock arrives about 60 ps after the mean
 arrival from which the ports' budgets count. Run 33's picture is
 ``runs/heron_pxc_final.png``.
+
+11 Sign-off run of run 33
+=========================
+
+The first full ``signoff run`` of the top read run 33's final database and
+GDS, with run 22's slice as its hardened block. The following table gives
+the checks that had reported when this record was written.
+
+===========  ======  ===========================================================
+Check        Result  Figure or reason
+===========  ======  ===========================================================
+lock         PASS
+design       PASS
+bench        PASS    16 of 16 items
+coverage     PASS
+mutants      PASS
+equiv        PASS    final netlist against the synthesized one
+rtl          PASS    final netlist against the RTL
+placement    PASS
+lvs          PASS    7 of 7 items
+drc          PASS    3 of 3 items
+macros       PASS    11 of 11 items
+corners      PASS
+parasitics   PASS
+size         FAIL    51,418 cells, buffers and ties aside, against 51,000
+structure    FAIL    10 constant outputs and 31 unread inputs not listed
+crossings    FAIL    3,620 crossings with no entry
+grid         FAIL    26 supply pins of 13 clock cells on no net
+gatesim      FAIL    every run from the second and third random starts and all
+                     ones, at the first clock edge, in the slices' assertions
+electrical   FAIL    2,731 pins over 320 ps at SS, one over its capacitance
+slack        FAIL    setup -271.3 ps at SS, -59.3 ps at TT; hold -53.4 ps at
+                     SS and -33.1 ps at FF
+===========  ======  ===========================================================
+
+Three of the failures were mended and checked again with ``--only`` on
+the same layout. The constant outputs and unread inputs are each fixed by
+the interface (``nt``, the opcodes in use, CQIDs 0 to 55, the ignored byte
+offset and ``rsppre``, no CSR field above bit 8), and are now listed under
+``[[allow]]`` with those reasons, after which structure passes 7 of 7. The
+crossings are the register handshake's synchronizers, the two resets, the
+held payload and read data that the synchronized handshake qualifies, and
+``wb_kind[1]``, which is constant in the slice. With ``[[crossing]]``
+entries for them, crossings passes 8 of 8. The grid failure came from
+``global_connect``, which skips kept cells: the slice branch and the
+balance loop's last delay buffers are made after the tree stage's first
+connection and kept before its second. The flow now frees every cell for
+each connection, and the final stage connects once more. Run 33's final
+stage made again with that script passes grid 7 of 7; the new database
+differs from the one signed off only in those supply connections.
+
+The gate-level failure is in the simulation of the slices, which the top's
+runs take from their RTL. The slice retimes its reset once (``rst_q``),
+and its assertions check under that register, which still holds its start
+value at the first edge. The same runs pass from the first random start on
+both netlists. A gate-level model of the slice for the top's runs, or
+assertions that wait for the port reset, would remove it. The run's
+other checks (clocks, IR drop, power, routing, levels, the record and the
+timing audits of the constraints) had not reported after 1 hour 55 minutes,
+when the session's results were committed; they have no figure here.

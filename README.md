@@ -28,9 +28,9 @@ equivalence, crossings, the grid, power, the gate-level runs and the mutant
 bar among them, and clock skew at five port registers, clock slew at two
 pins, the slew limit on one net and its share of the IR drop stay open.
 The top (run 33) was routed in detail in 1 hour 44 minutes on run 29's
-tree and taken to GDS, and its first full sign-off run passes LVS,
-equivalence with its netlist and with the RTL, placement, the bench,
-coverage and the mutants. It misses setup by 271.3 ps and hold by 53.4 ps,
+tree and taken to GDS, and its first full sign-off run passes LVS, DRC,
+the macros, equivalence with its netlist and with the RTL, placement, the
+bench, coverage and the mutants. It misses setup by 271.3 ps and hold by 53.4 ps,
 has 2,731 pins over the slew limit on nets that no limit covered when it
 was placed, is 418 cells over the size bar, and fails the gate-level runs
 on the slices' RTL assertions at the first clock edge. Its structure,
@@ -104,8 +104,8 @@ tree, and on the stated SRAM figures, and are estimates.
   violation, the swap stage, final and GDS, with the congestion map
   (`runs/heron_pxc_congestion.png`) and the routed picture
   (`runs/heron_pxc_final.png`). Its first full sign-off run passes LVS,
-  equivalence, the RTL comparison, placement, the bench, coverage and the
-  mutants, and its listed structure and crossings.
+  DRC, the macros, equivalence, the RTL comparison, placement, the bench,
+  coverage and the mutants, and its listed structure and crossings.
 - Power on the two routed levels (8.4% idle, 32.5% quarter load), scan
   shift of all 116 chains on the routed netlists, cell shares and the
   floorplan check on both routed levels.
@@ -139,8 +139,9 @@ tree, and on the stated SRAM figures, and are estimates.
   clock slew at two pins (84 ps against 60 ps), one net over the slew limit
   (335.5 ps at FF against 320 ps), whose slew is in its wire and needs a
   buffer, and its own IR drop (1.2% against its 0.48% share).
-- The top's IR drop, clocks, DRC and routing checks of its sign-off run
-  had not finished when these figures were taken (see below).
+- The top's clocks, IR drop, power, routing, levels and record checks of
+  its sign-off run, and the timing audits of its constraints, had not
+  reported when these figures were committed; they have no figure yet.
 - A pending entry that is replaying when the fill-error event of its line
   arrives misses the error flag, answers OK and sends a second RdOwn. The
   slice test `make replay-error` shows it on the frozen RTL, and a
