@@ -144,7 +144,10 @@ $(1)/5_grt.odb: $(1)/4_cts.odb flow/grt.tcl $(2)
 $(1)/6_route.odb: $(1)/5_grt.odb flow/route.tcl $(2)
 	$$(OPENROAD) flow/route.tcl > $$(@D)/logs/6_route.log
 
-$(1)/7_eco.odb: $(1)/6_route.odb flow/eco.tcl $(2)
+$(1)/6_split.odb: $(1)/6_route.odb flow/split.tcl $(2)
+	$$(OPENROAD) flow/split.tcl > $$(@D)/logs/6_split.log
+
+$(1)/7_eco.odb: $(1)/6_split.odb flow/eco.tcl $(2)
 	$$(OPENROAD) flow/eco.tcl > $$(@D)/logs/7_eco.log
 
 $(1)/final.odb $(1)/final.def $(1)/final.v $(1)/final.sdc $(1)/final.spef &: $(1)/7_eco.odb flow/final.tcl $(2)

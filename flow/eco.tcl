@@ -6,7 +6,7 @@
 source flow/platform.tcl
 source flow/$design.targets.tcl
 
-read_db $out/6_route.odb
+read_db $out/6_split.odb
 read_corner_libraries {SS FF}
 set_cells_and_parasitics
 set ::clock_tree_built 1
@@ -279,7 +279,7 @@ close $file
 
 # The fresh copy takes the final master of each swapped cell.
 set routed [odb::dbDatabase_create]
-odb::read_db $routed $out/6_route.odb
+odb::read_db $routed $out/6_split.odb
 set routed_block [[$routed getChip] getBlock]
 dict for {name master} $masters {
     set inst [$routed_block findInst $name]

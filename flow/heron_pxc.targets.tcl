@@ -70,6 +70,7 @@ set target(congestion_iterations)     15
 set target(clock_ndr)                 0
 set target(grt_setup_repair)          0
 set target(eco_swap_limit)            50
+set target(split_limit)               200
 set target(fill_cells)                {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                                        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set target(clock_balance_ps)          15

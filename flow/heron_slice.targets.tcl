@@ -60,5 +60,6 @@ set target(congestion_iterations)     30
 set target(clock_ndr)                 1
 set target(grt_setup_repair)          1
 set target(eco_swap_limit)            100
+set target(split_limit)               20
 set target(fill_cells)                {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                                        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -252,3 +252,38 @@ checkout; since then each run takes a copy of the scripts. Runs 11, 12 and
 13 were made before scan or before the pending-queue change and are kept
 for their diagnosis. Runs 14 to 17 stopped at the clock tree
 and were not routed. Run 14 was stopped by a script edited under it.
+
+Net-split stage, run 34
+=======================
+
+Run 34 takes a copy of run 22's routed slice through the new split stage
+(``flow/split.tcl``, between detailed route and the swap stage), the swap
+stage and the final stage. The split stage extracts the routed database,
+finds the nets whose loads break the slew limit with the flow's margin, and
+gives the far group of each net's loads a BUFx12f at their centroid. Only
+the changed nets are routed again, in a second session in which every other
+net is held as a special net, so all other wires stay as routed. That
+router does not keep corner spacing to the held shapes, so the stage checks
+the routed nets and routes any net with a marker again with them, at most
+five rounds. On the slice four nets were split, and three rounds took the
+markers from 12 to 3 to 0, re-routing 15 neighbouring nets.
+
+The following table gives the final figures of run 22 and run 34.
+
+================================  ========================  ========================
+Figure                            Run 22                    Run 34
+================================  ========================  ========================
+worst slew, SS / TT / FF          320.7 / 322.4 / 335.5 ps  289.3 / 263.9 / 267.4 ps
+pins over 320 ps, SS / TT / FF    5 / 6 / 15                0 / 0 / 0
+setup at SS                       +5.36 ps                  +5.34 ps
+hold at FF                        +3.43 ps                  +3.40 ps
+================================  ========================  ========================
+
+A sign-off run of run 34 limited to routing, antenna, drc, lvs, electrical
+and slack passed each of them (antenna not applicable in the kit). The
+stage took 32 minutes for three rounds and 8.8 GB. Run 34 is not the
+slice that the top's run 33 uses, and the slice's full sign-off run is
+still that of run 22, so the slice's slew row in ``signoff/pending`` stays
+until the slice is built again through the stage. The stage stops on a net
+that no cell drives and on a marker left after its last round, as its two
+cases in ``tests/cases`` show (``SPLIT_CASE`` names the case).
