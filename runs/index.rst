@@ -58,6 +58,8 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 32   run 29's tree, stage       GRT         -285.9   -46,197.3    +10.0   0         --     114,005
 33   the same, test_mode buffer GRT         -252.5   -46,652.4    +2.6    0         --     114,018
 33   the same                   final       -271.3   -135,110.0   -64.5   --        0      114,018
+34   run 22, net-split stage    final       +5.3     0            +3.4    --        0      --
+36   top, design slew limit     place       -238.5   -69,183.6    +40.0   --        --     112,767
 ===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
@@ -104,7 +106,7 @@ The records are in this folder, one for each decision:
 - ``slice-placement.rst``: runs 1 to 3 and 6.
 - ``top-placement.rst``: runs 4, 5 and 7 to 9, and the top's open paths.
 - ``slice-backend.rst``: scan, clock tree and routing of the slice, runs 10
-  to 18 and 22.
+  to 18, 22 and 34.
 - ``top-backend.rst``: the top's placement, clock tree and routing, runs
   19 to 36, and the clock tree trials.
 - ``verification.rst``: the protocol models, the testbench, the mutants,

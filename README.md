@@ -138,7 +138,9 @@ tree, and on the stated SRAM figures, and are estimates.
 - The slice's clock skew at five port registers (84 ps against 50 ps), its
   clock slew at two pins (84 ps against 60 ps), one net over the slew limit
   (335.5 ps at FF against 320 ps), whose slew is in its wire and needs a
-  buffer, and its own IR drop (1.2% against its 0.48% share).
+  buffer, and its own IR drop (1.2% against its 0.48% share). The flow's
+  new net-split stage takes the slice's worst slew to 267.4 ps at FF on a
+  copy of the routed slice (run 34), which is not yet the slice in use.
 - The top's clocks, IR drop, power, routing, levels and record checks of
   its sign-off run, and the timing audits of its constraints, had not
   reported when these figures were committed; they have no figure yet.
