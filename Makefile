@@ -243,7 +243,7 @@ ci:
 # Every level from a clean checkout to GDS, the sign-off command on each,
 # the slice first, then the project's own checks. Each step runs even when
 # an earlier one fails, and the target fails if any did.
-SIGNOFF_STEPS := signoff-slice signoff-top scan-shift fourstate flat-timing cell-shares \
+SIGNOFF_STEPS := signoff-slice signoff-top scan-shift fourstate flat-timing clock-tree cell-shares \
                  check-floorplan power sram-enables
 
 signoff: views
@@ -283,9 +283,10 @@ images: $(SLICE)/3_place.png $(TOP)/3_place.png $(SLICE)/final.png $(TOP)/final.
 
 include model/model.mk
 
-# ---- project checks: flat timing and shares
+# ---- project checks: flat timing, clock tree and shares
 
-.PHONY: flat-timing flat-timing-case cell-shares cell-shares-case floorplan-limits-case
+.PHONY: flat-timing flat-timing-case clock-tree clock-tree-case cell-shares cell-shares-case \
+        floorplan-limits-case
 
 CHECK_OUT      ?= $(BUILD)/checks
 STA_RUN         = sta -no_init -no_splash -threads $(THREADS) -exit
@@ -323,16 +324,19 @@ $(FLAT_OUT)/heron_pxc.v $(FLAT_OUT)/heron_pxc.spef &: $(FLAT_TOP_ODB) scripts/fl
 	DESIGN=heron_pxc OUT=$(<D) ODB=$< NETLIST=$(FLAT_OUT)/heron_pxc.v SPEF=$(FLAT_OUT)/heron_pxc.spef \
 	    $(CHECK_RUN) scripts/flat_timing_estimate.tcl > $(FLAT_OUT)/heron_pxc_estimate.log
 
+# Inputs of every flat check
+FLAT_LEVELS     = PARASITICS=$(FLAT_PARASITICS) SDC=flow/heron_pxc.func.sdc \
+                  TOP_DESIGN=heron_pxc TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+                  SLICE_DESIGN=heron_slice SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(FLAT_SLICE_SPEF)
+
 # Setup at SS and hold at FF, each corner in a session of its own. Both
 # run, and either failing fails the target.
 flat-timing: $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) \
-             scripts/flat_timing.tcl flow/heron_pxc.func.sdc
+             scripts/flat_timing.tcl scripts/flat_load.tcl flow/heron_pxc.func.sdc
 	mkdir -p $(FLAT_OUT)
 	status=0; \
 	for corner in SS FF; do \
-	    CORNER=$$corner OUT=$(FLAT_OUT) PARASITICS=$(FLAT_PARASITICS) SDC=flow/heron_pxc.func.sdc \
-	    TOP_DESIGN=heron_pxc TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
-	    SLICE_DESIGN=heron_slice SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+	    CORNER=$$corner OUT=$(FLAT_OUT) $(FLAT_LEVELS) \
 	        $(STA_RUN) scripts/flat_timing.tcl 2>&1 | tee $(FLAT_OUT)/flat_$$corner.log || status=1; \
 	done; \
 	exit $$status
@@ -352,6 +356,46 @@ flat-timing-case:
 	! $(FLAT_CASE_RUN) SLICE_SPEF=$(FLAT_CASE)/absent.spef $(STA_RUN) scripts/flat_timing.tcl 2>&1 \
 	    | tee $(FLAT_OUT)/case/absent.log
 	grep -q "^FAIL  flat_setup_SS .*cannot read" $(FLAT_OUT)/case/absent.log
+
+# Clock arrival, skew and slew of the same flat levels, each corner in a
+# session of its own. All corners run, and any failing fails the target.
+# The boundary skew budget is read from the slice SDC. Placed levels have
+# no tree yet, so the check fails on them.
+CLOCK_TREE_OUT     ?= $(CHECK_OUT)/clock_tree
+CLOCK_TREE_CORNERS ?= SS TT FF
+
+clock-tree: $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) \
+            scripts/clock_tree.tcl scripts/flat_load.tcl flow/heron_pxc.func.sdc flow/heron_slice.func.sdc
+	mkdir -p $(CLOCK_TREE_OUT)
+	status=0; \
+	for corner in $(CLOCK_TREE_CORNERS); do \
+	    CORNER=$$corner OUT=$(CLOCK_TREE_OUT) SLICE_SDC=flow/heron_slice.func.sdc $(FLAT_LEVELS) \
+	        $(STA_RUN) scripts/clock_tree.tcl 2>&1 | tee $(CLOCK_TREE_OUT)/clock_tree_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# The case passes with its own slice parasitics and two facing registers,
+# and must fail with a slice clock about 200 ps late, with a slice SPEF that
+# is not there, and with a slice SDC that holds no boundary budget.
+CLOCK_CASE      := tests/cases/clock_boundary
+CLOCK_CASE_RUN   = CORNER=SS OUT=$(CLOCK_TREE_OUT)/case PARASITICS=extracted SDC=$(CLOCK_CASE)/func.sdc \
+                   TOP_DESIGN=clock_boundary_top TOP_NETLIST=$(CLOCK_CASE)/top.v TOP_SPEF=$(CLOCK_CASE)/top.spef \
+                   SLICE_DESIGN=clock_boundary_slice SLICE_NETLIST=$(CLOCK_CASE)/slice.v
+
+clock-tree-case:
+	mkdir -p $(CLOCK_TREE_OUT)/case
+	$(CLOCK_CASE_RUN) SLICE_SDC=flow/heron_slice.func.sdc SLICE_SPEF=$(CLOCK_CASE)/slice.spef \
+	    $(STA_RUN) scripts/clock_tree.tcl 2>&1 | tee $(CLOCK_TREE_OUT)/case/balanced.log
+	grep -q "^PASS  boundary u_slice0 clk .*facing top registers: 2$$" $(CLOCK_TREE_OUT)/case/balanced.log
+	! $(CLOCK_CASE_RUN) SLICE_SDC=flow/heron_slice.func.sdc SLICE_SPEF=$(CLOCK_CASE)/slice_late.spef \
+	    $(STA_RUN) scripts/clock_tree.tcl 2>&1 | tee $(CLOCK_TREE_OUT)/case/late.log
+	grep -q "^FAIL  boundary u_slice0 clk" $(CLOCK_TREE_OUT)/case/late.log
+	! $(CLOCK_CASE_RUN) SLICE_SDC=flow/heron_slice.func.sdc SLICE_SPEF=$(CLOCK_CASE)/absent.spef \
+	    $(STA_RUN) scripts/clock_tree.tcl 2>&1 | tee $(CLOCK_TREE_OUT)/case/absent.log
+	grep -q "^FAIL  clock_tree_SS .*cannot read" $(CLOCK_TREE_OUT)/case/absent.log
+	! $(CLOCK_CASE_RUN) SLICE_SDC=$(CLOCK_CASE)/func.sdc SLICE_SPEF=$(CLOCK_CASE)/slice.spef \
+	    $(STA_RUN) scripts/clock_tree.tcl 2>&1 | tee $(CLOCK_TREE_OUT)/case/budget.log
+	grep -q "^FAIL  clock_tree_SS .*clock periods" $(CLOCK_TREE_OUT)/case/budget.log
 
 # SLVT share and gated flops of each placed or routed level.
 SHARES_ODBS    ?= $(SLICE)/3_place.odb $(TOP)/3_place.odb
@@ -635,8 +679,9 @@ pin-order-case: $(TOP)/1_floorplan.odb
 .PHONY: bump-sources bump-sources-case ir-map ir-map-case
 
 BUMP_SOURCES := signoff/heron_pxc.bumps.toml
-IR_DIR       := $(SIGNOFF_OUT)/heron_pxc/ir
-IR_MAP_DIR   ?= $(TOP)
+IR_LEVEL     ?= heron_pxc
+IR_DIR       := $(SIGNOFF_OUT)/$(IR_LEVEL)/ir
+IR_MAP_DIR   ?= $(BUILD)/$(IR_LEVEL)
 
 # Signoff's power corner is the typical one, so the rails sit at 0.70 V.
 IR_SUPPLY_V  ?= 0.70
@@ -661,8 +706,10 @@ bump-sources-case: $(TOP)/2_pdn.odb
 	    $(CHECK_RUN) scripts/bump_sources.tcl 2>&1 | tee $(CHECK_OUT)/bumps_no_ground.log
 	grep -q "supply net VSS has no bump" $(CHECK_OUT)/bumps_no_ground.log
 
-# One map a rail from the top's last sign-off run
-IR_TABLES := $(wildcard $(IR_DIR)/*.voltage.csv)
+# One map a rail from a level's last sign-off run. The slice is fed over
+# its straps, so only the top's map marks bumps.
+IR_TABLES  := $(wildcard $(IR_DIR)/*.voltage.csv)
+IR_SOURCES := $(if $(filter heron_pxc,$(IR_LEVEL)),--sources $(BUMP_SOURCES))
 
 ir-map:
 	test -n "$(IR_TABLES)" || { echo "ir-map: no voltage table in $(IR_DIR)"; exit 1; }
@@ -670,7 +717,7 @@ ir-map:
 	for table in $(IR_TABLES); do \
 	    net=$$(basename $$table .voltage.csv); \
 	    $(PYTHON_EXE) scripts/ir_map.py $$table $(IR_MAP_DIR)/ir_$$net.png --supply $(IR_SUPPLY_V) \
-	        --sources $(BUMP_SOURCES) --net $$net || status=1; \
+	        $(IR_SOURCES) --net $$net || status=1; \
 	done; \
 	exit $$status
 
