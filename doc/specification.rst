@@ -295,12 +295,14 @@ After a pull or a drop, lookups of the old line miss.
 
 The top takes one line a cycle from the four slices. It picks the slice one
 cycle before it loads the line into its merge register, so that the select
-of the 576-bit multiplexer comes from flops. The parity trees of the
-writeback checker are split across the merge register, which holds two
-partial syndromes of each word beside its check byte. The correction
-and the poison flag follow in the cycle after the load, in which the line
-is sent on. The row of a line records its poison flag and becomes readable
-one cycle after the line has left the merge register.
+of the 576-bit multiplexer comes from flops. The merge register holds only
+the line and its check bytes, because the wires from the four slices fill
+most of the cycle. In the next cycle the writeback checker forms each
+word's syndrome and loads the corrected line into the route register,
+beside each word's partial column matches. The poison flag follows in the
+cycle after that load, in which the line is sent on. The row of a line
+records its poison flag and becomes readable one cycle after the line has
+left the route register.
 
 4.4 Snoops
 ----------
@@ -400,8 +402,9 @@ needs the slice to be hardened again.
 
 The top drives ``wake`` from a flop. It is high in each cycle in which any
 input strobe of that slice (``req_valid``, ``rsp_credit``, ``fill_valid``,
-``miss_credit``, ``own_valid``, ``wb_ack``, ``snp_valid``) is high or a
-``cfg_`` input changes, and while the core reset is asserted. The root clock
+``miss_credit``, ``own_valid``, ``wb_ack``, ``snp_valid``) is high, while
+a response of that slice waits in the crossbar, when a ``cfg_`` input
+changes, and while the core reset is asserted. The root clock
 gate of the slice opens on ``wake``, on any work inside the slice and during
 reset, so an input present in cycle N is captured at the edge that ends
 cycle N.

@@ -322,8 +322,11 @@ module heron_crossbar #(
   end
 
   // ---------------------------------------------------------------- slice wake
+  // A slice is woken while any of its responses is here, which covers its
+  // credit strobe. The merge grant is kept off the wake register, because
+  // it follows the slice's late rsp_valid and takes most of the cycle.
   for (genvar s = 0; s < 4; s++) begin : g_wake
-    assign wake_next[s] = grant_any[s] | rsp_taken[s];
+    assign wake_next[s] = grant_any[s] | rsp_head_valid[s];
   end
 
 endmodule

@@ -119,9 +119,9 @@ module heron_evict_rows
   // slice keeps wb_valid high for two cycles after its ack, so it is skipped
   // while it is picked and for those two cycles.
   //
-  // The syndrome's parity trees are split across the merge register, which
-  // holds two partial syndromes of each word beside its check byte. The
-  // cycle after the register then only corrects, and flags poison.
+  // The merge register only takes the line, because the wires from the four
+  // slices fill most of a cycle. The line is checked and corrected in the
+  // next cycle, and the route register sends it on with its flags.
   logic [3:0]   ack_q;
   logic [3:0]   ack_late_q;
   logic [3:0]   eligible;
@@ -137,12 +137,12 @@ module heron_evict_rows
   logic [5:0]   merge_id_q;
   logic [511:0] merge_data_q;
   logic [63:0]  merge_check_q;
-  logic [63:0]  merge_low_q;
-  logic [63:0]  merge_high_q;
   logic         merge_gclk;
-  logic         merge_to_d2h;
-  logic         merge_to_buffer;
-  logic         merge_done;
+  logic         route_load;
+  logic         route_valid_q;
+  logic         route_to_d2h;
+  logic         route_to_buffer;
+  logic         route_done;
   logic         read_pending_q;
 
   for (genvar s = 0; s < 4; s++) begin : g_eligible
@@ -163,7 +163,8 @@ module heron_evict_rows
     assign pick_next[s] = (eligible != 4'b0) & (pick_slice == 2'(s));
   end
 
-  assign merge_accept = ~merge_valid_q | merge_to_d2h;
+  assign route_load   = merge_valid_q & (~route_valid_q | route_to_d2h);
+  assign merge_accept = ~merge_valid_q | route_load;
   assign merge_load   = merge_accept & (pick_q != 4'b0);
   assign pick_load    = (pick_q == 4'b0) | merge_load;
 
@@ -174,6 +175,7 @@ module heron_evict_rows
       pick_last_q   <= 2'd3;
       pick_q        <= 4'b0;
       merge_valid_q <= 1'b0;
+      route_valid_q <= 1'b0;
     end else begin
       ack_q      <= merge_load ? pick_q : 4'b0;
       ack_late_q <= ack_q;
@@ -187,8 +189,14 @@ module heron_evict_rows
 
       if (merge_load) begin
         merge_valid_q <= 1'b1;
-      end else if (merge_done) begin
+      end else if (route_load) begin
         merge_valid_q <= 1'b0;
+      end
+
+      if (route_load) begin
+        route_valid_q <= 1'b1;
+      end else if (route_done) begin
+        route_valid_q <= 1'b0;
       end
     end
   end
@@ -207,8 +215,6 @@ module heron_evict_rows
   logic [5:0]   picked_id;
   logic [511:0] picked_data;
   logic [63:0]  picked_check;
-  logic [63:0]  picked_low;
-  logic [63:0]  picked_high;
 
   always_comb begin
     picked_kind = '0;
@@ -246,17 +252,6 @@ module heron_evict_rows
 
     assign picked_data[64*w +: 64] = word_data;
     assign picked_check[8*w +: 8]  = word_check;
-
-    // partial syndromes of the low and the high data half
-    heron_ecc_enc u_low (
-      .data  ({32'd0, word_data[31:0]}),
-      .check (picked_low[8*w +: 8])
-    );
-
-    heron_ecc_enc u_high (
-      .data  ({word_data[63:32], 32'd0}),
-      .check (picked_high[8*w +: 8])
-    );
   end
 
   always_ff @(posedge merge_gclk) begin
@@ -265,52 +260,99 @@ module heron_evict_rows
       merge_id_q    <= '0;
       merge_data_q  <= '0;
       merge_check_q <= '0;
-      merge_low_q   <= '0;
-      merge_high_q  <= '0;
     end else begin
       merge_kind_q  <= picked_kind;
       merge_id_q    <= picked_id;
       merge_data_q  <= picked_data;
       merge_check_q <= picked_check;
-      merge_low_q   <= picked_low;
-      merge_high_q  <= picked_high;
     end
   end
 
-  // ---------------------------------------------------------------- check and route
-  logic [511:0]          checked;
-  logic                  checked_poison;
-  logic [7:0]            checked_uncorr;
-  logic                  merge_pull;
-  logic [2:0]            merge_snoop;
-  logic [ROWS-1:0]       merge_select;
-  logic [SNOOP_ROWS-1:0] merge_snoop_select;
-  logic [3:0]            merge_row_entry;
+  // ---------------------------------------------------------------- check
+  logic [63:0]  merge_syndrome;
+  logic [511:0] checked;
+  logic [7:0]   checked_nonzero;
+  logic [39:0]  checked_matched;
+
+  for (genvar w = 0; w < 8; w++) begin : g_syndrome
+    logic [7:0] parity;
+
+    heron_ecc_enc u_parity (
+      .data  (merge_data_q[64*w +: 64]),
+      .check (parity)
+    );
+
+    assign merge_syndrome[8*w +: 8] = merge_check_q[8*w +: 8] ^ parity;
+  end
 
   heron_wb_check u_wb_check (
-    .data          (merge_data_q),
-    .syndrome      (merge_check_q ^ merge_low_q ^ merge_high_q),
-    .corrected     (checked),
-    .poison        (checked_poison),
-    .uncorrectable (checked_uncorr)
+    .data      (merge_data_q),
+    .syndrome  (merge_syndrome),
+    .corrected (checked),
+    .nonzero   (checked_nonzero),
+    .matched   (checked_matched)
   );
 
-  assign merge_pull  = (merge_kind_q == WB_PULL);
-  assign merge_snoop = merge_id_q[2:0];
+  // ---------------------------------------------------------------- route register
+  // The word flags are split across the register, which holds the partial
+  // column matches of each word.
+  logic                  route_gclk;
+  logic [1:0]            route_kind_q;
+  logic [5:0]            route_id_q;
+  logic [511:0]          route_data_q;
+  logic [7:0]            route_nonzero_q;
+  logic [39:0]           route_matched_q;
+  logic [7:0]            route_uncorr;
+  logic                  route_poison;
+  logic                  route_pull;
+  logic [2:0]            route_snoop;
+  logic [ROWS-1:0]       route_select;
+  logic [3:0]            route_row_entry;
+
+  heron_clock_gate u_route_gate (
+    .clk         (clk),
+    .enable      (route_load | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (route_gclk)
+  );
+
+  always_ff @(posedge route_gclk) begin
+    if (!rst_n) begin
+      route_kind_q    <= '0;
+      route_id_q      <= '0;
+      route_data_q    <= '0;
+      route_nonzero_q <= '0;
+      route_matched_q <= '0;
+    end else begin
+      route_kind_q    <= merge_kind_q;
+      route_id_q      <= merge_id_q;
+      route_data_q    <= checked;
+      route_nonzero_q <= checked_nonzero;
+      route_matched_q <= checked_matched;
+    end
+  end
+
+  for (genvar w = 0; w < 8; w++) begin : g_uncorr
+    assign route_uncorr[w] = route_nonzero_q[w] & ~|route_matched_q[5*w +: 5];
+  end
+
+  assign route_poison = |route_uncorr;
+  assign route_pull   = (route_kind_q == WB_PULL);
+  assign route_snoop  = route_id_q[2:0];
 
   // The line goes to D2H data when the output buffer can take it and no
   // line read from the buffer is due there. Otherwise it is written to its row.
-  assign merge_to_d2h         = merge_valid_q & d2h_data_ready & ~read_pending_q;
-  assign buffer_write_request = merge_valid_q & ~merge_to_d2h;
-  assign merge_to_buffer      = buffer_write_request & buffer_write_grant;
-  assign merge_done           = merge_to_d2h | merge_to_buffer;
-  assign buffer_write_row     = merge_pull ? merge_id_q : 6'(SNOOP_ROW_FIRST + int'(merge_snoop));
-  assign buffer_write_data    = checked;
-  assign ecc_uncorr           = merge_done ? checked_uncorr : 8'd0;
+  assign route_to_d2h         = route_valid_q & d2h_data_ready & ~read_pending_q;
+  assign buffer_write_request = route_valid_q & ~route_to_d2h;
+  assign route_to_buffer      = buffer_write_request & buffer_write_grant;
+  assign route_done           = route_to_d2h | route_to_buffer;
+  assign buffer_write_row     = route_pull ? route_id_q : 6'(SNOOP_ROW_FIRST + int'(route_snoop));
+  assign buffer_write_data    = route_data_q;
+  assign ecc_uncorr           = route_done ? route_uncorr : 8'd0;
 
   // ---------------------------------------------------------------- line done
-  // A line that has left the merge register updates its row one cycle
-  // later. The checker's poison flag then loads a few flops here instead of
+  // A line that has left the route register updates its row one cycle
+  // later. The line's poison flag then loads a few flops here instead of
   // all 48 rows, and a buffered row becomes readable one cycle later.
   logic       line_done_q;
   logic       line_pull_q;
@@ -326,12 +368,12 @@ module heron_evict_rows
       line_poison_q   <= 1'b0;
       line_id_q       <= '0;
     end else begin
-      line_done_q <= merge_done;
-      if (merge_done) begin
-        line_pull_q     <= merge_pull;
-        line_buffered_q <= ~merge_to_d2h;
-        line_poison_q   <= checked_poison;
-        line_id_q       <= merge_id_q;
+      line_done_q <= route_done;
+      if (route_done) begin
+        line_pull_q     <= route_pull;
+        line_buffered_q <= ~route_to_d2h;
+        line_poison_q   <= route_poison;
+        line_id_q       <= route_id_q;
       end
     end
   end
@@ -480,11 +522,11 @@ module heron_evict_rows
   // its line has left the slice.
   assign release_valid[0] = own_any & own_row_drop;
   assign release_entry[0] = own_row_entry;
-  assign release_valid[1] = merge_done & merge_pull;
-  assign release_entry[1] = merge_row_entry;
+  assign release_valid[1] = route_done & route_pull;
+  assign release_entry[1] = route_row_entry;
 
   // ---------------------------------------------------------------- D2H data sources
-  // Priority: line read from the buffer last cycle, merge register, bogus
+  // Priority: line read from the buffer last cycle, route register, bogus
   // data, then a new buffer read, which is issued only in a cycle with no
   // other push so that the output buffer is sure to take its data.
   logic [ROWS-1:0]       bogus_first;
@@ -505,7 +547,7 @@ module heron_evict_rows
   assign bogus_first = lowest_row(bogus_q);
   assign bogus_any   = |bogus_q;
 
-  assign bogus_push = bogus_any & d2h_data_ready & ~read_pending_q & ~merge_valid_q;
+  assign bogus_push = bogus_any & d2h_data_ready & ~read_pending_q & ~merge_valid_q & ~route_valid_q;
 
   // ---------------------------------------------------------------- snoop row state
   logic [SNOOP_ROWS-1:0]       snoop_valid_q;
@@ -542,7 +584,8 @@ module heron_evict_rows
     read_any = snoop_read_seen;
   end
 
-  assign buffer_read_request = read_any & d2h_data_ready & ~read_pending_q & ~merge_valid_q & ~bogus_any;
+  assign buffer_read_request = read_any & d2h_data_ready & ~read_pending_q & ~merge_valid_q & ~route_valid_q
+                             & ~bogus_any;
   assign buffer_read_row     = read_row;
   assign read_issue          = buffer_read_request & buffer_read_grant;
 
@@ -562,24 +605,37 @@ module heron_evict_rows
     end
   end
 
-  // ---------------------------------------------------------------- merge register row
+  // ---------------------------------------------------------------- route register row
   always_comb begin
-    merge_row_entry = '0;
+    route_row_entry = '0;
     for (int i = 0; i < ROWS; i++) begin
-      merge_select[i] = (merge_id_q == 6'(EVICT_ROW_FIRST + i));
-      merge_row_entry = merge_row_entry | (merge_select[i] ? entry_q[i] : 4'd0);
-    end
-    for (int r = 0; r < SNOOP_ROWS; r++) begin
-      merge_snoop_select[r] = (merge_snoop == 3'(r));
+      route_select[i] = (route_id_q == 6'(EVICT_ROW_FIRST + i));
+      route_row_entry = route_row_entry | (route_select[i] ? entry_q[i] : 4'd0);
     end
   end
 
   // ---------------------------------------------------------------- UQID lookup
   // The merge register, bogus data and a new buffer read share one row
   // select, because no cycle needs the UQID of more than one of them. The
-  // merge register goes first while it holds a line, then bogus data.
+  // merge register goes first while it holds a line, then bogus data. Its
+  // line takes the UQID along into the route register.
+  logic                  merge_pull;
+  logic [ROWS-1:0]       merge_select;
+  logic [SNOOP_ROWS-1:0] merge_snoop_select;
   logic [ROWS-1:0]       uqid_row_select;
   logic [SNOOP_ROWS-1:0] uqid_snoop_select;
+  logic [11:0]           route_uqid_q;
+
+  assign merge_pull = (merge_kind_q == WB_PULL);
+
+  always_comb begin
+    for (int i = 0; i < ROWS; i++) begin
+      merge_select[i] = (merge_id_q == 6'(EVICT_ROW_FIRST + i));
+    end
+    for (int r = 0; r < SNOOP_ROWS; r++) begin
+      merge_snoop_select[r] = (merge_id_q[2:0] == 3'(r));
+    end
+  end
 
   always_comb begin
     lookup_uqid = '0;
@@ -594,14 +650,22 @@ module heron_evict_rows
     end
   end
 
+  always_ff @(posedge route_gclk) begin
+    if (!rst_n) begin
+      route_uqid_q <= '0;
+    end else begin
+      route_uqid_q <= lookup_uqid;
+    end
+  end
+
   // ---------------------------------------------------------------- D2H data push
-  assign d2h_data_push   = read_pending_q | merge_to_d2h | bogus_push;
-  assign d2h_data_uqid   = read_pending_q ? read_uqid_q : lookup_uqid;
-  assign d2h_data_data   = read_pending_q ? buffer_rdata : (merge_to_d2h ? checked : 512'd0);
-  // Poison is gated by the registered merge valid, which is enough, because
-  // bogus data is pushed only while the merge register is empty.
-  assign d2h_data_poison = read_pending_q ? read_poison_q : (merge_valid_q & checked_poison);
-  assign d2h_data_bogus  = ~read_pending_q & ~merge_to_d2h;
+  assign d2h_data_push   = read_pending_q | route_to_d2h | bogus_push;
+  assign d2h_data_uqid   = read_pending_q ? read_uqid_q : (route_valid_q ? route_uqid_q : lookup_uqid);
+  assign d2h_data_data   = read_pending_q ? buffer_rdata : (route_to_d2h ? route_data_q : 512'd0);
+  // Poison is gated by the registered route valid, which is enough, because
+  // bogus data is pushed only while the route register is empty.
+  assign d2h_data_poison = read_pending_q ? read_poison_q : (route_valid_q & route_poison);
+  assign d2h_data_bogus  = ~read_pending_q & ~route_to_d2h;
 
   // ---------------------------------------------------------------- row updates
   for (genvar i = 0; i < ROWS; i++) begin : g_row

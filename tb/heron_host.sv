@@ -454,12 +454,13 @@ module heron_host
         uqid = evict[cqid].snoop_uqid;
         // A drop sent behind a snoop of the evicting line may free the way
         // before the snoop reads it. The snoop then finds no line, and the
-        // line is lost as the drop says.
+        // line is lost as the drop says. A snoop that has already answered
+        // RspIFwdM took the line, although its data may still be on the way.
         if (evict[cqid].snooped && snoop_open(uqid)) begin
           count_drop_behind_snoop++;
           snoops[uqid].either = 1;
           snoops[uqid].revert = evict[cqid].deliberate;
-        end else if (evict[cqid].deliberate) begin
+        end else if (evict[cqid].deliberate && !(evict[cqid].snooped && snoops.exists(uqid))) begin
           model.revert_line(item.line);
         end
         evict[cqid] = '{default: '0};
