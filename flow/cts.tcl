@@ -213,10 +213,11 @@ if {$design eq "heron_pxc"} {
 # ---------------------------------------------------------------- timing with the tree
 
 # Port budgets count from the mean clock arrival, which the SDC takes from
-# the built tree.
+# the built tree. The wires are estimated first, so that the reference
+# register stands at the mean with its wires, as in sign-off.
 set ::clock_tree_built 1
-read_flow_constraints
 estimate_parasitics -placement
+read_flow_constraints
 
 report_clock_skew -setup
 report_clock_skew -hold
@@ -252,7 +253,9 @@ set_dont_touch [get_cells $clock_cells]
 puts "repair: [llength $clock_cells] clock cells kept as built"
 
 repair_timing -setup -setup_margin $target(setup_margin_ps) -repair_tns $target(repair_tns_pct) -skip_last_gasp
-repair_timing -hold -hold_margin $target(hold_margin_ps) -setup_margin 0 -max_buffer_percent $target(hold_buffer_pct)
+with_engine_hold_margin {
+    repair_timing -hold -hold_margin $target(hold_margin_ps) -setup_margin 0 -max_buffer_percent $target(hold_buffer_pct)
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -32,6 +32,11 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/final.spef
 read_spef $out/final.spef
 
+# The SDC finds the register at the mean clock arrival, from which the port
+# budgets count, on the wires it sees. Read before extraction, it picked one
+# 10 ps off the mean in run 33, so it is read again on the extracted wires.
+read_sdc flow/$design.func.sdc
+
 # ---------------------------------------------------------------- reports
 
 # The top balances its strip registers to this mean leaf latency.

@@ -49,7 +49,12 @@ global_route -congestion_iterations $target(congestion_iterations) \
 
 # ---------------------------------------------------------------- timing on global routes
 
+# The SDC read above saw no wires, and in run 33 its reference register came
+# 10 ps after the mean on the routes, which hid hold misses at the engine
+# ports. It is read again here, so that the port budgets count from the
+# register at the mean with wires, as in sign-off.
 estimate_parasitics -global_routing
+read_flow_constraints
 report_stage 5_grt_before_repair
 
 # The clock cells kept since the tree refuse a buffer on their enable and
@@ -78,7 +83,9 @@ puts "repair: [llength $kept] clock cells kept for timing repair"
 if {$target(grt_setup_repair)} {
     repair_timing -setup -setup_margin $target(setup_margin_ps) -repair_tns $target(repair_tns_pct) -skip_last_gasp
 }
-repair_timing -hold -hold_margin $target(hold_margin_ps) -setup_margin 0 -max_buffer_percent $target(hold_buffer_pct)
+with_engine_hold_margin {
+    repair_timing -hold -hold_margin $target(hold_margin_ps) -setup_margin 0 -max_buffer_percent $target(hold_buffer_pct)
+}
 
 # Repair moved and added cells, which are legalized and routed again.
 detailed_placement

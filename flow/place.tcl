@@ -60,6 +60,32 @@ foreach blockage $row_blockages {
     odb::dbBlockage_destroy $blockage
 }
 
+# ---------------------------------------------------------------- port buffers at their pins
+
+# Global placement leaves each port buffer beside the logic it serves, and
+# repair never takes the wire between a port buffer and its pin (148 output
+# ports over the slew limit in run 36). The top's port buffers are moved to
+# their pins, so that repair buffers the long net behind each of them. They
+# stay movable, because repair sizes some of them up and a fixed cell that
+# grows overlaps its neighbour (DPL-0033 on two scan_in buffers).
+if {$design eq "heron_pxc"} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set port_buffers {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+        set inst   [[lindex [$net getITerms] 0] getInst]
+        set master [$inst getMaster]
+        if {![string match BUF* [$master getName]]} continue
+        lassign [$bterm getFirstPinLocation] found x y
+        $inst setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+                          [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        lappend port_buffers $inst
+    }
+    puts "port buffers: [llength $port_buffers] moved to their pins"
+}
+
 # ---------------------------------------------------------------- electrical repair
 
 estimate_parasitics -placement

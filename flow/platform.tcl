@@ -134,6 +134,31 @@ proc with_case_ports_free {script} {
     }
 }
 
+# Estimated wires from the engine request pins are slower than extracted
+# ones, so hold repair at global route passed paths into the request skid
+# and head registers that sign-off failed by 53.4 ps (run 33). The estimate
+# was optimistic by up to 67.6 ps at SS on nine in ten of them, so repair
+# holds the registers behind those inputs to 68 ps of uncertainty, not 8.
+proc with_engine_hold_margin {script} {
+    set clock_pins {}
+    set inputs [get_ports -quiet -filter "direction == input" eng*_req_*]
+    if {[llength $inputs]} {
+        set paths [find_timing_paths -from $inputs -path_delay min -group_path_count 100000 -endpoint_path_count 1]
+        foreach path $paths {
+            set cell [get_cells -of_objects [get_property $path endpoint]]
+            if {[string match SDF* [get_property $cell ref_name]] || [string match DFF* [get_property $cell ref_name]]} {
+                lappend clock_pins [get_pins -of_objects $cell -filter "name == CLK"]
+            }
+        }
+        set_clock_uncertainty -hold 68 $clock_pins
+        puts "hold repair: [llength $clock_pins] engine input registers at 68 ps of hold uncertainty"
+    }
+    uplevel 1 $script
+    if {[llength $clock_pins]} {
+        unset_clock_uncertainty -hold $clock_pins
+    }
+}
+
 # ---------------------------------------------------------------- pins
 
 # Spreads ordered pin groups over one span of an edge, each group taking a
