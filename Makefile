@@ -606,7 +606,7 @@ sram-enables-case:
 
 # ---- project checks: fill error against a replaying entry
 
-.PHONY: replay-error replay-error-fix ci-misses
+.PHONY: replay-error replay-error-frozen ci-replay
 
 REPLAY_DIR    ?= $(BUILD)/replay_error
 REPLAY_TB     := tests/heron_replay_error_tb.sv
@@ -626,26 +626,26 @@ $(REPLAY_DIR)/sim/replay_error: $(SLICE_RTL) $(REPLAY_TB) $(REPLAY_MODELS)
 replay-error: $(REPLAY_DIR)/sim/replay_error
 	$(REPLAY_RUN)
 
-# The candidate fix of the pending queue is applied to a copy of the slice
-# RTL, on which every run must pass.
-$(REPLAY_DIR)/fix/sim/replay_error: $(SLICE_RTL) $(REPLAY_FIX) $(REPLAY_TB) $(REPLAY_MODELS)
-	rm -rf $(REPLAY_DIR)/fix/rtl
-	mkdir -p $(REPLAY_DIR)/fix/rtl $(@D)
-	cp $(SLICE_RTL) $(REPLAY_DIR)/fix/rtl
-	patch -s -p1 -d $(REPLAY_DIR)/fix < $(REPLAY_FIX)
-	$(call REPLAY_BUILD,$(REPLAY_DIR)/fix/rtl)
+# The fix of the pending queue is taken out again on a copy of the slice
+# RTL, which restores the frozen RTL's miss.
+$(REPLAY_DIR)/frozen/sim/replay_error: $(SLICE_RTL) $(REPLAY_FIX) $(REPLAY_TB) $(REPLAY_MODELS)
+	rm -rf $(REPLAY_DIR)/frozen/rtl
+	mkdir -p $(REPLAY_DIR)/frozen/rtl $(@D)
+	cp $(SLICE_RTL) $(REPLAY_DIR)/frozen/rtl
+	patch -s -R -p1 -d $(REPLAY_DIR)/frozen < $(REPLAY_FIX)
+	$(call REPLAY_BUILD,$(REPLAY_DIR)/frozen/rtl)
 
-replay-error-fix: $(REPLAY_DIR)/fix/sim/replay_error
+replay-error-frozen: $(REPLAY_DIR)/frozen/sim/replay_error
 	$(REPLAY_RUN)
 
-# The RTL misses this case, which signoff/pending lists. CI requires the
-# test to keep failing on it, and to pass on the candidate fix.
-ci-misses:
+# CI requires the test to pass on the RTL and to fail on the frozen
+# pending queue with the error that it was written for.
+ci-replay:
 	mkdir -p $(REPLAY_DIR)
-	! $(MAKE) --no-print-directory replay-error > $(REPLAY_DIR)/ci.log 2>&1
-	grep -q "got status OK, expected DATA_ERR" $(REPLAY_DIR)/sim/replay_error.log
-	$(MAKE) --no-print-directory replay-error-fix > $(REPLAY_DIR)/ci_fix.log 2>&1
-	@echo "PASS  listed miss replay-error still fails, and passes on the candidate fix"
+	$(MAKE) --no-print-directory replay-error > $(REPLAY_DIR)/ci.log 2>&1
+	! $(MAKE) --no-print-directory replay-error-frozen > $(REPLAY_DIR)/ci_frozen.log 2>&1
+	grep -q "got status OK, expected DATA_ERR" $(REPLAY_DIR)/frozen/sim/replay_error.log
+	@echo "PASS  replay-error passes on the RTL and fails on the frozen pending queue"
 
 # ---------------------------------------------------------------- clean
 

@@ -149,24 +149,28 @@ estimate_parasitics -placement
 set ram_target [expr {[mean_arrival [register_clock_pins]] - $target(ram_clock_lead_ps)}]
 puts [format "SRAM clock target: %.1f ps" $ram_target]
 
-set ram_buffer_master [[ord::get_db] findMaster $target(ram_clock_buffer)]
-set dbu [$block getDbUnitsPerMicron]
-foreach entry $ram_clocks {
-    lassign $entry inst root_name
-    set pin [$inst findITerm clk]
+# Gives one clock pin a buffer beside it, fed from the net among nets
+# whose arrival, with that buffer and an estimate of the wire, lands
+# closest to target_ps, distance charged as above.
+proc hang_clock_pin {pin nets target_ps prefix} {
+    global target
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inst [$pin getInst]
     lassign [$pin getAvgXY] found pin_x pin_y
     set feed ""
     set best_cost 1e18
-    foreach net [branch_nets $root_name] {
+    foreach net $nets {
         set driver [net_driver $net]
-        if {$driver eq "" || [string match clkbuf_ram_* [[$driver getInst] getName]]} continue
-        set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-        set arrival [get_property [get_pins $driver_name] arrival_max_rise]
+        if {$driver eq ""} continue
+        set driver_inst [[$driver getInst] getName]
+        if {[string match clkbuf_ram_* $driver_inst] || [string match clkbuf_port_* $driver_inst]} continue
+        set arrival [get_property [get_pins $driver_inst/[[$driver getMTerm] getName]] arrival_max_rise]
         if {$arrival eq "" || $arrival eq "INF"} continue
         lassign [[$driver getInst] getLocation] x y
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
         set lands [expr {$arrival + $target(ram_clock_buffer_ps) + $target(ram_clock_wire_ps_um) * $distance}]
-        set cost  [expr {abs($lands - $ram_target) + $target(ram_clock_distance_ps_um) * $distance}]
+        set cost  [expr {abs($lands - $target_ps) + $target(ram_clock_distance_ps_um) * $distance}]
         if {$cost < $best_cost} {
             set feed $net
             set best_cost $cost
@@ -178,18 +182,235 @@ foreach entry $ram_clocks {
         error "no clock net with a timed driver in the branch of [$inst getName]"
     }
 
-    set name "clkbuf_ram_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
-    set buffer [odb::dbInst_create $block $ram_buffer_master $name]
+    set name "$prefix[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $target(ram_clock_buffer)] $name]
     set net [odb::dbNet_create $block ${name}_clk]
     $net setSigType CLOCK
     $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
+    if {[$pin getNet] ne "NULL"} {
+        $pin disconnect
+    }
     $pin connect $net
     puts [format "%-40s fed from %-34s %6.1f um away, about %.0f ps" [$inst getName] [$feed getName] \
         $best_distance $best_lands]
 }
+
+foreach entry $ram_clocks {
+    lassign $entry inst root_name
+    hang_clock_pin [$inst findITerm clk] [branch_nets $root_name] $ram_target clkbuf_ram_
+}
+
+# ---------------------------------------------------------------- port registers
+
+# Port budgets count from the mean clock arrival. The builder hung four
+# port registers of the slice straight on the trunk of a gated subtree, up
+# to 84 ps early with 84 ps of clock slew, and its delay chain on the free
+# branch brought the reset register 74 ps late (run 22). Every register on a
+# trunk net or alone on its branch, and every port register further from
+# the mean than the window, moves within its own branch: onto a leaf net
+# within a cluster's diameter whose registers arrive nearest the mean, or
+# onto a buffer of its own like an SRAM. It stays put unless that lands it
+# nearer and inside the window, and buffers left driving nothing are
+# removed.
+if {[info exists target(port_clock_window_ps)]} {
+    # Registers fed from an input port or feeding an output port through
+    # logic alone
+    proc port_registers {} {
+        set block [ord::get_db_block]
+        set found {}
+        foreach direction {INPUT OUTPUT} {
+            set pending {}
+            foreach bterm [$block getBTerms] {
+                if {[$bterm getIoType] eq $direction && [$bterm getName] ne "clk"} {
+                    lappend pending [$bterm getNet]
+                }
+            }
+            set seen {}
+            while {[llength $pending]} {
+                set net [lindex $pending end]
+                set pending [lrange $pending 0 end-1]
+                if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+                dict set seen [$net getName] 1
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal] != ($direction eq "OUTPUT")} continue
+                    set inst   [$iterm getInst]
+                    set master [[$inst getMaster] getName]
+                    if {[string match *DFF* $master] || [string match SDF* $master]} {
+                        if {[[$iterm getMTerm] getName] in {D SI QN Q}} {
+                            dict set found [$inst getName] 1
+                        }
+                        continue
+                    }
+                    if {[[$inst getMaster] isBlock] || [string match ICG* $master]} continue
+                    foreach next [$inst getITerms] {
+                        if {[$next isOutputSignal] == ($direction eq "INPUT") && [$next getNet] ne "NULL"} {
+                            lappend pending [$next getNet]
+                        }
+                    }
+                }
+            }
+        }
+        return $found
+    }
+
+    # The net at the head of a pin's branch, above every clock buffer
+    proc branch_root {net} {
+        while {1} {
+            set driver [net_driver $net]
+            if {$driver eq "" || ![is_clock_buffer [$driver getInst]]} {
+                return $net
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+    }
+
+    # The chain of clock buffers above a net that drives nothing
+    proc idle_buffers {net} {
+        set names {}
+        while {[llength [$net getBTerms]] == 0} {
+            set driver [net_driver $net]
+            if {$driver eq "" || ![is_clock_buffer [$driver getInst]]} break
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal] && [[$iterm getInst] getName] ni $names} {
+                    incr loads
+                }
+            }
+            if {$loads} break
+            lappend names [[$driver getInst] getName]
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        return $names
+    }
+
+    # The cheapest way, costed as for the SRAMs, to land a pin within the
+    # window: joined to a net of its branch or on a buffer of its own fed
+    # from one
+    proc best_clock_feed {pin nets target_ps} {
+        global target
+        set block [ord::get_db_block]
+        set dbu [$block getDbUnitsPerMicron]
+        lassign [$pin getAvgXY] found pin_x pin_y
+        set best [list "" "" 0 0 1e18]
+        foreach net $nets {
+            set driver [net_driver $net]
+            if {$driver eq ""} continue
+            set driver_inst [[$driver getInst] getName]
+            if {[string match clkbuf_ram_* $driver_inst] || [string match clkbuf_port_* $driver_inst]} continue
+
+            set total 0.0
+            set count 0
+            set nearest 1e18
+            foreach iterm [$net getITerms] {
+                set master [[[$iterm getInst] getMaster] getName]
+                if {$iterm eq $pin || [$iterm isOutputSignal]} continue
+                if {![string match *DFF* $master] && ![string match SDF* $master]} continue
+                set total [expr {$total + [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]}]
+                incr count
+                lassign [$iterm getAvgXY] found x y
+                set nearest [expr {min($nearest, (abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu))}]
+            }
+            if {$count && $nearest <= $target(clock_cluster_diameter_um)} {
+                set lands [expr {$total / $count + $target(ram_clock_wire_ps_um) * $nearest}]
+                set cost  [expr {abs($lands - $target_ps) + $target(ram_clock_distance_ps_um) * $nearest}]
+                if {$cost < [lindex $best 4] && abs($lands - $target_ps) <= $target(port_clock_window_ps)} {
+                    set best [list join $net $lands $nearest $cost]
+                }
+            }
+
+            set arrival [get_property [get_pins $driver_inst/[[$driver getMTerm] getName]] arrival_max_rise]
+            if {$arrival eq "" || $arrival eq "INF"} continue
+            lassign [[$driver getInst] getLocation] x y
+            set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+            set lands [expr {$arrival + $target(ram_clock_buffer_ps) + $target(ram_clock_wire_ps_um) * $distance}]
+            set cost  [expr {abs($lands - $target_ps) + $target(ram_clock_distance_ps_um) * $distance}]
+            if {$cost < [lindex $best 4] && abs($lands - $target_ps) <= $target(port_clock_window_ps)} {
+                set best [list buffer $net $lands $distance $cost]
+            }
+        }
+        return $best
+    }
+
+    estimate_parasitics -placement
+    set clock_pins [register_clock_pins]
+    set mean [mean_arrival $clock_pins]
+    set ports [port_registers]
+    set branch_registers {}
+    foreach name $clock_pins {
+        dict incr branch_registers [[branch_root [[[ord::get_db_block] findITerm $name] getNet]] getName]
+    }
+    set moves {}
+    foreach name $clock_pins {
+        set pin   [$block findITerm $name]
+        set net   [$pin getNet]
+        set inst  [[$pin getInst] getName]
+        set trunk 0
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isOutputSignal] || [string match clkbuf_ram_* [$load getName]]
+                || [string match clkbuf_port_* [$load getName]]} continue
+            if {[is_clock_buffer $load] || [string match ICG* [[$load getMaster] getName]]} {
+                set trunk 1
+            }
+        }
+
+        # A register alone on its branch (the reset register on the free
+        # clock) is balanced by the builder's chain of delay buffers, whose
+        # delay does not shrink with the wires as the leaves' does. It came
+        # 21 ps later against the mean from the tree to the routed slice
+        # (run 22), so it moves whenever a feed lands it nearer the mean.
+        set alone [expr {[dict get $branch_registers [[branch_root $net] getName]] == 1}]
+        set offset [expr {[get_property [get_pins $name] arrival_max_rise] - $mean}]
+        if {$trunk || $alone || ([dict exists $ports $inst] && abs($offset) > $target(port_clock_window_ps))} {
+            lappend moves [list $pin $net $offset]
+        }
+    }
+    puts [format "port registers: %d, mean clock arrival %.1f ps, registers to move: %d" \
+        [dict size $ports] $mean [llength $moves]]
+    set idle {}
+    foreach move $moves {
+        lassign $move pin net offset
+        set name "[[$pin getInst] getName]"
+        lassign [best_clock_feed $pin [branch_nets [[branch_root $net] getName]] $mean] kind feed lands distance
+        if {$kind eq "" || abs($lands - $mean) >= abs($offset)} {
+            puts [format "%-40s %+6.1f ps, left on %s" $name $offset [$net getName]]
+            continue
+        }
+        if {$kind eq "join"} {
+            $pin disconnect
+            $pin connect $feed
+            puts [format "%-40s %+6.1f ps, joins %-34s %6.1f um away, about %+.0f ps" $name $offset \
+                [$feed getName] $distance [expr {$lands - $mean}]]
+        } else {
+            puts -nonewline [format "%+6.1f ps  " $offset]
+            hang_clock_pin $pin [list $feed] $mean clkbuf_port_
+
+            # The buffer stands beside the feed's driver rather than the
+            # register, so that a long wire hangs on the buffer and not on
+            # the leaf net, whose slew it raised (run 37).
+            foreach iterm [[$pin getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set buffer [$iterm getInst]
+                }
+            }
+            lassign [[[net_driver $feed] getInst] getLocation] x y
+            $buffer setLocation $x $y
+        }
+        set idle [concat $idle [idle_buffers $net]]
+    }
+
+    # The resizer removes them, since odb::dbInst_destroy here left stale
+    # pins that crashed repair_design (run 37).
+    if {[llength $idle]} {
+        puts "idle clock buffers removed: [join $idle {, }]"
+        estimate_parasitics -placement
+        remove_buffers {*}[get_cells $idle]
+    }
+}
+
 connect_supplies
 
 detailed_placement

@@ -26,14 +26,23 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# ---------------------------------------------------------------- SRAM grid
+# ---------------------------------------------------------------- SRAM grids
 
 # The SRAM supply pins are M4 bars across each macro. M5 straps over the
 # macro pick them up and join the M6 straps above.
-define_pdn_grid -name srams -macro -cells {fakeram_256x64 fakeram7_64x28} -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
-add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M6}
+define_pdn_grid -name words -macro -cells fakeram_256x64 -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid words -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_connect -grid words -layers {M4 M5}
+add_pdn_connect -grid words -layers {M5 M6}
+
+# A tag SRAM draws as much as a word SRAM on an eighth of the area, and
+# one or two M6 straps of each net cross it, so its three M5 straps at the
+# word pitch dropped 1.26% (run 22). Wide straps at a fifth of that pitch
+# take the drop there to about 0.34%.
+define_pdn_grid -name tags -macro -cells fakeram7_64x28 -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid tags -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.300
+add_pdn_connect -grid tags -layers {M4 M5}
+add_pdn_connect -grid tags -layers {M5 M6}
 
 pdngen
 

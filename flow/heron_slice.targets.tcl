@@ -42,6 +42,7 @@ set target(ram_clock_lead_ps)         40
 set target(ram_clock_buffer_ps)       30
 set target(ram_clock_wire_ps_um)      0.3
 set target(ram_clock_distance_ps_um)  1.5
+set target(port_clock_window_ps)      45
 set target(clock_delay_derate)        1.0
 set target(keep_clock_delay)          1
 set target(clock_cluster_size)        20

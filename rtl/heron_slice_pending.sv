@@ -205,7 +205,7 @@ module heron_slice_pending #(
         valid[i]      <= queue_valid;
         ready[i]      <= queue_valid & queue_wake;
         flight[i]     <= 1'b0;
-        error[i]      <= queue_valid & queue_line_hit & event_error;
+        error[i]      <= queue_valid & ((queue_line_hit & event_error) | (~queue_new & error[i]));
         filled[i]     <= queue_valid & queue_line_hit & event_fill;
         filled_way[i] <= event_way;
         reason[i]     <= queue_reason;
@@ -221,6 +221,12 @@ module heron_slice_pending #(
         if (line_hit && event_fill) begin
           filled_way[i] <= event_way;
         end
+      end
+
+      // A failed fill also marks the entries of its line that are replaying,
+      // and a replay that queues again keeps the mark.
+      if (rst_n && !leave_entry && line_hit && event_error) begin
+        error[i] <= 1'b1;
       end
     end
 

@@ -60,6 +60,9 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 33   the same                   final       -271.3   -135,110.0   -64.5   --        0      114,018
 34   run 22, net-split stage    final       +5.3     0            +3.4    --        0      --
 36   top, design slew limit     place       -238.5   -69,183.6    +40.0   --        --     112,767
+37   slice, tag grid, port      CTS         +11.5    0            +7.4    --        --     12,656
+     clocks, replay fix
+37   the same                   GRT         +10.9    0            +10.0   0         --     12,735
 ===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
@@ -95,6 +98,10 @@ is after repair. Run 33 was routed in detail and taken to GDS with the
 scripts of ``859ef2f``; its final hold figure is at SS, the only corner the
 final stage reads. Run 36 places the top again with commit ``a68d0eb``
 (runs/top-backend.rst, section 9).
+Run 37 builds the slice with the replay-error fix, the tag SRAM grid and
+the port register step of the tree stage. Its detailed route was stopped
+at the run's memory limit, so it has no routed figure
+(runs/slice-backend.rst).
 
 2 Records
 =========
@@ -106,7 +113,7 @@ The records are in this folder, one for each decision:
 - ``slice-placement.rst``: runs 1 to 3 and 6.
 - ``top-placement.rst``: runs 4, 5 and 7 to 9, and the top's open paths.
 - ``slice-backend.rst``: scan, clock tree and routing of the slice, runs 10
-  to 18, 22 and 34.
+  to 18, 22, 34 and 37.
 - ``top-backend.rst``: the top's placement, clock tree and routing, runs
   19 to 36, and the clock tree trials.
 - ``verification.rst``: the protocol models, the testbench, the mutants,

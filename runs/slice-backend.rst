@@ -287,3 +287,168 @@ still that of run 22, so the slice's slew row in ``signoff/pending`` stays
 until the slice is built again through the stage. The stage stops on a net
 that no cell drives and on a marker left after its last round, as its two
 cases in ``tests/cases`` show (``SPLIT_CASE`` names the case).
+
+Run 37: tag SRAM grid and port clocks
+=====================================
+
+Run 37 builds the slice from synthesis with the pending-queue fix of
+``tests/cases/replay_error_fix.patch`` in the RTL, a grid of its own over
+the tag SRAMs and a step of the clock tree stage that moves port registers
+within their branch. It reached global route. Detailed route was stopped at
+20% of its first pass, 3 min 37 s in, when the router held 12.0 GB, the
+memory allowed for the run. The router's memory grows through that pass
+whatever the thread count (15.8 GB at 14 threads in run 18, 17.8 GB at 6 in
+run 22), and with jemalloc in place of the C library's allocator it grew the
+same way. Routing the clock nets alone, as below, took 10.5 GB. The figures
+below are therefore estimates, from run 22's routed database and from run
+37's databases at the clock tree and global route.
+
+IR drop
+-------
+
+Run 22's sign-off put the worst static drop of both rails on the tag SRAMs
+(8.33 mV on VDD and 8.82 mV on VSS at 0.70 V). Each tag SRAM draws as much
+as a word SRAM (2.82 mW at the workload, from the kit's Liberty) on an
+eighth of the area. Its supply pins are eight M4 bars of each net, and the
+shared SRAM grid put three M5 straps over it at the 5.4 um pitch. One or two
+M6 straps of each net cross a tag SRAM, so its current went through a few M5
+to M6 via stacks, the worst carrying 1.86 mA, and along the M4 bars from the
+macro's centre to the straps. The next worst pins, 2.8 mV on VDD and 3.0 mV
+on VSS, were cells in the top row beside the word SRAM columns, which the
+tag grid does not touch.
+
+The tag SRAMs now have a macro grid of their own with M5 straps 0.216 um
+wide at a 1.08 um pitch. The drop was estimated with ``analyze_power_grid``
+on run 22's routed database and extracted SPEF, with the grid rebuilt from
+the stage's commands and the instance activity of run 22's sign-off
+workload. The session reproduced sign-off's 1.19% and 1.26% on the unchanged
+grid. The following table gives the worst drop of each rail.
+
+=====================================  ==========  ==========  ===============
+Tag SRAM grid                          VDD         VSS         Worst pins
+=====================================  ==========  ==========  ===============
+M5 0.120 um at 5.4 um (run 22)         1.19%       1.26%       tag SRAMs
+M5 0.120 um at 1.08 um                 0.44%       0.47%       tag SRAMs
+M5 0.120 um at 0.72 um                 0.41%       0.42%       top row
+M5 0.216 um at 1.08 um (run 37)        0.41%       0.42%       top row
+=====================================  ==========  ==========  ===============
+
+With the run 37 grid the tag SRAMs drop 0.34% (VDD) and 0.31% (VSS). The
+slice's worst pins are then the word SRAMs' clock buffers in the top row,
+beside the SRAM columns, at 0.41% and 0.42% against the slice's 0.48%. On
+run 37's global-route database with estimated parasitics the same session
+gives 0.42% and 0.43% there. The top row lies above the last M6 strap pair,
+so its rails reach M6 over about 5 um of M5 strap. That margin of about
+0.05% is the next weakness of the grid.
+
+Port clock skew and clock slew
+------------------------------
+
+Four of run 22's five port registers beyond 50 ps of the mean clock arrival,
+and both of its clock pins over 60 ps of slew, were registers that the tree
+builder hung straight on a trunk net of a gated subtree
+(``slot_data[511]_reg`` and ``slot_data[255]_reg`` on the fill gate's
+level-2 net, ``wb_data[127]_reg`` and ``wb_check[48]_reg`` on the writeback
+gate's), with no leaf buffer of their own. They came 64 to 84 ps early at
+SS. The fifth was the reset register, the only register of the free branch,
+which the builder balances with a chain of delay buffers. It was 52 ps late
+at the clock tree stage and 74 ps late when routed, because the leaves'
+latency fell 21 ps with the extracted wires while the chain's did not.
+
+The clock tree stage now moves, after the SRAM clocks are hung, every
+register on a trunk net, every register alone on its branch and every port
+register more than 45 ps from the mean. Each goes onto a leaf net of its own
+branch within a cluster's diameter, or onto a buffer of its own fed like an
+SRAM's from a net of its branch, whichever costs least while landing within
+the window, and only when that lands it nearer the mean. A buffer for a
+register stands beside its feed's driver, because a first trial with it
+beside the register put 50 um of wire on a leaf net and raised that leaf's
+clock slew to 59 ps at SS. The buffers that a move leaves driving nothing
+are removed with ``remove_buffers``. Removing them with
+``odb::dbInst_destroy`` crashed the repair that follows (signal 11 in
+``rsz::RepairDesign::repairDriver``).
+
+In run 37 the step moved three registers:
+
+.. code-block:: text
+
+   port registers: 2960, mean clock arrival 481.3 ps, registers to move: 3
+   slot_data\[256\]_reg                      -86.4 ps, joins clknet_leaf_21_u_lineop.fill_clk     24.0 um away, about -12 ps
+    -81.7 ps  wb_data\[511\]_reg                       fed from clknet_leaf_13_u_lineop.u_wb_gate.gclk   50.4 um away, about 508 ps
+    +29.8 ps  rst_q_reg                                fed from delaynet_35_clk                       1.9 um away, about 477 ps
+   idle clock buffers removed: clkbuf_1_0__f_clk_regs, clkbuf_0_clk_regs, clkbuf_regs_0_clk
+   [INFO RSZ-0026] Removed 3 buffers.
+
+The following table compares the clock at the port registers of both runs at
+SS, midway between early and late arrival, from the tree stage's placement
+estimate.
+
+=====================================  ==================  ==================
+Figure at the clock tree stage         Run 22              Run 37
+=====================================  ==================  ==================
+port registers                         2,967               2,960
+earliest port register                 -76.1 ps            -28.9 ps
+latest port register                   +52.5 ps (reset)    +51.9 ps
+reset register                         +52.5 ps            -17.5 ps
+worst clock pin slew                   93.9 ps             49.8 ps
+=====================================  ==================  ==================
+
+The latest register of run 37 is ``wb_data[511]_reg`` on its own buffer,
+whose landing the cost estimate put at +27 ps, since it charges 0.3 ps/um
+for wire that the buffer drives. In run 22 every register of the writeback
+gate's subtree came about 40 ps earlier against the mean when routed than at
+the tree stage. Both runs' figures at the tree stage differ from the routed
+ones by up to 42 ps register by register.
+
+For a closer estimate the clock nets alone were routed in detail on the
+global-route database of each run, with every other net held as a special
+net without guides (10.5 GB), and extracted. Against run 22's routed and
+extracted slice this shifts port registers by -54 to +50 ps at SS (21 ps
+standard deviation) and puts the reset register 54 ps too late, and it reads
+clock slew far too low (the stray registers' 16 ps became 63 to 96 ps), so
+it judges arrival and not slew. The following table gives it at SS.
+
+=====================================  ==================  ==================
+Clock nets alone, routed, at SS        Run 22              Run 37
+=====================================  ==================  ==================
+trunk registers                        -80.3 to -81.5 ps   none
+earliest other port register           -52.1 ps            -45.3 ps
+reset register                         +127.4 ps           +77.8 ps
+reset register, routed slice           +73.8 ps            not routed
+=====================================  ==================  ==================
+
+With run 22's shift applied register by register, run 37's port registers
+would lie between about -41 and +27 ps at SS and the reset register near +24
+ps. Clock slew at the registers is not estimated. The trunk registers that
+carried run 22's slew misses are gone, and run 22's next worst clock pin was
+56.1 ps at SS and 41.4 ps at TT.
+
+Stages
+------
+
+The following table gives the stages of run 37 against run 22.
+
+=========  ==========  ========  ========  ===========  ==========
+Stage      Time        WNS ps    Hold ps   Hold bufs    Cells
+=========  ==========  ========  ========  ===========  ==========
+synthesis  1 min       --        --        --           34,178
+place      7 min       +40.0     +25.1     --           --
+CTS        4 min       +11.5     +7.4      6,093        40,885
+GRT        5 min       +10.9     +10.0     1,013        41,938
+route      stopped     --        --        --           --
+=========  ==========  ========  ========  ===========  ==========
+
+Run 22 gave +23.4 ps at placement, +16.7 ps and +6.8 ps at the tree stage
+and +11.2 ps and +10.0 ps at global route, with 34,150 cells from synthesis
+and 42,277 at global route. Placement ran on 2 threads, global route on 4
+and the tree stage on 5. Global route had no overflow.
+``signoff run --early`` passes on run 37's global-route database. The three slice misses
+of ``signoff/pending`` that these changes address, and the slew miss that
+the split stage took in run 34, stay listed until a routed slice passes.
+
+The top's tree is balanced to the routed slice's mean register latency,
+430.5 ps at SS in run 22 (``reports/clock_latency.txt``). Run 37's mean is
+37 ps above run 22's at the tree stage (491.1 against 454.1 ps, latest
+arrival) and 21 ps above it with the clock nets alone routed (351.6 against
+331.0 ps), so its views are expected to put the slice's leaves about 20 to
+40 ps later than the top was balanced to. No view of run 37 was written.

@@ -147,19 +147,21 @@ fail:
    replay_error: 2 passed, 2 failed
 
 The replaying entry misses the error flag, queues again and sends a second
-RdOwn, and its request is answered OK. The candidate fix in
-``tests/cases/replay_error_fix.patch`` sets the flag on replaying entries of
-the line and keeps it when they queue again. On a copy of the RTL with it,
-all four runs pass (``make replay-error-fix``), as do the twelve bench runs
-and random seeds 2 to 40 (Verilator, not a sign-off run). The fix is not
-applied to the frozen RTL, the miss is listed in ``signoff/pending``, and CI
-requires the test to keep failing on the RTL and to pass on the fix. The
-fill timing of runs 0 and 1 is one that the slice's interface allows but
+RdOwn, and its request is answered OK. The fix sets the flag on replaying
+entries of the line and keeps it when they queue again. It is applied to
+``heron_slice_pending.sv`` after the freeze, with this failing test as its
+reason, and all four runs pass (``make replay-error``). The bench, coverage
+and mutant checks of both levels pass with it, and the mutants that survive
+are the ones that survived before, one of them six lines further down the
+file. The fix is kept as ``tests/cases/replay_error_fix.patch``, and CI
+requires the test to pass on the RTL and to fail with the message above on a
+copy from which the patch is taken out again (``make replay-error-frozen``).
+The fill timing of runs 0 and 1 is one that the slice's interface allows but
 that the top's tracker and link latency may not produce, and whether other
-stalls reach the same state at the top has not been measured. By the
-reading of ``heron_slice_ctrl`` and ``heron_slice_pending``, a new request
-held in S2 when the event arrives may miss the flag in the same way. No
-test covers that case.
+stalls reach the same state at the top has not been measured. By the reading
+of ``heron_slice_ctrl`` and ``heron_slice_pending``, a new request held in
+S2 when the event arrives may miss the flag in the same way. No test covers
+that case.
 
 4 Project checks
 ================
@@ -190,8 +192,8 @@ floorplan              PASS: slice 53.0%, channels, pins, chains; top 54.4% with
 flat timing            FAIL: setup at SS -554.8 ps top to slice, -255.1 ps slice   routed slice,
                        to top, -236.3 ps inside the top, +5.4 ps in each slice;    routed top
                        hold at FF -37.5 ps inside the top, +0.6 ps slice to top
-replay error           FAIL (listed): a replaying entry misses its line's fill     slice RTL
-                       error (section 3)
+replay error           PASS: all four runs, and the frozen pending queue fails     slice RTL
+                       (section 3)
 =====================  ==========================================================  ===================
 
 On the two routed levels (run 22's slice and run 33's top, each with its

@@ -11,7 +11,7 @@ mkdir -p "$logs"
 
 # Lanes: the testbench and mutants on one side, the slice's flow, the
 # floorplan checks and the early constraint runs on the other.
-{ make ci-function SIGNOFF_JOBS=8 && make ci-misses THREADS=2; } > "$logs/function.log" 2>&1 &
+{ make ci-function SIGNOFF_JOBS=8 && make ci-replay THREADS=2; } > "$logs/function.log" 2>&1 &
 function_pid=$!
 make ci-physical THREADS=4 VIEW_STAGE=3_place > "$logs/physical.log" 2>&1 &
 physical_pid=$!

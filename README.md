@@ -140,15 +140,14 @@ tree, and on the stated SRAM figures, and are estimates.
   (335.5 ps at FF against 320 ps), whose slew is in its wire and needs a
   buffer, and its own IR drop (1.2% against its 0.48% share). The flow's
   new net-split stage takes the slice's worst slew to 267.4 ps at FF on a
-  copy of the routed slice (run 34), which is not yet the slice in use.
+  copy of the routed slice (run 34), which is not yet the slice in use. A
+  grid of its own over the tag SRAMs (estimated 0.42% for the slice) and a
+  tree step that moves the early and late port registers are in the flow,
+  but run 37, which has them, was not routed, since its detailed route
+  outgrew the 12 GB that the run was given (`runs/slice-backend.rst`).
 - The top's clocks, IR drop, power, routing, levels and record checks of
   its sign-off run, and the timing audits of its constraints, had not
   reported when these figures were committed; they have no figure yet.
-- A pending entry that is replaying when the fill-error event of its line
-  arrives misses the error flag, answers OK and sends a second RdOwn. The
-  slice test `make replay-error` shows it on the frozen RTL, and a
-  candidate fix (`tests/cases/replay_error_fix.patch`) passes that test and
-  the bench, but is not applied (`runs/verification.rst`, section 3).
 - The top's clock balance loop assumes 34 ps for a BUFx4 at a root, which
   gives about 60 ps, so it overshoots, and its last step is not measured.
 
@@ -159,9 +158,12 @@ Every miss stands in `signoff/pending` with its figure.
 The RTL is frozen: the slice's at commit `a67f8e6`, the top's at commit
 `0d946a9`, from which runs 22 and 23 were built. A later change to either
 needs a reason from a report, a review or a failing test, given in its
-commit message. One such change since: commit `879130b` keeps the ports'
+commit message. Two such changes since: commit `879130b` keeps the ports'
 ready inputs out of the enables of the skid buffers' clock gates, with run
 24's report as its reason, and runs 28, 29, 33 and 36 are built from it.
+The pending queue's fill-error fix of `tests/cases/replay_error_fix.patch`
+has the failing test `make replay-error` as its reason, and run 37 is built
+from it.
 The pin file of the south edge,
 `flow/heron_pxc.pin_order.txt`, is written by `scripts/pin_file.tcl` in the
 fabric neighbor's order, and the floorplan places the pins from it. The
@@ -179,12 +181,12 @@ Debian package of that name.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants on both levels, the slice through placement with its checks, the early constraint runs, and the listed replay-error miss |
+| `make ci` | the test command: testbench, coverage and mutants on both levels, the slice through placement with its checks, the early constraint runs, and the replay-error test |
 | `make slice`, `make top` | one level from synthesis to GDS, into `build/` |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks |
 | `make scan-shift`, `make fourstate`, `make flat-timing`, `make power`, `make sram-enables`, `make cell-shares`, `make check-floorplan` | the project's own checks |
-| `make replay-error`, `make replay-error-fix` | the slice test of a fill error on a replaying entry, on the RTL and on a copy with the candidate fix |
+| `make replay-error`, `make replay-error-frozen` | the slice test of a fill error on a replaying entry, on the RTL and on a copy without its fix |
 | `make pin-file`, `make bump-sources` | the generated pin file and IR sources |
 | `make model` | the two protocol models |
 | `make images` | pictures of the placed and routed levels and the congestion map |
