@@ -63,6 +63,11 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 37   slice, tag grid, port      CTS         +11.5    0            +7.4    --        --     12,656
      clocks, replay fix
 37   the same                   GRT         +10.9    0            +10.0   0         --     12,735
+38   top, writeback check cycle place       -123.3   -28,745.1    +40.2   --        --     112,740
+39   run 36, port buffers at    place       -238.5   -70,588.4    +40.0   --        --     112,974
+     their pins
+39   the same                   CTS         -87.1    -68,764.6    +2.8    --        --     114,296
+40   top, commit 05ee503        place       -123.3   -31,681.2    +40.3   --        --     112,920
 ===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
@@ -98,6 +103,10 @@ is after repair. Run 33 was routed in detail and taken to GDS with the
 scripts of ``859ef2f``; its final hold figure is at SS, the only corner the
 final stage reads. Run 36 places the top again with commit ``a68d0eb``
 (runs/top-backend.rst, section 9).
+Run 38 places the RTL of commit ``50aeadb`` with run 36's scripts, run 39
+places run 36's netlist with the scripts of commit ``05ee503`` and builds
+its tree, and run 40 places the RTL of ``50aeadb`` with the scripts of
+``05ee503`` (runs/top-backend.rst, sections 12 to 14).
 Run 37 builds the slice with the replay-error fix, the tag SRAM grid and
 the port register step of the tree stage. Its detailed route was stopped
 at the run's memory limit, so it has no routed figure
@@ -115,12 +124,13 @@ The records are in this folder, one for each decision:
 - ``slice-backend.rst``: scan, clock tree and routing of the slice, runs 10
   to 18, 22, 34 and 37.
 - ``top-backend.rst``: the top's placement, clock tree and routing, runs
-  19 to 36, and the clock tree trials.
+  19 to 40, its sign-off runs, and the clock tree trials.
 - ``verification.rst``: the protocol models, the testbench, the mutants,
   coverage and the project's own checks.
-- ``signoff.csv``: the main figures of the slice's last full sign-off run
-  (run 22 with its threshold-swap stage, commit ``34ce9b5`` with the stage
-  of ``8a91ffc``), written by ``signoff run signoff/heron_slice.toml
-  --record``.
+- ``signoff.csv``: the main figures of each level's last full sign-off
+  run, written by ``signoff run CONFIG --record``: the slice's run 22 with
+  its threshold-swap stage (commit ``34ce9b5`` with the stage of
+  ``8a91ffc``) and the top's run 33 with its final stage made again
+  (configuration of commit ``35b6374``).
   Each later run is held to them within 2%, and the file is written again
   by that command whenever a change moves them.

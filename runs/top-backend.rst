@@ -567,62 +567,204 @@ their skid registers, whose clock arrives about 60 ps after the mean
 arrival from which the ports' budgets count. Run 33's picture is
 ``runs/heron_pxc_final.png``.
 
-11 Sign-off run of run 33
-=========================
+11 Sign-off runs of run 33
+==========================
 
 The first full ``signoff run`` of the top read run 33's final database and
-GDS, with run 22's slice as its hardened block. The following table gives
-the checks that had reported when this record was written.
+GDS, with run 22's slice as its hardened block, and had not ended after
+1 hour 55 minutes, when the session's results were committed. It found
+three failures that were mended in the configuration and the flow and
+checked again with ``--only`` on the same layout. The constant outputs and
+unread inputs are each fixed by the interface (``nt``, the opcodes in use,
+CQIDs 0 to 55, the ignored byte offset and ``rsppre``, no CSR field above
+bit 8), and are listed under ``[[allow]]`` with those reasons. The
+crossings are the register handshake's synchronizers, the two resets, the
+held payload and read data that the synchronized handshake qualifies, and
+``wb_kind[1]``, which is constant in the slice, and have ``[[crossing]]``
+entries. The grid failure (26 supply pins of 13 clock cells on no net)
+came from ``global_connect``, which skips kept cells: the slice branch and
+the balance loop's last delay buffers are made after the tree stage's first
+connection and kept before its second. The flow now frees every cell for
+each connection, and run 33's final stage was made again with that script.
+The new database differs from the first only in those supply connections.
+
+The second full run (``signoff run signoff/heron_pxc.toml -j 8 --record``,
+3 hours 36 minutes) read that database with the configuration of commit
+``35b6374`` and reported every check. The following table gives its
+result.
 
 ===========  ======  ===========================================================
 Check        Result  Figure or reason
 ===========  ======  ===========================================================
 lock         PASS
-design       PASS
+design       PASS    14 of 14 items
+structure    PASS    7 of 7, with the listed constants and unread inputs
 bench        PASS    16 of 16 items
-coverage     PASS
-mutants      PASS
 equiv        PASS    final netlist against the synthesized one
+coverage     PASS
+crossings    PASS    8 of 8, with the listed schemes
+mutants      PASS
+grid         PASS    7 of 7
 rtl          PASS    final netlist against the RTL
-placement    PASS
-lvs          PASS    7 of 7 items
-drc          PASS    3 of 3 items
-macros       PASS    11 of 11 items
-corners      PASS
+lvs          PASS    7 of 7
+macros       PASS    11 of 11
 parasitics   PASS
-size         FAIL    51,418 cells, buffers and ties aside, against 51,000
-structure    FAIL    10 constant outputs and 31 unread inputs not listed
-crossings    FAIL    3,620 crossings with no entry
-grid         FAIL    26 supply pins of 13 clock cells on no net
-gatesim      FAIL    every run from the second and third random starts and all
+corners      PASS
+power        PASS    214.7 mW, each slice at the 44.2 mW of its own run
+placement    PASS
+drc          PASS    3 of 3
+exceptions   PASS
+constrained  PASS    19 of 19
+sdc          PASS    21 of 21
+routing      PASS    6 of 6
+goals        PASS    3 of 3
+size         OPEN    51,418 cells, buffers and ties aside, against 51,000
+gatesim      OPEN    every run from the second and third random starts and all
                      ones, at the first clock edge, in the slices' assertions
-electrical   FAIL    2,731 pins over 320 ps at SS, one over its capacitance
-slack        FAIL    setup -271.3 ps at SS, -59.3 ps at TT; hold -53.4 ps at
-                     SS and -33.1 ps at FF
+electrical   OPEN    2,731 pins over 320 ps at SS, one over its capacitance
+slack        OPEN    setup -271.3 ps at SS, -59.3 ps at TT, output -24.6 ps;
+                     hold -53.4 ps at SS and -33.1 ps at FF
+levels       OPEN    the slice's own run is OPEN
+clocks       FAIL    port skew 55.0 ps at SS (18 registers, at most 50); clock
+                     slew 154.1 ps at TT (508 pins, at most 60)
+ir           FAIL    3.80% on VDD and 4.02% on VSS at u_slice2, at most 1.92%
+record       N/A     24 figures written to ``runs/signoff.csv``
+antenna      N/A     the kit has no antenna rules
 ===========  ======  ===========================================================
 
-Three of the failures were mended and checked again with ``--only`` on
-the same layout. The constant outputs and unread inputs are each fixed by
-the interface (``nt``, the opcodes in use, CQIDs 0 to 55, the ignored byte
-offset and ``rsppre``, no CSR field above bit 8), and are now listed under
-``[[allow]]`` with those reasons, after which structure passes 7 of 7. The
-crossings are the register handshake's synchronizers, the two resets, the
-held payload and read data that the synchronized handshake qualifies, and
-``wb_kind[1]``, which is constant in the slice. With ``[[crossing]]``
-entries for them, crossings passes 8 of 8. The grid failure came from
-``global_connect``, which skips kept cells: the slice branch and the
-balance loop's last delay buffers are made after the tree stage's first
-connection and kept before its second. The flow now frees every cell for
-each connection, and the final stage connects once more. Run 33's final
-stage made again with that script passes grid 7 of 7; the new database
-differs from the one signed off only in those supply connections.
+Every OPEN row had its miss in ``signoff/pending`` when the run started,
+and the two failures are listed now. The clock slew misses lie on leaf
+nets of the strip's gated groups (``head_opa[38]_reg`` the worst), and the
+early port registers are D2H data registers (``d2h_data_data[422]_reg``,
+55.0 ps before the mean). The drop map of the top
+(``runs/heron_pxc_ir_VDD.png``, made by ``make ir-map`` from this run's
+voltage table) shows the four slices' supply nodes at 24.5 to 26.6 mV on
+VDD, each slice drawing the 44.2 mW of its own run through its M6 pins,
+and the top's own cells up to 18.1 mV (2.58%) at the slices' clock branch
+along their south edge. The grid between the M9 bumps and the slices is
+short of metal there, and the slices' own drop comes on top.
 
 The gate-level failure is in the simulation of the slices, which the top's
 runs take from their RTL. The slice retimes its reset once (``rst_q``),
 and its assertions check under that register, which still holds its start
 value at the first edge. The same runs pass from the first random start on
-both netlists. A gate-level model of the slice for the top's runs, or
-assertions that wait for the port reset, would remove it. The run's
-other checks (clocks, IR drop, power, routing, levels, the record and the
-timing audits of the constraints) had not reported after 1 hour 55 minutes,
-when the session's results were committed; they have no figure here.
+both netlists. A ``--only gatesim`` run with the slice's routed netlist as
+its ``[[macro]]`` model passed all 24 runs, but such a model also replaces
+the slice's RTL in the bench, coverage and mutant checks, and is missing in
+CI, so it is not configured. The cure is in the assertions, which must wait
+until the reset has acted.
+
+
+12 Run 38, a check cycle in the writeback
+=========================================
+
+Run 36's placement showed that the frozen RTL, not the layout, set the
+worst setup paths of the strip. The writeback select, the wires from the
+four slices and the partial-syndrome trees shared one cycle, and the
+slices' ``rsp_valid``, which leaves the slice view 341.7 ps after the
+clock, reached ``wake_q`` through the crossbar's response grant:
+
+.. code-block:: text
+
+   u_evict_rows.g_word[0].pick_word_q[0]_reg -> merge_high_q[6]_reg   -238.5 ps
+   merge_check_q -> d2h_data_poison_reg                               -141.7 ps
+   u_slice0/wb_data[478] -> merge_low_q[60]                           -137.2 ps
+   u_slice0/rsp_valid -> rsp_taken -> wake_q[0]                       -202.7 ps
+
+The select tree alone took the path from 110 to 378 ps, and five XNOR
+levels of the syndrome closed it at 1,147.9 ps against 909.4 ps required.
+Commit ``50aeadb`` gives the writeback a check cycle. The merge register
+takes only the line and its check bytes, the next cycle forms the
+syndromes and loads the corrected line into a gated route register with
+each word's partial column matches, and the poison flag follows it. The
+wake register no longer waits for the grant: a slice is woken while any
+of its responses waits in the crossbar. Writeback lines reach D2H data one
+cycle later, hit latency stays at 11 cycles, and the bench needed one fix
+in its host model, which reverted a line for a drop that arrived between a
+snoop's RspIFwdM and its data.
+
+Run 38 synthesizes that RTL and places it with the scripts of run 36. The
+following table compares the two placements at SS with ideal clocks.
+
+=========================  ============  ============
+Figure                     Run 36        Run 38
+=========================  ============  ============
+setup, worst path          -238.5 ps     -123.3 ps
+setup, TNS                 -69.2 ns      -28.7 ns
+failing endpoints          1,358         841
+cells, size count          51,418        51,446
+flops                      11,515        11,968
+writeback into merge       -238.5 ps     +60.3 ps
+check cycle                --            +36.3 ps
+``wake_q`` from the slices -202.7 ps     +107.4 ps
+=========================  ============  ============
+
+The worst paths of run 38 are the crossbar's response merge (-123.3 ps,
+152 endpoints), in which the slice's late ``rsp_valid`` drives the
+round-robin grant and the cut-through into the merge register that keeps
+hit latency at 11 cycles, the engine response ports (-108.0 ps) and the
+D2H data skid (-48.9 ps, 350 endpoints), where a ready input with 450 or
+550 ps of input delay selects a wide register, the line buffer's write
+data and fill address from the tracker's fill arbitration (-42.9 ps) and
+two ``scan_out`` paths (-76.7 ps). The size count moved by ABC's own spread
+of about 300 cells and stays 446 over its bar. Run 38 was not taken past
+placement.
+
+13 Run 39, port buffers at their pins and the hold gap
+======================================================
+
+Run 36 left 148 output ports over the 320 ps limit after placement. Global
+placement had put each port buffer beside the logic it serves, up to
+392 um from its pin, and repair does not take the wire between a port
+buffer and its pin. Commit ``05ee503`` moves the top's port buffers to
+their pins after global placement and leaves them movable, because repair
+sizes some of them up and a fixed cell that grows overlaps its neighbour
+(DPL-0033 on two ``scan_in`` buffers in a first attempt).
+
+Run 33's hold misses at the engine request skid registers (-53.4 ps at SS
+in sign-off) had passed the flow's own repair at global route with
++12.6 ps. Sessions that read run 33's extracted SPEF in sign-off's order
+give sign-off's figures exactly, and the gap of 66.0 ps at SS splits as
+follows:
+
+=====================================  =========  =========
+Part                                   SS         FF
+=====================================  =========  =========
+data path wires, estimate against      43.0 ps    29.7 ps
+extraction (15.3 fF against 7.0 fF on
+the 87 um net from the pin)
+clock, register chosen for the mean    22.5 ps    15.7 ps
+before any wire, and clock wires
+Liberty                                0.7 ps     --
+=====================================  =========  =========
+
+The tree and global-route stages now read the SDC after their wires are
+estimated, and the final stage reads it again on the extracted wires, so
+that the port budgets count from the register at the mean as in sign-off.
+Hold repair holds the 728 registers behind the ``eng*_req_*`` inputs to
+68 ps of hold uncertainty, the estimate's error at the ninetieth
+percentile, and removes it afterwards. That margin rests on one run and
+stands until hold is repaired on extracted routes.
+
+Run 39 places run 36's netlist again with these scripts and builds its
+tree. The following table compares it with run 36.
+
+============================  =======================  =======================
+Figure                        Run 36                   Run 39
+============================  =======================  =======================
+placement, setup at SS        -238.5 ps, -69.2 ns      -238.5 ps, -70.6 ns
+pins over 320 ps              148                      0
+port buffer to pin            up to 392 um             up to 7.5 um
+tree, setup before repair     -327.0 ps                -327.0 ps
+tree, setup after repair      stopped                  -87.1 ps, -68.8 ns
+tree, hold at SS and FF       --                       +10.0 ps, +2.8 ps
+hold buffers                  --                       10,698
+cells                         --                       82,532 (3.9% SLVT)
+tree stage                    --                       1 h 22 min, 3.0 GB
+============================  =======================  =======================
+
+After the tree the engine skid registers hold with +69.9 to +95.1 ps at
+SS and +71.1 to +71.3 ps at FF at the ordinary 8 ps of uncertainty. The
+worst setup path is ``eng0_rsp_ready`` into ``eng0_rsp_data[35]``. The
+tree stage placed nearly twice run 29's hold buffers (5,769), which has
+not been traced. Run 39 was not routed.

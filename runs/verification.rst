@@ -192,6 +192,8 @@ floorplan              PASS: slice 53.0%, channels, pins, chains; top 54.4% with
 flat timing            FAIL: setup at SS -554.8 ps top to slice, -255.1 ps slice   routed slice,
                        to top, -236.3 ps inside the top, +5.4 ps in each slice;    routed top
                        hold at FF -37.5 ps inside the top, +0.6 ps slice to top
+clock tree             PASS: boundary skew -23.2 to -10.0 ps at SS, TT and FF      routed slice,
+                       against the slice SDC's 60 ps                               routed top
 replay error           PASS: all four runs, and the frozen pending queue fails     slice RTL
                        (section 3)
 =====================  ==========================================================  ===================
@@ -220,6 +222,39 @@ setup and hold at each input pin are single values that do not grow with
 the slew arriving there. Hold at FF misses only inside the
 top (-37.5 ps, 204 endpoints), on the engine request inputs into their
 skid registers.
+
+The clock-tree check (``make clock-tree``) reads the same flat session one
+corner at a time and takes the clock arrival at every register, clock gate
+and SRAM clock pin, 40,523 in all. It judges the boundary skew, the mean
+arrival of each slice's leaves less that of the 891 top registers that
+drive the copy's inputs, against the 60 ps that the slice SDC leaves of
+half the period. Skew and clock slew inside each level are reported only,
+since the sign-off command judges them. Its figures on run 22's slice and
+run 33's top are given in the following table (ps).
+
+======  ===============  ===============  ===========================  ==========================
+Corner  Top leaves:      Facing top       Slice leaves: mean of the    Boundary skew, slices
+        mean, skew,      registers:       four copies, skew, worst     0 to 3
+        worst slew       mean, skew       slew
+======  ===============  ===============  ===========================  ==========================
+SS      838.7, 117.8,    842.9, 80.0      819.7 to 828.7, 157.5, 95.5  -14.2, -14.9, -20.1, -23.2
+        169.5
+TT      600.9, 76.4,     605.6, 62.3      586.1 to 593.9, 107.7, 84.3  -11.7, -12.4, -16.5, -19.5
+        154.1
+FF      468.8, 73.4,     473.5, 54.3      456.7 to 463.5, 80.5, 79.5   -10.0, -10.6, -14.0, -16.8
+        147.4
+======  ===============  ===============  ===========================  ==========================
+
+The strip's registers clock 10 to 23 ps after the slices' leaves, so the
+balance loop's last step overshot by that much, within the budget. The
+worst single pair across the boundary is a slice's ``wb_data`` register
+launching 70.2 ps (FF) to 120.6 ps (SS) before the top's merge registers,
+which agrees with the +0.6 ps of hold that flat timing gives from slice to
+top. At TT, 508 of the top's flops see more than 60 ps of clock slew, at
+most 154.1 ps at ``head_opa[38]_reg``. The case in
+``tests/cases/clock_boundary`` passes with its own slice parasitics and
+fails with a slice clock 197 ps late, with a missing SPEF and with an SDC
+that holds no budget (``make clock-tree-case``).
 
 The figures of run 23's checks follow. The power figures came from the routed slice of run 22, with its tree and
 its extracted SPEF in each copy, and the top's synthesized netlist of the
