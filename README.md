@@ -15,29 +15,39 @@ macros in all.
 The picture shows `heron_slice` after routing (run 22 of the run table), at
 130.5 by 183.9 um of core: the eight word SRAMs in two mirrored columns,
 the check-byte SRAM at the top of the logic column and the four tag SRAMs
-at the bottom beside the pins. The top after placement (run 29) is in
-`runs/heron_pxc_place.png`.
+at the bottom beside the pins. The routed top (run 33) is in
+`runs/heron_pxc_final.png`, and the drop maps of both levels' sign-off runs
+are `runs/heron_slice_ir_VDD.png` and `runs/heron_pxc_ir_VDD.png`, with
+their VSS twins.
 
 ## Status
 
-The design is not signed off. Both levels are routed with no DRC marker
-from the router and have their GDS. The slice (run 22, with the flow's
-threshold-swap stage) has its views, and its full sign-off run with
-`--record` ends SIGNOFF OPEN: 24 checks pass, setup and hold, LVS, DRC,
-equivalence, crossings, the grid, power, the gate-level runs and the mutant
-bar among them, and clock skew at five port registers, clock slew at two
-pins, the slew limit on one net and its share of the IR drop stay open.
-The top (run 33) was routed in detail in 1 hour 44 minutes on run 29's
-tree and taken to GDS, and its first full sign-off run passes LVS, DRC,
-the macros, equivalence with its netlist and with the RTL, placement, the
-bench, coverage and the mutants. It misses setup by 271.3 ps and hold by 53.4 ps,
-has 2,731 pins over the slew limit on nets that no limit covered when it
-was placed, is 418 cells over the size bar, and fails the gate-level runs
-on the slices' RTL assertions at the first clock edge. Its structure,
-crossing and supply-pin failures are mended in the configuration and the
-flow and pass when checked again. Every miss stands in `signoff/pending`.
+The design is not signed off. Both levels have been taken through every
+stage to GDS once and have had a full `signoff run` in both modes at every
+corner: the slice as run 22 with its threshold-swap stage, and the top as
+run 33 over four copies of it. The slice's run ends SIGNOFF OPEN with 24
+checks passing and four items open. The top's run (3 hours 36 minutes)
+passes 22 checks, LVS, DRC, routing, equivalence with its netlist and with
+the RTL, crossings, the grid, power and the timing audits among them. It
+misses setup by 271.3 ps and hold by 53.4 ps, has 2,731 pins over the slew
+limit, is 418 cells over the size bar, fails the gate-level runs on the
+slices' RTL assertions at the first clock edge, and fails its clock skew
+and clock slew at the port and leaf registers and its IR drop (3.80%
+against 1.92%). Every miss stands in `signoff/pending`.
+
+Since those runs, three changes have been committed with the reasons that
+the reports gave (see RTL freeze): a check cycle in the top's writeback and
+a slice wake that no longer waits for the response grant (commit
+`50aeadb`), the pending queue's fill-error fix (`5fdbdd5`), and flow
+changes that place the top's port buffers at their pins, repair hold as
+sign-off sees it, give the slice's tag SRAMs a grid of their own and move
+the slice's early and late port registers (`05ee503`, `5fdbdd5`). The
+committed sources therefore no longer build the signed-off databases.
+They have been taken to placement and the clock tree at the top (runs 38
+to 40) and to global route at the slice (run 37), not yet to GDS.
+
 Figures below come from the run named in the last column, whose record in
-`runs/` gives its commit, or from commit `34ce9b5` (the testbench and the
+`runs/` gives its commit, or from commit `5fdbdd5` (the testbench and the
 mutant checks of both levels).
 
 The targets of the requirements against what has been measured are given
@@ -48,31 +58,34 @@ in the following table.
 | hit latency, uncontended | at most 12 cycles | 11 cycles | bench, workload |
 | hits spread over slices | at least 2,000 per 1,000 cycles | 2,000 | bench, workload |
 | hits to one word, one port | at least 1,000 per 1,000 cycles | 1,000 | bench, workload |
-| link lines at full load | one a cycle in each direction at most | 425 (H2D), 423 (D2H) per 1,000 cycles | bench, workload |
-| setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +23.4 ps placed; +11.2 ps at global route; -4.1 ps routed and extracted; +5.4 ps after the threshold-swap stage in sign-off | run 22 |
-| hold at FF, slice | met, 8 ps uncertainty | +10.0 ps at global route; met in sign-off | run 22 |
-| slew, slice | at most 320 ps | 320.7 ps at SS, 322.4 ps at TT and 335.5 ps at FF on the loads of one net, after the swap stage (327 and 337 ps before) | run 22 |
-| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -234.1 ps placed, ideal clock; -86.8 ps after the clock tree (run 29); -252.5 ps at global route after repair; -271.3 ps routed in sign-off, TNS -140.9 ns, output setup -24.6 ps | run 33 |
-| hold at FF, top | met, 8 ps uncertainty | +7.0 ps after the clock tree (run 29); +2.6 ps at global route; -33.1 ps at FF and -53.4 ps at SS routed in sign-off, on the engine request inputs | run 33 |
-| clock insertion, top | balanced to the slices' leaves | strip registers 809 ps and slice leaves 845 ps before the balance loop's last step of about 60 ps on the strip's root, which it did not measure | run 29 |
+| link lines at full load | one a cycle in each direction at most | 429 (H2D), 428 (D2H) per 1,000 cycles; 425 and 423 before commit `50aeadb` | bench, workload |
+| setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +5.4 ps routed, after the threshold-swap stage, in sign-off; +10.9 ps at global route with the new grid and tree step | runs 22 and 37 |
+| hold at FF, slice | met, 8 ps uncertainty | met in sign-off; +10.0 ps at global route | runs 22 and 37 |
+| slew, slice | at most 320 ps | 320.7 ps at SS, 322.4 ps at TT and 335.5 ps at FF on the loads of one net; 289.3, 263.9 and 267.4 ps after the net-split stage on a copy | runs 22 and 34 |
+| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -271.3 ps routed in sign-off, TNS -140.9 ns, output setup -24.6 ps; -123.3 ps placed with the writeback check cycle; -87.1 ps after the clock tree with port buffers at their pins, on run 36's netlist | runs 33, 38 and 39 |
+| hold at FF, top | met, 8 ps uncertainty | -33.1 ps at FF and -53.4 ps at SS routed in sign-off, on the engine request inputs; +2.8 ps at FF after the tree with the new hold repair | runs 33 and 39 |
+| slew, top | at most 320 ps | 2,731 pins over at SS in sign-off; none over after the tree with port buffers at their pins | runs 33 and 39 |
+| clock skew at port registers | within 50 ps of the mean | slice 84 ps (5 registers), top 55.0 ps (18 registers), in sign-off at SS | runs 22 and 33 |
+| clock slew | at most 60 ps at TT | slice 84 ps (2 pins), top 154.1 ps (508 pins), in sign-off | runs 22 and 33 |
+| clock insertion, top | balanced to the slices' leaves, 60 ps of skew budgeted | strip registers 842.9 ps and slice leaves 819.7 to 828.7 ps at SS, 10 to 23 ps apart at every corner (`make clock-tree`) | runs 22 and 33 |
 | SLVT cells | at most 32% | 0.29% (slice, routed), 3.42% (top, routed) | runs 22 and 33 |
 | slice utilization | 54% | 50.1% placed, 53% routed | run 22 |
 | outline, top | about 1.6:1 | 584.9 by 365.6 um, 1.60:1 | run 29 |
 | plain channels | at most 12 um | none wider without cells | run 22, CI |
 | flops behind clock gates | at least 90% | 7,159 of 7,160 (slice, routed), 10,877 of 11,515 (94.5%, top, routed) | runs 22 and 33 |
 | data SRAMs per atomic hit, idle | at most 2, none idle | at most 2 in 12,580 hits, none in 4,000 idle cycles | project check, RTL |
-| idle and quarter-load power | at most 15% and 40% of full load | 8.4% and 32.5% for the block, both levels routed with their trees and SPEF; 61.2 mW of standard cells at full load, SRAMs estimated at 58.9 mW more | project check, runs 22 and 33 |
-| static IR drop | at most 3% at 1.25 times full load, 0.48% of it the slice's at full load | slice alone 1.19% (VDD) and 1.26% (VSS); top not run | run 22 |
+| idle and quarter-load power | at most 15% and 40% of full load | 8.4% and 32.5% for the block, both levels routed with their trees and SPEF; 61.2 mW of standard cells at full load, SRAMs estimated at 58.9 mW more; 214.7 mW in the top's sign-off run, each slice at its own run's 44.2 mW | project check and sign-off, runs 22 and 33 |
+| static IR drop | at most 3% at 1.25 times full load, 0.48% of it the slice's at full load | slice alone 1.19% (VDD) and 1.26% (VSS), estimated 0.42% with the tag grid; top 3.80% and 4.02% against its 1.92% | runs 22, 33 and 37 |
 | scan chains | at most 400 flops | 20 of 358 (slice); 35 of 320 to 327 and 1 of 56 (top), all 116 shifted on the routed netlists | runs 22 and 33 |
 | cells, slice | 24,000 planned | 42,277 at global route (7,449 hold buffers) | run 22 |
-| cells, top | 17,000 planned | 51,418 at synthesis without buffers and ties (size bar 51,000); 79,500 routed, 15,962 of them taps | runs 29 and 33 |
+| cells, top | 17,000 planned | 51,446 at synthesis without buffers and ties (size bar 51,000), 51,418 before commit `50aeadb`; 79,500 routed, 15,962 of them taps | runs 33 and 38 |
 
-Power, SLVT share, gated flops, SRAM enables, scan chains, utilization and
-channels come from the project's own checks (`make power`, `make
-cell-shares`, `make sram-enables`, `make scan-shift`, `make
-check-floorplan`), which `runs/verification.rst` records. The power ratios
-rest on the routed slice and the top's synthesized netlist without a clock
-tree, and on the stated SRAM figures, and are estimates.
+Power, SLVT share, gated flops, SRAM enables, scan chains, utilization,
+channels and the clock balance come from the project's own checks (`make
+power`, `make cell-shares`, `make sram-enables`, `make scan-shift`, `make
+check-floorplan`, `make clock-tree`), which `runs/verification.rst`
+records. The SRAM power is counted from the stated figures per enable and
+is an estimate.
 
 ## Closed
 
@@ -83,6 +96,9 @@ tree, and on the stated SRAM figures, and are estimates.
   passing. The mutant check catches 28 of 30 and 19 of 20 on the top's
   configuration and 26 of 30 and 15 of 20 on the slice's, and coverage
   reaches 99.9% of lines and 99.8% of branches; all run in CI.
+- The fill error against a replaying pending entry: the slice test `make
+  replay-error` failed on the frozen RTL and passes with the fix, and CI
+  requires it to fail again on a copy without the fix.
 - Constraints of both levels and modes; the early constraint runs of both
   levels pass.
 - Scan at both levels, stitched by location within each clock domain.
@@ -96,60 +112,60 @@ tree, and on the stated SRAM figures, and are estimates.
   at SS. Its sign-off run passes 24 checks, slack, LVS, DRC and the
   mutants among them.
 - The top's clock structure: the slices' pins on a branch of their own from
-  the clk pin, and the strip's gated groups and leaf nets balanced.
+  the clk pin, and the strip's gated groups and leaf nets balanced to the
+  slices' leaves within the slice SDC's 60 ps at every corner.
 - The top's placement over its whole strip (density 0.25, the slices' row
   kept free of cells), which routes globally without overflow (run 29, DR-9).
 - The top to GDS (run 33): global route with resistance-aware layer
   assignment and its repairs, detailed route with no marker and no antenna
   violation, the swap stage, final and GDS, with the congestion map
-  (`runs/heron_pxc_congestion.png`) and the routed picture
-  (`runs/heron_pxc_final.png`). Its first full sign-off run passes LVS,
-  DRC, the macros, equivalence, the RTL comparison, placement, the bench,
-  coverage and the mutants, and its listed structure and crossings.
+  (`runs/heron_pxc_congestion.png`), the routed picture
+  (`runs/heron_pxc_final.png`) and the IR maps of both levels. Its full
+  sign-off run reports every check, and every miss is listed.
 - Power on the two routed levels (8.4% idle, 32.5% quarter load), scan
-  shift of all 116 chains on the routed netlists, cell shares and the
-  floorplan check on both routed levels.
+  shift of all 116 chains on the routed netlists, cell shares, the
+  floorplan check and the clock balance on both routed levels.
 
 ## Open
 
 - The top's setup (-271.3 ps at SS, 2,406 endpoints) and hold (-53.4 ps at
-  SS, -33.1 ps at FF) in its sign-off run. The worst paths cross nets into
-  the slices that no slew limit covered when run 33 was placed, since the
-  slices' views give their pins none; both SDCs of the top now set the
-  kit's 320 ps on the design, and run 36 places the top with it (-238.5 ps,
-  148 output ports left over the limit, whose port buffers must sit at
-  their pins). The writeback merge across the slices and the engine ports'
-  readies are next, and the plan's merge chain along the strip is the RTL
-  step. The hold misses are the engine request inputs into skid registers
-  clocked about 60 ps after the mean arrival that the ports' budgets count
-  from.
-- The top's 2,731 pins over the slew limit and one over its capacitance
-  limit (run 33), from the same cause and from `test_mode`, which port
-  buffering and repair passed over while case analysis held it; the flow
-  now frees it for them.
-- The top's size: 51,418 cells against the bar of 51,000, since the skid
-  buffers' data select of commit `879130b`.
+  SS, -33.1 ps at FF) in its sign-off run, and its 2,731 pins over the slew
+  limit. The slew and the worst setup paths came from nets into the slices
+  that no limit covered when run 33 was placed, the hold misses from wire
+  estimates 43 ps faster than extraction at the engine request pins. With
+  the design-level slew limit, port buffers at their pins and the new hold
+  repair, run 39's tree has no pin over the limit, hold met and -87.1 ps
+  of setup. The writeback check cycle takes placement from -238.5 to
+  -123.3 ps (run 38), and the crossbar's response merge, where the slices'
+  late `rsp_valid` drives the grant and the cut-through that keeps hit
+  latency at 11 cycles, is now the worst path. Run 40 builds both, and has
+  not been routed.
+- The top's IR drop: 3.80% on VDD and 4.02% on VSS at the slices' supply
+  nodes and 2.58% at its own cells along the slices' south edge, against
+  1.92%. The grid between the M9 bumps and the slices needs more metal.
+- The top's clock slew (154.1 ps at TT on 508 leaf pins of the strip's
+  gated groups) and port skew (55.0 ps, 18 D2H data registers).
+- The top's size: 51,446 cells against the bar of 51,000.
 - The top's gate-level runs fail at the first clock edge in the slices'
   RTL assertions, which check under the slice's retimed reset while it
-  still holds its start value.
+  still holds its start value. With the slice's netlist as its model all
+  24 runs pass, but that model would also replace its RTL in the bench.
 - Flat timing of the two routed levels: -554.8 ps setup top to slice,
   -255.1 ps slice to top, -236.3 ps inside the top, and -37.5 ps of hold
   inside the top.
 - The slice's clock skew at five port registers (84 ps against 50 ps), its
   clock slew at two pins (84 ps against 60 ps), one net over the slew limit
-  (335.5 ps at FF against 320 ps), whose slew is in its wire and needs a
-  buffer, and its own IR drop (1.2% against its 0.48% share). The flow's
-  new net-split stage takes the slice's worst slew to 267.4 ps at FF on a
-  copy of the routed slice (run 34), which is not yet the slice in use. A
-  grid of its own over the tag SRAMs (estimated 0.42% for the slice) and a
-  tree step that moves the early and late port registers are in the flow,
-  but run 37, which has them, was not routed, since its detailed route
-  outgrew the 12 GB that the run was given (`runs/slice-backend.rst`).
-- The top's clocks, IR drop, power, routing, levels and record checks of
-  its sign-off run, and the timing audits of its constraints, had not
-  reported when these figures were committed; they have no figure yet.
-- The top's clock balance loop assumes 34 ps for a BUFx4 at a root, which
-  gives about 60 ps, so it overshoots, and its last step is not measured.
+  (335.5 ps at FF against 320 ps) and its own IR drop (1.2% against its
+  0.48% share), all in run 22. The net-split stage takes the worst slew to
+  267.4 ps at FF on a copy (run 34); the tag SRAM grid (estimated 0.42%)
+  and the tree step for port registers are in run 37, which has not been
+  routed.
+- The levels check of the top fails until the slice's own run passes.
+- A new request held in S2 when its line's fill-error event arrives may
+  miss the error flag as the replaying entry did; no test covers it.
+- The committed RTL differs from the signed-off databases (commits
+  `50aeadb` and `5fdbdd5`), so both levels must be built and signed off
+  again.
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -158,12 +174,14 @@ Every miss stands in `signoff/pending` with its figure.
 The RTL is frozen: the slice's at commit `a67f8e6`, the top's at commit
 `0d946a9`, from which runs 22 and 23 were built. A later change to either
 needs a reason from a report, a review or a failing test, given in its
-commit message. Two such changes since: commit `879130b` keeps the ports'
-ready inputs out of the enables of the skid buffers' clock gates, with run
-24's report as its reason, and runs 28, 29, 33 and 36 are built from it.
-The pending queue's fill-error fix of `tests/cases/replay_error_fix.patch`
-has the failing test `make replay-error` as its reason, and run 37 is built
-from it.
+commit message. Three such changes since:
+
+| Commit | Change | Reason | Runs built from it |
+|---|---|---|---|
+| `879130b` | the ports' ready inputs kept out of the enables of the skid buffers' clock gates | run 24's setup report | 28, 29, 33, 36 |
+| `50aeadb` | a check cycle in the top's writeback, and a slice wake that follows waiting responses, not the response grant | run 36's setup report (-238.5 ps in the writeback, -202.7 ps into `wake_q`) | 38, 40 |
+| `5fdbdd5` | the pending queue's fill-error fix of `tests/cases/replay_error_fix.patch` | the failing test `make replay-error` | 37 |
+
 The pin file of the south edge,
 `flow/heron_pxc.pin_order.txt`, is written by `scripts/pin_file.tcl` in the
 fabric neighbor's order, and the floorplan places the pins from it. The
@@ -185,11 +203,11 @@ Debian package of that name.
 | `make slice`, `make top` | one level from synthesis to GDS, into `build/` |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks |
-| `make scan-shift`, `make fourstate`, `make flat-timing`, `make power`, `make sram-enables`, `make cell-shares`, `make check-floorplan` | the project's own checks |
+| `make scan-shift`, `make fourstate`, `make flat-timing`, `make clock-tree`, `make power`, `make sram-enables`, `make cell-shares`, `make check-floorplan` | the project's own checks |
 | `make replay-error`, `make replay-error-frozen` | the slice test of a fill error on a replaying entry, on the RTL and on a copy without its fix |
 | `make pin-file`, `make bump-sources` | the generated pin file and IR sources |
 | `make model` | the two protocol models |
-| `make images` | pictures of the placed and routed levels and the congestion map |
+| `make images`, `make ir-map` | pictures of the placed and routed levels, the congestion map and the drop map of a level's last sign-off run (`IR_LEVEL`) |
 
 The build folder holds every result, so `make` rebuilds everything from the
 committed files.
