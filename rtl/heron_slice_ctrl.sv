@@ -659,8 +659,17 @@ module heron_slice_ctrl
     end
   end
 
+  // The checks start once the reset has acted. From a random or all-ones
+  // start, the slice's retimed reset holds its start value at the first
+  // edge while the state it guards is still unset.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(buffer_push && buffer_full))
         else $error("input buffer overflow");
       assert (32'(buffer_count) + entries_held <= N)

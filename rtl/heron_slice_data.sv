@@ -78,8 +78,17 @@ module heron_slice_data (
     end
   end
 
+  // The checks start once the reset has acted. From a random or all-ones
+  // start, the slice's retimed reset holds its start value at the first
+  // edge while the state it guards is still unset.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (slot || enable_count <= 4'd2)
         else $error("more than two data SRAMs enabled outside a slot");
       assert (work || enable == '0)

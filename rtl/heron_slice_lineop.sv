@@ -577,8 +577,17 @@ module heron_slice_lineop
               | fill_done | snp_done | miss_credit_q | recent_fill;
 
   // ---------------------------------------------------------------- checks
+  // The checks start once the reset has acted. From a random or all-ones
+  // start, the slice's retimed reset holds its start value at the first
+  // edge while the state it guards is still unset.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(own_valid && own_full))
         else $error("pull or drop arrives with the queue full");
       assert (!(snp_valid && snoop_active))

@@ -294,8 +294,17 @@ module heron_slice_pending #(
   assign busy = |(valid & (ready | flight)) | |older_release | event_line_valid | event_set_valid | credit_wake;
 
   // ---------------------------------------------------------------- checks
+  // The checks start once the reset has acted. From a random or all-ones
+  // start, the slice's retimed reset holds its start value at the first
+  // edge while the state it guards is still unset.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(queue_valid && queue_new && valid[alloc_index]))
         else $error("pending queue has no free entry for a new request");
       assert (!take || replay_valid)

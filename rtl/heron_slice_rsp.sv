@@ -106,8 +106,17 @@ module heron_slice_rsp (
   assign room = committed < 4'(FIFO_DEPTH);
   assign busy = ~empty | rsp_valid | credit_return;
 
+  // The checks start once the reset has acted. From a random or all-ones
+  // start, the slice's retimed reset holds its start value at the first
+  // edge while the state it guards is still unset.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && full))
         else $error("response FIFO overflow");
       assert (credits <= 3'(CREDITS))

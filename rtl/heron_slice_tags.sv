@@ -158,8 +158,17 @@ module heron_slice_tags
   end
 
   // ---------------------------------------------------------------- port checks
+  // The checks start once the reset has acted. From a random or all-ones
+  // start, the slice's retimed reset holds its start value at the first
+  // edge while the state it guards is still unset.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(s1_read && snoop_read))
         else $error("tag lookup of S1 and of a snoop at one edge");
       assert (!((s1_read || snoop_read) && (write_pending || sweep_active)))
