@@ -47,15 +47,19 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
 
-# Each M9 pair sits under a column of pads, VSS 3.6 um left of the pad
-# centre and VDD 2 um right of it, with a second pair between pad columns.
-# The M8 pairs follow the pad rows the same way.
-set half   [expr {$pitch / 2}]
+# The M8 and M9 meshes carry no signal, so each is a pair of 2 um straps
+# (M8's widest) every third of the half bump pitch. One M9 pair sits under
+# each column of pads, VSS 3.6 um left of the pad centre and VDD 0.4 um
+# right of it, and the M8 pairs follow the pad rows the same way. At the
+# 1.6 um straps every half pitch of the first grid, the top's drop analysis
+# read 24.5 to 26.6 mV at the slices' supply nodes (run 33); the analyzer
+# on the new grid reads 7.5 to 8.2 mV there with the slices' current alone.
+set mesh_pitch [expr {$pitch / 6.0}]
 set core   [$block getCoreArea]
-set m8_offset [expr {fmod($y0 - 3.6 - [$core yMin] / double($dbu), $half)}]
-set m9_offset [expr {fmod($x0 - 3.6 - [$core xMin] / double($dbu), $half)}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.0 -pitch $half -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.0 -pitch $half -offset $m9_offset
+set m8_offset [expr {fmod($y0 - 3.6 - [$core yMin] / double($dbu), $mesh_pitch)}]
+set m9_offset [expr {fmod($x0 - 3.6 - [$core xMin] / double($dbu), $mesh_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch $mesh_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch $mesh_pitch -offset $m9_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -68,9 +72,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # ---------------------------------------------------------------- slice grid
 
 # The slices' supply pins are their M6 straps, which the top's M7 straps
-# cross. The top draws nothing below M7 over a slice.
+# cross. The top draws nothing below M7 over a slice, and few of its nets
+# cross one, so the slices get M7 pairs of their own at twice the core's
+# density: each slice draws its 44 mW through them.
 define_pdn_grid -name slices -macro -cells heron_slice -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 0.5
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid slices -layers {M7 M8}
 
 # ---------------------------------------------------------------- line SRAM grid
 
