@@ -68,6 +68,8 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
      their pins
 39   the same                   CTS         -87.1    -68,764.6    +2.8    --        --     114,296
 40   top, commit 05ee503        place       -123.3   -31,681.2    +40.3   --        --     112,920
+41   top, commit ecf25e3, grid  place       -80.1    -7,045.9     +40.2   --        --     112,472
+     of 56c720d
 ===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
@@ -106,7 +108,11 @@ final stage reads. Run 36 places the top again with commit ``a68d0eb``
 Run 38 places the RTL of commit ``50aeadb`` with run 36's scripts, run 39
 places run 36's netlist with the scripts of commit ``05ee503`` and builds
 its tree, and run 40 places the RTL of ``50aeadb`` with the scripts of
-``05ee503`` (runs/top-backend.rst, sections 12 to 14).
+``05ee503`` (runs/top-backend.rst, sections 12 to 14); run 40's tree
+stage was cut off when its machine was replaced. Run 41 is the first run on
+the replacement machine: the slice of commit ``ecf25e3``, and the top of
+that commit with the grid of ``56c720d`` placed on the views of run 41's
+slice after its tree (runs/top-backend.rst, section 15).
 Run 37 builds the slice with the replay-error fix, the tag SRAM grid and
 the port register step of the tree stage. Its detailed route was stopped
 at the run's memory limit, so it has no routed figure

@@ -768,3 +768,74 @@ SS and +71.1 to +71.3 ps at FF at the ordinary 8 ps of uncertainty. The
 worst setup path is ``eng0_rsp_ready`` into ``eng0_rsp_data[35]``. The
 tree stage placed nearly twice run 29's hold buffers (5,769), which has
 not been traced. Run 39 was not routed.
+
+14 Run 40
+=========
+
+Run 40 placed the RTL of commit ``50aeadb`` with the scripts of commit
+``05ee503``: -123.3 ps and -31.7 ns at SS with ideal clocks, hold +40.3 ps,
+2,027 port buffers moved to their pins and 112,920 um2. Its tree stage
+reported -328.5 ps of setup and -93.1 ps of hold before repair, and setup
+repair had reached -267.2 ps, on the enable of
+``u_evict_rows.g_row[9].u_static_gate.u_icg``, when the machine that ran
+it was replaced. Its databases were lost with that machine, and it has no
+later figure.
+
+15 The top's grid, and run 41
+=============================
+
+Run 33's sign-off put the worst static drop at the slices' supply nodes:
+24.5 to 26.6 mV on VDD (3.80% at ``u_slice2``) and 4.02% on VSS, against
+the top's 1.92%. Each slice draws its 44.2 mW through its M6 straps, which
+the top reached only through the core's M7 pairs, 0.544 um wide every
+10.8 um, from 1.6 um M8 and M9 pairs every 25 um. The platform gives M7 to
+M9 about 0.4 ohm a square, so a 25 um stretch of a 1.6 um strap is some
+6 ohm.
+
+The grid was studied with OpenROAD's ``analyze_power_grid`` on the top's
+grid stage (slices at 44.2 mW, no cells) and on run 41's placed top (cells
+at TT from the SDC's default activity, 54.6 mW without the slices), fed at
+the sign-off feed points. On the old grid it read 23.1 to 25.2 mV at the
+slices' nodes without cells and 22.4 to 24.7 mV on VDD and 21.9 to
+28.1 mV on VSS with them, close to sign-off's reading. Each change was
+judged at the grid stage, with the slices' current alone, as the worst of
+the four slices' nodes on VDD:
+
+========================================================  ===========
+Grid                                                      Worst node
+========================================================  ===========
+run 33: M7 at 10.8 um; M8, M9 1.6 um at 25 um             25.2 mV
+M7 at 5.4 um                                              22.0 mV
+M8, M9 2.0 um wide                                        23.1 mV
+M8, M9 at 12.5 um                                         19.2 mV
+M7 at 5.4 um; M8, M9 2.0 um at 12.5 um                    15.0 mV
+M7 at 2.7 um; M8, M9 2.0 um at 12.5 um                    12.8 mV
+slices' own M7 at 2.7 um; M8, M9 2.0 um at 12.5 um        12.3 mV
+slices' own M7 at 5.4 um; M8, M9 2.0 um, 2.0 spacing,     8.2 mV
+at 8.33 um (commit ``56c720d``)
+slices' own M7 at 2.7 um, the same meshes                 7.8 mV
+========================================================  ===========
+
+M8 and M9 carry no signal at the top, so their meshes can be dense; M8's
+widest wire is 2.0 um. The core's M7 pitch stays at 10.8 um because the
+strip routes on M7, and the slices' macro grid adds its own M7 pairs at
+5.4 um over each slice, where few of the top's nets cross. Commit
+``56c720d`` builds that grid and generates the feed points again (312 on
+VDD, 304 on VSS). On run 41's placed top with cells it reads:
+
+===========================  ==================  ==================
+Worst node                   Run 33's grid       Commit ``56c720d``
+===========================  ==================  ==================
+slices, VDD                  24.7 mV (3.52%)     8.0 mV (1.14%)
+slices, VSS                  28.1 mV (4.01%)     8.8 mV (1.26%)
+the top's own cells, VDD     13.3 mV             7.5 mV
+===========================  ==================  ==================
+
+The new grid has not been routed, so its DRC and the sign-off reading are
+still to come.
+
+Run 41 is the first run on the replacement machine: the slice of commit
+``ecf25e3`` (runs/slice-backend.rst) and the top of the same commit with
+the grid of ``56c720d``, placed on the views of run 41's slice after its
+tree. Placement gives -80.1 ps and -7.0 ns at SS with ideal clocks, hold
++40.2 ps, 2,027 port buffers at their pins and 112,472 um2 at 54%.
