@@ -10,7 +10,6 @@ read_db $out/6_split.odb
 read_corner_libraries {SS FF}
 set_cells_and_parasitics
 set ::clock_tree_built 1
-read_sdc flow/$design.func.sdc
 
 # ---------------------------------------------------------------- parasitics
 
@@ -23,6 +22,14 @@ write_spef $out/6_route.spef
 foreach corner {SS FF} {
     read_spef -corner $corner $out/6_route.spef
 }
+
+# The SDC finds the register at the mean clock arrival, from which the port
+# budgets count, on the wires it sees, so it is read on the extracted ones,
+# as the final stage and sign-off read it. Read before extraction, it put
+# that register 11.4 ps early in run 41, and the stage then judged a port
+# path that sign-off missed by 0.8 ps to be met, and a hold miss of 2.7 ps
+# at a scan input to be 14.0 ps.
+read_sdc flow/$design.func.sdc
 
 # ---------------------------------------------------------------- margins
 
@@ -77,6 +84,7 @@ proc report_figures {label} {
               [worst_slew SS] [worst_slew FF]]
 }
 
+fconfigure stdout -buffering line
 report_figures before
 
 # ---------------------------------------------------------------- cells kept
@@ -250,6 +258,97 @@ while {[llength $swaps] < $swap_limit} {
     if {!$swapped} {
         puts [format "setup: no swap improves %s at %.2f ps" [get_full_name $endpoint] $slack_before]
         dict set settled [get_full_name $endpoint] 1
+    }
+}
+
+# ---------------------------------------------------------------- hold
+
+# A hold miss makes cells of its path one flavor slower, the cell with the
+# largest stage delay first, since the same step adds most there. A swap
+# stays when it raises the endpoint's hold slack and leaves the worst setup
+# slack at SS at its margin, or where it was if that is less. Port paths are
+# taken too: run 41's one miss was a scan input.
+proc slower_master {name} {
+    if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $name -> base flavor]} {
+        return ""
+    }
+    set master $base[dict get {L R SL L} $flavor]
+    if {[get_lib_cells -quiet */$master] eq ""} {
+        return ""
+    }
+    return $master
+}
+
+# The misses and their paths are read from report_checks. A first version
+# of this step read each hold path's points from find_timing_paths, and its
+# run ended in a crash of OpenROAD (signal 11 in sta::PathExpanded::expand,
+# from a path's property).
+proc hold_misses {} {
+    sta::redirect_string_begin
+    report_checks -path_delay min -format end -group_path_count 100 -slack_max 0
+    set text [sta::redirect_string_end]
+    set misses {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \(VIOLATED\)} $line -> pin slack]} {
+            lappend misses $pin $slack
+        }
+    }
+    return $misses
+}
+
+# Cells of the worst hold path to one endpoint, as {cell stage_delay} pairs
+proc hold_stages {pin_name} {
+    sta::redirect_string_begin
+    report_checks -path_delay min -to [sta::find_pin $pin_name]
+    set text [sta::redirect_string_end]
+    set stages {}
+    foreach line [split $text \n] {
+        if {[string match "*data arrival time*" $line]} break
+        if {[regexp {^\s+([-0-9.]+)\s+[-0-9.]+ [v^] (\S+) \((\S+)\)$} $line -> delay pin cell_type]} {
+            set pin [sta::find_pin $pin]
+            if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+            lappend stages [list [get_cells -of_objects $pin] $delay]
+        }
+    }
+    return $stages
+}
+
+set hold_settled [dict create]
+while {[llength $swaps] < $swap_limit} {
+    set pin_name ""
+    foreach {candidate slack} [hold_misses] {
+        if {![dict exists $hold_settled $candidate]} {
+            set pin_name $candidate
+            set slack_before $slack
+            break
+        }
+    }
+    if {$pin_name eq ""} break
+    set endpoint [sta::find_pin $pin_name]
+
+    set swapped 0
+    foreach stage [lsort -real -decreasing -index 1 [hold_stages $pin_name]] {
+        set cell [lindex $stage 0]
+        if {[is_kept $cell]} continue
+        set from [get_property $cell ref_name]
+        set to   [slower_master $from]
+        if {$to eq ""} continue
+        set setup_before [setup_slack]
+        replace_cell $cell $to
+        set slack_after [get_property $endpoint slack_min]
+        if {$slack_after <= $slack_before || [setup_slack] < min($setup_before, $setup_margin_ps)} {
+            replace_cell $cell $from
+            continue
+        }
+        lappend swaps [list $cell $from $to]
+        puts [format "  swap   %-28s %-24s -> %-24s hold to %s" [get_full_name $cell] $from $to $pin_name]
+        puts [format "         endpoint hold slack %.2f ps -> %.2f ps" $slack_before $slack_after]
+        set swapped 1
+        break
+    }
+    if {!$swapped} {
+        puts [format "hold: no swap improves %s at %.2f ps" $pin_name $slack_before]
+        dict set hold_settled $pin_name 1
     }
 }
 
