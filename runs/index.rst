@@ -68,6 +68,8 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
      their pins
 39   the same                   CTS         -87.1    -68,764.6    +2.8    --        --     114,296
 40   top, commit 05ee503        place       -123.3   -31,681.2    +40.3   --        --     112,920
+41   slice, commit ecf25e3,     final       0.0      0            +8.5    0         0      12,708
+     ECO of c9d2d6a
 41   top, commit ecf25e3, grid  place       -80.1    -7,045.9     +40.2   --        --     112,472
      of 56c720d
 ===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
@@ -112,7 +114,9 @@ its tree, and run 40 places the RTL of ``50aeadb`` with the scripts of
 stage was cut off when its machine was replaced. Run 41 is the first run on
 the replacement machine: the slice of commit ``ecf25e3``, and the top of
 that commit with the grid of ``56c720d`` placed on the views of run 41's
-slice after its tree (runs/top-backend.rst, section 15).
+slice after its tree (runs/top-backend.rst, section 15). The slice's run 41
+row is its final stage after the ECO stage of ``c9d2d6a``, with hold at SS;
+its sign-off run passes (runs/slice-backend.rst).
 Run 37 builds the slice with the replay-error fix, the tag SRAM grid and
 the port register step of the tree stage. Its detailed route was stopped
 at the run's memory limit, so it has no routed figure
@@ -128,15 +132,15 @@ The records are in this folder, one for each decision:
 - ``slice-placement.rst``: runs 1 to 3 and 6.
 - ``top-placement.rst``: runs 4, 5 and 7 to 9, and the top's open paths.
 - ``slice-backend.rst``: scan, clock tree and routing of the slice, runs 10
-  to 18, 22, 34 and 37.
+  to 18, 22, 34, 37 and 41, and the slice's passing sign-off run.
 - ``top-backend.rst``: the top's placement, clock tree and routing, runs
   19 to 40, its sign-off runs, and the clock tree trials.
 - ``verification.rst``: the protocol models, the testbench, the mutants,
   coverage and the project's own checks.
 - ``signoff.csv``: the main figures of each level's last full sign-off
-  run, written by ``signoff run CONFIG --record``: the slice's run 22 with
-  its threshold-swap stage (commit ``34ce9b5`` with the stage of
-  ``8a91ffc``) and the top's run 33 with its final stage made again
-  (configuration of commit ``35b6374``).
+  run, written by ``signoff run CONFIG --record``: the slice's run 41
+  (commit ``ecf25e3`` with the ECO stage of ``c9d2d6a``, configuration of
+  ``c9d2d6a``), which passes, and the top's run 33 with its final stage
+  made again (configuration of commit ``35b6374``).
   Each later run is held to them within 2%, and the file is written again
   by that command whenever a change moves them.

@@ -23,10 +23,10 @@ heron_pxc,setup_slack_ns,-0.271302
 heron_pxc,synth_cells,56261
 heron_pxc,timed_endpoints,56602
 heron_pxc,wire_length_um,2.28712e+06
-heron_slice,bench_d2h_lines_per_kcycle,423
+heron_slice,bench_d2h_lines_per_kcycle,428
 heron_slice,bench_full_end_ns,9748
 heron_slice,bench_full_start_ns,5748
-heron_slice,bench_h2d_lines_per_kcycle,425
+heron_slice,bench_h2d_lines_per_kcycle,429
 heron_slice,bench_hit_latency_cycles,11
 heron_slice,bench_idle_end_ns,17749
 heron_slice,bench_idle_start_ns,13749
@@ -34,15 +34,15 @@ heron_slice,bench_quarter_end_ns,13748
 heron_slice,bench_quarter_start_ns,9748
 heron_slice,bench_spread_hits_per_kcycle,2000
 heron_slice,bench_word_hits_per_kcycle,1000
-heron_slice,cell_area_um2,5967.17
+heron_slice,cell_area_um2,5954.62
 heron_slice,core_area_um2,23988.4
 heron_slice,die_area_um2,24672
 heron_slice,excepted_endpoints,0
 heron_slice,exceptions,2
-heron_slice,hold_slack_ns,0.003429
+heron_slice,hold_slack_ns,0.004375
 heron_slice,period_ns,1
-heron_slice,power_mw,44.184
-heron_slice,setup_slack_ns,0.005361
-heron_slice,synth_cells,34150
+heron_slice,power_mw,44.2171
+heron_slice,setup_slack_ns,0.000643
+heron_slice,synth_cells,34165
 heron_slice,timed_endpoints,31924
-heron_slice,wire_length_um,391368
+heron_slice,wire_length_um,388706

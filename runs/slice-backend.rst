@@ -452,3 +452,98 @@ The top's tree is balanced to the routed slice's mean register latency,
 arrival) and 21 ps above it with the clock nets alone routed (351.6 against
 331.0 ps), so its views are expected to put the slice's leaves about 20 to
 40 ps later than the top was balanced to. No view of run 37 was written.
+
+Run 41: the slice to sign-off
+=============================
+
+Run 41 builds the slice of commit ``ecf25e3`` (the RTL and scripts of run
+37) from synthesis to GDS on 8 threads, on a replacement machine, and then
+runs the ECO stage, the final stage and the views again with the stage of
+commit ``c9d2d6a``. The following table gives its stages.
+
+=========  ==========  ========  ========  ===========  ==========
+Stage      Time        WNS ps    Hold ps   Hold bufs    Cells
+=========  ==========  ========  ========  ===========  ==========
+synthesis  1 min       --        --        --           34,178
+place      5 min       +40.0     +25.1     --           --
+CTS        4 min       +13.7     +7.4      6,216        41,008
+GRT        4 min       +10.2     +10.0     519          41,556
+route      1 h 49 min  --        --        --           --
+split      35 min      --        --        --           --
+ECO        3 min       +0.4      +4.4      --           --
+final      2 min       0.0       +8.5      --           --
+=========  ==========  ========  ========  ===========  ==========
+
+Global route had no overflow (25.8% of the resources). Detailed route took
+1 h 44 min of its time in its passes at a peak of 19.0 GB, and ended with
+one marker, an M3 spacing between the ``clk`` and ``rst_n`` pins at the
+south edge that the router reports and sign-off's DRC deck does not. The
+split stage took the three nets whose far loads came within 20% of the slew
+limit (net6464 at 268.1 ps, net5794 at 265.9 ps and net6735 at 256.2 ps at
+FF) and routed them in four rounds to no marker. The ECO and final figures
+are from the stage of commit ``c9d2d6a``; the final stage reads SS alone,
+and its hold is at SS.
+
+Sign-off
+--------
+
+The first full sign-off run read the ECO stage of ``ecf25e3``. It failed
+only on slack: setup at SS missed by 0.8 ps on two port paths (``own_valid``
+into ``u_lineop.u_own_fifo.storage[158]_reg`` and ``[157]``) and hold at SS
+by 2.7 ps at one scan input (``scan_in[5]`` into
+``u_pending.g_entry[2].stored[93]_reg/SI``), and on four pending rows under
+which nothing failed any more:
+
+.. code-block:: text
+
+   drop/VDD               0.40514 % (at most 0.48), 2.84 mV at clkbuf_ram_u_data_g_word_4_u_word_u_sram
+   drop/VSS               0.42271 % (at most 0.48), 2.96 mV at clkbuf_ram_u_data_g_word_4_u_word_u_sram
+   port_skew/func/SS/clk  0.042794 ns (at most 0.05), wb_data[511]_reg/CLK at 0.4729, mean 0.4301
+   slew/func/TT           36.857 ps (at most 60), busy_row[38]_reg/CLK; 0 of 7160 pins over
+   slew/func/SS           0 pins over; worst _37493_/A1 0.2995 ns (at most 0.32)
+
+The ECO stage had judged both slack misses otherwise (+6.0 ps of setup and
+-14.0 ps of hold), because it read the SDC before the extracted wires and so
+counted the port budgets from a register 11.4 ps earlier than sign-off's.
+Commit ``c9d2d6a`` reads the SDC after the SPEF and adds a hold step of
+slower flavors. On the same routed database it swaps seven cells:
+
+.. code-block:: text
+
+   before  setup SS  -28.50 ps  TNS  -191.66 ps  hold  -2.42 ps  slew SS  299.5 ps  FF  249.7 ps
+     swap   _54577_       OA211x2_ASAP7_75t_R  -> OA211x2_ASAP7_75t_L  setup to u_lineop.u_own_fifo.storage[158]_reg/D
+            endpoint slack -1.07 ps -> 16.18 ps
+     swap   place6663     BUFx3_ASAP7_75t_L    -> BUFx3_ASAP7_75t_R    hold to u_pending.g_entry[2].stored[93]_reg/SI
+            endpoint hold slack -2.42 ps -> 8.01 ps
+   after   setup SS    0.41 ps  TNS     0.00 ps  hold   4.39 ps  slew SS  299.5 ps  FF  249.7 ps
+   swaps: 7 on 7 cells (2 L to SL, 4 R to L, 1 L to R)
+
+The second full sign-off run (``signoff run signoff/heron_slice.toml -j 8
+--record``, 28 minutes, configuration of commit ``c9d2d6a``) read the
+database of that stage and ended ``SIGNOFF PASS heron_slice: 27 passed``,
+with frozen, antenna, rebuilt, levels, goals, faults and record not
+applicable. Its main figures:
+
+.. code-block:: text
+
+   setup/func/SS   0.000643 ns (at least 0), own_valid to u_lineop.u_own_fifo.storage[64]_reg/D
+   hold/func/SS    0.00852 ns (at least 0), scan_in[5] to u_pending.g_entry[2].stored[93]_reg/SI
+   hold/func/FF    0.004375 ns (at least 0), fill_data[48] to slot_data[48]_reg/D
+   drop/VSS        0.42271 % (at most 0.48), 2.96 mV at clkbuf_ram_u_data_g_word_4_u_word_u_sram
+   port_skew       0.042794 ns (at most 0.05) at SS; clock slew 36.857 ps (at most 60) at TT
+   power           44.22 mW on the run test=workload, mode func, corner TT
+   mutants         26 of 30 caught (at least 85%), 15 of 20 in control (at least 70%)
+   coverage        99.883% of lines, 99.841% of branches
+   drc             ran 258 rules, 0 judged markers; lvs, gatesim 24 of 24, rtl and equiv pass
+
+Setup at SS is met by 0.6 ps on a port path, whose budget the ECO stage
+meets to 0 ps only, and hold by 4.4 ps at FF, so the slice keeps little
+margin for the top's flat timing, where hold inside a block was 4 to 6 ps
+worse than alone in earlier runs of the kit. The record of the run is the
+slice's rows of ``runs/signoff.csv``; its pictures are
+``runs/heron_slice_final.png`` and the drop maps
+``runs/heron_slice_ir_VDD.png`` and ``runs/heron_slice_ir_VSS.png``.
+
+The top's tree stage of run 41 was started on the views of the first ECO
+stage, before commit ``c9d2d6a``. The two differ in the seven swapped cells
+and the port-path arcs through them.
