@@ -12,7 +12,7 @@ macros in all.
 
 ![heron_slice routed](runs/heron_slice_final.png)
 
-The picture shows `heron_slice` after routing (run 22 of the run table), at
+The picture shows `heron_slice` after routing (run 41 of the run table), at
 130.5 by 183.9 um of core: the eight word SRAMs in two mirrored columns,
 the check-byte SRAM at the top of the logic column and the four tag SRAMs
 at the bottom beside the pins. The routed top (run 33) is in
@@ -22,33 +22,41 @@ their VSS twins.
 
 ## Status
 
-The design is not signed off. Both levels have been taken through every
-stage to GDS once and have had a full `signoff run` in both modes at every
-corner: the slice as run 22 with its threshold-swap stage, and the top as
-run 33 over four copies of it. The slice's run ends SIGNOFF OPEN with 24
-checks passing and four items open. The top's run (3 hours 36 minutes)
-passes 22 checks, LVS, DRC, routing, equivalence with its netlist and with
-the RTL, crossings, the grid, power and the timing audits among them. It
-misses setup by 271.3 ps and hold by 53.4 ps, has 2,731 pins over the slew
-limit, is 418 cells over the size bar, fails the gate-level runs on the
-slices' RTL assertions at the first clock edge, and fails its clock skew
-and clock slew at the port and leaf registers and its IR drop (3.80%
-against 1.92%). Every miss stands in `signoff/pending`.
+The slice is signed off and the top is not.
 
-Since those runs, three changes have been committed with the reasons that
-the reports gave (see RTL freeze): a check cycle in the top's writeback and
-a slice wake that no longer waits for the response grant (commit
-`50aeadb`), the pending queue's fill-error fix (`5fdbdd5`), and flow
-changes that place the top's port buffers at their pins, repair hold as
-sign-off sees it, give the slice's tag SRAMs a grid of their own and move
-the slice's early and late port registers (`05ee503`, `5fdbdd5`). The
-committed sources therefore no longer build the signed-off databases.
-They have been taken to placement and the clock tree at the top (runs 38
-to 40) and to global route at the slice (run 37), not yet to GDS.
+`heron_slice` of run 41 (commit `ecf25e3`, with the ECO stage of commit
+`c9d2d6a`) passes its full `signoff run` in both modes at every corner:
+`SIGNOFF PASS heron_slice: 27 passed`, with setup met by 0.6 ps at SS, hold
+by 4.4 ps at FF, a drop of 0.42% against its 0.48% share, 42.8 ps of port
+skew and 36.9 ps of clock slew (runs/slice-backend.rst).
+
+The top's last full sign-off run is that of run 33 (3 hours 36 minutes),
+built from earlier sources. It passes 22 checks, LVS, DRC, routing,
+equivalence with its netlist and with the RTL, crossings, the grid, power
+and the timing audits among them. It misses setup by 271.3 ps and hold by
+53.4 ps, has 2,731 pins over the slew limit, is over the size bar, fails
+the gate-level runs on the slices' RTL assertions at the first clock edge,
+and fails its clock skew and clock slew at the port and leaf registers and
+its IR drop (3.80% against 1.92%). Every miss stands in `signoff/pending`.
+
+Since run 33, changes have been committed with the reasons that the reports
+gave: a check cycle in the top's writeback and a slice wake that no longer
+waits for the response grant (`50aeadb`), the pending queue's fill-error
+fix (`5fdbdd5`), slice checks that start once the reset has acted
+(`90d16a7`), port buffers at their pins and hold repair as sign-off sees it
+(`05ee503`), the slice's tag SRAM grid and port-register tree step
+(`5fdbdd5`), a top grid with dense M8 and M9 meshes and M7 pairs over the
+slices (`56c720d`), and an ECO stage that reads the SDC on extracted wires
+and repairs hold (`c9d2d6a`). The top of these sources has been placed
+(run 41: -80.1 ps at SS with ideal clocks) and its tree stage started, but
+it has not been routed or signed off. The gate-level runs on its
+synthesized netlist pass, and the analyzer reads 1.14% and 1.26% of drop
+on its placed grid, against 3.52% and 4.01% on run 33's.
 
 Figures below come from the run named in the last column, whose record in
-`runs/` gives its commit, or from commit `5fdbdd5` (the testbench and the
-mutant checks of both levels).
+`runs/` gives its commit, or from commit `c9d2d6a` (the testbench and the
+mutant checks of both levels, in the sign-off run of run 41 and in a run of
+the top's function checks).
 
 The targets of the requirements against what has been measured are given
 in the following table.
@@ -59,26 +67,26 @@ in the following table.
 | hits spread over slices | at least 2,000 per 1,000 cycles | 2,000 | bench, workload |
 | hits to one word, one port | at least 1,000 per 1,000 cycles | 1,000 | bench, workload |
 | link lines at full load | one a cycle in each direction at most | 429 (H2D), 428 (D2H) per 1,000 cycles; 425 and 423 before commit `50aeadb` | bench, workload |
-| setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +5.4 ps routed, after the threshold-swap stage, in sign-off; +10.9 ps at global route with the new grid and tree step | runs 22 and 37 |
-| hold at FF, slice | met, 8 ps uncertainty | met in sign-off; +10.0 ps at global route | runs 22 and 37 |
-| slew, slice | at most 320 ps | 320.7 ps at SS, 322.4 ps at TT and 335.5 ps at FF on the loads of one net; 289.3, 263.9 and 267.4 ps after the net-split stage on a copy | runs 22 and 34 |
-| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -271.3 ps routed in sign-off, TNS -140.9 ns, output setup -24.6 ps; -123.3 ps placed with the writeback check cycle; -87.1 ps after the clock tree with port buffers at their pins, on run 36's netlist | runs 33, 38 and 39 |
+| setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +0.6 ps routed, in sign-off (SIGNOFF PASS) | run 41 |
+| hold at FF, slice | met, 8 ps uncertainty | +4.4 ps at FF, +8.5 ps at SS, in sign-off | run 41 |
+| slew, slice | at most 320 ps | none over; 299.5 ps at SS at worst, in sign-off | run 41 |
+| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -271.3 ps routed in sign-off, TNS -140.9 ns, output setup -24.6 ps (run 33); -80.1 ps placed with ideal clocks on the current sources (run 41); -87.1 ps after the clock tree on run 36's netlist (run 39) | runs 33, 39 and 41 |
 | hold at FF, top | met, 8 ps uncertainty | -33.1 ps at FF and -53.4 ps at SS routed in sign-off, on the engine request inputs; +2.8 ps at FF after the tree with the new hold repair | runs 33 and 39 |
 | slew, top | at most 320 ps | 2,731 pins over at SS in sign-off; none over after the tree with port buffers at their pins | runs 33 and 39 |
-| clock skew at port registers | within 50 ps of the mean | slice 84 ps (5 registers), top 55.0 ps (18 registers), in sign-off at SS | runs 22 and 33 |
-| clock slew | at most 60 ps at TT | slice 84 ps (2 pins), top 154.1 ps (508 pins), in sign-off | runs 22 and 33 |
+| clock skew at port registers | within 50 ps of the mean | slice 42.8 ps at SS, none over (run 41); top 55.0 ps (18 registers), in sign-off at SS (run 33) | runs 41 and 33 |
+| clock slew | at most 60 ps at TT | slice 36.9 ps (run 41); top 154.1 ps (508 pins) (run 33), in sign-off | runs 41 and 33 |
 | clock insertion, top | balanced to the slices' leaves, 60 ps of skew budgeted | strip registers 842.9 ps and slice leaves 819.7 to 828.7 ps at SS, 10 to 23 ps apart at every corner (`make clock-tree`) | runs 22 and 33 |
 | SLVT cells | at most 32% | 0.29% (slice, routed), 3.42% (top, routed) | runs 22 and 33 |
-| slice utilization | 54% | 50.1% placed, 53% routed | run 22 |
+| slice utilization | 54% | 50% placed, 53.0% routed | run 41 |
 | outline, top | about 1.6:1 | 584.9 by 365.6 um, 1.60:1 | run 29 |
 | plain channels | at most 12 um | none wider without cells | run 22, CI |
 | flops behind clock gates | at least 90% | 7,159 of 7,160 (slice, routed), 10,877 of 11,515 (94.5%, top, routed) | runs 22 and 33 |
 | data SRAMs per atomic hit, idle | at most 2, none idle | at most 2 in 12,580 hits, none in 4,000 idle cycles | project check, RTL |
 | idle and quarter-load power | at most 15% and 40% of full load | 8.4% and 32.5% for the block, both levels routed with their trees and SPEF; 61.2 mW of standard cells at full load, SRAMs estimated at 58.9 mW more; 214.7 mW in the top's sign-off run, each slice at its own run's 44.2 mW | project check and sign-off, runs 22 and 33 |
-| static IR drop | at most 3% at 1.25 times full load, 0.48% of it the slice's at full load | slice alone 1.19% (VDD) and 1.26% (VSS), estimated 0.42% with the tag grid; top 3.80% and 4.02% against its 1.92% | runs 22, 33 and 37 |
+| static IR drop | at most 3% at 1.25 times full load, 0.48% of it the slice's at full load | slice 0.41% (VDD) and 0.42% (VSS) in sign-off (run 41); top 3.80% and 4.02% against its 1.92% in sign-off (run 33), and 1.14% and 1.26% in OpenROAD's analyzer on the grid of `56c720d` (run 41, placed, an estimate) | runs 41 and 33 |
 | scan chains | at most 400 flops | 20 of 358 (slice); 35 of 320 to 327 and 1 of 56 (top), all 116 shifted on the routed netlists | runs 22 and 33 |
-| cells, slice | 24,000 planned | 42,277 at global route (7,449 hold buffers) | run 22 |
-| cells, top | 17,000 planned | 51,446 at synthesis without buffers and ties (size bar 51,000), 51,418 before commit `50aeadb`; 79,500 routed, 15,962 of them taps | runs 33 and 38 |
+| cells, slice | 24,000 planned | 34,165 at synthesis, 41,559 routed (6,216 hold buffers at the tree stage) | run 41 |
+| cells, top | 17,000 planned | 51,029 at synthesis without buffers and ties on commit `90d16a7` (size bar 51,000); 79,500 routed, 15,962 of them taps | runs 41 and 33 |
 
 Power, SLVT share, gated flops, SRAM enables, scan chains, utilization,
 channels and the clock balance come from the project's own checks (`make
@@ -106,11 +114,11 @@ is an estimate.
   54%, and the top's outline at 1.6:1.
 - The top's pin file for the south edge (`flow/heron_pxc.pin_order.txt`,
   channels interleaved by byte), from which the pins are placed.
-- The slice to GDS and views (run 22): clock tree with the SRAM clocks on
-  the register tree, global route without overflow, detailed route with no
-  DRC marker, and a threshold-swap stage on the routed wires that met setup
-  at SS. Its sign-off run passes 24 checks, slack, LVS, DRC and the
-  mutants among them.
+- The slice, signed off: run 41 to GDS and views (clock tree with the SRAM
+  clocks on the register tree and its port registers moved within their
+  branches, the tag SRAMs' own grid, global route without overflow,
+  detailed route, the net-split stage and the ECO stage with its hold
+  step), and its full sign-off run, `SIGNOFF PASS heron_slice`, 27 checks.
 - The top's clock structure: the slices' pins on a branch of their own from
   the clk pin, and the strip's gated groups and leaf nets balanced to the
   slices' leaves within the slice SDC's 60 ps at every corner.
@@ -128,44 +136,39 @@ is an estimate.
 
 ## Open
 
+- The top has not been built from the current sources past its tree
+  stage, so none of the changes below has been through its routing or a
+  sign-off run. Its last sign-off run (run 33) is from earlier sources.
 - The top's setup (-271.3 ps at SS, 2,406 endpoints) and hold (-53.4 ps at
-  SS, -33.1 ps at FF) in its sign-off run, and its 2,731 pins over the slew
-  limit. The slew and the worst setup paths came from nets into the slices
-  that no limit covered when run 33 was placed, the hold misses from wire
-  estimates 43 ps faster than extraction at the engine request pins. With
-  the design-level slew limit, port buffers at their pins and the new hold
-  repair, run 39's tree has no pin over the limit, hold met and -87.1 ps
-  of setup. The writeback check cycle takes placement from -238.5 to
-  -123.3 ps (run 38), and the crossbar's response merge, where the slices'
-  late `rsp_valid` drives the grant and the cut-through that keeps hit
-  latency at 11 cycles, is now the worst path. Run 40 builds both, and has
-  not been routed.
-- The top's IR drop: 3.80% on VDD and 4.02% on VSS at the slices' supply
-  nodes and 2.58% at its own cells along the slices' south edge, against
-  1.92%. The grid between the M9 bumps and the slices needs more metal.
+  SS, -33.1 ps at FF) in run 33's sign-off run, and its 2,731 pins over the
+  slew limit. The slew and the worst setup paths came from nets into the
+  slices that no limit covered when run 33 was placed, the hold misses from
+  wire estimates 43 ps faster than extraction at the engine request pins.
+  With the design-level slew limit, port buffers at their pins and the new
+  hold repair, run 39's tree had no pin over the limit, hold met and
+  -87.1 ps of setup. The current sources place at -80.1 ps (run 41); the
+  crossbar's response merge, where the slices' late `rsp_valid` drives the
+  grant and the cut-through that keeps hit latency at 11 cycles, was the
+  worst placed path in run 38.
+- The top's IR drop in sign-off: 3.80% on VDD and 4.02% on VSS against
+  1.92% (run 33). The grid of `56c720d` reads 1.14% and 1.26% in
+  OpenROAD's analyzer on the placed top, an estimate that a routed top's
+  sign-off run must confirm, with its DRC.
 - The top's clock slew (154.1 ps at TT on 508 leaf pins of the strip's
-  gated groups) and port skew (55.0 ps, 18 D2H data registers).
-- The top's size: 51,446 cells against the bar of 51,000.
-- The top's gate-level runs fail at the first clock edge in the slices'
-  RTL assertions, which check under the slice's retimed reset while it
-  still holds its start value. With the slice's netlist as its model all
-  24 runs pass, but that model would also replace its RTL in the bench.
-- Flat timing of the two routed levels: -554.8 ps setup top to slice,
-  -255.1 ps slice to top, -236.3 ps inside the top, and -37.5 ps of hold
-  inside the top.
-- The slice's clock skew at five port registers (84 ps against 50 ps), its
-  clock slew at two pins (84 ps against 60 ps), one net over the slew limit
-  (335.5 ps at FF against 320 ps) and its own IR drop (1.2% against its
-  0.48% share), all in run 22. The net-split stage takes the worst slew to
-  267.4 ps at FF on a copy (run 34); the tag SRAM grid (estimated 0.42%)
-  and the tree step for port registers are in run 37, which has not been
-  routed.
-- The levels check of the top fails until the slice's own run passes.
+  gated groups) and port skew (55.0 ps, 18 D2H data registers), run 33.
+- The top's size: 51,029 cells against the bar of 51,000.
+- The top's gate-level runs on its final netlist: the slices' checks now
+  start once the reset has acted (`90d16a7`), and the runs on the
+  synthesized netlist pass from all four starts, but no routed top of that
+  RTL exists.
+- Flat timing of the two routed levels (runs 22 and 33): -554.8 ps setup
+  top to slice, -255.1 ps slice to top, -236.3 ps inside the top, and
+  -37.5 ps of hold inside the top. The signed-off slice keeps 0.6 ps of
+  setup and 4.4 ps of hold, little margin for flat timing.
+- The levels check of the top, which needs a top built on the signed-off
+  slice.
 - A new request held in S2 when its line's fill-error event arrives may
   miss the error flag as the replaying entry did; no test covers it.
-- The committed RTL differs from the signed-off databases (commits
-  `50aeadb` and `5fdbdd5`), so both levels must be built and signed off
-  again.
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -174,13 +177,14 @@ Every miss stands in `signoff/pending` with its figure.
 The RTL is frozen: the slice's at commit `a67f8e6`, the top's at commit
 `0d946a9`, from which runs 22 and 23 were built. A later change to either
 needs a reason from a report, a review or a failing test, given in its
-commit message. Three such changes since:
+commit message. Four such changes since:
 
 | Commit | Change | Reason | Runs built from it |
 |---|---|---|---|
 | `879130b` | the ports' ready inputs kept out of the enables of the skid buffers' clock gates | run 24's setup report | 28, 29, 33, 36 |
-| `50aeadb` | a check cycle in the top's writeback, and a slice wake that follows waiting responses, not the response grant | run 36's setup report (-238.5 ps in the writeback, -202.7 ps into `wake_q`) | 38, 40 |
-| `5fdbdd5` | the pending queue's fill-error fix of `tests/cases/replay_error_fix.patch` | the failing test `make replay-error` | 37 |
+| `50aeadb` | a check cycle in the top's writeback, and a slice wake that follows waiting responses, not the response grant | run 36's setup report (-238.5 ps in the writeback, -202.7 ps into `wake_q`) | 38, 40, 41 |
+| `5fdbdd5` | the pending queue's fill-error fix of `tests/cases/replay_error_fix.patch` | the failing test `make replay-error` | 37, 41 |
+| `90d16a7` | the slice units' checks start once the reset has acted; synthesis drops them, so no netlist changes | the failing gatesim check of run 33's sign-off run | 41 (signed off with it) |
 
 The pin file of the south edge,
 `flow/heron_pxc.pin_order.txt`, is written by `scripts/pin_file.tcl` in the
