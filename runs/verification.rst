@@ -299,3 +299,17 @@ its random starts, because the bench set ``rst_n`` low at time 0, which
 gives the asynchronous resets no falling edge when the simulator starts the
 signal at 0. Both resets now fall 1 ps into each run, and the check passes
 all 24 runs on the slice's synthesized and routed netlists.
+
+On the top's run 33 the check failed every run from the second and third
+random starts and from all ones at the first clock edge, in checks of the
+slices' RTL (``heron_slice_rsp.sv`` and ``heron_slice_lineop.sv``), which
+those runs simulate from RTL: the slice's retimed reset still held its
+start value at that edge. Commit ``90d16a7`` gives each of the six slice
+units with checks a flag, zero at the start of simulation, that the reset
+sets, and the checks act only once it is set. Synthesis drops the checks
+and the flag. The check then passes all twelve runs from all four starts on
+the top's synthesized netlist; the top's final netlist of that RTL does not
+exist yet. The slice's sign-off run of run 41 passes all 24 of its runs,
+and its mutant check catches 26 of 30 and 15 of 20 with that commit; a run
+of the top's function checks on it (lock, design, bench, coverage,
+mutants) passes as well.
