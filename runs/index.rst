@@ -72,6 +72,7 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
      ECO of c9d2d6a
 41   top, commit ecf25e3, grid  place       -80.1    -7,045.9     +40.2   --        --     112,472
      of 56c720d
+41   the same                   CTS         -93.8    -23,078.1    +4.9    --        --     113,902
 ===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made

@@ -839,3 +839,39 @@ Run 41 is the first run on the replacement machine: the slice of commit
 the grid of ``56c720d``, placed on the views of run 41's slice after its
 tree. Placement gives -80.1 ps and -7.0 ns at SS with ideal clocks, hold
 +40.2 ps, 2,027 port buffers at their pins and 112,472 um2 at 54%.
+
+Run 41's tree stage ran on 6 threads in 1 h 39 min, on the views of the
+slice's first ECO stage (runs/slice-backend.rst). The balance loop put the
+strip's 11,908 registers at 843.8 ps and the slices' leaves at 821.7 ps,
+then, after one more buffer at the slices' branch, at 883.8 ps, and ended
+with a buffer at the strip's root: the overshoot of a buffer on a root net
+noted for run 23 remains. The following table gives the stage.
+
+=====================================  =======================
+Figure at the tree stage               Run 41
+=====================================  =======================
+setup at SS before repair              -238.6 ps, -107.5 ns
+hold before repair                     -101.4 ps
+setup at SS after repair               -93.8 ps, -23.1 ns
+hold after repair                      +4.9 ps
+hold buffers                           11,808
+cells                                  80,657 (1.7% SLVT)
+area                                   113,902 um2, 54%
+=====================================  =======================
+
+Setup repair ended at -96.3 ps on ``eng0_rsp_tag[7]_reg/D`` with 939
+endpoints failing, and took most of an hour in its first pass.
+
+Clock slew at the register clock pins was read on this database at TT with
+the stage's wire estimate (clock wires on M5). 646 of 11,968 pins are over
+60 ps, up to 148.0 ps at ``u_evict_rows.merge_check_q[31]_reg``, and 601 of
+them hang on 66 nets that are not leaf nets: trunk nets of gated subtrees,
+such as ``clknet_2_0_0_u_snoop.held_gclk`` (a BUFx12f with 9 loads, 131.6
+ps) and ``clknet_2_3_0_u_snoop.held_gclk`` (17 loads, 108.6 ps). This is
+the fault that run 22 showed in the slice, where the tree stage's
+port-register step, which moves registers off trunk nets onto leaf nets of
+their branch, cured it (run 37, 36.9 ps in run 41's sign-off). That step
+runs only where ``target(port_clock_window_ps)`` is set, which the top's
+targets do not set. Setting it for the top is the next change for the
+top's clock slew, to be judged at the tree stage. It is not committed,
+since no tree stage of the top has run with it.
