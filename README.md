@@ -48,8 +48,8 @@ fix (`5fdbdd5`), slice checks that start once the reset has acted
 (`5fdbdd5`), a top grid with dense M8 and M9 meshes and M7 pairs over the
 slices (`56c720d`), and an ECO stage that reads the SDC on extracted wires
 and repairs hold (`c9d2d6a`). The top of these sources has been placed
-(run 41: -80.1 ps at SS with ideal clocks) and its tree stage started, but
-it has not been routed or signed off. The gate-level runs on its
+(run 41: -80.1 ps at SS with ideal clocks) and given its tree (-93.8 ps of
+setup, +4.9 ps of hold), but it has not been routed or signed off. The gate-level runs on its
 synthesized netlist pass, and the analyzer reads 1.14% and 1.26% of drop
 on its placed grid, against 3.52% and 4.01% on run 33's.
 
@@ -70,9 +70,9 @@ in the following table.
 | setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +0.6 ps routed, in sign-off (SIGNOFF PASS) | run 41 |
 | hold at FF, slice | met, 8 ps uncertainty | +4.4 ps at FF, +8.5 ps at SS, in sign-off | run 41 |
 | slew, slice | at most 320 ps | none over; 299.5 ps at SS at worst, in sign-off | run 41 |
-| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -271.3 ps routed in sign-off, TNS -140.9 ns, output setup -24.6 ps (run 33); -80.1 ps placed with ideal clocks on the current sources (run 41); -87.1 ps after the clock tree on run 36's netlist (run 39) | runs 33, 39 and 41 |
-| hold at FF, top | met, 8 ps uncertainty | -33.1 ps at FF and -53.4 ps at SS routed in sign-off, on the engine request inputs; +2.8 ps at FF after the tree with the new hold repair | runs 33 and 39 |
-| slew, top | at most 320 ps | 2,731 pins over at SS in sign-off; none over after the tree with port buffers at their pins | runs 33 and 39 |
+| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -271.3 ps routed in sign-off, TNS -140.9 ns, output setup -24.6 ps (run 33); -80.1 ps placed with ideal clocks and -93.8 ps after the clock tree on the current sources (run 41) | runs 33 and 41 |
+| hold at FF, top | met, 8 ps uncertainty | -33.1 ps at FF and -53.4 ps at SS routed in sign-off, on the engine request inputs (run 33); +4.9 ps after the tree on the current sources (run 41) | runs 33 and 41 |
+| slew, top | at most 320 ps | 2,731 pins over at SS in sign-off (run 33); none over after the tree with port buffers at their pins (run 39) | runs 33 and 39 |
 | clock skew at port registers | within 50 ps of the mean | slice 42.8 ps at SS, none over (run 41); top 55.0 ps (18 registers), in sign-off at SS (run 33) | runs 41 and 33 |
 | clock slew | at most 60 ps at TT | slice 36.9 ps (run 41); top 154.1 ps (508 pins) (run 33), in sign-off | runs 41 and 33 |
 | clock insertion, top | balanced to the slices' leaves, 60 ps of skew budgeted | strip registers 842.9 ps and slice leaves 819.7 to 828.7 ps at SS, 10 to 23 ps apart at every corner (`make clock-tree`) | runs 22 and 33 |
@@ -137,8 +137,8 @@ is an estimate.
 ## Open
 
 - The top has not been built from the current sources past its tree
-  stage, so none of the changes below has been through its routing or a
-  sign-off run. Its last sign-off run (run 33) is from earlier sources.
+  stage (run 41), so none of the changes below has been through its
+  routing or a sign-off run. Its last sign-off run (run 33) is from earlier sources.
 - The top's setup (-271.3 ps at SS, 2,406 endpoints) and hold (-53.4 ps at
   SS, -33.1 ps at FF) in run 33's sign-off run, and its 2,731 pins over the
   slew limit. The slew and the worst setup paths came from nets into the
@@ -154,8 +154,11 @@ is an estimate.
   1.92% (run 33). The grid of `56c720d` reads 1.14% and 1.26% in
   OpenROAD's analyzer on the placed top, an estimate that a routed top's
   sign-off run must confirm, with its DRC.
-- The top's clock slew (154.1 ps at TT on 508 leaf pins of the strip's
-  gated groups) and port skew (55.0 ps, 18 D2H data registers), run 33.
+- The top's clock slew (154.1 ps at TT on 508 pins) and port skew
+  (55.0 ps, 18 D2H data registers), run 33. In run 41's tree, 601 of the
+  646 pins over 60 ps hang on trunk nets of gated subtrees; the tree
+  stage's port-register step, which cured this in the slice, is not yet
+  enabled or tried at the top.
 - The top's size: 51,029 cells against the bar of 51,000.
 - The top's gate-level runs on its final netlist: the slices' checks now
   start once the reset has acted (`90d16a7`), and the runs on the
