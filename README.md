@@ -72,7 +72,7 @@ in the following table.
 | slew, slice | at most 320 ps | none over; 299.5 ps at SS at worst, in sign-off | run 41 |
 | setup at SS, top | met, 30 ps uncertainty, 5% OCV | -271.3 ps routed in sign-off, TNS -140.9 ns, output setup -24.6 ps (run 33); -80.1 ps placed with ideal clocks and -93.8 ps after the clock tree on the current sources (run 41) | runs 33 and 41 |
 | hold at FF, top | met, 8 ps uncertainty | -33.1 ps at FF and -53.4 ps at SS routed in sign-off, on the engine request inputs (run 33); +4.9 ps after the tree on the current sources (run 41) | runs 33 and 41 |
-| slew, top | at most 320 ps | 2,731 pins over at SS in sign-off (run 33); none over after the tree with port buffers at their pins (run 39) | runs 33 and 39 |
+| slew, top | at most 320 ps | 2,731 pins over at SS in sign-off (run 33); none over after the tree with port buffers at their pins (runs 39 and 41) | runs 33, 39 and 41 |
 | clock skew at port registers | within 50 ps of the mean | slice 42.8 ps at SS, none over (run 41); top 55.0 ps (18 registers), in sign-off at SS (run 33) | runs 41 and 33 |
 | clock slew | at most 60 ps at TT | slice 36.9 ps (run 41); top 154.1 ps (508 pins) (run 33), in sign-off | runs 41 and 33 |
 | clock insertion, top | balanced to the slices' leaves, 60 ps of skew budgeted | strip registers 842.9 ps and slice leaves 819.7 to 828.7 ps at SS, 10 to 23 ps apart at every corner (`make clock-tree`) | runs 22 and 33 |
