@@ -875,3 +875,9 @@ runs only where ``target(port_clock_window_ps)`` is set, which the top's
 targets do not set. Setting it for the top is the next change for the
 top's clock slew, to be judged at the tree stage. It is not committed,
 since no tree stage of the top has run with it.
+
+Run 41's global route started at 17:30 on 8 threads and was still in its
+extra rounds to remove overflow (the eleventh of fifteen) after 36 minutes,
+when these records were committed; it has no figure. The new grid's M7
+pairs over the slices take a fifth of M7's tracks there, and whether they
+cost the top's routability is to be judged from that stage.

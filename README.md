@@ -153,7 +153,8 @@ is an estimate.
 - The top's IR drop in sign-off: 3.80% on VDD and 4.02% on VSS against
   1.92% (run 33). The grid of `56c720d` reads 1.14% and 1.26% in
   OpenROAD's analyzer on the placed top, an estimate that a routed top's
-  sign-off run must confirm, with its DRC.
+  sign-off run must confirm, with its DRC and its routability (run 41's
+  global route had not ended when these figures were committed).
 - The top's clock slew (154.1 ps at TT on 508 pins) and port skew
   (55.0 ps, 18 D2H data registers), run 33. In run 41's tree, 601 of the
   646 pins over 60 ps hang on trunk nets of gated subtrees; the tree
