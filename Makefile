@@ -31,7 +31,7 @@ SLICE_RTL    := $(filter-out $(TOP_ONLY_RTL), $(RTL_FILES))
 export PLATFORM_DIR LIB_DIR RTL_DIR THREADS CLOCK_PS
 
 .PHONY: all flow slice top views signoff signoff-slice signoff-top clean-flow ci-flow early check-floorplan \
-        check-floorplan-case images ci ci-function ci-early ci-physical model
+        check-floorplan-case images ci ci-function ci-early ci-physical model stage-times
 .DELETE_ON_ERROR:
 
 all: flow
@@ -41,26 +41,81 @@ flow: slice top
 # ---------------------------------------------------------------- stage runners
 
 # Each stage runs from the repository root with its level's name and
-# output folder in the environment, and keeps its own log.
+# output folder in the environment, and keeps its own log. The runner
+# takes the stage's digest, its first prerequisite, and adds a line to
+# logs/stage_times.txt.
+STAGE    = scripts/stage.sh $<
 YOSYS    = mkdir -p $(@D)/logs $(@D)/reports && \
-           DESIGN=$(DESIGN) OUT=$(@D) yosys -c
+           DESIGN=$(DESIGN) OUT=$(@D) $(STAGE) yosys -c
 OPENROAD = mkdir -p $(@D)/logs $(@D)/reports && \
-           DESIGN=$(DESIGN) OUT=$(@D) CORNER=$(CORNER) openroad -no_init -no_splash -exit -threads $(THREADS)
+           DESIGN=$(DESIGN) OUT=$(@D) CORNER=$(CORNER) $(STAGE) openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# ---------------------------------------------------------------- content digests
+
+# A stage is redone when its digest is newer than its product. The digest
+# lists the hash of every script, source and kit file that the stage reads,
+# its settings and the digest of the stage before it. It keeps its date
+# while that list matches NAME.done, the copy that scripts/stage.sh leaves
+# once the product is written, so a fresh checkout redoes nothing that
+# build/ holds. The digest is written inside $(shell) so that make -n
+# writes it too and plans from it, and a failed digest expands to exit 1.
+DIGEST   = $(shell BUILD=$(BUILD) KIT_SUMS=$(KIT_SUMS) scripts/stage_digest.sh $@ \
+               $(filter-out FORCE $(KIT_SUMS),$^) $(STAGE_SETTINGS) || echo exit 1)
+
+FORCE:
+
+# Kit files
+KIT_SUMS     := $(BUILD)/kit.sha256
+SDC_HELPER   := /opt/signoff/sdc.tcl
+KIT_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(foreach ram,fakeram7_64x28 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(ram).lef)
+KIT_RAM_LIBS := $(foreach ram,fakeram7_64x28 fakeram_256x64 fakeram7_64x256,$(KIT_LIB_DIR)/$(ram).lib)
+KIT_TCL      := $(PLATFORM_DIR)/liberty_suppressions.tcl $(PLATFORM_DIR)/setRC.tcl \
+                $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+KIT_RCX      := $(PLATFORM_DIR)/rcx_patterns.rules
+KIT_SYNTH    := $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_[RL]VT_SS_nldm_*.lib.gz) \
+                $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(KIT_RAM_LIBS) \
+                $(FLOW_HOME)/scripts/abc_speed.script
+GDS_LIBS     := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
+KIT_GDS      := $(GDS_LIBS) $(PLATFORM_DIR)/KLayout/asap7.lyt \
+                $(FLOW_HOME)/util/generate_klayout_tech.py $(FLOW_HOME)/util/def2stream.py
+
+# The Liberty files that flow/platform.tcl reads at one corner
+kit_libs      = $(foreach vt,R L SL, \
+                  $(foreach group,AO_$(vt)VT_$(1)_nldm_211120 INVBUF_$(vt)VT_$(1)_nldm_220122 \
+                                  OA_$(vt)VT_$(1)_nldm_211120 SIMPLE_$(vt)VT_$(1)_nldm_211120, \
+                    $(KIT_LIB_DIR)/asap7sc7p5t_$(group).lib.gz) \
+                  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib) $(KIT_RAM_LIBS)
+
+KIT_FILES    := $(sort $(KIT_SYNTH) $(KIT_LEFS) $(KIT_TCL) $(KIT_RCX) $(KIT_GDS) $(SDC_HELPER) \
+                  $(foreach corner,SS TT FF,$(call kit_libs,$(corner))))
+
+# The kit is hashed once a run, and the stages look their files up here.
+$(KIT_SUMS): FORCE
+	+$(shell BUILD=$(BUILD) scripts/stage_digest.sh --kit $@ $(KIT_FILES) || echo exit 1)
+
+STAGES        := synth 1_floorplan 2_pdn 3_place 4_cts 5_grt 6_route 6_split 7_eco final klayout gds
+STAGE_DIGESTS := $(foreach level,$(SLICE) $(TOP),$(addprefix $(level)/,$(addsuffix .sha256,$(STAGES)))) \
+                 $(foreach corner,SS TT FF,$(SLICE)/abstract_$(corner).sha256)
+
+$(STAGE_DIGESTS): $(KIT_SUMS) FORCE
 
 # ---------------------------------------------------------------- libraries
 
 # ABC reads no compressed Liberty, so the SS views that synthesis maps to
-# are unpacked into the build folder.
+# are unpacked into the build folder. The kit's files carry no useful
+# dates, so they are unpacked again when the kit's digest changes.
 SS_LIBS := $(foreach vt,R L, \
              $(foreach lib,$(notdir $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_$(vt)VT_SS_nldm_*.lib.gz)), \
                $(LIB_DIR)/$(lib:.gz=))) \
            $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 
-$(LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib.gz
+$(LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib.gz $(KIT_SUMS)
 	mkdir -p $(@D)
 	zcat $< > $@
 
-$(LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib
+$(LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib $(KIT_SUMS)
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -74,33 +129,55 @@ $(SLICE)/%: CORNER = SS
 $(SLICE)/heron_slice_TT.lib: CORNER = TT
 $(SLICE)/heron_slice_FF.lib: CORNER = FF
 
-$(SLICE)/synth.v: flow/synth.tcl $(SLICE_RTL) $(SS_LIBS)
+SLICE_SETUP  := flow/platform.tcl flow/heron_slice.targets.tcl flow/heron_slice.pins.tcl \
+                flow/heron_slice.func.sdc $(SDC_HELPER)
+
+# Synthesis
+$(SLICE)/synth.sha256: private STAGE_SETTINGS = CLOCK_PS=$(CLOCK_PS)
+$(SLICE)/synth.sha256: flow/synth.tcl $(SLICE_RTL) $(KIT_SYNTH) | $(SS_LIBS)
+	+$(DIGEST)
+
+$(SLICE)/synth.v: $(SLICE)/synth.sha256
 	$(YOSYS) flow/synth.tcl > $(@D)/logs/synth.log
 
-SLICE_SETUP  := flow/platform.tcl flow/heron_slice.targets.tcl flow/heron_slice.pins.tcl \
-                flow/heron_slice.func.sdc
+# Floorplan, grid and placement
+$(SLICE)/1_floorplan.sha256: $(SLICE)/synth.sha256 flow/heron_slice.floorplan.tcl flow/scan_swap.tcl \
+        $(SLICE_SETUP) $(KIT_LEFS) $(KIT_TCL) $(call kit_libs,SS) | $(SLICE)/synth.v
+	+$(DIGEST)
 
-$(SLICE)/1_floorplan.odb: $(SLICE)/synth.v flow/heron_slice.floorplan.tcl flow/scan_swap.tcl $(SLICE_SETUP)
+$(SLICE)/1_floorplan.odb: $(SLICE)/1_floorplan.sha256
 	$(OPENROAD) flow/heron_slice.floorplan.tcl > $(@D)/logs/1_floorplan.log
 
-$(SLICE)/2_pdn.odb: $(SLICE)/1_floorplan.odb flow/heron_slice.pdn.tcl $(SLICE_SETUP)
+$(SLICE)/2_pdn.sha256: $(SLICE)/1_floorplan.sha256 flow/heron_slice.pdn.tcl $(SLICE_SETUP) | $(SLICE)/1_floorplan.odb
+	+$(DIGEST)
+
+$(SLICE)/2_pdn.odb: $(SLICE)/2_pdn.sha256
 	$(OPENROAD) flow/heron_slice.pdn.tcl > $(@D)/logs/2_pdn.log
 
-$(SLICE)/3_place.odb: $(SLICE)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(SLICE_SETUP)
+$(SLICE)/3_place.sha256: $(SLICE)/2_pdn.sha256 flow/place.tcl flow/scan_stitch.tcl $(SLICE_SETUP) \
+        $(call kit_libs,SS) | $(SLICE)/2_pdn.odb
+	+$(DIGEST)
+
+$(SLICE)/3_place.odb: $(SLICE)/3_place.sha256
 	$(OPENROAD) flow/place.tcl > $(@D)/logs/3_place.log
 
 # The views for the top come from the routed slice, one corner a session.
 # CI, which stops at placement, makes them from the placed slice with
-# VIEW_STAGE=3_place.
+# VIEW_STAGE=3_place, which is part of their digest.
 VIEW_STAGE   ?= final
 VIEW_INPUTS  := $(SLICE)/$(VIEW_STAGE).odb $(if $(filter final,$(VIEW_STAGE)),$(SLICE)/final.spef)
 export VIEW_STAGE
 
-$(SLICE)/heron_slice.lef $(SLICE)/heron_slice_SS.lib &: $(VIEW_INPUTS) flow/abstract.tcl $(SLICE_SETUP)
+$(SLICE)/abstract_SS.sha256 $(SLICE)/abstract_TT.sha256 $(SLICE)/abstract_FF.sha256: \
+        private STAGE_SETTINGS = VIEW_STAGE=$(VIEW_STAGE)
+$(SLICE)/abstract_SS.sha256 $(SLICE)/abstract_TT.sha256 $(SLICE)/abstract_FF.sha256: $(SLICE)/abstract_%.sha256: \
+        $(SLICE)/$(VIEW_STAGE).sha256 flow/abstract.tcl $(SLICE_SETUP) $(call kit_libs,%) | $(VIEW_INPUTS)
+	+$(DIGEST)
+
+$(SLICE)/heron_slice.lef $(SLICE)/heron_slice_SS.lib &: $(SLICE)/abstract_SS.sha256
 	$(OPENROAD) flow/abstract.tcl > $(@D)/logs/abstract_SS.log
 
-$(SLICE)/heron_slice_TT.lib $(SLICE)/heron_slice_FF.lib: $(SLICE)/heron_slice_%.lib: \
-        $(VIEW_INPUTS) flow/abstract.tcl $(SLICE_SETUP)
+$(SLICE)/heron_slice_TT.lib $(SLICE)/heron_slice_FF.lib: $(SLICE)/heron_slice_%.lib: $(SLICE)/abstract_%.sha256
 	$(OPENROAD) flow/abstract.tcl > $(@D)/logs/abstract_$*.log
 
 # ---------------------------------------------------------------- heron_pxc
@@ -110,58 +187,106 @@ top: $(TOP)/final.gds
 $(TOP)/%: DESIGN = heron_pxc
 $(TOP)/%: CORNER = SS
 
-$(TOP)/synth.v: flow/synth.tcl $(RTL_FILES) $(SS_LIBS)
+TOP_SETUP    := flow/platform.tcl flow/heron_pxc.targets.tcl flow/heron_pxc.pins.tcl \
+                flow/heron_pxc.func.sdc $(SDC_HELPER)
+
+# Synthesis reads the slice's RTL too, to see its ports.
+$(TOP)/synth.sha256: private STAGE_SETTINGS = CLOCK_PS=$(CLOCK_PS)
+$(TOP)/synth.sha256: flow/synth.tcl $(RTL_FILES) $(KIT_SYNTH) | $(SS_LIBS)
+	+$(DIGEST)
+
+$(TOP)/synth.v: $(TOP)/synth.sha256
 	$(YOSYS) flow/synth.tcl > $(@D)/logs/synth.log
 
-TOP_SETUP    := flow/platform.tcl flow/heron_pxc.targets.tcl flow/heron_pxc.pins.tcl \
-                flow/heron_pxc.func.sdc $(SLICE)/heron_slice.lef $(SLICE)/heron_slice_SS.lib
+# Floorplan, grid and placement. The slice's LEF and SS view enter here.
+$(TOP)/1_floorplan.sha256: $(TOP)/synth.sha256 flow/heron_pxc.floorplan.tcl flow/scan_swap.tcl \
+        $(TOP_SETUP) $(SLICE)/abstract_SS.sha256 $(KIT_LEFS) $(KIT_TCL) $(call kit_libs,SS) \
+        | $(TOP)/synth.v $(SLICE)/heron_slice.lef $(SLICE)/heron_slice_SS.lib
+	+$(DIGEST)
 
-$(TOP)/1_floorplan.odb: $(TOP)/synth.v flow/heron_pxc.floorplan.tcl flow/scan_swap.tcl $(TOP_SETUP)
+$(TOP)/1_floorplan.odb: $(TOP)/1_floorplan.sha256
 	$(OPENROAD) flow/heron_pxc.floorplan.tcl > $(@D)/logs/1_floorplan.log
 
-$(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb flow/heron_pxc.pdn.tcl $(TOP_SETUP)
+$(TOP)/2_pdn.sha256: $(TOP)/1_floorplan.sha256 flow/heron_pxc.pdn.tcl $(TOP_SETUP) | $(TOP)/1_floorplan.odb
+	+$(DIGEST)
+
+$(TOP)/2_pdn.odb: $(TOP)/2_pdn.sha256
 	$(OPENROAD) flow/heron_pxc.pdn.tcl > $(@D)/logs/2_pdn.log
 
-$(TOP)/3_place.odb: $(TOP)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(TOP_SETUP)
+$(TOP)/3_place.sha256: $(TOP)/2_pdn.sha256 flow/place.tcl flow/scan_stitch.tcl $(TOP_SETUP) \
+        $(call kit_libs,SS) | $(TOP)/2_pdn.odb
+	+$(DIGEST)
+
+$(TOP)/3_place.odb: $(TOP)/3_place.sha256
 	$(OPENROAD) flow/place.tcl > $(@D)/logs/3_place.log
 
 # ---------------------------------------------------------------- clock tree, routing and GDS
 
-# Both levels take the same stages from placement on. The top's setup adds
-# the slice's views.
-GDS_LIBS     := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
-KIT_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-                $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-                $(foreach ram,fakeram7_64x28 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(ram).lef)
+# Both levels take the same stages from placement on. The top's GDS adds
+# the slice's LEF and layout.
+BACKEND_KIT  := $(call kit_libs,SS) $(call kit_libs,FF)
+
+# A case file named by SPLIT_CASE changes the split stage.
+SPLIT_INPUTS := $(if $(SPLIT_CASE),$(SPLIT_CASE) SPLIT_CASE=$(SPLIT_CASE))
 
 define backend
-$(1)/4_cts.odb: $(1)/3_place.odb flow/cts.tcl $(2)
+$(1)/4_cts.sha256: $(1)/3_place.sha256 flow/cts.tcl $(2) $$(BACKEND_KIT) | $(1)/3_place.odb
+	+$$(DIGEST)
+
+$(1)/4_cts.odb: $(1)/4_cts.sha256
 	$$(OPENROAD) flow/cts.tcl > $$(@D)/logs/4_cts.log
 
-$(1)/5_grt.odb: $(1)/4_cts.odb flow/grt.tcl $(2)
+$(1)/5_grt.sha256: $(1)/4_cts.sha256 flow/grt.tcl $(2) | $(1)/4_cts.odb
+	+$$(DIGEST)
+
+$(1)/5_grt.odb: $(1)/5_grt.sha256
 	$$(OPENROAD) flow/grt.tcl > $$(@D)/logs/5_grt.log
 
-$(1)/6_route.odb: $(1)/5_grt.odb flow/route.tcl $(2)
+$(1)/6_route.sha256: $(1)/5_grt.sha256 flow/route.tcl $(2) | $(1)/5_grt.odb
+	+$$(DIGEST)
+
+$(1)/6_route.odb: $(1)/6_route.sha256
 	$$(OPENROAD) flow/route.tcl > $$(@D)/logs/6_route.log
 
-$(1)/6_split.odb: $(1)/6_route.odb flow/split.tcl $(2)
+$(1)/6_split.sha256: $(1)/6_route.sha256 flow/split.tcl $(2) $$(KIT_RCX) $$(filter-out %=%,$$(SPLIT_INPUTS)) \
+        | $(1)/6_route.odb
+	+$$(DIGEST)
+
+$(1)/6_split.sha256: private STAGE_SETTINGS = $$(filter %=%,$$(SPLIT_INPUTS))
+
+$(1)/6_split.odb: $(1)/6_split.sha256
 	$$(OPENROAD) flow/split.tcl > $$(@D)/logs/6_split.log
 
-$(1)/7_eco.odb: $(1)/6_split.odb flow/eco.tcl $(2)
+$(1)/7_eco.sha256: $(1)/6_split.sha256 flow/eco.tcl $(2) $$(KIT_RCX) | $(1)/6_split.odb
+	+$$(DIGEST)
+
+$(1)/7_eco.odb: $(1)/7_eco.sha256
 	$$(OPENROAD) flow/eco.tcl > $$(@D)/logs/7_eco.log
 
-$(1)/final.odb $(1)/final.def $(1)/final.v $(1)/final.sdc $(1)/final.spef &: $(1)/7_eco.odb flow/final.tcl $(2)
+$(1)/final.sha256: $(1)/7_eco.sha256 flow/final.tcl $(2) $$(KIT_RCX) | $(1)/7_eco.odb
+	+$$(DIGEST)
+
+$(1)/final.odb $(1)/final.def $(1)/final.v $(1)/final.sdc $(1)/final.spef &: $(1)/final.sha256
 	$$(OPENROAD) flow/final.tcl > $$(@D)/logs/final.log
 
 # KLayout finds the LEFs relative to the DEF's folder. The SRAMs have no
 # layout in the kit and stay empty cells.
-$(1)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(3)
-	$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ \
-	    --lef-files $(KIT_LEFS) $(3) --reference-dir $(1)
+$(1)/klayout.sha256: $$(PLATFORM_DIR)/KLayout/asap7.lyt $$(FLOW_HOME)/util/generate_klayout_tech.py $$(KIT_LEFS)
+	+$$(DIGEST)
 
-$(1)/final.gds: $(1)/final.def $(1)/klayout.lyt $(4)
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$$(DESIGN) -rd in_def=$(1)/final.def \
-	    -rd in_files="$(GDS_LIBS) $(4)" -rd seal_file= -rd out_file=$$@ \
+$(1)/klayout.lyt: $(1)/klayout.sha256
+	mkdir -p $(1)/logs
+	$$(STAGE) $$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $$(PLATFORM_DIR)/KLayout/asap7.lyt --output $$@ \
+	    --lef-files $$(KIT_LEFS) $(3) --reference-dir $(1) > $(1)/logs/klayout.log 2>&1
+
+$(1)/gds.sha256: $(1)/final.sha256 $(1)/klayout.sha256 $$(GDS_LIBS) $$(FLOW_HOME)/util/def2stream.py \
+        | $(1)/final.def $(1)/klayout.lyt
+	+$$(DIGEST)
+
+$(1)/final.gds: $(1)/gds.sha256
+	GDS_ALLOW_EMPTY='fakeram.*' $$(STAGE) klayout -zz -rd design_name=$$(DESIGN) -rd in_def=$(1)/final.def \
+	    -rd in_files="$$(GDS_LIBS) $(4)" -rd seal_file= -rd out_file=$$@ \
 	    -rd tech_file=$(1)/klayout.lyt -rd layer_map= \
 	    -r $$(FLOW_HOME)/util/def2stream.py > $(1)/logs/gds.log 2>&1
 endef
@@ -169,8 +294,19 @@ endef
 $(eval $(call backend,$(SLICE),$(SLICE_SETUP),,))
 $(eval $(call backend,$(TOP),$(TOP_SETUP),$(SLICE)/heron_slice.lef,$(SLICE)/final.gds))
 
-# The top's tree is balanced to the routed slice's leaf latency.
-$(TOP)/4_cts.odb: $(SLICE)/final.odb flow/heron_pxc.clock.tcl
+# The top's tree is balanced to the routed slice's leaf latency, which the
+# slice's final stage writes, and its repair reads the slice's FF view.
+$(TOP)/4_cts.sha256: $(SLICE)/final.sha256 $(SLICE)/abstract_FF.sha256 flow/heron_pxc.clock.tcl \
+        | $(SLICE)/final.odb $(SLICE)/heron_slice_FF.lib
+
+$(TOP)/klayout.sha256: $(SLICE)/abstract_SS.sha256 | $(SLICE)/heron_slice.lef
+$(TOP)/gds.sha256: $(SLICE)/gds.sha256 | $(SLICE)/final.gds
+
+# ---------------------------------------------------------------- stage times
+
+# The last wall time of every stage of both levels
+stage-times:
+	@scripts/stage_times.sh $(SLICE) $(TOP)
 
 # Hand-off views of each level
 views: $(foreach level,$(SLICE) $(TOP),$(addprefix $(level)/final.,odb def v sdc spef gds)) \
@@ -664,7 +800,7 @@ PIN_FILE       := flow/heron_pxc.pin_order.txt
 pin-file: $(TOP)/synth.v scripts/pin_file.tcl flow/heron_pxc.targets.tcl
 	tclsh scripts/pin_file.tcl $< $(PIN_FILE)
 
-$(TOP)/1_floorplan.odb $(TOP)/3_place.odb: $(PIN_FILE)
+$(TOP)/1_floorplan.sha256 $(TOP)/3_place.sha256: $(PIN_FILE)
 
 # The case file swaps the h2d_data_data lanes of bytes 0 and 1, so the
 # check must fail on the order of the top's pins.
