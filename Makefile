@@ -376,21 +376,31 @@ ci:
 
 # ---------------------------------------------------------------- sign-off
 
-# Every level from a clean checkout to GDS, the sign-off command on each,
-# the slice first, then the project's own checks. Each step runs even when
-# an earlier one fails, and the target fails if any did.
-SIGNOFF_STEPS := signoff-slice signoff-top scan-shift fourstate flat-timing clock-tree cell-shares \
-                 check-floorplan power sram-enables
+# Every level from a clean checkout to GDS, the sign-off command on each
+# and the project's own checks, each step in a make of its own. Each step
+# runs even when an earlier one fails, unless it needs a level whose build
+# failed, and the target fails if any step did, naming them.
+#
+# Two lanes run side by side at most, and each pair sums to the 15 cores:
+# the slice's build alone, then the top's build beside the slice's sign-off
+# run, then the top's sign-off run beside the project's checks.
+SLICE_BUILD_THREADS ?= 15
+TOP_BUILD_THREADS   ?= 11
+SLICE_SIGNOFF_JOBS  ?= 4
+TOP_SIGNOFF_JOBS    ?= 11
+CHECK_THREADS       ?= 4
 
-signoff: views
-	status=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	    $(MAKE) --no-print-directory $$step SCAN_FROM=routed FLAT_FROM=routed CHECK_STAGE=final \
-	        SHARES_ODBS="$(SLICE)/final.odb $(TOP)/final.odb" || { echo "signoff step $$step failed"; status=1; }; \
-	done; \
-	exit $$status
+# The lanes' makes are named by another variable so that make -n does not
+# start them.
+SUBMAKE := $(MAKE)
 
-signoff-slice: views
+signoff:
+	SIGNOFF_STEPS_DIR=$(BUILD)/signoff_steps SUBMAKE="$(SUBMAKE)" BUILD=$(BUILD) \
+	    SLICE_BUILD_THREADS=$(SLICE_BUILD_THREADS) TOP_BUILD_THREADS=$(TOP_BUILD_THREADS) \
+	    SLICE_SIGNOFF_JOBS=$(SLICE_SIGNOFF_JOBS) TOP_SIGNOFF_JOBS=$(TOP_SIGNOFF_JOBS) \
+	    CHECK_THREADS=$(CHECK_THREADS) scripts/signoff_lanes.sh
+
+signoff-slice: slice
 	signoff run signoff/heron_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/heron_slice
 
 signoff-top: views
