@@ -302,15 +302,15 @@ $(TOP)/4_cts.sha256: $(SLICE)/final.sha256 $(SLICE)/abstract_FF.sha256 flow/hero
 $(TOP)/klayout.sha256: $(SLICE)/abstract_SS.sha256 | $(SLICE)/heron_slice.lef
 $(TOP)/gds.sha256: $(SLICE)/gds.sha256 | $(SLICE)/final.gds
 
+# Hand-off views of each level
+views: $(foreach level,$(SLICE) $(TOP),$(addprefix $(level)/final.,odb def v sdc spef gds)) \
+       $(SLICE)/heron_slice.lef $(foreach corner,SS TT FF,$(SLICE)/heron_slice_$(corner).lib)
+
 # ---------------------------------------------------------------- stage times
 
 # The last wall time of every stage of both levels
 stage-times:
 	@scripts/stage_times.sh $(SLICE) $(TOP)
-
-# Hand-off views of each level
-views: $(foreach level,$(SLICE) $(TOP),$(addprefix $(level)/final.,odb def v sdc spef gds)) \
-       $(SLICE)/heron_slice.lef $(foreach corner,SS TT FF,$(SLICE)/heron_slice_$(corner).lib)
 
 # ---------------------------------------------------------------- checks
 

@@ -7,14 +7,12 @@ set -uo pipefail
 
 # Arguments are level folders. Each stage's last record is shown, in the
 # order in which the stages first ran.
-status=0
 printf "%-12s %-12s %-19s  %-19s  %7s  %7s  %3s  %s\n" \
     level stage start end seconds h:mm threads result
 for level in "$@"; do
     times=$level/logs/stage_times.txt
     if [ ! -f "$times" ]; then
-        echo "stage_times: no $times" >&2
-        status=1
+        printf "%-12s %s\n" "$(basename "$level")" "no stage has run"
         continue
     fi
     awk '
@@ -32,4 +30,3 @@ for level in "$@"; do
                 total / 3600, (total % 3600) / 60
         }' "$times"
 done
-exit $status

@@ -210,7 +210,8 @@ Debian package of that name.
 | `make ci` | the test command: testbench, coverage and mutants on both levels, the slice through placement with its checks, the early constraint runs, and the replay-error test |
 | `make slice`, `make top` | one level from synthesis to GDS, into `build/` |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) |
-| `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks |
+| `make signoff` | both levels to GDS, `signoff run` on each and the project's own checks, side by side where they are independent (`runs/build-digests.rst`) |
+| `make stage-times` | the last wall time of each stage of both levels |
 | `make scan-shift`, `make fourstate`, `make flat-timing`, `make clock-tree`, `make power`, `make sram-enables`, `make cell-shares`, `make check-floorplan` | the project's own checks |
 | `make replay-error`, `make replay-error-frozen` | the slice test of a fill error on a replaying entry, on the RTL and on a copy without its fix |
 | `make pin-file`, `make bump-sources` | the generated pin file and IR sources |
@@ -218,4 +219,7 @@ Debian package of that name.
 | `make images`, `make ir-map` | pictures of the placed and routed levels, the congestion map and the drop map of a level's last sign-off run (`IR_LEVEL`) |
 
 The build folder holds every result, so `make` rebuilds everything from the
-committed files.
+committed files. A stage is redone only when the content of what it reads
+changes: its scripts, RTL, kit files and settings, or the stage before it.
+Each stage keeps a digest of these beside its product, so a fresh checkout
+over a build folder that holds the results redoes nothing.
