@@ -647,6 +647,25 @@ ci-replay:
 	grep -q "got status OK, expected DATA_ERR" $(REPLAY_DIR)/frozen/sim/replay_error.log
 	@echo "PASS  replay-error passes on the RTL and fails on the frozen pending queue"
 
+# ---- project checks: fill error against a new request held in S2
+
+.PHONY: fill-error-s2
+
+FILL_S2_DIR   ?= $(BUILD)/fill_error_s2
+FILL_S2_TB    := tests/heron_fill_error_s2_tb.sv
+FILL_S2_BUILD  = verilator --binary --timing --timescale 1ns/1ps --assert -Wno-fatal -Wno-lint -Wno-style \
+                 -j $(THREADS) --top-module heron_fill_error_s2_tb -o fill_error_s2 --Mdir $(@D) \
+                 $(1)/heron_pkg.sv $(filter-out %/heron_pkg.sv,$(addprefix $(1)/,$(notdir $(SLICE_RTL)))) \
+                 $(REPLAY_MODELS) $(FILL_S2_TB) > $(@D)/build.log 2>&1
+FILL_S2_RUN    = $< 2>&1 | tee $(<D)/fill_error_s2.log && grep -q "^FILL-ERROR-S2 PASS" $(<D)/fill_error_s2.log
+
+$(FILL_S2_DIR)/sim/fill_error_s2: $(SLICE_RTL) $(FILL_S2_TB) $(REPLAY_MODELS)
+	mkdir -p $(@D)
+	$(call FILL_S2_BUILD,$(RTL_DIR))
+
+fill-error-s2: $(FILL_S2_DIR)/sim/fill_error_s2
+	$(FILL_S2_RUN)
+
 # ---------------------------------------------------------------- clean
 
 clean-flow:
