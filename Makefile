@@ -638,21 +638,13 @@ $(REPLAY_DIR)/frozen/sim/replay_error: $(SLICE_RTL) $(REPLAY_FIX) $(REPLAY_TB) $
 replay-error-frozen: $(REPLAY_DIR)/frozen/sim/replay_error
 	$(REPLAY_RUN)
 
-# CI requires the test to pass on the RTL and to fail on the frozen
-# pending queue with the error that it was written for.
-ci-replay:
-	mkdir -p $(REPLAY_DIR)
-	$(MAKE) --no-print-directory replay-error > $(REPLAY_DIR)/ci.log 2>&1
-	! $(MAKE) --no-print-directory replay-error-frozen > $(REPLAY_DIR)/ci_frozen.log 2>&1
-	grep -q "got status OK, expected DATA_ERR" $(REPLAY_DIR)/frozen/sim/replay_error.log
-	@echo "PASS  replay-error passes on the RTL and fails on the frozen pending queue"
-
 # ---- project checks: fill error against a new request held in S2
 
-.PHONY: fill-error-s2
+.PHONY: fill-error-s2 fill-error-s2-frozen
 
 FILL_S2_DIR   ?= $(BUILD)/fill_error_s2
 FILL_S2_TB    := tests/heron_fill_error_s2_tb.sv
+FILL_S2_FIX   := tests/cases/fill_error_s2_fix.patch
 FILL_S2_BUILD  = verilator --binary --timing --timescale 1ns/1ps --assert -Wno-fatal -Wno-lint -Wno-style \
                  -j $(THREADS) --top-module heron_fill_error_s2_tb -o fill_error_s2 --Mdir $(@D) \
                  $(1)/heron_pkg.sv $(filter-out %/heron_pkg.sv,$(addprefix $(1)/,$(notdir $(SLICE_RTL)))) \
@@ -665,6 +657,32 @@ $(FILL_S2_DIR)/sim/fill_error_s2: $(SLICE_RTL) $(FILL_S2_TB) $(REPLAY_MODELS)
 
 fill-error-s2: $(FILL_S2_DIR)/sim/fill_error_s2
 	$(FILL_S2_RUN)
+
+# The S2 fix of the pending queue is taken out again on a copy of the slice
+# RTL, which restores the miss.
+$(FILL_S2_DIR)/frozen/sim/fill_error_s2: $(SLICE_RTL) $(FILL_S2_FIX) $(FILL_S2_TB) $(REPLAY_MODELS)
+	rm -rf $(FILL_S2_DIR)/frozen/rtl
+	mkdir -p $(FILL_S2_DIR)/frozen/rtl $(@D)
+	cp $(SLICE_RTL) $(FILL_S2_DIR)/frozen/rtl
+	patch -s -R -p1 -d $(FILL_S2_DIR)/frozen < $(FILL_S2_FIX)
+	$(call FILL_S2_BUILD,$(FILL_S2_DIR)/frozen/rtl)
+
+fill-error-s2-frozen: $(FILL_S2_DIR)/frozen/sim/fill_error_s2
+	$(FILL_S2_RUN)
+
+# CI requires each test to pass on the RTL and to fail on the pending
+# queue without its fix, with the error that it was written for.
+ci-replay:
+	mkdir -p $(REPLAY_DIR) $(FILL_S2_DIR)
+	$(MAKE) --no-print-directory replay-error > $(REPLAY_DIR)/ci.log 2>&1
+	! $(MAKE) --no-print-directory replay-error-frozen > $(REPLAY_DIR)/ci_frozen.log 2>&1
+	grep -q "got status OK, expected DATA_ERR" $(REPLAY_DIR)/frozen/sim/replay_error.log
+	@echo "PASS  replay-error passes on the RTL and fails on the frozen pending queue"
+	$(MAKE) --no-print-directory fill-error-s2 > $(FILL_S2_DIR)/ci.log 2>&1
+	! $(MAKE) --no-print-directory fill-error-s2-frozen > $(FILL_S2_DIR)/ci_frozen.log 2>&1
+	grep -q "^FAIL  run 2: B (tag 0x011, line 0x00000040c) got status OK, expected DATA_ERR" \
+	    $(FILL_S2_DIR)/frozen/sim/fill_error_s2.log
+	@echo "PASS  fill-error-s2 passes on the RTL and fails without the pending queue's S2 fix"
 
 # ---------------------------------------------------------------- clean
 

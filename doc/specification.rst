@@ -368,7 +368,12 @@ the testbench host keeps it. The message model found this case (section
 
 A GO in state Invalid or Error, or data with ``goerr``, makes the top send a
 fill with ``fill_error`` and no data. The slice then frees the way and
-completes the waiting requests of that line with DATA_ERR.
+completes the waiting requests of that line with DATA_ERR. A request is
+waiting when it is in the pending queue or in S2 at the edge at which the
+slice applies the failed fill, including a request that the fill's slot
+holds in S2 across that edge. A request on the line that reaches S2 later
+waits behind the older entries of its line, then misses and sends RdOwn
+again.
 
 Words are protected by a Hsiao (72,64) code. An op whose word is
 uncorrectable after S5 returns DATA_ERR and writes nothing, and with

@@ -142,6 +142,18 @@ module heron_slice_pending #(
                         | ((queue_reason == REASON_WAY) & queue_set_hit)
                         | ((queue_reason == REASON_CREDIT) & credit_wake);
 
+  // A new request held in S2 across the edge that applies a failed fill of
+  // its line has no entry to mark yet, so the flag is kept until it leaves.
+  logic held_error;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_error <= 1'b0;
+    end else begin
+      held_error <= s2_new & ~leave_valid & (held_error | (queue_line_hit & event_error));
+    end
+  end
+
   // ---------------------------------------------------------------- entries
   for (genvar i = 0; i < N; i++) begin : g_entry
     logic [33:0] line;
@@ -209,6 +221,9 @@ module heron_slice_pending #(
         filled[i]     <= queue_valid & queue_line_hit & event_fill;
         filled_way[i] <= event_way;
         reason[i]     <= queue_reason;
+        if (held_error) begin
+          error[i] <= queue_valid;
+        end
       end else if (take && selected[i]) begin
         ready[i]      <= 1'b0;
         flight[i]     <= 1'b1;
