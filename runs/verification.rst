@@ -158,10 +158,79 @@ requires the test to pass on the RTL and to fail with the message above on a
 copy from which the patch is taken out again (``make replay-error-frozen``).
 The fill timing of runs 0 and 1 is one that the slice's interface allows but
 that the top's tracker and link latency may not produce, and whether other
-stalls reach the same state at the top has not been measured. By the reading
-of ``heron_slice_ctrl`` and ``heron_slice_pending``, a new request held in
-S2 when the event arrives may miss the flag in the same way. No test covers
-that case.
+stalls reach the same state at the top has not been measured.
+
+A new request held in S2 when the fill-error event of its line arrives is
+driven by ``tests/heron_fill_error_s2_tb.sv`` (``make fill-error-s2``). A
+fetch-add A misses and sends RdOwn, and its fill returns with
+``fill_error``. A second fetch-add B to the same word is sent from two
+cycles before that fill to three cycles after it, once on each engine port,
+which gives twelve runs. The fill takes its slot two cycles after it
+arrives, and the slot stops S2 in that cycle and the next, at whose end the
+pending queue applies the event. B sent with the fill or one cycle after it
+is therefore held in S2 across that edge, while an earlier B has already
+queued behind A and a later B is still in S1 or on the pins. The test reads
+B's place at the event and fails with a message of its own when the run's
+place is not reached. A B in S2 or in the queue must return DATA_ERR after
+A with no further RdOwn, and a later B must return OK after exactly one new
+RdOwn, which the testbench fills without error. Before the fix the four
+runs that hold B in S2 failed:
+
+.. code-block:: text
+
+   cycle 374: fill-error event of line 0x00000040c applied, B held in S2
+   FAIL  run 2: B (tag 0x011, line 0x00000040c) got status OK, expected DATA_ERR
+   FAIL  run 2: 1 RdOwn for the line after its fill error, with B waiting on it
+   fill_error_s2: 8 passed, 4 failed
+
+The pending queue applies an event to the entries that exist and to the
+entry written at the same edge, but the fill's slot holds S2 at that edge,
+so B had no entry yet and none was written. B then queued behind A without
+the flag, missed once A had completed, sent a second RdOwn and was answered
+OK. The fix keeps the error in a register, ``held_error``, while a new
+request on the failing line stays in S2, and writes it into the request's
+entry when it leaves. It is applied to ``heron_slice_pending.sv`` after the
+freeze with this failing test as its reason. The specification now states
+which requests count as waiting on a failed fill (section 4.5). The results
+before and after the fix are given in the following table.
+
+=======================================  ============  =========================  =========================
+Place of B at the event                  Runs          Before the fix             With the fix
+=======================================  ============  =========================  =========================
+pending queue (B sent 1 or 2 early)      0, 1, 6, 7    PASS, DATA_ERR             PASS, DATA_ERR
+held in S2 (B sent 0 or 1 late)          2, 3, 8, 9    FAIL, OK, second RdOwn     PASS, DATA_ERR
+S1 or pins (B sent 2 or 3 late)          4, 5, 10, 11  PASS, OK, second RdOwn     PASS, OK, second RdOwn
+=======================================  ============  =========================  =========================
+
+The fix is kept as ``tests/cases/fill_error_s2_fix.patch``, and ``make
+ci-replay`` requires the test to pass on the RTL and to fail with the
+message above on a copy from which the patch is taken out again (``make
+fill-error-s2-frozen``). The replay-error test passes on the fixed RTL and
+still fails on its own frozen copy.
+
+The sign-off command's design, bench, coverage and mutant checks of the top
+and its design, bench and coverage checks of the slice pass on the fixed
+RTL (commit ``c74bbe5``). The bench passes 16 of 16 items. The mutant
+check catches 28 of 30 and 19 of 20, as before the fix, and its three
+survivors are the victim-eligibility term in slice 0, a counter's clock
+gate enable and the snoop-protection term of the pending queue, none of
+them in the lines of the fix.
+Coverage is 99.77% of lines (1,716 of 1,720) and 99.68% of branches (630 of
+632). The two lines of the fix that write the held flag into the entry are
+among the uncovered ones, because no bench run holds a request in S2 across
+a failing fill, so only the slice test reaches them. The lock check failed
+in both runs, because the limits files of that checkout differ from the
+locked ones, which the fix does not touch.
+
+Two points are left open. Whether the top can bring a new request into S2
+of the slice within the two cycles before a failing fill takes its slot has
+not been measured, and the testbench has no run that aims at it. The
+testbench's reference model also decides which requests fail at the cycle
+in which the host sends GO-I, GO-Err or ``goerr`` data, while the slice
+decides at the edge at which it applies the failed fill, a few cycles
+later. A request accepted between the two would be expected to return OK by
+the model and return DATA_ERR from the block if it reaches S2 in time. The
+bench runs report no such mismatch.
 
 4 Project checks
 ================
@@ -196,6 +265,8 @@ clock tree             PASS: boundary skew -23.2 to -10.0 ps at SS, TT and FF   
                        against the slice SDC's 60 ps                               routed top
 replay error           PASS: all four runs, and the frozen pending queue fails     slice RTL
                        (section 3)
+fill error in S2       PASS: all twelve runs, and the pending queue without its    slice RTL
+                       S2 fix fails runs 2, 3, 8 and 9 (section 3)
 =====================  ==========================================================  ===================
 
 On the two routed levels (run 22's slice and run 33's top, each with its

@@ -103,10 +103,15 @@ is an estimate.
 - The RTL of both levels and a self-checking testbench of twelve runs, all
   passing. The mutant check catches 28 of 30 and 19 of 20 on the top's
   configuration and 26 of 30 and 15 of 20 on the slice's, and coverage
-  reaches 99.9% of lines and 99.8% of branches; all run in CI.
+  reaches 99.8% of lines and 99.7% of branches on the RTL of `c74bbe5`;
+  all run in CI.
 - The fill error against a replaying pending entry: the slice test `make
   replay-error` failed on the frozen RTL and passes with the fix, and CI
   requires it to fail again on a copy without the fix.
+- The fill error against a new request held in S2: the slice test `make
+  fill-error-s2` failed 4 of its 12 runs before the fix of `c74bbe5` and
+  passes all 12 with it, and CI requires it to fail again on a copy
+  without that fix.
 - Constraints of both levels and modes; the early constraint runs of both
   levels pass.
 - Scan at both levels, stitched by location within each clock domain.
@@ -171,8 +176,11 @@ is an estimate.
   setup and 4.4 ps of hold, little margin for flat timing.
 - The levels check of the top, which needs a top built on the signed-off
   slice.
-- A new request held in S2 when its line's fill-error event arrives may
-  miss the error flag as the replaying entry did; no test covers it.
+- The slice's RTL changed after run 41 with the fill-error fix of
+  `c74bbe5` (one register in the pending queue), so the signed-off slice
+  and the top's runs are of the RTL before it, and the slice must be
+  rebuilt and signed off again. The top testbench does not reach the two
+  new lines of the fix, which only the slice test covers.
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -181,7 +189,7 @@ Every miss stands in `signoff/pending` with its figure.
 The RTL is frozen: the slice's at commit `a67f8e6`, the top's at commit
 `0d946a9`, from which runs 22 and 23 were built. A later change to either
 needs a reason from a report, a review or a failing test, given in its
-commit message. Four such changes since:
+commit message. Five such changes since:
 
 | Commit | Change | Reason | Runs built from it |
 |---|---|---|---|
@@ -189,6 +197,7 @@ commit message. Four such changes since:
 | `50aeadb` | a check cycle in the top's writeback, and a slice wake that follows waiting responses, not the response grant | run 36's setup report (-238.5 ps in the writeback, -202.7 ps into `wake_q`) | 38, 40, 41 |
 | `5fdbdd5` | the pending queue's fill-error fix of `tests/cases/replay_error_fix.patch` | the failing test `make replay-error` | 37, 41 |
 | `90d16a7` | the slice units' checks start once the reset has acted; synthesis drops them, so no netlist changes | the failing gatesim check of run 33's sign-off run | 41 (signed off with it) |
+| `c74bbe5` | the pending queue keeps a fill error for a new request held in S2 and writes it into its entry (`tests/cases/fill_error_s2_fix.patch`) | the failing test `make fill-error-s2` | none yet |
 
 The pin file of the south edge,
 `flow/heron_pxc.pin_order.txt`, is written by `scripts/pin_file.tcl` in the
@@ -207,12 +216,13 @@ Debian package of that name.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants on both levels, the slice through placement with its checks, the early constraint runs, and the replay-error test |
+| `make ci` | the test command: testbench, coverage and mutants on both levels, the slice through placement with its checks, the early constraint runs, and the two fill-error tests of the slice |
 | `make slice`, `make top` | one level from synthesis to GDS, into `build/` |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks |
 | `make scan-shift`, `make fourstate`, `make flat-timing`, `make clock-tree`, `make power`, `make sram-enables`, `make cell-shares`, `make check-floorplan` | the project's own checks |
 | `make replay-error`, `make replay-error-frozen` | the slice test of a fill error on a replaying entry, on the RTL and on a copy without its fix |
+| `make fill-error-s2`, `make fill-error-s2-frozen` | the slice test of a fill error on a new request held in S2, on the RTL and on a copy without its fix |
 | `make pin-file`, `make bump-sources` | the generated pin file and IR sources |
 | `make model` | the two protocol models |
 | `make images`, `make ir-map` | pictures of the placed and routed levels, the congestion map and the drop map of a level's last sign-off run (`IR_LEVEL`) |
