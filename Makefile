@@ -86,7 +86,7 @@ $(SLICE)/1_floorplan.odb: $(SLICE)/synth.v flow/heron_slice.floorplan.tcl flow/s
 $(SLICE)/2_pdn.odb: $(SLICE)/1_floorplan.odb flow/heron_slice.pdn.tcl $(SLICE_SETUP)
 	$(OPENROAD) flow/heron_slice.pdn.tcl > $(@D)/logs/2_pdn.log
 
-$(SLICE)/3_place.odb: $(SLICE)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(SLICE_SETUP)
+$(SLICE)/3_place.odb: $(SLICE)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl $(SLICE_SETUP)
 	$(OPENROAD) flow/place.tcl > $(@D)/logs/3_place.log
 
 # The views for the top come from the routed slice, one corner a session.
@@ -122,7 +122,7 @@ $(TOP)/1_floorplan.odb: $(TOP)/synth.v flow/heron_pxc.floorplan.tcl flow/scan_sw
 $(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb flow/heron_pxc.pdn.tcl $(TOP_SETUP)
 	$(OPENROAD) flow/heron_pxc.pdn.tcl > $(@D)/logs/2_pdn.log
 
-$(TOP)/3_place.odb: $(TOP)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(TOP_SETUP)
+$(TOP)/3_place.odb: $(TOP)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl $(TOP_SETUP)
 	$(OPENROAD) flow/place.tcl > $(@D)/logs/3_place.log
 
 # ---------------------------------------------------------------- clock tree, routing and GDS
