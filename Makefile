@@ -135,7 +135,7 @@ KIT_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(foreach ram,fakeram7_64x28 fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(ram).lef)
 
 define backend
-$(1)/4_cts.odb: $(1)/3_place.odb flow/cts.tcl $(2)
+$(1)/4_cts.odb: $(1)/3_place.odb flow/cts.tcl flow/scan_restitch.tcl flow/scan_trace.tcl $(2)
 	$$(OPENROAD) flow/cts.tcl > $$(@D)/logs/4_cts.log
 
 $(1)/5_grt.odb: $(1)/4_cts.odb flow/grt.tcl $(2)
@@ -457,15 +457,19 @@ SCAN_FROM         ?= placed
 SCAN_SIMULATOR    ?= icarus
 SCAN_SLICE_ODB    ?= $(SLICE)/3_place.odb
 SCAN_TOP_ODB      ?= $(TOP)/3_place.odb
-SCAN_SLICE_CHAINS ?= $(SLICE)/reports/scan_chains.txt
-SCAN_TOP_CHAINS   ?= $(TOP)/reports/scan_chains.txt
 
+# The tree stage orders the chains again, so a placed netlist takes the
+# placement's own list.
 ifeq ($(SCAN_FROM),routed)
 SCAN_SLICE_NETLIST := $(SLICE)/final.v
 SCAN_TOP_NETLIST   := $(TOP)/final.v
+SCAN_SLICE_CHAINS  ?= $(SLICE)/reports/scan_chains.txt
+SCAN_TOP_CHAINS    ?= $(TOP)/reports/scan_chains.txt
 else
 SCAN_SLICE_NETLIST := $(SIM_DIR)/heron_slice_3_place.v
 SCAN_TOP_NETLIST   := $(SIM_DIR)/heron_pxc_3_place.v
+SCAN_SLICE_CHAINS  ?= $(SLICE)/reports/scan_chains_3_place.txt
+SCAN_TOP_CHAINS    ?= $(TOP)/reports/scan_chains_3_place.txt
 endif
 
 WRITE_NETLIST = mkdir -p $(@D) && \

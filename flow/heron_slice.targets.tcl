@@ -53,6 +53,9 @@ set target(setup_margin_ps)           10
 set target(repair_tns_pct)            100
 set target(hold_margin_ps)            10
 set target(hold_buffer_pct)           40
+set target(scan_hold_window_ps)       10
+set target(scan_late_clock_ratio)     1.2
+set target(scan_wire_ps_um)           0.3
 set target(case_ports)                {}
 set target(route_adjustment)          0.20
 set target(route_options)             {}

@@ -245,6 +245,10 @@ foreach chain [lsort -integer -index 0 $chain_list] {
 }
 close $file
 
+# The tree stage stitches the chains again and rewrites the list, so the
+# placed netlist keeps a copy of its own.
+file copy -force $out/reports/scan_chains.txt $out/reports/scan_chains_3_place.txt
+
 dict for {clock flops} $domains {
     set lengths {}
     foreach chain $chain_list {
