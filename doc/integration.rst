@@ -175,8 +175,11 @@ without passing the synchronizers, so the tester controls the resets
 directly. Only shift mode is constrained, and no at-speed capture mode is
 defined.
 
-The chains are stitched by location in the placement stage. Each SDFH flop
-passes its bit inverted, so a chain of odd length inverts the pattern.
+The chains are stitched by location in the placement stage and ordered
+again after the clock tree, so that consecutive flops share as much of the
+clock tree as they can. The tree stage writes the order of every chain to
+``reports/scan_chains.txt``. Each SDFH flop passes its bit inverted, so a
+chain of odd length inverts the pattern.
 
 7 Hand-off views
 ================

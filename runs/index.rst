@@ -73,6 +73,8 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 41   top, commit ecf25e3, grid  place       -80.1    -7,045.9     +40.2   --        --     112,472
      of 56c720d
 41   the same                   CTS         -93.8    -23,078.1    +4.9    --        --     113,902
+42   run 41's slice, chains     CTS         0.0      0            +7.8    --        --     12,443
+     stitched again
 ===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
@@ -122,6 +124,9 @@ Run 37 builds the slice with the replay-error fix, the tag SRAM grid and
 the port register step of the tree stage. Its detailed route was stopped
 at the run's memory limit, so it has no routed figure
 (runs/slice-backend.rst).
+Run 42 builds the tree of run 41's placed slice again with commit
+``774e6be`` and stitches the chains again before repair, which halves the
+hold buffers (runs/scan-restitch.rst). It was not routed.
 
 2 Records
 =========
@@ -136,6 +141,8 @@ The records are in this folder, one for each decision:
   to 18, 22, 34, 37 and 41, and the slice's passing sign-off run.
 - ``top-backend.rst``: the top's placement, clock tree and routing, runs
   19 to 40, its sign-off runs, and the clock tree trials.
+- ``scan-restitch.rst``: run 42, the scan chains stitched again after the
+  clock tree.
 - ``verification.rst``: the protocol models, the testbench, the mutants,
   coverage and the project's own checks.
 - ``signoff.csv``: the main figures of each level's last full sign-off
