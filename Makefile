@@ -154,7 +154,7 @@ $(SLICE)/2_pdn.sha256: $(SLICE)/1_floorplan.sha256 flow/heron_slice.pdn.tcl $(SL
 $(SLICE)/2_pdn.odb: $(SLICE)/2_pdn.sha256
 	$(OPENROAD) flow/heron_slice.pdn.tcl > $(@D)/logs/2_pdn.log
 
-$(SLICE)/3_place.sha256: $(SLICE)/2_pdn.sha256 flow/place.tcl flow/scan_stitch.tcl $(SLICE_SETUP) \
+$(SLICE)/3_place.sha256: $(SLICE)/2_pdn.sha256 flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl $(SLICE_SETUP) \
         $(call kit_libs,SS) | $(SLICE)/2_pdn.odb
 	+$(DIGEST)
 
@@ -213,7 +213,7 @@ $(TOP)/2_pdn.sha256: $(TOP)/1_floorplan.sha256 flow/heron_pxc.pdn.tcl $(TOP_SETU
 $(TOP)/2_pdn.odb: $(TOP)/2_pdn.sha256
 	$(OPENROAD) flow/heron_pxc.pdn.tcl > $(@D)/logs/2_pdn.log
 
-$(TOP)/3_place.sha256: $(TOP)/2_pdn.sha256 flow/place.tcl flow/scan_stitch.tcl $(TOP_SETUP) \
+$(TOP)/3_place.sha256: $(TOP)/2_pdn.sha256 flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl $(TOP_SETUP) \
         $(call kit_libs,SS) | $(TOP)/2_pdn.odb
 	+$(DIGEST)
 
@@ -230,7 +230,7 @@ BACKEND_KIT  := $(call kit_libs,SS) $(call kit_libs,FF)
 SPLIT_INPUTS := $(if $(SPLIT_CASE),$(SPLIT_CASE) SPLIT_CASE=$(SPLIT_CASE))
 
 define backend
-$(1)/4_cts.sha256: $(1)/3_place.sha256 flow/cts.tcl $(2) $$(BACKEND_KIT) | $(1)/3_place.odb
+$(1)/4_cts.sha256: $(1)/3_place.sha256 flow/cts.tcl flow/scan_restitch.tcl flow/scan_trace.tcl $(2) $$(BACKEND_KIT) | $(1)/3_place.odb
 	+$$(DIGEST)
 
 $(1)/4_cts.odb: $(1)/4_cts.sha256
@@ -603,15 +603,19 @@ SCAN_FROM         ?= placed
 SCAN_SIMULATOR    ?= icarus
 SCAN_SLICE_ODB    ?= $(SLICE)/3_place.odb
 SCAN_TOP_ODB      ?= $(TOP)/3_place.odb
-SCAN_SLICE_CHAINS ?= $(SLICE)/reports/scan_chains.txt
-SCAN_TOP_CHAINS   ?= $(TOP)/reports/scan_chains.txt
 
+# The tree stage orders the chains again, so a placed netlist takes the
+# placement's own list.
 ifeq ($(SCAN_FROM),routed)
 SCAN_SLICE_NETLIST := $(SLICE)/final.v
 SCAN_TOP_NETLIST   := $(TOP)/final.v
+SCAN_SLICE_CHAINS  ?= $(SLICE)/reports/scan_chains.txt
+SCAN_TOP_CHAINS    ?= $(TOP)/reports/scan_chains.txt
 else
 SCAN_SLICE_NETLIST := $(SIM_DIR)/heron_slice_3_place.v
 SCAN_TOP_NETLIST   := $(SIM_DIR)/heron_pxc_3_place.v
+SCAN_SLICE_CHAINS  ?= $(SLICE)/reports/scan_chains_3_place.txt
+SCAN_TOP_CHAINS    ?= $(TOP)/reports/scan_chains_3_place.txt
 endif
 
 WRITE_NETLIST = mkdir -p $(@D) && \

@@ -74,6 +74,8 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
      of 56c720d
 41   the same                   CTS         -93.8    -23,078.1    +4.9    --        --     113,902
 42   slice, stage digests       place       +30.9    0            +25.9   --        --     12,014
+43   run 41's slice, chains     CTS         0.0      0            +7.8    --        --     12,443
+     stitched again
 ===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
@@ -126,6 +128,9 @@ at the run's memory limit, so it has no routed figure
 Run 42 places the slice of commit ``d817d55``'s RTL and scripts on 2
 threads along CI's path, with the stage digests of commit ``64fcf03``
 (runs/build-digests.rst).
+Run 43 builds the tree of run 41's placed slice again with commit
+``774e6be`` and stitches the chains again before repair, which halves the
+hold buffers (runs/scan-restitch.rst). It was not routed.
 
 2 Records
 =========
@@ -140,6 +145,8 @@ The records are in this folder, one for each decision:
   to 18, 22, 34, 37 and 41, and the slice's passing sign-off run.
 - ``top-backend.rst``: the top's placement, clock tree and routing, runs
   19 to 40, its sign-off runs, and the clock tree trials.
+- ``scan-restitch.rst``: run 42, the scan chains stitched again after the
+  clock tree.
 - ``verification.rst``: the protocol models, the testbench, the mutants,
   coverage and the project's own checks.
 - ``build-digests.rst``: the stage digests that decide when make redoes a
