@@ -65,6 +65,79 @@ clock_tree_synthesis \
     -delay_buffer_derate $target(clock_delay_derate) \
     -repair_clock_nets
 
+# ---------------------------------------------------------------- long register nets
+
+# The builder hangs a small gated group's registers straight on one net,
+# which reached up to 186 um in the top (run 41), and no buffer size met
+# its clock slew. Each net that reaches further than the allowed span is
+# cut along its long side into groups of about that span, each behind a
+# buffer of its own at the group's centre, before the balance below
+# measures them.
+if {[info exists target(leaf_span_um)]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set split 0
+    set split_buffers 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+        set loads {}
+        set driven 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [[$iterm getInst] getLocation] driver_x driver_y
+                set driven 1
+                continue
+            }
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![string match *DFF* $master] && ![string match SDF* $master]} {
+                set loads {}
+                break
+            }
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm $x $y]
+        }
+        if {!$driven || [llength $loads] < 4} continue
+
+        set xs [lmap load $loads {lindex $load 1}]
+        set ys [lmap load $loads {lindex $load 2}]
+        set dx [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+        set dy [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        set reach [expr {([tcl::mathfunc::max $driver_x {*}$xs] - [tcl::mathfunc::min $driver_x {*}$xs]
+                          + [tcl::mathfunc::max $driver_y {*}$ys] - [tcl::mathfunc::min $driver_y {*}$ys]) / double($dbu)}]
+        if {$reach <= $target(leaf_span_um)} continue
+
+        # A far driver alone gets one buffer beside the group.
+        set count [expr {max(1, int(ceil(($dx + $dy) / $target(leaf_span_um))))}]
+        set loads [lsort -real -index [expr {$dx >= $dy ? 1 : 2}] $loads]
+        set size  [expr {int(ceil([llength $loads] / double($count)))}]
+        for {set first 0} {$first < [llength $loads]} {incr first $size} {
+            set group [lrange $loads $first [expr {$first + $size - 1}]]
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach load $group {
+                set sum_x [expr {$sum_x + [lindex $load 1]}]
+                set sum_y [expr {$sum_y + [lindex $load 2]}]
+            }
+            set name "clkbuf_span_[incr split_buffers]"
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $target(leaf_split_buffer)] $name]
+            $buffer setLocation [expr {int($sum_x / [llength $group])}] [expr {int($sum_y / [llength $group])}]
+            $buffer setPlacementStatus PLACED
+            set leaf [odb::dbNet_create $block ${name}_clk]
+            $leaf setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $leaf
+            foreach load $group {
+                set iterm [lindex $load 0]
+                $iterm disconnect
+                $iterm connect $leaf
+            }
+        }
+        incr split
+    }
+    puts "long register nets: $split split behind $split_buffers buffers"
+    connect_supplies
+    detailed_placement
+}
+
 # ---------------------------------------------------------------- gate balance
 
 if {$design eq "heron_pxc"} {
@@ -431,6 +504,44 @@ if {$design eq "heron_pxc"} {
     }
 }
 
+# ---------------------------------------------------------------- leaf slew
+
+# A balance chain ends in its small delay buffer, which then drives the
+# whole leaf cluster. That left 625 register clock pins over 60 ps at TT
+# on 63 nets (run 41). The driver of each register net over the limit at
+# the flow's corner is sized up until it is met or the list ends. The
+# cluster arrives a little earlier for it.
+if {[info exists target(leaf_slew_ps)]} {
+    estimate_parasitics -placement
+    set sized 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [net_driver $net]
+        if {$driver eq "" || ![is_clock_buffer [$driver getInst]]} continue
+        set inst [$driver getInst]
+        set clock_pins {}
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![$iterm isOutputSignal] && ([string match *DFF* $master] || [string match SDF* $master])} {
+                lappend clock_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        if {![llength $clock_pins]} continue
+        foreach master $target(leaf_slew_buffers) {
+            set slew 0.0
+            foreach pin $clock_pins {
+                set slew [expr {max($slew, [get_property $pin slew_max])}]
+            }
+            if {$slew <= $target(leaf_slew_ps)} break
+            set current [[$inst getMaster] getName]
+            if {[lsearch $target(leaf_slew_buffers) $current] >= [lsearch $target(leaf_slew_buffers) $master]} continue
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            incr sized
+        }
+    }
+    puts "leaf slew: $sized clock buffers sized up"
+}
+
 # ---------------------------------------------------------------- timing with the tree
 
 # Port budgets count from the mean clock arrival, which the SDC takes from
@@ -439,6 +550,10 @@ if {$design eq "heron_pxc"} {
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_flow_constraints
+
+# ---------------------------------------------------------------- scan order
+
+source flow/scan_restitch.tcl
 
 report_clock_skew -setup
 report_clock_skew -hold

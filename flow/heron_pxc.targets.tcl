@@ -52,6 +52,7 @@ set target(ram_clock_lead_ps)         40
 set target(ram_clock_buffer_ps)       30
 set target(ram_clock_wire_ps_um)      0.3
 set target(ram_clock_distance_ps_um)  1.5
+set target(port_clock_window_ps)      40
 set target(clock_delay_derate)        0.0
 set target(keep_clock_delay)          1
 set target(clock_cluster_size)        20
@@ -83,3 +84,7 @@ set target(slice_branch_drop_um)      4.0
 set target(gate_balance_quantile)     0.9
 set target(clock_delay_buffer)        BUFx4_ASAP7_75t_R
 set target(clock_delay_step_ps)       34
+set target(leaf_span_um)              40
+set target(leaf_split_buffer)         BUFx8_ASAP7_75t_R
+set target(leaf_slew_ps)              65
+set target(leaf_slew_buffers)         {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
