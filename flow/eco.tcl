@@ -33,11 +33,13 @@ read_sdc flow/$design.func.sdc
 
 # ---------------------------------------------------------------- margins
 
-# Setup closes to 5 ps at SS, and port paths to 0 ps. A swap may not take
-# the worst hold slack of either corner below 5 ps, nor below its value
+# Setup closes to 5 ps at SS, and port paths to 0 ps. Hold closes to the
+# level's own margin at either corner. Flat timing reads hold inside a slice
+# 4 to 6 ps worse than the slice alone, so the slice keeps 6 ps. A swap may
+# not take the worst hold slack below that margin, nor below its value
 # before the swap where that is already less.
 set setup_margin_ps 5.0
-set hold_floor_ps   5.0
+set hold_floor_ps   [dict get {heron_slice 6.0 heron_pxc 5.0} $design]
 set swap_limit      $target(eco_swap_limit)
 
 # ---------------------------------------------------------------- figures
@@ -285,7 +287,7 @@ proc slower_master {name} {
 # from a path's property).
 proc hold_misses {} {
     sta::redirect_string_begin
-    report_checks -path_delay min -format end -group_path_count 100 -slack_max 0
+    report_checks -path_delay min -format end -group_path_count 100 -slack_max $::hold_floor_ps
     set text [sta::redirect_string_end]
     set misses {}
     foreach line [split $text \n] {
