@@ -1,0 +1,158 @@
+..
+   ===========================================================================
+   clock-insertion.rst
+   Clock insertion, its derate and the top's clock slew
+   ===========================================================================
+
+======================================================
+Clock insertion, derate and clock slew, runs 41 and 44
+======================================================
+
+1 Insertion and its derate
+==========================
+
+The SDC derates every cell and net by 5% early and late. A path whose launch
+and capture clocks part near the root carries that derate on both clock
+paths, and at the top they part at the ``clk`` port, because the slices'
+pins hang on a branch of their own. The port budgets count from the
+register at the mean clock arrival, and OpenSTA removes no pessimism
+between that reference and a port register, so every port path carries it
+too.
+
+The following table gives the insertion of run 41's top after its tree
+stage, read with the placement's wire estimate and clock wires on M5 as the
+tree stage sets them, one corner a session. The slice pins' arrival
+includes the top's balance chain in front of them.
+
+======  ==========  ======  ======  ======  ======  ===========
+Corner  Registers   Mean    Min     5%      95%     Slice pins
+        ps          ps      ps      ps      ps      ps
+======  ==========  ======  ======  ======  ======  ===========
+SS      11,908      875.2   838.9   852.3   902.1   416.4-417.3
+TT      11,908      633.1   606.3   612.9   651.1   301.3-302.1
+FF      11,908      497.9   472.6   479.1   515.6   236.5-237.2
+======  ==========  ======  ======  ======  ======  ===========
+
+The derate's share was read by timing the same database three times: as
+the SDC sets it, with the clock derate set to 1.0, and with every derate at
+1.0. The following table gives the worst slack of each and the mean cost
+over the worst endpoints.
+
+======  =====  ========  ============  ==========  =========  ===========  ===========
+Corner  Check  As set    No clock      No derate   Endpoints  Clock        All
+                         derate                               derate cost  derates cost
+======  =====  ========  ============  ==========  =========  ===========  ===========
+SS      setup  -94.4     -48.6         -21.4       125        70.2         97.4
+TT      setup  +13.9     +72.0         +90.4       182        58.5         72.8
+FF      hold   +4.9      +13.3         +14.8       42         8.3          10.4
+======  =====  ========  ============  ==========  =========  ===========  ===========
+
+The worst setup paths at SS (``eng0_rsp_ready`` into ``eng0_rsp_tag[7]_reg``)
+lose 88.4 ps to the clock derate, since their reference register clocks at
+873 ps and the capture register at 781 ps before derating. The clock derate
+is most of the -94.4 ps.
+
+2 Where the insertion comes from
+================================
+
+The top's own tree reaches its strip registers at 715 ps at SS before the
+balance step, and the slices' leaves come at 821.7 ps, the slice pins'
+arrival plus the slice's own mean latency of 466.1 ps. The balance step
+then delays the strip's root to meet the slices (run 41's tree stage log):
+
+.. code-block:: text
+
+    clock balance: 11908 strip registers at 715.0 ps, slice leaves at 821.7 ps
+    clock balance: 3 x BUFx4_ASAP7_75t_R at the root of net38635
+    clock balance: 11908 strip registers at 843.8 ps, slice leaves at 821.7 ps
+    clock balance: 1 x BUFx4_ASAP7_75t_R at the root of clkslice_1_out
+    clock balance: 11908 strip registers at 843.8 ps, slice leaves at 883.8 ps
+
+The insertion of both levels is therefore set by the slice, its pin and its
+own tree. The path to the slice's register at the mean arrival (run 41,
+routed, extracted, SS) shows the slice's share:
+
+====================================================  ======
+Segment                                               ps
+====================================================  ======
+``clk`` port and two buffers to the root gate         138.8
+root gate subtree, with three delay buffers (70 ps)   213.5
+slot gate and its subtree of three buffer levels      115.0
+total at ``u_ctrl.buffer_entry[541]_reg/CLK``         467.3
+====================================================  ======
+
+3 Attempts
+==========
+
+The top's branch to the slice pins was built again on run 41's placed top,
+alone on the ``clk`` port, with other buffers, spacings and wire layers.
+The following table gives the arrival at ``u_slice0/clk`` at SS.
+
+===================  ==========  =====  ===========
+Buffer               Spacing um  Layer  Arrival ps
+===================  ==========  =====  ===========
+BUFx12f (as built)   140         M5     344.5
+BUFx12f              100         M5     344.5
+BUFx16f              80          M5     359.1
+BUFx16f              60          M5     407.5
+BUFx24               140         M5     377.1
+BUFx24               200         M5     388.3
+BUFx12f              140         M7     298.0
+===================  ==========  =====  ===========
+
+The branch is at its buffer optimum, and only the wire layer moves it, by
+46.5 ps on M7, which the router does not yet take for clock nets.
+
+The slice's tree was built again on run 41's placed slice with the tree
+builder's options, before repair. None shortened it, as the following
+table shows.
+
+====================================  ========  ======  ======  ===========
+Tree builder setting                  Mean ps   5%      95%     Buffers
+====================================  ========  ======  ======  ===========
+as built                              481.8     464.8   505.1   707 + 36
+``-delay_buffer_derate 0``            481.8     464.8   505.1   707 + 36
+``-balance_levels``                   481.8     464.8   505.1   707 + 36
+``-distance_between_buffers 40``      482.8     463.3   506.9   619 + 37
+clusters of 30 within 40 um           499.3     470.4   534.9   623 + 44
+====================================  ========  ======  ======  ===========
+
+4 Result and open items
+=======================
+
+Insertion is not cut yet. The top-side branch can gain about 46 ps on M7,
+worth some 5 ps of derate, and the slice's tree does not move with the
+builder's options. The remaining causes are structural: the slice's root
+gate sits two buffers away from its ``clk`` pin, its two gating levels each
+carry a subtree, and its ``clk`` pin is on the south edge, about 400 um of
+wire from the top's ``clk`` pin. Each needs a slice rebuild and, for the
+pin, a change of the floorplan rule that puts every slice pin on its south
+edge.
+
+5 Clock slew at the top
+=======================
+
+Run 41's tree had 625 register clock pins over 60 ps at TT on 63 nets (the
+placement's wire estimate, clock wires on M5). Two kinds of net carried
+them: a leaf net whose balance chain ends in a BUFx4 that then drives the
+whole cluster, and a small gated group hung on one net far from its driver
+(``clknet_2_3_0_u_snoop.held_gclk``, 17 registers 45 um from their driver).
+The tree stage now cuts each register net that reaches further than 40 um
+into groups behind a buffer of their own, before the balance, and sizes up
+each register net's driver until its slew at SS is under 65 ps. Applied to
+run 41's tree after the fact, the steps give the following counts.
+
+===================================  =================  =================
+Step                                 Pins over 60 ps    Pins over 60 ps
+                                     at SS              at TT
+===================================  =================  =================
+run 41's tree                        3,814              625
+drivers sized up (248)               843                129
+long nets split (280 nets, 575       540                0
+buffers), then drivers sized (71)
+===================================  =================  =================
+
+The port register step, enabled at the top with a 40 ps window, moved one
+register of run 41's tree (run 44 was stopped there, since nothing else
+changed). The port registers stand within the window of the mean before
+derating, so the step does not reach the derate of section 1.
