@@ -171,6 +171,8 @@ module heron_host
   longint       count_poisoned;
   longint       count_h2d_data;
   longint       count_d2h_data;
+  longint       count_d2h_req;
+  longint       count_h2d_rsp;
   longint       count_hiti;
   longint       count_fwdm;
   longint       count_drop_behind_snoop;
@@ -208,6 +210,8 @@ module heron_host
     count_poisoned          = 0;
     count_h2d_data          = 0;
     count_d2h_data          = 0;
+    count_d2h_req           = 0;
+    count_h2d_rsp           = 0;
     count_hiti              = 0;
     count_fwdm              = 0;
     count_drop_behind_snoop = 0;
@@ -756,12 +760,16 @@ module heron_host
       if (trace) show_transfers();
 
       // D2H messages
-      if (d2h_req_valid && d2h_req_ready) got_request(d2h_req_opcode, d2h_req_addr, d2h_req_cqid, d2h_req_nt);
+      if (d2h_req_valid && d2h_req_ready) begin
+        count_d2h_req++;
+        got_request(d2h_req_opcode, d2h_req_addr, d2h_req_cqid, d2h_req_nt);
+      end
       if (d2h_rsp_valid && d2h_rsp_ready) got_response(d2h_rsp_opcode, d2h_rsp_uqid);
       if (d2h_data_valid && d2h_data_ready) got_data(d2h_data_uqid, d2h_data_data, d2h_data_poison, d2h_data_bogus);
 
       // H2D messages
       if (h2d_rsp_valid && h2d_rsp_ready) begin
+        count_h2d_rsp++;
         rsp_presenting = 0;
         sent_rsp(rsp_current);
       end

@@ -549,6 +549,15 @@ module heron_tb;
     longint d2h_lines;
     longint full_cycles;
     longint full_accepted;
+    longint request_start;
+    longint response_start;
+    longint rdown_start;
+    longint evict_start;
+    longint drop_start;
+    longint requests;
+    longint responses_h2d;
+    longint misses;
+    longint evicts;
     int     quarter_gap;
     int     next_line;
 
@@ -588,7 +597,14 @@ module heron_tb;
     figure("word_hits_per_kcycle", (eng0.responded - responses) * 1000 / (cycle - start));
     wait_idle("word run");
 
-    // Full load: a miss to a new line on each port every cycle
+    // Full load: a miss to a new line on each port every cycle, with the
+    // host answering each request on the edge after it takes it
+    host.go_delay_min   = 0;
+    host.go_delay_max   = 0;
+    host.data_delay_min = 0;
+    host.data_delay_max = 0;
+    host.pull_delay_min = 0;
+    host.pull_delay_max = 0;
     next_line = 1024;
     for (int n = 0; n < 4000; n++) begin
       push(0, workload_line(next_line, n % 8), OP_FADD, 64'd1);
@@ -596,20 +612,39 @@ module heron_tb;
       next_line += 2;
     end
     @(negedge clk);
-    full_start_ns = longint'($time);
-    h2d_start     = host.count_h2d_data;
-    d2h_start     = host.count_d2h_data;
-    full_accepted = eng0.accepted + eng1.accepted;
-    start         = cycle;
+    full_start_ns  = longint'($time);
+    h2d_start      = host.count_h2d_data;
+    d2h_start      = host.count_d2h_data;
+    request_start  = host.count_d2h_req;
+    response_start = host.count_h2d_rsp;
+    rdown_start    = host.count_rdown;
+    evict_start    = host.count_evict;
+    drop_start     = host.count_drop;
+    full_accepted  = eng0.accepted + eng1.accepted;
+    start          = cycle;
     run_cycles(4000);
-    full_cycles   = cycle - start;
-    full_accepted = eng0.accepted + eng1.accepted - full_accepted;
-    h2d_lines     = host.count_h2d_data - h2d_start;
-    d2h_lines     = host.count_d2h_data - d2h_start;
+    full_cycles    = cycle - start;
+    full_accepted  = eng0.accepted + eng1.accepted - full_accepted;
+    h2d_lines      = host.count_h2d_data - h2d_start;
+    d2h_lines      = host.count_d2h_data - d2h_start;
+    requests       = host.count_d2h_req - request_start;
+    responses_h2d  = host.count_h2d_rsp - response_start;
+    misses         = host.count_rdown - rdown_start;
+    evicts         = host.count_evict - evict_start;
     eng0.queue.clear();
     eng1.queue.clear();
     @(negedge clk);
-    full_end_ns   = longint'($time);
+    full_end_ns    = longint'($time);
+
+    // Every miss of the phase must evict a Modified victim. A DirtyEvict
+    // may leave on either side of its RdOwn, so the pair at the end of the
+    // window may be split.
+    $display("full load: %0d D2H requests (%0d RdOwn, %0d DirtyEvict), %0d H2D responses, %0d H2D and %0d D2H data lines in %0d cycles",
+             requests, misses, evicts, responses_h2d, h2d_lines, d2h_lines, full_cycles);
+    if (evicts < misses - 1 || evicts > misses + 1 || host.count_drop != drop_start) begin
+      bench_error($sformatf("full load: %0d RdOwn against %0d DirtyEvict and %0d drops, so not every miss evicted a Modified victim",
+                            misses, evicts, host.count_drop - drop_start));
+    end
 
     // Quarter load: the same pattern at a quarter of the rate that full
     // load carried. The block takes fewer misses than one a cycle, so a
