@@ -648,16 +648,19 @@ module heron_tb;
 
     // Quarter load: the same pattern at a quarter of the rate that full
     // load carried. The block takes fewer misses than one a cycle, so a
-    // quarter of the offered rate would still saturate it.
-    quarter_gap      = int'((8 * full_cycles + full_accepted - 1) / (full_accepted > 0 ? full_accepted : 1)) - 1;
-    quarter_start_ns = full_end_ns;
+    // quarter of the offered rate would still saturate it. The misses of
+    // the full-load phase drain first, so that the window holds none.
+    wait_idle("full load");
+    quarter_gap = int'((8 * full_cycles + full_accepted - 1) / (full_accepted > 0 ? full_accepted : 1)) - 1;
     $display("full load: %0d requests in %0d cycles, quarter load offers one every %0d cycles on each port",
              full_accepted, full_cycles, quarter_gap + 1);
     for (int n = 0; n < 4000 / (quarter_gap + 1) + 1; n++) begin
-      push(0, workload_line(next_line, n % 8), OP_FADD, 64'd1, quarter_gap);
-      push(1, workload_line(next_line + 1, n % 8), OP_FADD, 64'd1, quarter_gap);
+      push(0, workload_line(next_line, n % 8), OP_FADD, 64'd1, 64'd0, quarter_gap);
+      push(1, workload_line(next_line + 1, n % 8), OP_FADD, 64'd1, 64'd0, quarter_gap);
       next_line += 2;
     end
+    @(negedge clk);
+    quarter_start_ns = longint'($time);
     run_cycles(4000);
     eng0.queue.clear();
     eng1.queue.clear();
