@@ -666,7 +666,7 @@ flops with a synchronous reset.
 
 The 116 chains are numbered as the following table gives. No chain holds
 more than 400 flops. The counts follow from the synthesized flop counts
-(section 10.9) and are set in the package (``TOP_SCAN_CHAINS``,
+(section 10.10) and are set in the package (``TOP_SCAN_CHAINS``,
 ``SLICE_SCAN_CHAINS``).
 
 ==============  =============================  =======
@@ -867,9 +867,78 @@ follower takes its operand from the op one ahead and skips the read.
 One 64-byte line a cycle at 1.0 GHz is 64 GB/s. A x16 link at 32 GT/s carries
 16 x 32 Gb/s = 512 Gb/s, which is 64 GB/s in each direction. The fill bus,
 the writeback path and the cut-through of the line buffer each move one line
-a cycle, so the block keeps up with the link in both directions at once.
+a cycle, so the data paths keep up with the link in both directions at once.
+Miss traffic reaches at most half of that rate, because each line costs two
+requests (section 10.7).
 
-10.7 SRAM power
+10.7 Full-load line rate
+------------------------
+
+In the full-load phase every request misses and every miss evicts a
+Modified victim, so each fill on H2D data is matched by a pulled victim on
+D2H data. The resources that a miss uses are listed in the following table,
+with the rate that each allows in lines per 1,000 cycles. Four of them are
+used twice for each miss, so the rate cannot exceed 500 lines per 1,000
+cycles in each direction.
+
+==========================  ======================  ===============================  =====
+Resource                    Capacity                Use for each miss                Bound
+==========================  ======================  ===============================  =====
+D2H request channel         one request a cycle     RdOwn and DirtyEvict             500
+H2D response channel        one message a cycle     GO and GO_WritePull              500
+tracker allocation          one request a cycle     the RdOwn and DirtyEvict cycles  500
+line buffer                 one access a cycle      fill row write and read          500
+H2D data, D2H data, fill    one line a cycle        one line                         1,000
+bus
+data SRAM slots of a slice  one slot in two cycles  victim read and fill write       1,000
+miss tables                 four entries a slice    each held 24 cycles at least     667
+==========================  ======================  ===============================  =====
+
+The line buffer is used twice because the host answers a RdOwn while its
+victim is still in the way. The data then cannot cut through to the fill
+bus, so it is written to its fill row and read back once the victim has
+been pulled.
+
+A miss table entry is held from the S2 decision of its miss to the slot
+that writes its fill. The steps of that turnaround are given in the
+following table, with the least count and the mean over the full-load phase
+of the workload run (run record Full-load line rate).
+
+===============================================  ======  =====
+Step                                             Least   Mean
+===============================================  ======  =====
+S2 decision to RdOwn on the pins                 6       7.0
+RdOwn to DirtyEvict on the pins                  1       1.0
+DirtyEvict to the pull at the slice              5       5.0
+pull to the victim read slot                     1       2.5
+victim read to the victim's release              6       6.1
+release to the fill row read                     1       6.5
+fill row read to the fill at the slice           2       2.0
+fill at the slice to the fill write slot         2       2.3
+total                                            24      32.4
+===============================================  ======  =====
+
+A rate of R lines per 1,000 cycles gives each slice R / 4 misses, so with a
+mean turnaround of T cycles its four entries allow at most 16,000 / T. The
+24-cycle path alone would allow 667, above the 500 bound. At full load an
+entry waits 8.4 cycles more, 5.5 of them for its fill row read, because
+newly arrived data takes the line buffer in 43% of cycles and a slice
+takes one fill at a time. At T = 32.4 the tables allow at most 494. They
+hold 13.9 of their 16 entries on average and are full in half of all
+cycles, which gives 13.9 x 1,000 / 32.4 = 429. A miss that finds its table
+full waits in the pending queue, the pending queues fill, and the crossbar
+then holds the engine ports for want of a request credit.
+
+The sustained rate at full load is therefore 429 lines per 1,000 cycles in
+each direction, 43% of the link's line rate. It is limited by the miss
+tables, the 16 RdOwn of the tracker shared four to a slice, against the
+turnaround of 32.4 cycles. The D2H request channel and the line buffer are
+86% busy at that rate. The host model answers every request on the edge
+after it takes it, which is the shortest turnaround that it has, and a later
+answer does not bring the rate near the 500 bound. A higher rate needs more
+miss table entries for each slice or a shorter fill path.
+
+10.8 SRAM power
 ---------------
 
 SRAM power is counted at the stated power while enabled, times the enabled
@@ -883,10 +952,10 @@ taking one hit every other cycle spends 7.6 mW on SRAMs, and the spread
 pattern with four slices spends 30.4 mW. A miss with a Modified victim costs
 22 data SRAM enables (fill, victim read, and the replayed hit), about 11 tag
 SRAM enables and up to two line buffer accesses, 75 to 85 pJ.
-At one line a cycle, the full-load phase therefore spends about 80 mW on
-SRAMs. Idle spends nothing.
+At the 429 lines per 1,000 cycles of the full-load phase (section 10.7)
+that is about 34 mW. Idle spends nothing.
 
-10.8 IR drop
+10.9 IR drop
 ------------
 
 Static IR drop may reach 3% of the supply on each rail at 1.25 times full
@@ -895,11 +964,13 @@ top and 0.6% for the slice. The larger share goes to the top, which carries
 the current of all four slices from the bumps. Static drop scales with
 current, so at the full-load workload that sign-off simulates the limits are
 2.4 / 1.25 = 1.92% for the top and 0.6 / 1.25 = 0.48% for the slice. The
-power window is the full-load phase of the workload run. The IR figure rests
-on the stated SRAM power and is an estimate.
+power window is the full-load phase of the workload run. That phase carries
+429 lines per 1,000 cycles in each direction (section 10.7), so the link is
+not at its line rate during the window. The IR figure rests on the stated
+SRAM power and is an estimate.
 
-10.9 Scan chains
-----------------
+10.10 Scan chains
+-----------------
 
 The plan's estimates (5,400 flops a slice, 9,000 at the top) gave 14 and 24
 chains. The trial synthesis gave 7,160 flops a slice and 11,294 at the top,
@@ -968,8 +1039,11 @@ random          random traffic, delays, back-pressure and snoops against the ref
 
 The full-load phase has both engine ports offering an atomic every cycle,
 each a miss to a new line in a warm cache so that each miss evicts a
-Modified victim, while the host model answers at once. Quarter load offers a
-quarter of that rate, and idle runs the clock with no traffic.
+Modified victim, while the host model answers each request on the edge after
+it takes it. The run fails if the RdOwn and DirtyEvict counts of the window
+differ by more than the one pair that its end can split. Quarter load starts
+once the full-load misses have drained and offers a quarter of the rate that
+full load carried, and idle runs the clock with no traffic.
 
 Each counterexample of the protocol models is a case of one run. The snoop
 run holds the snoop behind its GO and the replay after a snoop. The evict
