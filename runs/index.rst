@@ -138,6 +138,8 @@ The records are in this folder, one for each decision:
   19 to 40, its sign-off runs, and the clock tree trials.
 - ``verification.rst``: the protocol models, the testbench, the mutants,
   coverage and the project's own checks.
+- ``full-load.rst``: the line rate of the workload's full-load phase, its
+  bound and its limit, and the quarter-load phase's gap.
 - ``signoff.csv``: the main figures of each level's last full sign-off
   run, written by ``signoff run CONFIG --record``: the slice's run 41
   (commit ``ecf25e3`` with the ECO stage of ``c9d2d6a``, configuration of
