@@ -145,13 +145,17 @@ The records are in this folder, one for each decision:
   to 18, 22, 34, 37 and 41, and the slice's passing sign-off run.
 - ``top-backend.rst``: the top's placement, clock tree and routing, runs
   19 to 40, its sign-off runs, and the clock tree trials.
-- ``scan-restitch.rst``: run 42, the scan chains stitched again after the
+- ``scan-restitch.rst``: run 43, the scan chains stitched again after the
   clock tree.
 - ``verification.rst``: the protocol models, the testbench, the mutants,
   coverage and the project's own checks.
 - ``build-digests.rst``: the stage digests that decide when make redoes a
   stage, the stage times, the sign-off lanes and their critical path, and
   run 42.
+- ``clock-insertion.rst``: the clock insertion of both levels and its
+  derate, the trials to shorten it, and the top's clock slew steps.
+- ``full-load.rst``: the line rate of the workload's full-load phase, its
+  bound and its limit, and the quarter-load phase's gap.
 - ``signoff.csv``: the main figures of each level's last full sign-off
   run, written by ``signoff run CONFIG --record``: the slice's run 41
   (commit ``ecf25e3`` with the ECO stage of ``c9d2d6a``, configuration of
