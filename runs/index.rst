@@ -48,9 +48,9 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 24   top, clock cells kept      CTS         -137.7   -992.6       +7.6    --        --     112,876
 25   top, density 0.40          place       -268.4   -7,750.0     +40.8   10,626    --     112,082
 26   top, density 0.25          place       -164.9   -11,000.3    +39.7   1,658     --     112,081
-27   top, band under the slices place       --       --           --      --        --     --
+27   top, band under slices     place       --       --           --      --        --     --
 28   top, commit 879130b        place       -329.3   -56,338.4    +38.3   324       --     112,465
-29   top, partition row blocked place       -234.1   -43,731.2    +39.6   0         --     112,510
+29   top, slice row blocked     place       -234.1   -43,731.2    +39.6   0         --     112,510
 29   the same                   CTS         -86.8    -54,354.2    +7.0    --        --     --
 29   the same                   GRT         -417.9   -280,919.9   -87.2   0         --     113,627
 30   run 29, M2 and M3 at 0.45  GRT         -533.3   -324,097.7   -95.3   0         --     --
