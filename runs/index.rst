@@ -56,14 +56,14 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 30   run 29, M2 and M3 at 0.45  GRT         -533.3   -324,097.7   -95.3   0         --     --
 31   run 29, resistance-aware   GRT         -102.9   -45,111.6    -18.5   0         --     --
 32   run 29's tree, stage       GRT         -285.9   -46,197.3    +10.0   0         --     114,005
-33   the same, test_mode buffer GRT         -252.5   -46,652.4    +2.6    0         --     114,018
+33   the same, test_mode buf.   GRT         -252.5   -46,652.4    +2.6    0         --     114,018
 33   the same                   final       -271.3   -135,110.0   -64.5   --        0      114,018
 34   run 22, net-split stage    final       +5.3     0            +3.4    --        0      --
 36   top, design slew limit     place       -238.5   -69,183.6    +40.0   --        --     112,767
 37   slice, tag grid, port      CTS         +11.5    0            +7.4    --        --     12,656
      clocks, replay fix
 37   the same                   GRT         +10.9    0            +10.0   0         --     12,735
-38   top, writeback check cycle place       -123.3   -28,745.1    +40.2   --        --     112,740
+38   top, writeback check       place       -123.3   -28,745.1    +40.2   --        --     112,740
 39   run 36, port buffers at    place       -238.5   -70,588.4    +40.0   --        --     112,974
      their pins
 39   the same                   CTS         -87.1    -68,764.6    +2.8    --        --     114,296
