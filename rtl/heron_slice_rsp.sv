@@ -108,11 +108,14 @@ module heron_slice_rsp (
 
   // The checks start once the reset has acted. From a random or all-ones
   // start, the slice's retimed reset holds its start value at the first
-  // edge while the state it guards is still unset.
-  logic reset_seen = 1'b0;
+  // edge while the state it guards is still unset, and a start value can
+  // also show one low edge before the real reset, so two are required.
+  logic reset_low_q = 1'b0;
+  logic reset_seen  = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) reset_seen <= 1'b1;
+    reset_low_q <= !rst_n;
+    if (!rst_n && reset_low_q) reset_seen <= 1'b1;
   end
 
   always_ff @(posedge clk) begin
