@@ -141,8 +141,8 @@ $(SLICE)/synth.v: $(SLICE)/synth.sha256
 	$(YOSYS) flow/synth.tcl > $(@D)/logs/synth.log
 
 # Floorplan, grid and placement
-$(SLICE)/1_floorplan.sha256: $(SLICE)/synth.sha256 flow/heron_slice.floorplan.tcl flow/scan_swap.tcl \
-        $(SLICE_SETUP) $(KIT_LEFS) $(KIT_TCL) $(call kit_libs,SS) | $(SLICE)/synth.v
+$(SLICE)/1_floorplan.sha256: $(SLICE)/synth.v flow/heron_slice.floorplan.tcl flow/scan_swap.tcl \
+        $(SLICE_SETUP) $(KIT_LEFS) $(KIT_TCL) $(call kit_libs,SS)
 	+$(DIGEST)
 
 $(SLICE)/1_floorplan.odb: $(SLICE)/1_floorplan.sha256
@@ -199,9 +199,9 @@ $(TOP)/synth.v: $(TOP)/synth.sha256
 	$(YOSYS) flow/synth.tcl > $(@D)/logs/synth.log
 
 # Floorplan, grid and placement. The slice's LEF and SS view enter here.
-$(TOP)/1_floorplan.sha256: $(TOP)/synth.sha256 flow/heron_pxc.floorplan.tcl flow/scan_swap.tcl \
-        $(TOP_SETUP) $(SLICE)/abstract_SS.sha256 $(KIT_LEFS) $(KIT_TCL) $(call kit_libs,SS) \
-        | $(TOP)/synth.v $(SLICE)/heron_slice.lef $(SLICE)/heron_slice_SS.lib
+$(TOP)/1_floorplan.sha256: $(TOP)/synth.v flow/heron_pxc.floorplan.tcl flow/scan_swap.tcl \
+        $(TOP_SETUP) $(SLICE)/heron_slice.lef $(SLICE)/heron_slice_SS.lib $(KIT_LEFS) $(KIT_TCL) \
+        $(call kit_libs,SS)
 	+$(DIGEST)
 
 $(TOP)/1_floorplan.odb: $(TOP)/1_floorplan.sha256
