@@ -173,8 +173,35 @@ chain of the same length shifts the same way. The order was compared once
 by tracing every chain in the database: all 20 chains matched the
 rewritten list, and none matched the placement's list.
 
-6 Open
+6 Run 45, the slice rebuilt with the restitch
+=============================================
+
+Run 45 builds the slice from synthesis with commit ``4f72e73`` (the
+restitch of ``774e6be`` in the tree stage, the fill-error fix of
+``c74bbe5``), on 8 threads. A first build of the same flow on the RTL of
+``6b0e582`` stopped after its tree stage, because the later commit
+``9f3184e`` changed the slice's simulation checks and, through them, the
+netlist that synthesis gives. The following table sets both beside run
+41's tree stage.
+
+===============================  =======  ===================  ============
+Figure                           Run 41   Run 45, ``6b0e582``  Run 45
+===============================  =======  ===================  ============
+shift paths over the window      --       3,432 to 351         3,162 to 348
+hold buffers                     6,216    1,595                3,173
+cells after repair               41,008   38,842               37,694
+utilization                      53%      52%                  52%
+setup WNS after repair           0.0 ps   +3.0 ps              +11.3 ps
+hold after repair, worst corner  +7.4 ps  +8.7 ps              +8.4 ps
+stage time, 8 threads            --       4 min 34 s           4 min 27 s
+===============================  =======  ===================  ============
+
+Run 45's global route ended without overflow in 3 min 45 s, at +10.7 ps of
+setup and +10.0 ps of hold, with 37,993 cells.
+
+7 Open
 ======
+
 
 A third more chain wire loads the ``QN`` nets, which took the failing setup
 endpoints before repair from 8 to 72 (``wb_check[8]_reg`` to its port at
