@@ -116,12 +116,10 @@ module heron_crossbar #(
       .gclk        (req_gclk)
     );
 
+    // Payload and slot registers have no reset, because a reset valid,
+    // count or read pointer qualifies every read.
     always_ff @(posedge req_gclk) begin
-      if (!rst_n) begin
-        payload_q <= '0;
-      end else begin
-        payload_q <= grant[s][1] ? head_payload[1] : head_payload[0];
-      end
+      payload_q <= grant[s][1] ? head_payload[1] : head_payload[0];
     end
 
     assign req_q[s] = payload_q;
@@ -215,11 +213,7 @@ module heron_crossbar #(
       );
 
       always_ff @(posedge slot_gclk) begin
-        if (!rst_n) begin
-          slot_data_q <= '0;
-        end else begin
-          slot_data_q <= incoming;
-        end
+        slot_data_q <= incoming;
       end
 
       assign slot_q[k] = slot_data_q;
@@ -304,11 +298,7 @@ module heron_crossbar #(
     );
 
     always_ff @(posedge merge_gclk) begin
-      if (!rst_n) begin
-        payload_q <= '0;
-      end else begin
-        payload_q <= chosen[RSP_W-2:0];
-      end
+      payload_q <= chosen[RSP_W-2:0];
     end
 
     assign merge_q[p] = payload_q;

@@ -99,16 +99,21 @@ module heron_csr
     .gclk        (payload_gclk)
   );
 
+  // Address, write data and read data have no reset. The core reads the
+  // payload only on a synchronized request, and the read data is defined
+  // only while csr_ack is high. The payload then also holds still through
+  // a register port reset while the core may be sampling it.
   always_ff @(posedge payload_gclk) begin
     if (!csr_rst_n) begin
       payload_write_q <= 1'b0;
-      payload_addr_q  <= '0;
-      payload_wdata_q <= '0;
     end else begin
       payload_write_q <= csr_write;
-      payload_addr_q  <= csr_addr;
-      payload_wdata_q <= csr_wdata;
     end
+  end
+
+  always_ff @(posedge payload_gclk) begin
+    payload_addr_q  <= csr_addr;
+    payload_wdata_q <= csr_wdata;
   end
 
   heron_clock_gate u_rdata_gate (
@@ -119,11 +124,7 @@ module heron_csr
   );
 
   always_ff @(posedge rdata_gclk) begin
-    if (!csr_rst_n) begin
-      csr_rdata <= '0;
-    end else begin
-      csr_rdata <= core_rdata_q;
-    end
+    csr_rdata <= core_rdata_q;
   end
 
   assign csr_ack = ack_q & csr_rst_n;
@@ -259,11 +260,7 @@ module heron_csr
   );
 
   always_ff @(posedge core_rdata_gclk) begin
-    if (!rst_n) begin
-      core_rdata_q <= '0;
-    end else begin
-      core_rdata_q <= read_value;
-    end
+    core_rdata_q <= read_value;
   end
 
 endmodule

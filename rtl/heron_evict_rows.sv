@@ -254,18 +254,14 @@ module heron_evict_rows
     assign picked_check[8*w +: 8]  = word_check;
   end
 
+  // Line, kind, identifier and UQID registers have no reset, because a
+  // reset valid or row state qualifies every read. The ECC flags keep
+  // theirs, since they reach the error counter and the poison bit.
   always_ff @(posedge merge_gclk) begin
-    if (!rst_n) begin
-      merge_kind_q  <= '0;
-      merge_id_q    <= '0;
-      merge_data_q  <= '0;
-      merge_check_q <= '0;
-    end else begin
-      merge_kind_q  <= picked_kind;
-      merge_id_q    <= picked_id;
-      merge_data_q  <= picked_data;
-      merge_check_q <= picked_check;
-    end
+    merge_kind_q  <= picked_kind;
+    merge_id_q    <= picked_id;
+    merge_data_q  <= picked_data;
+    merge_check_q <= picked_check;
   end
 
   // ---------------------------------------------------------------- check
@@ -317,16 +313,16 @@ module heron_evict_rows
   );
 
   always_ff @(posedge route_gclk) begin
+    route_kind_q <= merge_kind_q;
+    route_id_q   <= merge_id_q;
+    route_data_q <= checked;
+  end
+
+  always_ff @(posedge route_gclk) begin
     if (!rst_n) begin
-      route_kind_q    <= '0;
-      route_id_q      <= '0;
-      route_data_q    <= '0;
       route_nonzero_q <= '0;
       route_matched_q <= '0;
     end else begin
-      route_kind_q    <= merge_kind_q;
-      route_id_q      <= merge_id_q;
-      route_data_q    <= checked;
       route_nonzero_q <= checked_nonzero;
       route_matched_q <= checked_matched;
     end
@@ -366,15 +362,19 @@ module heron_evict_rows
       line_pull_q     <= 1'b0;
       line_buffered_q <= 1'b0;
       line_poison_q   <= 1'b0;
-      line_id_q       <= '0;
     end else begin
       line_done_q <= route_done;
       if (route_done) begin
         line_pull_q     <= route_pull;
         line_buffered_q <= ~route_to_d2h;
         line_poison_q   <= route_poison;
-        line_id_q       <= route_id_q;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (route_done) begin
+      line_id_q <= route_id_q;
     end
   end
 
@@ -503,17 +503,10 @@ module heron_evict_rows
   );
 
   always_ff @(posedge own_gclk) begin
-    if (!rst_n) begin
-      own_kind <= '0;
-      own_addr <= '0;
-      own_way  <= '0;
-      own_id   <= '0;
-    end else begin
-      own_kind <= own_row_drop ? OWN_DROP : OWN_PULL;
-      own_addr <= own_row_addr;
-      own_way  <= own_row_way;
-      own_id   <= own_row + 6'(EVICT_ROW_FIRST);
-    end
+    own_kind <= own_row_drop ? OWN_DROP : OWN_PULL;
+    own_addr <= own_row_addr;
+    own_way  <= own_row_way;
+    own_id   <= own_row + 6'(EVICT_ROW_FIRST);
   end
 
   assign own_valid = own_valid_q;
@@ -593,15 +586,19 @@ module heron_evict_rows
     if (!rst_n) begin
       read_pending_q <= 1'b0;
       read_row_q     <= '0;
-      read_uqid_q    <= '0;
       read_poison_q  <= 1'b0;
     end else begin
       read_pending_q <= read_issue;
       if (read_issue) begin
         read_row_q    <= read_row;
-        read_uqid_q   <= lookup_uqid;
         read_poison_q <= read_poison;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issue) begin
+      read_uqid_q <= lookup_uqid;
     end
   end
 
@@ -651,11 +648,7 @@ module heron_evict_rows
   end
 
   always_ff @(posedge route_gclk) begin
-    if (!rst_n) begin
-      route_uqid_q <= '0;
-    end else begin
-      route_uqid_q <= lookup_uqid;
-    end
+    route_uqid_q <= lookup_uqid;
   end
 
   // ---------------------------------------------------------------- D2H data push
@@ -807,17 +800,10 @@ module heron_evict_rows
     );
 
     always_ff @(posedge static_gclk) begin
-      if (!rst_n) begin
-        row_addr_q  <= '0;
-        row_slice_q <= '0;
-        row_way_q   <= '0;
-        row_entry_q <= '0;
-      end else begin
-        row_addr_q  <= row_alloc_addr;
-        row_slice_q <= row_alloc_slice;
-        row_way_q   <= row_alloc_way;
-        row_entry_q <= row_alloc_entry;
-      end
+      row_addr_q  <= row_alloc_addr;
+      row_slice_q <= row_alloc_slice;
+      row_way_q   <= row_alloc_way;
+      row_entry_q <= row_alloc_entry;
     end
 
     assign addr_q[i]  = row_addr_q;
@@ -833,11 +819,7 @@ module heron_evict_rows
     );
 
     always_ff @(posedge uqid_gclk) begin
-      if (!rst_n) begin
-        row_uqid_q <= '0;
-      end else begin
-        row_uqid_q <= h2d_rsp_rspdata;
-      end
+      row_uqid_q <= h2d_rsp_rspdata;
     end
 
     assign uqid_q[i] = row_uqid_q;
@@ -943,11 +925,7 @@ module heron_evict_rows
     );
 
     always_ff @(posedge uqid_gclk) begin
-      if (!rst_n) begin
-        row_uqid_q <= '0;
-      end else begin
-        row_uqid_q <= snoop_alloc_uqid;
-      end
+      row_uqid_q <= snoop_alloc_uqid;
     end
 
     assign snoop_uqid_q[r] = row_uqid_q;

@@ -174,16 +174,12 @@ module heron_link (
     .gclk        (snoop_gclk)
   );
 
+  // The message fields have no reset, because their valid flags qualify
+  // every read. The poison and goerr flags keep theirs.
   always_ff @(posedge snoop_gclk) begin
-    if (!rst_n) begin
-      snoop_opcode <= '0;
-      snoop_addr   <= '0;
-      snoop_uqid   <= '0;
-    end else begin
-      snoop_opcode <= h2d_req_opcode;
-      snoop_addr   <= h2d_req_addr;
-      snoop_uqid   <= h2d_req_uqid;
-    end
+    snoop_opcode <= h2d_req_opcode;
+    snoop_addr   <= h2d_req_addr;
+    snoop_uqid   <= h2d_req_uqid;
   end
 
   // ---------------------------------------------------------------- response and data registers
@@ -220,26 +216,21 @@ module heron_link (
   );
 
   always_ff @(posedge grant_gclk) begin
-    if (!rst_n) begin
-      grant_opcode  <= '0;
-      grant_rspdata <= '0;
-      grant_cqid    <= '0;
-    end else begin
-      grant_opcode  <= h2d_rsp_opcode;
-      grant_rspdata <= h2d_rsp_rspdata;
-      grant_cqid    <= h2d_rsp_cqid;
-    end
+    grant_opcode  <= h2d_rsp_opcode;
+    grant_rspdata <= h2d_rsp_rspdata;
+    grant_cqid    <= h2d_rsp_cqid;
+  end
+
+  always_ff @(posedge line_gclk) begin
+    line_cqid <= h2d_data_cqid;
+    line_data <= h2d_data_data;
   end
 
   always_ff @(posedge line_gclk) begin
     if (!rst_n) begin
-      line_cqid   <= '0;
-      line_data   <= '0;
       line_poison <= 1'b0;
       line_goerr  <= 1'b0;
     end else begin
-      line_cqid   <= h2d_data_cqid;
-      line_data   <= h2d_data_data;
       line_poison <= h2d_data_poison;
       line_goerr  <= h2d_data_goerr;
     end

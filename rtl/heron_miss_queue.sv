@@ -101,20 +101,13 @@ module heron_miss_queue (
     .gclk        (gclk[1])
   );
 
+  // The entries have no reset, because valid_q qualifies every read.
   always_ff @(posedge gclk[0]) begin
-    if (!rst_n) begin
-      first_q <= '0;
-    end else begin
-      first_q <= keep_valid ? keep_entry : push_entry;
-    end
+    first_q <= keep_valid ? keep_entry : push_entry;
   end
 
   always_ff @(posedge gclk[1]) begin
-    if (!rst_n) begin
-      second_q <= '0;
-    end else begin
-      second_q <= push_entry;
-    end
+    second_q <= push_entry;
   end
 
   assign entry_q[0] = first_q;

@@ -513,18 +513,21 @@ module heron_pxc
 
   always_ff @(posedge clk) begin
     if (!core_rst_n_q) begin
-      slice_fill_done_q    <= '0;
-      slice_fill_done_id_q <= '0;
-      stat_hit_q           <= '0;
-      stat_ecc_corr_q      <= '0;
-      stat_ecc_uncorr_q    <= '0;
+      slice_fill_done_q <= '0;
+      stat_hit_q        <= '0;
+      stat_ecc_corr_q   <= '0;
+      stat_ecc_uncorr_q <= '0;
     end else begin
-      slice_fill_done_q    <= slice_fill_done;
-      slice_fill_done_id_q <= slice_fill_done_id;
-      stat_hit_q           <= stat_hit;
-      stat_ecc_corr_q      <= stat_ecc_corr;
-      stat_ecc_uncorr_q    <= stat_ecc_uncorr;
+      slice_fill_done_q <= slice_fill_done;
+      stat_hit_q        <= stat_hit;
+      stat_ecc_corr_q   <= stat_ecc_corr;
+      stat_ecc_uncorr_q <= stat_ecc_uncorr;
     end
+  end
+
+  // The entry number is read only with its fill done strobe, so it has no reset.
+  always_ff @(posedge clk) begin
+    slice_fill_done_id_q <= slice_fill_done_id;
   end
 
   // ================================================================ tracker

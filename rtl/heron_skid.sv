@@ -71,20 +71,16 @@ module heron_skid #(
     .gclk        (skid_gclk)
   );
 
+  // The data registers have no reset. Each is read only while its valid
+  // flag is set, and the flag is reset.
   always_ff @(posedge main_gclk) begin
-    if (!rst_n) begin
-      main_data_q <= '0;
-    end else if (advance) begin
+    if (advance) begin
       main_data_q <= skid_valid_q ? skid_data_q : in_data;
     end
   end
 
   always_ff @(posedge skid_gclk) begin
-    if (!rst_n) begin
-      skid_data_q <= '0;
-    end else begin
-      skid_data_q <= in_data;
-    end
+    skid_data_q <= in_data;
   end
 
 endmodule

@@ -178,16 +178,19 @@ module heron_snoop
   always_ff @(posedge held_gclk) begin
     if (!rst_n) begin
       held_known_q <= 1'b0;
-      held_addr_q  <= '0;
-      held_uqid_q  <= '0;
       held_slice_q <= '0;
     end else begin
       held_known_q <= (request_opcode == H2D_SNPDATA) | (request_opcode == H2D_SNPINV)
                     | (request_opcode == H2D_SNPCUR);
-      held_addr_q  <= request_addr;
-      held_uqid_q  <= request_uqid;
       held_slice_q <= request_slice;
     end
+  end
+
+  // Addresses, UQIDs and snoop numbers have no reset, because a reset
+  // valid or active flag qualifies every read.
+  always_ff @(posedge held_gclk) begin
+    held_addr_q <= request_addr;
+    held_uqid_q <= request_uqid;
   end
 
   // lookup result, reloaded on every repeat
@@ -268,13 +271,8 @@ module heron_snoop
   );
 
   always_ff @(posedge bus_gclk) begin
-    if (!rst_n) begin
-      snp_addr <= '0;
-      snp_id   <= '0;
-    end else begin
-      snp_addr <= held_addr_q;
-      snp_id   <= snoop_free_index;
-    end
+    snp_addr <= held_addr_q;
+    snp_id   <= snoop_free_index;
   end
 
   assign snp_valid = snp_valid_q;
@@ -295,7 +293,6 @@ module heron_snoop
       if (!rst_n) begin
         active_q[s]   <= 1'b0;
         done_q[s]     <= 1'b0;
-        done_id_q[s]  <= '0;
         done_hit_q[s] <= 1'b0;
       end else begin
         if (dispatch_here) begin
@@ -305,9 +302,12 @@ module heron_snoop
         end
 
         done_q[s]     <= snp_done[s];
-        done_id_q[s]  <= snp_done_id[s];
         done_hit_q[s] <= snp_done_hit[s];
       end
+    end
+
+    always_ff @(posedge clk) begin
+      done_id_q[s] <= snp_done_id[s];
     end
 
     heron_clock_gate u_slice_gate (
@@ -318,11 +318,7 @@ module heron_snoop
     );
 
     always_ff @(posedge slice_gclk) begin
-      if (!rst_n) begin
-        addr_q <= '0;
-      end else begin
-        addr_q <= held_addr_q;
-      end
+      addr_q <= held_addr_q;
     end
 
     assign slice_addr[s]     = addr_q;

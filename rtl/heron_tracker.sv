@@ -219,8 +219,6 @@ module heron_tracker
       alloc_valid_q   <= 1'b0;
       alloc_slice_q   <= 2'd0;
       evict_pending_q <= 1'b0;
-      evict_addr_q    <= '0;
-      evict_row_q     <= '0;
       miss_credit_q   <= 4'b0;
     end else begin
       if (check_free) begin
@@ -246,13 +244,20 @@ module heron_tracker
 
       if (row_alloc) begin
         evict_pending_q <= 1'b1;
-        evict_addr_q    <= miss_victim_addr[alloc_slice];
-        evict_row_q     <= row_free_index;
       end else if (d2h_req_ready) begin
         evict_pending_q <= 1'b0;
       end
 
       miss_credit_q <= miss_pop;
+    end
+  end
+
+  // Message fields in this unit have no reset: a reset valid flag
+  // qualifies every read of them.
+  always_ff @(posedge clk) begin
+    if (row_alloc) begin
+      evict_addr_q <= miss_victim_addr[alloc_slice];
+      evict_row_q  <= row_free_index;
     end
   end
 
@@ -268,11 +273,7 @@ module heron_tracker
   );
 
   always_ff @(posedge check_gclk) begin
-    if (!rst_n) begin
-      check_addr <= '0;
-    end else begin
-      check_addr <= miss_addr[select_slice];
-    end
+    check_addr <= miss_addr[select_slice];
   end
 
   // ---------------------------------------------------------------- D2H request
@@ -470,15 +471,9 @@ module heron_tracker
     );
 
     always_ff @(posedge entry_gclk) begin
-      if (!rst_n) begin
-        entry_addr_q  <= '0;
-        entry_slice_q <= '0;
-        entry_way_q   <= '0;
-      end else begin
-        entry_addr_q  <= miss_addr[alloc_slice];
-        entry_slice_q <= alloc_slice;
-        entry_way_q   <= miss_way[alloc_slice];
-      end
+      entry_addr_q  <= miss_addr[alloc_slice];
+      entry_slice_q <= alloc_slice;
+      entry_way_q   <= miss_way[alloc_slice];
     end
 
     assign addr_q[e]  = entry_addr_q;
@@ -597,29 +592,23 @@ module heron_tracker
   );
 
   always_ff @(posedge meta_gclk) begin
+    fill_slice <= fill_entry_slice;
+    fill_id    <= fill_entry;
+    fill_addr  <= fill_entry_addr;
+    fill_way   <= fill_entry_way;
+  end
+
+  always_ff @(posedge meta_gclk) begin
     if (!rst_n) begin
-      fill_slice <= '0;
-      fill_id    <= '0;
-      fill_addr  <= '0;
-      fill_way   <= '0;
       fill_error <= 1'b0;
     end else begin
-      fill_slice <= fill_entry_slice;
-      fill_id    <= fill_entry;
-      fill_addr  <= fill_entry_addr;
-      fill_way   <= fill_entry_way;
       fill_error <= ~fill_data_load;
     end
   end
 
   always_ff @(posedge data_gclk) begin
-    if (!rst_n) begin
-      fill_data  <= '0;
-      fill_check <= '0;
-    end else begin
-      fill_data  <= line;
-      fill_check <= line_check;
-    end
+    fill_data  <= line;
+    fill_check <= line_check;
   end
 
   assign fill_valid = fill_valid_q;
