@@ -93,8 +93,9 @@ Port                    Dir  Width  Function
 ======================  ===  =====  ==============================================
 
 A request that is offered must stay unchanged until it is accepted. A response
-that is offered stays unchanged until it is taken. ``eng0_req_ready`` may be
-high while valid is low. The engine may hold ``rsp_ready`` low for any time,
+that is offered stays unchanged until it is taken. While ``eng0_rsp_valid``
+is low, the other response outputs have no defined value. ``eng0_req_ready``
+may be high while valid is low. The engine may hold ``rsp_ready`` low for any time,
 and the block then stops taking requests once its buffers are full, without
 losing or repeating a response.
 
@@ -216,7 +217,8 @@ with check bits 0 and 1 inverted, which no column matches.
 
 The six channels are valid/ready, like the engine ports, with the fields in
 the following table. The block drives the D2H channels and the ready of the
-H2D channels.
+H2D channels. The fields of a D2H channel have no defined value while its
+valid is low.
 
 ============  ===  =====================================================================
 Channel       Dir  Fields besides ``valid`` and ``ready``

@@ -549,6 +549,54 @@ D2H valid, H2D ready      low, asynchronously      low                         u
 ``csr_ack``               access waits for core    access completes            low, access dropped
 ========================  =======================  ==========================  ========================
 
+6.4 Registers without reset
+---------------------------
+
+Every reset is synchronous, and only the reset synchronizers see ``rst_n``
+and ``rst_csr_n`` directly. The top's data registers in the following table
+have no reset. Each holds the fields of a message or of a row, and a reset
+valid flag, count, read pointer or row state qualifies every read of it, so
+a value left from before a reset is never used. Without these resets the
+top synthesizes to 45,631 cells instead of 51,219, buffers and ties aside,
+and none of these data paths carries a reset gate (runs/data-resets.rst).
+
+================  ==================================================  ======  ========================================
+Unit              Registers                                           Bits    Read only while
+================  ==================================================  ======  ========================================
+skid buffer       main and skid data of the engine request and        2,224   the buffer's own valid flags
+                  response buffers and the three D2H buffers
+crossbar          request payloads, response slots, merge payloads    2,148   request valid, slot count and read
+                                                                              pointer, merge valid
+link              H2D snoop, response and data fields                 601     ``snoop_valid``, ``grant_valid``,
+                                                                              ``line_valid``
+tracker           entry address, slice and way, checked address,      1,300   entry valid, check valid,
+                  DirtyEvict address and row, fill bus fields                 DirtyEvict pending, ``fill_valid``
+writeback rows    merge, route, line and read registers, pull and     3,434   merge and route valid, line done,
+                  drop bus, row fields and UQIDs                              read pending, ``own_valid``, row state
+snoop dispatch    held, bus and per-slice addresses, UQID, snoop      231     held valid, ``snp_valid``, slice
+                  number, done numbers                                        active, done strobe
+miss queues       both entries of each queue                          568     entry valid
+register block    payload address and write data, read data on        108     synchronized request, ``csr_ack``
+                  both sides
+top level         fill done entry numbers                             16      fill done strobe
+================  ==================================================  ======  ========================================
+
+Some registers keep their reset although a valid flag qualifies them too.
+These are the one-bit flags that reach a counter or a status bit (poison,
+``goerr``, fill error, the writeback syndrome flags, the snoop opcode check
+and the register port's write flag), the snoop unit's lookup match vectors,
+and the indices with which a unit selects one of its own entries (the
+tracker's pick and read entry, the slice selects of the miss allocator and
+of the held snoop, and the writeback read row). An unknown value in any of
+them would be one gate from a counter, a state update or a control output.
+The slice's registers all keep their resets.
+
+Each clock gate still opens while its reset is asserted. The registers
+without reset therefore load their inputs during a reset and leave it with
+defined values whenever those inputs are defined. The register port's
+payload also holds still through a register port reset, so the core never
+samples a payload that the reset is changing.
+
 7 Memories
 ==========
 
@@ -662,7 +710,8 @@ The modes are ``func`` and ``shift``. In shift mode ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 100 MHz. ``test_mode`` passes the
 raw reset pins through the reset synchronizers, so the tester controls the
 resets directly. All flops but the reset synchronizers are SDFH scan
-flops with a synchronous reset.
+flops, and every reset is synchronous (section 6.4 lists the registers
+without one).
 
 The 116 chains are numbered as the following table gives. No chain holds
 more than 400 flops. The counts follow from the synthesized flop counts
