@@ -73,6 +73,7 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 41   top, commit ecf25e3, grid  place       -80.1    -7,045.9     +40.2   --        --     112,472
      of 56c720d
 41   the same                   CTS         -93.8    -23,078.1    +4.9    --        --     113,902
+--   top, commit 9140211        synth       --       --           --      --        --     --
 ===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
@@ -122,6 +123,9 @@ Run 37 builds the slice with the replay-error fix, the tag SRAM grid and
 the port register step of the tree stage. Its detailed route was stopped
 at the run's memory limit, so it has no routed figure
 (runs/slice-backend.rst).
+The unnumbered row is the synthesis of the top without the resets of its
+data registers: 45,631 cells against 51,219, buffers and ties aside, and
+no flow stage after synthesis (runs/data-resets.rst).
 
 2 Records
 =========
@@ -138,6 +142,9 @@ The records are in this folder, one for each decision:
   19 to 40, its sign-off runs, and the clock tree trials.
 - ``verification.rst``: the protocol models, the testbench, the mutants,
   coverage and the project's own checks.
+- ``data-resets.rst``: the top's data registers without reset, their
+  counts by unit, the cells at synthesis before and after, and the checks
+  on commit ``9140211``.
 - ``signoff.csv``: the main figures of each level's last full sign-off
   run, written by ``signoff run CONFIG --record``: the slice's run 41
   (commit ``ecf25e3`` with the ECO stage of ``c9d2d6a``, configuration of

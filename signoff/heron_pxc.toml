@@ -55,6 +55,11 @@ reason = "the only D2H responses are RspIHitI (0x04) and RspIFwdM (0x0F)"
 
 [[allow]]
 what   = "constant_output"
+names  = ["d2h_req_opcode[1]", "d2h_rsp_opcode[2]"]
+reason = "RdOwn (0x02) and DirtyEvict (0x0A) both set bit 1, and RspIHitI (0x04) and RspIFwdM (0x0F) both set bit 2; the opcode registers have no reset, so these bits are tied high"
+
+[[allow]]
+what   = "constant_output"
 names  = ["d2h_req_cqid[7]", "d2h_req_cqid[8]", "d2h_req_cqid[9]", "d2h_req_cqid[10]", "d2h_req_cqid[11]"]
 reason = "the block numbers its D2H requests with CQIDs 0 to 55 in the 12-bit field"
 

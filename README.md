@@ -49,9 +49,12 @@ fix (`5fdbdd5`), slice checks that start once the reset has acted
 slices (`56c720d`), and an ECO stage that reads the SDC on extracted wires
 and repairs hold (`c9d2d6a`). The top of these sources has been placed
 (run 41: -80.1 ps at SS with ideal clocks) and given its tree (-93.8 ps of
-setup, +4.9 ps of hold), but it has not been routed or signed off. The gate-level runs on its
-synthesized netlist pass, and the analyzer reads 1.14% and 1.26% of drop
-on its placed grid, against 3.52% and 4.01% on run 33's.
+setup, +4.9 ps of hold), but it has not been routed or signed off. The
+gate-level runs on its synthesized netlist pass, and the analyzer reads
+1.14% and 1.26% of drop on its placed grid, against 3.52% and 4.01% on run
+33's. Commit `9140211` then removed the resets of the top's data registers
+(runs/data-resets.rst); its synthesized netlist fails the gate-level runs
+from one random start in a slice check, as described under Open.
 
 Figures below come from the run named in the last column, whose record in
 `runs/` gives its commit, or from commit `c9d2d6a` (the testbench and the
@@ -160,10 +163,13 @@ is an estimate.
   646 pins over 60 ps hang on trunk nets of gated subtrees; the tree
   stage's port-register step, which cured this in the slice, is not yet
   enabled or tried at the top.
-- The top's gate-level runs on its final netlist: the slices' checks now
-  start once the reset has acted (`90d16a7`), and the runs on the
-  synthesized netlist pass from all four starts, but no routed top of that
-  RTL exists.
+- The top's gate-level runs. The slices' checks start once the reset has
+  been seen (`90d16a7`), but a random start can show them a low reset one
+  edge before the real one arrives. About one start in five then fails at
+  the second clock edge in the slice's tag-sweep check, on the netlists
+  before and after `9140211` alike, and the sign-off's second start does
+  so on the netlist of `9140211` (runs/data-resets.rst, section 5). No
+  routed top of the current RTL exists for the final netlist's runs.
 - Flat timing of the two routed levels (runs 22 and 33): -554.8 ps setup
   top to slice, -255.1 ps slice to top, -236.3 ps inside the top, and
   -37.5 ps of hold inside the top. The signed-off slice keeps 0.6 ps of
