@@ -152,11 +152,16 @@ every test, starts 4 to 13 (120 runs)          not run         108 pass,
 =============================================  ==============  ==============
 
 Every failure on either netlist is the same check at 2,000 ps. No run that
-got past it failed. A fix belongs in the slice's checks, for example
-counting the reset as seen only after ``rst_q`` has been low on two
-consecutive edges, which the top's two-register reset path cannot give
-from its start values. It has not been made, because the slice's RTL stays
-as it was signed off.
+got past it failed.
+
+A fix belongs in the slice's checks. Counting the reset as seen only after
+``rst_q`` has been low on two consecutive edges is enough, because the
+top's two-register reset path cannot give that from its start values. A
+trial bench was built on a copy of the RTL with that change in the six
+slice units that have checks, on the netlist of ``9140211``. It passed all
+48 runs of the sign-off's four starts and 200 of 200 random starts of
+``test=basic``. The change has not been committed, because the slice's RTL
+stays as it was signed off.
 
 6 Not judged
 ============
