@@ -76,6 +76,10 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 42   slice, stage digests       place       +30.9    0            +25.9   --        --     12,014
 43   run 41's slice, chains     CTS         0.0      0            +7.8    --        --     12,443
      stitched again
+44   top, port step at the top  CTS         --       --           --      --        --     --
+45   slice, commit 4f72e73      CTS         +11.3    0            +8.4    --        --     12,391
+45   the same                   GRT         +10.7    0            +10.0   0         --     12,414
+46   top, data resets removed   place       -162.3   -43,389.9    +14.9   --        --     112,397
 ===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
@@ -131,6 +135,12 @@ threads along CI's path, with the stage digests of commit ``64fcf03``
 Run 43 builds the tree of run 41's placed slice again with commit
 ``774e6be`` and stitches the chains again before repair, which halves the
 hold buffers (runs/scan-restitch.rst). It was not routed.
+Run 44 builds run 41's top tree again with the port register step on and
+was stopped, since the step moved one register (runs/clock-insertion.rst).
+Run 45 builds the slice from synthesis with the chains stitched again after
+its tree (runs/scan-restitch.rst). Run 46 places the top without the resets
+of its data registers, on the views of run 41's slice
+(runs/data-resets.rst).
 
 2 Records
 =========
@@ -156,6 +166,9 @@ The records are in this folder, one for each decision:
   derate, the trials to shorten it, and the top's clock slew steps.
 - ``full-load.rst``: the line rate of the workload's full-load phase, its
   bound and its limit, and the quarter-load phase's gap.
+- ``data-resets.rst``: the top's data registers without reset, their
+  counts by unit, the cells at synthesis before and after, and the checks
+  on commit ``9140211``.
 - ``signoff.csv``: the main figures of each level's last full sign-off
   run, written by ``signoff run CONFIG --record``: the slice's run 41
   (commit ``ecf25e3`` with the ECO stage of ``c9d2d6a``, configuration of
