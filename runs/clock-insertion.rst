@@ -4,9 +4,9 @@
    Clock insertion, its derate and the top's clock slew
    ===========================================================================
 
-======================================================
-Clock insertion, derate and clock slew, runs 41 and 44
-======================================================
+==========================================================
+Clock insertion, derate and clock slew, runs 41, 44 and 47
+==========================================================
 
 1 Insertion and its derate
 ==========================
@@ -115,7 +115,12 @@ as built                              481.8     464.8   505.1   707 + 36
 ``-balance_levels``                   481.8     464.8   505.1   707 + 36
 ``-distance_between_buffers 40``      482.8     463.3   506.9   619 + 37
 clusters of 30 within 40 um           499.3     470.4   534.9   623 + 44
+root gate moved to the ``clk`` pin    496.0     473.6   525.9   708 + 36
 ====================================  ========  ======  ======  ===========
+
+The root gate already stood at the pin (71.1 um against 71.4 um), and the
+two buffers ahead of it are the builder's tree for the port net, which
+treats the gate's clock pin as one more sink beside the free registers.
 
 4 Result and open items
 =======================
@@ -156,3 +161,38 @@ The port register step, enabled at the top with a 40 ps window, moved one
 register of run 41's tree (run 44 was stopped there, since nothing else
 changed). The port registers stand within the window of the mean before
 derating, so the step does not reach the derate of section 1.
+
+6 Run 47, the tree stage with the new steps
+===========================================
+
+Run 47 builds the top's tree again on run 41's placement with the tree
+stage of commit ``90ad6aa`` (long register nets split, leaf drivers sized,
+chains stitched again, port register step), on 6 threads, and the views of
+run 41's slice. The figures are read as in section 1, and the following
+table sets them beside run 41's.
+
+====================================  ===============  ===============
+Figure                                Run 41           Run 47
+====================================  ===============  ===============
+register nets split                   --               283 (577 buffers)
+leaf drivers sized up                 --               81
+register clock pins over 60 ps, TT    625              1
+mean insertion, SS                    875.2 ps         888.1 ps
+insertion 5% to 95%, SS               852.3-902.1 ps   869.4-909.7 ps
+worst setup, SS                       -94.4 ps         -72.3 ps
+worst setup without clock derate      -48.6 ps         -48.0 ps
+clock derate cost, worst endpoints    70.2 ps          79.4 ps
+hold, FF                              +4.9 ps          +5.6 ps
+hold buffers                          11,808           7,995
+cells                                 80,657           77,665
+stage time                            1 h 39 min       1 h 34 min
+====================================  ===============  ===============
+
+The one slow pin left is a port register's own buffer
+(``clkbuf_port_slice_req_opa_211_reg``), which the port step puts beside
+its feed, 94.5 um from the register, after the split step has run. The
+insertion grew by 13 ps, most of it the balance step's overshoot: a BUFx4
+at the root of the slices' branch moved them by 62 ps against the 34 ps
+step the step assumes (821.7 to 883.8 ps), and the strip's root then took
+another. The worst paths are still the engine response ready inputs, whose
+loss is the clock derate.
