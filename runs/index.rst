@@ -80,6 +80,8 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 45   slice, commit 4f72e73      CTS         +11.3    0            +8.4    --        --     12,391
 45   the same                   GRT         +10.7    0            +10.0   0         --     12,414
 46   top, data resets removed   place       -162.3   -43,389.9    +14.9   --        --     112,397
+47   run 41's placed top, tree  CTS         -74.1    -24,224.3    +5.6    --        --     113,771
+     stage of 90ad6aa
 ===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
@@ -140,7 +142,8 @@ was stopped, since the step moved one register (runs/clock-insertion.rst).
 Run 45 builds the slice from synthesis with the chains stitched again after
 its tree (runs/scan-restitch.rst). Run 46 places the top without the resets
 of its data registers, on the views of run 41's slice
-(runs/data-resets.rst).
+(runs/data-resets.rst). Run 47 builds the tree of run 41's placed top again
+with the tree stage's new steps (runs/clock-insertion.rst).
 
 2 Records
 =========
