@@ -610,8 +610,26 @@ for {set round 1} {1} {incr round} {
     if {![regexp -line {^split: (\d+) DRC markers$} $route_log -> markers]} {
         error "split: no DRC count from the detailed route"
     }
+    # A marker against a held net, which the router cannot move, is routed
+    # again with that net: run 45's first route shorted a split net to a
+    # held net on M2.
     if {$markers > 0} {
-        error "split: detailed route left $markers DRC markers ($out/reports/6_split_drc.rpt)"
+        set others {}
+        foreach line [read_lines $out/reports/6_split_drc.rpt] {
+            if {![regexp {^\s*srcs: (.*)$} $line -> sources]} continue
+            foreach source [regexp -all -inline {net:\S+} $sources] {
+                set name [string range $source 4 end]
+                if {$name ni $names && $name ni $others && [$block findNet $name] ne "NULL"} {
+                    lappend others $name
+                }
+            }
+        }
+        if {![llength $others] || $round == $route_rounds} {
+            error "split: detailed route left $markers DRC markers ($out/reports/6_split_drc.rpt)"
+        }
+        puts "split: route $round left $markers DRC markers, routed again with: $others"
+        lappend routed {*}[lmap name $others {$block findNet $name}]
+        continue
     }
     read_net_routing $work/routed.def $routed
 

@@ -189,7 +189,7 @@ Every miss stands in `signoff/pending` with its figure.
 The RTL is frozen: the slice's at commit `a67f8e6`, the top's at commit
 `0d946a9`, from which runs 22 and 23 were built. A later change to either
 needs a reason from a report, a review or a failing test, given in its
-commit message. Five such changes since:
+commit message. Six such changes since:
 
 | Commit | Change | Reason | Runs built from it |
 |---|---|---|---|
@@ -197,7 +197,8 @@ commit message. Five such changes since:
 | `50aeadb` | a check cycle in the top's writeback, and a slice wake that follows waiting responses, not the response grant | run 36's setup report (-238.5 ps in the writeback, -202.7 ps into `wake_q`) | 38, 40, 41 |
 | `5fdbdd5` | the pending queue's fill-error fix of `tests/cases/replay_error_fix.patch` | the failing test `make replay-error` | 37, 41 |
 | `90d16a7` | the slice units' checks start once the reset has acted; synthesis drops them, so no netlist changes | the failing gatesim check of run 33's sign-off run | 41 (signed off with it) |
-| `c74bbe5` | the pending queue keeps a fill error for a new request held in S2 and writes it into its entry (`tests/cases/fill_error_s2_fix.patch`) | the failing test `make fill-error-s2` | none yet |
+| `c74bbe5` | the pending queue keeps a fill error for a new request held in S2 and writes it into its entry (`tests/cases/fill_error_s2_fix.patch`) | the failing test `make fill-error-s2` | 45 |
+| `9f3184e` | the slice units' checks start after two low reset edges, not one; synthesis drops the checks, but the netlist that it gives changed with them | 38 of 200 random starts of the gate-level basic test failing one check at 2,000 ps (`runs/data-resets.rst`) | 45 |
 
 The pin file of the south edge,
 `flow/heron_pxc.pin_order.txt`, is written by `scripts/pin_file.tcl` in the
@@ -219,7 +220,7 @@ Debian package of that name.
 | `make ci` | the test command: testbench, coverage and mutants on both levels, the slice through placement with its checks, the early constraint runs, and the two fill-error tests of the slice |
 | `make slice`, `make top` | one level from synthesis to GDS, into `build/` |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) |
-| `make signoff` | both levels to GDS, `signoff run` on each and the project's own checks, side by side where they are independent (`runs/build-digests.rst`) |
+| `make signoff` | both levels to GDS, `signoff run` on each and the project's own checks, side by side where they are independent (`runs/build-digests.rst`); from an empty build folder it needs more than the six hours of its bar |
 | `make stage-times` | the last wall time of each stage of both levels |
 | `make scan-shift`, `make fourstate`, `make flat-timing`, `make clock-tree`, `make power`, `make sram-enables`, `make cell-shares`, `make check-floorplan` | the project's own checks |
 | `make replay-error`, `make replay-error-frozen` | the slice test of a fill error on a replaying entry, on the RTL and on a copy without its fix |
