@@ -202,12 +202,13 @@ setup and +10.0 ps of hold, with 37,993 cells.
 7 Open
 ======
 
-
 A third more chain wire loads the ``QN`` nets, which took the failing setup
-endpoints before repair from 8 to 72 (``wb_check[8]_reg`` to its port at
--98.0 ps). Repair met setup in both runs. Global and detailed route, the
-ECO stage and sign-off were not run on the restitched slice, so hold at
-global route (519 buffers in run 41) and sign-off's shift timing are
-unchecked. The top was not run. Its targets carry the slice's values,
-which were measured on the slice alone. The ``scan_in`` paths keep their
-hold buffers.
+endpoints before repair from 8 to 72 in run 43 (``wb_check[8]_reg`` to its
+port at -98.0 ps), and in the top's run 47 left the ``QN`` of
+``d2h_data_data[441]_reg`` at 918.9 ps of slew before repair. Repair met
+both. The ``scan_in`` paths keep their hold buffers: a trial that starts
+each chain on its earliest clock near the ``scan_in`` pin took run 41's
+worst shift path from -51.7 ps to -30.5 ps, but it is not in the flow,
+since run 45 was built before it. The top's targets carry the slice's
+values, which were measured on the slice alone. Neither the floorplan check
+nor the scan shift compares a chain's order with the list.
