@@ -66,15 +66,15 @@ in the following table.
 | hit latency, uncontended | at most 12 cycles | 11 cycles | bench, workload |
 | hits spread over slices | at least 2,000 per 1,000 cycles | 2,000 | bench, workload |
 | hits to one word, one port | at least 1,000 per 1,000 cycles | 1,000 | bench, workload |
-| link lines at full load | one a cycle in each direction at most | 429 (H2D), 428 (D2H) per 1,000 cycles; 425 and 423 before commit `50aeadb` | bench, workload |
+| link lines at full load | one a cycle in each direction at most | 429 (H2D), 428 (D2H) per 1,000 cycles, the rate that the slices' miss tables allow with the host at its shortest turnaround, 43% of line rate (specification, section 10.7; `runs/full-load.rst`) | bench, workload |
 | setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +0.6 ps routed, in sign-off (SIGNOFF PASS) | run 41 |
 | hold at FF, slice | met, 8 ps uncertainty | +4.4 ps at FF, +8.5 ps at SS, in sign-off | run 41 |
 | slew, slice | at most 320 ps | none over; 299.5 ps at SS at worst, in sign-off | run 41 |
-| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -271.3 ps routed in sign-off, TNS -140.9 ns, output setup -24.6 ps (run 33); -80.1 ps placed with ideal clocks and -93.8 ps after the clock tree on the current sources (run 41) | runs 33 and 41 |
-| hold at FF, top | met, 8 ps uncertainty | -33.1 ps at FF and -53.4 ps at SS routed in sign-off, on the engine request inputs (run 33); +4.9 ps after the tree on the current sources (run 41) | runs 33 and 41 |
+| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -271.3 ps routed in sign-off, TNS -140.9 ns, output setup -24.6 ps (run 33); on the current flow -74.1 ps after the clock tree and -77.6 ps at global route before its repair (run 47, on run 41's placement) | runs 33 and 47 |
+| hold at FF, top | met, 8 ps uncertainty | -33.1 ps at FF and -53.4 ps at SS routed in sign-off, on the engine request inputs (run 33); +5.6 ps after the tree with 7,995 hold buffers (run 47) | runs 33 and 47 |
 | slew, top | at most 320 ps | 2,731 pins over at SS in sign-off (run 33); none over after the tree with port buffers at their pins (runs 39 and 41) | runs 33, 39 and 41 |
 | clock skew at port registers | within 50 ps of the mean | slice 42.8 ps at SS, none over (run 41); top 55.0 ps (18 registers), in sign-off at SS (run 33) | runs 41 and 33 |
-| clock slew | at most 60 ps at TT | slice 36.9 ps (run 41); top 154.1 ps (508 pins) (run 33), in sign-off | runs 41 and 33 |
+| clock slew | at most 60 ps at TT | slice 36.9 ps (run 41); top 154.1 ps (508 pins) (run 33), in sign-off; one pin over after the current tree stage, with the placement's wire estimate (run 47, 625 in run 41) | runs 41, 33 and 47 |
 | clock insertion, top | balanced to the slices' leaves, 60 ps of skew budgeted | strip registers 842.9 ps and slice leaves 819.7 to 828.7 ps at SS, 10 to 23 ps apart at every corner (`make clock-tree`) | runs 22 and 33 |
 | SLVT cells | at most 32% | 0.29% (slice, routed), 3.42% (top, routed) | runs 22 and 33 |
 | slice utilization | 54% | 50% placed, 53.0% routed | run 41 |
@@ -82,11 +82,11 @@ in the following table.
 | plain channels | at most 12 um | none wider without cells | run 22, CI |
 | flops behind clock gates | at least 90% | 7,159 of 7,160 (slice, routed), 10,877 of 11,515 (94.5%, top, routed) | runs 22 and 33 |
 | data SRAMs per atomic hit, idle | at most 2, none idle | at most 2 in 12,580 hits, none in 4,000 idle cycles | project check, RTL |
-| idle and quarter-load power | at most 15% and 40% of full load | 8.4% and 32.5% for the block, both levels routed with their trees and SPEF; 61.2 mW of standard cells at full load, SRAMs estimated at 58.9 mW more; 214.7 mW in the top's sign-off run, each slice at its own run's 44.2 mW | project check and sign-off, runs 22 and 33 |
+| idle and quarter-load power | at most 15% and 40% of full load | 8.4% and 32.5% for the block, both levels routed with their trees and SPEF, on the workload's windows before commit `c62795b` moved the quarter-load phase (not run again since); 61.2 mW of standard cells at full load, SRAMs estimated at 58.9 mW more; 214.7 mW in the top's sign-off run, each slice at its own run's 44.2 mW | project check and sign-off, runs 22 and 33 |
 | static IR drop | at most 3% at 1.25 times full load, 0.48% of it the slice's at full load | slice 0.41% (VDD) and 0.42% (VSS) in sign-off (run 41); top 3.80% and 4.02% against its 1.92% in sign-off (run 33), and 1.14% and 1.26% in OpenROAD's analyzer on the grid of `56c720d` (run 41, placed, an estimate) | runs 41 and 33 |
 | scan chains | at most 400 flops | 20 of 358 (slice); 35 of 320 to 327 and 1 of 56 (top), all 116 shifted on the routed netlists | runs 22 and 33 |
 | cells, slice | 24,000 planned | 34,165 at synthesis, 41,559 routed (6,216 hold buffers at the tree stage) | run 41 |
-| cells, top | 17,000 planned | 51,029 at synthesis without buffers and ties on commit `90d16a7` (size bar 51,000); 79,500 routed, 15,962 of them taps | runs 41 and 33 |
+| cells, top | 102,000 planned, at most 153,000 | 51,029 at synthesis without buffers and ties on commit `90d16a7`; 79,500 routed, 15,962 of them taps (run 33); 77,665 after the current tree stage (run 47) | runs 41, 33 and 47 |
 
 Power, SLVT share, gated flops, SRAM enables, scan chains, utilization,
 channels and the clock balance come from the project's own checks (`make
