@@ -22,41 +22,38 @@ their VSS twins.
 
 ## Status
 
-The slice is signed off and the top is not.
+Neither level is signed off on the current sources. The figures in this
+file come from commit `a13b4ad` and the runs that each row names.
 
 `heron_slice` of run 41 (commit `ecf25e3`, with the ECO stage of commit
-`c9d2d6a`) passes its full `signoff run` in both modes at every corner:
-`SIGNOFF PASS heron_slice: 27 passed`, with setup met by 0.6 ps at SS, hold
-by 4.4 ps at FF, a drop of 0.42% against its 0.48% share, 42.8 ps of port
-skew and 36.9 ps of clock slew (runs/slice-backend.rst).
+`c9d2d6a`) passed its full `signoff run` in both modes at every corner
+(`SIGNOFF PASS heron_slice: 27 passed`), with setup met by 0.6 ps at SS and
+hold by 4.4 ps at FF (runs/slice-backend.rst). The slice's RTL has changed
+since, with the fill-error fix of `c74bbe5` (a failing test) and the
+two-edge reset condition of its checks in `9f3184e`, which changed the
+netlist that synthesis gives. Run 45 builds the slice again from synthesis
+with commit `a13b4ad`: its tree stage, with the scan chains stitched again
+after the tree, needs 3,173 hold buffers where run 41 needed 6,216, and it
+routes globally without overflow at +10.7 ps of setup and +10.0 ps of hold.
+Its detailed route took 1 h 40 min on 8 threads.
 
 The top's last full sign-off run is that of run 33 (3 hours 36 minutes),
-built from earlier sources. It passes 22 checks, LVS, DRC, routing,
-equivalence with its netlist and with the RTL, crossings, the grid, power
-and the timing audits among them. It misses setup by 271.3 ps and hold by
-53.4 ps, has 2,731 pins over the slew limit, is over the size bar, fails
-the gate-level runs on the slices' RTL assertions at the first clock edge,
-and fails its clock skew and clock slew at the port and leaf registers and
-its IR drop (3.80% against 1.92%). Every miss stands in `signoff/pending`.
-
-Since run 33, changes have been committed with the reasons that the reports
-gave: a check cycle in the top's writeback and a slice wake that no longer
-waits for the response grant (`50aeadb`), the pending queue's fill-error
-fix (`5fdbdd5`), slice checks that start once the reset has acted
-(`90d16a7`), port buffers at their pins and hold repair as sign-off sees it
-(`05ee503`), the slice's tag SRAM grid and port-register tree step
-(`5fdbdd5`), a top grid with dense M8 and M9 meshes and M7 pairs over the
-slices (`56c720d`), and an ECO stage that reads the SDC on extracted wires
-and repairs hold (`c9d2d6a`). The top of these sources has been placed
-(run 41: -80.1 ps at SS with ideal clocks) and given its tree (-93.8 ps of
-setup, +4.9 ps of hold), but it has not been routed or signed off. The gate-level runs on its
-synthesized netlist pass, and the analyzer reads 1.14% and 1.26% of drop
-on its placed grid, against 3.52% and 4.01% on run 33's.
+built from earlier sources. It passes 22 checks and misses setup by
+271.3 ps, hold by 53.4 ps, slew on 2,731 pins, its gate-level runs, its
+clock skew and clock slew, and its IR drop (3.80% against 1.92%). On the
+current flow the top has been taken through its tree stage and global
+route on run 41's placement (run 47): -74.1 ps of setup and +5.6 ps of hold
+after the tree with 7,995 hold buffers, one clock pin over 60 ps at TT
+where run 41 had 625, and a global route without overflow at -77.6 ps
+before its repair, against run 33's -252.5 ps at that stage. The clock
+derate of the port paths is most of what is left (79.4 ps at SS,
+runs/clock-insertion.rst). The top has not been routed in detail or signed
+off on these sources.
 
 Figures below come from the run named in the last column, whose record in
-`runs/` gives its commit, or from commit `c9d2d6a` (the testbench and the
-mutant checks of both levels, in the sign-off run of run 41 and in a run of
-the top's function checks).
+`runs/` gives its commit. The testbench, coverage and mutant figures are
+those of the function checks of both levels on the bench of commit
+`c62795b` (`runs/full-load.rst`).
 
 The targets of the requirements against what has been measured are given
 in the following table.
