@@ -132,52 +132,68 @@ is an estimate.
   (`runs/heron_pxc_congestion.png`), the routed picture
   (`runs/heron_pxc_final.png`) and the IR maps of both levels. Its full
   sign-off run reports every check, and every miss is listed.
+- Builds by content: each stage keeps a digest of what it reads and is
+  redone only when that changes, and its wall time is recorded (`make
+  stage-times`).
+- Scan chains stitched again after the tree in both levels
+  (`flow/scan_restitch.tcl`): the slice's hold buffers fall from 6,216 to
+  3,173 (run 45) and the top's from 11,808 to 7,995 (run 47).
+- The top's tree stage splits register nets that reach further than 40 um
+  and sizes leaf drivers, which leaves one of the 625 slow clock pins of
+  run 41 at TT (run 47, with the placement's wire estimate).
+- The full-load line rate derived and measured: 429 lines per 1,000
+  cycles, set by the slices' miss tables (specification, section 10.7).
 - Power on the two routed levels (8.4% idle, 32.5% quarter load), scan
   shift of all 116 chains on the routed netlists, cell shares, the
   floorplan check and the clock balance on both routed levels.
 
 ## Open
 
-- The top has not been built from the current sources past its tree
-  stage (run 41), so none of the changes below has been through its
-  routing or a sign-off run. Its last sign-off run (run 33) is from earlier sources.
-- The top's setup (-271.3 ps at SS, 2,406 endpoints) and hold (-53.4 ps at
-  SS, -33.1 ps at FF) in run 33's sign-off run, and its 2,731 pins over the
-  slew limit. The slew and the worst setup paths came from nets into the
-  slices that no limit covered when run 33 was placed, the hold misses from
-  wire estimates 43 ps faster than extraction at the engine request pins.
-  With the design-level slew limit, port buffers at their pins and the new
-  hold repair, run 39's tree had no pin over the limit, hold met and
-  -87.1 ps of setup. The current sources place at -80.1 ps (run 41); the
-  crossbar's response merge, where the slices' late `rsp_valid` drives the
-  grant and the cut-through that keeps hit latency at 11 cycles, was the
-  worst placed path in run 38.
+- The top has not been built from the current sources past its global
+  route. Run 47 took run 41's placement through the current tree stage and
+  global route, but not through its repair, detailed route or a sign-off
+  run, and its views are those of run 41's slice. Its last sign-off run
+  (run 33) is from earlier sources.
+- The top's setup: -74.1 ps after the tree and -77.6 ps at global route
+  before repair (run 47), on the engine response ready inputs, the hit
+  counter and the tracker's fill check. Most of it is the 5% clock derate
+  on clock paths of about 880 ps that part at the root (79.4 ps at SS).
+  Five attempts to shorten the insertion (the slices' branch, the tree
+  builder's options in the slice, the slice's root gate) gave nothing; the
+  slice's two gating levels and its pin on the south edge remain
+  (runs/clock-insertion.rst). The balance step of the top overshoots by
+  about 60 ps.
+- The top's hold (-53.4 ps at SS, -33.1 ps at FF), slew (2,731 pins),
+  clock slew (154.1 ps) and port skew (55.0 ps) in run 33's sign-off run.
+  The current tree stage leaves one clock pin over 60 ps at TT with the
+  placement's wire estimate, a port register's own buffer 94.5 um from it.
 - The top's IR drop in sign-off: 3.80% on VDD and 4.02% on VSS against
   1.92% (run 33). The grid of `56c720d` reads 1.14% and 1.26% in
-  OpenROAD's analyzer on the placed top, an estimate that a routed top's
-  sign-off run must confirm, with its DRC and its routability (run 41's
-  global route had not ended when these figures were committed).
-- The top's clock slew (154.1 ps at TT on 508 pins) and port skew
-  (55.0 ps, 18 D2H data registers), run 33. In run 41's tree, 601 of the
-  646 pins over 60 ps hang on trunk nets of gated subtrees; the tree
-  stage's port-register step, which cured this in the slice, is not yet
-  enabled or tried at the top.
-- The top's size: 51,029 cells against the bar of 51,000.
-- The top's gate-level runs on its final netlist: the slices' checks now
-  start once the reset has acted (`90d16a7`), and the runs on the
-  synthesized netlist pass from all four starts, but no routed top of that
-  RTL exists.
+  OpenROAD's analyzer on the placed top, an estimate. Run 41's tree routes
+  globally without overflow on that grid, with its M7 pairs over the
+  slices taking no tracks that the strip needs (runs/top-backend.rst,
+  section 16).
+- The top's gate-level runs on its final netlist: no routed top of the
+  current RTL exists.
 - Flat timing of the two routed levels (runs 22 and 33): -554.8 ps setup
   top to slice, -255.1 ps slice to top, -236.3 ps inside the top, and
-  -37.5 ps of hold inside the top. The signed-off slice keeps 0.6 ps of
-  setup and 4.4 ps of hold, little margin for flat timing.
+  -37.5 ps of hold inside the top. The ECO stage now keeps 6 ps of hold in
+  the slice for it, but the 440/440 ps boundary split has not been judged
+  on routed levels of the current sources.
 - The levels check of the top, which needs a top built on the signed-off
   slice.
-- The slice's RTL changed after run 41 with the fill-error fix of
-  `c74bbe5` (one register in the pending queue), so the signed-off slice
-  and the top's runs are of the RTL before it, and the slice must be
-  rebuilt and signed off again. The top testbench does not reach the two
-  new lines of the fix, which only the slice test covers.
+- `make signoff` from an empty build folder needs at least 11 h 44 min by
+  the recorded stage times, against a bar of six hours
+  (runs/build-digests.rst).
+- The top without the resets of its data registers (45,631 cells against
+  51,219 at synthesis) placed worse and is not taken (run 46,
+  runs/data-resets.rst).
+- Power at idle and quarter load was not run again after the workload's
+  quarter-load phase was corrected in `c62795b`. The full-load phase runs
+  at 429 lines per 1,000 cycles, 43% of line rate, which is what the
+  slices' miss tables allow.
+- The top testbench does not reach the two lines of the S2 fill-error fix,
+  which only the slice test covers.
 
 Every miss stands in `signoff/pending` with its figure.
 
