@@ -547,3 +547,29 @@ slice's rows of ``runs/signoff.csv``; its pictures are
 The top's tree stage of run 41 was started on the views of the first ECO
 stage, before commit ``c9d2d6a``. The two differ in the seven swapped cells
 and the port-path arcs through them.
+
+Run 45: the slice of the current RTL
+====================================
+
+Run 45 builds the slice of commit ``a13b4ad`` from synthesis to GDS on 8
+threads, with the fill-error fix of ``c74bbe5``, the two-edge reset
+condition of its checks (``9f3184e``), the scan chains stitched again in
+the tree stage (runs/scan-restitch.rst) and an ECO stage that closes hold
+to 6 ps. Its split stage was first run with commit ``4f72e73`` and stopped
+when its detailed route left one M2 short between the split net
+``split_net_10216`` and the held net ``_02527_``. With commit ``a13b4ad``
+the stage routes such a held net again with the split nets. The following
+table gives the stages.
+
+=========  ==========  ========  ========  ===========  ==========
+Stage      Time        WNS ps    Hold ps   Hold bufs    Cells
+=========  ==========  ========  ========  ===========  ==========
+synthesis  1 min       --        --        --           33,862
+place      7 min       +43.7     +26.3     --           --
+CTS        4 min       +11.3     +8.4      3,173        37,694
+GRT        4 min       +10.7     +10.0     --           37,993
+route      1 h 40 min  --        --        --           --
+=========  ==========  ========  ========  ===========  ==========
+
+The detailed route ended its 64 passes with one marker, which the split
+stage's own route clears or stops on.
