@@ -82,7 +82,7 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 46   top, data resets removed   place       -162.3   -43,389.9    +14.9   --        --     112,397
 47   run 41's placed top, tree  CTS         -74.1    -24,224.3    +5.6    --        --     113,771
      stage of 90ad6aa
-47   the same                   GRT         -77.6    -11,613.3    -10.6   0         --     --
+47   the same                   GRT         -77.6    -12,549.1    +10.0   0         --     114,302
 ===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
