@@ -79,6 +79,7 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 44   top, port step at the top  CTS         --       --           --      --        --     --
 45   slice, commit 4f72e73      CTS         +11.3    0            +8.4    --        --     12,391
 45   the same                   GRT         +10.7    0            +10.0   0         --     12,414
+45   the same                   split       --       --           --      --        --     --
 46   top, data resets removed   place       -162.3   -43,389.9    +14.9   --        --     112,397
 47   run 41's placed top, tree  CTS         -74.1    -24,224.3    +5.6    --        --     113,771
      stage of 90ad6aa
@@ -141,7 +142,8 @@ hold buffers (runs/scan-restitch.rst). It was not routed.
 Run 44 builds run 41's top tree again with the port register step on and
 was stopped, since the step moved one register (runs/clock-insertion.rst).
 Run 45 builds the slice from synthesis with the chains stitched again after
-its tree (runs/scan-restitch.rst). Run 46 places the top without the resets
+its tree (runs/scan-restitch.rst); its split stage stopped after five
+rounds with ten spacing markers against held nets (runs/slice-backend.rst). Run 46 places the top without the resets
 of its data registers, on the views of run 41's slice
 (runs/data-resets.rst). Run 47 builds the tree of run 41's placed top again
 with the tree stage's new steps (runs/clock-insertion.rst).

@@ -569,7 +569,24 @@ place      7 min       +43.7     +26.3     --           --
 CTS        4 min       +11.3     +8.4      3,173        37,694
 GRT        4 min       +10.7     +10.0     --           37,993
 route      1 h 40 min  --        --        --           --
+split      1 h 25 min  --        --        --           --
 =========  ==========  ========  ========  ===========  ==========
 
-The detailed route ended its 64 passes with one marker, which the split
-stage's own route clears or stops on.
+The detailed route ended its 64 passes with one marker. The split stage of
+commit ``a13b4ad`` then routed the 14 nets that it changed in five rounds of
+about ten minutes, each with every other net held. Each round's detailed
+route ended without a marker, but the check of the routed nets against the
+held ones found corner-spacing markers, and the held nets named by them
+joined the next round: 17 markers after the second round, 11 after the
+third, 10 after the fourth and 10 after the fifth, when the stage stopped:
+
+.. code-block:: text
+
+   split: route 5, 10 markers between routed and held nets
+   Error: split.tcl, 652 split: markers between routed and held nets remain after route 5
+
+The slice of the current RTL therefore has no GDS, views or sign-off run.
+The rounds do not converge, because each round's new held neighbours bring
+new corners. The next step is to route the split nets with every net
+within a few tracks of their guides freed from the start, or to split only
+where the routed slice breaks a slew limit, which run 45 was not read for.
