@@ -35,7 +35,10 @@ netlist that synthesis gives. Run 45 builds the slice again from synthesis
 with commit `a13b4ad`: its tree stage, with the scan chains stitched again
 after the tree, needs 3,173 hold buffers where run 41 needed 6,216, and it
 routes globally without overflow at +10.7 ps of setup and +10.0 ps of hold.
-Its detailed route took 1 h 40 min on 8 threads.
+Its detailed route took 1 h 40 min on 8 threads, but its split stage
+stopped after five rounds with ten corner-spacing markers between the
+rerouted nets and held ones, so the slice of the current RTL has no GDS,
+views or sign-off run yet (runs/slice-backend.rst).
 
 The top's last full sign-off run is that of run 33 (3 hours 36 minutes),
 built from earlier sources. It passes 22 checks and misses setup by
@@ -149,6 +152,9 @@ is an estimate.
 
 ## Open
 
+- The slice of the current RTL (run 45) stopped in its split stage, whose
+  rounds of rerouting against held nets did not converge (17, 11, 10 and
+  10 spacing markers). It needs that stage mended and a full sign-off run.
 - The top has not been built from the current sources past its global
   route. Run 47 took run 41's placement through the current tree stage and
   global route, but not through its repair, detailed route or a sign-off
