@@ -119,7 +119,7 @@ is an estimate.
   54%, and the top's outline at 1.6:1.
 - The top's pin file for the south edge (`flow/heron_pxc.pin_order.txt`,
   channels interleaved by byte), from which the pins are placed.
-- The slice, signed off: run 41 to GDS and views (clock tree with the SRAM
+- The slice of the RTL before `c74bbe5`, signed off: run 41 to GDS and views (clock tree with the SRAM
   clocks on the register tree and its port registers moved within their
   branches, the tag SRAMs' own grid, global route without overflow,
   detailed route, the net-split stage and the ECO stage with its hold
