@@ -22,7 +22,11 @@ SHA-256 of each script that the stage sources or reads, of the RTL for
 synthesis, of the kit's LEF, Liberty, Tcl and extraction files that it
 reads, of the signoff SDC helper that the SDC sources, the settings that
 change the product (``CLOCK_PS``, ``VIEW_STAGE``, ``SPLIT_CASE``), and the
-hash of the digest of the stage before it. The product depends on the digest
+hash of the digest of the stage before it. The floorplan of each level
+hashes the synthesized netlist itself instead, and the top's floorplan the
+slice's LEF and SS view, since commit ``4f72e73``: a change of the slice's
+simulation checks had redone both levels whole, and a netlist or view whose
+content is unchanged now plans nothing after it. The product depends on the digest
 by date, and the digest is rewritten only when its list changes, so make's
 ordinary date logic works on it. The kit's files are hashed once a run into
 ``build/kit.sha256``, because they are large and their dates are all
