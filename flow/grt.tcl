@@ -64,24 +64,33 @@ set kept {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst isDoNotTouch]} {
         lappend kept $inst
-        $inst setDoNotTouch 0
     }
 }
-puts "repair_design start [clock format [clock seconds]]"
-with_case_ports_free {
-    repair_design -verbose -slew_margin $target(slew_margin_pct) -cap_margin $target(cap_margin_pct)
+proc repair_electrical {kept} {
+    global target
+    foreach inst $kept {
+        $inst setDoNotTouch 0
+    }
+    puts "repair_design start [clock format [clock seconds]]"
+    with_case_ports_free {
+        repair_design -verbose -slew_margin $target(slew_margin_pct) -cap_margin $target(cap_margin_pct)
+    }
+    foreach inst $kept {
+        $inst setDoNotTouch 1
+    }
+    puts "repair_design end [clock format [clock seconds]]"
 }
-foreach inst $kept {
-    $inst setDoNotTouch 1
-}
-puts "repair_design end [clock format [clock seconds]]"
+repair_electrical $kept
 puts "repair: [llength $kept] clock cells kept for timing repair"
 
 # The top's setup repair after the tree ran for 23 minutes and left most of
 # its misses, which need a change of structure, so global route repairs only
-# its hold there.
+# its hold there. Setup repair removed a buffer in run 45 and left its 103
+# loads on one BUFx10 at 450 ps of estimated slew, which electrical repair,
+# done before it, did not see, so electrical repair follows it again.
 if {$target(grt_setup_repair)} {
     repair_timing -setup -setup_margin $target(setup_margin_ps) -repair_tns $target(repair_tns_pct) -skip_last_gasp
+    repair_electrical $kept
 }
 with_engine_hold_margin {
     repair_timing -hold -hold_margin $target(hold_margin_ps) -setup_margin 0 -max_buffer_percent $target(hold_buffer_pct)

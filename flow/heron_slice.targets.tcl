@@ -47,6 +47,9 @@ set target(clock_delay_derate)        1.0
 set target(keep_clock_delay)          1
 set target(clock_cluster_size)        20
 set target(clock_cluster_diameter_um) 25
+# Loads of a net for the flow's repair, so that some 30 fF of pins sit
+# behind a driver and the routed wire's resistance stays small beside it.
+set target(max_fanout)                32
 set target(slew_margin_pct)           20
 set target(cap_margin_pct)            10
 set target(setup_margin_ps)           10

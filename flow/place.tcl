@@ -10,6 +10,7 @@ read_db $out/2_pdn.odb
 read_libraries SS
 set_cells_and_parasitics
 read_sdc flow/$design.func.sdc
+set_flow_fanout
 
 # The flow leaves scan_en free, so that port buffering and repair reach its
 # net and shift paths get hold repair later. Sign-off holds it by case

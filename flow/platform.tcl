@@ -91,6 +91,7 @@ proc set_cells_and_parasitics {} {
 proc read_flow_constraints {} {
     global design
     read_sdc flow/$design.func.sdc
+    set_flow_fanout
     unset_case_analysis [get_ports scan_en]
     set_false_path -setup -from [get_ports scan_en]
 
@@ -101,6 +102,19 @@ proc read_flow_constraints {} {
     set shift_ends [concat [get_pins -quiet */SI] [get_pins -quiet u_slice*/scan_in*]]
     set_multicycle_path -setup 10 -to $shift_ends
     set_multicycle_path -hold 9 -to $shift_ends
+}
+
+# A level may bound the loads of a net for the flow's repair. Run 45's routed
+# slice had its only two nets over the slew limit at 100 and 103 loads (367.3
+# and 351.4 ps at SS, where the global-route estimate of the second read under
+# 256 ps): with some 100 fF of pins behind one driver, the routed wire's
+# resistance, through a via to each load, weighs more than the estimate
+# gives it. Sign-off has no fanout limit; this one is the flow's.
+proc set_flow_fanout {} {
+    global target
+    if {[info exists target(max_fanout)]} {
+        set_max_fanout $target(max_fanout) [current_design]
+    }
 }
 
 # global_connect skips kept cells, so the clock cells that the tree stage
