@@ -95,9 +95,9 @@ KIT_FILES    := $(sort $(KIT_SYNTH) $(KIT_LEFS) $(KIT_TCL) $(KIT_RCX) $(KIT_GDS)
 $(KIT_SUMS): FORCE
 	+$(shell BUILD=$(BUILD) scripts/stage_digest.sh --kit $@ $(KIT_FILES) || echo exit 1)
 
-STAGES        := synth 1_floorplan 2_pdn 3_place 4_cts 5_grt 6_route 6_split 7_eco final klayout gds
-STAGE_DIGESTS := $(foreach level,$(SLICE) $(TOP),$(addprefix $(level)/,$(addsuffix .sha256,$(STAGES)))) \
-                 $(foreach corner,SS TT FF,$(SLICE)/abstract_$(corner).sha256)
+STAGES        := synth 1_floorplan 2_pdn 3_place 4_cts 5_grt 6_route 6_split 7_eco final klayout gds \
+                 sdc_func sdc_shift abstract_SS abstract_TT abstract_FF views
+STAGE_DIGESTS := $(foreach level,$(SLICE) $(TOP),$(addprefix $(level)/,$(addsuffix .sha256,$(STAGES))))
 
 $(STAGE_DIGESTS): $(KIT_SUMS) FORCE
 
@@ -126,8 +126,6 @@ slice: $(SLICE)/final.gds $(SLICE)/heron_slice.lef \
 
 $(SLICE)/%: DESIGN = heron_slice
 $(SLICE)/%: CORNER = SS
-$(SLICE)/heron_slice_TT.lib: CORNER = TT
-$(SLICE)/heron_slice_FF.lib: CORNER = FF
 
 SLICE_SETUP  := flow/platform.tcl flow/heron_slice.targets.tcl flow/heron_slice.pins.tcl \
                 flow/heron_slice.func.sdc $(SDC_HELPER)
@@ -160,25 +158,6 @@ $(SLICE)/3_place.sha256: $(SLICE)/2_pdn.sha256 flow/place.tcl flow/scan_stitch.t
 
 $(SLICE)/3_place.odb: $(SLICE)/3_place.sha256
 	$(OPENROAD) flow/place.tcl > $(@D)/logs/3_place.log
-
-# The views for the top come from the routed slice, one corner a session.
-# CI, which stops at placement, makes them from the placed slice with
-# VIEW_STAGE=3_place, which is part of their digest.
-VIEW_STAGE   ?= final
-VIEW_INPUTS  := $(SLICE)/$(VIEW_STAGE).odb $(if $(filter final,$(VIEW_STAGE)),$(SLICE)/final.spef)
-export VIEW_STAGE
-
-$(SLICE)/abstract_SS.sha256 $(SLICE)/abstract_TT.sha256 $(SLICE)/abstract_FF.sha256: \
-        private STAGE_SETTINGS = VIEW_STAGE=$(VIEW_STAGE)
-$(SLICE)/abstract_SS.sha256 $(SLICE)/abstract_TT.sha256 $(SLICE)/abstract_FF.sha256: $(SLICE)/abstract_%.sha256: \
-        $(SLICE)/$(VIEW_STAGE).sha256 flow/abstract.tcl $(SLICE_SETUP) $(call kit_libs,%) | $(VIEW_INPUTS)
-	+$(DIGEST)
-
-$(SLICE)/heron_slice.lef $(SLICE)/heron_slice_SS.lib &: $(SLICE)/abstract_SS.sha256
-	$(OPENROAD) flow/abstract.tcl > $(@D)/logs/abstract_SS.log
-
-$(SLICE)/heron_slice_TT.lib $(SLICE)/heron_slice_FF.lib: $(SLICE)/heron_slice_%.lib: $(SLICE)/abstract_%.sha256
-	$(OPENROAD) flow/abstract.tcl > $(@D)/logs/abstract_$*.log
 
 # ---------------------------------------------------------------- heron_pxc
 
@@ -302,9 +281,73 @@ $(TOP)/4_cts.sha256: $(SLICE)/final.sha256 $(SLICE)/abstract_FF.sha256 flow/hero
 $(TOP)/klayout.sha256: $(SLICE)/abstract_SS.sha256 | $(SLICE)/heron_slice.lef
 $(TOP)/gds.sha256: $(SLICE)/gds.sha256 | $(SLICE)/final.gds
 
-# Hand-off views of each level
-views: $(foreach level,$(SLICE) $(TOP),$(addprefix $(level)/final.,odb def v sdc spef gds)) \
-       $(SLICE)/heron_slice.lef $(foreach corner,SS TT FF,$(SLICE)/heron_slice_$(corner).lib)
+# ---------------------------------------------------------------- views
+
+# Each level's views come from its VIEW_STAGE database, one session a mode
+# for the SDCs and one a corner for the LEF and Liberty. CI, which stops at
+# placement, makes the slice's LEF and Liberty from the placed slice with
+# VIEW_STAGE=3_place, which is part of their digests. Only views of the
+# final stage are copied into views/ for hand-off.
+VIEW_STAGE   ?= final
+export VIEW_STAGE
+
+view_inputs   = $(1)/$(VIEW_STAGE).odb $(if $(filter final,$(VIEW_STAGE)),$(1)/final.spef)
+view_files    = $(addprefix $(1)/views/$(2),.gds .lef .v .spef .func.sdc .shift.sdc _SS.lib _TT.lib _FF.lib)
+
+define views
+$(1)/sdc_func.sha256 $(1)/sdc_shift.sha256 $(1)/abstract_SS.sha256 $(1)/abstract_TT.sha256 \
+$(1)/abstract_FF.sha256 $(1)/views.sha256: private STAGE_SETTINGS = VIEW_STAGE=$$(VIEW_STAGE)
+
+# Mode SDCs, written out resolved, and the func SDC without input drivers
+$(1)/sdc_func.sha256 $(1)/sdc_shift.sha256: $(1)/sdc_%.sha256: $(1)/$$(VIEW_STAGE).sha256 flow/view_sdc.tcl \
+        flow/$(2).%.sdc $(3) $$(call kit_libs,SS) | $$(call view_inputs,$(1))
+	+$$(DIGEST)
+
+$(1)/$(2).func.sdc $(1)/$(2).model.sdc: export MODE = func
+$(1)/$(2).shift.sdc: export MODE = shift
+
+$(1)/$(2).func.sdc $(1)/$(2).model.sdc &: $(1)/sdc_func.sha256
+	$$(OPENROAD) flow/view_sdc.tcl > $$(@D)/logs/sdc_func.log
+
+$(1)/$(2).shift.sdc: $(1)/sdc_shift.sha256
+	$$(OPENROAD) flow/view_sdc.tcl > $$(@D)/logs/sdc_shift.log
+
+# LEF and Liberty, one corner a session
+$(1)/abstract_SS.sha256 $(1)/abstract_TT.sha256 $(1)/abstract_FF.sha256: $(1)/abstract_%.sha256: \
+        $(1)/$$(VIEW_STAGE).sha256 $(1)/sdc_func.sha256 flow/abstract.tcl $(3) $$(call kit_libs,%) \
+        | $$(call view_inputs,$(1)) $(1)/$(2).model.sdc
+	+$$(DIGEST)
+
+$(1)/$(2)_TT.lib: CORNER = TT
+$(1)/$(2)_FF.lib: CORNER = FF
+
+$(1)/$(2).lef $(1)/$(2)_SS.lib &: $(1)/abstract_SS.sha256
+	$$(OPENROAD) flow/abstract.tcl > $$(@D)/logs/abstract_SS.log
+
+$(1)/$(2)_TT.lib $(1)/$(2)_FF.lib: $(1)/$(2)_%.lib: $(1)/abstract_%.sha256
+	$$(OPENROAD) flow/abstract.tcl > $$(@D)/logs/abstract_$$*.log
+
+# Hand-off set
+$(1)/views.sha256: $(1)/final.sha256 $(1)/gds.sha256 $(1)/sdc_func.sha256 $(1)/sdc_shift.sha256 \
+        $(1)/abstract_SS.sha256 $(1)/abstract_TT.sha256 $(1)/abstract_FF.sha256 scripts/views.sh \
+        | $(1)/final.v $(1)/final.spef $(1)/final.gds $(1)/$(2).func.sdc $(1)/$(2).shift.sdc \
+          $(1)/$(2).lef $(1)/$(2)_SS.lib $(1)/$(2)_TT.lib $(1)/$(2)_FF.lib
+	+$$(if $$(filter-out final,$$(VIEW_STAGE)),$$(error views: hand-off views come from the final stage and not from VIEW_STAGE=$$(VIEW_STAGE)))$$(DIGEST)
+
+$$(call view_files,$(1),$(2)) &: $(1)/views.sha256
+	$$(STAGE) scripts/views.sh $(1) $(2) > $(1)/logs/views.log 2>&1
+endef
+
+$(eval $(call views,$(SLICE),heron_slice,$(SLICE_SETUP)))
+$(eval $(call views,$(TOP),heron_pxc,$(TOP_SETUP)))
+
+# The top's SDCs read the slice's SS view, and its LEF and Liberty the
+# slice's view at their own corner, each by content.
+$(TOP)/sdc_func.sha256 $(TOP)/sdc_shift.sha256: $(SLICE)/heron_slice_SS.lib
+$(TOP)/abstract_SS.sha256 $(TOP)/abstract_TT.sha256 $(TOP)/abstract_FF.sha256: $(TOP)/abstract_%.sha256: \
+        $(SLICE)/heron_slice_%.lib
+
+views: $(call view_files,$(SLICE),heron_slice) $(call view_files,$(TOP),heron_pxc)
 
 # ---------------------------------------------------------------- stage times
 
@@ -403,7 +446,7 @@ signoff:
 signoff-slice: slice
 	signoff run signoff/heron_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/heron_slice
 
-signoff-top: views
+signoff-top: slice top
 	signoff run signoff/heron_pxc.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/heron_pxc
 
 # ---------------------------------------------------------------- pictures

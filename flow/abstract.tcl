@@ -1,6 +1,6 @@
 # ============================================================================
 # abstract.tcl
-# Slice LEF and timing view for one corner
+# Abstract LEF and timing view of a level at one corner
 # ============================================================================
 
 source flow/platform.tcl
@@ -13,22 +13,17 @@ read_db $out/$stage.odb
 read_libraries $corner
 set_cells_and_parasitics
 
-# Views from a stage with a clock tree carry its latency. Without one, the
-# timing model's clock tree path is meaningless and hides the slice's
-# output paths from the top.
-set ::writing_views 1
-if {$stage ne "3_place"} {
-    set ::clock_tree_built 1
-}
-read_sdc flow/heron_slice.func.sdc
+# The functional SDC as flow/view_sdc.tcl wrote it for this stage, without
+# its input drivers
+read_sdc $out/$design.model.sdc
 if {$stage eq "final"} {
     read_spef $out/final.spef
 } else {
     estimate_parasitics -placement
 }
 
-write_timing_model -library_name heron_slice_$corner $out/heron_slice_$corner.lib
+write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
 
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $out/heron_slice.lef
+    write_abstract_lef -bloat_occupied_layers $out/$design.lef
 }
