@@ -274,11 +274,13 @@ $(eval $(call backend,$(SLICE),$(SLICE_SETUP),,))
 $(eval $(call backend,$(TOP),$(TOP_SETUP),$(SLICE)/heron_slice.lef,$(SLICE)/final.gds))
 
 # The top's tree is balanced to the routed slice's leaf latency, which the
-# slice's final stage writes, and its repair reads the slice's FF view.
-$(TOP)/4_cts.sha256: $(SLICE)/final.sha256 $(SLICE)/abstract_FF.sha256 flow/heron_pxc.clock.tcl \
-        | $(SLICE)/final.odb $(SLICE)/heron_slice_FF.lib
+# slice's final stage writes, and its repair reads the slice's FF view. The
+# slice's views enter by content, as at the floorplan, so that an edit of
+# the view scripts that leaves them as they were plans nothing in the top.
+$(TOP)/4_cts.sha256: $(SLICE)/final.sha256 $(SLICE)/heron_slice_FF.lib flow/heron_pxc.clock.tcl \
+        | $(SLICE)/final.odb
 
-$(TOP)/klayout.sha256: $(SLICE)/abstract_SS.sha256 | $(SLICE)/heron_slice.lef
+$(TOP)/klayout.sha256: $(SLICE)/heron_slice.lef
 $(TOP)/gds.sha256: $(SLICE)/gds.sha256 | $(SLICE)/final.gds
 
 # ---------------------------------------------------------------- views
