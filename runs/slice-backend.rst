@@ -590,3 +590,40 @@ The rounds do not converge, because each round's new held neighbours bring
 new corners. The next step is to route the split nets with every net
 within a few tracks of their guides freed from the start, or to split only
 where the routed slice breaks a slew limit, which run 45 was not read for.
+
+Run 45 read after routing
+-------------------------
+
+The split stage reads the routed and extracted slice before it edits
+anything. For run 45 it read:
+
+.. code-block:: text
+
+   routed  setup SS  -71.54 ps  TNS -1736.05 ps  hold   1.51 ps  slew SS  367.3 ps  FF  381.9 ps
+
+Every pin over the 320 ps limit at SS sits on one of two nets, which the
+following table gives.
+
+=========  ==============  =====  ========  ================  ==========================
+Net        Driver          Loads  Slew ps   Driver slew ps    Loads
+=========  ==============  =====  ========  ================  ==========================
+net5568    BUFx10          103    367.3     --                AOI21 write-data selects
+net6574    BUFx24          100    351.4     48.1              scan enables of the
+                                                              pending queue
+=========  ==============  =====  ========  ================  ==========================
+
+The first net had 82 loads after the tree stage. Setup repair at global
+route removed one buffer (``RSZ-0059 Removed 1 buffers``) and put 21 more
+loads on it, and its global-route report already showed 450.4 ps, since
+electrical repair had run before setup repair and did not run again. The
+second net read under the limit on the global routes. With about 100 fF of
+pins behind one driver, the routed wire's resistance, with a via to each
+load, weighs more than the estimate gives it. The worst setup path
+(-71.5 ps at SS into ``u_data.g_word[5].u_word.u_sram/wd_in[4]``) runs
+through two buffers of 49 and 80 loads on its way to the line buffer's
+write data.
+
+Commit ``9f1035c`` therefore bounds the loads of a net to 32 for the flow's
+repair at placement, tree and global route (``target(max_fanout)``; sign-off
+has no fanout limit), and runs electrical repair again after setup repair
+at global route.
