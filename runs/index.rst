@@ -84,6 +84,11 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 47   run 41's placed top, tree  CTS         -74.1    -24,224.3    +5.6    --        --     113,771
      stage of 90ad6aa
 47   the same                   GRT         -77.6    -12,549.1    +10.0   0         --     114,302
+48   slice, commit 9f1035c      place       +28.7    0            +25.3   --        --     --
+48   the same                   CTS         +5.3     0            +8.2    --        --     --
+48   the same                   GRT         +10.2    0            +10.0   0         --     12,491
+49   slice, commit 8f501cd      place       +28.7    0            +25.3   --        --     --
+49   the same                   CTS         +5.0     0            +8.1    --        --     --
 ===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
@@ -146,7 +151,12 @@ its tree (runs/scan-restitch.rst); its split stage stopped after five
 rounds with ten spacing markers against held nets (runs/slice-backend.rst). Run 46 places the top without the resets
 of its data registers, on the views of run 41's slice
 (runs/data-resets.rst). Run 47 builds the tree of run 41's placed top again
-with the tree stage's new steps (runs/clock-insertion.rst).
+with the tree stage's new steps (runs/clock-insertion.rst). Run 48 builds the
+slice from synthesis with a fanout bound of 32 loads in the flow's repair;
+its detailed route was cut off when its machine was replaced. Run 49
+builds the same slice sources again on the replacement machine on 10 threads,
+which gives run 48's placement and a tree stage within 0.3 ps of it, and
+was stopped before detailed routing (runs/slice-backend.rst).
 
 2 Records
 =========

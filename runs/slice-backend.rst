@@ -627,3 +627,35 @@ Commit ``9f1035c`` therefore bounds the loads of a net to 32 for the flow's
 repair at placement, tree and global route (``target(max_fanout)``; sign-off
 has no fanout limit), and runs electrical repair again after setup repair
 at global route.
+
+Run 48, fanout bound of 32
+--------------------------
+
+Run 48 builds the slice from synthesis with commit ``9f1035c`` on 12
+threads for synthesis and 9 after it. The fanout bound keeps every signal
+net at 32 loads or fewer after global route, where run 45 had 59 nets over
+64. The following table compares the two runs stage by stage.
+
+=======================  =============  =============
+Figure                   Run 45         Run 48
+=======================  =============  =============
+Synthesis cells          --             33,862
+Placement setup ps       +43.7          +28.7
+Placement hold ps        --             +25.3
+Tree setup / hold ps     +11.3 / +8.4   +5.3 / +8.2
+Tree hold buffers        3,173          3,807
+GRT setup before repair  --             -20.3
+GRT setup / hold ps      +10.7 / +10.0  +10.2 / +10.0
+GRT overflow             0              0
+Electrical misses (GRT)  --             0
+Cells after GRT          --             39,229
+Utilization              --             52%
+=======================  =============  =============
+
+Run 48's detailed route was cut off when its machine was replaced, so the
+fanout bound has no routed figure yet. Run 49 builds the same commit again
+on the replacement machine at 10 threads and was stopped before detailed
+routing. Its placement reads as run 48's (+28.7 ps of setup, +25.3 ps of
+hold at FF), and its tree stage, 133 s long, stitched 20 chains again
+(shift paths over the 10 ps window 3,307 to 305) and ends at +5.0 ps of
+setup and +8.1 ps of hold.

@@ -23,7 +23,8 @@ their VSS twins.
 ## Status
 
 Neither level is signed off on the current sources. The figures in this
-file come from commit `a13b4ad` and the runs that each row names.
+file come from commit `a13b4ad` and the runs that each row names, and
+those of runs 48 and 49 from commits `9f1035c` and `8f501cd`.
 
 `heron_slice` of run 41 (commit `ecf25e3`, with the ECO stage of commit
 `c9d2d6a`) passed its full `signoff run` in both modes at every corner
@@ -37,7 +38,14 @@ after the tree, needs 3,173 hold buffers where run 41 needed 6,216, and it
 routes globally without overflow at +10.7 ps of setup and +10.0 ps of hold.
 Its detailed route took 1 h 40 min on 8 threads, but its split stage
 stopped after five rounds with ten corner-spacing markers between the
-rerouted nets and held ones, so the slice of the current RTL has no GDS,
+rerouted nets and held ones. Its routed slice read -71.5 ps of setup and
+367.3 ps of slew on two nets of about 100 loads, so commit `9f1035c` bounds
+the flow's repair to 32 loads a net and repairs slew again after setup
+repair at global route. Run 48 of that commit routes globally without
+overflow or electrical misses at +10.2 ps of setup and +10.0 ps of hold
+(52% utilization), but its detailed route was cut off when its machine
+was replaced, and run 49 of the same sources reached only its tree stage
+(+5.0 ps, +8.1 ps). The slice of the current RTL therefore has no GDS,
 views or sign-off run yet (runs/slice-backend.rst).
 
 The top's last full sign-off run is that of run 33 (3 hours 36 minutes),
@@ -152,9 +160,12 @@ is an estimate.
 
 ## Open
 
-- The slice of the current RTL (run 45) stopped in its split stage, whose
-  rounds of rerouting against held nets did not converge (17, 11, 10 and
-  10 spacing markers). It needs that stage mended and a full sign-off run.
+- The slice of the current RTL has no routed database. Run 45 stopped in
+  its split stage, whose rounds of rerouting against held nets did not
+  converge (17, 11, 10 and 10 spacing markers), on two nets of about 100
+  loads. Runs 48 and 49, with the fanout bound of `9f1035c`, reached global
+  route and the tree stage and were not routed in detail. The slice needs
+  its detailed route, split and ECO stages and a full sign-off run.
 - The top has not been built from the current sources past its global
   route. Run 47 took run 41's placement through the current tree stage and
   global route, but not through its repair, detailed route or a sign-off
