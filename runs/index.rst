@@ -89,6 +89,7 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 48   the same                   GRT         +10.2    0            +10.0   0         --     12,491
 49   slice, commit 8f501cd      place       +28.7    0            +25.3   --        --     --
 49   the same                   CTS         +5.0     0            +8.1    --        --     --
+49   the same                   GRT         +10.6    0            +7.4    0         --     12,498
 ===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
@@ -155,8 +156,8 @@ with the tree stage's new steps (runs/clock-insertion.rst). Run 48 builds the
 slice from synthesis with a fanout bound of 32 loads in the flow's repair;
 its detailed route was cut off when its machine was replaced. Run 49
 builds the same slice sources again on the replacement machine on 10 threads,
-which gives run 48's placement and a tree stage within 0.3 ps of it, and
-was stopped before detailed routing (runs/slice-backend.rst).
+which gives run 48's placement, a tree stage within 0.3 ps of it and a
+global route without overflow, and was stopped in its detailed route (runs/slice-backend.rst).
 
 2 Records
 =========

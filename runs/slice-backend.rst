@@ -654,8 +654,11 @@ Utilization              --             52%
 
 Run 48's detailed route was cut off when its machine was replaced, so the
 fanout bound has no routed figure yet. Run 49 builds the same commit again
-on the replacement machine at 10 threads and was stopped before detailed
-routing. Its placement reads as run 48's (+28.7 ps of setup, +25.3 ps of
+on the replacement machine at 10 threads and was stopped in its detailed
+route. Its placement reads as run 48's (+28.7 ps of setup, +25.3 ps of
 hold at FF), and its tree stage, 133 s long, stitched 20 chains again
 (shift paths over the 10 ps window 3,307 to 305) and ends at +5.0 ps of
-setup and +8.1 ps of hold.
+setup and +8.1 ps of hold. Its global route, 149 s long, ends without
+overflow at +10.6 ps of setup and +7.4 ps of hold (-18.3 ps and -19.9 ps
+before repair, 37 buffers in 20 nets and 4 hold buffers), with no
+electrical miss, 39,314 cells and 12,498 um2 at 52% utilization.

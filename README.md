@@ -44,8 +44,8 @@ the flow's repair to 32 loads a net and repairs slew again after setup
 repair at global route. Run 48 of that commit routes globally without
 overflow or electrical misses at +10.2 ps of setup and +10.0 ps of hold
 (52% utilization), but its detailed route was cut off when its machine
-was replaced, and run 49 of the same sources reached only its tree stage
-(+5.0 ps, +8.1 ps). The slice of the current RTL therefore has no GDS,
+was replaced, and run 49 of the same sources was stopped in its detailed route after a
+global route of +10.6 ps and +7.4 ps. The slice of the current RTL therefore has no GDS,
 views or sign-off run yet (runs/slice-backend.rst).
 
 The top's last full sign-off run is that of run 33 (3 hours 36 minutes),
@@ -164,7 +164,7 @@ is an estimate.
   its split stage, whose rounds of rerouting against held nets did not
   converge (17, 11, 10 and 10 spacing markers), on two nets of about 100
   loads. Runs 48 and 49, with the fanout bound of `9f1035c`, reached global
-  route and the tree stage and were not routed in detail. The slice needs
+  route and were not routed in detail. The slice needs
   its detailed route, split and ECO stages and a full sign-off run.
 - The top has not been built from the current sources past its global
   route. Run 47 took run 41's placement through the current tree stage and
