@@ -30,23 +30,23 @@ those of runs 48 and 49 from commits `9f1035c` and `8f501cd`.
 `c9d2d6a`) passed its full `signoff run` in both modes at every corner
 (`SIGNOFF PASS heron_slice: 27 passed`), with setup met by 0.6 ps at SS and
 hold by 4.4 ps at FF (runs/slice-backend.rst). The slice's RTL has changed
-since, with the fill-error fix of `c74bbe5` (a failing test) and the
-two-edge reset condition of its checks in `9f3184e`, which changed the
-netlist that synthesis gives. Run 45 builds the slice again from synthesis
-with commit `a13b4ad`: its tree stage, with the scan chains stitched again
-after the tree, needs 3,173 hold buffers where run 41 needed 6,216, and it
-routes globally without overflow at +10.7 ps of setup and +10.0 ps of hold.
-Its detailed route took 1 h 40 min on 8 threads, but its split stage
-stopped after five rounds with ten corner-spacing markers between the
-rerouted nets and held ones. Its routed slice read -71.5 ps of setup and
-367.3 ps of slew on two nets of about 100 loads, so commit `9f1035c` bounds
-the flow's repair to 32 loads a net and repairs slew again after setup
-repair at global route. Run 48 of that commit routes globally without
-overflow or electrical misses at +10.2 ps of setup and +10.0 ps of hold
-(52% utilization), but its detailed route was cut off when its machine
-was replaced, and run 49 of the same sources was stopped in its detailed route after a
-global route of +10.6 ps and +7.4 ps. The slice of the current RTL therefore has no GDS,
-views or sign-off run yet (runs/slice-backend.rst).
+since, with the fill-error fix of `c74bbe5` (a failing test) and the two-
+edge reset condition of its checks in `9f3184e`, which changed the netlist
+that synthesis gives. Run 45 builds the slice again from synthesis with
+commit `a13b4ad`: its tree stage, with the scan chains stitched again after
+the tree, needs 3,173 hold buffers where run 41 needed 6,216, and it routes
+globally without overflow at +10.7 ps of setup and +10.0 ps of hold. Its
+detailed route took 1 h 40 min on 8 threads, but its split stage stopped
+after five rounds with ten corner-spacing markers between the rerouted nets
+and held ones. Its routed slice read -71.5 ps of setup and 367.3 ps of slew
+on two nets of about 100 loads, so commit `9f1035c` bounds the flow's
+repair to 32 loads a net and repairs slew again after setup repair at
+global route. Run 48 of that commit routes globally without overflow or
+electrical misses at +10.2 ps of setup and +10.0 ps of hold (52%
+utilization), but its detailed route was cut off when its machine was
+replaced, and run 49 of the same sources was stopped in its detailed route
+after a global route of +10.6 ps and +7.4 ps. The slice of the current RTL
+therefore has no GDS, views or sign-off run yet (runs/slice-backend.rst).
 
 The top's last full sign-off run is that of run 33 (3 hours 36 minutes),
 built from earlier sources. It passes 22 checks and misses setup by
