@@ -36,6 +36,7 @@ proc buffer_line {feed from to master_name spacing_um} {
     lassign $to x1 y1
     set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
     set count  [expr {max(1, int(ceil($length / $spacing_um)))}]
+    set ::line_nets {}
     for {set index 1} {$index <= $count} {incr index} {
         set name "clkslice_[incr ::slice_branch_count]"
         set buffer [odb::dbInst_create $block $master $name]
@@ -46,6 +47,7 @@ proc buffer_line {feed from to master_name spacing_um} {
         $next setSigType CLOCK
         [$buffer findITerm A] connect $feed
         [$buffer findITerm Y] connect $next
+        lappend ::line_nets $next
         set feed $next
     }
     return $feed
@@ -72,6 +74,7 @@ proc build_slice_branch {} {
     set master  $target(slice_branch_buffer)
     set spacing $target(slice_branch_spacing_um)
     set trunk [buffer_line [$port getNet] [list $pin_x $pin_y] [list $pin_x $split_y] $master $spacing]
+    set ::trunk_nets [concat [list [$port getNet]] $::line_nets]
     set west  [buffer_line $trunk [list $pin_x $split_y] [list $west_x $split_y] $master $spacing]
     set east  [buffer_line $trunk [list $pin_x $split_y] [list $east_x $split_y] $master $spacing]
     foreach pin_name $slice_clock_pins point $points side [list $west $west $east $east] \
@@ -185,52 +188,105 @@ proc exclusive_roots {pin_names other_names} {
     return [lsort -unique $roots]
 }
 
-proc balance_slices {slice_latency_ps} {
+# The strip's tree is fed from the trunk of the slices' branch rather than
+# from the port, at the last trunk buffer that still leaves the strip's
+# registers no later than the slices' leaves. That delay replaces the chain
+# that the balance would put at the strip's root, and the shared part of the
+# clock path carries no derate between the two sides. Fed from the trunk's
+# end, the strip came 86 ps after the slices (run 51, first tree).
+proc tap_strip_tree {slice_latency_ps} {
     global target
-    estimate_parasitics -placement
-    global slice_clock_pins
-    set register_pins [register_clock_pins]
-    set slice_pins    $slice_clock_pins
-    set registers [mean_arrival $register_pins]
-    set slices    [expr {[mean_arrival $slice_pins] + $slice_latency_ps}]
-    puts [format "clock balance: %d strip registers at %.1f ps, slice leaves at %.1f ps" \
-        [llength $register_pins] $registers $slices]
+    set port_net [lindex $::trunk_nets 0]
+    set strip_loads {}
+    foreach iterm [$port_net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && ![string match clkslice_* [$inst getName]]} {
+            lappend strip_loads $iterm
+        }
+    }
+    set gap   [balance_gap $slice_latency_ps]
+    set first [[net_driver [lindex $::trunk_nets 1]] getInst]
+    set port_arrival [get_property [get_pins [$first getName]/A] arrival_max_rise]
+    set tap $port_net
+    foreach net [lrange $::trunk_nets 1 end] {
+        set driver [[net_driver $net] getInst]
+        set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+        if {$gap + $arrival - $port_arrival > $target(clock_balance_ps)} break
+        set tap $net
+    }
+    if {$tap ne $port_net} {
+        foreach iterm $strip_loads {
+            $iterm disconnect
+            $iterm connect $tap
+        }
+    }
+    puts [format "clock balance: strip tree fed from %s" [$tap getName]]
+}
 
-    set gap [expr {$registers - $slices}]
+proc balance_gap {slice_latency_ps} {
+    global slice_clock_pins
+    estimate_parasitics -placement
+    set registers [mean_arrival [register_clock_pins]]
+    set slices    [expr {[mean_arrival $slice_clock_pins] + $slice_latency_ps}]
+    puts [format "clock balance: strip registers at %.1f ps, slice leaves at %.1f ps" $registers $slices]
+    return [expr {$registers - $slices}]
+}
+
+# The first round feeds the strip's tree from the trunk. Each round then
+# delays the side that is still early by one buffer at the root of its own
+# branch. A buffer at a root drives the whole branch and added about 60 ps
+# where 34 ps were expected, and the old rounds then delayed the other side
+# in turn, 60 ps of insertion for nothing (run 47). The buffer that crosses
+# over is sized up, faster, to whichever size lands nearest, and the rounds
+# end.
+proc balance_slices {slice_latency_ps} {
+    global target slice_clock_pins
+    if {![info exists ::strip_tapped]} {
+        tap_strip_tree $slice_latency_ps
+        set ::strip_tapped 1
+    }
+    set gap [balance_gap $slice_latency_ps]
     if {abs($gap) <= $target(clock_balance_ps)} {
         return 0
     }
-    set count [expr {max(1, int(round(abs($gap) / $target(clock_delay_step_ps))))}]
+
+    set register_pins [register_clock_pins]
     if {$gap > 0} {
-        # The slices are early. Each slice pin whose own net also feeds
-        # registers gets a chain of its own.
-        set others [ancestor_names $register_pins]
-        set block [ord::get_db_block]
-        set chained 0
-        foreach pin_name $slice_pins {
-            lassign [split $pin_name /] inst_name term_name
-            set iterm [[$block findInst $inst_name] findITerm $term_name]
-            if {[dict exists $others [[$iterm getNet] getName]]} {
-                puts [format "clock balance: %d x %s before %s" $count $target(clock_delay_buffer) $pin_name]
-                delay_pin $iterm $count $target(clock_delay_buffer)
-                incr chained
-            }
-        }
-        if {$chained} {
-            return $count
-        }
-        set roots [exclusive_roots $slice_pins $register_pins]
+        set roots [exclusive_roots $slice_clock_pins $register_pins]
     } else {
-        set roots [exclusive_roots $register_pins $slice_pins]
-        if {![llength $roots]} {
-            error "clock balance: no branch leads only to the strip registers"
+        set roots [exclusive_roots $register_pins $slice_clock_pins]
+    }
+    if {![llength $roots]} {
+        error "clock balance: no branch leads only to the early side"
+    }
+    set buffers {}
+    foreach root $roots {
+        puts [format "clock balance: %s at the root of %s" $target(clock_delay_buffer) $root]
+        delay_net $root 1 $target(clock_delay_buffer)
+        lappend buffers "clkdelay_$::clock_delay_count"
+    }
+
+    set next [balance_gap $slice_latency_ps]
+    if {$next * $gap > 0} {
+        return 1
+    }
+    set best_master $target(clock_delay_buffer)
+    set best_gap    $next
+    foreach master $target(clock_trim_buffers) {
+        foreach name $buffers {
+            [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+        }
+        set trial [balance_gap $slice_latency_ps]
+        if {abs($trial) < abs($best_gap)} {
+            set best_master $master
+            set best_gap    $trial
         }
     }
-    foreach root $roots {
-        puts [format "clock balance: %d x %s at the root of %s" $count $target(clock_delay_buffer) $root]
-        delay_net $root $count $target(clock_delay_buffer)
+    foreach name $buffers {
+        [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $best_master]
     }
-    return $count
+    puts [format "clock balance: last buffers set to %s, %.1f ps apart" $best_master $best_gap]
+    return 0
 }
 
 # Puts a chain of buffers in front of one clock pin.

@@ -84,6 +84,7 @@ set target(slice_branch_drop_um)      4.0
 set target(gate_balance_quantile)     0.9
 set target(clock_delay_buffer)        BUFx4_ASAP7_75t_R
 set target(clock_delay_step_ps)       34
+set target(clock_trim_buffers)        {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set target(leaf_span_um)              40
 set target(leaf_split_buffer)         BUFx8_ASAP7_75t_R
 set target(leaf_slew_ps)              65
