@@ -377,8 +377,8 @@ CHECK_STAGE ?= 3_place
 check-floorplan: $(SLICE)/$(CHECK_STAGE).odb $(TOP)/$(CHECK_STAGE).odb
 	ODB=$(SLICE)/$(CHECK_STAGE).odb TARGETS=flow/heron_slice.targets.tcl $(CHECK_RUN) scripts/check_floorplan.tcl 2>&1 \
 	    | tee $(SLICE)/logs/check_floorplan.log
-	ODB=$(TOP)/$(CHECK_STAGE).odb TARGETS=flow/heron_pxc.targets.tcl $(CHECK_RUN) scripts/check_floorplan.tcl 2>&1 \
-	    | tee $(TOP)/logs/check_floorplan.log
+	ODB=$(TOP)/$(CHECK_STAGE).odb TARGETS=flow/heron_pxc.targets.tcl PIN_FILE=$(PIN_FILE) \
+	    $(CHECK_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(TOP)/logs/check_floorplan.log
 
 # The bad targets file puts every slice pin on the north edge, so the check
 # must fail on pins.
@@ -886,25 +886,49 @@ clean-flow:
 
 # ---- pin file
 
-.PHONY: pin-file pin-order-case
+.PHONY: pin-file pin-positions pin-order-case pin-file-case
 
-PIN_FILE       := flow/heron_pxc.pin_order.txt
+PIN_ORDER      := flow/heron_pxc.pin_order.txt
+PIN_FILE       := flow/heron_pxc.pins.txt
 
 # The top's south-edge order is written from the ports of its synthesized
 # netlist and committed. A south port that the order misses, or a name in
-# it that is no port, stops the generator.
+# it that is no port, stops the generator. The pin file for hand-off is then
+# written from the floorplan placed in that order, which the make of its
+# own rebuilds first when the order has changed.
 pin-file: $(TOP)/synth.v scripts/pin_file.tcl flow/heron_pxc.targets.tcl
-	tclsh scripts/pin_file.tcl $< $(PIN_FILE)
+	tclsh scripts/pin_file.tcl $< $(PIN_ORDER)
+	$(MAKE) --no-print-directory pin-positions
 
-$(TOP)/1_floorplan.sha256 $(TOP)/3_place.sha256: $(PIN_FILE)
+pin-positions: $(TOP)/1_floorplan.odb scripts/pin_positions.tcl
+	ODB=$< OUT=$(PIN_FILE) $(CHECK_RUN) scripts/pin_positions.tcl
+
+$(TOP)/1_floorplan.sha256 $(TOP)/3_place.sha256: $(PIN_ORDER)
 
 # The case file swaps the h2d_data_data lanes of bytes 0 and 1, so the
 # check must fail on the order of the top's pins.
 pin-order-case: $(TOP)/1_floorplan.odb
 	mkdir -p $(CHECK_OUT)
 	! ODB=$< TARGETS=flow/heron_pxc.targets.tcl PIN_ORDER=tests/cases/pin_order_swapped_lanes.txt \
-	    $(CHECK_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(CHECK_OUT)/pin_order_case.log
+	    PIN_FILE=$(PIN_FILE) $(CHECK_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(CHECK_OUT)/pin_order_case.log
 	grep -q "^FAIL  pin_order .* out of order: 2 " $(CHECK_OUT)/pin_order_case.log
+
+# The floorplan fails other checks before placement, so only the pin file's
+# line is judged. The committed pin file must pass. The case file swaps the
+# positions of eng0_req_addr[0] and eng0_req_addr[1], puts scan_en on M4
+# and leaves out clk, so the check must fail on each.
+pin-file-case: $(TOP)/1_floorplan.odb
+	mkdir -p $(CHECK_OUT)
+	ODB=$< TARGETS=flow/heron_pxc.targets.tcl PIN_FILE=$(PIN_FILE) \
+	    $(CHECK_RUN) scripts/check_floorplan.tcl > $(CHECK_OUT)/pin_file_good.log 2>&1 || true
+	grep "pin_file" $(CHECK_OUT)/pin_file_good.log
+	grep -q "^PASS  pin_file " $(CHECK_OUT)/pin_file_good.log
+	! ODB=$< TARGETS=flow/heron_pxc.targets.tcl PIN_FILE=tests/cases/pin_file_faults.txt \
+	    $(CHECK_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(CHECK_OUT)/pin_file_case.log
+	grep -q "^FAIL  pin_file .* missing from the file: 1 clk;" $(CHECK_OUT)/pin_file_case.log
+	grep -q "^FAIL  pin_file .* other layer: 1 {scan_en M5, file M4};" $(CHECK_OUT)/pin_file_case.log
+	grep -q "^FAIL  pin_file .* moved: 2 [^;]*eng0_req_addr\[0\] at" $(CHECK_OUT)/pin_file_case.log
+	grep -q "^FAIL  pin_file .* moved: 2 [^;]*eng0_req_addr\[1\] at" $(CHECK_OUT)/pin_file_case.log
 
 # ---- bump sources and IR map
 

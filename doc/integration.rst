@@ -115,8 +115,9 @@ north   245    ``clk``, ``clk_csr``, ``rst_n``, ``rst_csr_n``, ``csr_``,
 ======  =====  =========================================================
 
 The south pins follow the pin order of the fabric neighbour, interleaved by
-byte, so each channel is spread along the whole edge. The pin file, which
-fixes the order, layer and position of each pin, is written at RTL freeze.
+byte, so each channel is spread along the whole edge. The pin file
+(``flow/heron_pxc.pins.txt``), which fixes the order, layer and position of
+each pin, is written at RTL freeze.
 Until then the pins are grouped by channel and byte lane, and their
 positions are provisional. The north pins stand over the three channels
 between the slices.

@@ -213,6 +213,97 @@ if {$pin_file eq ""} {
         "[llength $order] pins of $pin_file, pitch $pitch_range; out of order: [llength $swapped] [lrange $swapped 0 4]; other faults: [llength $problems] [lrange $problems 0 4]"
 }
 
+# ---------------------------------------------------------------- pin file
+
+# The pin file in PIN_FILE gives the edge, layer, centre and size of every
+# signal pin as the floorplan placed it. A database whose pins were placed
+# from a pin order must be checked against one. Positions and sizes must
+# match within half a database unit, so the file's rounding is all that
+# is allowed.
+set compass [dict create bottom south top north left west right east inside inside]
+set tolerance 0.5
+set table_file [expr {[info exists ::env(PIN_FILE)] ? $::env(PIN_FILE) : ""}]
+
+if {$table_file eq "" && $property eq "NULL"} {
+    puts [format "NOTE  %-13s %s" pin_file "no pin file given, pin positions not checked"]
+} else {
+    set entries  [dict create]
+    set problems {}
+    if {$table_file eq ""} {
+        lappend problems "no pin file given in PIN_FILE"
+    } elseif {[catch {open $table_file} file]} {
+        lappend problems "cannot read $table_file"
+    } else {
+        while {[gets $file line] >= 0} {
+            if {[regexp {^\s*(#.*)?$} $line]} continue
+            if {[scan $line "%s %s %s %f %f %f %f %s" name edge layer x y width height extra] != 7} {
+                lappend problems "unparsed line '$line'"
+            } elseif {[dict exists $entries $name]} {
+                lappend problems "$name listed twice"
+            } else {
+                dict set entries $name [list $edge $layer $x $y $width $height]
+            }
+        }
+        close $file
+        if {![dict size $entries]} {
+            lappend problems "no pins in $table_file"
+        }
+    }
+
+    set checked 0
+    set missing {}
+    set off_edge {}
+    set off_layer {}
+    set moved {}
+    set resized {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        if {![dict exists $entries $name]} {
+            lappend missing $name
+            continue
+        }
+        lassign [dict get $entries $name] edge layer x y width height
+        dict unset entries $name
+        incr checked
+        set bpins [$bterm getBPins]
+        if {[llength $bpins] != 1 || [llength [[lindex $bpins 0] getBoxes]] != 1} {
+            lappend problems "$name has [llength $bpins] pins, one rectangle expected"
+            continue
+        }
+        set box [lindex [[lindex $bpins 0] getBoxes] 0]
+        set placed_edge  [dict get $compass [edge_of $box]]
+        set placed_layer [[$box getTechLayer] getName]
+        set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        if {$placed_edge ne $edge} {
+            lappend off_edge "$name $placed_edge, file $edge"
+        }
+        if {$placed_layer ne $layer} {
+            lappend off_layer "$name $placed_layer, file $layer"
+        }
+        if {abs($x * $dbu - $centre_x) > $tolerance || abs($y * $dbu - $centre_y) > $tolerance} {
+            lappend moved [format "%s at (%.4f, %.4f), file (%.4f, %.4f)" $name \
+                [um $centre_x] [um $centre_y] $x $y]
+        }
+        if {abs($width * $dbu - [$box getDX]) > $tolerance || abs($height * $dbu - [$box getDY]) > $tolerance} {
+            lappend resized [format "%s %.4f x %.4f, file %.4f x %.4f" $name \
+                [um [$box getDX]] [um [$box getDY]] $width $height]
+        }
+    }
+    set unknown [dict keys $entries]
+
+    result pin_file [expr {$checked && ![llength $missing] && ![llength $unknown] && ![llength $off_edge] \
+                           && ![llength $off_layer] && ![llength $moved] && ![llength $resized] \
+                           && ![llength $problems]}] \
+        [format "%d pins of %s, tolerance %.4f um; missing from the file: %s; not ports: %s; other edge: %s; other layer: %s; moved: %s; resized: %s; other faults: %s" \
+            $checked [expr {$table_file eq "" ? "no file" : $table_file}] [um $tolerance] \
+            [concat [llength $missing] [lrange $missing 0 4]] [concat [llength $unknown] [lrange $unknown 0 4]] \
+            [concat [llength $off_edge] [lrange $off_edge 0 4]] [concat [llength $off_layer] [lrange $off_layer 0 4]] \
+            [concat [llength $moved] [lrange $moved 0 4]] [concat [llength $resized] [lrange $resized 0 4]] \
+            [concat [llength $problems] [lrange $problems 0 4]]]
+}
+
 # ---------------------------------------------------------------- macro orientation
 
 # The pin edge of a master is found from its signal pins, then turned by

@@ -211,6 +211,11 @@ is an estimate.
   slices' miss tables allow.
 - The top testbench does not reach the two lines of the S2 fill-error fix,
   which only the slice test covers.
+- The placed top does not hold to the pin file. The pin placer of the
+  placement stage places the middle channel's north pins again (the top's
+  scan ports, clocks, resets, `scan_en` and `test_mode`), and 65 of them
+  end up to 4.2 um from their floorplan positions, so the floorplan check
+  fails on `pin_file` at placement.
 
 Every miss stands in `signoff/pending` with its figure.
 
@@ -230,12 +235,14 @@ commit message. Six such changes since:
 | `c74bbe5` | the pending queue keeps a fill error for a new request held in S2 and writes it into its entry (`tests/cases/fill_error_s2_fix.patch`) | the failing test `make fill-error-s2` | 45 |
 | `9f3184e` | the slice units' checks start after two low reset edges, not one; synthesis drops the checks, but the netlist that it gives changed with them | 38 of 200 random starts of the gate-level basic test failing one check at 2,000 ps (`runs/data-resets.rst`) | 45 |
 
-The pin file of the south edge,
-`flow/heron_pxc.pin_order.txt`, is written by `scripts/pin_file.tcl` in the
-fabric neighbor's order, and the floorplan places the pins from it. The
-slice outline is fixed from the standard-cell area of the routed slice of
-run 18 (6,263 um2) at 54% utilization, with the SRAM columns fixing its
-height.
+The order of the south edge, `flow/heron_pxc.pin_order.txt`, is written by
+`scripts/pin_file.tcl` in the fabric neighbor's order, and the floorplan
+places the pins from it. The pin file for hand-off, `flow/heron_pxc.pins.txt`,
+is written by `scripts/pin_positions.tcl` from the top's floorplan and gives
+the edge, layer and position of every signal pin. The floorplan check holds
+the top's database to it. The slice outline is fixed from the standard-cell
+area of the routed slice of run 18 (6,263 um2) at 54% utilization, with the
+SRAM columns fixing its height.
 
 ## Use
 
