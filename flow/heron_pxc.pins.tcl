@@ -68,43 +68,45 @@ if {[llength $errors]} {
     error "$pin_file does not match the design, [llength $errors] faults: [lrange $errors 0 9]"
 }
 
-# One pitch of whole M5 tracks, the widest that fits between the corner
-# keep-outs, with the row centred on the edge. The pin length is the
-# shortest that meets the layer's minimum area.
-set layer     [$tech findLayer [dict keys $layers]]
-set from      [expr {round(1.0 * $dbu)}]
-set to        [expr {[$die xMax] - round(1.0 * $dbu)}]
-set tracks    {}
-foreach x [[$block findTrackGrid $layer] getGridX] {
-    if {$x >= $from && $x <= $to} {
-        lappend tracks $x
+# Places the pins in list order on one pitch of whole tracks over a span in
+# um, the widest that fits, with the row centred on the span. The pin length
+# is the shortest that meets the layer's minimum area.
+proc place_pin_row {label names layer_name from to edge} {
+    global block tech dbu die
+    set layer      [$tech findLayer $layer_name]
+    set grid       [$tech getManufacturingGrid]
+    set pin_width  [$layer getWidth]
+    set pin_length [expr {int(ceil([$layer getArea] * $dbu * $dbu / $pin_width / (2.0 * $grid))) * 2 * $grid}]
+    set pin_size   [list [expr {$pin_width / double($dbu)}] [expr {$pin_length / double($dbu)}]]
+    set y          [expr {($edge eq "south" ? [$die yMin] + $pin_length / 2 : [$die yMax] - $pin_length / 2) / double($dbu)}]
+
+    set tracks {}
+    foreach x [[$block findTrackGrid $layer] getGridX] {
+        if {$x >= round($from * $dbu) && $x <= round($to * $dbu)} {
+            lappend tracks $x
+        }
     }
-}
-set step [expr {([llength $tracks] - 1) / ([llength $south] - 1)}]
-if {$step < 1} {
-    error "[llength $south] south pins need more than the [llength $tracks] [$layer getName] tracks of the edge"
-}
-set first [expr {([llength $tracks] - 1 - $step * ([llength $south] - 1)) / 2}]
+    set step [expr {([llength $tracks] - 1) / max([llength $names] - 1, 1)}]
+    if {$step < 1} {
+        error "$label: [llength $names] pins need more than the [llength $tracks] $layer_name tracks from $from to $to um"
+    }
+    set first [expr {([llength $tracks] - 1 - $step * ([llength $names] - 1)) / 2}]
 
-set grid        [$tech getManufacturingGrid]
-set pin_width   [$layer getWidth]
-set pin_length  [expr {int(ceil([$layer getArea] * $dbu * $dbu / $pin_width / (2.0 * $grid))) * 2 * $grid}]
-set pin_size    [list [expr {$pin_width / double($dbu)}] [expr {$pin_length / double($dbu)}]]
-set pin_y       [expr {([$die yMin] + $pin_length / 2) / double($dbu)}]
-
-set position [dict create]
-set index 0
-foreach name $south {
-    set x [lindex $tracks [expr {$first + $step * $index}]]
-    incr index
-    dict set position $name $x
-    place_pin -pin_name $name -layer [$layer getName] -location [list [expr {$x / double($dbu)}] $pin_y] \
-        -pin_size $pin_size
+    set positions [dict create]
+    foreach name $names {
+        set x [lindex $tracks [expr {$first + $step * [dict size $positions]}]]
+        dict set positions $name $x
+        place_pin -pin_name $name -layer $layer_name -location [list [expr {$x / double($dbu)}] $y] -pin_size $pin_size
+    }
+    puts [format "%s: %d on %s from %.3f to %.3f um, pitch %.3f um (%d tracks)" \
+        $label [llength $names] $layer_name [expr {[lindex $tracks $first] / double($dbu)}] \
+        [expr {$x / double($dbu)}] [expr {([lindex $tracks $step] - [lindex $tracks 0]) / double($dbu)}] $step]
+    return $positions
 }
-puts [format "south pins: %d on %s from %.3f to %.3f um, pitch %.3f um (%d tracks), from %s" \
-    [llength $south] [$layer getName] [expr {[lindex $tracks $first] / double($dbu)}] \
-    [expr {[dict get $position [lindex $south end]] / double($dbu)}] \
-    [expr {([lindex $tracks $step] - [lindex $tracks 0]) / double($dbu)}] $step $pin_file]
+
+# Corner keep-outs of 1 um
+set position [place_pin_row "south pins from $pin_file" $south [dict keys $layers] \
+    1.0 [expr {[$die xMax] / double($dbu) - 1.0}] south]
 
 # The floorplan check reads the pin file that the database was placed from.
 set property [odb::dbStringProperty_find $block pin_order]
@@ -163,9 +165,32 @@ proc slice_scan {slice} {
 set clocks   [concat [ports_matching clk*] [ports_matching rst*] [ports_matching scan_en] [ports_matching test_mode]]
 set top_scan [concat [bus_bits scan_in 0 [expr {$top_chains - 1}]] [bus_bits scan_out 0 [expr {$top_chains - 1}]]]
 
-lassign [lindex $channels 0] from to
-spread_pin_groups top $from $to [list [slice_scan 0] [ports_matching csr_*] [slice_scan 1]]
-lassign [lindex $channels 1] from to
-spread_pin_groups top $from $to [list $top_scan $clocks]
-lassign [lindex $channels 2] from to
-spread_pin_groups top $from $to [list [slice_scan 2] [slice_scan 3]]
+# Each channel takes its groups in order on one pitch, on the layer that the
+# targets give the north edge. The pins are placed here and not left to
+# place_pins, because the placement stage runs place_pins again and would
+# move any pin that only a region holds.
+foreach rule $target(pins) {
+    if {[lindex $rule 1] eq "top"} {
+        set north_layer [lindex $rule 2 0]
+    }
+}
+set channel_groups [list \
+    [list [slice_scan 0] [ports_matching csr_*] [slice_scan 1]] \
+    [list $top_scan $clocks] \
+    [list [slice_scan 2] [slice_scan 3]]]
+set north [dict create]
+foreach channel $channels groups $channel_groups index {0 1 2} {
+    lassign $channel from to
+    set north [dict merge $north [place_pin_row "north pins, channel $index" [concat {*}$groups] $north_layer $from $to north]]
+}
+
+# A port in no group would be left to place_pins, which moves it later.
+set loose {}
+foreach name [ports_matching *] {
+    if {![dict exists $position $name] && ![dict exists $north $name]} {
+        lappend loose $name
+    }
+}
+if {[llength $loose]} {
+    error "[llength $loose] ports in no pin group: [lrange $loose 0 9]"
+}
