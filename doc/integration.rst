@@ -158,9 +158,9 @@ north   317    ``clk``, ``clk_csr``, ``rst_n``, ``rst_csr_n``, ``scan_en`` and
 The south pins follow the fabric neighbour's order from west to east. Engine
 0 stands at the west end and engine 1 at the east end, and between them the
 two 512-bit data channels are interleaved by byte, with the narrow
-CXL.cache fields between bytes 31 and 32 of the line. The slice row blocks M1 to M6 along the north edge, so
-each north pin stands over one of the three channels between the slices, as
-the following table gives.
+CXL.cache fields between bytes 31 and 32 of the line. The slice row blocks
+M1 to M6 along the north edge, so each north pin stands over one of the
+three channels between the slices, as the following table gives.
 
 ==========================  ==========================================================
 Channel                     North pins
