@@ -39,6 +39,7 @@ read_sdc flow/$design.func.sdc
 # not take the worst hold slack below that margin, nor below its value
 # before the swap where that is already less.
 set setup_margin_ps 5.0
+set port_skew_ps    46.0
 set hold_floor_ps   [dict get {heron_slice 6.0 heron_pxc 5.0} $design]
 set swap_limit      $target(eco_swap_limit)
 
@@ -354,6 +355,95 @@ while {[llength $swaps] < $swap_limit} {
     }
 }
 
+# ---------------------------------------------------------------- port register clocks
+
+# Sign-off holds every port register within 50 ps of the mean clock arrival,
+# which the tree stage places them in on its wire estimate. Routed, run 50's
+# slice had 37 of them up to 54.0 ps late at SS, all on four leaf nets under
+# one buffer. The buffer above the latest port register, then its leaf
+# buffer, goes one flavor faster while that brings the worst port register
+# nearer the mean, until all stand within the stage's own window. Arrivals
+# are taken as sign-off takes them, midway between early and late. The
+# step comes last, since path reports after it crashed the setup step.
+proc port_clock_offsets {} {
+    global port_cells
+    set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+    set sums [dict create]
+    dict for {pin corners} $latencies {
+        dict for {corner time} $corners {
+            if {![dict exists $sums $corner]} {
+                dict set sums $corner 0.0
+            }
+            dict set sums $corner [expr {[dict get $sums $corner] + $time}]
+        }
+    }
+    set count [dict size $latencies]
+    set offsets {}
+    dict for {pin corners} $latencies {
+        if {![dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} continue
+        set offset 0.0
+        dict for {corner time} $corners {
+            set here [expr {($time - [dict get $sums $corner] / $count) * 1e12}]
+            if {abs($here) > abs($offset)} {
+                set offset $here
+            }
+        }
+        lappend offsets [list $pin [expr {abs($offset)}] $offset]
+    }
+    return [lsort -real -decreasing -index 1 $offsets]
+}
+
+proc clock_driver {pin} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} {
+        return ""
+    }
+    return [get_cells -of_objects $driver]
+}
+
+set tried_clock [dict create]
+while {[llength $swaps] < $swap_limit} {
+    set offsets [port_clock_offsets]
+    lassign [lindex $offsets 0] pin worst offset
+    if {$worst <= $port_skew_ps} {
+        puts [format "port clocks: worst port register %s at %+.1f ps" [get_full_name $pin] $offset]
+        break
+    }
+    if {$offset < 0} {
+        puts [format "port clocks: %s is %.1f ps early, which no faster cell mends" [get_full_name $pin] $offset]
+        break
+    }
+    set leaf   [clock_driver $pin]
+    set parent [expr {$leaf eq "" ? "" : [clock_driver [get_pins [get_full_name $leaf]/A]]}]
+    set swapped 0
+    foreach cell [list $parent $leaf] {
+        if {$cell eq "" || [dict exists $tried_clock [get_full_name $cell]]} continue
+        dict set tried_clock [get_full_name $cell] 1
+        set worst_setup [setup_slack]
+
+        # The tree stage keeps its clock cells as built.
+        set inst [sta::sta_to_db_inst $cell]
+        $inst setDoNotTouch 0
+        set kept [try_swap $cell [format "clock of %s at %+.1f ps" [get_full_name $pin] $offset]]
+        if {$kept} {
+            set after [lindex [port_clock_offsets] 0 1]
+            if {$after >= $worst || [setup_slack] < min($worst_setup, $setup_margin_ps)} {
+                undo_swap
+                set kept 0
+            }
+        }
+        $inst setDoNotTouch 1
+        if {!$kept} continue
+        puts [format "         worst port register %.1f ps -> %.1f ps from the mean" $worst $after]
+        set swapped 1
+        break
+    }
+    if {!$swapped} {
+        puts [format "port clocks: no swap brings %s nearer than %+.1f ps" [get_full_name $pin] $offset]
+        break
+    }
+}
+
 report_figures after
 report_stage 7_eco
 
@@ -384,8 +474,11 @@ odb::read_db $routed $out/6_split.odb
 set routed_block [[$routed getChip] getBlock]
 dict for {name master} $masters {
     set inst [$routed_block findInst $name]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     if {![$inst swapMaster [$routed findMaster $master]]} {
         error "swap of $name to $master failed"
     }
+    $inst setDoNotTouch $kept
 }
 odb::write_db $routed $out/7_eco.odb
