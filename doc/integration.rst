@@ -176,9 +176,10 @@ The slice's pins all stand on its south edge, on M3 and M5.
 4.2 Pin file
 ------------
 
-The pin file gives every pin of the top its edge, layer and position. It is
-written by ``make pin-file`` from the top's floorplan database, and the
-floorplan check holds the placed pins to it. The positions follow from the
+The pin file, ``flow/heron_pxc.pins.txt``, gives every pin of the top its
+edge, layer and position. It is written by ``make pin-file`` from the top's
+floorplan database, where every pin is placed at a fixed position, and the
+floorplan check holds the placed pins to it (run 52 passes with none moved). The positions follow from the
 outline, which the slice's outline sets.
 
 4.3 Port registers, drivers and loads
@@ -431,26 +432,27 @@ SRAM paths are estimates (section 9). The pin file (section 4.2), the bump
 feed points (section 6.2) and the IR maps join these views at hand-off.
 The chain order list of section 7.2 is not part of the set.
 
-The following table gives the run and commit that last wrote each view. None
-of them is of the current sources.
+The following table gives the run and commit that last wrote each view. The
+slice's are of the current sources, written by ``make views`` from run 50's
+final database. The top's are not.
 
 =======  ============================================  ============================================
 View     heron_slice                                   heron_pxc
 =======  ============================================  ============================================
-GDS      run 41, commit ``ecf25e3`` with the ECO       run 33, scripts of ``859ef2f`` on the RTL
-         stage of ``c9d2d6a``                          of ``879130b``, with run 22's slice
-LEF      run 41, as for the GDS                        not recorded
-Liberty  run 41, as for the GDS                        not recorded
-netlist  run 41, as for the GDS                        run 33, as for the GDS
-SPEF     run 41, as for the GDS                        run 33, as for the GDS
-SDC      not recorded                                  not recorded
+GDS      run 50, RTL and flow of ``baa67d2`` with the  run 33, scripts of ``859ef2f`` on the RTL
+         ECO stage of ``83c3783``                      of ``879130b``, with run 22's slice
+LEF      run 50, as for the GDS                        not recorded
+Liberty  run 50, as for the GDS                        not recorded
+netlist  run 50, as for the GDS                        run 33, as for the GDS
+SPEF     run 50, as for the GDS                        run 33, as for the GDS
+SDC      run 50, as for the GDS                        not recorded
 =======  ============================================  ============================================
 
-Run 41's slice is the one that passed its full sign-off run
-(``SIGNOFF PASS heron_slice``, 27 checks), on the slice RTL before commit
-``c74bbe5``. Run 33's top is the last top routed and taken through a full
-sign-off run, with the misses listed in section 10. No run record gives a
-set written by ``make views``.
+Run 50's slice passes 27 checks of its sign-off run and misses the static
+drop on VSS by 0.0007% (section 10). Run 41's slice, of the RTL before
+commit ``c74bbe5``, is the last that passed in full (``SIGNOFF PASS
+heron_slice``). Run 33's top is the last top routed and taken through a full
+sign-off run, with the misses listed in section 10.
 
 The four slices are one hardened block, instantiated in the top without
 parameter overrides. ``SLICE_PENDING_DEPTH`` in the package ``heron_pkg``
@@ -483,28 +485,23 @@ The following items are open. The README and the run records give the
 status of each check, and ``signoff/pending`` lists every sign-off miss with
 its figure.
 
-- The block is not signed off on the current sources, and neither level of
-  them has a GDS, views or a sign-off run.
-- The slice of the current RTL, with the fill-error fix of ``c74bbe5`` and
-  the reset condition of ``9f3184e``, has not been routed in detail. Run 45
-  stopped in its split stage. Runs 48 and 49 (commits ``9f1035c`` and
-  ``8f501cd``) reached global route without overflow, run 49 at +10.6 ps of
-  setup and +7.4 ps of hold, and neither finished its detailed route.
-- The top is not routed on the current sources. Run 47 took run 41's placed
-  top through the current tree stage and global route, at -77.6 ps of setup
-  and +10.0 ps of hold after repair, on the views of run 41's slice. No
-  detailed route or sign-off run of it exists.
-- ``make views`` has not yet written either level from a final database of
-  the current sources, and no run record gives a LEF or Liberty view of the
-  top.
+- The block is not signed off on the current sources. The slice of run 50
+  misses the static drop on VSS, 0.48071% against 0.48%, at two clock
+  buffers at the end of a row cut by a tag SRAM.
+- The top is not routed on the current sources. Run 52 built it on run 50's
+  slice through its tree stage, at -107.8 ps of setup and +5.7 ps of hold,
+  and its global route was in its overflow rounds at this file's commit.
+- ``make views`` has written the slice's set from run 50 and has no top of
+  the current sources to write.
 - The top's timing in its last sign-off run (run 33) misses setup by
   271.3 ps, hold by 53.4 ps at SS and 33.1 ps at FF, and slew on 2,731
   pins. Port skew reaches 55.0 ps on 18 registers against 50 ps, and clock
   slew 154.1 ps against 60 ps on 508 pins. Run 47's tree leaves one clock
   pin over 60 ps at TT, on the placement's wire estimate.
-- The top's insertion of about 890 ps at SS (run 47) costs 79.4 ps of
-  setup through the 5% clock derate on the port paths. Trials on the slices'
-  branch and the slice's tree did not shorten it.
+- The top's insertion at SS was cut from 882 ps to 798 ps by feeding the
+  strip's tree from the slices' trunk (run 51), but the engine response
+  input paths still lose about 76 ps to the derate of the reference
+  register's clock and their own (run 52).
 - The top's IR drop in sign-off is 3.80% on VDD and 4.02% on VSS against
   1.92% (run 33). The grid of ``56c720d`` reads 1.14% and 1.26% placed
   (run 41), an estimate until a routed top is signed off.

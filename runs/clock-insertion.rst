@@ -196,3 +196,94 @@ at the root of the slices' branch moved them by 62 ps against the 34 ps
 step the step assumes (821.7 to 883.8 ps), and the strip's root then took
 another. The worst paths are still the engine response ready inputs, whose
 loss is the clock derate.
+
+7 Run 51, the strip fed from the slices' trunk
+==============================================
+
+Run 51 places the top of commit ``baa67d2`` on the views of the placed slice
+(``VIEW_STAGE=3_place``, 40 min on 4 threads, -77.8 ps of setup with ideal
+clocks) and builds its tree up to repair three times on that one placement,
+each on 4 threads with a slice leaf latency of 466.1 ps. The slice views
+carry no tree, so paths that start or end at a slice are not read here.
+Every figure comes from one session at SS with the tree stage's wire
+estimate (clock wires on M5).
+
+The tree stage of commit ``baa67d2`` balanced as follows, four delay
+buffers in three rounds.
+
+.. code-block:: text
+
+   clock balance: 11908 strip registers at 756.9 ps, slice leaves at 810.7 ps
+   clock balance: 2 x BUFx4_ASAP7_75t_R at the root of net41139
+   clock balance: 11908 strip registers at 850.7 ps, slice leaves at 810.7 ps
+   clock balance: 1 x BUFx4_ASAP7_75t_R at the root of clkslice_1_out
+   clock balance: 11908 strip registers at 850.7 ps, slice leaves at 872.8 ps
+   clock balance: 1 x BUFx4_ASAP7_75t_R at the root of net41139
+
+A first try hung the strip's tree on the end of the slices' trunk, just
+south of the slices, so that the two would share the whole trunk. The strip
+then came 86 ps after the slices, and two buffers on each side of the
+slices' branch were needed to meet it, which gave more insertion than
+before (strip registers at 903.8 ps). Commit ``ec9c4b1`` therefore feeds the
+strip's tree from the last trunk buffer that leaves its registers no later
+than the slices' leaves, and adds one delay buffer a round, sized to land
+nearest when it crosses over. On run 51's placement the first trunk buffer
+was that tap, and no delay buffer was needed.
+
+.. code-block:: text
+
+   clock balance: strip registers at 756.9 ps, slice leaves at 810.7 ps
+   clock balance: strip tree fed from clkslice_1_out
+   clock balance: strip registers at 800.1 ps, slice leaves at 803.5 ps
+
+The following table compares the two trees. Arrivals are late, as the
+timer derates them, and the mean is the one the port budgets count from.
+
+====================================  ===============  ===============
+Figure                                ``baa67d2``      ``ec9c4b1``
+====================================  ===============  ===============
+delay buffers of the balance          4                0
+register insertion, mean, SS          882.2 ps         798.4 ps
+insertion 5% to 95%, SS               864.3-901.1 ps   780.4-817.3 ps
+slice clock pins, SS                  406.1-407.3 ps   338.0 ps (u_slice0)
+mean clock arrival of the SDC         825.6 ps         746.6 ps
+worst setup from inputs               -200.1 ps        -189.8 ps
+the same without clock derate         -127.2 ps        -124.9 ps
+worst setup to outputs                -125.2 ps        -125.4 ps
+worst setup inside the top            -347.4 ps        -347.4 ps
+====================================  ===============  ===============
+
+The insertion falls by 84 ps, and the strip and the slices now share the
+port and the first trunk buffer (104 ps at SS). The worst path inside the
+top is a clock gate's enable, whose gate clocks some 270 ps ahead of the
+registers that launch it (``snoop_addr[7]_reg`` into
+``u_evict_rows.g_row[24].u_static_gate.u_icg/ENA``), and does not move
+with the insertion.
+
+8 The reference register of the port budgets
+============================================
+
+The SDC gives each port budget against a reference register at the mean
+clock arrival (``at_mean_arrival``). OpenSTA times that register's clock
+with its late arrival on both kinds of port path, as the launch of an input
+and as the capture of an output, and removes no pessimism between it and
+a register of the top (0.0 ps of reconvergence pessimism on a slice input
+path that shares 198 ps of tree with its reference). On run 51's older tree
+the register stood at 883.6 ps against a mean of 825.6 ps, so inputs lose
+and outputs gain about 5% of the mean.
+
+The help of the sign-off command also allows the mean as a number. Read the
+same way on run 51's older tree, that form moves the worst input path from
+-368.9 ps to -311.0 ps and the worst output path from -125.2 ps to
+-183.2 ps. It states the budget exactly, but it holds at one corner only,
+and the flow times SS and FF in one session, where it would misplace every
+port path at the other corner. The SDC is unchanged. Which form the top is
+signed off with is open. The sign-off command reads the number form as a
+budget: a copy of the slice's SDC in that form passes its ``sdc`` check
+(20 of 20) and its ``slack`` check on run 50's routed slice, at +6.134 ps of
+setup, as the reference form does.
+
+On run 52's tree the worst input path shows both parts of the loss: its
+reference register ``head_opb[73]_reg`` clocks at 803.8 ps, late, and its
+own register ``eng0_rsp_data[3]_reg`` at 688.6 ps, early, about 40 ps apart
+before derating and 76 ps more with it.

@@ -90,6 +90,14 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 49   slice, commit 8f501cd      place       +28.7    0            +25.3   --        --     --
 49   the same                   CTS         +5.0     0            +8.1    --        --     --
 49   the same                   GRT         +10.6    0            +7.4    0         --     12,498
+50   slice, commit baa67d2      place       +28.7    0            +25.3   --        --     12,011
+50   the same                   CTS         +5.3     0            +8.2    --        --     12,462
+50   the same                   GRT         +10.4    0            +10.0   0         --     12,494
+50   the same, ECO of 83c3783   final       +6.1     0            +6.2    0         1      12,413
+51   top on placed slice views  place       -77.8    -10,748.6    +40.7   --        --     112,856
+51   the same, strip on trunk   CTS         -396.4   -417,167.0   -346.8  --        --     113,516
+52   top, commit b50d4d2        place       -137.2   -35,890.0    +41.0   --        --     112,884
+52   the same                   CTS         -107.8   -37,853.4    +5.7    --        --     114,091
 ===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
@@ -158,6 +166,16 @@ its detailed route was cut off when its machine was replaced. Run 49
 builds the same slice sources again on the replacement machine on 10 threads,
 which gives run 48's placement, a tree stage within 0.3 ps of it and a
 global route without overflow, and was stopped in its detailed route (runs/slice-backend.rst).
+Run 50 builds the slice of commit ``baa67d2`` to GDS on 10 threads; its
+final row is after the ECO stage of commit ``83c3783``, with hold at FF
+from its sign-off run, which passes 27 checks and misses the VSS drop by
+0.0007% (runs/slice-backend.rst). Run 51 places the top of ``baa67d2`` on
+the views of the placed slice and builds its tree three times up to repair
+(runs/clock-insertion.rst, section 7); its CTS row is the tree fed from the
+slices' trunk, before repair, with the slice's paths timed on views without
+a tree. Run 52 builds the top of commit ``b50d4d2`` on run 50's slice after
+its first ECO stage; its global route was running at this record's commit
+(runs/top-backend.rst).
 
 2 Records
 =========
@@ -169,18 +187,20 @@ The records are in this folder, one for each decision:
 - ``slice-placement.rst``: runs 1 to 3 and 6.
 - ``top-placement.rst``: runs 4, 5 and 7 to 9, and the top's open paths.
 - ``slice-backend.rst``: scan, clock tree and routing of the slice, runs 10
-  to 18, 22, 34, 37 and 41, and the slice's passing sign-off run.
+  to 18, 22, 34, 37, 41, 45 and 48 to 50, run 41's passing sign-off run and
+  run 50's sign-off runs.
 - ``top-backend.rst``: the top's placement, clock tree and routing, runs
-  19 to 40, its sign-off runs, and the clock tree trials.
-- ``scan-restitch.rst``: run 43, the scan chains stitched again after the
-  clock tree.
+  19 to 41 and 52, its sign-off runs, and the clock tree trials.
+- ``scan-restitch.rst``: runs 43 and 45, the scan chains stitched again
+  after the clock tree.
 - ``verification.rst``: the protocol models, the testbench, the mutants,
   coverage and the project's own checks.
 - ``build-digests.rst``: the stage digests that decide when make redoes a
   stage, the stage times, the sign-off lanes and their critical path, and
   run 42.
 - ``clock-insertion.rst``: the clock insertion of both levels and its
-  derate, the trials to shorten it, and the top's clock slew steps.
+  derate, the trials to shorten it, the top's clock slew steps, runs 44,
+  47 and 51, and the reference register of the port budgets.
 - ``full-load.rst``: the line rate of the workload's full-load phase, its
   bound and its limit, and the quarter-load phase's gap.
 - ``data-resets.rst``: the top's data registers without reset, their

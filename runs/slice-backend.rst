@@ -662,3 +662,61 @@ setup and +8.1 ps of hold. Its global route, 149 s long, ends without
 overflow at +10.6 ps of setup and +7.4 ps of hold (-18.3 ps and -19.9 ps
 before repair, 37 buffers in 20 nets and 4 hold buffers), with no
 electrical miss, 39,314 cells and 12,498 um2 at 52% utilization.
+
+Run 50, the slice of the current sources routed and signed off
+---------------------------------------------------------------
+
+Run 50 builds the slice from synthesis with the sources of commit
+``baa67d2`` (slice RTL and flow as in ``8f501cd``) on 10 threads, on the
+machine of run 49. The following table gives its stages.
+
+============  ==========  ==========================================================
+Stage         Time        Result
+============  ==========  ==========================================================
+synthesis     67 s        33,849 cells
+placement     389 s       +28.7 ps setup, +25.3 ps hold at FF, 12,011 um2
+tree          285 s       +5.3 / +8.2 ps, 3,807 hold buffers, 12,462 um2
+global route  305 s       -18.5 / -4.9 ps before repair, +10.4 / +10.0 ps after
+                          (36 buffers in 20 nets, 391 hold buffers), overflow 0
+detail route  1 h 14 min  one M3 spacing marker between the ``clk`` and ``rst_n``
+                          pins at the slice's edge, no antenna violation
+split         455 s       one net split, its reroute without marker
+ECO           125 s       +0.29 to +6.13 ps setup, +6.15 ps hold, five swaps
+final, GDS    122 s       mean register latency 456.4 ps at SS
+============  ==========  ==========================================================
+
+Run 49 of the same sources and thread count gave a tree stage 0.3 ps away
+and 4 hold buffers at global route where run 50 gives 391, so the two runs
+do not repeat each other exactly.
+
+The first sign-off run on run 50 (``signoff run signoff/heron_slice.toml
+-j 4``, 40 min) passed 26 checks and failed two:
+
+.. code-block:: text
+
+   FAIL  clocks   port_skew/func/SS/clk: 0.054017 ns (at most 0.05),
+                  u_lineop.u_own_fifo.storage[127]_reg/CLK at 0.4751, mean 0.4211;
+                  37 of 2955 port registers over
+   FAIL  ir       drop/VSS: 0.48071 % (at most 0.48), 3.36 mV at
+                  clkbuf_ram_u_tags_g_way_0_u_tag_u_sram (57.591, 11.34)
+
+The late port registers all hang on four leaf nets (``clkbuf_leaf_64`` to
+``clkbuf_leaf_68_gclk_regs``) below one buffer, ``clkbuf_3_0__f_gclk_regs``.
+The tree stage's port step places port registers within 45 ps on the
+placement's wire estimate, and the routed wires put these 4 to 9 ps further
+out. Commit ``83c3783`` adds a last step to the ECO stage that swaps the
+buffer above the latest port register, then its leaf buffer, one flavor
+faster while the worst port register comes nearer the mean. On run 50 one
+swap moves the worst port register from 54.0 ps to 41.9 ps, and setup and
+hold stay at +6.13 ps and +6.15 ps. The second sign-off run, on the ECO
+stage of ``83c3783``, passes ``clocks``.
+
+The drop on VSS misses by 0.005 mV at two clock buffers that stand at the
+west end of a row cut by the tag SRAM of way 0: the SRAM's clock buffer
+and the leaf buffer ``clkbuf_leaf_67_gclk_regs`` (3.25 mV), at 57.6 um,
+11.3 um, where the M1 rail starts at the macro's edge. VDD reads 0.405%.
+The slice's power is 44.2 mW, as in run 41, which read 0.42% on VSS, so
+the miss comes from where the tree stage put these buffers rather than
+from more current. No ECO swap changes the current there, and moving the
+buffers off the row's end, or a strap at that end, needs the slice built
+again from its grid or its tree.

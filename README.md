@@ -12,7 +12,7 @@ macros in all.
 
 ![heron_slice routed](runs/heron_slice_final.png)
 
-The picture shows `heron_slice` after routing (run 41 of the run table), at
+The picture shows `heron_slice` after routing (run 50 of the run table), at
 130.5 by 183.9 um of core: the eight word SRAMs in two mirrored columns,
 the check-byte SRAM at the top of the logic column and the four tag SRAMs
 at the bottom beside the pins. The routed top (run 33) is in
@@ -23,43 +23,31 @@ their VSS twins.
 ## Status
 
 Neither level is signed off on the current sources. The figures in this
-file come from commit `a13b4ad` and the runs that each row names, and
-those of runs 48 and 49 from commits `9f1035c` and `8f501cd`.
+file come from the runs that each row names; those of runs 50 to 52 come
+from commits `baa67d2` (slice RTL and flow), `83c3783` (the slice's ECO
+stage) and `b50d4d2` (the top).
 
-`heron_slice` of run 41 (commit `ecf25e3`, with the ECO stage of commit
-`c9d2d6a`) passed its full `signoff run` in both modes at every corner
-(`SIGNOFF PASS heron_slice: 27 passed`), with setup met by 0.6 ps at SS and
-hold by 4.4 ps at FF (runs/slice-backend.rst). The slice's RTL has changed
-since, with the fill-error fix of `c74bbe5` (a failing test) and the two-
-edge reset condition of its checks in `9f3184e`, which changed the netlist
-that synthesis gives. Run 45 builds the slice again from synthesis with
-commit `a13b4ad`: its tree stage, with the scan chains stitched again after
-the tree, needs 3,173 hold buffers where run 41 needed 6,216, and it routes
-globally without overflow at +10.7 ps of setup and +10.0 ps of hold. Its
-detailed route took 1 h 40 min on 8 threads, but its split stage stopped
-after five rounds with ten corner-spacing markers between the rerouted nets
-and held ones. Its routed slice read -71.5 ps of setup and 367.3 ps of slew
-on two nets of about 100 loads, so commit `9f1035c` bounds the flow's
-repair to 32 loads a net and repairs slew again after setup repair at
-global route. Run 48 of that commit routes globally without overflow or
-electrical misses at +10.2 ps of setup and +10.0 ps of hold (52%
-utilization), but its detailed route was cut off when its machine was
-replaced, and run 49 of the same sources was stopped in its detailed route
-after a global route of +10.6 ps and +7.4 ps. The slice of the current RTL
-therefore has no GDS, views or sign-off run yet (runs/slice-backend.rst).
+`heron_slice` of the current sources (run 50) is routed, taken through its
+split and ECO stages to GDS and its hand-off views, and its sign-off run
+passes 27 checks and misses one: the static drop on VSS, 0.48071% against
+0.48% (3.365 mV against 3.36 mV), at two clock buffers at the end of a row
+cut by a tag SRAM. Setup is met by 6.1 ps at SS and hold by 6.2 ps at FF,
+slew reads at most 309.3 ps, clock slew 59.0 ps at TT, and the port
+registers stand within 41.9 ps of the mean clock arrival after the ECO
+stage's new clock step (runs/slice-backend.rst). Run 41, of the RTL before
+`c74bbe5`, remains the last slice with `SIGNOFF PASS heron_slice`.
 
 The top's last full sign-off run is that of run 33 (3 hours 36 minutes),
 built from earlier sources. It passes 22 checks and misses setup by
 271.3 ps, hold by 53.4 ps, slew on 2,731 pins, its gate-level runs, its
-clock skew and clock slew, and its IR drop (3.80% against 1.92%). On the
-current flow the top has been taken through its tree stage and global
-route on run 41's placement (run 47): -74.1 ps of setup and +5.6 ps of hold
-after the tree with 7,995 hold buffers, one clock pin over 60 ps at TT
-where run 41 had 625, and a global route without overflow at -77.6 ps
-before its repair, against run 33's -252.5 ps at that stage. The clock
-derate of the port paths is most of what is left (79.4 ps at SS,
-runs/clock-insertion.rst). The top has not been routed in detail or signed
-off on these sources.
+clock skew and clock slew, and its IR drop (3.80% against 1.92%). Run 52 builds the current sources
+on run 50's slice: its placement holds to the pin file, and its tree stage
+ends at -107.8 ps of setup and +5.7 ps of hold with 4,405 hold buffers; the
+worst path is an engine response input whose register clocks about 40 ps
+ahead of the mean and which loses some 76 ps to the derate of both clock
+paths. Its global route was still in its overflow rounds when this file was
+written, so the top has not been routed in detail or signed off on these
+sources (runs/top-backend.rst, section 18).
 
 Figures below come from the run named in the last column, whose record in
 `runs/` gives its commit. The testbench, coverage and mutant figures are
@@ -75,25 +63,25 @@ in the following table.
 | hits spread over slices | at least 2,000 per 1,000 cycles | 2,000 | bench, workload |
 | hits to one word, one port | at least 1,000 per 1,000 cycles | 1,000 | bench, workload |
 | link lines at full load | one a cycle in each direction at most | 429 (H2D), 428 (D2H) per 1,000 cycles, the rate that the slices' miss tables allow with the host at its shortest turnaround, 43% of line rate (specification, section 10.7; `runs/full-load.rst`) | bench, workload |
-| setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +0.6 ps routed, in sign-off (SIGNOFF PASS) | run 41 |
-| hold at FF, slice | met, 8 ps uncertainty | +4.4 ps at FF, +8.5 ps at SS, in sign-off | run 41 |
-| slew, slice | at most 320 ps | none over; 299.5 ps at SS at worst, in sign-off | run 41 |
-| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -271.3 ps routed in sign-off, TNS -140.9 ns, output setup -24.6 ps (run 33); on the current flow -74.1 ps after the clock tree and -77.6 ps at global route before its repair (run 47, on run 41's placement) | runs 33 and 47 |
-| hold at FF, top | met, 8 ps uncertainty | -33.1 ps at FF and -53.4 ps at SS routed in sign-off, on the engine request inputs (run 33); +5.6 ps after the tree with 7,995 hold buffers (run 47) | runs 33 and 47 |
+| setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +6.1 ps routed, in sign-off | run 50 |
+| hold at FF, slice | met, 8 ps uncertainty | +6.2 ps at FF, +15.3 ps at SS, in sign-off | run 50 |
+| slew, slice | at most 320 ps | none over; 309.3 ps at SS at worst, in sign-off | run 50 |
+| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -271.3 ps routed in sign-off, TNS -140.9 ns, output setup -24.6 ps (run 33); on the current flow -74.1 ps after the clock tree and -77.6 ps at global route before its repair (run 47, on run 41's placement); -107.8 ps after the tree stage of the current sources on run 50's slice (run 52) | runs 33, 47 and 52 |
+| hold at FF, top | met, 8 ps uncertainty | -33.1 ps at FF and -53.4 ps at SS routed in sign-off, on the engine request inputs (run 33); +5.6 ps after the tree with 7,995 hold buffers (run 47); +5.7 ps with 4,405 (run 52) | runs 33, 47 and 52 |
 | slew, top | at most 320 ps | 2,731 pins over at SS in sign-off (run 33); none over after the tree with port buffers at their pins (runs 39 and 41) | runs 33, 39 and 41 |
-| clock skew at port registers | within 50 ps of the mean | slice 42.8 ps at SS, none over (run 41); top 55.0 ps (18 registers), in sign-off at SS (run 33) | runs 41 and 33 |
-| clock slew | at most 60 ps at TT | slice 36.9 ps (run 41); top 154.1 ps (508 pins) (run 33), in sign-off; one pin over after the current tree stage, with the placement's wire estimate (run 47, 625 in run 41) | runs 41, 33 and 47 |
-| clock insertion, top | balanced to the slices' leaves, 60 ps of skew budgeted | strip registers 842.9 ps and slice leaves 819.7 to 828.7 ps at SS, 10 to 23 ps apart at every corner (`make clock-tree`) | runs 22 and 33 |
+| clock skew at port registers | within 50 ps of the mean | slice 41.9 ps at SS, none over (run 50, after 54.0 ps before the ECO stage's clock step); top 55.0 ps (18 registers), in sign-off at SS (run 33) | runs 50 and 33 |
+| clock slew | at most 60 ps at TT | slice 59.0 ps (run 50); top 154.1 ps (508 pins) (run 33), in sign-off; one pin over after the current tree stage, with the placement's wire estimate (run 47, 625 in run 41) | runs 50, 33 and 47 |
+| clock insertion, top | balanced to the slices' leaves, 60 ps of skew budgeted | the 891 strip registers facing the slices 842.9 ps and slice leaves 819.7 to 828.7 ps at SS, 10 to 23 ps apart at every corner (`make clock-tree`) | runs 22 and 33 |
 | SLVT cells | at most 32% | 0.29% (slice, routed), 3.42% (top, routed) | runs 22 and 33 |
-| slice utilization | 54% | 50% placed, 53.0% routed | run 41 |
+| slice utilization | 54% | 50% placed, 52.1% routed | run 50 |
 | outline, top | about 1.6:1 | 584.9 by 365.6 um, 1.60:1 | run 29 |
 | plain channels | at most 12 um | none wider without cells | run 22, CI |
 | flops behind clock gates | at least 90% | 7,159 of 7,160 (slice, routed), 10,877 of 11,515 (94.5%, top, routed) | runs 22 and 33 |
 | data SRAMs per atomic hit, idle | at most 2, none idle | at most 2 in 12,580 hits, none in 4,000 idle cycles | project check, RTL |
 | idle and quarter-load power | at most 15% and 40% of full load | 8.4% and 32.5% for the block, both levels routed with their trees and SPEF, on the workload's windows before commit `c62795b` moved the quarter-load phase (not run again since); 61.2 mW of standard cells at full load, SRAMs estimated at 58.9 mW more; 214.7 mW in the top's sign-off run, each slice at its own run's 44.2 mW | project check and sign-off, runs 22 and 33 |
-| static IR drop | at most 3% at 1.25 times full load, 0.48% of it the slice's at full load | slice 0.41% (VDD) and 0.42% (VSS) in sign-off (run 41); top 3.80% and 4.02% against its 1.92% in sign-off (run 33), and 1.14% and 1.26% in OpenROAD's analyzer on the grid of `56c720d` (run 41, placed, an estimate) | runs 41 and 33 |
+| static IR drop | at most 3% at 1.25 times full load, 0.48% of it the slice's at full load | slice 0.405% (VDD) and 0.481% (VSS), over its 0.48%, in sign-off (run 50); top 3.80% and 4.02% against its 1.92% in sign-off (run 33), and 1.14% and 1.26% in OpenROAD's analyzer on the grid of `56c720d` (run 41, placed, an estimate) | runs 50 and 33 |
 | scan chains | at most 400 flops | 20 of 358 (slice); 35 of 320 to 327 and 1 of 56 (top), all 116 shifted on the routed netlists | runs 22 and 33 |
-| cells, slice | 24,000 planned | 34,165 at synthesis, 41,559 routed (6,216 hold buffers at the tree stage) | run 41 |
+| cells, slice | 24,000 planned | 33,849 at synthesis, 39,270 routed (3,807 hold buffers at the tree stage) | run 50 |
 | cells, top | 102,000 planned, at most 153,000 | 51,029 at synthesis without buffers and ties on commit `90d16a7`; 79,500 routed, 15,962 of them taps (run 33); 77,665 after the current tree stage (run 47) | runs 41, 33 and 47 |
 
 Power, SLVT share, gated flops, SRAM enables, scan chains, utilization,
@@ -158,28 +146,38 @@ is an estimate.
   shift of all 116 chains on the routed netlists, cell shares, the
   floorplan check and the clock balance on both routed levels.
 
+- The slice of the current sources to GDS and its hand-off views (run 50):
+  detailed route, split, the ECO stage with its port register clock step,
+  and a sign-off run of 27 passed checks with one miss of 0.0007% on VSS.
+- The pin file of the top (`flow/heron_pxc.pins.txt`, every pin's edge,
+  layer and position, generated from the floorplan), held by the floorplan
+  check, which the placed top of run 52 passes; the north pins are placed
+  at fixed positions.
+- The top's strip tree fed from the slices' trunk where that balances it,
+  and a balance that adds one buffer at a time and sizes the last to land
+  nearest (run 51: 84 ps less insertion, strip and slices 3.4 ps apart).
+- The integration notes (`doc/integration.rst`) as the hand-off document,
+  with the open items of the hand-off set.
+
 ## Open
 
-- The slice of the current RTL has no routed database. Run 45 stopped in
-  its split stage, whose rounds of rerouting against held nets did not
-  converge (17, 11, 10 and 10 spacing markers), on two nets of about 100
-  loads. Runs 48 and 49, with the fanout bound of `9f1035c`, reached global
-  route and were not routed in detail. The slice needs
-  its detailed route, split and ECO stages and a full sign-off run.
-- The top has not been built from the current sources past its global
-  route. Run 47 took run 41's placement through the current tree stage and
-  global route, but not through its repair, detailed route or a sign-off
-  run, and its views are those of run 41's slice. Its last sign-off run
-  (run 33) is from earlier sources.
-- The top's setup: -74.1 ps after the tree and -77.6 ps at global route
-  before repair (run 47), on the engine response ready inputs, the hit
-  counter and the tracker's fill check. Most of it is the 5% clock derate
-  on clock paths of about 880 ps that part at the root (79.4 ps at SS).
-  Five attempts to shorten the insertion (the slices' branch, the tree
-  builder's options in the slice, the slice's root gate) gave nothing; the
-  slice's two gating levels and its pin on the south edge remain
-  (runs/clock-insertion.rst). The balance step of the top overshoots by
-  about 60 ps.
+- The slice's static drop on VSS: 0.48071% against 0.48% at two clock
+  buffers at the end of a row cut by a tag SRAM (run 50). The ECO stage has
+  no swap that changes the current there; the fix moves the buffers off the
+  row's end or adds a strap there, which builds the slice again.
+- The top has not been built from the current sources past its tree stage.
+  Run 52's global route was in its overflow rounds at this commit, and no
+  top of the current sources has been routed in detail or signed off. Its
+  last sign-off run (run 33) is from earlier sources.
+- The top's setup: -107.8 ps after the tree of run 52 (-74.1 ps in run 47),
+  on the engine response inputs. Feeding the strip's tree from the slices'
+  trunk cut the insertion by 84 ps on run 51's placement and the balance no
+  longer overshoots, but the port registers of these inputs stand up to
+  40 ps ahead of the mean, and the reference register of the port budgets
+  carries its late derate into every input path (runs/clock-insertion.rst,
+  sections 7 and 8). Which form of the budgets the top is signed off with is
+  open; the sign-off command accepts the mean as a number (its `sdc` check
+  passed on run 50's slice with that form).
 - The top's hold (-53.4 ps at SS, -33.1 ps at FF), slew (2,731 pins),
   clock slew (154.1 ps) and port skew (55.0 ps) in run 33's sign-off run.
   The current tree stage leaves one clock pin over 60 ps at TT with the
@@ -197,8 +195,8 @@ is an estimate.
   -37.5 ps of hold inside the top. The ECO stage now keeps 6 ps of hold in
   the slice for it, but the 440/440 ps boundary split has not been judged
   on routed levels of the current sources.
-- The levels check of the top, which needs a top built on the signed-off
-  slice.
+- The levels check of the top, which needs a top built on a signed-off
+  slice (`heron_pxc:levels:*` in `signoff/pending`).
 - `make signoff` from an empty build folder needs at least 11 h 44 min by
   the recorded stage times, against a bar of six hours
   (runs/build-digests.rst).
@@ -211,11 +209,10 @@ is an estimate.
   slices' miss tables allow.
 - The top testbench does not reach the two lines of the S2 fill-error fix,
   which only the slice test covers.
-- The placed and routed top have not yet been held to the pin file. The
-  placement stage's pin placer had moved 65 north pins of the middle channel
-  by up to 4.2 um from their floorplan positions, so the floorplan now
-  places every north pin at a fixed position (commit `7c247aa`), and a
-  second pin placement on that floorplan moves none of them.
+- The routed top has not been held to the pin file; the placed top of run
+  52 holds to it.
+- The slice's views of run 50 are written by `make views`; the top's are
+  not, since the top is not routed.
 
 Every miss stands in `signoff/pending` with its figure.
 
