@@ -490,7 +490,7 @@ its figure.
   buffers at the end of a row cut by a tag SRAM.
 - The top is not routed on the current sources. Run 52 built it on run 50's
   slice through its tree stage, at -107.8 ps of setup and +5.7 ps of hold,
-  and its global route was in its overflow rounds at this file's commit.
+  and its global route ends without overflow at -88.8 ps before repair.
 - ``make views`` has written the slice's set from run 50 and has no top of
   the current sources to write.
 - The top's timing in its last sign-off run (run 33) misses setup by

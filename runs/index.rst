@@ -98,6 +98,7 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 51   the same, strip on trunk   CTS         -396.4   -417,167.0   -346.8  --        --     113,516
 52   top, commit b50d4d2        place       -137.2   -35,890.0    +41.0   --        --     112,884
 52   the same                   CTS         -107.8   -37,853.4    +5.7    --        --     114,091
+52   the same                   GRT         -88.8    -15,496.4    -28.7   0         --     --
 ===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
@@ -174,7 +175,8 @@ the views of the placed slice and builds its tree three times up to repair
 (runs/clock-insertion.rst, section 7); its CTS row is the tree fed from the
 slices' trunk, before repair, with the slice's paths timed on views without
 a tree. Run 52 builds the top of commit ``b50d4d2`` on run 50's slice after
-its first ECO stage; its global route was running at this record's commit
+its first ECO stage; its global route ends without overflow at -88.8 ps
+before repair, and its repair was running at this record's commit
 (runs/top-backend.rst).
 
 2 Records

@@ -45,7 +45,8 @@ on run 50's slice: its placement holds to the pin file, and its tree stage
 ends at -107.8 ps of setup and +5.7 ps of hold with 4,405 hold buffers; the
 worst path is an engine response input whose register clocks about 40 ps
 ahead of the mean and which loses some 76 ps to the derate of both clock
-paths. Its global route was still in its overflow rounds when this file was
+paths. Its global route ends without overflow after extra rounds, at
+-88.8 ps before repair, and its repair was running when this file was
 written, so the top has not been routed in detail or signed off on these
 sources (runs/top-backend.rst, section 18).
 
@@ -166,8 +167,9 @@ is an estimate.
   no swap that changes the current there; the fix moves the buffers off the
   row's end or adds a strap there, which builds the slice again.
 - The top has not been built from the current sources past its tree stage.
-  Run 52's global route was in its overflow rounds at this commit, and no
-  top of the current sources has been routed in detail or signed off. Its
+  Run 52's global route ends without overflow (-88.8 ps before repair),
+  and no top of the current sources has been routed in detail or signed
+  off. Its
   last sign-off run (run 33) is from earlier sources.
 - The top's setup: -107.8 ps after the tree of run 52 (-74.1 ps in run 47),
   on the engine response inputs. Feeding the strip's tree from the slices'
