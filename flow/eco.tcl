@@ -282,7 +282,9 @@ proc slower_master {name} {
     return $master
 }
 
-# The misses and their paths are read from report_checks. A first version
+# The misses and their paths are read from report_checks. A slack under
+# the floor but above zero is reported as MET, and is a miss here too (run
+# 53 ended its ECO stage at +0.49 ps of hold with no swap tried). A first version
 # of this step read each hold path's points from find_timing_paths, and its
 # run ended in a crash of OpenROAD (signal 11 in sta::PathExpanded::expand,
 # from a path's property).
@@ -292,7 +294,7 @@ proc hold_misses {} {
     set text [sta::redirect_string_end]
     set misses {}
     foreach line [split $text \n] {
-        if {[regexp {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \(VIOLATED\)} $line -> pin slack]} {
+        if {[regexp {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \((VIOLATED|MET)\)} $line -> pin slack]} {
             lappend misses $pin $slack
         }
     }

@@ -52,7 +52,9 @@ set target(ram_clock_lead_ps)         40
 set target(ram_clock_buffer_ps)       30
 set target(ram_clock_wire_ps_um)      0.3
 set target(ram_clock_distance_ps_um)  1.5
-set target(port_clock_window_ps)      40
+# A port register clocked early loses the difference on every input path
+# into it, 40 ps on eng0_rsp_data[3]_reg in run 52's tree.
+set target(port_clock_window_ps)      20
 set target(clock_delay_derate)        0.0
 set target(keep_clock_delay)          1
 set target(clock_cluster_size)        20

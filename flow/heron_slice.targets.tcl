@@ -42,7 +42,10 @@ set target(ram_clock_lead_ps)         40
 set target(ram_clock_buffer_ps)       30
 set target(ram_clock_wire_ps_um)      0.3
 set target(ram_clock_distance_ps_um)  1.5
-set target(port_clock_window_ps)      45
+# Routed wires put the port registers under clkbuf_3_0__f_gclk_regs 8 to
+# 9 ps later than the tree stage's estimate (54.0 ps in run 50, 53.5 ps in
+# run 53, against sign-off's 50 ps).
+set target(port_clock_window_ps)      40
 set target(clock_delay_derate)        1.0
 set target(keep_clock_delay)          1
 set target(clock_cluster_size)        20
