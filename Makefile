@@ -192,7 +192,7 @@ $(TOP)/2_pdn.sha256: $(TOP)/1_floorplan.sha256 flow/heron_pxc.pdn.tcl $(TOP_SETU
 $(TOP)/2_pdn.odb: $(TOP)/2_pdn.sha256
 	$(OPENROAD) flow/heron_pxc.pdn.tcl > $(@D)/logs/2_pdn.log
 
-$(TOP)/3_place.sha256: $(TOP)/2_pdn.sha256 flow/place.tcl flow/heron_pxc.place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl $(TOP_SETUP) \
+$(TOP)/3_place.sha256: $(TOP)/2_pdn.sha256 flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl $(TOP_SETUP) \
         $(call kit_libs,SS) | $(TOP)/2_pdn.odb
 	+$(DIGEST)
 

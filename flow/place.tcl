@@ -53,16 +53,7 @@ source flow/scan_stitch.tcl
 source flow/$design.pins.tcl
 place_pins {*}$target(pin_layers) {*}$target(pin_spacing)
 
-if {$design eq "heron_pxc"} {
-    source flow/heron_pxc.place.tcl
-    hold_port_registers
-}
-
 global_placement {*}$target(place_options) -density $target(place_density)
-
-if {$design eq "heron_pxc"} {
-    release_port_registers
-}
 
 # Repair buffers the nets from the north pins along the channels, so the
 # row is opened before it.
