@@ -638,9 +638,10 @@ data registers. At least 90% of the flops of each level sit behind a gate.
 
 ``wake`` is the one slice input that is not registered. It drives the enable
 of the root gate, whose clock pin is earlier than the slice leaves by the
-gated subtree, while its boundary budget of 440 ps counts from the leaves.
-The ``wake`` path therefore holds only a port buffer and the last OR gate of
-the enable: the internal work terms are combined apart from it (a kept net,
+gated subtree, while its boundary budget counts from the leaves. The top
+takes 300 ps of the period for ``wake``, against 440 ps for every other
+boundary input, and the ``wake`` path in the slice holds only a port buffer
+and the last OR gate of the enable: the internal work terms are combined apart from it (a kept net,
 ``work_any``), and the gated subtree below the root gate must stay under
 about 400 ps at SS. The root gate is sized up in the flow for the same
 reason.
@@ -720,7 +721,11 @@ placement, since no horizontal layer crosses a slice.
 
 The slice outline is planned at 108 um by 180 um. The floorplan script keeps
 the height of four word SRAMs and a band for the request logic, and sets the
-width from the synthesized cell area at the 54% utilization target. The
+width from a fixed standard-cell area at the 54% utilization target. That
+area (6,263 um2) is the routed slice's of run 18, fixed at RTL freeze,
+because scan, the clock tree and hold repair add about a third to the
+synthesized area. The width never falls below that of three word SRAMs,
+two tag SRAMs and the gap between the tag stacks. The
 outline and utilization of the placed slice are given in the run record
 Slice placement, runs 1 to 3.
 
@@ -750,8 +755,8 @@ top      M1 to M7                         M7 straps over the slices, M8 and M9
 =======  ===============================  ==========================================
 
 Bump sites lie on a 50 um grid over the block, with VDD and VSS on alternate
-sites in a checkerboard and a 16 um pad on each. The outline holds about 60
-sites. The IR analysis feeds each rail at points on the M9 straps under its
+sites in a checkerboard and a 16 um pad on each. The outline holds 77
+sites, 39 for VDD and 38 for VSS. The IR analysis feeds each rail at points on the M9 straps under its
 pads.
 
 10 Budgets and derivations
@@ -779,6 +784,9 @@ utilization                             54%           follows the outline
 scan chains of at most 400 flops        20            36, and 80 passed on
 ======================================  ============  ==================
 
+Trial synthesis moved the top's planned size to 51,000 cells, and the
+specification's ceiling on the top's cells is twice that, 102,000.
+
 10.2 Slice outline
 ------------------
 
@@ -791,9 +799,8 @@ The width follows from the macro columns. Two columns of word SRAMs take
 2 x 16.72 = 33.4 um, and the central column takes the remaining 74.6 um of a
 108 um outline. The height follows from four stacked word SRAMs of 42 um,
 168 um in all, with 12 um left for halos. The outline of 108 um by 180 um
-gives 19,440 um2 and a utilization of 54.4%. ``PENDING_DEPTH`` moves the
-standard-cell area most, so the floorplan script sets the width again from
-the synthesized area (section 9.2).
+gives 19,440 um2 and a utilization of 54.4%. The floorplan script sets the
+width again from the routed standard-cell area (section 9.2).
 
 10.3 Top outline
 ----------------

@@ -720,3 +720,48 @@ the miss comes from where the tree stage put these buffers rather than
 from more current. No ECO swap changes the current there, and moving the
 buffers off the row's end, or a strap at that end, needs the slice built
 again from its grid or its tree.
+
+Run 53, an M5 pair at the rows cut by the SRAMs
+-----------------------------------------------
+
+The drop of run 50 sits at the west end of a row that the tag SRAM of way 0
+cuts. The core grid's M5 pairs stand every 5.4 um and are removed over each
+SRAM and its halo, so that row segment starts 3.43 um from its first VSS
+strap and is fed from one side only. The SRAM's clock buffer (14.3 uW) and
+a leaf buffer (12.0 uW) stand at that end. The segments by both tag stacks
+and by the inner edges of both word columns end 3.4 to 4.1 um from a pair.
+Commit ``effc26f`` adds one pair 0.2 um inside every row end whose regular
+pair is more than 1.5 um away, four pairs in all, which on the floorplan
+puts a via stack to M5 0.11 um from the row end by way 0.
+
+Run 53 builds the slice of that commit from its grid on 10 threads. The
+placement and the tree stage give exactly run 50's figures, and the
+following table gives the rest.
+
+============  ==========  ==========================================================
+Stage         Time        Result
+============  ==========  ==========================================================
+placement     428 s       +28.7 ps setup, +25.3 ps hold at FF, as run 50
+tree          241 s       +5.3 / +8.2 ps, 3,807 hold buffers, as run 50
+global route  283 s       -20.5 / -4.2 ps before repair, +10.1 / -0.2 ps after
+                          (36 buffers in 20 nets, 1 hold buffer), overflow 0
+detail route  71 min      one marker, no antenna violation
+split         96 s        no net to split
+ECO           109 s       +6.71 ps setup, +0.49 ps hold, no swap kept
+============  ==========  ==========================================================
+
+The ECO stage found its worst port register 53.5 ps late, the same
+register as run 50 (``u_lineop.u_own_fifo.storage[127]_reg``) under the same
+buffer, and took back both swaps it tried:
+
+.. code-block:: text
+
+   swap   clkbuf_3_0__f_gclk_regs   BUFx12f_R -> BUFx12f_L   worst 41.6 ps, setup -4.67 ps
+   swap   clkbuf_leaf_67_gclk_regs  BUFx8_R   -> BUFx8_L     worst 50.9 ps, setup +2.92 ps
+
+Its hold step had not run at all, because it read only the VIOLATED lines
+of the report, and a slack of +0.49 ps under the 6 ps floor is reported as
+MET. Commit ``27c06a3`` reads both, and sets the slice's port window at the
+tree stage to 40 ps, since routed wires put these registers 8 to 9 ps
+later than the tree stage's estimate in both runs. Run 53 had no sign-off
+run, so its drop was not measured.
