@@ -99,6 +99,13 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 52   top, commit b50d4d2        place       -137.2   -35,890.0    +41.0   --        --     112,884
 52   the same                   CTS         -107.8   -37,853.4    +5.7    --        --     114,091
 52   the same                   GRT         -88.8    -15,496.4    -28.7   0         --     --
+53   slice, commit effc26f      GRT         +10.1    0            -0.2    0         --     12,499
+53   the same                   final       +6.7     0            +0.5    0         1      12,499
+54   run 52, inputs held        place       -390.2   -258,762.4   +38.0   --        --     112,638
+54   run 52, outputs held       place       -369.3   -56,375.8    +40.9   --        --     112,849
+55   slice, commit 6e9e8eb      CTS         +5.0     0            +8.1    --        --     12,462
+55   the same                   final       +7.1     0            +3.2    0         1      12,499
+56   run 52, port window 20 ps  CTS         -106.8   -43,195.3    +5.6    --        --     --
 ===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
@@ -176,8 +183,17 @@ the views of the placed slice and builds its tree three times up to repair
 slices' trunk, before repair, with the slice's paths timed on views without
 a tree. Run 52 builds the top of commit ``b50d4d2`` on run 50's slice after
 its first ECO stage; its global route ends without overflow at -88.8 ps
-before repair, and its repair was running at this record's commit
-(runs/top-backend.rst).
+before repair, and its repair was stopped with its session
+(runs/top-backend.rst). Run 53 builds the slice of commit ``effc26f``, with
+an M5 pair at each row end that an SRAM's halo cuts, from its grid; its
+placement and tree repeat run 50's, and its final row is from its ECO
+stage, with hold at FF (runs/slice-backend.rst). Run 54 places run 52's
+top twice with port registers held at their pins through the
+timing-driven pass (runs/top-backend.rst, section 19). Run 55 builds the slice of commit ``6e9e8eb`` from its floorplan; its final
+row is from its ECO stage, with hold at FF, and one net misses the slew
+limit (runs/slice-backend.rst). Run 56 builds the
+tree of run 52's placement again with the top's port window at 20 ps
+(section 20).
 
 2 Records
 =========

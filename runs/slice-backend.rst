@@ -765,3 +765,40 @@ MET. Commit ``27c06a3`` reads both, and sets the slice's port window at the
 tree stage to 40 ps, since routed wires put these registers 8 to 9 ps
 later than the tree stage's estimate in both runs. Run 53 had no sign-off
 run, so its drop was not measured.
+
+Run 55, the port window at 40 ps and the ECO hold floor
+-------------------------------------------------------
+
+Run 55 builds the slice of commit ``6e9e8eb`` from its floorplan on
+10 threads. The narrower port window moved two registers at the tree
+stage, and the routed slice again had ``u_lineop.u_own_fifo.storage[127]_reg``
+late, at +54.8 ps. The following table gives its stages.
+
+============  ==========  ==========================================================
+Stage         Time        Result
+============  ==========  ==========================================================
+placement     474 s       +28.7 ps setup, +25.3 ps hold at FF, as run 50
+tree          298 s       +5.0 / +8.1 ps, 3,807 hold buffers
+global route  351 s       -24.1 / -3.8 ps before repair, +11.0 / -1.1 ps after
+                          (38 buffers in 21 nets, 1 hold buffer), overflow 0
+detail route  74 min      one marker, no antenna violation
+split         101 s       no net to split
+ECO           114 s       +7.13 ps setup, +3.24 ps hold, worst port register
+                          +42.0 ps, slew 331.1 ps at SS
+============  ==========  ==========================================================
+
+The ECO stage's hold step now runs, and found no swap that lifts the two
+shift paths under its 6 ps floor (``slot_data[88]_reg/SI`` at 3.24 ps). Its
+setup swap raised setup from +0.49 ps to +7.13 ps, which left room for the
+port clock swap of ``clkbuf_3_0__f_gclk_regs`` (54.8 ps to 42.0 ps).
+
+One net misses the 320 ps slew limit at SS, 331.1 ps on ``_02292_``, the QN
+net of ``slot_data[272]_reg``, which drives a scan input beside it and one
+AOI21 50 um away. The split stage leaves nets with fewer than three loads,
+and the ECO stage does not swap flops. A trial of the split stage that
+buffered such nets a quarter of the way out from the driver split 20 nets
+(331.1 to 261.6 ps) and failed after its fifth route with one spacing
+marker left between a routed and a held net (``net7275``, ``net7344``),
+after 64 minutes. The trial was taken back, so the slice of the committed
+flow is run 55 with this miss. A fix that buffers the one net over the
+limit alone, or sizes the flop at placement, is not yet tried.
