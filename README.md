@@ -23,32 +23,37 @@ their VSS twins.
 ## Status
 
 Neither level is signed off on the current sources. The figures in this
-file come from the runs that each row names; those of runs 50 to 52 come
-from commits `baa67d2` (slice RTL and flow), `83c3783` (the slice's ECO
-stage) and `b50d4d2` (the top).
+file come from the runs that each row names. Those of runs 53 to 56 come
+from commits `effc26f` (the slice grid), `6e9e8eb` (the slice of runs 55
+and the flow) and `27c06a3` (the top's port window), those of runs 50 to
+52 from `baa67d2`, `83c3783` and `b50d4d2`.
 
-`heron_slice` of the current sources (run 50) is routed, taken through its
-split and ECO stages to GDS and its hand-off views, and its sign-off run
-passes 27 checks and misses one: the static drop on VSS, 0.48071% against
-0.48% (3.365 mV against 3.36 mV), at two clock buffers at the end of a row
-cut by a tag SRAM. Setup is met by 6.1 ps at SS and hold by 6.2 ps at FF,
-slew reads at most 309.3 ps, clock slew 59.0 ps at TT, and the port
-registers stand within 41.9 ps of the mean clock arrival after the ECO
-stage's new clock step (runs/slice-backend.rst). Run 41, of the RTL before
-`c74bbe5`, remains the last slice with `SIGNOFF PASS heron_slice`.
+`heron_slice` of the current sources (run 55) is routed and taken through
+its ECO stage to GDS and views. Its grid now has an M5 pair at each row end
+that an SRAM's halo cuts, at the place where run 50 missed the VSS drop by
+0.0007% (commit `effc26f`). After its ECO stage setup is met by 7.1 ps at
+SS and hold by 3.2 ps at FF, and the worst port register stands 42.0 ps
+from the mean. One net misses the slew limit, 331.1 ps against 320 ps at
+SS, a flop's QN net with one load 50 um away, which the split stage does not
+buffer. Run 55 has had no sign-off run, so its drop is not yet measured.
+Run 50 passed 27 checks and missed only that drop, and run 41, of the RTL
+before `c74bbe5`, remains the last slice with `SIGNOFF PASS heron_slice`
+(runs/slice-backend.rst).
 
 The top's last full sign-off run is that of run 33 (3 hours 36 minutes),
 built from earlier sources. It passes 22 checks and misses setup by
 271.3 ps, hold by 53.4 ps, slew on 2,731 pins, its gate-level runs, its
-clock skew and clock slew, and its IR drop (3.80% against 1.92%). Run 52 builds the current sources
-on run 50's slice: its placement holds to the pin file, and its tree stage
-ends at -107.8 ps of setup and +5.7 ps of hold with 4,405 hold buffers; the
-worst path is an engine response input whose register clocks about 40 ps
-ahead of the mean and which loses some 76 ps to the derate of both clock
-paths. Its global route ends without overflow after extra rounds, at
--88.8 ps before repair, and its repair was running when this file was
-written, so the top has not been routed in detail or signed off on these
-sources (runs/top-backend.rst, section 18).
+clock skew and clock slew, and its IR drop (3.80% against 1.92%). Run 52
+builds the current sources on run 50's slice to its global route, without
+overflow at -88.8 ps before repair; its tree stage ends at -107.8 ps of
+setup and +5.7 ps of hold. The worst paths run from the engine response
+ready inputs into the response registers, which placement leaves 340 um
+from their pins and whose clock comes about 40 ps ahead of the reference
+register. Holding port registers at their pins through placement moved the
+miss to the response merge (run 54), and a 20 ps port window at the tree
+stage gained 1 ps (run 56), since the port step comes before the balance
+rounds (runs/top-backend.rst, sections 18 to 20). The top of the current
+sources has not been routed in detail or signed off.
 
 Figures below come from the run named in the last column, whose record in
 `runs/` gives its commit. The testbench, coverage and mutant figures are
@@ -64,9 +69,9 @@ in the following table.
 | hits spread over slices | at least 2,000 per 1,000 cycles | 2,000 | bench, workload |
 | hits to one word, one port | at least 1,000 per 1,000 cycles | 1,000 | bench, workload |
 | link lines at full load | one a cycle in each direction at most | 429 (H2D), 428 (D2H) per 1,000 cycles, the rate that the slices' miss tables allow with the host at its shortest turnaround, 43% of line rate (specification, section 10.7; `runs/full-load.rst`) | bench, workload |
-| setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +6.1 ps routed, in sign-off | run 50 |
-| hold at FF, slice | met, 8 ps uncertainty | +6.2 ps at FF, +15.3 ps at SS, in sign-off | run 50 |
-| slew, slice | at most 320 ps | none over; 309.3 ps at SS at worst, in sign-off | run 50 |
+| setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +6.1 ps routed, in sign-off (run 50); +7.1 ps after the ECO stage (run 55) | runs 50 and 55 |
+| hold at FF, slice | met, 8 ps uncertainty | +6.2 ps at FF, +15.3 ps at SS, in sign-off (run 50); +3.2 ps at FF after the ECO stage (run 55) | runs 50 and 55 |
+| slew, slice | at most 320 ps | none over, 309.3 ps at SS at worst, in sign-off (run 50); 331.1 ps on one net after the ECO stage (run 55) | runs 50 and 55 |
 | setup at SS, top | met, 30 ps uncertainty, 5% OCV | -271.3 ps routed in sign-off, TNS -140.9 ns, output setup -24.6 ps (run 33); on the current flow -74.1 ps after the clock tree and -77.6 ps at global route before its repair (run 47, on run 41's placement); -107.8 ps after the tree stage of the current sources on run 50's slice (run 52) | runs 33, 47 and 52 |
 | hold at FF, top | met, 8 ps uncertainty | -33.1 ps at FF and -53.4 ps at SS routed in sign-off, on the engine request inputs (run 33); +5.6 ps after the tree with 7,995 hold buffers (run 47); +5.7 ps with 4,405 (run 52) | runs 33, 47 and 52 |
 | slew, top | at most 320 ps | 2,731 pins over at SS in sign-off (run 33); none over after the tree with port buffers at their pins (runs 39 and 41) | runs 33, 39 and 41 |
@@ -163,16 +168,24 @@ is an estimate.
 ## Open
 
 - The slice's static drop on VSS: 0.48071% against 0.48% at two clock
-  buffers at the end of a row cut by a tag SRAM (run 50). The ECO stage has
-  no swap that changes the current there; the fix moves the buffers off the
-  row's end or adds a strap there, which builds the slice again.
+  buffers at the end of a row cut by a tag SRAM (run 50). Run 55's grid
+  adds an M5 pair at each such row end; its drop has not been measured in
+  a sign-off run.
+- The slice's slew: one net at 331.1 ps against 320 ps after run 55's ECO
+  stage, a flop's QN net with one load 50 um away. A split stage that
+  buffered such nets failed after five routes and was taken back; the
+  slice's hold after the ECO stage (+3.2 ps) is also under the stage's
+  own 6 ps floor for flat timing.
 - The top has not been built from the current sources past its tree stage.
   Run 52's global route ends without overflow (-88.8 ps before repair),
   and no top of the current sources has been routed in detail or signed
-  off. Its
-  last sign-off run (run 33) is from earlier sources.
+  off. Its last sign-off run (run 33) is from earlier sources.
 - The top's setup: -107.8 ps after the tree of run 52 (-74.1 ps in run 47),
-  on the engine response inputs. Feeding the strip's tree from the slices'
+  on the engine response inputs, whose registers placement leaves 340 um
+  from their pins beside the response merge. Holding port registers at
+  their pins moved the miss elsewhere (run 54), and the tree stage's port
+  step, which runs before the top's balance rounds, did not move these
+  registers with a 20 ps window (run 56). Feeding the strip's tree from the slices'
   trunk cut the insertion by 84 ps on run 51's placement and the balance no
   longer overshoots, but the port registers of these inputs stand up to
   40 ps ahead of the mean, and the reference register of the port budgets
@@ -213,7 +226,7 @@ is an estimate.
   which only the slice test covers.
 - The routed top has not been held to the pin file; the placed top of run
   52 holds to it.
-- The slice's views of run 50 are written by `make views`; the top's are
+- The slice's views of run 55 are written by `make views`; the top's are
   not, since the top is not routed.
 
 Every miss stands in `signoff/pending` with its figure.
