@@ -192,12 +192,14 @@ $(TOP)/2_pdn.sha256: $(TOP)/1_floorplan.sha256 flow/heron_pxc.pdn.tcl $(TOP_SETU
 $(TOP)/2_pdn.odb: $(TOP)/2_pdn.sha256
 	$(OPENROAD) flow/heron_pxc.pdn.tcl > $(@D)/logs/2_pdn.log
 
-$(TOP)/3_place.sha256: $(TOP)/2_pdn.sha256 flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl $(TOP_SETUP) \
-        $(call kit_libs,SS) | $(TOP)/2_pdn.odb
+# The top's placement holds its output and merge registers through the
+# timing-driven pass (flow/heron_pxc.place.tcl, which runs place.tcl).
+$(TOP)/3_place.sha256: $(TOP)/2_pdn.sha256 flow/heron_pxc.place.tcl flow/place.tcl flow/scan_stitch.tcl \
+        flow/scan_trace.tcl $(TOP_SETUP) $(call kit_libs,SS) | $(TOP)/2_pdn.odb
 	+$(DIGEST)
 
 $(TOP)/3_place.odb: $(TOP)/3_place.sha256
-	$(OPENROAD) flow/place.tcl > $(@D)/logs/3_place.log
+	$(OPENROAD) flow/heron_pxc.place.tcl > $(@D)/logs/3_place.log
 
 # ---------------------------------------------------------------- clock tree, routing and GDS
 

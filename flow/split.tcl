@@ -10,7 +10,6 @@ read_db $out/6_route.odb
 read_corner_libraries {SS FF}
 set_cells_and_parasitics
 set ::clock_tree_built 1
-read_sdc flow/$design.func.sdc
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -18,6 +17,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # ---------------------------------------------------------------- settings
 
 set split_buffer BUFx12f_ASAP7_75t_R
+set near_buffer  BUFx4f_ASAP7_75t_R
 set route_args   [list -output_drc $out/reports/6_split_drc.rpt -droute_end_iter 64 -verbose 1]
 set route_rounds 5
 set requested    {}
@@ -51,6 +51,11 @@ exec openroad -no_init -no_splash -exit -threads $::env(THREADS) >@ stdout 2>@ s
 foreach corner {SS FF} {
     read_spef -corner $corner $route_spef
 }
+
+# The SDC finds the register at the mean clock arrival, from which the port
+# budgets count, on the wires that it sees, so it is read on the extracted
+# ones, as the ECO stage and sign-off read it.
+read_sdc flow/$design.func.sdc
 
 # ---------------------------------------------------------------- figures
 
@@ -189,20 +194,42 @@ foreach {net_name slew} [lsort -stride 2 -index 1 -real -decreasing $worst] {
         list $pin {*}[inst_centre [[sta::sta_to_db_pin $pin] getInst]]
     }]
     if {[llength $loads] < 3} {
-        leave $net_name "it has [llength $loads] cell loads"
-        continue
+        set groups [list [lrange $loads 0 end-1] [lrange $loads end end]]
+        if {[llength $loads] == 2} {
+            set groups [load_groups $origin $loads]
+        }
+    } else {
+        set groups [load_groups $origin $loads]
     }
-    lassign [load_groups $origin $loads] near far
+    lassign $groups near far
+    if {![llength $far]} {
+        set near [lrange $loads 0 end-1]
+        set far  [lrange $loads end end]
+    }
 
-    # A buffer beside a single load leaves the wire to it as it is.
+    # A buffer beside a single load leaves the wire to it as it is. Where
+    # the far group is one load, a buffer beside the driver takes it and
+    # drives the long wire: run 55's one slew miss (331.1 ps at SS) was a
+    # scan flop's QN net with its chain's next flop beside it and one gate
+    # 50 um away. Such a split is made only where a load misses the limit
+    # itself, since every split is routed again among held wires, and a
+    # stage that split 20 nets over the aim (256 ps) did not route clean in
+    # five rounds.
     if {[llength $far] < 2} {
-        leave $net_name "its far group holds one load"
-        continue
+        if {$slew <= $limit_ps && $net_name ni $requested} {
+            leave $net_name "its far group holds one load and it is within the limit"
+            continue
+        }
+        set location [lmap coordinate $origin {expr {$coordinate / $dbu}}]
+        set cell $near_buffer
+    } else {
+        set location [lmap coordinate [centre $far] {expr {$coordinate / $dbu}}]
+        set cell $split_buffer
     }
-    set location [lmap coordinate [centre $far] {expr {$coordinate / $dbu}}]
-    lappend splits [list $net_name [lmap load $far {get_full_name [lindex $load 0]}] $location]
-    puts [format "split: %-24s %6.1f ps  driver %-28s loads %3d near, %3d far at %.2f %.2f um" \
-              $net_name $slew [get_full_name $driver] [llength $near] [llength $far] {*}$location]
+    lappend splits [list $net_name [lmap load $far {get_full_name [lindex $load 0]}] $location $cell]
+    puts [format "split: %-24s %6.1f ps  driver %-28s loads %3d near, %3d far, %s at %.2f %.2f um" \
+              $net_name $slew [get_full_name $driver] [llength $near] [llength $far] \
+              [regsub {_ASAP7.*} $cell {}] {*}$location]
 }
 
 # A stage with nothing to split passes the routed database on. The copy
@@ -241,15 +268,14 @@ foreach inst [$block getInsts] {
 set touched {}
 set buffers {}
 foreach split $splits {
-    lassign $split net_name far location
+    lassign $split net_name far location cell
     set db_net [sta::sta_to_db_net [get_nets $net_name]]
-    insert_buffer -net $net_name -load_pins [lmap name $far {sta::find_pin $name}] -buffer_cell $split_buffer \
+    insert_buffer -net $net_name -load_pins [lmap name $far {sta::find_pin $name}] -buffer_cell $cell \
         -location $location -buffer_name split_buffer_ -net_name split_net_
     set new_net [[sta::sta_to_db_pin [sta::find_pin [lindex $far 0]]] getNet]
     lappend touched $db_net $new_net
     lappend buffers $net_name [[$new_net getFirstOutput] getInst]
 }
-
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

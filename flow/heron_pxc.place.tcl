@@ -1,0 +1,285 @@
+# ============================================================================
+# heron_pxc.place.tcl
+# Top placement with its output registers at their pins and the response
+# merge registers at their slices' pins
+# ============================================================================
+
+# Every engine and link output leaves from a register, but the timing-driven
+# pass weighs a port path no more than any other. In run 52 it left engine
+# 0's response registers 340 um east of their pins, and the ready input
+# that steers them missed setup by 107.8 ps after the tree. Held at their
+# pins through the timing-driven pass (run 54), the same registers took the
+# response merge registers with them, 236 ps of wire from their
+# multiplexer, and slice 0's response into the merge fell from -124.6 to
+# -369.3 ps. The merge registers are therefore held too, each where the
+# slice pins of its fan-in cone meet on average, at the slices' edge.
+#
+# This file wraps the second global placement of flow/place.tcl, the one
+# with the pins placed, and then runs that script: the registers are held
+# through it and freed for repair and legalization. Input registers stay
+# free, because the engine request registers launch the hash and broadcast
+# along the strip, and held at their pins they missed by 390.2 ps (run 54).
+
+set port_register_rows 24
+set held_registers     {}
+
+# ---------------------------------------------------------------- netlist walk
+
+proc port_buffer_output {iterm} {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [llength [$inst getITerms]] > 4} {
+        return ""
+    }
+    if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
+        return ""
+    }
+    foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} {
+            return [$pin getNet]
+        }
+    }
+    return ""
+}
+
+# The flop that drives an output port, through its buffer and the inverter
+# behind the flop's QN
+proc output_register {net} {
+    for {set depth 0} {$depth < 4 && $net ne "NULL" && $net ne ""} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isSequential]} {
+            return $inst
+        }
+        if {[port_buffer_output $driver] eq ""} {
+            return ""
+        }
+        set net ""
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal]} {
+                set net [$pin getNet]
+            }
+        }
+    }
+    return ""
+}
+
+# ---------------------------------------------------------------- rows
+
+# Rows as {y row} from the bottom up
+proc rows_by_height {} {
+    set rows {}
+    foreach row [[ord::get_db_block] getRows] {
+        lassign [$row getOrigin] row_x row_y
+        lappend rows [list $row_y $row]
+    }
+    return [lsort -integer -index 0 $rows]
+}
+
+# Packs {x inst} items into the given rows (segments of one height may
+# stand side by side), each at the free place that lies nearest its wanted
+# x and the first row, within window um of that x, and holds them FIRM.
+# Returns {held left}.
+proc pack_in_rows {items rows window} {
+    global held_registers
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set site  [[[lindex $rows 0 1] getSite] getWidth]
+    set free  [lmap item $rows {[[lindex $item 1] getBBox] xMin}]
+    set first [[[lindex $rows 0 1] getBBox] yMin]
+
+    # Macros with a 2 um margin, which a held register may not overlap
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macros [list [expr {[$box xMin] - 2 * $dbu}] [expr {[$box yMin] - 2 * $dbu}] \
+                                 [expr {[$box xMax] + 2 * $dbu}] [expr {[$box yMax] + 2 * $dbu}]]
+        }
+    }
+
+    set held 0
+    set left 0
+    foreach item [lsort -integer -index 0 $items] {
+        lassign $item x inst
+        set width [[$inst getMaster] getWidth]
+        set best  ""
+        for {set k 0} {$k < [llength $rows]} {incr k} {
+            set row   [lindex $rows $k 1]
+            set box   [$row getBBox]
+            set start [$box xMin]
+            set want  [expr {$start + (($x - $width / 2 - $start) / $site) * $site}]
+            set at    [expr {max($want, [lindex $free $k])}]
+            if {$want < $start || $at - $want > $window * $dbu || $at + $width > [$box xMax]} continue
+            set blocked 0
+            foreach macro $macros {
+                lassign $macro x0 y0 x1 y1
+                if {$at < $x1 && $at + $width > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                    set blocked 1
+                    break
+                }
+            }
+            if {$blocked} continue
+            set cost [expr {($at - $want) + abs([$box yMin] - $first)}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $k $at]
+            }
+        }
+        if {$best eq ""} {
+            incr left
+            continue
+        }
+        lassign $best cost k at
+        set row [lindex $rows $k 1]
+        # The orientation first: set after the location, it moves the
+        # cell's box by a row in flipped rows.
+        $inst setOrient [$row getOrient]
+        $inst setLocation $at [[$row getBBox] yMin]
+        $inst setPlacementStatus FIRM
+        lset free $k [expr {$at + $width}]
+        lappend held_registers $inst
+        incr held
+    }
+    return [list $held $left]
+}
+
+# The row segments of the first count heights, taken from the bottom up or
+# from a height down
+proc row_heights {count {below ""}} {
+    set heights {}
+    set items   {}
+    set ordered [rows_by_height]
+    if {$below ne ""} {
+        set ordered [lreverse $ordered]
+    }
+    foreach item $ordered {
+        lassign $item row_y row
+        if {$below ne "" && [[$row getBBox] yMax] > $below} continue
+        if {$row_y ni $heights} {
+            if {[llength $heights] == $count} break
+            lappend heights $row_y
+        }
+        lappend items $item
+    }
+    return $items
+}
+
+# ---------------------------------------------------------------- output registers
+
+proc hold_port_registers {} {
+    global port_register_rows
+    set block [ord::get_db_block]
+    set die   [$block getDieArea]
+    set dbu   [$block getDbUnitsPerMicron]
+
+    set wanted {}
+    set seen   [dict create]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || ![string match {[ehd]*} [$bterm getName]]} continue
+        lassign [$bterm getFirstPinLocation] found x y
+        if {!$found || $y > [$die yMin] + $dbu} continue
+        if {[$bterm getIoType] ne "OUTPUT"} continue
+        foreach inst [output_register $net] {
+            if {[dict exists $seen [$inst getName]]} continue
+            dict set seen [$inst getName] 1
+            lappend wanted [list $x $inst]
+        }
+    }
+    lassign [pack_in_rows $wanted [row_heights $port_register_rows] 2] held left
+    puts "port registers: $held held at their pins, $left left to the placer"
+}
+
+# ---------------------------------------------------------------- merge registers
+
+# Each merge register stands at the mean of the four slice pins that feed
+# it, in the rows just below the slices' edge. The slices are placed blocks,
+# so those pins are fixed before placement. Bit i of port p's merge_data,
+# merge_tag and merge_status comes from bit i less p times the field's
+# width of each slice's rsp_data, rsp_tag and rsp_status; the first
+# register's fan-in cone is traced to check that.
+proc hold_merge_registers {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set widths {data 64 tag 12 status 2}
+    set slices [lmap name {u_slice0 u_slice1 u_slice2 u_slice3} {$block findInst $name}]
+
+    set wanted  {}
+    set edge    ""
+    set checked 0
+    foreach inst [$block getInsts] {
+        # The database keeps the netlist's escapes in the name.
+        set name [string map {\\ ""} [$inst getName]]
+        if {![regexp {^merge_(data|tag|status)\[([0-9]+)\]_reg$} $name -> field index]} continue
+        set pin_name "rsp_${field}\[[expr {$index % [dict get $widths $field]}]\]"
+        if {!$checked} {
+            set cone [lmap pin [get_fanin -to [sta::find_pin $name/D] -flat] {get_full_name $pin}]
+            foreach slice $slices {
+                if {"[$slice getName]/$pin_name" ni $cone} {
+                    error "merge registers: [$slice getName]/$pin_name is not in the cone of [$inst getName]"
+                }
+            }
+            set checked 1
+        }
+        set sum_x 0
+        foreach slice $slices {
+            set iterm [$slice findITerm $pin_name]
+            if {$iterm eq "NULL"} {
+                error "merge registers: no pin $pin_name on [$slice getName]"
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                error "merge registers: [$slice getName]/$pin_name has no shape"
+            }
+            set sum_x [expr {$sum_x + $x}]
+            if {$edge eq "" || $y < $edge} {
+                set edge $y
+            }
+        }
+        lappend wanted [list [expr {$sum_x / [llength $slices]}] $inst]
+    }
+    if {![llength $wanted]} {
+        error "merge registers: none found"
+    }
+
+    # Twenty rows whose tops lie below the slices' pins, nearest first. The
+    # four slices' pins of one bit lie at one offset in each slice, so every
+    # register wants about the same x, and they fill a block of rows there.
+    lassign [pack_in_rows $wanted [row_heights 20 $edge] 40] held left
+    puts [format "merge registers: %d held below the slices' edge at %.3f um, %d left to the placer" \
+              $held [expr {$edge / double($dbu)}] $left]
+}
+
+# ---------------------------------------------------------------- release
+
+proc release_held_registers {} {
+    global held_registers
+    foreach inst $held_registers {
+        $inst setPlacementStatus PLACED
+    }
+    puts "held registers: [llength $held_registers] freed for repair and legalization"
+}
+
+# ---------------------------------------------------------------- the wrap
+
+rename global_placement global_placement_unheld
+proc global_placement {args} {
+    if {"-skip_io" in $args} {
+        return [global_placement_unheld {*}$args]
+    }
+    hold_port_registers
+    hold_merge_registers
+    set result [global_placement_unheld {*}$args]
+    release_held_registers
+    return $result
+}
+
+source flow/place.tcl
