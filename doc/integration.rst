@@ -433,25 +433,23 @@ feed points (section 6.2) and the IR maps join these views at hand-off.
 The chain order list of section 7.2 is not part of the set.
 
 The following table gives the run and commit that last wrote each view. The
-slice's are of the current sources, written by ``make views`` from run 50's
-final database. The top's are not.
+slice's are of the current sources, written by ``make views`` from run 57's
+final database, which passes its sign-off run. The top's are not.
 
 =======  ============================================  ============================================
 View     heron_slice                                   heron_pxc
 =======  ============================================  ============================================
-GDS      run 50, RTL and flow of ``baa67d2`` with the  run 33, scripts of ``859ef2f`` on the RTL
-         ECO stage of ``83c3783``                      of ``879130b``, with run 22's slice
-LEF      run 50, as for the GDS                        not recorded
-Liberty  run 50, as for the GDS                        not recorded
-netlist  run 50, as for the GDS                        run 33, as for the GDS
-SPEF     run 50, as for the GDS                        run 33, as for the GDS
-SDC      run 50, as for the GDS                        not recorded
+GDS      run 57, RTL of ``9f3184e``, flow of           run 33, scripts of ``859ef2f`` on the RTL
+         ``b87e7bd``                                   of ``879130b``, with run 22's slice
+LEF      run 57, as for the GDS                        not recorded
+Liberty  run 57, as for the GDS                        not recorded
+netlist  run 57, as for the GDS                        run 33, as for the GDS
+SPEF     run 57, as for the GDS                        run 33, as for the GDS
+SDC      run 57, as for the GDS                        not recorded
 =======  ============================================  ============================================
 
-Run 50's slice passes 27 checks of its sign-off run and misses the static
-drop on VSS by 0.0007% (section 10). Run 41's slice, of the RTL before
-commit ``c74bbe5``, is the last that passed in full (``SIGNOFF PASS
-heron_slice``). Run 33's top is the last top routed and taken through a full
+Run 57's slice passes its full sign-off run (``SIGNOFF PASS heron_slice``,
+28 checks). Run 33's top is the last top routed and taken through a full
 sign-off run, with the misses listed in section 10.
 
 The four slices are one hardened block, instantiated in the top without
@@ -485,13 +483,15 @@ The following items are open. The README and the run records give the
 status of each check, and ``signoff/pending`` lists every sign-off miss with
 its figure.
 
-- The block is not signed off on the current sources. The slice of run 50
-  misses the static drop on VSS, 0.48071% against 0.48%, at two clock
-  buffers at the end of a row cut by a tag SRAM.
+- The block is not signed off on the current sources. The slice is (run
+  57); its hold at FF, +3.2 ps, is under the 6 ps that its ECO stage keeps
+  for flat timing.
 - The top is not routed on the current sources. Run 52 built it on run 50's
   slice through its tree stage, at -107.8 ps of setup and +5.7 ps of hold,
   and its global route ends without overflow at -88.8 ps before repair.
-- ``make views`` has written the slice's set from run 50 and has no top of
+  Run 58 builds it on run 57's slice with its output and merge registers
+  held through placement.
+- ``make views`` has written the slice's set from run 57 and has no top of
   the current sources to write.
 - The top's timing in its last sign-off run (run 33) misses setup by
   271.3 ps, hold by 53.4 ps at SS and 33.1 ps at FF, and slew on 2,731

@@ -106,6 +106,8 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 55   slice, commit 6e9e8eb      CTS         +5.0     0            +8.1    --        --     12,462
 55   the same                   final       +7.1     0            +3.2    0         1      12,499
 56   run 52, port window 20 ps  CTS         -106.8   -43,195.3    +5.6    --        --     --
+57   run 55, split of b87e7bd   final       +7.1     0            +3.2    0         1      12,499
+58   top, commit b87e7bd        place       -127.5   -39,866.6    +40.6   --        --     112,941
 ===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
@@ -193,7 +195,11 @@ timing-driven pass (runs/top-backend.rst, section 19). Run 55 builds the slice o
 row is from its ECO stage, with hold at FF, and one net misses the slew
 limit (runs/slice-backend.rst). Run 56 builds the
 tree of run 52's placement again with the top's port window at 20 ps
-(section 20).
+(section 20). Run 57 takes run 55's routed slice through the split stage of
+commit ``b87e7bd``, which buffers its one slew miss, and is signed off
+(``SIGNOFF PASS heron_slice``, runs/slice-backend.rst). Run 58 builds the
+top of ``b87e7bd`` on run 57's views, with its output and merge registers
+held through placement (runs/top-backend.rst, section 21).
 
 2 Records
 =========
@@ -205,10 +211,11 @@ The records are in this folder, one for each decision:
 - ``slice-placement.rst``: runs 1 to 3 and 6.
 - ``top-placement.rst``: runs 4, 5 and 7 to 9, and the top's open paths.
 - ``slice-backend.rst``: scan, clock tree and routing of the slice, runs 10
-  to 18, 22, 34, 37, 41, 45 and 48 to 50, run 41's passing sign-off run and
-  run 50's sign-off runs.
+  to 18, 22, 34, 37, 41, 45, 48 to 50, 53, 55 and 57, run 41's and run 57's
+  passing sign-off runs and run 50's sign-off runs.
 - ``top-backend.rst``: the top's placement, clock tree and routing, runs
-  19 to 41 and 52, its sign-off runs, and the clock tree trials.
+  19 to 41, 52, 54, 56 and 58, its sign-off runs, and the clock tree
+  trials.
 - ``scan-restitch.rst``: runs 43 and 45, the scan chains stitched again
   after the clock tree.
 - ``verification.rst``: the protocol models, the testbench, the mutants,
@@ -225,9 +232,8 @@ The records are in this folder, one for each decision:
   counts by unit, the cells at synthesis before and after, and the checks
   on commit ``9140211``.
 - ``signoff.csv``: the main figures of each level's last full sign-off
-  run, written by ``signoff run CONFIG --record``: the slice's run 41
-  (commit ``ecf25e3`` with the ECO stage of ``c9d2d6a``, configuration of
-  ``c9d2d6a``), which passes, and the top's run 33 with its final stage
-  made again (configuration of commit ``35b6374``).
+  run, written by ``signoff run CONFIG --record``: the slice's run 57
+  (commit ``b87e7bd``), which passes, and the top's run 33 with its final
+  stage made again (configuration of commit ``35b6374``).
   Each later run is held to them within 2%, and the file is written again
   by that command whenever a change moves them.

@@ -34,15 +34,15 @@ heron_slice,bench_quarter_end_ns,13818
 heron_slice,bench_quarter_start_ns,9818
 heron_slice,bench_spread_hits_per_kcycle,2000
 heron_slice,bench_word_hits_per_kcycle,1000
-heron_slice,cell_area_um2,5741.31
+heron_slice,cell_area_um2,5745.93
 heron_slice,core_area_um2,23988.4
 heron_slice,die_area_um2,24672
 heron_slice,excepted_endpoints,0
 heron_slice,exceptions,2
-heron_slice,hold_slack_ns,0.006161
+heron_slice,hold_slack_ns,0.003236
 heron_slice,period_ns,1
-heron_slice,power_mw,44.208
-heron_slice,setup_slack_ns,0.006134
+heron_slice,power_mw,44.2208
+heron_slice,setup_slack_ns,0.007129
 heron_slice,synth_cells,33849
 heron_slice,timed_endpoints,31928
-heron_slice,wire_length_um,395272
+heron_slice,wire_length_um,396060

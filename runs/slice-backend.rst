@@ -802,3 +802,92 @@ marker left between a routed and a held net (``net7275``, ``net7344``),
 after 64 minutes. The trial was taken back, so the slice of the committed
 flow is run 55 with this miss. A fix that buffers the one net over the
 limit alone, or sizes the flop at placement, is not yet tried.
+
+Run 57, the far load buffered beside its driver
+-----------------------------------------------
+
+Run 57 takes run 55's routed slice (commit ``6e9e8eb``) through the split
+stage of commit ``b87e7bd`` and the stages after it, on 8 threads. The split
+stage now splits a net whose far group is a single load when a load misses
+the limit itself (not the aim of 256 ps that it holds nets of three or
+more loads to), with a BUFx4f beside the driver that takes the far load:
+
+.. code-block:: text
+
+   split: loads over 256.0 ps (limit 320.0 ps less 20%)
+   split: _02292_                   331.1 ps  driver slot_data[272]_reg/QN        loads   1 near,   1 far, BUFx4f at 103.00 15.00 um
+   split: _02311_ is left, its far group holds one load and it is within the limit
+   ...
+   split: route 1, 40930 nets held, 2 routed
+   split: 1 nets split, 0 DRC markers
+
+Twenty nets of one or two loads between 256 and 320 ps were left, as the
+stage left them before. The following table gives the stages after route.
+
+============  ==========  ==========================================================
+Stage         Time        Result
+============  ==========  ==========================================================
+split         287 s       one net split, routed in one round without a marker
+ECO           141 s       +7.13 ps setup, +3.24 ps hold, worst port register
+                          +42.0 ps, slew 316.1 ps at SS (run 55: 331.1 ps)
+final         131 s       --
+views         4 min       GDS, LEF, SDC and Liberty at SS, TT and FF
+============  ==========  ==========================================================
+
+A first version of the stage also put one BUFx2 beside each endpoint under
+the ECO stage's 6 ps hold floor whose setup slack left room
+(``slot_data[88]_reg/SI`` at 3.24 ps, ``slot_data[257]_reg/SI`` at 4.49 ps and
+``s2_request[120]_reg/D`` at 5.04 ps). Its detailed route among the held
+nets kept two markers from its second to its ninth iteration, about
+100 s an iteration of the 64 allowed, and was stopped after 16 minutes.
+The hold step was taken out, so the slice's hold stays at +3.24 ps, under
+the floor that flat timing wants.
+
+Run 57's sign-off run
+---------------------
+
+``signoff run signoff/heron_slice.toml -j 4 --record`` on run 57's
+databases, with the configuration of commit ``b87e7bd``, ended in 55 min:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 898 s
+   PASS  slack        36 of 36 items passed, 901 s
+   PASS  ir           2 of 2 items passed, 1701 s
+   PASS  clocks       10 of 10 items passed, 1995 s
+   PASS  drc          3 of 3 items passed, 3065 s
+   PASS  mutants      2 of 2 items passed, 3308 s
+   SIGNOFF PASS heron_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+A first run on the same databases failed only on its two pending rows
+(``heron_slice:electrical:*`` and ``heron_slice:ir:drop/VSS``), under which
+nothing failed any more, and the rows were removed. The run's own figures:
+
+=============================  ==============================================
+Figure                         Run 57
+=============================  ==============================================
+setup at SS                    +7.1 ps, ``s2_line[6]_reg`` to
+                               ``miss_victim_addr[19]_reg``
+hold at FF                     +3.2 ps, ``wb_data[48]_reg`` to
+                               ``slot_data[88]_reg/SI`` (shift path)
+hold at SS                     +12.1 ps, ``req_opb[30]`` into
+                               ``u_ctrl.buffer_entry[770]_reg``
+slew at SS                     316.1 ps at ``_37164_/A1`` (at most 320)
+port skew at SS                42.0 ps, ``u_lineop.u_own_fifo.storage[127]_reg``,
+                               none of 2,955 over 50 ps
+clock slew at TT               39.7 ps at ``wb_data[362]_reg/CLK``
+static drop                    0.273% on VDD, 0.312% on VSS (2.18 mV), at
+                               the tag SRAMs of ways 2 and 3
+power                          44.2 mW, 36.9 mW of it the SRAMs' stated figures
+placed cells                   39,332
+=============================  ==============================================
+
+The drop maps are ``runs/heron_slice_ir_VDD.png`` and
+``runs/heron_slice_ir_VSS.png`` (``make ir-map IR_LEVEL=heron_slice``),
+the routed picture ``runs/heron_slice_final.png``. The worst VSS point of
+run 50 (0.48071% at the west end of the row cut by way 0's tag SRAM) is no
+longer the worst: the worst drop now sits at the tag SRAMs' own pins.
+The project's checks on run 57's netlist: ``make scan-shift-slice``
+(``SCAN SHIFT PASS  20 of 20 chains, 7161 flops shifted``) and ``make
+fourstate-slice`` (``FOURSTATE PASS  29 outputs known at every sample after
+reset acted``).

@@ -12,33 +12,35 @@ macros in all.
 
 ![heron_slice routed](runs/heron_slice_final.png)
 
-The picture shows `heron_slice` after routing (run 50 of the run table), at
-130.5 by 183.9 um of core: the eight word SRAMs in two mirrored columns,
+The picture shows `heron_slice` after routing (run 57 of the run table),
+at 130.5 by 183.9 um of core: the eight word SRAMs in two mirrored columns,
 the check-byte SRAM at the top of the logic column and the four tag SRAMs
-at the bottom beside the pins. The routed top (run 33) is in
-`runs/heron_pxc_final.png`, and the drop maps of both levels' sign-off runs
-are `runs/heron_slice_ir_VDD.png` and `runs/heron_pxc_ir_VDD.png`, with
-their VSS twins.
+at the bottom beside the pins. The routed top (run 33, of earlier sources)
+is in `runs/heron_pxc_final.png`, and the drop maps of the slice's run 57
+and the top's run 33 sign-off runs are `runs/heron_slice_ir_VDD.png` and
+`runs/heron_pxc_ir_VDD.png`, with their VSS twins.
 
 ## Status
 
-Neither level is signed off on the current sources. The figures in this
-file come from the runs that each row names. Those of runs 53 to 56 come
-from commits `effc26f` (the slice grid), `6e9e8eb` (the slice of runs 55
-and the flow) and `27c06a3` (the top's port window), those of runs 50 to
-52 from `baa67d2`, `83c3783` and `b50d4d2`.
+The slice of the current sources is signed off; the top is not. The
+figures in this file come from the runs that each row names. Those of runs
+57 and 58 come from commit `b87e7bd`, those of runs 53 to 56 from
+`effc26f`, `6e9e8eb` and `27c06a3`, those of runs 50 to 52 from `baa67d2`,
+`83c3783` and `b50d4d2`.
 
-`heron_slice` of the current sources (run 55) is routed and taken through
-its ECO stage to GDS and views. Its grid now has an M5 pair at each row end
-that an SRAM's halo cuts, at the place where run 50 missed the VSS drop by
-0.0007% (commit `effc26f`). After its ECO stage setup is met by 7.1 ps at
-SS and hold by 3.2 ps at FF, and the worst port register stands 42.0 ps
-from the mean. One net misses the slew limit, 331.1 ps against 320 ps at
-SS, a flop's QN net with one load 50 um away, which the split stage does not
-buffer. Run 55 has had no sign-off run, so its drop is not yet measured.
-Run 50 passed 27 checks and missed only that drop, and run 41, of the RTL
-before `c74bbe5`, remains the last slice with `SIGNOFF PASS heron_slice`
-(runs/slice-backend.rst).
+`heron_slice` of the current sources passes its full sign-off run:
+`SIGNOFF PASS heron_slice: 28 passed` (run 57, commit `b87e7bd`, 55 min at
+4 jobs). Run 57 is run 55's routed slice taken through the split stage of
+`b87e7bd`, which buffers the one net that missed the slew limit (a scan
+flop's QN net with one gate 50 um away) beside its driver, and the ECO,
+final and view stages after it. In sign-off it meets setup by 7.1 ps at SS
+and hold by 3.2 ps at FF, its worst slew is 316.1 ps against 320 ps, its
+worst port register stands 42.0 ps from the mean, its clock slew is
+39.7 ps at TT and its static drop is 0.273% on VDD and 0.312% on VSS
+against 0.48%, with the M5 pairs at the row ends that the SRAMs' halos
+cut (commit `effc26f`). Its hold of 3.2 ps is under the 6 ps that the ECO
+stage keeps for flat timing, and no swap or buffer of the flow has lifted
+it (runs/slice-backend.rst).
 
 The top's last full sign-off run is that of run 33 (3 hours 36 minutes),
 built from earlier sources. It passes 22 checks and misses setup by
@@ -52,8 +54,14 @@ from their pins and whose clock comes about 40 ps ahead of the reference
 register. Holding port registers at their pins through placement moved the
 miss to the response merge (run 54), and a 20 ps port window at the tree
 stage gained 1 ps (run 56), since the port step comes before the balance
-rounds (runs/top-backend.rst, sections 18 to 20). The top of the current
-sources has not been routed in detail or signed off.
+rounds (runs/top-backend.rst, sections 18 to 20). Run 58 builds the top
+of `b87e7bd` on run 57's signed-off slice, with its output registers held
+at their pins and the response merge registers at their slices' pins
+through placement: the engine 0 ready path goes from -137.2 to +22.7 ps
+and slice 0's response into the merge from -124.6 to -62.6 ps with ideal
+clocks, and the worst path is now the line buffer's write data (-127.5 ps,
+section 21). The top of the current sources has not been routed in detail
+or signed off.
 
 Figures below come from the run named in the last column, whose record in
 `runs/` gives its commit. The testbench, coverage and mutant figures are
@@ -69,25 +77,25 @@ in the following table.
 | hits spread over slices | at least 2,000 per 1,000 cycles | 2,000 | bench, workload |
 | hits to one word, one port | at least 1,000 per 1,000 cycles | 1,000 | bench, workload |
 | link lines at full load | one a cycle in each direction at most | 429 (H2D), 428 (D2H) per 1,000 cycles, the rate that the slices' miss tables allow with the host at its shortest turnaround, 43% of line rate (specification, section 10.7; `runs/full-load.rst`) | bench, workload |
-| setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +6.1 ps routed, in sign-off (run 50); +7.1 ps after the ECO stage (run 55) | runs 50 and 55 |
-| hold at FF, slice | met, 8 ps uncertainty | +6.2 ps at FF, +15.3 ps at SS, in sign-off (run 50); +3.2 ps at FF after the ECO stage (run 55) | runs 50 and 55 |
-| slew, slice | at most 320 ps | none over, 309.3 ps at SS at worst, in sign-off (run 50); 331.1 ps on one net after the ECO stage (run 55) | runs 50 and 55 |
+| setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +7.1 ps routed, in sign-off (run 57) | run 57 |
+| hold at FF, slice | met, 8 ps uncertainty | +3.2 ps at FF, +12.1 ps at SS, in sign-off (run 57), under the ECO stage's own 6 ps floor for flat timing | run 57 |
+| slew, slice | at most 320 ps | none over, 316.1 ps at SS at worst, in sign-off (run 57; run 55 had 331.1 ps on one net) | runs 55 and 57 |
 | setup at SS, top | met, 30 ps uncertainty, 5% OCV | -271.3 ps routed in sign-off, TNS -140.9 ns, output setup -24.6 ps (run 33); on the current flow -74.1 ps after the clock tree and -77.6 ps at global route before its repair (run 47, on run 41's placement); -107.8 ps after the tree stage of the current sources on run 50's slice (run 52) | runs 33, 47 and 52 |
 | hold at FF, top | met, 8 ps uncertainty | -33.1 ps at FF and -53.4 ps at SS routed in sign-off, on the engine request inputs (run 33); +5.6 ps after the tree with 7,995 hold buffers (run 47); +5.7 ps with 4,405 (run 52) | runs 33, 47 and 52 |
 | slew, top | at most 320 ps | 2,731 pins over at SS in sign-off (run 33); none over after the tree with port buffers at their pins (runs 39 and 41) | runs 33, 39 and 41 |
-| clock skew at port registers | within 50 ps of the mean | slice 41.9 ps at SS, none over (run 50, after 54.0 ps before the ECO stage's clock step); top 55.0 ps (18 registers), in sign-off at SS (run 33) | runs 50 and 33 |
-| clock slew | at most 60 ps at TT | slice 59.0 ps (run 50); top 154.1 ps (508 pins) (run 33), in sign-off; one pin over after the current tree stage, with the placement's wire estimate (run 47, 625 in run 41) | runs 50, 33 and 47 |
+| clock skew at port registers | within 50 ps of the mean | slice 42.0 ps at SS, none of 2,955 over, in sign-off (run 57, after 54.8 ps before the ECO stage's clock step); top 55.0 ps (18 registers), in sign-off at SS (run 33) | runs 57 and 33 |
+| clock slew | at most 60 ps at TT | slice 39.7 ps (run 57); top 154.1 ps (508 pins) (run 33), in sign-off; one pin over after the current tree stage, with the placement's wire estimate (run 47, 625 in run 41) | runs 57, 33 and 47 |
 | clock insertion, top | balanced to the slices' leaves, 60 ps of skew budgeted | the 891 strip registers facing the slices 842.9 ps and slice leaves 819.7 to 828.7 ps at SS, 10 to 23 ps apart at every corner (`make clock-tree`) | runs 22 and 33 |
 | SLVT cells | at most 32% | 0.29% (slice, routed), 3.42% (top, routed) | runs 22 and 33 |
-| slice utilization | 54% | 50% placed, 52.1% routed | run 50 |
+| slice utilization | 54% | 50% placed, 52% routed (12,499 um2 after the ECO stage) | runs 55 and 57 |
 | outline, top | about 1.6:1 | 584.9 by 365.6 um, 1.60:1 | run 29 |
 | plain channels | at most 12 um | none wider without cells | run 22, CI |
 | flops behind clock gates | at least 90% | 7,159 of 7,160 (slice, routed), 10,877 of 11,515 (94.5%, top, routed) | runs 22 and 33 |
 | data SRAMs per atomic hit, idle | at most 2, none idle | at most 2 in 12,580 hits, none in 4,000 idle cycles | project check, RTL |
 | idle and quarter-load power | at most 15% and 40% of full load | 8.4% and 32.5% for the block, both levels routed with their trees and SPEF, on the workload's windows before commit `c62795b` moved the quarter-load phase (not run again since); 61.2 mW of standard cells at full load, SRAMs estimated at 58.9 mW more; 214.7 mW in the top's sign-off run, each slice at its own run's 44.2 mW | project check and sign-off, runs 22 and 33 |
-| static IR drop | at most 3% at 1.25 times full load, 0.48% of it the slice's at full load | slice 0.405% (VDD) and 0.481% (VSS), over its 0.48%, in sign-off (run 50); top 3.80% and 4.02% against its 1.92% in sign-off (run 33), and 1.14% and 1.26% in OpenROAD's analyzer on the grid of `56c720d` (run 41, placed, an estimate) | runs 50 and 33 |
-| scan chains | at most 400 flops | 20 of 358 (slice); 35 of 320 to 327 and 1 of 56 (top), all 116 shifted on the routed netlists | runs 22 and 33 |
-| cells, slice | 24,000 planned | 33,849 at synthesis, 39,270 routed (3,807 hold buffers at the tree stage) | run 50 |
+| static IR drop | at most 3% at 1.25 times full load, 0.48% of it the slice's at full load | slice 0.273% (VDD) and 0.312% (VSS) in sign-off (run 57; run 50 read 0.481% on VSS before the row-end straps); top 3.80% and 4.02% against its 1.92% in sign-off (run 33), and 1.14% and 1.26% in OpenROAD's analyzer on the grid of `56c720d` (run 41, placed, an estimate) | runs 57 and 33 |
+| scan chains | at most 400 flops | 20 of 358 (slice), all 20 shifted on run 57's routed netlist (7,161 flops); 35 of 320 to 327 and 1 of 56 (top), all 116 shifted on the routed netlists of runs 22 and 33 | runs 57, 22 and 33 |
+| cells, slice | 24,000 planned | 33,849 at synthesis, 39,332 routed (3,807 hold buffers at the tree stage) | runs 55 and 57 |
 | cells, top | 102,000 planned, at most 153,000 | 51,029 at synthesis without buffers and ties on commit `90d16a7`; 79,500 routed, 15,962 of them taps (run 33); 77,665 after the current tree stage (run 47) | runs 41, 33 and 47 |
 
 Power, SLVT share, gated flops, SRAM enables, scan chains, utilization,
@@ -152,9 +160,12 @@ is an estimate.
   shift of all 116 chains on the routed netlists, cell shares, the
   floorplan check and the clock balance on both routed levels.
 
-- The slice of the current sources to GDS and its hand-off views (run 50):
-  detailed route, split, the ECO stage with its port register clock step,
-  and a sign-off run of 27 passed checks with one miss of 0.0007% on VSS.
+- The slice of the current sources signed off: run 57 (commit `b87e7bd`),
+  the slice built from its floorplan in run 55 with the row-end straps of
+  `effc26f`, its one slew miss buffered by the split stage, and `SIGNOFF
+  PASS heron_slice` with 28 checks passed; its views are written by `make
+  views`, its scan chains shift (`make scan-shift-slice`, 20 of 20) and its
+  control outputs are known after reset (`make fourstate-slice`).
 - The pin file of the top (`flow/heron_pxc.pins.txt`, every pin's edge,
   layer and position, generated from the floorplan), held by the floorplan
   check, which the placed top of run 52 passes; the north pins are placed
@@ -167,15 +178,11 @@ is an estimate.
 
 ## Open
 
-- The slice's static drop on VSS: 0.48071% against 0.48% at two clock
-  buffers at the end of a row cut by a tag SRAM (run 50). Run 55's grid
-  adds an M5 pair at each such row end; its drop has not been measured in
-  a sign-off run.
-- The slice's slew: one net at 331.1 ps against 320 ps after run 55's ECO
-  stage, a flop's QN net with one load 50 um away. A split stage that
-  buffered such nets failed after five routes and was taken back; the
-  slice's hold after the ECO stage (+3.2 ps) is also under the stage's
-  own 6 ps floor for flat timing.
+- The slice's hold after the ECO stage (+3.2 ps at FF in run 57's
+  sign-off run) is under the stage's own 6 ps floor for flat timing: no
+  flavor swap slows the shift path into `slot_data[88]_reg/SI`, and a split
+  stage that put a buffer beside it and two other endpoints did not route
+  clean among the held wires (runs/slice-backend.rst, run 57).
 - The top has not been built from the current sources past its tree stage.
   Run 52's global route ends without overflow (-88.8 ps before repair),
   and no top of the current sources has been routed in detail or signed
@@ -210,8 +217,9 @@ is an estimate.
   -37.5 ps of hold inside the top. The ECO stage now keeps 6 ps of hold in
   the slice for it, but the 440/440 ps boundary split has not been judged
   on routed levels of the current sources.
-- The levels check of the top, which needs a top built on a signed-off
-  slice (`heron_pxc:levels:*` in `signoff/pending`).
+- The levels check of the top, which needs a top signed off on the
+  signed-off slice: run 58 builds the top on run 57's views, and no top of
+  it has had a sign-off run (`heron_pxc:levels:*` in `signoff/pending`).
 - `make signoff` from an empty build folder needs at least 11 h 44 min by
   the recorded stage times, against a bar of six hours
   (runs/build-digests.rst).
@@ -226,7 +234,7 @@ is an estimate.
   which only the slice test covers.
 - The routed top has not been held to the pin file; the placed top of run
   52 holds to it.
-- The slice's views of run 55 are written by `make views`; the top's are
+- The slice's views of run 57 are written by `make views`; the top's are
   not, since the top is not routed.
 
 Every miss stands in `signoff/pending` with its figure.
