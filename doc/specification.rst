@@ -636,6 +636,14 @@ In the top, branch gates cover the crossbar registers, the fill and writeback
 registers, the tracker and row entries, the response buffers and the link
 data registers. At least 90% of the flops of each level sit behind a gate.
 
+A gate's enable is timed against the gate's own clock pin, which is earlier
+than the registers below it by their subtree, so no late signal enters an
+enable. Where a valid arrives late, from an input port or from a slice's
+response outputs, the gate opens on the registered part of the load
+condition (the register is free, or the port is open) and the valid selects
+the register's data. The main register of each engine request buffer has no
+gate, since no registered term bounds its load, and runs on the free clock.
+
 ``wake`` is the one slice input that is not registered. It drives the enable
 of the root gate, whose clock pin is earlier than the slice leaves by the
 gated subtree, while its boundary budget counts from the leaves. The top

@@ -250,6 +250,7 @@ module heron_crossbar #(
     logic [3:0][3:0]  ahead;
     logic [1:0]       winner;
     logic             merge_gclk;
+    logic             merge_open;
     logic [RSP_W-1:0] chosen;
     logic [RSP_W-2:0] payload_q;
 
@@ -279,7 +280,8 @@ module heron_crossbar #(
       end
     end
 
-    assign merge_load[p] = (candidate != 4'b0) & (~merge_valid_q[p] | merge_free[p]);
+    assign merge_open    = ~merge_valid_q[p] | merge_free[p];
+    assign merge_load[p] = (candidate != 4'b0) & merge_open;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -290,15 +292,18 @@ module heron_crossbar #(
           last_q <= winner;
         end
 
-        if (~merge_valid_q[p] | merge_free[p]) begin
+        if (merge_open) begin
           merge_valid_q[p] <= merge_load[p];
         end
       end
     end
 
+    // The gate opens on the registered term alone. The candidates follow the
+    // slices' late rsp_valid, and a gate's enable is timed against the gate's
+    // own clock, which runs ahead of the registers and the slices' leaves.
     heron_clock_gate u_merge_gate (
       .clk         (clk),
-      .enable      (merge_load[p] | ~rst_n),
+      .enable      (merge_open | ~rst_n),
       .test_enable (scan_en),
       .gclk        (merge_gclk)
     );
@@ -306,7 +311,7 @@ module heron_crossbar #(
     always_ff @(posedge merge_gclk) begin
       if (!rst_n) begin
         payload_q <= '0;
-      end else begin
+      end else if (merge_load[p]) begin
         payload_q <= chosen[RSP_W-2:0];
       end
     end

@@ -57,7 +57,8 @@ module heron_eng_port (
   assign req_ready = skid_ready & req_open;
 
   heron_skid #(
-    .WIDTH (REQ_W)
+    .WIDTH      (REQ_W),
+    .LATE_VALID (1'b1)
   ) u_request (
     .clk       (clk),
     .rst_n     (rst_n),

@@ -167,9 +167,12 @@ module heron_link (
     end
   end
 
+  // The gates of the H2D registers open on the registered terms alone. The
+  // valids arrive late from their ports, and a gate's enable is timed
+  // against the gate's own clock, which runs ahead of the registers.
   heron_clock_gate u_snoop_gate (
     .clk         (clk),
-    .enable      (snoop_load | ~rst_n),
+    .enable      (h2d_req_ready | ~rst_n),
     .test_enable (scan_en),
     .gclk        (snoop_gclk)
   );
@@ -179,7 +182,7 @@ module heron_link (
       snoop_opcode <= '0;
       snoop_addr   <= '0;
       snoop_uqid   <= '0;
-    end else begin
+    end else if (snoop_load) begin
       snoop_opcode <= h2d_req_opcode;
       snoop_addr   <= h2d_req_addr;
       snoop_uqid   <= h2d_req_uqid;
@@ -207,14 +210,14 @@ module heron_link (
 
   heron_clock_gate u_grant_gate (
     .clk         (clk),
-    .enable      (grant_load | ~rst_n),
+    .enable      (port_open | ~rst_n),
     .test_enable (scan_en),
     .gclk        (grant_gclk)
   );
 
   heron_clock_gate u_line_gate (
     .clk         (clk),
-    .enable      (line_load | ~rst_n),
+    .enable      (port_open | ~rst_n),
     .test_enable (scan_en),
     .gclk        (line_gclk)
   );
@@ -224,7 +227,7 @@ module heron_link (
       grant_opcode  <= '0;
       grant_rspdata <= '0;
       grant_cqid    <= '0;
-    end else begin
+    end else if (grant_load) begin
       grant_opcode  <= h2d_rsp_opcode;
       grant_rspdata <= h2d_rsp_rspdata;
       grant_cqid    <= h2d_rsp_cqid;
@@ -237,7 +240,7 @@ module heron_link (
       line_data   <= '0;
       line_poison <= 1'b0;
       line_goerr  <= 1'b0;
-    end else begin
+    end else if (line_load) begin
       line_cqid   <= h2d_data_cqid;
       line_data   <= h2d_data_data;
       line_poison <= h2d_data_poison;

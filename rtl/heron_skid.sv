@@ -4,7 +4,8 @@
 // ============================================================================
 
 module heron_skid #(
-  parameter int WIDTH = 8
+  parameter int WIDTH      = 8,
+  parameter bit LATE_VALID = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -26,7 +27,6 @@ module heron_skid #(
   logic             advance;
   logic             in_fire;
   logic             main_open;
-  logic             main_gclk;
   logic             skid_gclk;
 
   // ---------------------------------------------------------------- handshake
@@ -57,33 +57,63 @@ module heron_skid #(
   // The gates open on the early terms alone. out_ready arrives late from the
   // port, so it selects the main register's data and never reaches a gate's
   // enable, which is timed against an earlier clock than the registers.
-  heron_clock_gate u_main_gate (
-    .clk         (clk),
-    .enable      (main_open | ~rst_n),
-    .test_enable (scan_en),
-    .gclk        (main_gclk)
-  );
+  // With LATE_VALID, in_valid comes late from a port too: the main register
+  // then runs on the free clock and the skid register's gate opens whenever
+  // it is empty, and in_fire only selects their data.
+  if (LATE_VALID) begin : g_late_valid
+    heron_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (~skid_valid_q | ~rst_n),
+      .test_enable (scan_en),
+      .gclk        (skid_gclk)
+    );
 
-  heron_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (in_fire | ~rst_n),
-    .test_enable (scan_en),
-    .gclk        (skid_gclk)
-  );
-
-  always_ff @(posedge main_gclk) begin
-    if (!rst_n) begin
-      main_data_q <= '0;
-    end else if (advance) begin
-      main_data_q <= skid_valid_q ? skid_data_q : in_data;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        main_data_q <= '0;
+      end else if (advance & main_open) begin
+        main_data_q <= skid_valid_q ? skid_data_q : in_data;
+      end
     end
-  end
 
-  always_ff @(posedge skid_gclk) begin
-    if (!rst_n) begin
-      skid_data_q <= '0;
-    end else begin
-      skid_data_q <= in_data;
+    always_ff @(posedge skid_gclk) begin
+      if (!rst_n) begin
+        skid_data_q <= '0;
+      end else if (in_fire) begin
+        skid_data_q <= in_data;
+      end
+    end
+  end else begin : g_early_valid
+    logic main_gclk;
+
+    heron_clock_gate u_main_gate (
+      .clk         (clk),
+      .enable      (main_open | ~rst_n),
+      .test_enable (scan_en),
+      .gclk        (main_gclk)
+    );
+
+    heron_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (in_fire | ~rst_n),
+      .test_enable (scan_en),
+      .gclk        (skid_gclk)
+    );
+
+    always_ff @(posedge main_gclk) begin
+      if (!rst_n) begin
+        main_data_q <= '0;
+      end else if (advance) begin
+        main_data_q <= skid_valid_q ? skid_data_q : in_data;
+      end
+    end
+
+    always_ff @(posedge skid_gclk) begin
+      if (!rst_n) begin
+        skid_data_q <= '0;
+      end else begin
+        skid_data_q <= in_data;
+      end
     end
   end
 

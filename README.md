@@ -244,7 +244,7 @@ Every miss stands in `signoff/pending` with its figure.
 The RTL is frozen: the slice's at commit `a67f8e6`, the top's at commit
 `0d946a9`, from which runs 22 and 23 were built. A later change to either
 needs a reason from a report, a review or a failing test, given in its
-commit message. Six such changes since:
+commit message. Seven such changes since:
 
 | Commit | Change | Reason | Runs built from it |
 |---|---|---|---|
