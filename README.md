@@ -24,7 +24,8 @@ and the top's run 33 sign-off runs are `runs/heron_slice_ir_VDD.png` and
 
 The slice of the current sources is signed off; the top is not. The
 figures in this file come from the runs that each row names. Those of runs
-57 and 58 come from commit `b87e7bd`, those of runs 53 to 56 from
+57 and 58 come from commit `b87e7bd` (the top's RTL changed after it, in
+`5b4df79`, which leaves the slice as it is), those of runs 53 to 56 from
 `effc26f`, `6e9e8eb` and `27c06a3`, those of runs 50 to 52 from `baa67d2`,
 `83c3783` and `b50d4d2`.
 
@@ -59,9 +60,13 @@ of `b87e7bd` on run 57's signed-off slice, with its output registers held
 at their pins and the response merge registers at their slices' pins
 through placement: the engine 0 ready path goes from -137.2 to +22.7 ps
 and slice 0's response into the merge from -124.6 to -62.6 ps with ideal
-clocks, and the worst path is now the line buffer's write data (-127.5 ps,
-section 21). The top of the current sources has not been routed in detail
-or signed off.
+clocks. Its tree stage ends at -94.6 ps of setup (TNS -15.5 ns, against
+run 52's -107.8 ps and -37.9 ns) and +6.9 ps of hold with 7,511 hold
+buffers, and its five worst paths end at clock gate enables fed by late
+valids (section 21). Commit `5b4df79` takes those valids out of the gate
+enables; run 59 builds the top of it and had not reached its tree stage
+when this file was written. No top of the current sources has been routed
+in detail or signed off.
 
 Figures below come from the run named in the last column, whose record in
 `runs/` gives its commit. The testbench, coverage and mutant figures are
@@ -80,8 +85,8 @@ in the following table.
 | setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +7.1 ps routed, in sign-off (run 57) | run 57 |
 | hold at FF, slice | met, 8 ps uncertainty | +3.2 ps at FF, +12.1 ps at SS, in sign-off (run 57), under the ECO stage's own 6 ps floor for flat timing | run 57 |
 | slew, slice | at most 320 ps | none over, 316.1 ps at SS at worst, in sign-off (run 57; run 55 had 331.1 ps on one net) | runs 55 and 57 |
-| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -271.3 ps routed in sign-off, TNS -140.9 ns, output setup -24.6 ps (run 33); on the current flow -74.1 ps after the clock tree and -77.6 ps at global route before its repair (run 47, on run 41's placement); -107.8 ps after the tree stage of the current sources on run 50's slice (run 52) | runs 33, 47 and 52 |
-| hold at FF, top | met, 8 ps uncertainty | -33.1 ps at FF and -53.4 ps at SS routed in sign-off, on the engine request inputs (run 33); +5.6 ps after the tree with 7,995 hold buffers (run 47); +5.7 ps with 4,405 (run 52) | runs 33, 47 and 52 |
+| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -271.3 ps routed in sign-off, TNS -140.9 ns, output setup -24.6 ps (run 33); -107.8 ps after the tree stage on run 50's slice (run 52); -94.6 ps, TNS -15.5 ns after the tree stage with output and merge registers held at placement, on run 57's slice (run 58, RTL before `5b4df79`) | runs 33, 52 and 58 |
+| hold at FF, top | met, 8 ps uncertainty | -33.1 ps at FF and -53.4 ps at SS routed in sign-off, on the engine request inputs (run 33); +5.7 ps after the tree with 4,405 hold buffers (run 52); +6.9 ps with 7,511 (run 58) | runs 33, 52 and 58 |
 | slew, top | at most 320 ps | 2,731 pins over at SS in sign-off (run 33); none over after the tree with port buffers at their pins (runs 39 and 41) | runs 33, 39 and 41 |
 | clock skew at port registers | within 50 ps of the mean | slice 42.0 ps at SS, none of 2,955 over, in sign-off (run 57, after 54.8 ps before the ECO stage's clock step); top 55.0 ps (18 registers), in sign-off at SS (run 33) | runs 57 and 33 |
 | clock slew | at most 60 ps at TT | slice 39.7 ps (run 57); top 154.1 ps (508 pins) (run 33), in sign-off; one pin over after the current tree stage, with the placement's wire estimate (run 47, 625 in run 41) | runs 57, 33 and 47 |
@@ -187,19 +192,20 @@ is an estimate.
   Run 52's global route ends without overflow (-88.8 ps before repair),
   and no top of the current sources has been routed in detail or signed
   off. Its last sign-off run (run 33) is from earlier sources.
-- The top's setup: -107.8 ps after the tree of run 52 (-74.1 ps in run 47),
-  on the engine response inputs, whose registers placement leaves 340 um
-  from their pins beside the response merge. Holding port registers at
-  their pins moved the miss elsewhere (run 54), and the tree stage's port
-  step, which runs before the top's balance rounds, did not move these
-  registers with a 20 ps window (run 56). Feeding the strip's tree from the slices'
-  trunk cut the insertion by 84 ps on run 51's placement and the balance no
-  longer overshoots, but the port registers of these inputs stand up to
-  40 ps ahead of the mean, and the reference register of the port budgets
-  carries its late derate into every input path (runs/clock-insertion.rst,
-  sections 7 and 8). Which form of the budgets the top is signed off with is
-  open; the sign-off command accepts the mean as a number (its `sdc` check
-  passed on run 50's slice with that form).
+- The top's setup: -94.6 ps after the tree of run 58 (-107.8 ps in run
+  52). Holding the output registers at their pins and the merge registers
+  at their slices' pins through placement mended the engine response ready
+  paths (run 58), and the worst paths then ended at clock gate enables fed
+  by late valids, which commit `5b4df79` takes out of the enables (run 59,
+  not yet measured). Behind them stand `own_addr` into slice 3 (-92.8 ps
+  on the placement's wire estimate), the line buffer's write select into
+  the low line SRAM (-77.2 ps) and the engine 1 request inputs (-76.9 ps)
+  (runs/top-backend.rst, section 21). The reference register of the port
+  budgets carries its late derate into every input path
+  (runs/clock-insertion.rst, sections 7 and 8), and which form of the
+  budgets the top is signed off with is open; the sign-off command accepts
+  the mean as a number (its `sdc` check passed on run 50's slice with that
+  form).
 - The top's hold (-53.4 ps at SS, -33.1 ps at FF), slew (2,731 pins),
   clock slew (154.1 ps) and port skew (55.0 ps) in run 33's sign-off run.
   The current tree stage leaves one clock pin over 60 ps at TT with the
@@ -254,6 +260,7 @@ commit message. Seven such changes since:
 | `90d16a7` | the slice units' checks start once the reset has acted; synthesis drops them, so no netlist changes | the failing gatesim check of run 33's sign-off run | 41 (signed off with it) |
 | `c74bbe5` | the pending queue keeps a fill error for a new request held in S2 and writes it into its entry (`tests/cases/fill_error_s2_fix.patch`) | the failing test `make fill-error-s2` | 45 |
 | `9f3184e` | the slice units' checks start after two low reset edges, not one; synthesis drops the checks, but the netlist that it gives changed with them | 38 of 200 random starts of the gate-level basic test failing one check at 2,000 ps (`runs/data-resets.rst`) | 45 |
+| `5b4df79` | the top's clock gates of the H2D registers and the response merge open on registered terms, the engine request buffers' main registers run ungated, and the late valids select the data | run 58's tree-stage report: the five worst paths (-94.6 to -61.2 ps) end at clock gate enables fed by the slices' responses and the H2D and engine request valids (`runs/top-backend.rst`, section 21) | 59 |
 
 The order of the south edge, `flow/heron_pxc.pin_order.txt`, is written by
 `scripts/pin_file.tcl` in the fabric neighbor's order, and the floorplan
