@@ -490,7 +490,9 @@ its figure.
   slice through its tree stage, at -107.8 ps of setup and +5.7 ps of hold,
   and its global route ends without overflow at -88.8 ps before repair.
   Run 58 builds it on run 57's slice with its output and merge registers
-  held through placement.
+  held through placement, and its tree stage ends at -94.6 ps of setup,
+  the worst paths at clock gate enables fed by late valids, which commit
+  ``5b4df79`` takes out of the enables.
 - ``make views`` has written the slice's set from run 57 and has no top of
   the current sources to write.
 - The top's timing in its last sign-off run (run 33) misses setup by
