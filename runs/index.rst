@@ -109,6 +109,7 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 57   run 55, split of b87e7bd   final       +7.1     0            +3.2    0         1      12,499
 58   top, commit b87e7bd        place       -127.5   -39,866.6    +40.6   --        --     112,941
 58   the same                   CTS         -94.6    -15,541.6    +6.9    --        --     114,230
+58   the same                   GRT         -77.4    -19,589.5    -18.0   0         --     --
 ===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
@@ -201,7 +202,8 @@ commit ``b87e7bd``, which buffers its one slew miss, and is signed off
 (``SIGNOFF PASS heron_slice``, runs/slice-backend.rst). Run 58 builds the
 top of ``b87e7bd`` on run 57's views, with its output and merge registers
 held through placement (runs/top-backend.rst, section 21); its CTS row
-is after repair, as the tree stage reports it.
+is after repair, as the tree stage reports it, and its GRT row before the
+global-route stage's repair, as run 52's.
 
 2 Records
 =========

@@ -63,7 +63,8 @@ and slice 0's response into the merge from -124.6 to -62.6 ps with ideal
 clocks. Its tree stage ends at -94.6 ps of setup (TNS -15.5 ns, against
 run 52's -107.8 ps and -37.9 ns) and +6.9 ps of hold with 7,511 hold
 buffers, and its five worst paths end at clock gate enables fed by late
-valids (section 21). Commit `5b4df79` takes those valids out of the gate
+valids (section 21). Its global route ends without overflow at -77.4 ps
+before repair (run 52: -88.8 ps). Commit `5b4df79` takes those valids out of the gate
 enables; run 59 builds the top of it and had not reached its tree stage
 when this file was written. No top of the current sources has been routed
 in detail or signed off.
@@ -188,10 +189,11 @@ is an estimate.
   flavor swap slows the shift path into `slot_data[88]_reg/SI`, and a split
   stage that put a buffer beside it and two other endpoints did not route
   clean among the held wires (runs/slice-backend.rst, run 57).
-- The top has not been built from the current sources past its tree stage.
-  Run 52's global route ends without overflow (-88.8 ps before repair),
-  and no top of the current sources has been routed in detail or signed
-  off. Its last sign-off run (run 33) is from earlier sources.
+- The top has not been built from the current sources past its global
+  route. Run 58's (RTL before `5b4df79`) ends without overflow at -77.4 ps
+  before repair, and no top of the current sources has been routed in
+  detail or signed off. Its last sign-off run (run 33) is from earlier
+  sources.
 - The top's setup: -94.6 ps after the tree of run 58 (-107.8 ps in run
   52). Holding the output registers at their pins and the merge registers
   at their slices' pins through placement mended the engine response ready
