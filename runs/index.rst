@@ -110,6 +110,7 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 58   top, commit b87e7bd        place       -127.5   -39,866.6    +40.6   --        --     112,941
 58   the same                   CTS         -94.6    -15,541.6    +6.9    --        --     114,230
 58   the same                   GRT         -77.4    -19,589.5    -18.0   0         --     --
+59   top, commit 5b4df79        place       -256.6   -38,972.8    +39.6   --        --     112,799
 ===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
@@ -203,7 +204,8 @@ commit ``b87e7bd``, which buffers its one slew miss, and is signed off
 top of ``b87e7bd`` on run 57's views, with its output and merge registers
 held through placement (runs/top-backend.rst, section 21); its CTS row
 is after repair, as the tree stage reports it, and its GRT row before the
-global-route stage's repair, as run 52's.
+global-route stage's repair, as run 52's. Run 59 builds the top of commit
+``5b4df79`` with the same placement holds (section 22).
 
 2 Records
 =========
@@ -218,7 +220,7 @@ The records are in this folder, one for each decision:
   to 18, 22, 34, 37, 41, 45, 48 to 50, 53, 55 and 57, run 41's and run 57's
   passing sign-off runs and run 50's sign-off runs.
 - ``top-backend.rst``: the top's placement, clock tree and routing, runs
-  19 to 41, 52, 54, 56 and 58, its sign-off runs, and the clock tree
+  19 to 41, 52, 54, 56, 58 and 59, its sign-off runs, and the clock tree
   trials.
 - ``scan-restitch.rst``: runs 43 and 45, the scan chains stitched again
   after the clock tree.
