@@ -64,9 +64,11 @@ clocks. Its tree stage ends at -94.6 ps of setup (TNS -15.5 ns, against
 run 52's -107.8 ps and -37.9 ns) and +6.9 ps of hold with 7,511 hold
 buffers, and its five worst paths end at clock gate enables fed by late
 valids (section 21). Its global route ends without overflow at -77.4 ps
-before repair (run 52: -88.8 ps). Commit `5b4df79` takes those valids out of the gate
-enables; run 59 builds the top of it and had not reached its tree stage
-when this file was written. No top of the current sources has been routed
+before repair (run 52: -88.8 ps). Commit `5b4df79` takes those valids
+out of the gate enables. Run 59 builds the top of it: its placement gives
+-256.6 ps with ideal clocks, since the engine 0 response registers' data
+multiplexers were placed 200 um from the held registers (section 22), and
+its tree stage was running when this file was written. No top of the current sources has been routed
 in detail or signed off.
 
 Figures below come from the run named in the last column, whose record in
@@ -199,7 +201,9 @@ is an estimate.
   at their slices' pins through placement mended the engine response ready
   paths (run 58), and the worst paths then ended at clock gate enables fed
   by late valids, which commit `5b4df79` takes out of the enables (run 59,
-  not yet measured). Behind them stand `own_addr` into slice 3 (-92.8 ps
+  whose placement put the response registers' data multiplexers 200 um
+  from the held registers, -256.6 ps with ideal clocks; its tree stage is
+  not measured). Behind them stand `own_addr` into slice 3 (-92.8 ps
   on the placement's wire estimate), the line buffer's write select into
   the low line SRAM (-77.2 ps) and the engine 1 request inputs (-76.9 ps)
   (runs/top-backend.rst, section 21). The reference register of the port
