@@ -1,7 +1,7 @@
 # ============================================================================
 # heron_pxc.place.tcl
-# Top placement with its output registers at their pins and the response
-# merge registers at their slices' pins
+# Top placement with its output registers and their private input logic at
+# their pins and the response merge registers at their slices' pins
 # ============================================================================
 
 # Every engine and link output leaves from a register, but the timing-driven
@@ -12,7 +12,10 @@
 # response merge registers with them, 236 ps of wire from their
 # multiplexer, and slice 0's response into the merge fell from -124.6 to
 # -369.3 ps. The merge registers are therefore held too, each where the
-# slice pins of its fan-in cone meet on average, at the slices' edge.
+# slice pins of its fan-in cone meet on average, at the slices' edge. Each
+# held output register takes with it the cells that feed only its D input
+# (three levels at most), so that the ready input steers a multiplexer
+# beside the register rather than one beside the data's source (run 59).
 #
 # This file wraps the second global placement of flow/place.tcl, the one
 # with the pins placed, and then runs that script: the registers are held
@@ -21,6 +24,7 @@
 # along the strip, and held at their pins they missed by 390.2 ps (run 54).
 
 set port_register_rows 24
+set port_cone_depth    3
 set held_registers     {}
 
 # ---------------------------------------------------------------- netlist walk
@@ -172,6 +176,54 @@ proc row_heights {count {below ""}} {
     return $items
 }
 
+# The combinational cells that feed only the register's D input, up to
+# depth levels back: the multiplexer that the ready input steers, and the
+# one before it that picks the skid or the incoming data. In run 59 the
+# placer left that second multiplexer about 200 um from the held register,
+# beside the registers that feed it, so the ready path crossed that wire
+# twice (eng0_rsp_ready to eng0_rsp_data[57]_reg, -256.6 ps at placement).
+# A cell joins the cone only when every load of its output lies in the cone.
+proc private_input_cone {register depth} {
+    set cone  [dict create [$register getName] 1]
+    set found {}
+    set front {}
+    foreach iterm [$register getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} {
+            lappend front $iterm
+        }
+    }
+    for {set level 0} {$level < $depth && [llength $front]} {incr level} {
+        set next {}
+        foreach load $front {
+            set net [$load getNet]
+            if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+            set driver ""
+            set private 1
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                } elseif {![dict exists $cone [[$iterm getInst] getName]]} {
+                    set private 0
+                }
+            }
+            if {$driver eq "" || !$private || [llength [$net getBTerms]]} continue
+            set inst [$driver getInst]
+            set master [$inst getMaster]
+            if {[$master isSequential] || [$master isBlock] || [dict exists $cone [$inst getName]]} continue
+            if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+            dict set cone [$inst getName] 1
+            lappend found $inst
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend next $iterm
+                }
+            }
+        }
+        set front $next
+    }
+    return $found
+}
+
 # ---------------------------------------------------------------- output registers
 
 proc hold_port_registers {} {
@@ -182,6 +234,7 @@ proc hold_port_registers {} {
 
     set wanted {}
     set seen   [dict create]
+    set cone_cells 0
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
         if {$net eq "NULL" || ![string match {[ehd]*} [$bterm getName]]} continue
@@ -192,10 +245,14 @@ proc hold_port_registers {} {
             if {[dict exists $seen [$inst getName]]} continue
             dict set seen [$inst getName] 1
             lappend wanted [list $x $inst]
+            foreach cell [private_input_cone $inst $::port_cone_depth] {
+                lappend wanted [list $x $cell]
+                incr cone_cells
+            }
         }
     }
     lassign [pack_in_rows $wanted [row_heights $port_register_rows] 2] held left
-    puts "port registers: $held held at their pins, $left left to the placer"
+    puts "port registers: $held held at their pins with $cone_cells cells of their input cones, $left left to the placer"
 }
 
 # ---------------------------------------------------------------- merge registers
