@@ -313,6 +313,127 @@ proc delay_pin {iterm count master_name} {
     $iterm connect $feed
 }
 
+# ---------------------------------------------------------------- gated subtrees
+
+# A clock gate's enable is timed against the gate's own clock pin, so every
+# buffer level under the gate is time that its enable loses. The builder
+# gave a gate of 12 registers (u_evict_rows.g_row[38].u_uqid_gate) a root
+# buffer and two cluster buffers, and the balance chains after them, and its
+# clock pin stood 233 ps ahead of its registers (run 59, -176.2 ps on its
+# enable with the placement's wire estimate). Each gate whose subtree holds
+# only buffers and at most gate_flat_sinks register clock pins is rebuilt
+# with one level at most: the registers straight on the gate's output
+# where they and the gate lie within the leaf span, else cut in halves
+# along the longer side until each group lies within it, each group
+# behind one buffer at its centre. The gate balance below then delays the gate's clock
+# pin, which gives its enable that time. A group holds gate_group_sinks
+# registers at most, as the builder's clusters about do.
+set ::gate_flat_sinks  64
+set ::gate_group_sinks 16
+
+proc flat_groups {loads} {
+    global target
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set dx [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+    set dy [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {($dx + $dy <= $target(leaf_span_um) && [llength $loads] <= $::gate_group_sinks) || [llength $loads] < 2} {
+        return [list $loads]
+    }
+    set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $loads]
+    set half   [expr {[llength $sorted] / 2}]
+    return [concat [flat_groups [lrange $sorted 0 [expr {$half - 1}]]] \
+                   [flat_groups [lrange $sorted $half end]]]
+}
+
+proc flatten_gated_subtrees {} {
+    global target
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set flat 0
+    set removed 0
+    set added 0
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} continue
+        set root [[$gate findITerm GCLK] getNet]
+        if {$root eq "NULL"} continue
+
+        # The subtree: buffers and register clock pins, nothing else
+        set buffers {}
+        set loads   {}
+        set pending [list $root]
+        set plain   1
+        while {$plain && [llength $pending]} {
+            set net [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst   [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match BUF* $master]} {
+                    lappend buffers $inst
+                    lappend pending [[$inst findITerm Y] getNet]
+                } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
+                    lassign [$iterm getAvgXY] found x y
+                    lappend loads [list $iterm $x $y]
+                } else {
+                    set plain 0
+                    break
+                }
+            }
+        }
+        if {!$plain || ![llength $buffers] || [llength $loads] > $::gate_flat_sinks} continue
+
+        lassign [$gate getLocation] gate_x gate_y
+        set xs [concat $gate_x [lmap load $loads {lindex $load 1}]]
+        set ys [concat $gate_y [lmap load $loads {lindex $load 2}]]
+        set reach [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                          + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        set direct [expr {$reach <= $target(leaf_span_um) && [llength $loads] <= $::gate_group_sinks}]
+
+        foreach load $loads {
+            [lindex $load 0] disconnect
+        }
+        foreach inst $buffers {
+            set out [[$inst findITerm Y] getNet]
+            odb::dbInst_destroy $inst
+            if {$out ne "NULL"} {
+                odb::dbNet_destroy $out
+            }
+            incr removed
+        }
+        if {$direct} {
+            foreach load $loads {
+                [lindex $load 0] connect $root
+            }
+        } else {
+            foreach group [flat_groups $loads] {
+                set sum_x 0.0
+                set sum_y 0.0
+                foreach load $group {
+                    set sum_x [expr {$sum_x + [lindex $load 1]}]
+                    set sum_y [expr {$sum_y + [lindex $load 2]}]
+                }
+                set name "clkbuf_gate_[incr ::gate_flat_count]"
+                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $target(leaf_split_buffer)] $name]
+                $buffer setLocation [expr {int($sum_x / [llength $group])}] [expr {int($sum_y / [llength $group])}]
+                $buffer setPlacementStatus PLACED
+                set leaf [odb::dbNet_create $block ${name}_clk]
+                $leaf setSigType CLOCK
+                [$buffer findITerm A] connect $root
+                [$buffer findITerm Y] connect $leaf
+                foreach load $group {
+                    [lindex $load 0] connect $leaf
+                }
+                incr added
+            }
+        }
+        incr flat
+    }
+    puts "gated subtrees: $flat rebuilt with one level at most, $removed buffers removed, $added added"
+}
+
 # ---------------------------------------------------------------- gate balance
 
 # The tree builder leaves the registers behind the clock gates, and the free
@@ -320,7 +441,8 @@ proc delay_pin {iterm count master_name} {
 # delayed to the group latency at the 90th percentile: a clock gate by a
 # chain in front of its clock pin, which also gives its enable that time,
 # and a free leaf net by a chain after its driver. A second pass does the
-# same for every leaf net, which evens out the subtrees of the large gates.
+# same for every leaf net, which evens out the subtrees of the large gates;
+# a leaf net that a gate drives itself is delayed ahead of the gate.
 proc clock_groups {level} {
     set block [ord::get_db_block]
     set groups [dict create]
@@ -386,6 +508,10 @@ proc delay_loads {net_name pin_names count master_name} {
 
 proc balance_gates {level} {
     global target
+    if {![info exists ::gated_subtrees_rebuilt]} {
+        flatten_gated_subtrees
+        set ::gated_subtrees_rebuilt 1
+    }
     estimate_parasitics -placement
     set means  [dict create]
     set groups [clock_groups $level]
@@ -398,7 +524,19 @@ proc balance_gates {level} {
     dict for {key mean} $means {
         set count [expr {int(round(($goal - $mean) / $target(clock_delay_step_ps)))}]
         if {$count <= 0} continue
+        set gate ""
         if {[string match net:* $key]} {
+            foreach iterm [[[ord::get_db_block] findNet [string range $key 4 end]] getITerms] {
+                if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                    set gate [[$iterm getInst] findITerm CLK]
+                }
+            }
+        }
+        if {$gate ne ""} {
+            # A gate's own output net: the chain goes ahead of the gate, so
+            # that its enable keeps the time.
+            delay_pin $gate $count $target(clock_delay_buffer)
+        } elseif {[string match net:* $key]} {
             delay_loads [string range $key 4 end] [dict get $groups $key] $count $target(clock_delay_buffer)
         } else {
             delay_pin [pin_iterm $key] $count $target(clock_delay_buffer)
