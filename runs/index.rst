@@ -112,6 +112,7 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 58   the same                   GRT         -77.4    -19,589.5    -18.0   0         --     --
 59   top, commit 5b4df79        place       -256.6   -38,972.8    +39.6   --        --     112,799
 59   the same                   CTS         -238.6   -188,711.2   +7.9    --        --     113,983
+60   top, commit ec70f98        place       -53.1    -12,168.5    +37.5   --        --     112,845
 ===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
@@ -207,7 +208,8 @@ held through placement (runs/top-backend.rst, section 21); its CTS row
 is after repair, as the tree stage reports it, and its GRT row before the
 global-route stage's repair, as run 52's. Run 59 builds the top of commit
 ``5b4df79`` with the same placement holds (section 22); its global route
-stopped on an error of the router (GRT-0183) in its overflow rounds.
+stopped on an error of the router (GRT-0183) in its overflow rounds. Run 60 holds the output registers' private input logic
+with them (section 23).
 
 2 Records
 =========
