@@ -113,6 +113,7 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 59   top, commit 5b4df79        place       -256.6   -38,972.8    +39.6   --        --     112,799
 59   the same                   CTS         -238.6   -188,711.2   +7.9    --        --     113,983
 60   top, commit ec70f98        place       -53.1    -12,168.5    +37.5   --        --     112,845
+60   the same, tree of 0eff4ac  CTS         -54.3    -36,937.7    +6.9    --        --     114,096
 ===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
