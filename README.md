@@ -23,8 +23,10 @@ and the top's run 33 sign-off runs are `runs/heron_slice_ir_VDD.png` and
 ## Status
 
 The slice of the current sources is signed off; the top is not. The
-figures in this file come from the runs that each row names. Those of runs
-57 and 58 come from commit `b87e7bd` (the top's RTL changed after it, in
+figures in this file come from the runs that each row names. Those of run
+60 come from commits `ec70f98` (placement) and `0eff4ac` (tree), those of
+run 59 from `5b4df79`, those of runs
+57 and 58 from commit `b87e7bd` (the top's RTL changed after it, in
 `5b4df79`, which leaves the slice as it is), those of runs 53 to 56 from
 `effc26f`, `6e9e8eb` and `27c06a3`, those of runs 50 to 52 from `baa67d2`,
 `83c3783` and `b50d4d2`.
@@ -67,8 +69,17 @@ valids (section 21). Its global route ends without overflow at -77.4 ps
 before repair (run 52: -88.8 ps). Commit `5b4df79` takes those valids
 out of the gate enables. Run 59 builds the top of it: its placement gives
 -256.6 ps with ideal clocks, since the engine 0 response registers' data
-multiplexers were placed 200 um from the held registers (section 22), and
-its tree stage was running when this file was written. No top of the current sources has been routed
+multiplexers were placed 200 um from the held registers, and its tree
+stage ends at -238.6 ps (section 22). Run 60 (commit `ec70f98` for its
+placement, `0eff4ac` for its tree) holds with each output register the
+cells that feed only its D input, and rebuilds the gated subtrees of up to
+64 registers with one buffer level at most: its placement gives -53.1 ps
+(TNS -12.2 ns) and its tree stage -54.3 ps (TNS -36.9 ns) and +6.9 ps of
+hold with 3,877 hold buffers, in 89 min (section 23). The global routes
+of runs 59 and 60 both stopped in their overflow rounds on the router's
+error GRT-0183 (heap underflow in its 3D maze routing), each on a net into
+`u_slice1/fill_data` that runs just under the slices' edge, so neither has
+a global route. No top of the current sources has been routed
 in detail or signed off.
 
 Figures below come from the run named in the last column, whose record in
@@ -88,8 +99,8 @@ in the following table.
 | setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +7.1 ps routed, in sign-off (run 57) | run 57 |
 | hold at FF, slice | met, 8 ps uncertainty | +3.2 ps at FF, +12.1 ps at SS, in sign-off (run 57), under the ECO stage's own 6 ps floor for flat timing | run 57 |
 | slew, slice | at most 320 ps | none over, 316.1 ps at SS at worst, in sign-off (run 57; run 55 had 331.1 ps on one net) | runs 55 and 57 |
-| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -271.3 ps routed in sign-off, TNS -140.9 ns, output setup -24.6 ps (run 33); -107.8 ps after the tree stage on run 50's slice (run 52); -94.6 ps, TNS -15.5 ns after the tree stage with output and merge registers held at placement, on run 57's slice (run 58, RTL before `5b4df79`) | runs 33, 52 and 58 |
-| hold at FF, top | met, 8 ps uncertainty | -33.1 ps at FF and -53.4 ps at SS routed in sign-off, on the engine request inputs (run 33); +5.7 ps after the tree with 4,405 hold buffers (run 52); +6.9 ps with 7,511 (run 58) | runs 33, 52 and 58 |
+| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -271.3 ps routed in sign-off, TNS -140.9 ns, output setup -24.6 ps (run 33); -107.8 ps after the tree stage on run 50's slice (run 52); -94.6 ps, TNS -15.5 ns after the tree stage with output and merge registers held at placement, on run 57's slice (run 58, RTL before `5b4df79`); -54.3 ps, TNS -36.9 ns after the tree stage of the current RTL with the output registers' input logic held and the gated subtrees flattened (run 60) | runs 33, 52, 58 and 60 |
+| hold at FF, top | met, 8 ps uncertainty | -33.1 ps at FF and -53.4 ps at SS routed in sign-off, on the engine request inputs (run 33); +5.7 ps after the tree with 4,405 hold buffers (run 52); +6.9 ps with 7,511 (run 58); +6.9 ps with 3,877 (run 60) | runs 33, 52, 58 and 60 |
 | slew, top | at most 320 ps | 2,731 pins over at SS in sign-off (run 33); none over after the tree with port buffers at their pins (runs 39 and 41) | runs 33, 39 and 41 |
 | clock skew at port registers | within 50 ps of the mean | slice 42.0 ps at SS, none of 2,955 over, in sign-off (run 57, after 54.8 ps before the ECO stage's clock step); top 55.0 ps (18 registers), in sign-off at SS (run 33) | runs 57 and 33 |
 | clock slew | at most 60 ps at TT | slice 39.7 ps (run 57); top 154.1 ps (508 pins) (run 33), in sign-off; one pin over after the current tree stage, with the placement's wire estimate (run 47, 625 in run 41) | runs 57, 33 and 47 |
@@ -191,22 +202,25 @@ is an estimate.
   flavor swap slows the shift path into `slot_data[88]_reg/SI`, and a split
   stage that put a buffer beside it and two other endpoints did not route
   clean among the held wires (runs/slice-backend.rst, run 57).
-- The top has not been built from the current sources past its global
-  route. Run 58's (RTL before `5b4df79`) ends without overflow at -77.4 ps
-  before repair, and no top of the current sources has been routed in
-  detail or signed off. Its last sign-off run (run 33) is from earlier
-  sources.
-- The top's setup: -94.6 ps after the tree of run 58 (-107.8 ps in run
-  52). Holding the output registers at their pins and the merge registers
-  at their slices' pins through placement mended the engine response ready
-  paths (run 58), and the worst paths then ended at clock gate enables fed
-  by late valids, which commit `5b4df79` takes out of the enables (run 59,
-  whose placement put the response registers' data multiplexers 200 um
-  from the held registers, -256.6 ps with ideal clocks; its tree stage is
-  not measured). Behind them stand `own_addr` into slice 3 (-92.8 ps
-  on the placement's wire estimate), the line buffer's write select into
-  the low line SRAM (-77.2 ps) and the engine 1 request inputs (-76.9 ps)
-  (runs/top-backend.rst, section 21). The reference register of the port
+- The top of the current sources has no global route: runs 59 and 60
+  stopped in the router's overflow rounds on its error GRT-0183 (heap
+  underflow in 3D maze routing), each on a net into `u_slice1/fill_data`
+  under the slices' edge; run 58's (RTL before `5b4df79`) ended without
+  overflow at -77.4 ps before repair. No top of the current sources has
+  been routed in detail or signed off. Its last sign-off run (run 33) is
+  from earlier sources.
+- The top's setup: -54.3 ps (TNS -36.9 ns, 1,809 endpoints) after the
+  tree of run 60, worst into the line buffer's `line_data` registers and
+  slice 0's `rsp_port` into the merge registers (-48.4 ps), with the link
+  ready inputs `d2h_data_ready` and `d2h_req_ready` at -36.8 and -31.8 ps
+  (runs/top-backend.rst, section 23). Run 60's placement held the output
+  registers' input logic with them, which took the engine ready paths from
+  -256.6 ps (run 59) to +118.4 ps with ideal clocks, and its tree rebuilt
+  the gated subtrees of up to 64 registers, which took the clock gate
+  enables out of the worst paths; the evict rows' static gates, whose
+  subtrees are larger, lead before repair (-480.2 ps). The ready paths
+  lose about 80 ps from placement to the tree, the derates of a clock
+  840 ps deep. The reference register of the port
   budgets carries its late derate into every input path
   (runs/clock-insertion.rst, sections 7 and 8), and which form of the
   budgets the top is signed off with is open; the sign-off command accepts
