@@ -210,7 +210,8 @@ is after repair, as the tree stage reports it, and its GRT row before the
 global-route stage's repair, as run 52's. Run 59 builds the top of commit
 ``5b4df79`` with the same placement holds (section 22); its global route
 stopped on an error of the router (GRT-0183) in its overflow rounds. Run 60 holds the output registers' private input logic
-with them (section 23).
+with them and flattens the small gated subtrees (section 23); its global
+route stopped on the same error in its eighth round.
 
 2 Records
 =========
