@@ -69,7 +69,12 @@ set target(scan_hold_window_ps)       10
 set target(scan_late_clock_ratio)     1.2
 set target(scan_wire_ps_um)           0.3
 set target(case_ports)                {test_mode}
-set target(route_adjustment)          0.15
+# The global router's 3D maze routing, which only nets in overflow reach,
+# stopped the global routes of runs 59 and 60 in their overflow rounds
+# (GRT-0183). Run 60's tree routed globally outside the flow reached no
+# overflow after five rounds with 0.10 (15.7 min, 19.4% of the resources
+# used) and after seven with 0.15 (21.7 min).
+set target(route_adjustment)          0.10
 set target(route_options)             {-resistance_aware}
 set target(route_layer_adjustments)   {}
 set target(congestion_iterations)     15
