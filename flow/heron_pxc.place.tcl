@@ -11,8 +11,8 @@
 # pins through the timing-driven pass (run 54), the same registers took the
 # response merge registers with them, 236 ps of wire from their
 # multiplexer, and slice 0's response into the merge fell from -124.6 to
-# -369.3 ps. The merge registers are therefore held too, at the slices'
-# edge, spread between the middle two of their four slice pins. Each
+# -369.3 ps. The merge registers are therefore held too, each where the
+# slice pins of its fan-in cone meet on average, at the slices' edge. Each
 # held output register takes with it the cells that feed only its D input
 # (three levels at most), so that the ready input steers a multiplexer
 # beside the register rather than one beside the data's source (run 59).
@@ -257,8 +257,8 @@ proc hold_port_registers {} {
 
 # ---------------------------------------------------------------- merge registers
 
-# Each merge register stands between the middle two of the four slice pins
-# that feed it, in the rows just below the slices' edge. The slices are placed blocks,
+# Each merge register stands at the mean of the four slice pins that feed
+# it, in the rows just below the slices' edge. The slices are placed blocks,
 # so those pins are fixed before placement. Bit i of port p's merge_data,
 # merge_tag and merge_status comes from bit i less p times the field's
 # width of each slice's rsp_data, rsp_tag and rsp_status; the first
@@ -270,7 +270,6 @@ proc hold_merge_registers {} {
     set slices [lmap name {u_slice0 u_slice1 u_slice2 u_slice3} {$block findInst $name}]
 
     set wanted  {}
-    set candidates {}
     set edge    ""
     set checked 0
     foreach inst [$block getInsts] {
@@ -288,7 +287,6 @@ proc hold_merge_registers {} {
             set checked 1
         }
         set sum_x 0
-        set pin_xs {}
         foreach slice $slices {
             set iterm [$slice findITerm $pin_name]
             if {$iterm eq "NULL"} {
@@ -299,34 +297,19 @@ proc hold_merge_registers {} {
                 error "merge registers: [$slice getName]/$pin_name has no shape"
             }
             set sum_x [expr {$sum_x + $x}]
-            lappend pin_xs $x
             if {$edge eq "" || $y < $edge} {
                 set edge $y
             }
         }
-        set pin_xs [lsort -integer $pin_xs]
-        lappend candidates [list [expr {$sum_x / [llength $slices]}] $inst [lindex $pin_xs 1] [lindex $pin_xs 2]]
+        lappend wanted [list [expr {$sum_x / [llength $slices]}] $inst]
     }
-    if {![llength $candidates]} {
+    if {![llength $wanted]} {
         error "merge registers: none found"
     }
 
-    # Any x between the second and third of a register's four pins gives
-    # the same wire to them. At the mean, all 156 registers stood at about
-    # one x, and the four slices' response buses met there: 115 of the 186
-    # overflowing edges after three rounds of run 60's global route lay in
-    # the 40 um around it. The registers are therefore spread over that
-    # interval in the order of their pins, which keeps the wire and parts
-    # the crossing.
-    set count [llength $candidates]
-    set rank  0
-    foreach item [lsort -integer -index 0 $candidates] {
-        lassign $item mean inst second third
-        lappend wanted [list [expr {$second + int(($third - $second) * ($rank + 0.5) / $count)}] $inst]
-        incr rank
-    }
-
-    # Twenty rows whose tops lie below the slices' pins, nearest first.
+    # Twenty rows whose tops lie below the slices' pins, nearest first. The
+    # four slices' pins of one bit lie at one offset in each slice, so every
+    # register wants about the same x, and they fill a block of rows there.
     lassign [pack_in_rows $wanted [row_heights 20 $edge] 40] held left
     puts [format "merge registers: %d held below the slices' edge at %.3f um, %d left to the placer" \
               $held [expr {$edge / double($dbu)}] $left]
