@@ -114,6 +114,7 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 59   the same                   CTS         -238.6   -188,711.2   +7.9    --        --     113,983
 60   top, commit ec70f98        place       -53.1    -12,168.5    +37.5   --        --     112,845
 60   the same, tree of 0eff4ac  CTS         -54.3    -36,937.7    +6.9    --        --     114,096
+61   top, commit 6870914        place       -163.0   -78,065.3    +37.2   --        --     113,210
 ===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
@@ -211,7 +212,8 @@ global-route stage's repair, as run 52's. Run 59 builds the top of commit
 ``5b4df79`` with the same placement holds (section 22); its global route
 stopped on an error of the router (GRT-0183) in its overflow rounds. Run 60 holds the output registers' private input logic
 with them and flattens the small gated subtrees (section 23); its global
-route stopped on the same error in its eighth round.
+route stopped on the same error in its eighth round. Run 61 spreads the merge
+registers along the slices' edge and is not taken (section 23).
 
 2 Records
 =========

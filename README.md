@@ -79,7 +79,11 @@ hold with 3,877 hold buffers, in 89 min (section 23). The global routes
 of runs 59 and 60 both stopped in their overflow rounds on the router's
 error GRT-0183 (heap underflow in its 3D maze routing), each on a net into
 `u_slice1/fill_data` that runs just under the slices' edge, so neither has
-a global route. No top of the current sources has been routed
+a global route. Commit `6870914` sets the top's global-route adjustment
+to 0.10, which routed run 60's tree outside the flow without overflow in
+four rounds; run 61, which also spread the merge registers along the
+slices' edge, placed at -163.0 ps with more congestion and was taken back
+(section 23). No top of the current sources has been routed
 in detail or signed off.
 
 Figures below come from the run named in the last column, whose record in
