@@ -275,6 +275,13 @@ endef
 $(eval $(call backend,$(SLICE),$(SLICE_SETUP),,))
 $(eval $(call backend,$(TOP),$(TOP_SETUP),$(SLICE)/heron_slice.lef,$(SLICE)/final.gds))
 
+# The top's settings for global route and after (flow/heron_pxc.route.tcl,
+# which its targets file sources) enter the digests of those stages alone,
+# so that a change to them keeps the placement and the tree.
+TOP_ROUTE_SETUP := flow/heron_pxc.route.tcl
+$(TOP)/5_grt.sha256 $(TOP)/6_route.sha256 $(TOP)/6_split.sha256 $(TOP)/7_eco.sha256 \
+    $(TOP)/final.sha256: $(TOP_ROUTE_SETUP)
+
 # The top's tree is balanced to the routed slice's leaf latency, which the
 # slice's final stage writes, and its repair reads the slice's FF view. The
 # slice's views enter by content, as at the floorplan, so that an edit of
@@ -416,7 +423,9 @@ ci-early: $(SLICE)/3_place.odb $(SLICE)/heron_slice.lef $(SLICE)/heron_slice_SS.
 	signoff run signoff/heron_slice.toml --early $(SLICE)/3_place.odb --out $(SIGNOFF_OUT)/early-heron_slice
 	signoff run signoff/heron_pxc.toml --early $(TOP)/synth.v --out $(SIGNOFF_OUT)/early-heron_pxc
 
-ci-physical: ci-flow check-floorplan-case ci-early
+# The pin order, pin file and bump cases read the top's floorplan and grid,
+# which take under a minute after the top's synthesis that ci-early needs.
+ci-physical: ci-flow check-floorplan-case ci-early pin-order-case pin-file-case bump-sources-case
 
 ci:
 	scripts/ci.sh

@@ -69,21 +69,6 @@ set target(scan_hold_window_ps)       10
 set target(scan_late_clock_ratio)     1.2
 set target(scan_wire_ps_um)           0.3
 set target(case_ports)                {test_mode}
-# The global router's 3D maze routing, which only nets in overflow reach,
-# stopped the global routes of runs 59 and 60 in their overflow rounds
-# (GRT-0183). Run 60's tree routed globally outside the flow reached no
-# overflow after five rounds with 0.10 (15.7 min, 19.4% of the resources
-# used) and after seven with 0.15 (21.7 min).
-set target(route_adjustment)          0.10
-set target(route_options)             {-resistance_aware}
-set target(route_layer_adjustments)   {}
-set target(congestion_iterations)     15
-set target(clock_ndr)                 0
-set target(grt_setup_repair)          0
-set target(eco_swap_limit)            50
-set target(split_limit)               200
-set target(fill_cells)                {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-                                       FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set target(clock_balance_ps)          15
 set target(slice_branch_buffer)       BUFx12f_ASAP7_75t_R
 set target(slice_branch_spacing_um)   140.0
@@ -96,3 +81,10 @@ set target(leaf_span_um)              40
 set target(leaf_split_buffer)         BUFx8_ASAP7_75t_R
 set target(leaf_slew_ps)              65
 set target(leaf_slew_buffers)         {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+
+# ---------------------------------------------------------------- global route, detailed route and ECO
+
+# The settings that only the stages from global route on read are kept in a
+# file of their own, which only those stages' digests name, so that a change
+# to them redoes no placement or tree (Makefile, TOP_ROUTE_SETUP).
+source flow/heron_pxc.route.tcl

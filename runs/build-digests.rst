@@ -53,6 +53,8 @@ top floorplan          the slice's SS view digest, ``flow/heron_pxc.pin_order.tx
 top place              ``flow/heron_pxc.pin_order.txt``, ``flow/scan_stitch.tcl``
 CTS                    FF Liberty, and at the top ``flow/heron_pxc.clock.tcl``, the
                        slice's final and FF view digests (its leaf latency)
+global route and on    at the top ``flow/heron_pxc.route.tcl``, the settings of those
+                       stages, which the targets file sources (since 2026-12-23)
 split, ECO, final      ``rcx_patterns.rules``, and ``SPLIT_CASE`` where it is set
 GDS                    the kit's GDS, the KLayout technology, and at the top the slice's
                        GDS digest
