@@ -18,7 +18,11 @@ set target(route_options)             {-resistance_aware}
 set target(route_layer_adjustments)   {}
 set target(congestion_iterations)     15
 set target(clock_ndr)                 0
-set target(grt_setup_repair)          0
+# Setup repair on the global routes took run 60's tree from -75.4 ps to
+# -37.0 ps (TNS -15.2 ns to -1.1 ns) after hold repair, in 35 min, with 463
+# hold buffers against 1,513 without it (run 62, outside the flow on 4
+# threads).
+set target(grt_setup_repair)          1
 set target(eco_swap_limit)            50
 set target(split_limit)               200
 set target(fill_cells)                {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
