@@ -327,8 +327,13 @@ proc delay_pin {iterm count master_name} {
 # along the longer side until each group lies within it, each group
 # behind one buffer at its centre. The gate balance below then delays the gate's clock
 # pin, which gives its enable that time. A group holds gate_group_sinks
-# registers at most, as the builder's clusters about do.
-set ::gate_flat_sinks  64
+# registers at most, as the builder's clusters about do. The gates of 71 to
+# 79 registers (the snoop match gate, the miss queues' second gates, the
+# response slot gates) kept four or five levels under the limit of 64 and
+# stood 190 ps ahead of their registers in run 60 (-36.4 ps and -33.7 ps on
+# their enables at global route), so the limit is 128, eight groups at most
+# on the gate's output.
+set ::gate_flat_sinks  128
 set ::gate_group_sinks 16
 
 proc flat_groups {loads} {
@@ -446,6 +451,8 @@ proc flatten_gated_subtrees {} {
 proc clock_groups {level} {
     set block [ord::get_db_block]
     set groups [dict create]
+    set ::leaf_gate   [dict create]
+    set ::outer_gates [dict create]
     set pending [list [list [[$block findBTerm clk] getNet] ""]]
     while {[llength $pending]} {
         lassign [lindex $pending 0] net gate
@@ -455,6 +462,9 @@ proc clock_groups {level} {
             set inst   [$iterm getInst]
             set master [[$inst getMaster] getName]
             if {[string match ICG* $master]} {
+                if {$gate ne ""} {
+                    dict set ::outer_gates $gate 1
+                }
                 lappend pending [list [[$inst findITerm GCLK] getNet] "[$inst getName]/CLK"]
             } elseif {[string match BUF* $master]} {
                 lappend pending [list [[$inst findITerm Y] getNet] $gate]
@@ -463,6 +473,9 @@ proc clock_groups {level} {
                     set key $gate
                 } else {
                     set key "net:[$net getName]"
+                    if {$gate ne ""} {
+                        dict set ::leaf_gate $key $gate
+                    }
                 }
                 dict lappend groups $key "[$inst getName]/[[$iterm getMTerm] getName]"
             }
@@ -521,8 +534,43 @@ proc balance_gates {level} {
     set sorted [lsort -real [dict values $means]]
     set goal   [lindex $sorted [expr {int($target(gate_balance_quantile) * ([llength $sorted] - 1))}]]
     set added 0
+    set counts [dict create]
     dict for {key mean} $means {
-        set count [expr {int(round(($goal - $mean) / $target(clock_delay_step_ps)))}]
+        dict set counts $key [expr {int(round(($goal - $mean) / $target(clock_delay_step_ps)))}]
+    }
+
+    # A chain after a gate is time that the gate's enable loses: the leaves
+    # pass of run 60 put chains on the group buffers under the evict rows'
+    # gates of 12 registers, whose clock pins then stood 140 ps ahead of
+    # their registers (-48.2 ps on their enables at global route). In the
+    # leaves pass, the chain that every leaf net under one gate needs goes
+    # ahead of the gate, and each net keeps only the rest. A gate that holds
+    # another gate keeps its chains on its nets.
+    set hoisted 0
+    if {$level eq "leaves"} {
+        set shared [dict create]
+        dict for {key gate} $::leaf_gate {
+            if {[dict exists $::outer_gates $gate]} continue
+            set count [dict get $counts $key]
+            if {![dict exists $shared $gate] || $count < [dict get $shared $gate]} {
+                dict set shared $gate $count
+            }
+        }
+        dict for {gate count} $shared {
+            if {$count <= 0} continue
+            delay_pin [pin_iterm $gate] $count $target(clock_delay_buffer)
+            incr added $count
+            incr hoisted $count
+            dict for {key leaf_gate} $::leaf_gate {
+                if {$leaf_gate eq $gate} {
+                    dict set counts $key [expr {[dict get $counts $key] - $count}]
+                }
+            }
+        }
+    }
+
+    dict for {key mean} $means {
+        set count [dict get $counts $key]
         if {$count <= 0} continue
         set gate ""
         if {[string match net:* $key]} {
@@ -543,8 +591,8 @@ proc balance_gates {level} {
         }
         incr added $count
     }
-    puts [format "%s balance: %d groups from %.1f to %.1f ps, goal %.1f ps, %d buffers" $level \
-        [dict size $means] [lindex $sorted 0] [lindex $sorted end] $goal $added]
+    puts [format "%s balance: %d groups from %.1f to %.1f ps, goal %.1f ps, %d buffers, %d of them ahead of gates for their leaf nets" $level \
+        [dict size $means] [lindex $sorted 0] [lindex $sorted end] $goal $added $hoisted]
     return $added
 }
 
