@@ -962,13 +962,13 @@ $(BUMP_SOURCES): $(TOP)/2_pdn.odb scripts/bump_sources.tcl
 
 signoff-top: $(BUMP_SOURCES)
 
-# One case moves a pad between strap pairs and the other has no VSS pad, so
+# One case puts a pad of 2 um between two VDD straps and the other has no VSS pad, so
 # the generator must stop on each.
 bump-sources-case: $(TOP)/2_pdn.odb
 	mkdir -p $(CHECK_OUT)
 	! ODB=$< BUMPS=tests/cases/bumps_off_straps.txt OUT=$(CHECK_OUT)/bumps_off_straps.toml \
 	    $(CHECK_RUN) scripts/bump_sources.tcl 2>&1 | tee $(CHECK_OUT)/bumps_off_straps.log
-	grep -q "no M9 strap of VDD under the VDD pad at (252.748, 126.335)" $(CHECK_OUT)/bumps_off_straps.log
+	grep -q "no M9 strap of VDD under the VDD pad at (255.355, 126.335)" $(CHECK_OUT)/bumps_off_straps.log
 	! ODB=$< BUMPS=tests/cases/bumps_no_ground.txt OUT=$(CHECK_OUT)/bumps_no_ground.toml \
 	    $(CHECK_RUN) scripts/bump_sources.tcl 2>&1 | tee $(CHECK_OUT)/bumps_no_ground.log
 	grep -q "supply net VSS has no bump" $(CHECK_OUT)/bumps_no_ground.log
