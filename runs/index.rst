@@ -19,103 +19,108 @@ global route, since its final stage reads SS alone. Area is
 standard-cell plus macro area, and for the top it counts the slices as
 macros.
 
-===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
-No.  Run                        Stage       WNS ps   TNS ps       Hold    Overflow  DRC    Area um2
-===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
-1    slice, first RTL           place       -269.2   -400,945.8   +0.2    --        --     --
-2    slice, S2 paths shortened  place       -211.3   -35,217.4    +0.8    0         --     --
-3    slice, ABC speed script    place       +75.7    0            +0.6    --        --     11,372
-4    top, first placement       place       --       --           --      33,420    --     --
-5    top, north pins moved      place       -445.6   -685,680.5   +25.2   56        --     --
-6    slice, commit 9ca7ebc      place       +47.0    0            +0.3    --        --     11,411
-7    top, commit 9ca7ebc        place       -167.3   -17,011.7    +25.3   --        --     98,889
-8    top, commit d4d6a75        place       -172.2   -26,620.2    +25.2   --        --     98,851
-9    top, commit fda9d6b        place       -215.6   -14,580.9    +25.1   --        --     --
-11   slice, first clock tree    CTS         -339.0   --           -416.6  --        --     --
-12   slice, no scan             route       0.0      0            +15.0   0         8      --
-13   slice, scan                GRT         -35.2    --           +15.0   0         --     --
-15   slice, delay buffers out   CTS         --       --           --      --        --     --
-16   slice, wake split 300/700  CTS         0.0      0            +10.7   --        --     --
-17   slice, SRAM feed by time   CTS         0.0      0            -89.4   --        --     --
-18   slice, commit a67f8e6      final       -50.6    -1,998.0     -1.5    0         0      12,934
-19   top, RTL of 13:17          place       -153.0   -883.7       +37.0   --        --     --
-20   top, commit a67f8e6        CTS         -250.0   -187,399.5   --      --        --     --
-21   top, commit 0d946a9        place       -29.7    -106.2       +35.6   --        --     --
-22   slice, outline at 54%      final       -4.1     -7.7         +10.0   0         0      12,721
-23   top, outline 1.6:1         place       -65.1    -279.2       +40.0   --        --     111,936
-23   the same                   CTS         -165.8   -34,284.0    +4.8    --        --     112,959
-23   the same                   GRT         --       --           --      158,957   --     --
-24   top, clock cells kept      CTS         -137.7   -992.6       +7.6    --        --     112,876
-25   top, density 0.40          place       -268.4   -7,750.0     +40.8   10,626    --     112,082
-26   top, density 0.25          place       -164.9   -11,000.3    +39.7   1,658     --     112,081
-27   top, band under slices     place       --       --           --      --        --     --
-28   top, commit 879130b        place       -329.3   -56,338.4    +38.3   324       --     112,465
-29   top, slice row blocked     place       -234.1   -43,731.2    +39.6   0         --     112,510
-29   the same                   CTS         -86.8    -54,354.2    +7.0    --        --     --
-29   the same                   GRT         -417.9   -280,919.9   -87.2   0         --     113,627
-30   run 29, M2 and M3 at 0.45  GRT         -533.3   -324,097.7   -95.3   0         --     --
-31   run 29, resistance-aware   GRT         -102.9   -45,111.6    -18.5   0         --     --
-32   run 29's tree, stage       GRT         -285.9   -46,197.3    +10.0   0         --     114,005
-33   the same, test_mode buf.   GRT         -252.5   -46,652.4    +2.6    0         --     114,018
-33   the same                   final       -271.3   -135,110.0   -64.5   --        0      114,018
-34   run 22, net-split stage    final       +5.3     0            +3.4    --        0      --
-36   top, design slew limit     place       -238.5   -69,183.6    +40.0   --        --     112,767
-37   slice, tag grid, port      CTS         +11.5    0            +7.4    --        --     12,656
+===  =========================  ==========  =======  ===========  ======  ========  ======  ===========
+No.  Run                        Stage       WNS ps   TNS ps       Hold    Overflow  DRC     Area um2
+===  =========================  ==========  =======  ===========  ======  ========  ======  ===========
+1    slice, first RTL           place       -269.2   -400,945.8   +0.2    --        --      --
+2    slice, S2 paths shortened  place       -211.3   -35,217.4    +0.8    0         --      --
+3    slice, ABC speed script    place       +75.7    0            +0.6    --        --      11,372
+4    top, first placement       place       --       --           --      33,420    --      --
+5    top, north pins moved      place       -445.6   -685,680.5   +25.2   56        --      --
+6    slice, commit 9ca7ebc      place       +47.0    0            +0.3    --        --      11,411
+7    top, commit 9ca7ebc        place       -167.3   -17,011.7    +25.3   --        --      98,889
+8    top, commit d4d6a75        place       -172.2   -26,620.2    +25.2   --        --      98,851
+9    top, commit fda9d6b        place       -215.6   -14,580.9    +25.1   --        --      --
+11   slice, first clock tree    CTS         -339.0   --           -416.6  --        --      --
+12   slice, no scan             route       0.0      0            +15.0   0         8       --
+13   slice, scan                GRT         -35.2    --           +15.0   0         --      --
+15   slice, delay buffers out   CTS         --       --           --      --        --      --
+16   slice, wake split 300/700  CTS         0.0      0            +10.7   --        --      --
+17   slice, SRAM feed by time   CTS         0.0      0            -89.4   --        --      --
+18   slice, commit a67f8e6      final       -50.6    -1,998.0     -1.5    0         0       12,934
+19   top, RTL of 13:17          place       -153.0   -883.7       +37.0   --        --      --
+20   top, commit a67f8e6        CTS         -250.0   -187,399.5   --      --        --      --
+21   top, commit 0d946a9        place       -29.7    -106.2       +35.6   --        --      --
+22   slice, outline at 54%      final       -4.1     -7.7         +10.0   0         0       12,721
+23   top, outline 1.6:1         place       -65.1    -279.2       +40.0   --        --      111,936
+23   the same                   CTS         -165.8   -34,284.0    +4.8    --        --      112,959
+23   the same                   GRT         --       --           --      158,957   --      --
+24   top, clock cells kept      CTS         -137.7   -992.6       +7.6    --        --      112,876
+25   top, density 0.40          place       -268.4   -7,750.0     +40.8   10,626    --      112,082
+26   top, density 0.25          place       -164.9   -11,000.3    +39.7   1,658     --      112,081
+27   top, band under slices     place       --       --           --      --        --      --
+28   top, commit 879130b        place       -329.3   -56,338.4    +38.3   324       --      112,465
+29   top, slice row blocked     place       -234.1   -43,731.2    +39.6   0         --      112,510
+29   the same                   CTS         -86.8    -54,354.2    +7.0    --        --      --
+29   the same                   GRT         -417.9   -280,919.9   -87.2   0         --      113,627
+30   run 29, M2 and M3 at 0.45  GRT         -533.3   -324,097.7   -95.3   0         --      --
+31   run 29, resistance-aware   GRT         -102.9   -45,111.6    -18.5   0         --      --
+32   run 29's tree, stage       GRT         -285.9   -46,197.3    +10.0   0         --      114,005
+33   the same, test_mode buf.   GRT         -252.5   -46,652.4    +2.6    0         --      114,018
+33   the same                   final       -271.3   -135,110.0   -64.5   --        0       114,018
+34   run 22, net-split stage    final       +5.3     0            +3.4    --        0       --
+36   top, design slew limit     place       -238.5   -69,183.6    +40.0   --        --      112,767
+37   slice, tag grid, port      CTS         +11.5    0            +7.4    --        --      12,656
      clocks, replay fix
-37   the same                   GRT         +10.9    0            +10.0   0         --     12,735
-38   top, writeback check       place       -123.3   -28,745.1    +40.2   --        --     112,740
-39   run 36, port buffers at    place       -238.5   -70,588.4    +40.0   --        --     112,974
+37   the same                   GRT         +10.9    0            +10.0   0         --      12,735
+38   top, writeback check       place       -123.3   -28,745.1    +40.2   --        --      112,740
+39   run 36, port buffers at    place       -238.5   -70,588.4    +40.0   --        --      112,974
      their pins
-39   the same                   CTS         -87.1    -68,764.6    +2.8    --        --     114,296
-40   top, commit 05ee503        place       -123.3   -31,681.2    +40.3   --        --     112,920
-41   slice, commit ecf25e3,     final       0.0      0            +8.5    0         0      12,708
+39   the same                   CTS         -87.1    -68,764.6    +2.8    --        --      114,296
+40   top, commit 05ee503        place       -123.3   -31,681.2    +40.3   --        --      112,920
+41   slice, commit ecf25e3,     final       0.0      0            +8.5    0         0       12,708
      ECO of c9d2d6a
-41   top, commit ecf25e3, grid  place       -80.1    -7,045.9     +40.2   --        --     112,472
+41   top, commit ecf25e3, grid  place       -80.1    -7,045.9     +40.2   --        --      112,472
      of 56c720d
-41   the same                   CTS         -93.8    -23,078.1    +4.9    --        --     113,902
-42   slice, stage digests       place       +30.9    0            +25.9   --        --     12,014
-43   run 41's slice, chains     CTS         0.0      0            +7.8    --        --     12,443
+41   the same                   CTS         -93.8    -23,078.1    +4.9    --        --      113,902
+42   slice, stage digests       place       +30.9    0            +25.9   --        --      12,014
+43   run 41's slice, chains     CTS         0.0      0            +7.8    --        --      12,443
      stitched again
-44   top, port step at the top  CTS         --       --           --      --        --     --
-45   slice, commit 4f72e73      CTS         +11.3    0            +8.4    --        --     12,391
-45   the same                   GRT         +10.7    0            +10.0   0         --     12,414
-45   the same                   split       --       --           --      --        --     --
-46   top, data resets removed   place       -162.3   -43,389.9    +14.9   --        --     112,397
-47   run 41's placed top, tree  CTS         -74.1    -24,224.3    +5.6    --        --     113,771
+44   top, port step at the top  CTS         --       --           --      --        --      --
+45   slice, commit 4f72e73      CTS         +11.3    0            +8.4    --        --      12,391
+45   the same                   GRT         +10.7    0            +10.0   0         --      12,414
+45   the same                   split       --       --           --      --        --      --
+46   top, data resets removed   place       -162.3   -43,389.9    +14.9   --        --      112,397
+47   run 41's placed top, tree  CTS         -74.1    -24,224.3    +5.6    --        --      113,771
      stage of 90ad6aa
-47   the same                   GRT         -77.6    -12,549.1    +10.0   0         --     114,302
-48   slice, commit 9f1035c      place       +28.7    0            +25.3   --        --     --
-48   the same                   CTS         +5.3     0            +8.2    --        --     --
-48   the same                   GRT         +10.2    0            +10.0   0         --     12,491
-49   slice, commit 8f501cd      place       +28.7    0            +25.3   --        --     --
-49   the same                   CTS         +5.0     0            +8.1    --        --     --
-49   the same                   GRT         +10.6    0            +7.4    0         --     12,498
-50   slice, commit baa67d2      place       +28.7    0            +25.3   --        --     12,011
-50   the same                   CTS         +5.3     0            +8.2    --        --     12,462
-50   the same                   GRT         +10.4    0            +10.0   0         --     12,494
-50   the same, ECO of 83c3783   final       +6.1     0            +6.2    0         1      12,413
-51   top on placed slice views  place       -77.8    -10,748.6    +40.7   --        --     112,856
-51   the same, strip on trunk   CTS         -396.4   -417,167.0   -346.8  --        --     113,516
-52   top, commit b50d4d2        place       -137.2   -35,890.0    +41.0   --        --     112,884
-52   the same                   CTS         -107.8   -37,853.4    +5.7    --        --     114,091
-52   the same                   GRT         -88.8    -15,496.4    -28.7   0         --     --
-53   slice, commit effc26f      GRT         +10.1    0            -0.2    0         --     12,499
-53   the same                   final       +6.7     0            +0.5    0         1      12,499
-54   run 52, inputs held        place       -390.2   -258,762.4   +38.0   --        --     112,638
-54   run 52, outputs held       place       -369.3   -56,375.8    +40.9   --        --     112,849
-55   slice, commit 6e9e8eb      CTS         +5.0     0            +8.1    --        --     12,462
-55   the same                   final       +7.1     0            +3.2    0         1      12,499
-56   run 52, port window 20 ps  CTS         -106.8   -43,195.3    +5.6    --        --     --
-57   run 55, split of b87e7bd   final       +7.1     0            +3.2    0         1      12,499
-58   top, commit b87e7bd        place       -127.5   -39,866.6    +40.6   --        --     112,941
-58   the same                   CTS         -94.6    -15,541.6    +6.9    --        --     114,230
-58   the same                   GRT         -77.4    -19,589.5    -18.0   0         --     --
-59   top, commit 5b4df79        place       -256.6   -38,972.8    +39.6   --        --     112,799
-59   the same                   CTS         -238.6   -188,711.2   +7.9    --        --     113,983
-60   top, commit ec70f98        place       -53.1    -12,168.5    +37.5   --        --     112,845
-60   the same, tree of 0eff4ac  CTS         -54.3    -36,937.7    +6.9    --        --     114,096
-61   top, commit 6870914        place       -163.0   -78,065.3    +37.2   --        --     113,210
-===  =========================  ==========  =======  ===========  ======  ========  =====  ===========
+47   the same                   GRT         -77.6    -12,549.1    +10.0   0         --      114,302
+48   slice, commit 9f1035c      place       +28.7    0            +25.3   --        --      --
+48   the same                   CTS         +5.3     0            +8.2    --        --      --
+48   the same                   GRT         +10.2    0            +10.0   0         --      12,491
+49   slice, commit 8f501cd      place       +28.7    0            +25.3   --        --      --
+49   the same                   CTS         +5.0     0            +8.1    --        --      --
+49   the same                   GRT         +10.6    0            +7.4    0         --      12,498
+50   slice, commit baa67d2      place       +28.7    0            +25.3   --        --      12,011
+50   the same                   CTS         +5.3     0            +8.2    --        --      12,462
+50   the same                   GRT         +10.4    0            +10.0   0         --      12,494
+50   the same, ECO of 83c3783   final       +6.1     0            +6.2    0         1       12,413
+51   top on placed slice views  place       -77.8    -10,748.6    +40.7   --        --      112,856
+51   the same, strip on trunk   CTS         -396.4   -417,167.0   -346.8  --        --      113,516
+52   top, commit b50d4d2        place       -137.2   -35,890.0    +41.0   --        --      112,884
+52   the same                   CTS         -107.8   -37,853.4    +5.7    --        --      114,091
+52   the same                   GRT         -88.8    -15,496.4    -28.7   0         --      --
+53   slice, commit effc26f      GRT         +10.1    0            -0.2    0         --      12,499
+53   the same                   final       +6.7     0            +0.5    0         1       12,499
+54   run 52, inputs held        place       -390.2   -258,762.4   +38.0   --        --      112,638
+54   run 52, outputs held       place       -369.3   -56,375.8    +40.9   --        --      112,849
+55   slice, commit 6e9e8eb      CTS         +5.0     0            +8.1    --        --      12,462
+55   the same                   final       +7.1     0            +3.2    0         1       12,499
+56   run 52, port window 20 ps  CTS         -106.8   -43,195.3    +5.6    --        --      --
+57   run 55, split of b87e7bd   final       +7.1     0            +3.2    0         1       12,499
+58   top, commit b87e7bd        place       -127.5   -39,866.6    +40.6   --        --      112,941
+58   the same                   CTS         -94.6    -15,541.6    +6.9    --        --      114,230
+58   the same                   GRT         -77.4    -19,589.5    -18.0   0         --      --
+59   top, commit 5b4df79        place       -256.6   -38,972.8    +39.6   --        --      112,799
+59   the same                   CTS         -238.6   -188,711.2   +7.9    --        --      113,983
+60   top, commit ec70f98        place       -53.1    -12,168.5    +37.5   --        --      112,845
+60   the same, tree of 0eff4ac  CTS         -54.3    -36,937.7    +6.9    --        --      114,096
+61   top, commit 6870914        place       -163.0   -78,065.3    +37.2   --        --      113,210
+62   top, commit 97b4cff        place       -53.1    -12,168.5    +37.5   --        --      112,845
+62   run 60's tree, flow's GRT  GRT         -75.4    -15,227.7    +10.0   0         --      114,446
+62   the same, setup repair     GRT         -37.0    -1,056.2     +10.0   0         --      114,456
+62   the same, no setup repair  route       --       --           --      --        22,602  --
+63   run 62, tree of f69b848    CTS         -59.7    -26,393.8    +4.3    --        --      113,962
+===  =========================  ==========  =======  ===========  ======  ========  ======  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
 on snapshots of the RTL taken between two commits, and their records say
@@ -213,7 +218,14 @@ global-route stage's repair, as run 52's. Run 59 builds the top of commit
 stopped on an error of the router (GRT-0183) in its overflow rounds. Run 60 holds the output registers' private input logic
 with them and flattens the small gated subtrees (section 23); its global
 route stopped on the same error in its eighth round. Run 61 spreads the merge
-registers along the slices' edge and is not taken (section 23).
+registers along the slices' edge and is not taken (section 23). Run 62
+is the first make of the route settings' own file (``97b4cff``): its
+placement is run 60's byte for byte, and its GRT rows are the flow's
+global-route stage run outside make on run 60's tree, without and with
+its setup repair, after the stage's repairs; its route row is the
+detailed router's marker count after its second pass, where it was
+stopped (section 24). Run 63 builds the tree of commit ``f69b848`` on run
+62's placement (section 24).
 
 2 Records
 =========
@@ -228,8 +240,8 @@ The records are in this folder, one for each decision:
   to 18, 22, 34, 37, 41, 45, 48 to 50, 53, 55 and 57, run 41's and run 57's
   passing sign-off runs and run 50's sign-off runs.
 - ``top-backend.rst``: the top's placement, clock tree and routing, runs
-  19 to 41, 52, 54, 56, 58 and 59, its sign-off runs, and the clock tree
-  trials.
+  19 to 41, 52, 54, 56 and 58 to 63, its sign-off runs, and the clock
+  tree trials.
 - ``scan-restitch.rst``: runs 43 and 45, the scan chains stitched again
   after the clock tree.
 - ``verification.rst``: the protocol models, the testbench, the mutants,

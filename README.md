@@ -24,7 +24,9 @@ and the top's run 33 sign-off runs are `runs/heron_slice_ir_VDD.png` and
 
 The slice of the current sources is signed off; the top is not. The
 figures in this file come from the runs that each row names. Those of run
-60 come from commits `ec70f98` (placement) and `0eff4ac` (tree), those of
+63 come from commit `f69b848` (its tree, on run 62's placement of
+`97b4cff`), those of run 62's global route from `3e7d485`, those of run
+60 from commits `ec70f98` (placement) and `0eff4ac` (tree), those of
 run 59 from `5b4df79`, those of runs
 57 and 58 from commit `b87e7bd` (the top's RTL changed after it, in
 `5b4df79`, which leaves the slice as it is), those of runs 53 to 56 from
@@ -78,13 +80,20 @@ cells that feed only its D input, and rebuilds the gated subtrees of up to
 hold with 3,877 hold buffers, in 89 min (section 23). The global routes
 of runs 59 and 60 both stopped in their overflow rounds on the router's
 error GRT-0183 (heap underflow in its 3D maze routing), each on a net into
-`u_slice1/fill_data` that runs just under the slices' edge, so neither has
-a global route. Commit `6870914` sets the top's global-route adjustment
-to 0.10, which routed run 60's tree outside the flow without overflow in
-four rounds; run 61, which also spread the merge registers along the
-slices' edge, placed at -163.0 ps with more congestion and was taken back
-(section 23). No top of the current sources has been routed
-in detail or signed off.
+`u_slice1/fill_data` that runs just under the slices' edge. With the
+adjustment of 0.10 (commit `6870914`), the flow's global-route stage
+routed run 60's tree without the error and without overflow in four extra
+rounds (run 62, outside make): -75.4 ps after its repairs, and -37.0 ps
+(TNS -1.1 ns) and +10.0 ps of hold with its setup repair, which commit
+`3e7d485` enables. The clock gates' enables led those routes, since the
+tree's balance put delay chains after the gates; run 63 (commit `f69b848`)
+puts them ahead of the gates and rebuilds gated subtrees of up to 128
+registers, which leaves 6 gates with a negative enable against 44, and
+its tree stage ends at -59.7 ps (TNS -26.4 ns, against -36.9 ns) and
++4.3 ps of hold, with the engine 0 request valid into its skid's data
+registers as the worst paths (section 24). A detailed route of run 62's
+global route was stopped after its second pass with 22,602 markers. No top
+of the current sources has been routed in detail or signed off.
 
 Figures below come from the run named in the last column, whose record in
 `runs/` gives its commit. The testbench, coverage and mutant figures are
@@ -103,8 +112,8 @@ in the following table.
 | setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +7.1 ps routed, in sign-off (run 57) | run 57 |
 | hold at FF, slice | met, 8 ps uncertainty | +3.2 ps at FF, +12.1 ps at SS, in sign-off (run 57), under the ECO stage's own 6 ps floor for flat timing | run 57 |
 | slew, slice | at most 320 ps | none over, 316.1 ps at SS at worst, in sign-off (run 57; run 55 had 331.1 ps on one net) | runs 55 and 57 |
-| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -271.3 ps routed in sign-off, TNS -140.9 ns, output setup -24.6 ps (run 33); -107.8 ps after the tree stage on run 50's slice (run 52); -94.6 ps, TNS -15.5 ns after the tree stage with output and merge registers held at placement, on run 57's slice (run 58, RTL before `5b4df79`); -54.3 ps, TNS -36.9 ns after the tree stage of the current RTL with the output registers' input logic held and the gated subtrees flattened (run 60) | runs 33, 52, 58 and 60 |
-| hold at FF, top | met, 8 ps uncertainty | -33.1 ps at FF and -53.4 ps at SS routed in sign-off, on the engine request inputs (run 33); +5.7 ps after the tree with 4,405 hold buffers (run 52); +6.9 ps with 7,511 (run 58); +6.9 ps with 3,877 (run 60) | runs 33, 52, 58 and 60 |
+| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -271.3 ps routed in sign-off, TNS -140.9 ns, output setup -24.6 ps (run 33); -107.8 ps after the tree stage on run 50's slice (run 52); -94.6 ps, TNS -15.5 ns after the tree stage with output and merge registers held at placement, on run 57's slice (run 58, RTL before `5b4df79`); -54.3 ps, TNS -36.9 ns after the tree stage of the current RTL with the output registers' input logic held and the gated subtrees flattened (run 60); -37.0 ps, TNS -1.1 ns after global route with setup repair on run 60's tree (run 62); -59.7 ps, TNS -26.4 ns after the tree with the gates' chains ahead of them (run 63) | runs 33, 52, 58, 60, 62 and 63 |
+| hold at FF, top | met, 8 ps uncertainty | -33.1 ps at FF and -53.4 ps at SS routed in sign-off, on the engine request inputs (run 33); +5.7 ps after the tree with 4,405 hold buffers (run 52); +6.9 ps with 7,511 (run 58); +6.9 ps with 3,877 (run 60); +4.3 ps with 3,795 after the tree (run 63); +10.0 ps after global route with 463 more (run 62) | runs 33, 52, 58, 60, 62 and 63 |
 | slew, top | at most 320 ps | 2,731 pins over at SS in sign-off (run 33); none over after the tree with port buffers at their pins (runs 39 and 41) | runs 33, 39 and 41 |
 | clock skew at port registers | within 50 ps of the mean | slice 42.0 ps at SS, none of 2,955 over, in sign-off (run 57, after 54.8 ps before the ECO stage's clock step); top 55.0 ps (18 registers), in sign-off at SS (run 33) | runs 57 and 33 |
 | clock slew | at most 60 ps at TT | slice 39.7 ps (run 57); top 154.1 ps (508 pins) (run 33), in sign-off; one pin over after the current tree stage, with the placement's wire estimate (run 47, 625 in run 41) | runs 57, 33 and 47 |
@@ -206,23 +215,25 @@ is an estimate.
   flavor swap slows the shift path into `slot_data[88]_reg/SI`, and a split
   stage that put a buffer beside it and two other endpoints did not route
   clean among the held wires (runs/slice-backend.rst, run 57).
-- The top of the current sources has no global route: runs 59 and 60
-  stopped in the router's overflow rounds on its error GRT-0183 (heap
-  underflow in 3D maze routing), each on a net into `u_slice1/fill_data`
-  under the slices' edge; run 58's (RTL before `5b4df79`) ended without
-  overflow at -77.4 ps before repair. No top of the current sources has
-  been routed in detail or signed off. Its last sign-off run (run 33) is
-  from earlier sources.
-- The top's setup: -54.3 ps (TNS -36.9 ns, 1,809 endpoints) after the
-  tree of run 60, worst into the line buffer's `line_data` registers and
-  slice 0's `rsp_port` into the merge registers (-48.4 ps), with the link
-  ready inputs `d2h_data_ready` and `d2h_req_ready` at -36.8 and -31.8 ps
-  (runs/top-backend.rst, section 23). Run 60's placement held the output
-  registers' input logic with them, which took the engine ready paths from
-  -256.6 ps (run 59) to +118.4 ps with ideal clocks, and its tree rebuilt
-  the gated subtrees of up to 64 registers, which took the clock gate
-  enables out of the worst paths; the evict rows' static gates, whose
-  subtrees are larger, lead before repair (-480.2 ps). The ready paths
+- The top of the current sources has no detailed route and no sign-off
+  run: the flow's global-route stage routed run 60's tree without
+  overflow outside make (run 62), and the detailed route of that route
+  was stopped after its second pass with 22,602 markers (run 33's had
+  10,884 there). The router's error GRT-0183 of runs 59 and 60 was not
+  met again with the adjustment of 0.10, which is a mitigation: its cause
+  was not found. Run 63's tree has not been routed. Its last sign-off run
+  (run 33) is from earlier sources.
+- The top's setup: -59.7 ps (TNS -26.4 ns) after run 63's tree, worst
+  from `eng0_req_valid` into the engine 0 request skid's data registers:
+  the input comes 450 ps after the reference register, crosses 57.7 ps of
+  wire from its port buffers and selects 77 data multiplexers, with hold
+  buffers on its way for the engine inputs' 68 ps of hold uncertainty.
+  Next come `d2h_data_ready` (-29.8 ps), slice 0's `rsp_port` into the
+  merge registers (-30.1 ps), the line SRAM inputs (-23.8 ps) and six
+  clock gates' enables (-21.5 ps at worst, the miss queue's second gate
+  and the evict rows' static gates of rows 0 and 1) (runs/top-backend.rst,
+  section 24). Global route's setup repair took run 60's tree from
+  -75.4 ps to -37.0 ps (run 62). The ready paths
   lose about 80 ps from placement to the tree, the derates of a clock
   840 ps deep. The reference register of the port
   budgets carries its late derate into every input path
@@ -305,7 +316,7 @@ Debian package of that name.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, coverage and mutants on both levels, the slice through placement with its checks, the early constraint runs, and the two fill-error tests of the slice |
+| `make ci` | the test command: testbench, coverage and mutants on both levels, the slice through placement with its checks, the early constraint runs, the pin order, pin file and bump cases on the top's floorplan and grid, and the two fill-error tests of the slice |
 | `make slice`, `make top` | one level from synthesis to GDS, into `build/` |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | both levels to GDS, `signoff run` on each and the project's own checks, side by side where they are independent (`runs/build-digests.rst`); from an empty build folder it needs more than the six hours of its bar |
