@@ -25,7 +25,7 @@ and the top's run 33 sign-off runs are `runs/heron_slice_ir_VDD.png` and
 The slice of the current sources is signed off; the top is not. The
 figures in this file come from the runs that each row names. Those of run
 63 come from commit `f69b848` (its tree, on run 62's placement of
-`97b4cff`), those of run 62's global route from `3e7d485`, those of run
+`97b4cff`), those of run 62's global route from `e4ded1f`, those of run
 60 from commits `ec70f98` (placement) and `0eff4ac` (tree), those of
 run 59 from `5b4df79`, those of runs
 57 and 58 from commit `b87e7bd` (the top's RTL changed after it, in
@@ -85,7 +85,7 @@ adjustment of 0.10 (commit `6870914`), the flow's global-route stage
 routed run 60's tree without the error and without overflow in four extra
 rounds (run 62, outside make): -75.4 ps after its repairs, and -37.0 ps
 (TNS -1.1 ns) and +10.0 ps of hold with its setup repair, which commit
-`3e7d485` enables. The clock gates' enables led those routes, since the
+`e4ded1f` enables. The clock gates' enables led those routes, since the
 tree's balance put delay chains after the gates; run 63 (commit `f69b848`)
 puts them ahead of the gates and rebuilds gated subtrees of up to 128
 registers, which leaves 6 gates with a negative enable against 44, and
