@@ -58,8 +58,8 @@ module heron_skid #(
   // port, so it selects the main register's data and never reaches a gate's
   // enable, which is timed against an earlier clock than the registers.
   // With LATE_VALID, in_valid comes late from a port too: the main register
-  // then runs on the free clock and the skid register's gate opens whenever
-  // it is empty, and in_fire only selects their data.
+  // then runs on the free clock with in_fire in its enable, and the skid
+  // register's gate opens whenever it is empty.
   if (LATE_VALID) begin : g_late_valid
     heron_clock_gate u_skid_gate (
       .clk         (clk),
@@ -76,10 +76,14 @@ module heron_skid #(
       end
     end
 
+    // The skid register follows in_data on every edge while it is empty,
+    // and its gate closes with the edge that sets skid_valid_q, so it holds
+    // the data of that edge's in_fire. Its value is read only while
+    // skid_valid_q is set, so in_valid reaches none of its inputs.
     always_ff @(posedge skid_gclk) begin
       if (!rst_n) begin
         skid_data_q <= '0;
-      end else if (in_fire) begin
+      end else begin
         skid_data_q <= in_data;
       end
     end
