@@ -58,8 +58,9 @@ module heron_skid #(
   // port, so it selects the main register's data and never reaches a gate's
   // enable, which is timed against an earlier clock than the registers.
   // With LATE_VALID, in_valid comes late from a port too: the main register
-  // then runs on the free clock with in_fire in its enable, and the skid
-  // register's gate opens whenever it is empty.
+  // then runs on the free clock and loads whenever it advances, and the skid
+  // register's gate opens whenever it is empty; in_valid reaches only the
+  // valid flags.
   if (LATE_VALID) begin : g_late_valid
     heron_clock_gate u_skid_gate (
       .clk         (clk),
@@ -68,10 +69,13 @@ module heron_skid #(
       .gclk        (skid_gclk)
     );
 
+    // The main register loads on every edge that it advances, also when
+    // nothing enters and main_valid_q falls, so in_valid selects none of
+    // its data either.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         main_data_q <= '0;
-      end else if (advance & main_open) begin
+      end else if (advance) begin
         main_data_q <= skid_valid_q ? skid_data_q : in_data;
       end
     end
