@@ -285,7 +285,7 @@ Every miss stands in `signoff/pending` with its figure.
 The RTL is frozen: the slice's at commit `a67f8e6`, the top's at commit
 `0d946a9`, from which runs 22 and 23 were built. A later change to either
 needs a reason from a report, a review or a failing test, given in its
-commit message. Eight such changes since:
+commit message. Eight such changes since (the last in two commits):
 
 | Commit | Change | Reason | Runs built from it |
 |---|---|---|---|
@@ -296,7 +296,7 @@ commit message. Eight such changes since:
 | `c74bbe5` | the pending queue keeps a fill error for a new request held in S2 and writes it into its entry (`tests/cases/fill_error_s2_fix.patch`) | the failing test `make fill-error-s2` | 45 |
 | `9f3184e` | the slice units' checks start after two low reset edges, not one; synthesis drops the checks, but the netlist that it gives changed with them | 38 of 200 random starts of the gate-level basic test failing one check at 2,000 ps (`runs/data-resets.rst`) | 45 |
 | `5b4df79` | the top's clock gates of the H2D registers and the response merge open on registered terms, the engine request buffers' main registers run ungated, and the late valids select the data | run 58's tree-stage report: the five worst paths (-94.6 to -61.2 ps) end at clock gate enables fed by the slices' responses and the H2D and engine request valids (`runs/top-backend.rst`, section 21) | 59 |
-| `2d4a29a` | the engine request buffers' skid data registers take their input on every edge that their gate is open, so the late request valid no longer selects their data | run 63's tree-stage report: the five worst paths (-59.7 ps) run from `eng0_req_valid` into `u_eng0.u_request.skid_data_q` (`runs/top-backend.rst`, section 24) | 64 |
+| `2d4a29a`, `20344c0` | the engine request buffers' skid data registers take their input on every edge that their gate is open, and their main data registers on every edge that they advance, so the late request valid reaches only the two valid flags | run 63's tree-stage report: the five worst paths (-59.7 ps) run from `eng0_req_valid` into `u_eng0.u_request.skid_data_q` (`runs/top-backend.rst`, section 24) | 64 |
 
 The order of the south edge, `flow/heron_pxc.pin_order.txt`, is written by
 `scripts/pin_file.tcl` in the fabric neighbor's order, and the floorplan
