@@ -22,6 +22,12 @@ set route_args   [list -output_drc $out/reports/6_split_drc.rpt -droute_end_iter
 set route_rounds 5
 set requested    {}
 
+# Hold misses under the level's floor that the ECO stage's flavor swaps
+# cannot mend get a buffer beside their register (hold splits below).
+set hold_buffer     BUFx2_ASAP7_75t_R
+set hold_floor_ps   [dict get {heron_slice 6.0 heron_pxc 5.0} $design]
+set hold_split_limit 10
+
 # A case file named by SPLIT_CASE may change these settings. Nets that it
 # names are split whatever their slew, and one that cannot be split stops
 # the stage.
@@ -230,6 +236,63 @@ foreach {net_name slew} [lsort -stride 2 -index 1 -real -decreasing $worst] {
     puts [format "split: %-24s %6.1f ps  driver %-28s loads %3d near, %3d far, %s at %.2f %.2f um" \
               $net_name $slew [get_full_name $driver] [llength $near] [llength $far] \
               [regsub {_ASAP7.*} $cell {}] {*}$location]
+}
+
+# ---------------------------------------------------------------- hold splits
+
+# The slice of run 64 ended its ECO stage at +0.10 ps of hold at FF and
+# missed by 0.2 fs in sign-off, from fill_data[49] into slot_data[49]_reg:
+# its data path was already RVT, and a faster leaf buffer above the
+# register took the port registers 57.6 ps from the mean. An endpoint under
+# the level's hold floor (the ECO stage's) therefore gets a buffer beside
+# its register on its D net, worst first and at most hold_split_limit of
+# them, where its setup slack at SS keeps room for the buffer. Every split
+# net is routed again among held wires, so the count is kept small.
+proc hold_misses {floor} {
+    sta::redirect_string_begin
+    report_checks -path_delay min -format end -group_path_count 1000 -slack_max $floor
+    set text [sta::redirect_string_end]
+    set misses {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \((VIOLATED|MET)\)} $line -> pin slack]} {
+            lappend misses $pin $slack
+        }
+    }
+    return $misses
+}
+
+set split_nets [lmap split $splits {lindex $split 0}]
+set hold_splits 0
+foreach {pin_name slack} [hold_misses $hold_floor_ps] {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "" || ![string match */D $pin_name]} {
+        puts [format "split: hold at %s %.2f ps is left, it is no D pin" $pin_name $slack]
+        continue
+    }
+    if {$hold_splits >= $hold_split_limit} {
+        puts [format "split: hold at %s %.2f ps is left, the stage buffers at most %d endpoints" \
+                  $pin_name $slack $hold_split_limit]
+        continue
+    }
+    set net [get_nets -of_objects $pin]
+    set net_name [get_full_name $net]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || $net_name in $split_nets} {
+        puts [format "split: hold at %s %.2f ps is left, its net has no cell driver or is split already" \
+                  $pin_name $slack]
+        continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup < 60.0} {
+        puts [format "split: hold at %s %.2f ps is left, its setup slack is %.1f ps" $pin_name $slack $setup]
+        continue
+    }
+    set location [lmap coordinate [inst_centre [[sta::sta_to_db_pin $pin] getInst]] {expr {$coordinate / $dbu}}]
+    lappend splits [list $net_name [list $pin_name] $location $hold_buffer]
+    lappend split_nets $net_name
+    incr hold_splits
+    puts [format "split: hold at %-28s %6.2f ps  setup %6.1f ps  driver %-24s %s at %.2f %.2f um" \
+              $pin_name $slack $setup [get_full_name $driver] [regsub {_ASAP7.*} $hold_buffer {}] {*}$location]
 }
 
 # A stage with nothing to split passes the routed database on. The copy
