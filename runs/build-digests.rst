@@ -347,3 +347,36 @@ must. The placement summary gave ``wns_ps 30.9``, ``tns_ps 0.0`` and
 - ``make -n`` writes the digests, which it must do to plan from them.
 - Only one make at a time may build in one build folder. The lanes of
   ``make signoff`` share it, but only one of them builds at a time.
+
+9 Stage times on the replacement machine
+========================================
+
+Run 64 built both levels from an empty build folder on the replacement
+machine of 2026-12-23, which is faster than the one of section 6. Its
+stage times, from ``make stage-times`` (the slice's split, ECO, final and
+view stages were made twice, and the second time is given):
+
+=======================  ==========  ========  ======================================
+Stage                    Time        Threads   Note
+=======================  ==========  ========  ======================================
+slice, synthesis         46 s        --
+slice, floorplan, grid   9 s         10
+slice, place             3 min       10
+slice, CTS               3 min       10
+slice, GRT               3 min       10
+slice, route             38 min      10        one marker left, as in run 55
+slice, split             4 min       8         ten hold splits routed in one round
+slice, ECO and final     3 min       8
+slice, GDS and views     2 min       8
+slice sign-off run       25 min      -j 4      beside the top's placement
+top, synthesis           2 min       --
+top, floorplan and grid  17 s        11
+top, place               28 min      11        beside the slice's sign-off run
+top, CTS                 46 min      11
+=======================  ==========  ========  ======================================
+
+The slice thus takes 53 minutes from an empty folder (about 1 h 25 min with
+its sign-off run), against the 2 h 43 min of section 6, and the top reaches
+its tree in 76 minutes against the 2 h 59 min of section 6. The top's
+global route, detailed route and sign-off run on this machine are given in
+``runs/top-backend.rst``, section 25, where they were measured.

@@ -120,6 +120,9 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 62   the same, setup repair     GRT         -37.0    -1,056.2     +10.0   0         --      114,456
 62   the same, no setup repair  route       --       --           --      --        22,602  --
 63   run 62, tree of f69b848    CTS         -59.7    -26,393.8    +4.3    --        --      113,962
+64   slice, commit b6b0c4c      final       +5.1     0            +0.1    0         1       12,502
+64   the same, split 2334f3c    final       +5.1     0            +3.7    0         1       12,503
+64   top of 2334f3c             place       -49.1    -3,142.0     +39.5   --        --      112,723
 ===  =========================  ==========  =======  ===========  ======  ========  ======  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
@@ -225,7 +228,12 @@ global-route stage run outside make on run 60's tree, without and with
 its setup repair, after the stage's repairs; its route row is the
 detailed router's marker count after its second pass, where it was
 stopped (section 24). Run 63 builds the tree of commit ``f69b848`` on run
-62's placement (section 24).
+62's placement (section 24). Run 64 builds both levels from an empty build
+folder on a replacement machine: the slice of commit ``b6b0c4c``, whose
+sign-off run failed hold by 0.2 fs, then the same slice from its split
+stage with the hold splits of ``2334f3c``, which passes its sign-off run
+(runs/slice-backend.rst), and the top of ``2334f3c`` on that slice's views
+(runs/top-backend.rst, section 25).
 
 2 Records
 =========

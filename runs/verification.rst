@@ -232,6 +232,32 @@ later. A request accepted between the two would be expected to return OK by
 the model and return DATA_ERR from the block if it reaches S2 in time. The
 bench runs report no such mismatch.
 
+The engine request buffers
+--------------------------
+
+Commits ``2d4a29a`` and ``20344c0`` change ``heron_skid`` where
+``LATE_VALID`` is set (the two engine request buffers): the skid data
+register takes ``in_data`` on every edge that its gate is open, and the main
+data register on every edge that it advances, so the request valid reaches
+only the two valid flags. The register values that change are read only
+while their valid flag is set. On the RTL of ``20344c0`` the top's function
+checks (``signoff run signoff/heron_pxc.toml --only
+lock,design,bench,coverage,mutants -j 3``) gave:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 162 s
+   PASS  coverage     4 of 4 items passed, 167 s
+   PASS  mutants      2 of 2 items passed, 658 s
+
+with the workload's figures unchanged (11 cycles of hit latency, 429 and
+428 lines per 1,000 cycles). Two mutants survive: the slice's busy-row term
+of ``stage_ways`` (``heron_slice_ctrl.sv``, line 524) and a counter's
+clock-gate enable in ``heron_csr.sv``, line 218; the same two survived the
+run on the RTL of ``2d4a29a``.
+``make fourstate-top`` on the synthesized top passes (29 outputs known
+after reset), and ``make sram-enables`` passes on both of its runs.
+
 4 Project checks
 ================
 

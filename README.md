@@ -12,7 +12,7 @@ macros in all.
 
 ![heron_slice routed](runs/heron_slice_final.png)
 
-The picture shows `heron_slice` after routing (run 57 of the run table),
+The picture shows `heron_slice` after routing (run 64 of the run table),
 at 130.5 by 183.9 um of core: the eight word SRAMs in two mirrored columns,
 the check-byte SRAM at the top of the logic column and the four tag SRAMs
 at the bottom beside the pins. The routed top (run 33, of earlier sources)
@@ -24,6 +24,8 @@ and the top's run 33 sign-off runs are `runs/heron_slice_ir_VDD.png` and
 
 The slice of the current sources is signed off; the top is not. The
 figures in this file come from the runs that each row names. Those of run
+64 come from commit `2334f3c` (both levels built from an empty build
+folder; the slice's sign-off run passes), those of run
 63 come from commit `f69b848` (its tree, on run 62's placement of
 `97b4cff`), those of run 62's global route from `e4ded1f`, those of run
 60 from commits `ec70f98` (placement) and `0eff4ac` (tree), those of
@@ -34,8 +36,12 @@ run 59 from `5b4df79`, those of runs
 `83c3783` and `b50d4d2`.
 
 `heron_slice` of the current sources passes its full sign-off run:
-`SIGNOFF PASS heron_slice: 28 passed` (run 57, commit `b87e7bd`, 55 min at
-4 jobs). Run 57 is run 55's routed slice taken through the split stage of
+`SIGNOFF PASS heron_slice: 29 passed` (run 64, commit `2334f3c`, 25 min at
+4 jobs), built from an empty build folder in 53 minutes and taken again
+through the split stage, which now puts a buffer beside the register of
+each D endpoint under the level's hold floor: the build without it failed
+sign-off's hold by 0.2 fs at FF (runs/slice-backend.rst, run 64). Before
+it, run 57 (commit `b87e7bd`) passed with 28 checks. Run 57 is run 55's routed slice taken through the split stage of
 `b87e7bd`, which buffers the one net that missed the slew limit (a scan
 flop's QN net with one gate 50 um away) beside its driver, and the ECO,
 final and view stages after it. In sign-off it meets setup by 7.1 ps at SS
@@ -92,8 +98,18 @@ registers, which leaves 6 gates with a negative enable against 44, and
 its tree stage ends at -59.7 ps (TNS -26.4 ns, against -36.9 ns) and
 +4.3 ps of hold, with the engine 0 request valid into its skid's data
 registers as the worst paths (section 24). A detailed route of run 62's
-global route was stopped after its second pass with 22,602 markers. No top
-of the current sources has been routed in detail or signed off.
+global route was stopped after its second pass with 22,602 markers. Run 64
+builds both levels of commit `2334f3c` from an empty build folder on a
+faster machine (the slice in 53 minutes, the top's placement and tree in
+76): with the engine request valid kept off the skid's data registers
+(`2d4a29a`, `20344c0`), the top's placement gives -49.1 ps (TNS -3.1 ns)
+and its tree stage -48.1 ps (TNS -11.5 ns) and +3.6 ps of hold, the worst
+paths now the engine request data into the main registers, whose clock
+comes 103 ps before the budgets' reference register's once the derates are
+applied. Its global route ended with 232 of overflow on one net of
+`scan_in[32]` that placement's repair had buffered across slice 2, from
+one channel of the slice row into the next (section 25). No top of the
+current sources has been routed in detail or signed off.
 
 Figures below come from the run named in the last column, whose record in
 `runs/` gives its commit. The testbench, coverage and mutant figures are
@@ -109,14 +125,14 @@ in the following table.
 | hits spread over slices | at least 2,000 per 1,000 cycles | 2,000 | bench, workload |
 | hits to one word, one port | at least 1,000 per 1,000 cycles | 1,000 | bench, workload |
 | link lines at full load | one a cycle in each direction at most | 429 (H2D), 428 (D2H) per 1,000 cycles, the rate that the slices' miss tables allow with the host at its shortest turnaround, 43% of line rate (specification, section 10.7; `runs/full-load.rst`) | bench, workload |
-| setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +7.1 ps routed, in sign-off (run 57) | run 57 |
-| hold at FF, slice | met, 8 ps uncertainty | +3.2 ps at FF, +12.1 ps at SS, in sign-off (run 57), under the ECO stage's own 6 ps floor for flat timing | run 57 |
-| slew, slice | at most 320 ps | none over, 316.1 ps at SS at worst, in sign-off (run 57; run 55 had 331.1 ps on one net) | runs 55 and 57 |
-| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -271.3 ps routed in sign-off, TNS -140.9 ns, output setup -24.6 ps (run 33); -107.8 ps after the tree stage on run 50's slice (run 52); -94.6 ps, TNS -15.5 ns after the tree stage with output and merge registers held at placement, on run 57's slice (run 58, RTL before `5b4df79`); -54.3 ps, TNS -36.9 ns after the tree stage of the current RTL with the output registers' input logic held and the gated subtrees flattened (run 60); -37.0 ps, TNS -1.1 ns after global route with setup repair on run 60's tree (run 62); -59.7 ps, TNS -26.4 ns after the tree with the gates' chains ahead of them (run 63) | runs 33, 52, 58, 60, 62 and 63 |
-| hold at FF, top | met, 8 ps uncertainty | -33.1 ps at FF and -53.4 ps at SS routed in sign-off, on the engine request inputs (run 33); +5.7 ps after the tree with 4,405 hold buffers (run 52); +6.9 ps with 7,511 (run 58); +6.9 ps with 3,877 (run 60); +4.3 ps with 3,795 after the tree (run 63); +10.0 ps after global route with 463 more (run 62) | runs 33, 52, 58, 60, 62 and 63 |
+| setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +5.4 ps routed, in sign-off (run 64); +7.1 ps (run 57) | runs 64 and 57 |
+| hold at FF, slice | met, 8 ps uncertainty | +3.1 ps at FF, +9.1 ps at SS, in sign-off (run 64), under the ECO stage's own 6 ps floor for flat timing; +3.2 ps at FF (run 57) | runs 64 and 57 |
+| slew, slice | at most 320 ps | none over, 305.8 ps at SS at worst, in sign-off (run 64); 316.1 ps (run 57; run 55 had 331.1 ps on one net) | runs 64, 55 and 57 |
+| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -271.3 ps routed in sign-off, TNS -140.9 ns, output setup -24.6 ps (run 33); -107.8 ps after the tree stage on run 50's slice (run 52); -94.6 ps, TNS -15.5 ns after the tree stage with output and merge registers held at placement, on run 57's slice (run 58, RTL before `5b4df79`); -54.3 ps, TNS -36.9 ns after the tree stage of the current RTL with the output registers' input logic held and the gated subtrees flattened (run 60); -37.0 ps, TNS -1.1 ns after global route with setup repair on run 60's tree (run 62); -59.7 ps, TNS -26.4 ns after the tree with the gates' chains ahead of them (run 63); -48.1 ps, TNS -11.5 ns after the tree with the engine request valid kept off the skid's data registers (run 64) | runs 33, 52, 58, 60, 62, 63 and 64 |
+| hold at FF, top | met, 8 ps uncertainty | -33.1 ps at FF and -53.4 ps at SS routed in sign-off, on the engine request inputs (run 33); +5.7 ps after the tree with 4,405 hold buffers (run 52); +6.9 ps with 7,511 (run 58); +6.9 ps with 3,877 (run 60); +4.3 ps with 3,795 after the tree (run 63); +3.6 ps after the tree (run 64); +10.0 ps after global route with 463 more (run 62) | runs 33, 52, 58, 60, 62, 63 and 64 |
 | slew, top | at most 320 ps | 2,731 pins over at SS in sign-off (run 33); none over after the tree with port buffers at their pins (runs 39 and 41) | runs 33, 39 and 41 |
-| clock skew at port registers | within 50 ps of the mean | slice 42.0 ps at SS, none of 2,955 over, in sign-off (run 57, after 54.8 ps before the ECO stage's clock step); top 55.0 ps (18 registers), in sign-off at SS (run 33) | runs 57 and 33 |
-| clock slew | at most 60 ps at TT | slice 39.7 ps (run 57); top 154.1 ps (508 pins) (run 33), in sign-off; one pin over after the current tree stage, with the placement's wire estimate (run 47, 625 in run 41) | runs 57, 33 and 47 |
+| clock skew at port registers | within 50 ps of the mean | slice 45.4 ps at SS, none of 2,955 over, in sign-off (run 64; 42.0 ps in run 57, after 54.8 ps before the ECO stage's clock step); top 55.0 ps (18 registers), in sign-off at SS (run 33) | runs 64, 57 and 33 |
+| clock slew | at most 60 ps at TT | slice 37.8 ps (run 64; 39.7 ps in run 57); top 154.1 ps (508 pins) (run 33), in sign-off; one pin over after the current tree stage, with the placement's wire estimate (run 47, 625 in run 41) | runs 64, 57, 33 and 47 |
 | clock insertion, top | balanced to the slices' leaves, 60 ps of skew budgeted | the 891 strip registers facing the slices 842.9 ps and slice leaves 819.7 to 828.7 ps at SS, 10 to 23 ps apart at every corner (`make clock-tree`) | runs 22 and 33 |
 | SLVT cells | at most 32% | 0.29% (slice, routed), 3.42% (top, routed) | runs 22 and 33 |
 | slice utilization | 54% | 50% placed, 52% routed (12,499 um2 after the ECO stage) | runs 55 and 57 |
@@ -125,7 +141,7 @@ in the following table.
 | flops behind clock gates | at least 90% | 7,159 of 7,160 (slice, routed), 10,877 of 11,515 (94.5%, top, routed) | runs 22 and 33 |
 | data SRAMs per atomic hit, idle | at most 2, none idle | at most 2 in 12,580 hits, none in 4,000 idle cycles | project check, RTL |
 | idle and quarter-load power | at most 15% and 40% of full load | 8.4% and 32.5% for the block, both levels routed with their trees and SPEF, on the workload's windows before commit `c62795b` moved the quarter-load phase (not run again since); 61.2 mW of standard cells at full load, SRAMs estimated at 58.9 mW more; 214.7 mW in the top's sign-off run, each slice at its own run's 44.2 mW | project check and sign-off, runs 22 and 33 |
-| static IR drop | at most 3% at 1.25 times full load, 0.48% of it the slice's at full load | slice 0.273% (VDD) and 0.312% (VSS) in sign-off (run 57; run 50 read 0.481% on VSS before the row-end straps); top 3.80% and 4.02% against its 1.92% in sign-off (run 33), and 1.14% and 1.26% in OpenROAD's analyzer on the grid of `56c720d` (run 41, placed, an estimate) | runs 57 and 33 |
+| static IR drop | at most 3% at 1.25 times full load, 0.48% of it the slice's at full load | slice 0.273% (VDD) and 0.312% (VSS) in sign-off (runs 64 and 57; run 50 read 0.481% on VSS before the row-end straps); top 3.80% and 4.02% against its 1.92% in sign-off (run 33), and 1.14% and 1.26% in OpenROAD's analyzer on the grid of `56c720d` (run 41, placed, an estimate) | runs 64, 57 and 33 |
 | scan chains | at most 400 flops | 20 of 358 (slice), all 20 shifted on run 57's routed netlist (7,161 flops); 35 of 320 to 327 and 1 of 56 (top), all 116 shifted on the routed netlists of runs 22 and 33 | runs 57, 22 and 33 |
 | cells, slice | 24,000 planned | 33,849 at synthesis, 39,332 routed (3,807 hold buffers at the tree stage) | runs 55 and 57 |
 | cells, top | 102,000 planned, at most 153,000 | 51,029 at synthesis without buffers and ties on commit `90d16a7`; 79,500 routed, 15,962 of them taps (run 33); 77,665 after the current tree stage (run 47) | runs 41, 33 and 47 |
@@ -192,6 +208,9 @@ is an estimate.
   shift of all 116 chains on the routed netlists, cell shares, the
   floorplan check and the clock balance on both routed levels.
 
+- The slice of the current sources signed off again from an empty build
+  folder: run 64 (commit `2334f3c`), `SIGNOFF PASS heron_slice` with 29
+  checks, after the split stage's hold buffers.
 - The slice of the current sources signed off: run 57 (commit `b87e7bd`),
   the slice built from its floorplan in run 55 with the row-end straps of
   `effc26f`, its one slew miss buffered by the split stage, and `SIGNOFF
@@ -210,29 +229,35 @@ is an estimate.
 
 ## Open
 
-- The slice's hold after the ECO stage (+3.2 ps at FF in run 57's
-  sign-off run) is under the stage's own 6 ps floor for flat timing: no
-  flavor swap slows the shift path into `slot_data[88]_reg/SI`, and a split
-  stage that put a buffer beside it and two other endpoints did not route
-  clean among the held wires (runs/slice-backend.rst, run 57).
+- The slice's hold after the ECO stage (+3.1 ps at FF in run 64's
+  sign-off run, at `fill_data[50]` into `slot_data[50]_reg`) is under the
+  stage's own 6 ps floor for flat timing. The split stage now buffers at
+  most ten D endpoints under that floor, and this eleventh one was not
+  under it when the stage read it (runs/slice-backend.rst, run 64).
 - The top of the current sources has no detailed route and no sign-off
   run: the flow's global-route stage routed run 60's tree without
   overflow outside make (run 62), and the detailed route of that route
   was stopped after its second pass with 22,602 markers (run 33's had
   10,884 there). The router's error GRT-0183 of runs 59 and 60 was not
   met again with the adjustment of 0.10, which is a mitigation: its cause
-  was not found. Run 63's tree has not been routed. Its last sign-off run
-  (run 33) is from earlier sources.
-- The top's setup: -59.7 ps (TNS -26.4 ns) after run 63's tree, worst
-  from `eng0_req_valid` into the engine 0 request skid's data registers:
-  the input comes 450 ps after the reference register, crosses 57.7 ps of
-  wire from its port buffers and selects 77 data multiplexers, with hold
-  buffers on its way for the engine inputs' 68 ps of hold uncertainty.
-  Next come `d2h_data_ready` (-29.8 ps), slice 0's `rsp_port` into the
-  merge registers (-30.1 ps), the line SRAM inputs (-23.8 ps) and six
-  clock gates' enables (-21.5 ps at worst, the miss queue's second gate
-  and the evict rows' static gates of rows 0 and 1) (runs/top-backend.rst,
-  section 24). Global route's setup repair took run 60's tree from
+  was not found. Run 64's global route ended with 232 of overflow on one
+  net that joins two channels of the slice row over slice 2; 21 nets of
+  its placement join two channels, since placement's repair legalizes the
+  buffers of the north pins' nets into any free row of the slice row
+  (runs/top-backend.rst, section 25). Its last sign-off run (run 33) is
+  from earlier sources.
+- The top's setup: -48.1 ps (TNS -11.5 ns) after run 64's tree, worst
+  from the engine request data into the request buffers' main registers
+  (-40.7 ps at `head_addr[26]_reg`): the register's clock is at the mean,
+  but the budgets' reference register is timed with its late arrival
+  (799.2 ps) and the register with its early one (698.1 ps), and four hold
+  buffers for the engine inputs' 68 ps of hold uncertainty take 175 ps of
+  the path. Next come a scan output that the flow times at 1 GHz
+  (-41.8 ps), `d2h_data_ready` (-21.9 ps), slice 0's `rsp_port` into the
+  merge registers (-20.6 ps) and `d2h_req_ready` (-8.0 ps)
+  (runs/top-backend.rst, section 25). Run 63's tree stage had -59.7 ps,
+  worst from `eng0_req_valid` into the skid's data registers, which
+  commits `2d4a29a` and `20344c0` took away (+76.8 ps in run 64). Global route's setup repair took run 60's tree from
   -75.4 ps to -37.0 ps (run 62). The ready paths
   lose about 80 ps from placement to the tree, the derates of a clock
   840 ps deep. The reference register of the port
@@ -261,9 +286,12 @@ is an estimate.
 - The levels check of the top, which needs a top signed off on the
   signed-off slice: run 58 builds the top on run 57's views, and no top of
   it has had a sign-off run (`heron_pxc:levels:*` in `signoff/pending`).
-- `make signoff` from an empty build folder needs at least 11 h 44 min by
-  the recorded stage times, against a bar of six hours
-  (runs/build-digests.rst).
+- `make signoff` from an empty build folder needed at least 11 h 44 min by
+  the stage times of the earlier machine, against a bar of six hours. On
+  the replacement machine the slice takes 53 minutes and the top reaches
+  its tree in 76 (run 64, runs/build-digests.rst, section 9); its global
+  route, detailed route and sign-off run there are not yet timed, and
+  `make signoff` itself has not been run.
 - The top without the resets of its data registers (45,631 cells against
   51,219 at synthesis) placed worse and is not taken (run 46,
   runs/data-resets.rst).
