@@ -123,6 +123,7 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 64   slice, commit b6b0c4c      final       +5.1     0            +0.1    0         1       12,502
 64   the same, split 2334f3c    final       +5.1     0            +3.7    0         1       12,503
 64   top of 2334f3c             place       -49.1    -3,142.0     +39.5   --        --      112,723
+64   the same                   CTS         -48.1    -11,545.6    +3.6    --        --      113,888
 ===  =========================  ==========  =======  ===========  ======  ========  ======  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
