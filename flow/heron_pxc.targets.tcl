@@ -82,6 +82,146 @@ set target(leaf_split_buffer)         BUFx8_ASAP7_75t_R
 set target(leaf_slew_ps)              65
 set target(leaf_slew_buffers)         {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 
+# ---------------------------------------------------------------- cells in the slice row
+
+# No horizontal layer up to M7 crosses a slice, so a net with cells in two
+# gaps of the slice row (the three channels and the two ends) reaches from
+# one to the other only through the strip. Repair buffers the north pins'
+# nets with the row open and legalizes its buffers into the nearest free
+# rows, which put 21 nets of run 64's placed top across a slice, and one of
+# them (scan_in[32], from the middle channel to the next one east) left
+# 232 edges of overflow that no round of global route removed. Before each
+# legalization of the top, every movable cell in the slice row that does
+# not buffer a north pin's net in that pin's own gap goes to the strip
+# below it, where the legalizer gives it a site. The rows above the slices
+# join every gap, so cells there stay.
+proc slice_row_gaps {} {
+    global target
+    set block [ord::get_db_block]
+    set edges {}
+    set bottom ""
+    set top ""
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $target(row_master)} continue
+        set box [$inst getBBox]
+        lappend edges [list [$box xMin] [$box xMax]]
+        set bottom [expr {$bottom eq "" ? [$box yMin] : min($bottom, [$box yMin])}]
+        set top    [expr {$top eq "" ? [$box yMax] : max($top, [$box yMax])}]
+    }
+    return [list $bottom $top [lsort -integer -index 0 $edges]]
+}
+
+proc slice_row_gap {x edges} {
+    set gap 0
+    foreach edge $edges {
+        if {$x < [lindex $edge 0]} {
+            return $gap
+        }
+        incr gap
+    }
+    return $gap
+}
+
+# A buffer or inverter with one input and one output, or ""
+proc row_buffer_output {inst} {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+        return ""
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc row_buffer_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# The gap of each cell that buffers a north pin's net, from the pin through
+# buffers and inverters: loads for an input pin, drivers for an output pin
+proc north_pin_gaps {bottom edges} {
+    set block [ord::get_db_block]
+    set gaps [dict create]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        lassign [$bterm getFirstPinLocation] found x y
+        if {!$found || $y < $bottom} continue
+        set gap [slice_row_gap $x $edges]
+        set nets [list $net]
+        while {[llength $nets]} {
+            set net  [lindex $nets end]
+            set nets [lrange $nets 0 end-1]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[dict exists $gaps [$inst getName]]} continue
+                if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
+                    set output [row_buffer_output $inst]
+                    if {$output eq "" || [$output getNet] eq "NULL"} continue
+                    dict set gaps [$inst getName] $gap
+                    lappend nets [$output getNet]
+                } elseif {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+                    set input [row_buffer_input $inst]
+                    if {[row_buffer_output $inst] eq "" || $input eq ""} continue
+                    dict set gaps [$inst getName] $gap
+                    lappend nets [$input getNet]
+                }
+            }
+        }
+    }
+    return $gaps
+}
+
+proc move_cells_out_of_row {} {
+    set block [ord::get_db_block]
+    lassign [slice_row_gaps] bottom top edges
+    if {$bottom eq ""} {
+        return
+    }
+    set row_height [[lindex [$block getRows] 0] getSite]
+    set row_height [$row_height getHeight]
+    set gaps  [north_pin_gaps $bottom $edges]
+    set core  [$block getCoreArea]
+    set moved 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+        lassign [$inst getLocation] x y
+        if {$y < $bottom || $y >= $top} continue
+        set clock 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                set clock 1
+            }
+        }
+        if {$clock} continue
+        set centre [expr {$x + [$master getWidth] / 2}]
+        set name [$inst getName]
+        if {[dict exists $gaps $name] && [dict get $gaps $name] == [slice_row_gap $centre $edges]} continue
+        $inst setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+                          [expr {$bottom - 2 * $row_height}]
+        incr moved
+    }
+    puts "slice row: $moved cells moved to the strip below it"
+}
+
+if {[info commands detailed_placement_in_rows] eq ""} {
+    rename detailed_placement detailed_placement_in_rows
+    proc detailed_placement {args} {
+        move_cells_out_of_row
+        return [detailed_placement_in_rows {*}$args]
+    }
+}
+
 # ---------------------------------------------------------------- global route, detailed route and ECO
 
 # The settings that only the stages from global route on read are kept in a
