@@ -24,7 +24,8 @@ and the top's run 33 sign-off runs are `runs/heron_slice_ir_VDD.png` and
 
 The slice of the current sources is signed off; the top is not. The
 figures in this file come from the runs that each row names. Those of run
-64 come from commit `2334f3c` (both levels built from an empty build
+65 come from commit `acaecf8`, those of run
+64 from commit `2334f3c` (both levels built from an empty build
 folder; the slice's sign-off run passes), those of run
 63 come from commit `f69b848` (its tree, on run 62's placement of
 `97b4cff`), those of run 62's global route from `e4ded1f`, those of run
@@ -108,8 +109,11 @@ paths now the engine request data into the main registers, whose clock
 comes 103 ps before the budgets' reference register's once the derates are
 applied. Its global route ended with 232 of overflow on one net of
 `scan_in[32]` that placement's repair had buffered across slice 2, from
-one channel of the slice row into the next (section 25). No top of the
-current sources has been routed in detail or signed off.
+one channel of the slice row into the next (section 25). Commit
+`acaecf8` moves such cells out of the slice row before each legalization
+of the top; run 65 places the top with it, with no net across two gaps of
+the row and the same -49.1 ps. No top of the current sources has been
+routed in detail or signed off.
 
 Figures below come from the run named in the last column, whose record in
 `runs/` gives its commit. The testbench, coverage and mutant figures are
@@ -241,10 +245,11 @@ is an estimate.
   10,884 there). The router's error GRT-0183 of runs 59 and 60 was not
   met again with the adjustment of 0.10, which is a mitigation: its cause
   was not found. Run 64's global route ended with 232 of overflow on one
-  net that joins two channels of the slice row over slice 2; 21 nets of
-  its placement join two channels, since placement's repair legalizes the
-  buffers of the north pins' nets into any free row of the slice row
-  (runs/top-backend.rst, section 25). Its last sign-off run (run 33) is
+  net that joins two channels of the slice row over slice 2, since
+  placement's repair legalized the buffers of the north pins' nets into any
+  free row of the slice row; commit `acaecf8` keeps them apart, and run
+  65's placement has no such net, but no global route of it has been run
+  yet (runs/top-backend.rst, section 25). Its last sign-off run (run 33) is
   from earlier sources.
 - The top's setup: -48.1 ps (TNS -11.5 ns) after run 64's tree, worst
   from the engine request data into the request buffers' main registers
