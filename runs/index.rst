@@ -124,7 +124,10 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 64   the same, split 2334f3c    final       +5.1     0            +3.7    0         1       12,503
 64   top of 2334f3c             place       -49.1    -3,142.0     +39.5   --        --      112,723
 64   the same                   CTS         -48.1    -11,545.6    +3.6    --        --      113,888
+64   the same                   GRT         -184.2   -114,573.3   -40.6   232       --      --
 65   top of acaecf8             place       -49.1    -3,141.8     +39.5   --        --      112,723
+65   the same                   CTS         -48.2    -11,590.4    +3.6    --        --      113,922
+65   the same                   GRT         -51.5    -9,917.1     -20.3   0         --      --
 ===  =========================  ==========  =======  ===========  ======  ========  ======  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
@@ -235,9 +238,10 @@ folder on a replacement machine: the slice of commit ``b6b0c4c``, whose
 sign-off run failed hold by 0.2 fs, then the same slice from its split
 stage with the hold splits of ``2334f3c``, which passes its sign-off run
 (runs/slice-backend.rst), and the top of ``2334f3c`` on that slice's views
-(runs/top-backend.rst, section 25). Run 65 places the top of ``acaecf8``,
+(runs/top-backend.rst, section 25). Run 65 builds the top of ``acaecf8``,
 whose legalization keeps the slice row's gaps apart, in a build folder of
-its own (section 25).
+its own, to its global route, which ends without overflow; its GRT row
+is before the stage's repair, as run 64's (section 25).
 
 2 Records
 =========

@@ -111,9 +111,11 @@ applied. Its global route ended with 232 of overflow on one net of
 `scan_in[32]` that placement's repair had buffered across slice 2, from
 one channel of the slice row into the next (section 25). Commit
 `acaecf8` moves such cells out of the slice row before each legalization
-of the top; run 65 places the top with it, with no net across two gaps of
-the row and the same -49.1 ps. No top of the current sources has been
-routed in detail or signed off.
+of the top; run 65 builds the top with it, with no net across two gaps of
+the row, the same -49.1 ps at placement and -48.2 ps after the tree, and a
+global route without overflow after four rounds, at -51.5 ps (TNS -9.9 ns)
+before its repairs against run 64's -184.2 ps (TNS -114.6 ns). No top of
+the current sources has been routed in detail or signed off.
 
 Figures below come from the run named in the last column, whose record in
 `runs/` gives its commit. The testbench, coverage and mutant figures are
@@ -248,8 +250,9 @@ is an estimate.
   net that joins two channels of the slice row over slice 2, since
   placement's repair legalized the buffers of the north pins' nets into any
   free row of the slice row; commit `acaecf8` keeps them apart, and run
-  65's placement has no such net, but no global route of it has been run
-  yet (runs/top-backend.rst, section 25). Its last sign-off run (run 33) is
+  65's global route ends without overflow in four extra rounds; its
+  repairs and detailed route have not ended (runs/top-backend.rst,
+  section 25). Its last sign-off run (run 33) is
   from earlier sources.
 - The top's setup: -48.1 ps (TNS -11.5 ns) after run 64's tree, worst
   from the engine request data into the request buffers' main registers
