@@ -125,6 +125,7 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 64   top of 2334f3c             place       -49.1    -3,142.0     +39.5   --        --      112,723
 64   the same                   CTS         -48.1    -11,545.6    +3.6    --        --      113,888
 64   the same                   GRT         -184.2   -114,573.3   -40.6   232       --      --
+64   the same, first pass only  route       --       --           --      --        58,746  --
 65   top of acaecf8             place       -49.1    -3,141.8     +39.5   --        --      112,723
 65   the same                   CTS         -48.2    -11,590.4    +3.6    --        --      113,922
 65   the same                   GRT         -51.5    -9,917.1     -20.3   0         --      --
@@ -241,7 +242,9 @@ stage with the hold splits of ``2334f3c``, which passes its sign-off run
 (runs/top-backend.rst, section 25). Run 65 builds the top of ``acaecf8``,
 whose legalization keeps the slice row's gaps apart, in a build folder of
 its own, to its global route, which ends without overflow; its GRT row
-is before the stage's repair, as run 64's (section 25).
+is before the stage's repair, as run 64's (section 25). Run 64's route row is the detailed
+router's marker count after its first pass, outside make, where it was
+stopped.
 
 2 Records
 =========

@@ -114,8 +114,11 @@ one channel of the slice row into the next (section 25). Commit
 of the top; run 65 builds the top with it, with no net across two gaps of
 the row, the same -49.1 ps at placement and -48.2 ps after the tree, and a
 global route without overflow after four rounds, at -51.5 ps (TNS -9.9 ns)
-before its repairs against run 64's -184.2 ps (TNS -114.6 ns). No top of
-the current sources has been routed in detail or signed off.
+before its repairs against run 64's -184.2 ps (TNS -114.6 ns), and
+-27.2 ps (TNS -0.6 ns) and +10.0 ps of hold after them (run 64: -78.9 ps,
+TNS -21.6 ns). No top of the current sources has been routed in detail or
+signed off: run 64's detailed route left 58,746 markers after its first
+pass and was stopped, and run 65's was started last.
 
 Figures below come from the run named in the last column, whose record in
 `runs/` gives its commit. The testbench, coverage and mutant figures are
@@ -134,7 +137,7 @@ in the following table.
 | setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +5.4 ps routed, in sign-off (run 64); +7.1 ps (run 57) | runs 64 and 57 |
 | hold at FF, slice | met, 8 ps uncertainty | +3.1 ps at FF, +9.1 ps at SS, in sign-off (run 64), under the ECO stage's own 6 ps floor for flat timing; +3.2 ps at FF (run 57) | runs 64 and 57 |
 | slew, slice | at most 320 ps | none over, 305.8 ps at SS at worst, in sign-off (run 64); 316.1 ps (run 57; run 55 had 331.1 ps on one net) | runs 64, 55 and 57 |
-| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -271.3 ps routed in sign-off, TNS -140.9 ns, output setup -24.6 ps (run 33); -107.8 ps after the tree stage on run 50's slice (run 52); -94.6 ps, TNS -15.5 ns after the tree stage with output and merge registers held at placement, on run 57's slice (run 58, RTL before `5b4df79`); -54.3 ps, TNS -36.9 ns after the tree stage of the current RTL with the output registers' input logic held and the gated subtrees flattened (run 60); -37.0 ps, TNS -1.1 ns after global route with setup repair on run 60's tree (run 62); -59.7 ps, TNS -26.4 ns after the tree with the gates' chains ahead of them (run 63); -48.1 ps, TNS -11.5 ns after the tree with the engine request valid kept off the skid's data registers (run 64) | runs 33, 52, 58, 60, 62, 63 and 64 |
+| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -271.3 ps routed in sign-off, TNS -140.9 ns, output setup -24.6 ps (run 33); -107.8 ps after the tree stage on run 50's slice (run 52); -94.6 ps, TNS -15.5 ns after the tree stage with output and merge registers held at placement, on run 57's slice (run 58, RTL before `5b4df79`); -54.3 ps, TNS -36.9 ns after the tree stage of the current RTL with the output registers' input logic held and the gated subtrees flattened (run 60); -37.0 ps, TNS -1.1 ns after global route with setup repair on run 60's tree (run 62); -59.7 ps, TNS -26.4 ns after the tree with the gates' chains ahead of them (run 63); -48.1 ps, TNS -11.5 ns after the tree with the engine request valid kept off the skid's data registers (run 64); -27.2 ps, TNS -0.6 ns after global route with its repairs, the slice row's gaps kept apart (run 65) | runs 33, 52, 58, 60, 62, 63, 64 and 65 |
 | hold at FF, top | met, 8 ps uncertainty | -33.1 ps at FF and -53.4 ps at SS routed in sign-off, on the engine request inputs (run 33); +5.7 ps after the tree with 4,405 hold buffers (run 52); +6.9 ps with 7,511 (run 58); +6.9 ps with 3,877 (run 60); +4.3 ps with 3,795 after the tree (run 63); +3.6 ps after the tree (run 64); +10.0 ps after global route with 463 more (run 62) | runs 33, 52, 58, 60, 62, 63 and 64 |
 | slew, top | at most 320 ps | 2,731 pins over at SS in sign-off (run 33); none over after the tree with port buffers at their pins (runs 39 and 41) | runs 33, 39 and 41 |
 | clock skew at port registers | within 50 ps of the mean | slice 45.4 ps at SS, none of 2,955 over, in sign-off (run 64; 42.0 ps in run 57, after 54.8 ps before the ECO stage's clock step); top 55.0 ps (18 registers), in sign-off at SS (run 33) | runs 64, 57 and 33 |
@@ -250,9 +253,9 @@ is an estimate.
   net that joins two channels of the slice row over slice 2, since
   placement's repair legalized the buffers of the north pins' nets into any
   free row of the slice row; commit `acaecf8` keeps them apart, and run
-  65's global route ends without overflow in four extra rounds; its
-  repairs and detailed route have not ended (runs/top-backend.rst,
-  section 25). Its last sign-off run (run 33) is
+  65's global route ends without overflow in four extra rounds, at
+  -27.2 ps after its repairs; its detailed route has not ended
+  (runs/top-backend.rst, section 25). Its last sign-off run (run 33) is
   from earlier sources.
 - The top's setup: -48.1 ps (TNS -11.5 ns) after run 64's tree, worst
   from the engine request data into the request buffers' main registers
