@@ -56,9 +56,9 @@ set_input_delay  {*}$outside -max 440 $inputs
 set_input_delay  {*}$outside -min 0   $inputs
 
 # wake is the one input that is not registered. It meets the root gate,
-# whose clock is a gated subtree ahead of the leaves, so its period is
-# split 300 ps here and 700 ps in the top, where a register beside the
-# slice drives it.
+# whose clock is a gated subtree ahead of the leaves. Its input delay of
+# 300 ps is the top's share, from a register beside the slice, and leaves
+# 700 ps of the period to the path inside the slice.
 set_input_delay  {*}$outside -max 300 [get_ports wake]
 set_output_delay {*}$outside -max 440 $outputs
 set_output_delay {*}$outside -min 0   $outputs
