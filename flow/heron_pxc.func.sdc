@@ -104,11 +104,16 @@ set_output_delay {*}$csr_outside -min 0    [get_ports "scan_out\[$csr_chain\]"]
 
 # The register handshake crosses between clk_csr and clk through two-flop
 # synchronizers, and its address, data and direction stay stable from the
-# request until the acknowledge, so no crossing has a hold check. Into clk
-# the bound is the 4000 ps register port budget plus one core period,
-# because the payload is taken straight from the pins. Into clk_csr it is
-# one register port period.
-set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk_csr] -to [get_clocks clk]
+# request until the acknowledge, so no crossing has a hold check.
+#
+# The payload registers load on the clk_csr edge that raises the request.
+# The request synchronizer's first stage can take it on the next clk edge,
+# and the core uses the payload on the second edge after that, so the
+# payload has at least two core periods. The bound into clk is one of them
+# and leaves the other for the two trees' latencies and setup. Into clk_csr
+# it is one register port period, since the read data is taken about two
+# clk_csr cycles after the acknowledge rises.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_csr] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk_csr] -to [get_clocks clk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_csr]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_csr]
