@@ -974,6 +974,40 @@ module heron_tb;
     wait_idle("row GO received");
     expect_snoop_answer(line, D2H_RSPIFWDM, "GO received, fill not written");
 
+    // Row: GO-I or GO-Err received, data not yet sent
+    for (int refusal = 0; refusal < 2; refusal++) begin
+      longint data_errors;
+      int     waited;
+
+      line = line_at(refusal, 11, 7);
+      host.line_answer[line]    = (refusal == 0) ? ANSWER_GO_I : ANSWER_GO_ERR;
+      host.line_hold_data[line] = 1;
+      data_errors = eng0.status_count[ST_DATA_ERR] + eng1.status_count[ST_DATA_ERR];
+      push(0, addr_of(refusal, 11, 7, 4), OP_FADD, 64'd3);
+      wait_rdown(line, 1);
+      run_cycles(2);
+      host.snoop(line, H2D_SNPINV);
+
+      // The data is sent only after the answer, as a host may do
+      waited = 0;
+      while ((host.snoops.num() != 0 || host.snoop_queue.size() != 0 || host.snoop_presenting) && waited < 40) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 40) begin
+        bench_error($sformatf("snoop of line 0x%09h refused by GO state 0x%0h not answered within 40 cycles", line,
+                              (refusal == 0) ? GO_STATE_I : GO_STATE_ERR));
+      end else begin
+        register_expect(REG_STATUS, 32'h0000_0101, 32'h0000_1F01);
+      end
+      host.release_line(line);
+      wait_idle("row GO refused");
+      expect_snoop_answer(line, D2H_RSPIHITI, "GO-I or GO-Err received");
+      if (eng0.status_count[ST_DATA_ERR] + eng1.status_count[ST_DATA_ERR] - data_errors != 1) begin
+        bench_error($sformatf("fetch-add behind a refused grant of line 0x%09h did not return DATA_ERR", line));
+      end
+    end
+
     // Row: Modified
     warm_one(addr_of(3, 4, 7));
     host.snoop(line_at(3, 4, 7), H2D_SNPINV);
