@@ -132,8 +132,8 @@ module heron_snoop
 
   // GO state is taken at the lookup, so that a GO which the host sent after
   // the snoop does not change the answer while the snoop waits for a row.
-  // An entry without GO then is answered RspIHitI even if it has since
-  // been granted.
+  // An entry without a granted GO then is answered RspIHitI even if it has
+  // since been granted.
   assign entry_hit      = |entry_live;
   assign entry_granted  = |(entry_live & held_go_q);
   assign entry_no_go    = |(held_entry_q & ~held_go_q);

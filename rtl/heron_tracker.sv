@@ -111,8 +111,10 @@ module heron_tracker
   logic [ENTRIES-1:0]       victim_q;
   logic [ENTRIES-1:0]       sent_q;
 
+  // Only granted GOs reach the snoop lookup. A snoop after GO-I or GO-Err
+  // is then answered at once, while the entry waits for its data.
   assign entry_valid = valid_q;
-  assign entry_go    = go_q;
+  assign entry_go    = go_q & ~go_err_q;
   assign entry_slice = slice_q;
   assign entry_addr  = addr_q;
 
