@@ -52,9 +52,10 @@ synchronizer releases, which is two ``clk`` edges after ``rst_n`` rises.
 ``test_mode`` high the synchronizers are passed by, and the readies rise 67
 cycles after ``rst_n`` rises.
 
-A core reset does not disturb the register port. A register access in progress
-completes after the reset ends, with the register values of section 6 at
-reset. A write whose handshake has started is carried out exactly once.
+A core reset does not disturb the register port. ``csr_ack`` never rises
+while ``rst_n`` is low, and an access in progress is acknowledged only after
+the reset ends. A read then returns the value of section 6 at reset, and a
+write is in effect once it is acknowledged.
 
 2.2 Register port reset
 -----------------------
@@ -306,18 +307,19 @@ Every snoop is answered by exactly one D2H response with its UQID, and every
 snoop invalidates. The outcome depends on the state of the line, as the
 following table gives.
 
-==============================================  =====================================
-State of the snooped line                       Answer
-==============================================  =====================================
-not held, and no RdOwn outstanding              RspIHitI
-RdOwn sent, no GO yet                           RspIHitI
-GO received, fill not yet written               held until written, then as Modified
-Modified                                        RspIFwdM with the line on D2H data
-DirtyEvict sent, no GO_WritePull yet            RspIFwdM with the line; the later
-                                                GO_WritePull sends D2H data with
-                                                ``bogus`` set
-DirtyEvict pulled                               RspIHitI
-==============================================  =====================================
+========================================================  =====================================
+State of the snooped line                                 Answer
+========================================================  =====================================
+not held, and no RdOwn outstanding                        RspIHitI
+RdOwn sent, no GO yet                                     RspIHitI
+RdOwn refused by GO-I or GO-Err                           RspIHitI
+GO Modified or Exclusive received, fill not yet written   held until written, then as Modified
+Modified                                                  RspIFwdM with the line on D2H data
+DirtyEvict sent, no GO_WritePull yet                      RspIFwdM with the line; the later
+                                                          GO_WritePull sends D2H data with
+                                                          ``bogus`` set
+DirtyEvict pulled                                         RspIHitI
+========================================================  =====================================
 
 Requests already being carried out on a snooped Modified line finish before
 the line is taken, and the snoop data includes their results. Requests that

@@ -317,17 +317,18 @@ are recorded at the lookup, and the snoop is answered by them even if
 either changes while the snoop waits for a snoop row or for its slice. The
 top acts as the following table gives.
 
-=============================================  ==============================================
-Lookup result                                  Action
-=============================================  ==============================================
-tracker entry, no GO at the lookup             RspIHitI from the top
-tracker entry, GO in, fill not yet confirmed   snoop held, H2D request not ready, until
-                                               ``fill_done``, then the lookup is repeated
-DirtyEvict row, pulled at the lookup           RspIHitI from the top
-DirtyEvict row, not pulled at the lookup       sent to the slice, row marked snooped if the
-                                               slice returns the line
-no entry and no row                            sent to the slice
-=============================================  ==============================================
+===================================================================  ==============================================
+Lookup result                                                        Action
+===================================================================  ==============================================
+tracker entry, no GO at the lookup                                   RspIHitI from the top
+tracker entry, GO-I or GO-Err at the lookup                          RspIHitI from the top
+tracker entry, GO Modified or Exclusive in, fill not yet confirmed   snoop held, H2D request not ready, until
+                                                                     ``fill_done``, then the lookup is repeated
+DirtyEvict row, pulled at the lookup                                 RspIHitI from the top
+DirtyEvict row, not pulled at the lookup                             sent to the slice, row marked snooped if the
+                                                                     slice returns the line
+no entry and no row                                                  sent to the slice
+===================================================================  ==============================================
 
 A held snoop repeats its lookup when the fill is confirmed and acts on the
 new result. While it was held, the filled line can have been chosen as a
@@ -524,10 +525,11 @@ After release each slice sweeps its 64 tag rows to invalid. The ports open
 when all four slices report ``stat_init_done`` and the top has finished its
 initialization. They open exactly 69 ``clk`` cycles after ``rst_n`` rises
 (Heron-PXC interface specification, section 2.1), and ``STATUS.init_done``
-then reads 1. A core reset leaves the ``clk_csr`` side of the register port
-alone. An access in progress completes after the core
-reset ends, with the register values at reset, and a write whose handshake
-has started is carried out once.
+then reads 1. A core reset does not reset the ``clk_csr`` side of the
+register port. An access in progress when the core is reset is carried out
+by the core after its reset, and an acknowledge already in flight is dropped
+on the ``clk_csr`` side. A read then returns the value at reset, and a write
+is in effect once it is acknowledged.
 
 6.2 Register port reset
 -----------------------
@@ -616,6 +618,17 @@ data are held stable across the crossing and are qualified by the
 synchronized request or acknowledge, so they carry no synchronizer. These
 crossings are constrained by a maximum delay with no hold check, and no
 other path is excepted between the clocks.
+
+The payload registers are loaded at the ``clk_csr`` edge that raises the
+request. The first synchronizer stage can take the request at the next
+``clk`` edge and the second stage one edge later, and the core carries out
+the access at the edge after that, so the payload has at least two core
+periods. The paths from ``clk_csr`` into ``clk`` are bounded at 1,000 ps
+without clock latency, which leaves the other period for the difference
+between the latencies of the two clock trees and for setup. The paths from
+``clk`` into ``clk_csr`` are bounded at one register port period, 10,000 ps,
+because the read data is taken about two ``clk_csr`` cycles after the
+acknowledge rises.
 
 8.2 Clock gates
 ---------------
