@@ -33,6 +33,10 @@ Port           Clock      Function
 ``rst_csr_n``  async      register port reset, asserted asynchronously
 =============  =========  ===================================================
 
+``clk_csr`` may be stopped once ``rst_csr_n`` has been released with the
+clock running. The core then runs on with its register values, which are
+those of section 6 at reset until a write changes them.
+
 2.1 Core reset
 --------------
 
@@ -97,7 +101,10 @@ A request that is offered must stay unchanged until it is accepted. A response
 that is offered stays unchanged until it is taken. ``eng0_req_ready`` may be
 high while valid is low. The engine may hold ``rsp_ready`` low for any time,
 and the block then stops taking requests once its buffers are full, without
-losing or repeating a response.
+losing or repeating a response. Each slice returns the responses of both
+ports in order through shared buffers, so a response that waits for a port
+held not ready also holds back the responses of the other port behind it.
+The two ports are not independent.
 
 3.2 Operations
 --------------
@@ -142,7 +149,8 @@ RdOwn with GO-I, GO-Err or data with ``goerr`` set. ``rsp_data`` is then all
 zeros. With ILLEGAL and CAS_FAIL, ``rsp_data`` is the stored word. A word with
 a single-bit error is corrected before use when ``CONTROL.ecc_correct`` is 1,
 and the corrected word is written back by any operation that writes. With
-``ecc_correct`` at 0 a single-bit error is reported as DATA_ERR.
+``ecc_correct`` at 0 a single-bit error is reported as DATA_ERR. A reserved
+opcode on a word that is unusable in any of these ways returns DATA_ERR.
 
 3.4 Ordering
 ------------
@@ -298,7 +306,9 @@ with ``poison`` set if any word is uncorrectable. After GO_WritePull_Drop it
 sends nothing. The line is no longer owned from the moment the DirtyEvict is
 sent. No RdOwn is sent for a line while a DirtyEvict of the same line is
 unanswered or its pulled data has not yet been sent, so the host never sees
-both open for one line.
+both open for one line. RdOwn and DirtyEvict of a line may be sent while a
+snoop of that line waits for its D2H response. The pull of a DirtyEvict
+whose line a snoop took sends D2H data with ``bogus`` set.
 
 4.5 Snoops
 ----------
@@ -315,10 +325,10 @@ RdOwn sent, no GO yet                                     RspIHitI
 RdOwn refused by GO-I or GO-Err                           RspIHitI
 GO Modified or Exclusive received, fill not yet written   held until written, then as Modified
 Modified                                                  RspIFwdM with the line on D2H data
-DirtyEvict sent, no GO_WritePull yet                      RspIFwdM with the line; the later
+DirtyEvict sent, no GO_WritePull or snoop yet             RspIFwdM with the line; the later
                                                           GO_WritePull sends D2H data with
                                                           ``bogus`` set
-DirtyEvict pulled                                         RspIHitI
+DirtyEvict pulled, or its line taken by an earlier snoop  RspIHitI
 ========================================================  =====================================
 
 Requests already being carried out on a snooped Modified line finish before
@@ -334,7 +344,9 @@ RspIHitI.
 
 The host must never send a snoop of a line ahead of the GO that it sent
 earlier for that line. A snoop that overtook its GO would be answered RspIHitI
-while the line is then installed, which leaves two owners.
+while the line is then installed, which leaves two owners. The host also
+sends no GO for a line while its snoop of that line is unanswered, as
+CXL.cache requires.
 
 4.6 Flow control and order
 --------------------------
@@ -388,12 +400,18 @@ Address  Name            Type  Reset       Fields
                                            [2] ecc_correct
 0x00C    ERR_INJECT      RW    0           [7:0] check-bit mask, [8] arm
 0x010    CNT_CLEAR       WO    --          any write clears the counters
-0x020    HITS            RO    0           requests carried out on a hit
+0x020    HITS            RO    0           requests carried out on a line held in
+                                           the slice, replays after a fill included
 0x024    MISSES          RO    0           RdOwn sent
 0x028    SNOOPS          RO    0           snoops received
 0x02C    EVICTS          RO    0           DirtyEvict sent
-0x030    ECC_CORR        RO    0           single-bit errors corrected
-0x034    ECC_UNCORR      RO    0           uncorrectable words read
+0x030    ECC_CORR        RO    0           single-bit errors corrected in words
+                                           read by requests
+0x034    ECC_UNCORR      RO    0           words read by requests that are
+                                           uncorrectable, or hold a single-bit error
+                                           while ``ecc_correct`` is 0, and the
+                                           uncorrectable words of lines sent on D2H
+                                           data (eight for a poisoned line)
 0x038    GO_ERRORS       RO    0           GO-I, GO-Err and ``goerr`` data
 =======  ==============  ====  ==========  ============================================
 
@@ -402,7 +420,8 @@ is 0 keeps its request ready low and still returns responses. While
 ERR_INJECT.arm is 1, the next fill written to any slice has the mask XORed
 into the check byte of each of its eight words, and arm then returns to 0.
 A mask with one bit set gives a correctable error, and two bits an
-uncorrectable one. The counters are 32 bits wide and wrap.
+uncorrectable one. The counters are 32 bits wide and wrap. Single-bit errors
+corrected in lines sent on D2H data are not counted.
 
 7 Scan
 ======
@@ -427,11 +446,16 @@ atomic and snoop, one line                       atomics already started finish 
                                                  miss after the snoop
 fill and snoop, one line                         snoop held until the fill is written and the
                                                  oldest waiting request is carried out
-eviction and snoop, one line                     RspIFwdM with the line; the pull sends bogus data
-eviction, snoop, then GO_WritePull_Drop          order free: RspIFwdM with the line, or RspIHitI
-                                                 when the drop reaches the way first
+eviction, snoop answered, then pull or drop      RspIFwdM with the line; a pull sends bogus data
+eviction and snoop, pull or drop near the snoop  order free: RspIFwdM with the line and bogus
+                                                 pull data, or RspIHitI with the line on the
+                                                 pull (nothing after a drop)
 GO-I or GO-Err with requests waiting             each waiting request returns DATA_ERR
 more misses to one slice than it can hold        request ready falls; nothing is lost
 core reset in mid-transfer                       every transfer in flight is lost on both sides
 register reset in mid-access                     access dropped, a write takes effect once or not
 ===============================================  ==================================================
+
+A pull or drop is near a snoop of its line when it arrives after the snoop
+but before its answer, or at most two edges before the snoop. This holds
+also for a snoop taken before the DirtyEvict was sent.

@@ -137,11 +137,12 @@ launches as a follower without a read for d = 1 or 2, launches with a read
 for d = 6 or more, and waits in S2 for d = 3 to 5, because no stated bypass
 holds the word then. S2 also waits while a read or write edge that the op
 needs is taken, and while a fill, victim read or snoop read waits for a slot.
-A waiting fill, victim read or snoop read takes the next edge whose slot is
-free, in that order of priority. A snoop first waits for the ops of its line
-in S3 to S8 to finish. A miss, a line being filled, evicted or snooped, and
-an op behind an older queued op of its line go to the pending queue. Replays
-enter S1 ahead of new requests, oldest first.
+A waiting victim read, fill or snoop read takes the next edge whose slot is
+free, in that order of priority. The arrival rules let at most one of them
+wait at a time, so the model does not check this order. A snoop first waits
+for the ops of its line in S3 to S8 to finish. A miss, a line being filled,
+evicted or snooped, and an op behind an older queued op of its line go to
+the pending queue. Replays enter S1 ahead of new requests, oldest first.
 
 3.2 Properties
 --------------
@@ -310,7 +311,10 @@ same-line order in the pending queue     a request on a line with an older queue
                                          request queues behind it, and replays with it
 replay events                            fill written, fill failed (DATA_ERR), snoop done, victim
                                          read or drop, writeback row freed, way eligible
-line access priority                     victim read, then fill, then snoop read
+line access priority                     not checked by the models (section 3.1). The RTL serves
+                                         the fill first, then a pull or drop, then a snoop read,
+                                         and holds a fill while a pull or drop of its own way is
+                                         queued
 slot wait                                counted from the first edge at which the access could
                                          have been served; for a snoop, after its line has drained
 =======================================  ============================================================

@@ -468,19 +468,20 @@ The port groups follow the protocols in the following table.
        writes no data, frees the way, completes the line's waiting requests
        with DATA_ERR, then answers ``fill_done``.
    * - ``own_``
-     - A pull (``OWN_PULL``) or a drop (``OWN_DROP``) of the evicting line at
-       ``own_addr`` in ``own_way``. The slice queues it in a pull and drop
-       queue with one entry for each RdOwn that it can hold, 4 in all, and
-       serves the queue in order. A pull reads the line in one slot and sends
-       it on ``wb_`` with ``wb_id`` equal to ``own_id``. Both free the claim
-       of the victim on the way, so the fill can be written.
+     - A pull or a drop of the evicting line at ``own_addr`` in ``own_way``,
+       with ``own_kind`` set to ``OWN_PULL`` (0) or ``OWN_DROP`` (1). The
+       slice queues it in a pull and drop queue with one entry for each RdOwn
+       that it can hold, 4 in all, and serves the queue in order. A pull
+       reads the line in one slot and sends it on ``wb_`` with ``wb_id``
+       equal to ``own_id``. Both free the claim of the victim on the way, so
+       the fill can be written.
    * - ``wb_``
-     - A line out, of kind ``WB_PULL`` or ``WB_SNOOP``, with its eight words
-       and eight check bytes as stored. ``wb_valid`` is a level held until the
-       top returns a ``wb_ack`` strobe. The slice lowers ``wb_valid`` at the
-       edge after it captures ``wb_ack``, so the top takes no second line from
-       a slice for two cycles after an acknowledge. The slice reads no line
-       for ``wb_`` while ``wb_valid`` is high.
+     - A line out, with ``wb_kind`` set to ``WB_PULL`` (0) or ``WB_SNOOP``
+       (1), and its eight words and eight check bytes as stored. ``wb_valid`` is a
+       level held until the top returns a ``wb_ack`` strobe. The slice lowers
+       ``wb_valid`` at the edge after it captures ``wb_ack``, so the top takes
+       no second line from a slice for two cycles after an acknowledge. The
+       slice reads no line for ``wb_`` while ``wb_valid`` is high.
    * - ``snp_``
      - A snoop of ``snp_addr`` with the snoop row ``snp_id``. The slice lets
        the ops between S3 and S8 on that line finish. If the line is Modified
@@ -488,9 +489,10 @@ The port groups follow the protocols in the following table.
        with kind ``WB_SNOOP`` and ``wb_id`` equal to ``snp_id``, and
        invalidates the way. An evicting way stays reserved for its fill.
        ``snp_done`` follows, with ``snp_done_hit`` set if a line was sent. The
-       top sends a slice at most one snoop until ``snp_done``. A line written
-       by a fill is not taken by a snoop until the oldest request waiting for
-       it has launched.
+       top sends a slice at most one snoop until ``snp_done``, and no fill of
+       a line while a snoop of that line is in the slice. A line written by a
+       fill is not taken by a snoop until the oldest request waiting for it
+       has launched.
    * - ``cfg_``
      - ``cfg_ecc_correct`` follows ``CONTROL.ecc_correct``.
    * - ``stat_``
@@ -907,12 +909,12 @@ requests (section 10.7).
 10.7 Full-load line rate
 ------------------------
 
-In the full-load phase every request misses and every miss evicts a
-Modified victim, so each fill on H2D data is matched by a pulled victim on
-D2H data. The resources that a miss uses are listed in the following table,
-with the rate that each allows in lines per 1,000 cycles. Four of them are
-used twice for each miss, so the rate cannot exceed 500 lines per 1,000
-cycles in each direction.
+In the full-load phase (section 11.2) every request misses and every miss
+evicts a Modified victim, so each fill on H2D data is matched by a pulled
+victim on D2H data. The resources that a miss uses are listed in the
+following table, with the rate that each allows in lines per 1,000 cycles.
+Four of them are used twice for each miss, so the rate cannot exceed 500
+lines per 1,000 cycles in each direction.
 
 ==========================  ======================  ===============================  =====
 Resource                    Capacity                Use for each miss                Bound
@@ -969,7 +971,10 @@ turnaround of 32.4 cycles. The D2H request channel and the line buffer are
 86% busy at that rate. The host model answers every request on the edge
 after it takes it, which is the shortest turnaround that it has, and a later
 answer does not bring the rate near the 500 bound. A higher rate needs more
-miss table entries for each slice or a shorter fill path.
+miss table entries for each slice or a shorter fill path. The rate holds for
+the address pattern of the full-load phase. Misses spread over the slices at
+random reach less, because a port then waits on the request credits of one
+slice.
 
 10.8 SRAM power
 ---------------
@@ -1070,13 +1075,15 @@ registers       every register and counter, a full tracker
 random          random traffic, delays, back-pressure and snoops against the reference model
 ==============  ===========================================================================
 
-The full-load phase has both engine ports offering an atomic every cycle,
-each a miss to a new line in a warm cache so that each miss evicts a
-Modified victim, while the host model answers each request on the edge after
-it takes it. The run fails if the RdOwn and DirtyEvict counts of the window
-differ by more than the one pair that its end can split. Quarter load starts
-once the full-load misses have drained and offers a quarter of the rate that
-full load carried, and idle runs the clock with no traffic.
+The full-load phase has both engine ports offering an atomic every cycle to
+consecutive lines from address 0x10000 upwards, port 0 to the even lines and
+port 1 to the odd ones, so that each port alternates between two slices.
+Each request misses in a warm cache and evicts a Modified victim, and the
+host model answers each request on the edge after it takes it. The run
+fails if the RdOwn and DirtyEvict counts of the window differ by more than
+the one pair that its end can split. Quarter load starts once the full-load
+misses have drained and offers a quarter of the rate that full load carried,
+and idle runs the clock with no traffic.
 
 Each counterexample of the protocol models is a case of one run. The snoop
 run holds the snoop behind its GO and the replay after a snoop. The evict
