@@ -119,9 +119,10 @@ edge, because each port group (engine 0, engine 1, the link) has a
 synchronizer of its own whose output gates them. After release the slices
 sweep their tag rows, and the engine request readies rise 69 ``clk`` cycles
 after ``rst_n`` rises, or 67 with ``test_mode`` high. Neighbours must accept
-a ready held low for that time. The register port keeps running. An access
-in progress completes after the reset ends, with the register values at
-reset, and a write whose handshake has started is carried out once.
+a ready held low for that time. The register port keeps running, but
+``csr_ack`` never rises while ``rst_n`` is low. An access in progress is
+acknowledged only after the reset ends, a read then returns the value at
+reset, and a write is in effect once it is acknowledged.
 
 3.2 Register port reset alone
 -----------------------------
