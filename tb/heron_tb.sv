@@ -2127,11 +2127,74 @@ module heron_tb;
     join
   endtask
 
+  // Rising edges of csr_ack while rst_n is low
+  longint acks_in_core_reset;
+
+  initial acks_in_core_reset = 0;
+
+  always @(posedge csr_ack) begin
+    if (!rst_n) acks_in_core_reset++;
+  end
+
+  // A register access with rst_n falling delay_ns after csr_req rises and
+  // held low for low_ns. early is set when csr_ack rose while rst_n was low.
+  task automatic core_reset_in_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                                      input real delay_ns, input real low_ns, output logic [31:0] rdata,
+                                      output bit completed, output bit early);
+    longint acks_before;
+    acks_before = acks_in_core_reset;
+    fork
+      register_access(write, addr, wdata, rdata, completed);
+      begin
+        @(posedge csr_req);
+        #(delay_ns);
+        rst_n = 0;
+        #0.001;
+        host.reset_block();
+        model.reset_core();
+        eng0.reset_port();
+        eng1.reset_port();
+        #(low_ns - 0.001);
+        rst_n = 1;
+      end
+    join
+    early = acks_in_core_reset != acks_before;
+  endtask
+
+  // The access runs into a core reset after the core has carried it out.
+  // A read must return expected, and after a write the register must read
+  // expected.
+  task automatic core_reset_after_access(bit write, logic [11:0] addr, logic [31:0] wdata, int delay_cycles,
+                                         int low_cycles, logic [31:0] expected);
+    logic [31:0] rdata;
+    bit          completed;
+    bit          early;
+    string       kind;
+    string       faults;
+
+    core_reset_in_access(write, addr, wdata, delay_cycles * period_ns, low_cycles * period_ns, rdata, completed,
+                         early);
+    if (write) register_read(addr, rdata);
+
+    kind   = write ? "write" : "read";
+    faults = "";
+    if (!completed) faults = {faults, ", not completed"};
+    if (early) faults = {faults, ", csr_ack rose while rst_n was low"};
+    if (rdata !== expected) faults = {faults, $sformatf(", reads 0x%08h, expected 0x%08h", rdata, expected)};
+    if (faults != "") begin
+      bench_error($sformatf("%s of 0x%03h with rst_n low from %0d to %0d cycles after csr_req rose%s", kind, addr,
+                            delay_cycles, delay_cycles + low_cycles, faults));
+    end
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] rdata;
     logic [31:0] value;
     bit          completed;
     longint      opened;
+    bit          early;
+    int          sweep_wrong;
+    int          sweep_early;
 
     // Mid-traffic, with a register read in flight
     register_write(REG_ERR_INJECT, 32'h0AB);
@@ -2188,6 +2251,33 @@ module heron_tb;
     wait_idle("third core reset");
     for (int n = 0; n < 40; n++) push(n % 2, addr_of(n % 4, 4, 9, n % 8), OP_FADD, 64'(n));
     wait_idle("traffic after reset");
+
+    // Register accesses that the core has carried out, and whose
+    // acknowledge is on its way to clk_csr, when rst_n falls
+    for (int low = 10; low <= 20; low += 10) begin
+      core_reset_after_access(0, REG_ID, '0, 28, low, HERON_ID);
+      register_write(REG_CONTROL, 32'h4);
+      core_reset_after_access(0, REG_CONTROL, '0, 28, low, 32'h7);
+      register_write(REG_ERR_INJECT, 32'h05A);
+      core_reset_after_access(1, REG_ERR_INJECT, 32'h0C3, 30, low, 32'h0C3);
+    end
+
+    // A 10 ns core reset swept over an ID read in 0.5 ns steps. The offsets
+    // keep rst_n off both clock grids.
+    sweep_wrong = 0;
+    sweep_early = 0;
+    for (int step = 0; step < 120; step++) begin
+      core_reset_in_access(0, REG_ID, '0, 0.25 + 0.5 * step, 10.0, rdata, completed, early);
+      if (!completed || rdata !== HERON_ID) sweep_wrong++;
+      if (early) sweep_early++;
+      run_cycles(20);
+    end
+    $display("core reset swept over an ID read: %0d of 120 offsets read wrong, %0d acknowledged while rst_n was low",
+             sweep_wrong, sweep_early);
+    if (sweep_wrong != 0 || sweep_early != 0) begin
+      bench_error($sformatf("core reset sweep: %0d of 120 ID reads wrong, %0d acknowledged while rst_n was low",
+                            sweep_wrong, sweep_early));
+    end
 
     // With test_mode high the synchronizers pass rst_n straight through,
     // so the ports open two edges sooner than in functional mode.
