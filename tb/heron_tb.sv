@@ -2193,8 +2193,10 @@ module heron_tb;
     bit          completed;
     longint      opened;
     bit          early;
+    int          sweep_steps;
     int          sweep_wrong;
     int          sweep_early;
+    string       summary;
 
     // Mid-traffic, with a register read in flight
     register_write(REG_ERR_INJECT, 32'h0AB);
@@ -2262,22 +2264,26 @@ module heron_tb;
       core_reset_after_access(1, REG_ERR_INJECT, 32'h0C3, 30, low, 32'h0C3);
     end
 
-    // A 10 ns core reset swept over an ID read in 0.5 ns steps. The offsets
-    // keep rst_n off both clock grids.
-    sweep_wrong = 0;
-    sweep_early = 0;
-    for (int step = 0; step < 120; step++) begin
-      core_reset_in_access(0, REG_ID, '0, 0.25 + 0.5 * step, 10.0, rdata, completed, early);
-      if (!completed || rdata !== HERON_ID) sweep_wrong++;
-      if (early) sweep_early++;
-      run_cycles(20);
+    // A 10 ns core reset swept over an ID read in 0.5 ns steps, then again
+    // in 1 ns steps with test_mode high, where the synchronizers release
+    // with rst_n. The offsets keep rst_n off both clock grids.
+    for (int mode = 0; mode < 2; mode++) begin
+      test_mode   = mode[0];
+      sweep_steps = mode ? 60 : 120;
+      sweep_wrong = 0;
+      sweep_early = 0;
+      for (int step = 0; step < sweep_steps; step++) begin
+        core_reset_in_access(0, REG_ID, '0, 0.25 + (mode ? 1.0 : 0.5) * step, 10.0, rdata, completed, early);
+        if (!completed || rdata !== HERON_ID) sweep_wrong++;
+        if (early) sweep_early++;
+        run_cycles(20);
+      end
+      summary = $sformatf("core reset sweep, test_mode %0d: %0d of %0d ID reads wrong, %0d acknowledged while rst_n was low",
+                          mode, sweep_wrong, sweep_steps, sweep_early);
+      $display("%s", summary);
+      if (sweep_wrong != 0 || sweep_early != 0) bench_error(summary);
     end
-    $display("core reset swept over an ID read: %0d of 120 offsets read wrong, %0d acknowledged while rst_n was low",
-             sweep_wrong, sweep_early);
-    if (sweep_wrong != 0 || sweep_early != 0) begin
-      bench_error($sformatf("core reset sweep: %0d of 120 ID reads wrong, %0d acknowledged while rst_n was low",
-                            sweep_wrong, sweep_early));
-    end
+    test_mode = 1'b0;
 
     // With test_mode high the synchronizers pass rst_n straight through,
     // so the ports open two edges sooner than in functional mode.
