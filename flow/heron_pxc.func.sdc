@@ -122,7 +122,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_csr]
 
 # rst_n and rst_csr_n reach only their reset synchronizers, which assert
 # asynchronously and release on the second edge. Each is bounded by one
-# period of its own clock, and has no hold check.
+# period of its own clock, and has no hold check. The bound of rst_n also
+# covers its synchronizer on clk_csr, whose output holds off the register
+# acknowledge as soon as rst_n falls.
 set_max_delay 1000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -from [get_ports rst_csr_n]

@@ -9,6 +9,7 @@ module heron_csr
   // register port on clk_csr
   input  logic        clk_csr,
   input  logic        csr_rst_n,
+  input  logic        csr_core_rst_n,
   input  logic        csr_req,
   output logic        csr_ack,
   input  logic        csr_write,
@@ -54,6 +55,7 @@ module heron_csr
   logic [11:0] payload_addr_q;
   logic [31:0] payload_wdata_q;
   logic        ack_seen;
+  logic        ack_sync_rst_n;
   logic        start;
   logic        finish;
   logic        payload_gclk;
@@ -61,14 +63,19 @@ module heron_csr
   logic        core_ack_q;
   logic [31:0] core_rdata_q;
 
-  assign start  = csr_req & ~ack_q & ~request_q & ~ack_seen;
-  assign finish = request_q & ack_seen;
+  // A core reset can undo an access that the core carried out before its
+  // acknowledge reached clk_csr. That acknowledge is cleared, and finish is
+  // held off from the fall of rst_n until the core, which still sees the
+  // request, has carried the access out again after the reset.
+  assign ack_sync_rst_n = csr_rst_n & csr_core_rst_n;
+  assign start          = csr_req & ~ack_q & ~request_q & ~ack_seen;
+  assign finish         = request_q & ack_seen & csr_core_rst_n;
 
   heron_sync #(
     .WIDTH (1)
   ) u_ack_sync (
     .clk   (clk_csr),
-    .rst_n (csr_rst_n),
+    .rst_n (ack_sync_rst_n),
     .d     (core_ack_q),
     .q     (ack_seen)
   );

@@ -109,12 +109,14 @@ module heron_pxc
   // (engine 0, engine 1, the link) has a synchronizer of its own, which
   // gates its handshakes directly, so they drop with the pin. They drive
   // nothing else, because one gate net cannot reach both ends of the south
-  // edge within the 450 ps output budget.
+  // edge within the 450 ps output budget. One more synchronizer of rst_n,
+  // on clk_csr, tells the register block's clk_csr side of a core reset.
   logic       core_rst_sync_n;
   logic [2:0] port_rst_sync_n;
   logic       core_rst_n_q;
   logic       slice_rst_n_q;
   logic       csr_rst_sync_n;
+  logic       csr_core_rst_sync_n;
 
   heron_reset_sync u_core_reset (
     .clk         (clk),
@@ -155,6 +157,13 @@ module heron_pxc
     .rst_async_n (rst_csr_n),
     .test_mode   (test_mode),
     .rst_sync_n  (csr_rst_sync_n)
+  );
+
+  heron_reset_sync u_csr_core_reset (
+    .clk         (clk_csr),
+    .rst_async_n (rst_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (csr_core_rst_sync_n)
   );
 
   always_ff @(posedge clk) begin
@@ -877,6 +886,7 @@ module heron_pxc
   heron_csr u_csr (
     .clk_csr          (clk_csr),
     .csr_rst_n        (csr_rst_sync_n),
+    .csr_core_rst_n   (csr_core_rst_sync_n),
     .csr_req          (csr_req),
     .csr_ack          (csr_ack),
     .csr_write        (csr_write),

@@ -88,8 +88,8 @@ reason = "the register port's reset is released through its own synchronizer on 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_core_reset.stage_q[*]_reg", "u_eng0_reset.stage_q[*]_reg", "u_eng1_reset.stage_q[*]_reg", "u_link_reset.stage_q[*]_reg"]
-reason = "the core reset is released through one synchronizer for the core and one for each port group"
+to     = ["u_core_reset.stage_q[*]_reg", "u_eng0_reset.stage_q[*]_reg", "u_eng1_reset.stage_q[*]_reg", "u_link_reset.stage_q[*]_reg", "u_csr_core_reset.stage_q[*]_reg"]
+reason = "the core reset is released through one synchronizer for the core and one for each port group, and through one on clk_csr that clears the register acknowledge synchronizer and holds off the acknowledge while the core is in reset"
 
 [[crossing]]
 scheme = "qualified"
