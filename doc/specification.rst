@@ -528,15 +528,17 @@ when all four slices report ``stat_init_done`` and the top has finished its
 initialization. They open exactly 69 ``clk`` cycles after ``rst_n`` rises
 (Heron-PXC interface specification, section 2.1), and ``STATUS.init_done``
 then reads 1. A core reset does not reset the ``clk_csr`` side of the
-register port. An access in progress when the core is reset is carried out
-by the core after its reset, and an acknowledge already in flight is dropped
-on the ``clk_csr`` side. A read then returns the value at reset, and a write
+register port, but a synchronizer of ``rst_n`` on ``clk_csr`` holds its
+acknowledge synchronizer in reset and blocks the acknowledge until two
+``clk_csr`` edges after ``rst_n`` rises. An access in progress when the core
+is reset is therefore carried out by the core after its reset, and an
+acknowledge already in flight is dropped. A read then returns the value at reset, and a write
 is in effect once it is acknowledged.
 
 6.2 Register port reset
 -----------------------
 
-``rst_csr_n`` passes through a second synchronizer on ``clk_csr`` and resets
+``rst_csr_n`` passes through a synchronizer of its own on ``clk_csr`` and resets
 only the ``clk_csr`` side of the register handshake. ``csr_ack`` is low while
 it is asserted. An access cut by it is dropped, and a write then takes effect
 once or not at all. The core keeps running and keeps its register values.
@@ -1069,7 +1071,8 @@ evict           pull and fill in both orders, GO and data in both orders, drop, 
                 four ways of one set in every slice, four pulls held and sent back to back
 errors          poison, injected single and double errors, GO-I, GO-Err and ``goerr``
 pending         more misses to one slice than the pending queue holds, slot waits
-reset_core      ``rst_n`` alone in mid-traffic, access in the first cycle after it
+reset_core      ``rst_n`` alone in mid-traffic and over register accesses, access in the first
+                cycle after it
 reset_csr       ``rst_csr_n`` alone in mid-access, access in the first cycle after it
 registers       every register and counter, a full tracker
 random          random traffic, delays, back-pressure and snoops against the reference model
