@@ -87,6 +87,7 @@ module heron_host
     bit           answered;
     bit           dropped;
     bit           deliberate;
+    logic [11:0]  cqid;
     logic [11:0]  uqid;
     longint       pulled_at;
   } evict_t;
@@ -122,6 +123,7 @@ module heron_host
   bit           hold_evict          = 0;
   int           snoop_gap           = 0;
   bit           drop_next           = 0;
+  bit           check_unsent_pulls  = 0;
 
   answer_t      line_answer[logic [33:0]];
   bit           line_hold_go[logic [33:0]];
@@ -540,6 +542,13 @@ module heron_host
           fail($sformatf("RdOwn for line 0x%09h while its DirtyEvict (cqid %0d) is unanswered", line, c));
         end
       end
+      if (check_unsent_pulls) begin
+        foreach (pulls[u]) begin
+          if (pulls[u].line == line) begin
+            fail($sformatf("RdOwn for line 0x%09h while the pulled data of its DirtyEvict (uqid 0x%03h) is unsent", line, u));
+          end
+        end
+      end
       if (model.outstanding_on_line(line) == 0) fail($sformatf("RdOwn for line 0x%09h that no request waits for", line));
       rdown_seen[line]      = cycle;
       rdown[index]          = '{default: '0};
@@ -564,9 +573,17 @@ module heron_host
         fail($sformatf("DirtyEvict reuses cqid %0d still outstanding", cqid));
         return;
       end
+      if (check_unsent_pulls) begin
+        foreach (pulls[u]) begin
+          if (pulls[u].cqid == cqid) begin
+            fail($sformatf("DirtyEvict reuses cqid %0d, whose pulled data (uqid 0x%03h) is unsent", cqid, u));
+          end
+        end
+      end
       evict[index]        = '{default: '0};
       evict[index].active = 1;
       evict[index].line   = line;
+      evict[index].cqid   = cqid;
       last_evict_line     = line;
       evict_log.push_back(line);
       if (block_owns.exists(line) && block_owns[line]) begin

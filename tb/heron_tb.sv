@@ -1136,6 +1136,9 @@ module heron_tb;
     logic [33:0] victim;
     longint      evicts;
 
+    host.check_unsent_pulls = 1;
+    pull_held_at_pins();
+
     four_ways();
 
     fill_set(1, 5, 10);
@@ -1243,6 +1246,49 @@ module heron_tb;
     hit_on_chosen_victim();
 
     flush();
+  endtask
+
+  // The host takes GO_WritePull of the first victim and then holds D2H data
+  // not ready. The victim's row stays in use until its line is taken at the
+  // pins, so a request to the victim sends no RdOwn, another eviction takes
+  // another CQID, and STATUS counts the row meanwhile.
+  task automatic pull_held_at_pins();
+    logic [33:0] victim;
+    logic [33:0] other;
+    logic [31:0] value;
+    longint      evicts;
+    longint      pulls;
+    int          open_rows;
+
+    fill_set(0, 20, 900);
+    fill_set(2, 21, 900);
+
+    evicts = host.count_evict;
+    pulls  = host.count_pull;
+    push(0, addr_of(0, 20, 904, 1), OP_FADD, 64'd1);
+    wait_evict(evicts, victim);
+    while (host.count_pull == pulls) @(posedge clk);
+    host.d2h_data_block = 1;
+
+    // victim requested again, then an eviction in another slice
+    evicts = host.count_evict;
+    push(1, {victim, 6'd16}, OP_FADD, 64'd1);
+    run_cycles(40);
+    push(0, addr_of(2, 21, 904, 2), OP_FADD, 64'd1);
+    wait_evict(evicts, other);
+    run_cycles(100);
+
+    register_read(REG_STATUS, value);
+    open_rows = host.evict_in_use() + host.pulls.num();
+    $display("pull held at the pins: STATUS rows in use %0d, %0d DirtyEvict open at the host", value[21:16],
+             open_rows);
+    if (int'(value[21:16]) != open_rows) begin
+      bench_error($sformatf("STATUS 0x%08h with pulled data held: %0d writeback rows in use, expected %0d", value,
+                            value[21:16], open_rows));
+    end
+
+    host.d2h_data_block = 0;
+    wait_idle("pull held at the pins");
   endtask
 
   // Four misses of a slice evict the four lines of a full set, and the host
