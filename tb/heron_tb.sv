@@ -1289,6 +1289,22 @@ module heron_tb;
 
     host.d2h_data_block = 0;
     wait_idle("pull held at the pins");
+
+    // The hold starts at each distance behind the pull, so that one round
+    // stops the line in the output buffer after it has left its row.
+    for (int delay = 0; delay < 16; delay++) begin
+      evicts = host.count_evict;
+      pulls  = host.count_pull;
+      push(delay % 2, addr_of(0, 20, 910 + delay, 3), OP_FADD, 64'd1);
+      wait_evict(evicts, victim);
+      while (host.count_pull == pulls) @(posedge clk);
+      run_cycles(delay);
+      host.d2h_data_block = 1;
+      push(1, {victim, 6'd24}, OP_FADD, 64'd1);
+      run_cycles(40);
+      host.d2h_data_block = 0;
+      wait_idle("pull held at each distance");
+    end
   endtask
 
   // Four misses of a slice evict the four lines of a full set, and the host
