@@ -1249,33 +1249,29 @@ module heron_tb;
   endtask
 
   // The host takes GO_WritePull of the first victim and then holds D2H data
-  // not ready. The victim's row stays in use until its line is taken at the
-  // pins, so a request to the victim sends no RdOwn, another eviction takes
-  // another CQID, and STATUS counts the row meanwhile.
+  // not ready, while victims of two other slices are pulled behind it. Each
+  // row stays in use until its line is taken at the pins, so the victims'
+  // CQIDs differ, STATUS counts the rows, and a request to a victim sends no
+  // RdOwn until its line has been taken. The host then takes one line at a
+  // time. Bogus data of a snooped victim holds its row in the same way.
   task automatic pull_held_at_pins();
+    logic [33:0] victims[3];
     logic [33:0] victim;
-    logic [33:0] other;
     logic [31:0] value;
     longint      evicts;
     longint      pulls;
     int          open_rows;
 
-    fill_set(0, 20, 900);
-    fill_set(2, 21, 900);
+    for (int k = 0; k < 3; k++) fill_set(k + 1, 20 + k, 900);
 
-    evicts = host.count_evict;
-    pulls  = host.count_pull;
-    push(0, addr_of(0, 20, 904, 1), OP_FADD, 64'd1);
-    wait_evict(evicts, victim);
-    while (host.count_pull == pulls) @(posedge clk);
-    host.d2h_data_block = 1;
-
-    // victim requested again, then an eviction in another slice
-    evicts = host.count_evict;
-    push(1, {victim, 6'd16}, OP_FADD, 64'd1);
-    run_cycles(40);
-    push(0, addr_of(2, 21, 904, 2), OP_FADD, 64'd1);
-    wait_evict(evicts, other);
+    for (int k = 0; k < 3; k++) begin
+      evicts = host.count_evict;
+      pulls  = host.count_pull;
+      push(k % 2, addr_of(k + 1, 20 + k, 904, k), OP_FADD, 64'd1);
+      wait_evict(evicts, victims[k]);
+      while (host.count_pull == pulls) @(posedge clk);
+      host.d2h_data_block = 1;
+    end
     run_cycles(100);
 
     register_read(REG_STATUS, value);
@@ -1287,6 +1283,15 @@ module heron_tb;
                             value[21:16], open_rows));
     end
 
+    // victims requested again, then one line taken at a time
+    for (int k = 0; k < 3; k++) push(1 - k % 2, {victims[k], 6'(8 * k + 8)}, OP_FADD, 64'd1);
+    run_cycles(40);
+    for (int k = 0; k < 3; k++) begin
+      host.d2h_data_block = 0;
+      run_cycles(1);
+      host.d2h_data_block = 1;
+      run_cycles(30);
+    end
     host.d2h_data_block = 0;
     wait_idle("pull held at the pins");
 
@@ -1295,7 +1300,7 @@ module heron_tb;
     for (int delay = 0; delay < 16; delay++) begin
       evicts = host.count_evict;
       pulls  = host.count_pull;
-      push(delay % 2, addr_of(0, 20, 910 + delay, 3), OP_FADD, 64'd1);
+      push(delay % 2, addr_of(1, 20, 910 + delay, 3), OP_FADD, 64'd1);
       wait_evict(evicts, victim);
       while (host.count_pull == pulls) @(posedge clk);
       run_cycles(delay);
@@ -1305,6 +1310,22 @@ module heron_tb;
       host.d2h_data_block = 0;
       wait_idle("pull held at each distance");
     end
+
+    // bogus data of a snooped victim, held at the pins
+    host.hold_evict = 1;
+    evicts = host.count_evict;
+    push(0, addr_of(1, 20, 930, 4), OP_FADD, 64'd1);
+    wait_evict(evicts, victim);
+    host.snoop(victim, H2D_SNPINV);
+    wait_snoops();
+    pulls = host.count_pull;
+    host.release_all();
+    while (host.count_pull == pulls) @(posedge clk);
+    host.d2h_data_block = 1;
+    push(1, {victim, 6'd32}, OP_FADD, 64'd1);
+    run_cycles(40);
+    host.d2h_data_block = 0;
+    wait_idle("bogus data held at the pins");
   endtask
 
   // Four misses of a slice evict the four lines of a full set, and the host
