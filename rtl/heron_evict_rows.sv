@@ -81,6 +81,9 @@ module heron_evict_rows
   output logic [511:0]          d2h_data_data,
   output logic                  d2h_data_poison,
   output logic                  d2h_data_bogus,
+  output logic [5:0]            d2h_data_row,
+  input  logic                  d2h_data_taken,
+  input  logic [5:0]            d2h_data_taken_row,
   output logic                  d2h_rsp_push,
   input  logic                  d2h_rsp_ready,
   output logic [4:0]            d2h_rsp_opcode,
@@ -390,6 +393,7 @@ module heron_evict_rows
   logic [ROWS-1:0]        buffered_q;
   logic [ROWS-1:0]        poison_q;
   logic [ROWS-1:0]        bogus_q;
+  logic [ROWS-1:0]        sending_q;
   logic [ROWS-1:0][33:0]  addr_q;
   logic [ROWS-1:0][1:0]   slice_q;
   logic [ROWS-1:0][1:0]   way_q;
@@ -667,6 +671,20 @@ module heron_evict_rows
   assign d2h_data_poison = read_pending_q ? read_poison_q : (route_valid_q & route_poison);
   assign d2h_data_bogus  = ~read_pending_q & ~route_to_d2h;
 
+  // The buffer row goes along with the line through the link's output
+  // buffer, so that a DirtyEvict row stays in use until its line is taken
+  // at the pins. Snoop lines carry a row outside the DirtyEvict range.
+  logic [5:0] bogus_row;
+
+  always_comb begin
+    bogus_row = 6'd0;
+    for (int i = 0; i < ROWS; i++) begin
+      bogus_row = bogus_row | (bogus_first[i] ? 6'(EVICT_ROW_FIRST + i) : 6'd0);
+    end
+  end
+
+  assign d2h_data_row = read_pending_q ? read_row_q : (route_valid_q ? route_id_q : bogus_row);
+
   // ---------------------------------------------------------------- row updates
   for (genvar i = 0; i < ROWS; i++) begin : g_row
     logic        alloc_here;
@@ -678,6 +696,7 @@ module heron_evict_rows
     logic        line_here;
     logic        bogus_here;
     logic        read_here;
+    logic        taken_here;
     logic        state_gclk;
     logic        static_gclk;
     logic        uqid_gclk;
@@ -687,7 +706,7 @@ module heron_evict_rows
     logic [3:0]  row_entry_q;
     logic [11:0] row_uqid_q;
 
-    logic [10:0] state_q;
+    logic [11:0] state_q;
     logic        valid_next;
     logic        pulled_next;
     logic        snoop_wait_next;
@@ -699,6 +718,7 @@ module heron_evict_rows
     logic        buffered_next;
     logic        poison_next;
     logic        bogus_next;
+    logic        sending_next;
 
     assign alloc_here    = row_alloc & free_first[i];
     assign pull_here     = rsp_pull & rsp_select[i];
@@ -709,6 +729,7 @@ module heron_evict_rows
     assign line_here     = line_done_q & line_pull_q & (line_id_q == 6'(EVICT_ROW_FIRST + i));
     assign bogus_here    = bogus_push & bogus_first[i];
     assign read_here     = read_pending_q & (read_row_q == 6'(EVICT_ROW_FIRST + i));
+    assign taken_here    = d2h_data_taken & (d2h_data_taken_row == 6'(EVICT_ROW_FIRST + i));
 
     // The events of one cycle are applied in this order, each seeing the
     // result of the ones before.
@@ -723,6 +744,7 @@ module heron_evict_rows
       buffered_next    = buffered_q[i];
       poison_next      = poison_q[i];
       bogus_next       = bogus_q[i] & ~bogus_here;
+      sending_next     = (sending_q[i] & ~taken_here) | bogus_here;
 
       // A pull of a line that a snoop took gets bogus data and a drop. It
       // waits while a snoop of the slice is outstanding.
@@ -766,14 +788,16 @@ module heron_evict_rows
         line_wait_next = 1'b0;
         buffered_next  = line_buffered_q;
         poison_next    = line_poison_q;
+        sending_next   = ~line_buffered_q;
       end
 
       if (read_here) begin
         buffered_next = 1'b0;
+        sending_next  = 1'b1;
       end
 
       valid_next = ~(pulled_next & ~defer_next & ~own_pending_next & ~line_wait_next
-                     & ~buffered_next & ~bogus_next);
+                     & ~buffered_next & ~bogus_next & ~sending_next);
     end
 
     // row state, clocked only while the row is allocated
@@ -788,15 +812,15 @@ module heron_evict_rows
       if (!rst_n) begin
         state_q <= '0;
       end else if (alloc_here) begin
-        state_q <= {1'b1, 1'b0, row_alloc_snoop_match & ~slice_done[row_alloc_slice], row_alloc_snooped, 7'd0};
+        state_q <= {1'b1, 1'b0, row_alloc_snoop_match & ~slice_done[row_alloc_slice], row_alloc_snooped, 8'd0};
       end else begin
         state_q <= {valid_next, pulled_next, snoop_wait_next, snooped_next, defer_next, own_pending_next,
-                    own_drop_next, line_wait_next, buffered_next, poison_next, bogus_next};
+                    own_drop_next, line_wait_next, buffered_next, poison_next, bogus_next, sending_next};
       end
     end
 
     assign {valid_q[i], pulled_q[i], snoop_wait_q[i], snooped_q[i], defer_q[i], own_pending_q[i],
-            own_drop_q[i], line_wait_q[i], buffered_q[i], poison_q[i], bogus_q[i]} = state_q;
+            own_drop_q[i], line_wait_q[i], buffered_q[i], poison_q[i], bogus_q[i], sending_q[i]} = state_q;
 
     // victim address, slice, way and tracker entry
     heron_clock_gate u_static_gate (

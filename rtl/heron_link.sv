@@ -69,6 +69,9 @@ module heron_link (
   input  logic [511:0] data_data,
   input  logic         data_poison,
   input  logic         data_bogus,
+  input  logic [5:0]   data_row,
+  output logic         data_taken,
+  output logic [5:0]   data_taken_row,
 
   // H2D registers
   output logic         snoop_valid,
@@ -89,9 +92,10 @@ module heron_link (
 );
 
   // ================================================================ D2H
-  logic main_req_valid;
-  logic main_rsp_valid;
-  logic main_data_valid;
+  logic       main_req_valid;
+  logic       main_rsp_valid;
+  logic       main_data_valid;
+  logic [5:0] main_data_row;
 
   heron_skid #(
     .WIDTH (5 + 34 + 12)
@@ -122,18 +126,30 @@ module heron_link (
   );
 
   heron_skid #(
-    .WIDTH (12 + 512 + 2)
+    .WIDTH (12 + 512 + 2 + 6)
   ) u_d2h_data (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .in_valid  (data_push),
     .in_ready  (data_push_ready),
-    .in_data   ({data_uqid, data_data, data_poison, data_bogus}),
+    .in_data   ({data_uqid, data_data, data_poison, data_bogus, data_row}),
     .out_valid (main_data_valid),
     .out_ready (d2h_data_ready & port_open),
-    .out_data  ({d2h_data_uqid, d2h_data_data, d2h_data_poison, d2h_data_bogus})
+    .out_data  ({d2h_data_uqid, d2h_data_data, d2h_data_poison, d2h_data_bogus, main_data_row})
   );
+
+  // A taken line frees its writeback row one cycle later. The handshake is
+  // registered here because d2h_data_ready arrives late from its pin.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_taken     <= 1'b0;
+      data_taken_row <= '0;
+    end else begin
+      data_taken     <= main_data_valid & d2h_data_ready & port_open;
+      data_taken_row <= main_data_row;
+    end
+  end
 
   assign d2h_req_valid  = main_req_valid & port_open;
   assign d2h_rsp_valid  = main_rsp_valid & port_open;

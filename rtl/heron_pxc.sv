@@ -390,6 +390,9 @@ module heron_pxc
   logic [511:0] d2h_data_push_data;
   logic         d2h_data_push_poison;
   logic         d2h_data_push_bogus;
+  logic [5:0]   d2h_data_push_row;
+  logic         d2h_data_taken;
+  logic [5:0]   d2h_data_taken_row;
   logic         snoop_valid;
   logic         snoop_taken;
   logic         snoop_busy_next;
@@ -458,6 +461,9 @@ module heron_pxc
     .data_data       (d2h_data_push_data),
     .data_poison     (d2h_data_push_poison),
     .data_bogus      (d2h_data_push_bogus),
+    .data_row        (d2h_data_push_row),
+    .data_taken      (d2h_data_taken),
+    .data_taken_row  (d2h_data_taken_row),
     .snoop_valid     (snoop_valid),
     .snoop_taken     (snoop_taken),
     .snoop_busy_next (snoop_busy_next),
@@ -724,6 +730,9 @@ module heron_pxc
     .d2h_data_data         (d2h_data_push_data),
     .d2h_data_poison       (d2h_data_push_poison),
     .d2h_data_bogus        (d2h_data_push_bogus),
+    .d2h_data_row          (d2h_data_push_row),
+    .d2h_data_taken        (d2h_data_taken),
+    .d2h_data_taken_row    (d2h_data_taken_row),
     .d2h_rsp_push          (d2h_rsp_push),
     .d2h_rsp_ready         (d2h_rsp_push_ready),
     .d2h_rsp_opcode        (d2h_rsp_push_opcode),
