@@ -1068,7 +1068,8 @@ order           same-word order of one port, two ports on one word
 backpressure    engine responses held, two slices answering one port, D2H and H2D stalls
 snoop           every row of the snoop table, snoops against runs, fills and evictions
 evict           pull and fill in both orders, GO and data in both orders, drop, no eligible way,
-                four ways of one set in every slice, four pulls held and sent back to back
+                four ways of one set in every slice, four pulls held and sent back to back,
+                pulled lines held at the D2H data pins
 errors          poison, injected single and double errors, GO-I, GO-Err and ``goerr``
 pending         more misses to one slice than the pending queue holds, slot waits
 reset_core      ``rst_n`` alone in mid-traffic and over register accesses, access in the first

@@ -324,7 +324,7 @@ Every miss stands in `signoff/pending` with its figure.
 The RTL is frozen: the slice's at commit `a67f8e6`, the top's at commit
 `0d946a9`, from which runs 22 and 23 were built. A later change to either
 needs a reason from a report, a review or a failing test, given in its
-commit message. Eight such changes since (the last in two commits):
+commit message. Eleven such changes since:
 
 | Commit | Change | Reason | Runs built from it |
 |---|---|---|---|
@@ -336,6 +336,9 @@ commit message. Eight such changes since (the last in two commits):
 | `9f3184e` | the slice units' checks start after two low reset edges, not one; synthesis drops the checks, but the netlist that it gives changed with them | 38 of 200 random starts of the gate-level basic test failing one check at 2,000 ps (`runs/data-resets.rst`) | 45 |
 | `5b4df79` | the top's clock gates of the H2D registers and the response merge open on registered terms, the engine request buffers' main registers run ungated, and the late valids select the data | run 58's tree-stage report: the five worst paths (-94.6 to -61.2 ps) end at clock gate enables fed by the slices' responses and the H2D and engine request valids (`runs/top-backend.rst`, section 21) | 59 |
 | `2d4a29a`, `20344c0` | the engine request buffers' skid data registers take their input on every edge that their gate is open, and their main data registers on every edge that they advance, so the late request valid reaches only the two valid flags | run 63's tree-stage report: the five worst paths (-59.7 ps) run from `eng0_req_valid` into `u_eng0.u_request.skid_data_q` (`runs/top-backend.rst`, section 24) | 64 |
+| `c45360b` | the tracker shows the snoop lookup only granted GOs, so a snoop after GO-I or GO-Err is answered RspIHitI at once while the entry waits for its data and then fails the fill | the failing snoop run of `9a27cc9`: a snoop after GO-I or GO-Err with the H2D data held was not answered within 40 cycles | 66 |
+| `6dbf4a9` | a synchronizer of `rst_n` on `clk_csr` clears the register acknowledge on its way and holds off `csr_ack` while the core is in reset, so an access cut by a core reset is carried out again and acknowledged after it | the failing reset_core run of `d7daeda` and `6939fd1`: reads of ID and CONTROL returned 0 and were acknowledged while `rst_n` was low, a write of ERR_INJECT was lost, and 28 of 120 offsets of a swept 10 ns reset read 0 | 66 |
+| `fde651a` | a DirtyEvict row stays in use until its line is taken at the D2H data pins, its row number travelling with the line through the link's output buffer | the failing evict run of `3daf477`, `8de6830` and `3af5147`: with D2H data held at the pins, a DirtyEvict reused CQID 16, a RdOwn of the victim was sent, and STATUS counted one row in use of three | 66 |
 
 The order of the south edge, `flow/heron_pxc.pin_order.txt`, is written by
 `scripts/pin_file.tcl` in the fabric neighbor's order, and the floorplan
