@@ -258,6 +258,72 @@ run on the RTL of ``2d4a29a``.
 ``make fourstate-top`` on the synthesized top passes (29 outputs known
 after reset), and ``make sram-enables`` passes on both of its runs.
 
+Refused grants, held pulled lines and a core reset over an access
+------------------------------------------------------------------
+
+Three faults of the top were found by reading the RTL against the
+documents, and each got a case in an existing run before its mend. Each
+case fails on the RTL before the mend:
+
+=======================  ==========  ====================================================
+Case                     Run         Failure before the mend
+=======================  ==========  ====================================================
+snoop after GO-I or      snoop       the snoop of line 0x72f after GO state 0x3 not
+GO-Err, data held                    answered within 40 cycles, and the same for GO
+                                     state 0x4 (commit ``9a27cc9``)
+core reset over a        reset_core  all six directed accesses wrong and acknowledged
+register access                      while ``rst_n`` was low; 28 of 120 offsets of a
+                                     swept 10 ns reset read 0, 20 of them acknowledged
+                                     during the reset; 12 of 60 with ``test_mode`` high
+                                     (commits ``d7daeda``, ``6939fd1``)
+pulled line held at      evict       a DirtyEvict reusing CQID 16 while the pulled data
+the D2H data pins                    of UQID 0x800 was unsent, STATUS counting one row
+                                     in use of three, and a RdOwn of the victim (commits
+                                     ``3daf477``, ``8de6830``, ``3af5147``)
+=======================  ==========  ====================================================
+
+The mends are ``c45360b`` (the tracker shows only granted GOs to the snoop
+lookup), ``6dbf4a9`` (a synchronizer of ``rst_n`` on ``clk_csr`` clears the
+acknowledge in flight and holds off ``finish`` during the reset) and
+``fde651a`` (a writeback row is freed by the registered handshake at the
+D2H data pins, its row number travelling with the line through the link's
+output buffer). Before the last mend the evict case also failed with a
+variant that lets the rows push only into an empty buffer whose pin ready
+is high, so the case tells the two apart. On the RTL of ``2eee0d0`` the
+top's function checks (``signoff run signoff/heron_pxc.toml --only
+lock,design,bench,coverage,mutants -j 2``) gave:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 180 s
+   PASS  coverage     4 of 4 items passed, 226 s
+   PASS  mutants      2 of 2 items passed, 917 s
+
+with the workload's figures unchanged (11 cycles of hit latency, 429 and
+428 lines per 1,000 cycles). One mutant survives, the slice's busy-row
+term of ``stage_ways`` (``heron_slice_ctrl.sv``, line 524), as before.
+
+Left open by these cases:
+
+- A snoop row is still freed when its line enters the link's output
+  buffer, so a RdOwn can follow an RspIFwdM whose data waits at the pins.
+  The interface specification allows RdOwn while a snoop of the line waits
+  for its response, and states no rule on its data, so no case tests it.
+- The host model's check of RdOwn against unsent pulls is on only in the
+  evict run. Switched on in all twelve runs as a probe, every run passed on
+  the mended RTL, and backpressure and random seed 1 failed on the RTL
+  before the mend.
+- The new reset synchronizer's output falls with ``rst_n`` and meets
+  ``request_q``, ``ack_q`` and the read data's gate enable directly. A
+  reset that falls within the setup and hold window of the ``clk_csr`` edge
+  that would finish an access can resolve those three differently. The
+  crossing check does not judge reset-domain crossings, and no case tests
+  it. With ``test_mode`` high, a core reset shorter than about two ``clk``
+  cycles is not tested either.
+- A write that the core carried out before a core reset is carried out
+  again after it. An ERR_INJECT arm that a fill used up before the reset is
+  therefore armed again.
+
 4 Project checks
 ================
 
