@@ -395,6 +395,34 @@ proc port_clock_offsets {} {
     return [lsort -real -decreasing -index 1 $offsets]
 }
 
+# Worst setup slack of port paths and of the rest, which close to
+# different margins. A faster clock on port registers mostly costs their
+# input paths, which may close to 0 ps. Where the paths read are all port
+# paths, the last one bounds the rest.
+proc setup_by_kind {} {
+    set port_worst ""
+    set core_worst ""
+    set last 0.0
+    foreach path [find_timing_paths -path_delay max -corner SS -group_path_count 200 -sort_by_slack] {
+        set slack [get_property $path slack]
+        set last $slack
+        if {[get_property [get_property $path startpoint] is_port]
+            || [get_property [get_property $path endpoint] is_port]} {
+            if {$port_worst eq ""} {
+                set port_worst $slack
+            }
+        } elseif {$core_worst eq ""} {
+            set core_worst $slack
+        }
+    }
+    foreach name {port_worst core_worst} {
+        if {[set $name] eq ""} {
+            set $name $last
+        }
+    }
+    return [list $port_worst $core_worst]
+}
+
 proc clock_driver {pin} {
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     if {$driver eq ""} {
@@ -421,7 +449,7 @@ while {[llength $swaps] < $swap_limit} {
     foreach cell [list $parent $leaf] {
         if {$cell eq "" || [dict exists $tried_clock [get_full_name $cell]]} continue
         dict set tried_clock [get_full_name $cell] 1
-        set worst_setup [setup_slack]
+        lassign [setup_by_kind] port_setup core_setup
 
         # The tree stage keeps its clock cells as built.
         set inst [sta::sta_to_db_inst $cell]
@@ -429,7 +457,9 @@ while {[llength $swaps] < $swap_limit} {
         set kept [try_swap $cell [format "clock of %s at %+.1f ps" [get_full_name $pin] $offset]]
         if {$kept} {
             set after [lindex [port_clock_offsets] 0 1]
-            if {$after >= $worst || [setup_slack] < min($worst_setup, $setup_margin_ps)} {
+            lassign [setup_by_kind] port_after core_after
+            if {$after >= $worst || $port_after < min($port_setup, 0.0)
+                || $core_after < min($core_setup, $setup_margin_ps)} {
                 undo_swap
                 set kept 0
             }
