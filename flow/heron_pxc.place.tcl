@@ -255,6 +255,57 @@ proc hold_port_registers {} {
     puts "port registers: $held held at their pins with $cone_cells cells of their input cones, $left left to the placer"
 }
 
+# ---------------------------------------------------------------- port group gates
+
+# Each port group's reset synchronizer and its copy of the sweep's done
+# flag gate that group's valid and ready outputs. They share rst_n and the
+# slices' done flags, so the placer drew all three groups to one place
+# beside the core's synchronizer, and engine 1's gate crossed 330 um of the
+# strip to its pins (-140.2 ps into eng1_rsp_valid, run 66). Each group's
+# flops are held at the mean x of its output pins.
+proc hold_port_group_gates {} {
+    global port_register_rows
+    set block [ord::get_db_block]
+    set die   [$block getDieArea]
+    set dbu   [$block getDbUnitsPerMicron]
+    set groups {
+        0 {eng0_*}       u_eng0_reset
+        1 {eng1_*}       u_eng1_reset
+        2 {[hd]2[hd]_*}  u_link_reset
+    }
+
+    set wanted {}
+    foreach {group pattern synchronizer} $groups {
+        set sum_x 0
+        set count 0
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getIoType] ne "OUTPUT" || ![string match $pattern [$bterm getName]]} continue
+            lassign [$bterm getFirstPinLocation] found x y
+            if {!$found || $y > [$die yMin] + $dbu} continue
+            incr sum_x $x
+            incr count
+        }
+        if {!$count} {
+            error "port group gates: no south output pin matches $pattern"
+        }
+        set x [expr {$sum_x / $count}]
+        set flops 0
+        foreach inst [$block getInsts] {
+            set name [string map {\\ ""} [$inst getName]]
+            if {[string match "$synchronizer.stage_q\\\[*\\\]_reg" $name]
+                || $name eq "g_port_open\[$group\].done_q_reg"} {
+                lappend wanted [list $x $inst]
+                incr flops
+            }
+        }
+        if {$flops < 2} {
+            error "port group gates: $flops flops found for $synchronizer"
+        }
+    }
+    lassign [pack_in_rows $wanted [row_heights $port_register_rows] 40] held left
+    puts "port group gates: $held held at their groups' pins, $left left to the placer"
+}
+
 # ---------------------------------------------------------------- merge registers
 
 # Each merge register stands at the mean of the four slice pins that feed
@@ -333,6 +384,7 @@ proc global_placement {args} {
         return [global_placement_unheld {*}$args]
     }
     hold_port_registers
+    hold_port_group_gates
     hold_merge_registers
     set result [global_placement_unheld {*}$args]
     release_held_registers
