@@ -180,6 +180,29 @@ proc north_pin_gaps {bottom edges} {
     return $gaps
 }
 
+# A buffer of a north pin's net above a slice joins the strip below only
+# over that slice, where no layer has room (run 66: scan_in[33], 324 of
+# overflow on M3 over slice 2). It moves over its pin's gap, and returns 1
+# when it was moved.
+proc move_north_cell_to_gap {inst gaps edges} {
+    set name [$inst getName]
+    if {![dict exists $gaps $name]} {
+        return 0
+    }
+    set width  [[$inst getMaster] getWidth]
+    lassign [$inst getLocation] x y
+    set centre [expr {$x + $width / 2}]
+    set gap    [dict get $gaps $name]
+    set core   [[ord::get_db_block] getCoreArea]
+    set left   [expr {$gap == 0 ? [$core xMin] : [lindex $edges [expr {$gap - 1}] 1]}]
+    set right  [expr {$gap == [llength $edges] ? [$core xMax] : [lindex $edges $gap 0]}]
+    if {$centre >= $left && $centre <= $right} {
+        return 0
+    }
+    $inst setLocation [expr {($left + $right - $width) / 2}] $y
+    return 1
+}
+
 proc move_cells_out_of_row {} {
     set block [ord::get_db_block]
     lassign [slice_row_gaps] bottom top edges
@@ -191,11 +214,16 @@ proc move_cells_out_of_row {} {
     set gaps  [north_pin_gaps $bottom $edges]
     set core  [$block getCoreArea]
     set moved 0
+    set over  0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
         lassign [$inst getLocation] x y
-        if {$y < $bottom || $y >= $top} continue
+        if {$y >= $top} {
+            incr over [move_north_cell_to_gap $inst $gaps $edges]
+            continue
+        }
+        if {$y < $bottom} continue
         set clock 0
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -211,7 +239,7 @@ proc move_cells_out_of_row {} {
                           [expr {$bottom - 2 * $row_height}]
         incr moved
     }
-    puts "slice row: $moved cells moved to the strip below it"
+    puts "slice row: $moved cells moved to the strip below it, $over above it moved over their gaps"
 }
 
 if {[info commands detailed_placement_in_rows] eq ""} {
