@@ -129,6 +129,15 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 65   top of acaecf8             place       -49.1    -3,141.8     +39.5   --        --      112,723
 65   the same                   CTS         -48.2    -11,590.4    +3.6    --        --      113,922
 65   the same                   GRT         -51.5    -9,917.1     -20.3   0         --      --
+66   slice, commit 107d64c      final       +6.7     0            +0.6    0         1       12,500
+66   top of fde651a             place       -140.2   -207.6       +41.8   --        --      112,767
+66   the same                   CTS         -51.1    -15,216.4    -4.5    --        --      113,936
+66   the same                   GRT         -167.7   -68,416.8    -19.2   324       --      --
+67   run 66's slice, 3aae2f3    final       +3.0     0            +0.6    0         1       12,500
+67   top of 615cb70             place       -162.3   -376.2       +39.9   --        --      --
+67   the same                   CTS         -52.1    -22,401.1    -95.6   --        --      113,904
+67   the same                   GRT         --       --           --      648       --      --
+68   top of 2ae9ca8             place       -162.3   -376.2       +39.9   --        --      --
 ===  =========================  ==========  =======  ===========  ======  ========  ======  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
@@ -256,10 +265,11 @@ The records are in this folder, one for each decision:
 - ``slice-placement.rst``: runs 1 to 3 and 6.
 - ``top-placement.rst``: runs 4, 5 and 7 to 9, and the top's open paths.
 - ``slice-backend.rst``: scan, clock tree and routing of the slice, runs 10
-  to 18, 22, 34, 37, 41, 45, 48 to 50, 53, 55 and 57, run 41's and run 57's
-  passing sign-off runs and run 50's sign-off runs.
+  to 18, 22, 34, 37, 41, 45, 48 to 50, 53, 55, 57 and 64 to 67, the
+  passing sign-off runs of runs 41, 57, 64 and 67 and run 50's sign-off
+  runs.
 - ``top-backend.rst``: the top's placement, clock tree and routing, runs
-  19 to 41, 52, 54, 56 and 58 to 63, its sign-off runs, and the clock
+  19 to 41, 52, 54, 56 and 58 to 68, its sign-off runs, and the clock
   tree trials.
 - ``scan-restitch.rst``: runs 43 and 45, the scan chains stitched again
   after the clock tree.

@@ -23,7 +23,11 @@ and the top's run 33 sign-off runs are `runs/heron_slice_ir_VDD.png` and
 ## Status
 
 The slice of the current sources is signed off; the top is not. The
-figures in this file come from the runs that each row names. Those of run
+figures in this file come from the runs that each row names. Those of
+runs 66 to 68 come from commits `107d64c` (run 66's slice), `3aae2f3`
+(run 67's slice, run 66's routed slice taken through the ECO stage of that
+commit), `fde651a` (run 66's top), `615cb70` (run 67's top) and `2ae9ca8`
+(run 68's top), all on a machine that replaced the one of run 65. Those of run
 65 come from commit `acaecf8`, those of run
 64 from commit `2334f3c` (both levels built from an empty build
 folder; the slice's sign-off run passes), those of run
@@ -37,6 +41,12 @@ run 59 from `5b4df79`, those of runs
 `83c3783` and `b50d4d2`.
 
 `heron_slice` of the current sources passes its full sign-off run:
+`SIGNOFF PASS heron_slice: 28 passed` (run 67, commit `3aae2f3`, 25 min at
+4 jobs, from a second checkout whose build folder holds run 67, so its
+lock item was not applicable there), after run 66, built from an empty
+build folder in 65 minutes, missed the port skew by 3.5 ps and the ECO
+stage's clock step was made to judge port paths against 0 ps
+(runs/slice-backend.rst, runs 66 and 67). Before it,
 `SIGNOFF PASS heron_slice: 29 passed` (run 64, commit `2334f3c`, 25 min at
 4 jobs), built from an empty build folder in 53 minutes and taken again
 through the split stage, which now puts a buffer beside the register of
@@ -118,12 +128,26 @@ before its repairs against run 64's -184.2 ps (TNS -114.6 ns), and
 -27.2 ps (TNS -0.6 ns) and +10.0 ps of hold after them (run 64: -78.9 ps,
 TNS -21.6 ns). No top of the current sources has been routed in detail or
 signed off: run 64's detailed route left 58,746 markers after its first
-pass and was stopped, and run 65's was started last.
+pass and was stopped, and run 65's was started last. Three faults of
+the top's RTL were then mended, each with a testbench case that failed
+before its mend (a snoop after a refused grant, a register access across
+a core reset, a writeback row freed before its line left the pins), and
+the payload paths from `clk_csr` into `clk` were bounded at one core
+period. Run 66 builds the top of those sources to its global route:
+-140.2 ps at placement from engine 1's port group gate, which stood
+330 um from its pins, -51.1 ps after the tree, and 324 of overflow at
+global route on one net of `scan_in[33]` whose buffer placement's repair
+left above slice 2; its stage ends at -41.8 ps (TNS -5.6 ns). Runs 67 and
+68 build the top again on run 67's signed-off slice, with the port group
+gates held at their pins (`615cb70`) and, in run 68, the north pins'
+buffers kept over their gaps (`2ae9ca8`); run 68 is the top of the
+current sources (runs/top-backend.rst, section 26).
 
 Figures below come from the run named in the last column, whose record in
-`runs/` gives its commit. The testbench, coverage and mutant figures are
-those of the function checks of both levels on the bench of commit
-`c62795b` (`runs/full-load.rst`).
+`runs/` gives its commit. The testbench's figures are those of the
+function checks of the top on the RTL of commit `2eee0d0`
+(`runs/verification.rst`), and equal those of commit `c62795b`
+(`runs/full-load.rst`).
 
 The targets of the requirements against what has been measured are given
 in the following table.
@@ -134,14 +158,14 @@ in the following table.
 | hits spread over slices | at least 2,000 per 1,000 cycles | 2,000 | bench, workload |
 | hits to one word, one port | at least 1,000 per 1,000 cycles | 1,000 | bench, workload |
 | link lines at full load | one a cycle in each direction at most | 429 (H2D), 428 (D2H) per 1,000 cycles, the rate that the slices' miss tables allow with the host at its shortest turnaround, 43% of line rate (specification, section 10.7; `runs/full-load.rst`) | bench, workload |
-| setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +5.4 ps routed, in sign-off (run 64); +7.1 ps (run 57) | runs 64 and 57 |
-| hold at FF, slice | met, 8 ps uncertainty | +3.1 ps at FF, +9.1 ps at SS, in sign-off (run 64), under the ECO stage's own 6 ps floor for flat timing; +3.2 ps at FF (run 57) | runs 64 and 57 |
-| slew, slice | at most 320 ps | none over, 305.8 ps at SS at worst, in sign-off (run 64); 316.1 ps (run 57; run 55 had 331.1 ps on one net) | runs 64, 55 and 57 |
-| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -271.3 ps routed in sign-off, TNS -140.9 ns, output setup -24.6 ps (run 33); -107.8 ps after the tree stage on run 50's slice (run 52); -94.6 ps, TNS -15.5 ns after the tree stage with output and merge registers held at placement, on run 57's slice (run 58, RTL before `5b4df79`); -54.3 ps, TNS -36.9 ns after the tree stage of the current RTL with the output registers' input logic held and the gated subtrees flattened (run 60); -37.0 ps, TNS -1.1 ns after global route with setup repair on run 60's tree (run 62); -59.7 ps, TNS -26.4 ns after the tree with the gates' chains ahead of them (run 63); -48.1 ps, TNS -11.5 ns after the tree with the engine request valid kept off the skid's data registers (run 64); -27.2 ps, TNS -0.6 ns after global route with its repairs, the slice row's gaps kept apart (run 65) | runs 33, 52, 58, 60, 62, 63, 64 and 65 |
-| hold at FF, top | met, 8 ps uncertainty | -33.1 ps at FF and -53.4 ps at SS routed in sign-off, on the engine request inputs (run 33); +5.7 ps after the tree with 4,405 hold buffers (run 52); +6.9 ps with 7,511 (run 58); +6.9 ps with 3,877 (run 60); +4.3 ps with 3,795 after the tree (run 63); +3.6 ps after the tree (run 64); +10.0 ps after global route with 463 more (run 62) | runs 33, 52, 58, 60, 62, 63 and 64 |
+| setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +3.5 ps routed, in sign-off (run 67); +5.4 ps (run 64); +7.1 ps (run 57) | runs 67, 64 and 57 |
+| hold at FF, slice | met, 8 ps uncertainty | +0.56 ps at FF at a scan input, in sign-off (run 67), under the ECO stage's own 6 ps floor for flat timing; +3.1 ps (run 64); +3.2 ps (run 57) | runs 67, 64 and 57 |
+| slew, slice | at most 320 ps | none over in sign-off, 301.7 ps at SS at worst in the ECO stage (run 67); 305.8 ps (run 64); 316.1 ps (run 57; run 55 had 331.1 ps on one net) | runs 67, 64, 55 and 57 |
+| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -271.3 ps routed in sign-off, TNS -140.9 ns, output setup -24.6 ps (run 33); -107.8 ps after the tree stage on run 50's slice (run 52); -94.6 ps, TNS -15.5 ns after the tree stage with output and merge registers held at placement, on run 57's slice (run 58, RTL before `5b4df79`); -54.3 ps, TNS -36.9 ns after the tree stage of the current RTL with the output registers' input logic held and the gated subtrees flattened (run 60); -37.0 ps, TNS -1.1 ns after global route with setup repair on run 60's tree (run 62); -59.7 ps, TNS -26.4 ns after the tree with the gates' chains ahead of them (run 63); -48.1 ps, TNS -11.5 ns after the tree with the engine request valid kept off the skid's data registers (run 64); -27.2 ps, TNS -0.6 ns after global route with its repairs, the slice row's gaps kept apart (run 65); -51.1 ps, TNS -15.2 ns after the tree and -41.8 ps, TNS -5.6 ns after global route with 324 of overflow, on the mended RTL (run 66) | runs 33, 52, 58, 60, 62, 63, 64, 65 and 66 |
+| hold at FF, top | met, 8 ps uncertainty | -33.1 ps at FF and -53.4 ps at SS routed in sign-off, on the engine request inputs (run 33); +5.7 ps after the tree with 4,405 hold buffers (run 52); +6.9 ps with 7,511 (run 58); +6.9 ps with 3,877 (run 60); +4.3 ps with 3,795 after the tree (run 63); +3.6 ps after the tree (run 64); +10.0 ps after global route with 463 more (run 62); -0.6 ps after run 66's global-route stage, with its overflow | runs 33, 52, 58, 60, 62, 63, 64 and 66 |
 | slew, top | at most 320 ps | 2,731 pins over at SS in sign-off (run 33); none over after the tree with port buffers at their pins (runs 39 and 41) | runs 33, 39 and 41 |
-| clock skew at port registers | within 50 ps of the mean | slice 45.4 ps at SS, none of 2,955 over, in sign-off (run 64; 42.0 ps in run 57, after 54.8 ps before the ECO stage's clock step); top 55.0 ps (18 registers), in sign-off at SS (run 33) | runs 64, 57 and 33 |
-| clock slew | at most 60 ps at TT | slice 37.8 ps (run 64; 39.7 ps in run 57); top 154.1 ps (508 pins) (run 33), in sign-off; one pin over after the current tree stage, with the placement's wire estimate (run 47, 625 in run 41) | runs 64, 57, 33 and 47 |
+| clock skew at port registers | within 50 ps of the mean | slice 45.0 ps at SS, none of 2,955 over, in sign-off (run 67; 53.5 ps in run 66 before the ECO stage's clock step took port paths to 0 ps; 45.4 ps in run 64; 42.0 ps in run 57); top 55.0 ps (18 registers), in sign-off at SS (run 33) | runs 67, 66, 64, 57 and 33 |
+| clock slew | at most 60 ps at TT | slice 48.5 ps (run 67; 37.8 ps in run 64; 39.7 ps in run 57); top 154.1 ps (508 pins) (run 33), in sign-off; one pin over after the current tree stage, with the placement's wire estimate (run 47, 625 in run 41) | runs 67, 64, 57, 33 and 47 |
 | clock insertion, top | balanced to the slices' leaves, 60 ps of skew budgeted | the 891 strip registers facing the slices 842.9 ps and slice leaves 819.7 to 828.7 ps at SS, 10 to 23 ps apart at every corner (`make clock-tree`) | runs 22 and 33 |
 | SLVT cells | at most 32% | 0.29% (slice, routed), 3.42% (top, routed) | runs 22 and 33 |
 | slice utilization | 54% | 50% placed, 52% routed (12,499 um2 after the ECO stage) | runs 55 and 57 |
@@ -150,7 +174,7 @@ in the following table.
 | flops behind clock gates | at least 90% | 7,159 of 7,160 (slice, routed), 10,877 of 11,515 (94.5%, top, routed) | runs 22 and 33 |
 | data SRAMs per atomic hit, idle | at most 2, none idle | at most 2 in 12,580 hits, none in 4,000 idle cycles | project check, RTL |
 | idle and quarter-load power | at most 15% and 40% of full load | 8.4% and 32.5% for the block, both levels routed with their trees and SPEF, on the workload's windows before commit `c62795b` moved the quarter-load phase (not run again since); 61.2 mW of standard cells at full load, SRAMs estimated at 58.9 mW more; 214.7 mW in the top's sign-off run, each slice at its own run's 44.2 mW | project check and sign-off, runs 22 and 33 |
-| static IR drop | at most 3% at 1.25 times full load, 0.48% of it the slice's at full load | slice 0.273% (VDD) and 0.312% (VSS) in sign-off (runs 64 and 57; run 50 read 0.481% on VSS before the row-end straps); top 3.80% and 4.02% against its 1.92% in sign-off (run 33), and 1.14% and 1.26% in OpenROAD's analyzer on the grid of `56c720d` (run 41, placed, an estimate) | runs 64, 57 and 33 |
+| static IR drop | at most 3% at 1.25 times full load, 0.48% of it the slice's at full load | slice 0.312% (VSS) in sign-off (run 67), 0.273% (VDD) and 0.312% (VSS) (runs 64 and 57; run 50 read 0.481% on VSS before the row-end straps); top 3.80% and 4.02% against its 1.92% in sign-off (run 33), and 1.14% and 1.26% in OpenROAD's analyzer on the grid of `56c720d` (run 41, placed, an estimate) | runs 67, 64, 57 and 33 |
 | scan chains | at most 400 flops | 20 of 358 (slice), all 20 shifted on run 57's routed netlist (7,161 flops); 35 of 320 to 327 and 1 of 56 (top), all 116 shifted on the routed netlists of runs 22 and 33 | runs 57, 22 and 33 |
 | cells, slice | 24,000 planned | 33,849 at synthesis, 39,332 routed (3,807 hold buffers at the tree stage) | runs 55 and 57 |
 | cells, top | 102,000 planned, at most 153,000 | 51,029 at synthesis without buffers and ties on commit `90d16a7`; 79,500 routed, 15,962 of them taps (run 33); 77,665 after the current tree stage (run 47) | runs 41, 33 and 47 |
@@ -164,6 +188,22 @@ is an estimate.
 
 ## Closed
 
+- Three faults of the top, each with a case in the testbench that failed
+  before its mend and passes after it (`runs/verification.rst`): a snoop
+  after GO-I or GO-Err is answered RspIHitI at once (`c45360b`), a register
+  access cut by a core reset is acknowledged only after the reset, with
+  the value at reset or the write in effect (`6dbf4a9`), and a writeback
+  row stays in use until its line is taken at the D2H data pins
+  (`fde651a`). The top's bench, coverage and mutant checks pass on them
+  (commit `2eee0d0`), with one mutant surviving.
+- The payload paths from `clk_csr` into `clk` bounded at one core period
+  without clock latency, below the request synchronizer's two
+  (`flow/heron_pxc.func.sdc`, specification section 8.1); met by 302.7 ps
+  at run 66's placement, not yet in a sign-off run of the top.
+- The slice signed off on this machine after a port skew miss: run 66
+  missed it by 3.5 ps, and with the ECO stage's clock step judging port
+  paths against 0 ps (`3aae2f3`), run 67 gives `SIGNOFF PASS heron_slice`
+  with 28 checks (`runs/slice-backend.rst`).
 - The specification, the interface and the review table with all findings
   and their tests (`doc/`).
 - Two protocol models checked with rumur, whose four rule changes are built.
@@ -238,13 +278,22 @@ is an estimate.
 
 ## Open
 
-- The slice's hold after the ECO stage (+3.1 ps at FF in run 64's
-  sign-off run, at `fill_data[50]` into `slot_data[50]_reg`) is under the
-  stage's own 6 ps floor for flat timing. The split stage now buffers at
-  most ten D endpoints under that floor, and this eleventh one was not
-  under it when the stage read it (runs/slice-backend.rst, run 64).
+- The slice's hold after the ECO stage (+0.56 ps at FF in run 67's
+  sign-off run, at the scan input `slot_data[88]_reg/SI`) is under the
+  stage's own 6 ps floor for flat timing. The split stage buffers only D
+  endpoints under that floor (runs/slice-backend.rst, runs 64 and 67).
+- The slice's stages do not repeat from one machine to the next: runs 55,
+  64 and 66 of the same sources end at 12,499, 12,503 and 12,500 um2, and
+  run 66 missed the port skew that run 64 met.
 - The top of the current sources has no detailed route and no sign-off
-  run: the flow's global-route stage routed run 60's tree without
+  run. Runs 66 and 67 met a second kind of net across a slice: a buffer
+  of a north pin's net that placement's repair leaves in the rows above a
+  slice, away from the pin's gap (324 and 648 of overflow). Commit
+  `2ae9ca8` moves such buffers over their gaps; run 68 builds the top with
+  it on run 67's signed-off slice and had reached its tree when these
+  figures were taken. Run 66's detailed route, on the route with that
+  overflow, was started to read the router's convergence
+  (runs/top-backend.rst, section 26). Before them, the flow's global-route stage routed run 60's tree without
   overflow outside make (run 62), and the detailed route of that route
   was stopped after its second pass with 22,602 markers (run 33's had
   10,884 there). The router's error GRT-0183 of runs 59 and 60 was not
@@ -257,7 +306,11 @@ is an estimate.
   -27.2 ps after its repairs; its detailed route has not ended
   (runs/top-backend.rst, section 25). Its last sign-off run (run 33) is
   from earlier sources.
-- The top's setup: -48.1 ps (TNS -11.5 ns) after run 64's tree, worst
+- The top's setup: -41.8 ps (TNS -5.6 ns) after run 66's global-route
+  stage and -51.1 ps after its tree, worst from the engine 1 request data
+  into the head registers. Run 67's placement gives -162.3 ps from
+  engine 1's port group gate into its outputs, which the tree stage
+  mends. Before them, -48.1 ps (TNS -11.5 ns) after run 64's tree, worst
   from the engine request data into the request buffers' main registers
   (-40.7 ps at `head_addr[26]_reg`): the register's clock is at the mean,
   but the budgets' reference register is timed with its late arrival
@@ -299,10 +352,18 @@ is an estimate.
   it has had a sign-off run (`heron_pxc:levels:*` in `signoff/pending`).
 - `make signoff` from an empty build folder needed at least 11 h 44 min by
   the stage times of the earlier machine, against a bar of six hours. On
-  the replacement machine the slice takes 53 minutes and the top reaches
-  its tree in 76 (run 64, runs/build-digests.rst, section 9); its global
-  route, detailed route and sign-off run there are not yet timed, and
+  the replacement machines the slice takes 53 to 65 minutes and the top
+  reaches its tree in 76 to 93 (runs 64 and 66, runs/build-digests.rst,
+  section 9, and runs/top-backend.rst, section 26), and its global-route
+  stage takes 72 to 83 (runs 65 and 66); its detailed route and
+  sign-off run there are not yet timed, and
   `make signoff` itself has not been run.
+- A snoop's row in the top is freed when its line enters the link's
+  output buffer, so a RdOwn can follow an RspIFwdM whose data waits at the
+  pins; the interface states no rule for it and no case tests it. The new
+  synchronizer of `rst_n` on `clk_csr` meets the acknowledge logic
+  directly, and a reset that falls at the edge that would finish an
+  access is not tested (`runs/verification.rst`).
 - The top without the resets of its data registers (45,631 cells against
   51,219 at synthesis) placed worse and is not taken (run 46,
   runs/data-resets.rst).
