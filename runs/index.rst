@@ -137,7 +137,10 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 67   top of 615cb70             place       -162.3   -376.2       +39.9   --        --      --
 67   the same                   CTS         -52.1    -22,401.1    -95.6   --        --      113,904
 67   the same                   GRT         --       --           --      648       --      --
+66   the same, first pass only  route       --       --           --      --        56,347  --
 68   top of 2ae9ca8             place       -162.3   -376.2       +39.9   --        --      --
+68   the same                   CTS         -52.7    -22,666.4    -95.6   --        --      113,905
+68   the same                   GRT         -99.3    -29,637.1    -31.3   0         --      --
 ===  =========================  ==========  =======  ===========  ======  ========  ======  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made

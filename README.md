@@ -12,7 +12,7 @@ macros in all.
 
 ![heron_slice routed](runs/heron_slice_final.png)
 
-The picture shows `heron_slice` after routing (run 64 of the run table),
+The picture shows `heron_slice` after routing (run 67 of the run table),
 at 130.5 by 183.9 um of core: the eight word SRAMs in two mirrored columns,
 the check-byte SRAM at the top of the logic column and the four tag SRAMs
 at the bottom beside the pins. The routed top (run 33, of earlier sources)
@@ -141,7 +141,10 @@ left above slice 2; its stage ends at -41.8 ps (TNS -5.6 ns). Runs 67 and
 68 build the top again on run 67's signed-off slice, with the port group
 gates held at their pins (`615cb70`) and, in run 68, the north pins'
 buffers kept over their gaps (`2ae9ca8`); run 68 is the top of the
-current sources (runs/top-backend.rst, section 26).
+current sources, and its global route ends without overflow, at -99.3 ps
+(TNS -29.6 ns) before its repairs, which were running when these figures
+were taken. Run 66's detailed route left 56,347 markers after its first
+pass (runs/top-backend.rst, section 26).
 
 Figures below come from the run named in the last column, whose record in
 `runs/` gives its commit. The testbench's figures are those of the
@@ -290,8 +293,9 @@ is an estimate.
   of a north pin's net that placement's repair leaves in the rows above a
   slice, away from the pin's gap (324 and 648 of overflow). Commit
   `2ae9ca8` moves such buffers over their gaps; run 68 builds the top with
-  it on run 67's signed-off slice and had reached its tree when these
-  figures were taken. Run 66's detailed route, on the route with that
+  it on run 67's signed-off slice, and its global route ends without
+  overflow; its repairs and later stages had not run when these figures
+  were taken. Run 66's detailed route, on the route with that
   overflow, was started to read the router's convergence
   (runs/top-backend.rst, section 26). Before them, the flow's global-route stage routed run 60's tree without
   overflow outside make (run 62), and the detailed route of that route
