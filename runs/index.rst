@@ -138,6 +138,7 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 67   the same                   CTS         -52.1    -22,401.1    -95.6   --        --      113,904
 67   the same                   GRT         --       --           --      648       --      --
 66   the same, first pass only  route       --       --           --      --        56,347  --
+66   the same, second pass      route       --       --           --      --        15,647  --
 68   top of 2ae9ca8             place       -162.3   -376.2       +39.9   --        --      --
 68   the same                   CTS         -52.7    -22,666.4    -95.6   --        --      113,905
 68   the same                   GRT         -99.3    -29,637.1    -31.3   0         --      --

@@ -144,7 +144,8 @@ buffers kept over their gaps (`2ae9ca8`); run 68 is the top of the
 current sources, and its global route ends without overflow, at -99.3 ps
 (TNS -29.6 ns) before its repairs, which were running when these figures
 were taken. Run 66's detailed route left 56,347 markers after its first
-pass (runs/top-backend.rst, section 26).
+pass and 15,647 after its second, in 71 min on 8 threads
+(runs/top-backend.rst, section 26).
 
 Figures below come from the run named in the last column, whose record in
 `runs/` gives its commit. The testbench's figures are those of the
