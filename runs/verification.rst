@@ -302,6 +302,16 @@ lock,design,bench,coverage,mutants -j 2``) gave:
 with the workload's figures unchanged (11 cycles of hit latency, 429 and
 428 lines per 1,000 cycles). One mutant survives, the slice's busy-row
 term of ``stage_ways`` (``heron_slice_ctrl.sv``, line 524), as before.
+It ties bit 1 of the way number of busy stage 4, which is S7, to 0, and is
+the S7 term of section 3. No case was found that it changes. An induction
+proof on a model of the slice (clock gates as load enables, two tag rows,
+requests to two sets) shows that a hit in S7 always holds the check-byte
+reservation that stops every op in S2 but error replays and bypassed ops.
+That a bypassed op beside such a hit never chooses a victim was checked
+only by a bounded proof to 17 cycles from reset and from a warmed set, and
+by bench runs of the mutated RTL with random seeds 1 to 150, none of which
+failed. The model and its scripts were run outside the repository and are
+not kept.
 
 Left open by these cases:
 
