@@ -322,11 +322,12 @@ proc delay_pin {iterm count master_name} {
 # clock pin stood 233 ps ahead of its registers (run 59, -176.2 ps on its
 # enable with the placement's wire estimate). Each gate whose subtree holds
 # only buffers and at most gate_flat_sinks register clock pins is rebuilt
-# with one level at most: the registers straight on the gate's output
-# where they and the gate lie within the leaf span, else cut in halves
-# along the longer side until each group lies within it, each group
-# behind one buffer at its centre. The gate balance below then delays the gate's clock
-# pin, which gives its enable that time. A group holds gate_group_sinks
+# with one level at most, or two where a driver is added (below): the
+# registers straight on the gate's output where they and the gate lie
+# within the leaf span, else cut in halves along the longer side until each
+# group lies within it, each group behind one buffer at its centre. The
+# gate balance below then delays the gate's clock pin, which gives its
+# enable that time. A group holds gate_group_sinks
 # registers at most, as the builder's clusters about do. The gates of 71 to
 # 79 registers (the snoop match gate, the miss queues' second gates, the
 # response slot gates) kept four or five levels under the limit of 64 and
@@ -335,6 +336,15 @@ proc delay_pin {iterm count master_name} {
 # on the gate's output.
 set ::gate_flat_sinks  128
 set ::gate_group_sinks 16
+
+# The engine response skid gates of run 68 drove 15 and 17 group buffers
+# spread over 334 and 355 um (x plus y), and the far buffers' inputs saw up
+# to 704.9 ps of slew at the tree stage and 523.6 ps after global route,
+# against 320 ps. The evict rows' gates drive up to 14 over 167 um within
+# the limit. Group buffers that spread further than gate_drive_reach_um
+# hang on one driver buffer at their centre.
+set ::gate_drive_reach_um 250
+set ::gate_drive_buffer   BUFx16f_ASAP7_75t_R
 
 proc flat_groups {loads} {
     global target
@@ -359,6 +369,7 @@ proc flatten_gated_subtrees {} {
     set flat 0
     set removed 0
     set added 0
+    set driven 0
     foreach gate [$block getInsts] {
         if {![string match ICG* [[$gate getMaster] getName]]} continue
         set root [[$gate findITerm GCLK] getNet]
@@ -413,20 +424,41 @@ proc flatten_gated_subtrees {} {
                 [lindex $load 0] connect $root
             }
         } else {
-            foreach group [flat_groups $loads] {
+            set groups  [flat_groups $loads]
+            set centres [lmap group $groups {
                 set sum_x 0.0
                 set sum_y 0.0
                 foreach load $group {
                     set sum_x [expr {$sum_x + [lindex $load 1]}]
                     set sum_y [expr {$sum_y + [lindex $load 2]}]
                 }
+                list [expr {int($sum_x / [llength $group])}] [expr {int($sum_y / [llength $group])}]
+            }]
+            set xs [lmap centre $centres {lindex $centre 0}]
+            set ys [lmap centre $centres {lindex $centre 1}]
+            set spread [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                               + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+            set feed $root
+            if {$spread > $::gate_drive_reach_um} {
+                set name "clkbuf_gate_drive_[incr ::gate_drive_count]"
+                set driver [odb::dbInst_create $block [[ord::get_db] findMaster $::gate_drive_buffer] $name]
+                $driver setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+                $driver setPlacementStatus PLACED
+                set feed [odb::dbNet_create $block ${name}_clk]
+                $feed setSigType CLOCK
+                [$driver findITerm A] connect $root
+                [$driver findITerm Y] connect $feed
+                incr added
+                incr driven
+            }
+            foreach group $groups centre $centres {
                 set name "clkbuf_gate_[incr ::gate_flat_count]"
                 set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $target(leaf_split_buffer)] $name]
-                $buffer setLocation [expr {int($sum_x / [llength $group])}] [expr {int($sum_y / [llength $group])}]
+                $buffer setLocation {*}$centre
                 $buffer setPlacementStatus PLACED
                 set leaf [odb::dbNet_create $block ${name}_clk]
                 $leaf setSigType CLOCK
-                [$buffer findITerm A] connect $root
+                [$buffer findITerm A] connect $feed
                 [$buffer findITerm Y] connect $leaf
                 foreach load $group {
                     [lindex $load 0] connect $leaf
@@ -436,7 +468,7 @@ proc flatten_gated_subtrees {} {
         }
         incr flat
     }
-    puts "gated subtrees: $flat rebuilt with one level at most, $removed buffers removed, $added added"
+    puts "gated subtrees: $flat rebuilt, $removed buffers removed, $added added, $driven behind a driver buffer"
 }
 
 # ---------------------------------------------------------------- gate balance
