@@ -33,9 +33,10 @@ The signals, encodings, registers and ordering rules at the pins are given in
 the Heron-PXC interface specification. How the block is built, and how its
 sizes and margins are derived, is given in the Heron-PXC specification.
 
-Neither level is signed off on the current sources, and no hand-off view has
-yet been written from a final database of them. Section 10 lists what is
-open. Every measured figure below names the run of the run table that made
+The slice of the current sources is signed off (run 67), and its views are
+written from its final database. The top of the current sources is routed
+globally but not yet in detail, so no hand-off view of the top exists.
+Section 10 lists what is open. Every measured figure below names the run of the run table that made
 it.
 
 2 Clocks
@@ -485,16 +486,14 @@ status of each check, and ``signoff/pending`` lists every sign-off miss with
 its figure.
 
 - The block is not signed off on the current sources. The slice is (run
-  57); its hold at FF, +3.2 ps, is under the 6 ps that its ECO stage keeps
-  for flat timing.
-- The top is not routed on the current sources. Run 52 built it on run 50's
-  slice through its tree stage, at -107.8 ps of setup and +5.7 ps of hold,
-  and its global route ends without overflow at -88.8 ps before repair.
-  Run 58 builds it on run 57's slice with its output and merge registers
-  held through placement, and its tree stage ends at -94.6 ps of setup,
-  the worst paths at clock gate enables fed by late valids, which commit
-  ``5b4df79`` takes out of the enables.
-- ``make views`` has written the slice's set from run 57 and has no top of
+  67); its hold at FF, +0.56 ps at a scan input, is under the 6 ps that its
+  ECO stage keeps for flat timing.
+- The top of the current sources (run 68, on run 67's slice) is routed
+  globally without overflow and not yet in detail. After its global-route
+  stage it misses setup by 36.1 ps, on the engine 0 request inputs, and
+  meets hold by 10.0 ps, and the clock nets of the two engine response
+  skid gates are over the slew limit.
+- ``make views`` has written the slice's set from run 67 and has no top of
   the current sources to write.
 - The top's timing in its last sign-off run (run 33) misses setup by
   271.3 ps, hold by 53.4 ps at SS and 33.1 ps at FF, and slew on 2,731

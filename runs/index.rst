@@ -142,6 +142,8 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 68   top of 2ae9ca8             place       -162.3   -376.2       +39.9   --        --      --
 68   the same                   CTS         -52.7    -22,666.4    -95.6   --        --      113,905
 68   the same                   GRT         -99.3    -29,637.1    -31.3   0         --      --
+68   the same, pass 14 stopped  route       --       --           --      --        1,970   --
+69   run 68, unrepaired tree    CTS         -446.5   -293,678.4   -91.4   --        --      --
 ===  =========================  ==========  =======  ===========  ======  ========  ======  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
@@ -258,6 +260,17 @@ its own, to its global route, which ends without overflow; its GRT row
 is before the stage's repair, as run 64's (section 25). Run 64's route row is the detailed
 router's marker count after its first pass, outside make, where it was
 stopped.
+Run 66 builds both levels of commit ``fde651a`` from an empty build folder
+on another replacement machine; its slice failed its sign-off run on port
+skew, and run 67 takes that slice's route through the ECO stage of
+``3aae2f3`` and passes (runs/slice-backend.rst). The top rows of runs 66
+to 68 are section 26 of runs/top-backend.rst, and their GRT rows are before
+the stage's repair. Run 66's route rows are its detailed router's marker
+counts outside make on its route with overflow. Run 68's route row is the
+flow's route stage, stopped in its pass 14 with the count of the pass
+before, and run 69's CTS row is run 68's placement through the tree stage
+of commit ``70a1ae9``, before its repair, where it was stopped (section
+27).
 
 2 Records
 =========
@@ -273,7 +286,7 @@ The records are in this folder, one for each decision:
   passing sign-off runs of runs 41, 57, 64 and 67 and run 50's sign-off
   runs.
 - ``top-backend.rst``: the top's placement, clock tree and routing, runs
-  19 to 41, 52, 54, 56 and 58 to 68, its sign-off runs, and the clock
+  19 to 41, 52, 54, 56 and 58 to 69, its sign-off runs, and the clock
   tree trials.
 - ``scan-restitch.rst``: runs 43 and 45, the scan chains stitched again
   after the clock tree.

@@ -312,6 +312,9 @@ only by a bounded proof to 17 cycles from reset and from a warmed set, and
 by bench runs of the mutated RTL with random seeds 1 to 150, none of which
 failed. The model and its scripts were run outside the repository and are
 not kept.
+The same checks on commit ``8562f9a`` (``-j 3``) pass with the same
+figures and the same survivor: bench 16 of 16 in 124 s, coverage 4 of 4 in
+130 s and mutants 2 of 2 in 629 s.
 
 Left open by these cases:
 

@@ -23,135 +23,50 @@ and the top's run 33 sign-off runs are `runs/heron_slice_ir_VDD.png` and
 ## Status
 
 The slice of the current sources is signed off; the top is not. The
-figures in this file come from the runs that each row names. Those of
-runs 66 to 68 come from commits `107d64c` (run 66's slice), `3aae2f3`
-(run 67's slice, run 66's routed slice taken through the ECO stage of that
-commit), `fde651a` (run 66's top), `615cb70` (run 67's top) and `2ae9ca8`
-(run 68's top), all on a machine that replaced the one of run 65. Those of run
-65 come from commit `acaecf8`, those of run
-64 from commit `2334f3c` (both levels built from an empty build
-folder; the slice's sign-off run passes), those of run
-63 come from commit `f69b848` (its tree, on run 62's placement of
-`97b4cff`), those of run 62's global route from `e4ded1f`, those of run
-60 from commits `ec70f98` (placement) and `0eff4ac` (tree), those of
-run 59 from `5b4df79`, those of runs
-57 and 58 from commit `b87e7bd` (the top's RTL changed after it, in
-`5b4df79`, which leaves the slice as it is), those of runs 53 to 56 from
-`effc26f`, `6e9e8eb` and `27c06a3`, those of runs 50 to 52 from `baa67d2`,
-`83c3783` and `b50d4d2`.
+current sources are built as slice run 67 (commit `3aae2f3`) and top run
+68 (commit `2ae9ca8`, on run 67's slice), both from an empty build folder
+on one machine. The top's function checks ran on commit `8562f9a`, whose
+RTL is theirs. `runs/index.rst` gives every run with its commit, and
+`runs/top-backend.rst` and `runs/slice-backend.rst` tell the runs before
+these.
 
-`heron_slice` of the current sources passes its full sign-off run:
-`SIGNOFF PASS heron_slice: 28 passed` (run 67, commit `3aae2f3`, 25 min at
-4 jobs, from a second checkout whose build folder holds run 67, so its
-lock item was not applicable there), after run 66, built from an empty
-build folder in 65 minutes, missed the port skew by 3.5 ps and the ECO
-stage's clock step was made to judge port paths against 0 ps
-(runs/slice-backend.rst, runs 66 and 67). Before it,
-`SIGNOFF PASS heron_slice: 29 passed` (run 64, commit `2334f3c`, 25 min at
-4 jobs), built from an empty build folder in 53 minutes and taken again
-through the split stage, which now puts a buffer beside the register of
-each D endpoint under the level's hold floor: the build without it failed
-sign-off's hold by 0.2 fs at FF (runs/slice-backend.rst, run 64). Before
-it, run 57 (commit `b87e7bd`) passed with 28 checks. Run 57 is run 55's routed slice taken through the split stage of
-`b87e7bd`, which buffers the one net that missed the slew limit (a scan
-flop's QN net with one gate 50 um away) beside its driver, and the ECO,
-final and view stages after it. In sign-off it meets setup by 7.1 ps at SS
-and hold by 3.2 ps at FF, its worst slew is 316.1 ps against 320 ps, its
-worst port register stands 42.0 ps from the mean, its clock slew is
-39.7 ps at TT and its static drop is 0.273% on VDD and 0.312% on VSS
-against 0.48%, with the M5 pairs at the row ends that the SRAMs' halos
-cut (commit `effc26f`). Its hold of 3.2 ps is under the 6 ps that the ECO
-stage keeps for flat timing, and no swap or buffer of the flow has lifted
-it (runs/slice-backend.rst).
+`heron_slice` passes its full sign-off run, `SIGNOFF PASS heron_slice: 28
+passed` (run 67, 25 min at 4 jobs, from a second checkout whose build
+folder held run 67, so its lock item was not applicable there). Every
+input that the run read equals the current checkout's. It meets setup by
+3.5 ps at SS and hold by 0.56 ps at FF, its port registers stand within
+45.0 ps of their mean clock arrival, its clock slew is 48.5 ps at TT and
+its static drop 0.312%. The slice's stages do not repeat exactly from one
+machine to the next: run 66 of the same sources missed the port skew by
+3.5 ps, which the ECO stage's clock step of `3aae2f3` mends.
 
-The top's last full sign-off run is that of run 33 (3 hours 36 minutes),
-built from earlier sources. It passes 22 checks and misses setup by
-271.3 ps, hold by 53.4 ps, slew on 2,731 pins, its gate-level runs, its
-clock skew and clock slew, and its IR drop (3.80% against 1.92%). Run 52
-builds the current sources on run 50's slice to its global route, without
-overflow at -88.8 ps before repair; its tree stage ends at -107.8 ps of
-setup and +5.7 ps of hold. The worst paths run from the engine response
-ready inputs into the response registers, which placement leaves 340 um
-from their pins and whose clock comes about 40 ps ahead of the reference
-register. Holding port registers at their pins through placement moved the
-miss to the response merge (run 54), and a 20 ps port window at the tree
-stage gained 1 ps (run 56), since the port step comes before the balance
-rounds (runs/top-backend.rst, sections 18 to 20). Run 58 builds the top
-of `b87e7bd` on run 57's signed-off slice, with its output registers held
-at their pins and the response merge registers at their slices' pins
-through placement: the engine 0 ready path goes from -137.2 to +22.7 ps
-and slice 0's response into the merge from -124.6 to -62.6 ps with ideal
-clocks. Its tree stage ends at -94.6 ps of setup (TNS -15.5 ns, against
-run 52's -107.8 ps and -37.9 ns) and +6.9 ps of hold with 7,511 hold
-buffers, and its five worst paths end at clock gate enables fed by late
-valids (section 21). Its global route ends without overflow at -77.4 ps
-before repair (run 52: -88.8 ps). Commit `5b4df79` takes those valids
-out of the gate enables. Run 59 builds the top of it: its placement gives
--256.6 ps with ideal clocks, since the engine 0 response registers' data
-multiplexers were placed 200 um from the held registers, and its tree
-stage ends at -238.6 ps (section 22). Run 60 (commit `ec70f98` for its
-placement, `0eff4ac` for its tree) holds with each output register the
-cells that feed only its D input, and rebuilds the gated subtrees of up to
-64 registers with one buffer level at most: its placement gives -53.1 ps
-(TNS -12.2 ns) and its tree stage -54.3 ps (TNS -36.9 ns) and +6.9 ps of
-hold with 3,877 hold buffers, in 89 min (section 23). The global routes
-of runs 59 and 60 both stopped in their overflow rounds on the router's
-error GRT-0183 (heap underflow in its 3D maze routing), each on a net into
-`u_slice1/fill_data` that runs just under the slices' edge. With the
-adjustment of 0.10 (commit `6870914`), the flow's global-route stage
-routed run 60's tree without the error and without overflow in four extra
-rounds (run 62, outside make): -75.4 ps after its repairs, and -37.0 ps
-(TNS -1.1 ns) and +10.0 ps of hold with its setup repair, which commit
-`e4ded1f` enables. The clock gates' enables led those routes, since the
-tree's balance put delay chains after the gates; run 63 (commit `f69b848`)
-puts them ahead of the gates and rebuilds gated subtrees of up to 128
-registers, which leaves 6 gates with a negative enable against 44, and
-its tree stage ends at -59.7 ps (TNS -26.4 ns, against -36.9 ns) and
-+4.3 ps of hold, with the engine 0 request valid into its skid's data
-registers as the worst paths (section 24). A detailed route of run 62's
-global route was stopped after its second pass with 22,602 markers. Run 64
-builds both levels of commit `2334f3c` from an empty build folder on a
-faster machine (the slice in 53 minutes, the top's placement and tree in
-76): with the engine request valid kept off the skid's data registers
-(`2d4a29a`, `20344c0`), the top's placement gives -49.1 ps (TNS -3.1 ns)
-and its tree stage -48.1 ps (TNS -11.5 ns) and +3.6 ps of hold, the worst
-paths now the engine request data into the main registers, whose clock
-comes 103 ps before the budgets' reference register's once the derates are
-applied. Its global route ended with 232 of overflow on one net of
-`scan_in[32]` that placement's repair had buffered across slice 2, from
-one channel of the slice row into the next (section 25). Commit
-`acaecf8` moves such cells out of the slice row before each legalization
-of the top; run 65 builds the top with it, with no net across two gaps of
-the row, the same -49.1 ps at placement and -48.2 ps after the tree, and a
-global route without overflow after four rounds, at -51.5 ps (TNS -9.9 ns)
-before its repairs against run 64's -184.2 ps (TNS -114.6 ns), and
--27.2 ps (TNS -0.6 ns) and +10.0 ps of hold after them (run 64: -78.9 ps,
-TNS -21.6 ns). No top of the current sources has been routed in detail or
-signed off: run 64's detailed route left 58,746 markers after its first
-pass and was stopped, and run 65's was started last. Three faults of
-the top's RTL were then mended, each with a testbench case that failed
-before its mend (a snoop after a refused grant, a register access across
-a core reset, a writeback row freed before its line left the pins), and
-the payload paths from `clk_csr` into `clk` were bounded at one core
-period. Run 66 builds the top of those sources to its global route:
--140.2 ps at placement from engine 1's port group gate, which stood
-330 um from its pins, -51.1 ps after the tree, and 324 of overflow at
-global route on one net of `scan_in[33]` whose buffer placement's repair
-left above slice 2; its stage ends at -41.8 ps (TNS -5.6 ns). Runs 67 and
-68 build the top again on run 67's signed-off slice, with the port group
-gates held at their pins (`615cb70`) and, in run 68, the north pins'
-buffers kept over their gaps (`2ae9ca8`); run 68 is the top of the
-current sources, and its global route ends without overflow, at -99.3 ps
-(TNS -29.6 ns) before its repairs, which were running when these figures
-were taken. Run 66's detailed route left 56,347 markers after its first
-pass and 15,647 after its second, in 71 min on 8 threads
-(runs/top-backend.rst, section 26).
+The top of the current sources (run 68) is placed, has its tree and is
+routed globally without overflow. After its global-route stage it misses
+setup by 36.1 ps (TNS -1.6 ns), worst from the engine 0 request data into
+the head registers, and meets hold by 10.0 ps, with 114,348 um2 of cells and macros.
+The same stage leaves 35 clock pins over the 320 ps slew limit, all on the
+two engine response skid gates, whose group buffers spread over 334 and
+355 um. Its detailed route fell from 64,851 markers after the first pass
+to 1,970 after the thirteenth, far more slowly than run 33's, and was
+stopped in its fourteenth pass after 3 hours 28 minutes on 14 threads, so
+run 68 has no routed database. The top has not been through its split,
+ECO and final stages or a sign-off run; its last sign-off run is that of run 33, of
+earlier sources (3 hours 36 minutes, 22 checks passed, setup -271.3 ps,
+hold -53.4 ps, slew on 2,731 pins, clock skew and slew, IR drop 3.80%).
+Commit `70a1ae9` puts a driver buffer ahead of the two gates' group
+buffers; at the tree stage before repair (run 69, stopped there) it leaves
+no clock pin over the limit.
+
+The top's function checks (`signoff run signoff/heron_pxc.toml --only
+lock,design,bench,coverage,mutants -j 3`) pass: bench 16 of 16, coverage 4
+of 4 and mutants 2 of 2, with one survivor, the S7 term of the slice's
+victim choice, for which no case is known (`runs/verification.rst`,
+section 3).
 
 Figures below come from the run named in the last column, whose record in
 `runs/` gives its commit. The testbench's figures are those of the
-function checks of the top on the RTL of commit `2eee0d0`
-(`runs/verification.rst`), and equal those of commit `c62795b`
-(`runs/full-load.rst`).
+function checks of the top on commit `8562f9a`, and equal those of
+commit `c62795b` (`runs/full-load.rst`).
 
 The targets of the requirements against what has been measured are given
 in the following table.
@@ -165,9 +80,9 @@ in the following table.
 | setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +3.5 ps routed, in sign-off (run 67); +5.4 ps (run 64); +7.1 ps (run 57) | runs 67, 64 and 57 |
 | hold at FF, slice | met, 8 ps uncertainty | +0.56 ps at FF at a scan input, in sign-off (run 67), under the ECO stage's own 6 ps floor for flat timing; +3.1 ps (run 64); +3.2 ps (run 57) | runs 67, 64 and 57 |
 | slew, slice | at most 320 ps | none over in sign-off, 301.7 ps at SS at worst in the ECO stage (run 67); 305.8 ps (run 64); 316.1 ps (run 57; run 55 had 331.1 ps on one net) | runs 67, 64, 55 and 57 |
-| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -271.3 ps routed in sign-off, TNS -140.9 ns, output setup -24.6 ps (run 33); -107.8 ps after the tree stage on run 50's slice (run 52); -94.6 ps, TNS -15.5 ns after the tree stage with output and merge registers held at placement, on run 57's slice (run 58, RTL before `5b4df79`); -54.3 ps, TNS -36.9 ns after the tree stage of the current RTL with the output registers' input logic held and the gated subtrees flattened (run 60); -37.0 ps, TNS -1.1 ns after global route with setup repair on run 60's tree (run 62); -59.7 ps, TNS -26.4 ns after the tree with the gates' chains ahead of them (run 63); -48.1 ps, TNS -11.5 ns after the tree with the engine request valid kept off the skid's data registers (run 64); -27.2 ps, TNS -0.6 ns after global route with its repairs, the slice row's gaps kept apart (run 65); -51.1 ps, TNS -15.2 ns after the tree and -41.8 ps, TNS -5.6 ns after global route with 324 of overflow, on the mended RTL (run 66) | runs 33, 52, 58, 60, 62, 63, 64, 65 and 66 |
-| hold at FF, top | met, 8 ps uncertainty | -33.1 ps at FF and -53.4 ps at SS routed in sign-off, on the engine request inputs (run 33); +5.7 ps after the tree with 4,405 hold buffers (run 52); +6.9 ps with 7,511 (run 58); +6.9 ps with 3,877 (run 60); +4.3 ps with 3,795 after the tree (run 63); +3.6 ps after the tree (run 64); +10.0 ps after global route with 463 more (run 62); -0.6 ps after run 66's global-route stage, with its overflow | runs 33, 52, 58, 60, 62, 63, 64 and 66 |
-| slew, top | at most 320 ps | 2,731 pins over at SS in sign-off (run 33); none over after the tree with port buffers at their pins (runs 39 and 41) | runs 33, 39 and 41 |
+| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -36.1 ps, TNS -1.6 ns after the global-route stage, worst from the engine 0 request data into the head registers, not yet routed in detail (run 68); -271.3 ps routed in sign-off, TNS -140.9 ns, output setup -24.6 ps, on earlier sources (run 33) | runs 68 and 33 |
+| hold at FF, top | met, 8 ps uncertainty | +10.0 ps after the global-route stage, with 590 hold buffers there (run 68); -33.1 ps at FF and -53.4 ps at SS routed in sign-off, on the engine request inputs, on earlier sources (run 33) | runs 68 and 33 |
+| slew, top | at most 320 ps | 35 clock pins over after the global-route stage, at most 523.6 ps, on the two engine response skid gates' group buffers (run 68), none of them over at the tree stage of the current flow before repair (run 69); 2,731 pins over at SS in sign-off, on earlier sources (run 33) | runs 68, 69 and 33 |
 | clock skew at port registers | within 50 ps of the mean | slice 45.0 ps at SS, none of 2,955 over, in sign-off (run 67; 53.5 ps in run 66 before the ECO stage's clock step took port paths to 0 ps; 45.4 ps in run 64; 42.0 ps in run 57); top 55.0 ps (18 registers), in sign-off at SS (run 33) | runs 67, 66, 64, 57 and 33 |
 | clock slew | at most 60 ps at TT | slice 48.5 ps (run 67; 37.8 ps in run 64; 39.7 ps in run 57); top 154.1 ps (508 pins) (run 33), in sign-off; one pin over after the current tree stage, with the placement's wire estimate (run 47, 625 in run 41) | runs 67, 64, 57, 33 and 47 |
 | clock insertion, top | balanced to the slices' leaves, 60 ps of skew budgeted | the 891 strip registers facing the slices 842.9 ps and slice leaves 819.7 to 828.7 ps at SS, 10 to 23 ps apart at every corner (`make clock-tree`) | runs 22 and 33 |
@@ -199,7 +114,7 @@ is an estimate.
   the value at reset or the write in effect (`6dbf4a9`), and a writeback
   row stays in use until its line is taken at the D2H data pins
   (`fde651a`). The top's bench, coverage and mutant checks pass on them
-  (commit `2eee0d0`), with one mutant surviving.
+  (commit `8562f9a`), with one mutant surviving.
 - The payload paths from `clk_csr` into `clk` bounded at one core period
   without clock latency, below the request synchronizer's two
   (`flow/heron_pxc.func.sdc`, specification section 8.1); met by 302.7 ps
@@ -289,52 +204,24 @@ is an estimate.
 - The slice's stages do not repeat from one machine to the next: runs 55,
   64 and 66 of the same sources end at 12,499, 12,503 and 12,500 um2, and
   run 66 missed the port skew that run 64 met.
-- The top of the current sources has no detailed route and no sign-off
-  run. Runs 66 and 67 met a second kind of net across a slice: a buffer
-  of a north pin's net that placement's repair leaves in the rows above a
-  slice, away from the pin's gap (324 and 648 of overflow). Commit
-  `2ae9ca8` moves such buffers over their gaps; run 68 builds the top with
-  it on run 67's signed-off slice, and its global route ends without
-  overflow; its repairs and later stages had not run when these figures
-  were taken. Run 66's detailed route, on the route with that
-  overflow, was started to read the router's convergence
-  (runs/top-backend.rst, section 26). Before them, the flow's global-route stage routed run 60's tree without
-  overflow outside make (run 62), and the detailed route of that route
-  was stopped after its second pass with 22,602 markers (run 33's had
-  10,884 there). The router's error GRT-0183 of runs 59 and 60 was not
-  met again with the adjustment of 0.10, which is a mitigation: its cause
-  was not found. Run 64's global route ended with 232 of overflow on one
-  net that joins two channels of the slice row over slice 2, since
-  placement's repair legalized the buffers of the north pins' nets into any
-  free row of the slice row; commit `acaecf8` keeps them apart, and run
-  65's global route ends without overflow in four extra rounds, at
-  -27.2 ps after its repairs; its detailed route has not ended
-  (runs/top-backend.rst, section 25). Its last sign-off run (run 33) is
-  from earlier sources.
-- The top's setup: -41.8 ps (TNS -5.6 ns) after run 66's global-route
-  stage and -51.1 ps after its tree, worst from the engine 1 request data
-  into the head registers. Run 67's placement gives -162.3 ps from
-  engine 1's port group gate into its outputs, which the tree stage
-  mends. Before them, -48.1 ps (TNS -11.5 ns) after run 64's tree, worst
-  from the engine request data into the request buffers' main registers
-  (-40.7 ps at `head_addr[26]_reg`): the register's clock is at the mean,
-  but the budgets' reference register is timed with its late arrival
-  (799.2 ps) and the register with its early one (698.1 ps), and four hold
-  buffers for the engine inputs' 68 ps of hold uncertainty take 175 ps of
-  the path. Next come a scan output that the flow times at 1 GHz
-  (-41.8 ps), `d2h_data_ready` (-21.9 ps), slice 0's `rsp_port` into the
-  merge registers (-20.6 ps) and `d2h_req_ready` (-8.0 ps)
-  (runs/top-backend.rst, section 25). Run 63's tree stage had -59.7 ps,
-  worst from `eng0_req_valid` into the skid's data registers, which
-  commits `2d4a29a` and `20344c0` took away (+76.8 ps in run 64). Global route's setup repair took run 60's tree from
-  -75.4 ps to -37.0 ps (run 62). The ready paths
-  lose about 80 ps from placement to the tree, the derates of a clock
-  840 ps deep. The reference register of the port
-  budgets carries its late derate into every input path
-  (runs/clock-insertion.rst, sections 7 and 8), and which form of the
-  budgets the top is signed off with is open; the sign-off command accepts
-  the mean as a number (its `sdc` check passed on run 50's slice with that
-  form).
+- The top of the current sources (run 68) has no finished detailed route
+  and no sign-off run. Its detailed route left 1,970 markers after 13
+  passes in 3 hours 28 minutes and was stopped; its markers fell more
+  slowly than run 33's, and where the last ones lie was not read
+  (runs/top-backend.rst, section 27).
+- The top's setup: -36.1 ps (TNS -1.6 ns) after run 68's global-route
+  stage, worst from the engine 0 request data into the head registers.
+  The register's clock is near the mean, but the budgets' reference
+  register is timed with its late arrival and the register with its early
+  one, and the hold buffers for the engine inputs' 68 ps of hold
+  uncertainty lie on the same paths (runs/top-backend.rst, section 25;
+  runs/clock-insertion.rst, sections 7 and 8). Which form of the budgets
+  the top is signed off with is open; the sign-off command accepts the
+  mean as a number.
+- The top's clock slew on the two engine response skid gates (35 pins over
+  320 ps after run 68's global-route stage, at most 523.6 ps). The driver
+  buffer of commit `70a1ae9` removes them at the tree stage before repair
+  (run 69), which has not been taken further.
 - The top's hold (-53.4 ps at SS, -33.1 ps at FF), slew (2,731 pins),
   clock slew (154.1 ps) and port skew (55.0 ps) in run 33's sign-off run.
   The current tree stage leaves one clock pin over 60 ps at TT with the
@@ -345,24 +232,24 @@ is an estimate.
   globally without overflow on that grid, with its M7 pairs over the
   slices taking no tracks that the strip needs (runs/top-backend.rst,
   section 16).
-- The top's gate-level runs on its final netlist: no routed top of the
-  current RTL exists.
+- The top's gate-level runs on its final netlist: no top of the current
+  RTL has a final netlist.
 - Flat timing of the two routed levels (runs 22 and 33): -554.8 ps setup
   top to slice, -255.1 ps slice to top, -236.3 ps inside the top, and
   -37.5 ps of hold inside the top. The ECO stage now keeps 6 ps of hold in
   the slice for it, but the 440/440 ps boundary split has not been judged
   on routed levels of the current sources.
-- The levels check of the top, which needs a top signed off on the
-  signed-off slice: run 58 builds the top on run 57's views, and no top of
-  it has had a sign-off run (`heron_pxc:levels:*` in `signoff/pending`).
+- The levels check of the top, which needs a top sign-off run on the
+  signed-off slice: run 68 builds the top on run 67's views, and has had
+  no sign-off run (`heron_pxc:levels:*` in `signoff/pending`).
 - `make signoff` from an empty build folder needed at least 11 h 44 min by
   the stage times of the earlier machine, against a bar of six hours. On
   the replacement machines the slice takes 53 to 65 minutes and the top
   reaches its tree in 76 to 93 (runs 64 and 66, runs/build-digests.rst,
   section 9, and runs/top-backend.rst, section 26), and its global-route
-  stage takes 72 to 83 (runs 65 and 66); its detailed route and
-  sign-off run there are not yet timed, and
-  `make signoff` itself has not been run.
+  stage takes 72 to 89 (runs 65, 66 and 68); run 68's detailed route
+  had not ended after 3 hours 28 minutes on 14 threads, its sign-off run
+  there is not yet timed, and `make signoff` itself has not been run.
 - A snoop's row in the top is freed when its line enters the link's
   output buffer, so a RdOwn can follow an RspIFwdM whose data waits at the
   pins; the interface states no rule for it and no case tests it. The new
@@ -402,9 +289,9 @@ commit message. Eleven such changes since:
 | `9f3184e` | the slice units' checks start after two low reset edges, not one; synthesis drops the checks, but the netlist that it gives changed with them | 38 of 200 random starts of the gate-level basic test failing one check at 2,000 ps (`runs/data-resets.rst`) | 45 |
 | `5b4df79` | the top's clock gates of the H2D registers and the response merge open on registered terms, the engine request buffers' main registers run ungated, and the late valids select the data | run 58's tree-stage report: the five worst paths (-94.6 to -61.2 ps) end at clock gate enables fed by the slices' responses and the H2D and engine request valids (`runs/top-backend.rst`, section 21) | 59 |
 | `2d4a29a`, `20344c0` | the engine request buffers' skid data registers take their input on every edge that their gate is open, and their main data registers on every edge that they advance, so the late request valid reaches only the two valid flags | run 63's tree-stage report: the five worst paths (-59.7 ps) run from `eng0_req_valid` into `u_eng0.u_request.skid_data_q` (`runs/top-backend.rst`, section 24) | 64 |
-| `c45360b` | the tracker shows the snoop lookup only granted GOs, so a snoop after GO-I or GO-Err is answered RspIHitI at once while the entry waits for its data and then fails the fill | the failing snoop run of `9a27cc9`: a snoop after GO-I or GO-Err with the H2D data held was not answered within 40 cycles | 66 |
-| `6dbf4a9` | a synchronizer of `rst_n` on `clk_csr` clears the register acknowledge on its way and holds off `csr_ack` while the core is in reset, so an access cut by a core reset is carried out again and acknowledged after it | the failing reset_core run of `d7daeda` and `6939fd1`: reads of ID and CONTROL returned 0 and were acknowledged while `rst_n` was low, a write of ERR_INJECT was lost, and 28 of 120 offsets of a swept 10 ns reset read 0 | 66 |
-| `fde651a` | a DirtyEvict row stays in use until its line is taken at the D2H data pins, its row number travelling with the line through the link's output buffer | the failing evict run of `3daf477`, `8de6830` and `3af5147`: with D2H data held at the pins, a DirtyEvict reused CQID 16, a RdOwn of the victim was sent, and STATUS counted one row in use of three | 66 |
+| `c45360b` | the tracker shows the snoop lookup only granted GOs, so a snoop after GO-I or GO-Err is answered RspIHitI at once while the entry waits for its data and then fails the fill | the failing snoop run of `9a27cc9`: a snoop after GO-I or GO-Err with the H2D data held was not answered within 40 cycles | 66, 67, 68 |
+| `6dbf4a9` | a synchronizer of `rst_n` on `clk_csr` clears the register acknowledge on its way and holds off `csr_ack` while the core is in reset, so an access cut by a core reset is carried out again and acknowledged after it | the failing reset_core run of `d7daeda` and `6939fd1`: reads of ID and CONTROL returned 0 and were acknowledged while `rst_n` was low, a write of ERR_INJECT was lost, and 28 of 120 offsets of a swept 10 ns reset read 0 | 66, 67, 68 |
+| `fde651a` | a DirtyEvict row stays in use until its line is taken at the D2H data pins, its row number travelling with the line through the link's output buffer | the failing evict run of `3daf477`, `8de6830` and `3af5147`: with D2H data held at the pins, a DirtyEvict reused CQID 16, a RdOwn of the victim was sent, and STATUS counted one row in use of three | 66, 67, 68 |
 
 The order of the south edge, `flow/heron_pxc.pin_order.txt`, is written by
 `scripts/pin_file.tcl` in the fabric neighbor's order, and the floorplan
