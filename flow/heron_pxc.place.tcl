@@ -22,10 +22,22 @@
 # through it and freed for repair and legalization. Input registers stay
 # free, because the engine request registers launch the hash and broadcast
 # along the strip, and held at their pins they missed by 390.2 ps (run 54).
+#
+# A band below each slice takes no cells. The slice's 1,723 pins stand on
+# every M3 and M5 track of its south edge, and in run 68 the repair buffers
+# of its outputs (3,360 of them with one load each) and the merge registers
+# filled the 10 um below them. Of the 23,949 markers that the detailed
+# router reported after its second pass on run 68's global routes, 9,429
+# lay in those 10 um and 11,353 in the 40 um below. With the band clear,
+# each pin's wire leaves the edge on its own track and turns towards its
+# cell inside the band.
 
 set port_register_rows 24
 set port_cone_depth    3
 set held_registers     {}
+set slice_pin_band_um  10.0
+set slice_pin_bands    {}
+set slice_pin_band_bottom ""
 
 # ---------------------------------------------------------------- netlist walk
 
@@ -358,12 +370,88 @@ proc hold_merge_registers {} {
         error "merge registers: none found"
     }
 
-    # Twenty rows whose tops lie below the slices' pins, nearest first. The
-    # four slices' pins of one bit lie at one offset in each slice, so every
-    # register wants about the same x, and they fill a block of rows there.
-    lassign [pack_in_rows $wanted [row_heights 20 $edge] 40] held left
+    # Twenty rows whose tops lie below the slices' pin band, nearest first.
+    # The four slices' pins of one bit lie at one offset in each slice, so
+    # every register wants about the same x, and they fill a block of rows
+    # there.
+    global slice_pin_band_bottom
+    lassign [pack_in_rows $wanted [row_heights 20 $slice_pin_band_bottom] 40] held left
     puts [format "merge registers: %d held below the slices' edge at %.3f um, %d left to the placer" \
               $held [expr {$edge / double($dbu)}] $left]
+}
+
+# ---------------------------------------------------------------- slice pin band
+
+# Hard placement blockages under each slice, as wide as the slice, over the
+# rows that reach within the band of its south edge. The taps in those rows
+# stay, and the blockages stand between them, since a fixed cell under a
+# blockage fails the placement check (DPL-0033, seen when run 68's routed
+# database was legalized under one blockage a slice). They stay in the
+# database, so that every later legalization (the tree, global-route
+# repair, ECO) keeps cells out too.
+proc block_slice_pin_bands {} {
+    global target slice_pin_band_um slice_pin_bands slice_pin_band_bottom
+    if {[llength $slice_pin_bands]} {
+        return
+    }
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set band  [expr {round($slice_pin_band_um * $dbu)}]
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+            lappend fixed [$inst getBBox]
+        }
+    }
+    set slices 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $target(row_master)} continue
+        incr slices
+        set box [$inst getBBox]
+        set x0  [$box xMin]
+        set x1  [$box xMax]
+        set y0  [expr {[$box yMin] - $band}]
+        set y1  [$box yMin]
+        set near {}
+        foreach cell $fixed {
+            if {[$cell yMax] > $y0 - $band && [$cell yMin] < $y1 && [$cell xMax] > $x0 && [$cell xMin] < $x1} {
+                lappend near $cell
+            }
+        }
+        foreach row [$block getRows] {
+            set rbox [$row getBBox]
+            if {[$rbox yMax] <= $y0 || [$rbox yMin] >= $y1} continue
+            set from [expr {max($x0, [$rbox xMin])}]
+            set to   [expr {min($x1, [$rbox xMax])}]
+            if {$from >= $to} continue
+            if {$slice_pin_band_bottom eq "" || [$rbox yMin] < $slice_pin_band_bottom} {
+                set slice_pin_band_bottom [$rbox yMin]
+            }
+            # The fixed cells of this row in the span, west to east
+            set cuts {}
+            foreach cell $near {
+                if {[$cell yMin] >= [$rbox yMax] || [$cell yMax] <= [$rbox yMin]} continue
+                if {[$cell xMax] <= $from || [$cell xMin] >= $to} continue
+                lappend cuts [list [$cell xMin] [$cell xMax]]
+            }
+            set x $from
+            foreach cut [lsort -integer -index 0 $cuts] {
+                lassign $cut left right
+                if {$left > $x} {
+                    lappend slice_pin_bands [odb::dbBlockage_create $block $x [$rbox yMin] $left [$rbox yMax]]
+                }
+                set x [expr {max($x, $right)}]
+            }
+            if {$x < $to} {
+                lappend slice_pin_bands [odb::dbBlockage_create $block $x [$rbox yMin] $to [$rbox yMax]]
+            }
+        }
+    }
+    if {$slices != 4 || ![llength $slice_pin_bands]} {
+        error "slice pin band: $slices slices and [llength $slice_pin_bands] blockages, expected 4 slices"
+    }
+    puts [format "slice pin band: %d blockages in the rows down to %.3f um under %d slices" \
+              [llength $slice_pin_bands] [expr {$slice_pin_band_bottom / double($dbu)}] $slices]
 }
 
 # ---------------------------------------------------------------- release
@@ -380,6 +468,7 @@ proc release_held_registers {} {
 
 rename global_placement global_placement_unheld
 proc global_placement {args} {
+    block_slice_pin_bands
     if {"-skip_io" in $args} {
         return [global_placement_unheld {*}$args]
     }
