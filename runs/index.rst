@@ -144,6 +144,12 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 68   the same                   GRT         -99.3    -29,637.1    -31.3   0         --      --
 68   the same, pass 14 stopped  route       --       --           --      --        1,970   --
 69   run 68, unrepaired tree    CTS         -446.5   -293,678.4   -91.4   --        --      --
+70   run 68, tree of 70a1ae9    CTS         -54.7    -11,526.2    -5.4    --        --      113,941
+70   the same, repair stopped   GRT         -116.8   -22,242.6    -14.2   0         --      --
+71   top, commit 31c9d1f        place       -231.4   -26,222.2    +36.6   --        --      113,106
+71   the same                   CTS         -78.3    -50,733.8    +6.4    --        --      114,189
+71   the same                   GRT         -31.4    -1,088.4     +10.0   0         --      114,570
+71   the same, pass 5 stopped   route       --       --           --      --        6,029   --
 ===  =========================  ==========  =======  ===========  ======  ========  ======  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
@@ -271,6 +277,13 @@ flow's route stage, stopped in its pass 14 with the count of the pass
 before, and run 69's CTS row is run 68's placement through the tree stage
 of commit ``70a1ae9``, before its repair, where it was stopped (section
 27).
+Run 70 takes run 68's placement through the tree stage of ``70a1ae9`` in
+the flow; its GRT row is before the stage's repair, which stopped on an
+error of the router (GRT-0183). Run 71 places the top of ``31c9d1f``,
+which keeps a band under the slices' pin edge free of cells, on run 67's
+slice; its GRT row is after the stage's repair, and its route row is the
+flow's route stage, stopped in its fifth pass with the count of the pass
+before (runs/top-backend.rst, section 28).
 
 2 Records
 =========
@@ -286,7 +299,7 @@ The records are in this folder, one for each decision:
   passing sign-off runs of runs 41, 57, 64 and 67 and run 50's sign-off
   runs.
 - ``top-backend.rst``: the top's placement, clock tree and routing, runs
-  19 to 41, 52, 54, 56 and 58 to 69, its sign-off runs, and the clock
+  19 to 41, 52, 54, 56 and 58 to 71, its sign-off runs, and the clock
   tree trials.
 - ``scan-restitch.rst``: runs 43 and 45, the scan chains stitched again
   after the clock tree.
