@@ -9,6 +9,9 @@ if {$argc != 2} {
 }
 lassign $argv netlist pin_file
 
+# The targets wrap OpenROAD's detailed_placement, which tclsh lacks; an
+# empty procedure of that name lets them be read here.
+proc detailed_placement {args} {}
 source flow/heron_pxc.targets.tcl
 
 # ---------------------------------------------------------------- netlist ports
