@@ -488,12 +488,13 @@ its figure.
 - The block is not signed off on the current sources. The slice is (run
   67); its hold at FF, +0.56 ps at a scan input, is under the 6 ps that its
   ECO stage keeps for flat timing.
-- The top of the current sources (run 71, on run 67's slice) is routed
+- The top of the current sources (run 72, on run 67's slice) is routed
   globally without overflow and not yet in detail. After its global-route
-  stage it misses setup by 31.4 ps, on the engine 0 request inputs, meets
+  stage it misses setup by 23.7 ps, on the engine 0 request inputs, meets
   hold by 10.0 ps, and has no pin over the slew or load limits. The
-  detailed router's markers gather under the slices' pin edges, and run
-  68's detailed route had not converged after 3 hours 28 minutes.
+  detailed router's markers gather under the slices' pin edges, and the
+  detailed routes of runs 68 and 71 had not converged after 13 and 10
+  passes (3 hours 28 minutes and 2 hours 40 minutes).
 - ``make views`` has written the slice's set from run 67 and has no top of
   the current sources to write.
 - The top's timing in its last sign-off run (run 33) misses setup by

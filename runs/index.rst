@@ -149,7 +149,9 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 71   top, commit 31c9d1f        place       -231.4   -26,222.2    +36.6   --        --      113,106
 71   the same                   CTS         -78.3    -50,733.8    +6.4    --        --      114,189
 71   the same                   GRT         -31.4    -1,088.4     +10.0   0         --      114,570
-71   the same, pass 5 stopped   route       --       --           --      --        6,029   --
+71   the same, pass 11 stopped  route       --       --           --      --        2,194   --
+72   run 71, adjustment 0.15    GRT         -23.7    -1,150.9     +10.0   0         --      114,659
+72   the same, pass 7 stopped   route       --       --           --      --        870     --
 ===  =========================  ==========  =======  ===========  ======  ========  ======  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made

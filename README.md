@@ -24,8 +24,9 @@ and the top's run 33 sign-off runs are `runs/heron_slice_ir_VDD.png` and
 
 The slice of the current sources is signed off; the top is not. The
 current sources are built as slice run 67 (commit `3aae2f3`) and top run
-71 (commit `31c9d1f`, on run 67's slice), the top from the synthesis,
-floorplan and grid of run 68, all on one machine. The top's function checks ran on commit `8562f9a`, whose
+72 (commit `357d3db`, on run 67's slice), the top from the synthesis,
+floorplan and grid of run 68 and the placement and tree of run 71 (commit
+`31c9d1f`), all on one machine. The top's function checks ran on commit `8562f9a`, whose
 RTL is theirs. `runs/index.rst` gives every run with its commit, and
 `runs/top-backend.rst` and `runs/slice-backend.rst` tell the runs before
 these.
@@ -41,10 +42,10 @@ machine to the next: run 66 of the same sources missed the port skew by
 3.5 ps, which the ECO stage's clock step of `3aae2f3` mends.
 
 The top of the current sources is placed, has its tree and is routed
-globally, but is not yet routed in detail. Run 68 (commit `2ae9ca8`) got
-furthest: its detailed route fell from 64,851 markers after the first pass
+globally, but is not yet routed in detail. Run 68 (commit `2ae9ca8`) ran
+longest: its detailed route fell from 64,851 markers after the first pass
 to 1,970 after the thirteenth and was stopped after 3 hours 28 minutes on
-14 threads. After its second pass, 87% of its markers lay within 50 um of
+14 threads; run 72 reached 870 after its sixth pass. After its second pass, 87% of its markers lay within 50 um of
 the slices' south edges, where each slice's 1,723 pins stand on every
 track and the placement's buffers on the slice outputs crowd. Run 70 takes
 run 68's placement through the tree stage of commit `70a1ae9`, which hangs
@@ -58,8 +59,20 @@ misses setup by 31.4 ps (TNS -1.1 ns), worst from the engine 0 request
 data into the head registers, and meets hold by 10.0 ps, with no pin over
 the slew or load limits and 114,570 um2 of cells and macros. Its detailed
 route gave 65,068, 22,008, 21,272 and 6,029 markers after its first four
-passes (run 68: 64,851, 24,181, 23,635 and 9,573) and was stopped in the
-fifth, so run 71 has no routed database either.
+passes (run 68: 64,851, 24,181, 23,635 and 9,573); made again from the
+same global routes, it reached 2,194 after ten, falling by under 10% a
+pass from the seventh on as run 68's did, and was stopped. Run 72 (commit
+`357d3db`) routes run 71's tree globally at a layer adjustment of 0.15 in
+place of 0.10, the figure of run 33, whose detailed route ended without
+a marker. After its global-route stage it misses setup by 23.7 ps (TNS -1.2
+ns), worst from the engine 0 request data into the head registers, and
+meets hold by 10.0 ps with 294 hold buffers (run 71: 797), with no pin
+over the slew or load limits and 114,659 um2 of cells and macros. Its
+detailed route gave 55,990, 15,239, 13,757 and 2,020 markers after its
+first four passes (run 71: 65,068, 22,008, 21,272 and 6,029) and 870
+after its sixth, 792 of them in the 20 by 10 um block of the merge
+registers under slice 2, and was stopped in its seventh pass, so no top
+of the current sources has a routed database.
 The top has not been through its split, ECO and final stages or a sign-off
 run; its last sign-off run is that of run 33, of earlier sources (3 hours
 36 minutes, 22 checks passed, setup -271.3 ps, hold -53.4 ps, slew on
@@ -88,9 +101,9 @@ in the following table.
 | setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +3.5 ps routed, in sign-off (run 67); +5.4 ps (run 64); +7.1 ps (run 57) | runs 67, 64 and 57 |
 | hold at FF, slice | met, 8 ps uncertainty | +0.56 ps at FF at a scan input, in sign-off (run 67), under the ECO stage's own 6 ps floor for flat timing; +3.1 ps (run 64); +3.2 ps (run 57) | runs 67, 64 and 57 |
 | slew, slice | at most 320 ps | none over in sign-off, 301.7 ps at SS at worst in the ECO stage (run 67); 305.8 ps (run 64); 316.1 ps (run 57; run 55 had 331.1 ps on one net) | runs 67, 64, 55 and 57 |
-| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -31.4 ps, TNS -1.1 ns after the global-route stage, worst from the engine 0 request data into the head registers, not yet routed in detail (run 71); -36.1 ps, TNS -1.6 ns at the same stage of run 68; -271.3 ps routed in sign-off, TNS -140.9 ns, output setup -24.6 ps, on earlier sources (run 33) | runs 71, 68 and 33 |
-| hold at FF, top | met, 8 ps uncertainty | +10.0 ps after the global-route stage, with 797 hold buffers there (run 71; run 68 the same with 590); -33.1 ps at FF and -53.4 ps at SS routed in sign-off, on the engine request inputs, on earlier sources (run 33) | runs 71, 68 and 33 |
-| slew, top | at most 320 ps | none over after the global-route stage, not yet routed in detail (run 71); 34 clock pins over at the same stage of run 68, at most 523.6 ps, on the two engine response skid gates' group buffers, before their driver buffer (`70a1ae9`); 2,731 pins over at SS in sign-off, on earlier sources (run 33) | runs 71, 68 and 33 |
+| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -23.7 ps, TNS -1.2 ns after the global-route stage, worst from the engine 0 request data into the head registers, not yet routed in detail (run 72); -31.4 ps, TNS -1.1 ns at the same stage of run 71, -36.1 ps, TNS -1.6 ns of run 68; -271.3 ps routed in sign-off, TNS -140.9 ns, output setup -24.6 ps, on earlier sources (run 33) | runs 72, 71, 68 and 33 |
+| hold at FF, top | met, 8 ps uncertainty | +10.0 ps after the global-route stage, with 294 hold buffers there (run 72; runs 71 and 68 the same with 797 and 590); -33.1 ps at FF and -53.4 ps at SS routed in sign-off, on the engine request inputs, on earlier sources (run 33) | runs 72, 71, 68 and 33 |
+| slew, top | at most 320 ps | none over after the global-route stage, not yet routed in detail (runs 72 and 71); 34 clock pins over at the same stage of run 68, at most 523.6 ps, on the two engine response skid gates' group buffers, before their driver buffer (`70a1ae9`); 2,731 pins over at SS in sign-off, on earlier sources (run 33) | runs 72, 71, 68 and 33 |
 | clock skew at port registers | within 50 ps of the mean | slice 45.0 ps at SS, none of 2,955 over, in sign-off (run 67; 53.5 ps in run 66 before the ECO stage's clock step took port paths to 0 ps; 45.4 ps in run 64; 42.0 ps in run 57); top 55.0 ps (18 registers), in sign-off at SS (run 33) | runs 67, 66, 64, 57 and 33 |
 | clock slew | at most 60 ps at TT | slice 48.5 ps (run 67; 37.8 ps in run 64; 39.7 ps in run 57); top 154.1 ps (508 pins) (run 33), in sign-off; one pin over after the current tree stage, with the placement's wire estimate (run 47, 625 in run 41) | runs 67, 64, 57, 33 and 47 |
 | clock insertion, top | balanced to the slices' leaves, 60 ps of skew budgeted | the 891 strip registers facing the slices 842.9 ps and slice leaves 819.7 to 828.7 ps at SS, 10 to 23 ps apart at every corner (`make clock-tree`) | runs 22 and 33 |
@@ -216,24 +229,30 @@ is an estimate.
   sign-off run. Run 68's detailed route left 1,970 markers after 13 passes
   in 3 hours 28 minutes and was stopped; after its second pass 87% of its
   markers lay within 50 um of the slices' pin edges (runs/top-backend.rst,
-  sections 27 and 28). Run 71 keeps a 10 um band under those edges free of
+  sections 27 to 29). Run 71 keeps a 10 um band under those edges free of
   cells, which moves the crowd of buffers to the rows below the band. Its
   tree stage ends 23.6 ps worse than run 70's (-78.3 against -54.7 ps),
   and its global-route stage 4.7 ps better than run 68's (-31.4 against
-  -36.1 ps). Its detailed route gave 65,068, 22,008, 21,272 and 6,029
-  markers after four passes (run 68: 64,851, 24,181, 23,635 and 9,573)
-  and was stopped in the fifth.
-  What makes the top's detailed route converge is open; not yet tried are
-  the global route's layer adjustment (0.10 now, 0.15 in run 33, whose
-  markers fell to 40 in five passes) and a deeper, partial blockage
-  that spreads the buffers on the slice outputs.
+  -36.1 ps). Made again from its global routes, its detailed route fell
+  to 2,194 markers after ten passes, by under 10% a pass from the seventh
+  on, and was stopped. Run 72 routes run 71's tree globally at a layer
+  adjustment of 0.15 (0.10 before, 0.15 in run 33, whose markers fell to
+  40 in five passes); its detailed route gave 55,990, 15,239, 13,757,
+  2,020, 1,074 and 870 markers after its first six passes and was
+  stopped in its seventh. Whether it converges is not known. After its
+  second pass 71% of its markers lie 10 to 40 um below the slices' edge;
+  after its sixth, 792 of 870 lie in the 20 by 10 um block of the 156
+  merge registers under slice 2, where 624 slice response nets meet. Not yet
+  tried are spreading those registers over more rows and a deeper,
+  partial blockage that spreads the buffers on the slice outputs.
 - The router's error GRT-0183 (heap underflow during 3D maze routing)
   stopped run 70's global-route stage in its electrical repair, on a net
   from one of repair's long-wire buffers to a pin of slice 3, and recurs
   when the stage is run again. Its cause is not known, and the flow has no
   guard against it; run 71 did not meet it.
-- The top's setup: -31.4 ps (TNS -1.1 ns) after run 71's global-route
-  stage, worst from the engine 0 request data into the head registers.
+- The top's setup: -23.7 ps (TNS -1.2 ns) after run 72's global-route
+  stage (run 71: -31.4 ps), worst from the engine 0 request data into the
+  head registers.
   The register's clock is near the mean, but the budgets' reference
   register is timed with its late arrival and the register with its early
   one, and the hold buffers for the engine inputs' 68 ps of hold
@@ -243,9 +262,9 @@ is an estimate.
   mean as a number.
 - The top's clock slew on the two engine response skid gates: 34 pins
   over 320 ps after run 68's global-route stage (at most 523.6 ps). With
-  the driver buffer of commit `70a1ae9`, run 71's global-route stage
-  leaves no pin over the slew or load limits; no routed top has shown it
-  yet.
+  the driver buffer of commit `70a1ae9`, the global-route stages of runs
+  71 and 72 leave no pin over the slew or load limits; no routed top has
+  shown it yet.
 - The top's hold (-53.4 ps at SS, -33.1 ps at FF), slew (2,731 pins),
   clock slew (154.1 ps) and port skew (55.0 ps) in run 33's sign-off run.
   The current tree stage leaves one clock pin over 60 ps at TT with the
