@@ -103,8 +103,9 @@ proc rows_by_height {} {
 # Packs {x inst} items into the given rows (segments of one height may
 # stand side by side), each at the free place that lies nearest its wanted
 # x and the first row, within window um of that x, and holds them FIRM.
-# Returns {held left}.
-proc pack_in_rows {items rows window} {
+# Each item leaves gap times its own width free after it. Returns {held
+# left}.
+proc pack_in_rows {items rows window {gap 0}} {
     global held_registers
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -160,7 +161,7 @@ proc pack_in_rows {items rows window} {
         $inst setOrient [$row getOrient]
         $inst setLocation $at [[$row getBBox] yMin]
         $inst setPlacementStatus FIRM
-        lset free $k [expr {$at + $width}]
+        lset free $k [expr {$at + $width + (($width * $gap) / $site) * $site}]
         lappend held_registers $inst
         incr held
     }
@@ -370,12 +371,15 @@ proc hold_merge_registers {} {
         error "merge registers: none found"
     }
 
-    # Twenty rows whose tops lie below the slices' pin band, nearest first.
     # The four slices' pins of one bit lie at one offset in each slice, so
-    # every register wants about the same x, and they fill a block of rows
-    # there.
+    # every register wants about the same x and they fill one block of rows
+    # below the pin band. Packed solid into 20 rows, that block held 792 of
+    # the 870 markers left after the detailed router's sixth pass (run 72),
+    # where the 624 slice response nets meet. Forty rows with a register's
+    # width free beside each register give those nets twice the horizontal
+    # tracks and leave room for their multiplexers.
     global slice_pin_band_bottom
-    lassign [pack_in_rows $wanted [row_heights 20 $slice_pin_band_bottom] 40] held left
+    lassign [pack_in_rows $wanted [row_heights 40 $slice_pin_band_bottom] 40 1] held left
     puts [format "merge registers: %d held below the slices' edge at %.3f um, %d left to the placer" \
               $held [expr {$edge / double($dbu)}] $left]
 }
