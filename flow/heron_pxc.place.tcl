@@ -373,13 +373,12 @@ proc hold_merge_registers {} {
 
     # The four slices' pins of one bit lie at one offset in each slice, so
     # every register wants about the same x and they fill one block of rows
-    # below the pin band. Packed solid into 20 rows, that block held 792 of
-    # the 870 markers left after the detailed router's sixth pass (run 72),
-    # where the 624 slice response nets meet. Forty rows with a register's
-    # width free beside each register give those nets twice the horizontal
-    # tracks and leave room for their multiplexers.
+    # below the pin band, where the 624 slice response nets meet. Packed
+    # tight, that block held most of the detailed router's last markers
+    # (runs 72 and 73), so each register leaves three of its widths free
+    # after it, for its multiplexers and the nets' tracks.
     global slice_pin_band_bottom
-    lassign [pack_in_rows $wanted [row_heights 40 $slice_pin_band_bottom] 40 1] held left
+    lassign [pack_in_rows $wanted [row_heights 40 $slice_pin_band_bottom] 40 3] held left
     puts [format "merge registers: %d held below the slices' edge at %.3f um, %d left to the placer" \
               $held [expr {$edge / double($dbu)}] $left]
 }
