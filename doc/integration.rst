@@ -486,17 +486,17 @@ status of each check, and ``signoff/pending`` lists every sign-off miss with
 its figure.
 
 - The block is not signed off on the current sources. The slice is (run
-  67); its hold at FF, +0.56 ps at a scan input, is under the 6 ps that its
-  ECO stage keeps for flat timing.
-- The top of the current sources (run 72, on run 67's slice) is routed
-  globally without overflow and not yet in detail. After its global-route
-  stage it misses setup by 23.7 ps, on the engine 0 request inputs, meets
-  hold by 10.0 ps, and has no pin over the slew or load limits. The
-  detailed router's markers gather under the slices' pin edges, and the
-  detailed routes of runs 68 and 71 had not converged after 13 and 10
-  passes (3 hours 28 minutes and 2 hours 40 minutes).
-- ``make views`` has written the slice's set from run 67 and has no top of
-  the current sources to write.
+  73, and before it runs 67 and 64); its hold at FF, +5.9 ps at a scan
+  input, is under the 6 ps that its ECO stage keeps for flat timing.
+- No top of the current sources is routed in detail. Run 73 (on run 73's
+  slice) is routed globally without overflow, and after its global-route
+  stage it misses setup by 33.8 ps, on the engine 0 request inputs, meets
+  hold by 2.5 ps, and has no pin over the slew or load limits. Its
+  detailed router's last markers gather in the block of the response
+  merge registers under slice 2, and the run was stopped before it ended.
+  The last finished top layout is that of run 33, on earlier sources.
+- ``make views`` writes the slice's set and has no top of the
+  current sources to write.
 - The top's timing in its last sign-off run (run 33) misses setup by
   271.3 ps, hold by 53.4 ps at SS and 33.1 ps at FF, and slew on 2,731
   pins. Port skew reaches 55.0 ps on 18 registers against 50 ps, and clock

@@ -152,6 +152,13 @@ No.  Run                        Stage       WNS ps   TNS ps       Hold    Overfl
 71   the same, pass 11 stopped  route       --       --           --      --        2,194   --
 72   run 71, adjustment 0.15    GRT         -23.7    -1,150.9     +10.0   0         --      114,659
 72   the same, pass 7 stopped   route       --       --           --      --        870     --
+73   slice, commit c7e5b00      final       +3.5     0            +6.0    0         1       12,496
+73   top of c7e5b00             place       -214.6   -50,540.9    +36.5   --        --      113,119
+73   the same                   CTS         -69.6    -35,078.1    +5.4    --        --      114,212
+73   the same                   GRT         -33.8    -527.6       +2.5    0         --      114,720
+73   the same, pass 41 stopped  route       --       --           --      --        2       --
+74   run 73's grid, e8ccfc2     place       -152.2   -31,132.3    +36.7   --        --      113,124
+74   the same                   CTS         -63.0    -19,295.7    +6.3    --        --      114,242
 ===  =========================  ==========  =======  ===========  ======  ========  ======  ===========
 
 A dash marks a figure that the run did not produce. Runs 2 and 5 were made
@@ -297,11 +304,11 @@ The records are in this folder, one for each decision:
 - ``slice-placement.rst``: runs 1 to 3 and 6.
 - ``top-placement.rst``: runs 4, 5 and 7 to 9, and the top's open paths.
 - ``slice-backend.rst``: scan, clock tree and routing of the slice, runs 10
-  to 18, 22, 34, 37, 41, 45, 48 to 50, 53, 55, 57 and 64 to 67, the
-  passing sign-off runs of runs 41, 57, 64 and 67 and run 50's sign-off
-  runs.
+  to 18, 22, 34, 37, 41, 45, 48 to 50, 53, 55, 57, 64 to 67 and 73, the
+  passing sign-off runs of runs 41, 57, 64, 67 and 73 and run 50's
+  sign-off runs.
 - ``top-backend.rst``: the top's placement, clock tree and routing, runs
-  19 to 41, 52, 54, 56 and 58 to 71, its sign-off runs, and the clock
+  19 to 41, 52, 54, 56 and 58 to 74, its sign-off runs, and the clock
   tree trials.
 - ``scan-restitch.rst``: runs 43 and 45, the scan chains stitched again
   after the clock tree.

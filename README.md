@@ -22,61 +22,43 @@ and the top's run 33 sign-off runs are `runs/heron_slice_ir_VDD.png` and
 
 ## Status
 
-The slice of the current sources is signed off; the top is not. The
-current sources are built as slice run 67 (commit `3aae2f3`) and top run
-72 (commit `357d3db`, on run 67's slice), the top from the synthesis,
-floorplan and grid of run 68 and the placement and tree of run 71 (commit
-`31c9d1f`), all on one machine. The top's function checks ran on commit `8562f9a`, whose
-RTL is theirs. `runs/index.rst` gives every run with its commit, and
-`runs/top-backend.rst` and `runs/slice-backend.rst` tell the runs before
-these.
+The slice of the current sources is signed off; the top is not, and no
+top of the current sources has been routed in detail. Run 73 (commit
+`c7e5b00`) built the slice and the top from synthesis in one empty build
+folder on one machine, the top on run 73's slice. Commit `e8ccfc2` then
+changed only the top's placement of its merge registers, which run 74 has
+placed and taken through its tree. `runs/index.rst` gives every run with
+its commit, and
+`runs/top-backend.rst` and `runs/slice-backend.rst` tell each run.
 
-`heron_slice` passes its full sign-off run, `SIGNOFF PASS heron_slice: 28
-passed` (run 67, 25 min at 4 jobs, from a second checkout whose build
-folder held run 67, so its lock item was not applicable there). Every
-input that the run read equals the current checkout's. It meets setup by
-3.5 ps at SS and hold by 0.56 ps at FF, its port registers stand within
-45.0 ps of their mean clock arrival, its clock slew is 48.5 ps at TT and
-its static drop 0.312%. The slice's stages do not repeat exactly from one
-machine to the next: run 66 of the same sources missed the port skew by
-3.5 ps, which the ECO stage's clock step of `3aae2f3` mends.
+`heron_slice` passes its full sign-off run, `SIGNOFF PASS heron_slice: 29
+passed` (run 73, 46 min at 2 jobs). It meets setup by 4.3 ps at SS and
+hold by 5.9 ps at FF, its port registers stand within 41.8 ps of their
+mean clock arrival, its clock slew is 52.1 ps at TT and its static drop
+0.312%. Its stages do not repeat exactly from one machine to the next
+(runs 64, 66, 67 and 73 of the same sources end at 12,503, 12,500, 12,500
+and 12,496 um2), but each of runs 64, 67 and 73 signs off.
 
-The top of the current sources is placed, has its tree and is routed
-globally, but is not yet routed in detail. Run 68 (commit `2ae9ca8`) ran
-longest: its detailed route fell from 64,851 markers after the first pass
-to 1,970 after the thirteenth and was stopped after 3 hours 28 minutes on
-14 threads; run 72 reached 870 after its sixth pass. After its second pass, 87% of its markers lay within 50 um of
-the slices' south edges, where each slice's 1,723 pins stand on every
-track and the placement's buffers on the slice outputs crowd. Run 70 takes
-run 68's placement through the tree stage of commit `70a1ae9`, which hangs
-the two engine response skid gates' group buffers on a driver: after the
-tree it misses setup by 54.7 ps and hold by 5.4 ps, with no clock pin over
-the slew limit, and its global-route stage stopped in electrical repair on
-an error of the router (GRT-0183), which recurs on the same net when the
-stage is run again. Run 71 (commit `31c9d1f`) keeps a 10 um band under
-each slice's pin edge free of cells. After its global-route stage it
-misses setup by 31.4 ps (TNS -1.1 ns), worst from the engine 0 request
-data into the head registers, and meets hold by 10.0 ps, with no pin over
-the slew or load limits and 114,570 um2 of cells and macros. Its detailed
-route gave 65,068, 22,008, 21,272 and 6,029 markers after its first four
-passes (run 68: 64,851, 24,181, 23,635 and 9,573); made again from the
-same global routes, it reached 2,194 after ten, falling by under 10% a
-pass from the seventh on as run 68's did, and was stopped. Run 72 (commit
-`357d3db`) routes run 71's tree globally at a layer adjustment of 0.15 in
-place of 0.10, the figure of run 33, whose detailed route ended without
-a marker. After its global-route stage it misses setup by 23.7 ps (TNS -1.2
-ns), worst from the engine 0 request data into the head registers, and
-meets hold by 10.0 ps with 294 hold buffers (run 71: 797), with no pin
-over the slew or load limits and 114,659 um2 of cells and macros. Its
-detailed route gave 55,990, 15,239, 13,757 and 2,020 markers after its
-first four passes (run 71: 65,068, 22,008, 21,272 and 6,029) and 870
-after its sixth, 792 of them in the 20 by 10 um block of the merge
-registers under slice 2, and was stopped in its seventh pass, so no top
-of the current sources has a routed database.
-The top has not been through its split, ECO and final stages or a sign-off
-run; its last sign-off run is that of run 33, of earlier sources (3 hours
-36 minutes, 22 checks passed, setup -271.3 ps, hold -53.4 ps, slew on
-2,731 pins, clock skew and slew, IR drop 3.80%).
+The top of run 73 is placed, has its tree and is routed globally without
+overflow. After its global-route stage it misses setup by 33.8 ps (TNS
+-0.53 ns), worst from the engine 0 request inputs into the head
+registers, and meets hold by 2.5 ps, with no pin over the slew or load
+limits. The `clk_csr` to `clk` payload bound is met there by 303.0 ps.
+Its detailed route fell from 55,190 markers after the first pass to 62
+after the eleventh. From the fourth pass to the eleventh most markers lay
+in the block of the response merge registers under slice 2. From the 21st
+pass two were left, one at a pin of the line buffer's high SRAM and one
+in the merge block, and the route was stopped in its 41st pass, 2 hours 8
+minutes after it began on 14 threads. So run 73 has no routed database
+and has not been through the split stage, whose reroute cleared the
+slice's last marker, or the ECO, final and sign-off stages.
+
+None of the mends of the open faults (`c45360b`, `fde651a`, `6dbf4a9`, and the
+`clk_csr` to `clk` bound of `0bb1155`) is yet in a routed top. The last
+finished top layout is that of run 33, commit `859ef2f`, whose RTL is
+that of `879130b`. Its sign-off run (3 hours 36 minutes, 22 checks
+passed) missed setup by 271.3 ps and hold by 53.4 ps, with slew over the
+limit on 2,731 pins, clock skew and slew, and an IR drop of 3.80%.
 
 The top's function checks (`signoff run signoff/heron_pxc.toml --only
 lock,design,bench,coverage,mutants -j 3`) pass: bench 16 of 16, coverage 4
@@ -98,14 +80,14 @@ in the following table.
 | hits spread over slices | at least 2,000 per 1,000 cycles | 2,000 | bench, workload |
 | hits to one word, one port | at least 1,000 per 1,000 cycles | 1,000 | bench, workload |
 | link lines at full load | one a cycle in each direction at most | 429 (H2D), 428 (D2H) per 1,000 cycles, the rate that the slices' miss tables allow with the host at its shortest turnaround, 43% of line rate (specification, section 10.7; `runs/full-load.rst`) | bench, workload |
-| setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +3.5 ps routed, in sign-off (run 67); +5.4 ps (run 64); +7.1 ps (run 57) | runs 67, 64 and 57 |
-| hold at FF, slice | met, 8 ps uncertainty | +0.56 ps at FF at a scan input, in sign-off (run 67), under the ECO stage's own 6 ps floor for flat timing; +3.1 ps (run 64); +3.2 ps (run 57) | runs 67, 64 and 57 |
-| slew, slice | at most 320 ps | none over in sign-off, 301.7 ps at SS at worst in the ECO stage (run 67); 305.8 ps (run 64); 316.1 ps (run 57; run 55 had 331.1 ps on one net) | runs 67, 64, 55 and 57 |
-| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -23.7 ps, TNS -1.2 ns after the global-route stage, worst from the engine 0 request data into the head registers, not yet routed in detail (run 72); -31.4 ps, TNS -1.1 ns at the same stage of run 71, -36.1 ps, TNS -1.6 ns of run 68; -271.3 ps routed in sign-off, TNS -140.9 ns, output setup -24.6 ps, on earlier sources (run 33) | runs 72, 71, 68 and 33 |
-| hold at FF, top | met, 8 ps uncertainty | +10.0 ps after the global-route stage, with 294 hold buffers there (run 72; runs 71 and 68 the same with 797 and 590); -33.1 ps at FF and -53.4 ps at SS routed in sign-off, on the engine request inputs, on earlier sources (run 33) | runs 72, 71, 68 and 33 |
-| slew, top | at most 320 ps | none over after the global-route stage, not yet routed in detail (runs 72 and 71); 34 clock pins over at the same stage of run 68, at most 523.6 ps, on the two engine response skid gates' group buffers, before their driver buffer (`70a1ae9`); 2,731 pins over at SS in sign-off, on earlier sources (run 33) | runs 72, 71, 68 and 33 |
-| clock skew at port registers | within 50 ps of the mean | slice 45.0 ps at SS, none of 2,955 over, in sign-off (run 67; 53.5 ps in run 66 before the ECO stage's clock step took port paths to 0 ps; 45.4 ps in run 64; 42.0 ps in run 57); top 55.0 ps (18 registers), in sign-off at SS (run 33) | runs 67, 66, 64, 57 and 33 |
-| clock slew | at most 60 ps at TT | slice 48.5 ps (run 67; 37.8 ps in run 64; 39.7 ps in run 57); top 154.1 ps (508 pins) (run 33), in sign-off; one pin over after the current tree stage, with the placement's wire estimate (run 47, 625 in run 41) | runs 67, 64, 57, 33 and 47 |
+| setup at SS, slice | met, 30 ps uncertainty, 5% OCV | +4.3 ps routed, in sign-off (run 73); +3.5 ps (run 67); +5.4 ps (run 64) | runs 73, 67 and 64 |
+| hold at FF, slice | met, 8 ps uncertainty | +5.9 ps at FF at a scan input, in sign-off (run 73), under the ECO stage's own 6 ps floor for flat timing; +0.56 ps (run 67); +3.1 ps (run 64) | runs 73, 67 and 64 |
+| slew, slice | at most 320 ps | none over in sign-off, 316.2 ps at SS at worst in the ECO stage (run 73); 301.7 ps (run 67); 305.8 ps (run 64); 316.1 ps (run 57; run 55 had 331.1 ps on one net) | runs 73, 67, 64, 55 and 57 |
+| setup at SS, top | met, 30 ps uncertainty, 5% OCV | -33.8 ps, TNS -0.53 ns after the global-route stage, worst from the engine 0 request inputs into the head registers, not routed in detail (run 73); -23.7 ps, TNS -1.2 ns at the same stage of run 72, -31.4 ps, TNS -1.1 ns of run 71; -271.3 ps routed in sign-off, TNS -140.9 ns, output setup -24.6 ps, on earlier sources (run 33) | runs 73, 72, 71 and 33 |
+| hold at FF, top | met, 8 ps uncertainty | +2.5 ps after the global-route stage, with 25 hold buffers there (run 73); +10.0 ps with 294 (run 72) and 797 (run 71); -33.1 ps at FF and -53.4 ps at SS routed in sign-off, on the engine request inputs, on earlier sources (run 33) | runs 73, 72, 71 and 33 |
+| slew, top | at most 320 ps | none over after the global-route stage, not routed in detail (runs 73, 72 and 71); 34 clock pins over at the same stage of run 68, at most 523.6 ps, on the two engine response skid gates' group buffers, before their driver buffer (`70a1ae9`); 2,731 pins over at SS in sign-off, on earlier sources (run 33) | runs 73, 72, 71, 68 and 33 |
+| clock skew at port registers | within 50 ps of the mean | slice 41.8 ps at SS, none of 2,955 over, in sign-off (run 73; 45.0 ps in run 67, 53.5 ps in run 66 before the ECO stage's clock step took port paths to 0 ps; 45.4 ps in run 64; 42.0 ps in run 57); top 55.0 ps (18 registers), in sign-off at SS (run 33) | runs 73, 67, 66, 64, 57 and 33 |
+| clock slew | at most 60 ps at TT | slice 52.1 ps (run 73; 48.5 ps in run 67, 37.8 ps in run 64; 39.7 ps in run 57); top 154.1 ps (508 pins) (run 33), in sign-off; one pin over after the current tree stage, with the placement's wire estimate (run 47, 625 in run 41) | runs 73, 67, 64, 57, 33 and 47 |
 | clock insertion, top | balanced to the slices' leaves, 60 ps of skew budgeted | the 891 strip registers facing the slices 842.9 ps and slice leaves 819.7 to 828.7 ps at SS, 10 to 23 ps apart at every corner (`make clock-tree`) | runs 22 and 33 |
 | SLVT cells | at most 32% | 0.29% (slice, routed), 3.42% (top, routed) | runs 22 and 33 |
 | slice utilization | 54% | 50% placed, 52% routed (12,499 um2 after the ECO stage) | runs 55 and 57 |
@@ -114,7 +96,7 @@ in the following table.
 | flops behind clock gates | at least 90% | 7,159 of 7,160 (slice, routed), 10,877 of 11,515 (94.5%, top, routed) | runs 22 and 33 |
 | data SRAMs per atomic hit, idle | at most 2, none idle | at most 2 in 12,580 hits, none in 4,000 idle cycles | project check, RTL |
 | idle and quarter-load power | at most 15% and 40% of full load | 8.4% and 32.5% for the block, both levels routed with their trees and SPEF, on the workload's windows before commit `c62795b` moved the quarter-load phase (not run again since); 61.2 mW of standard cells at full load, SRAMs estimated at 58.9 mW more; 214.7 mW in the top's sign-off run, each slice at its own run's 44.2 mW | project check and sign-off, runs 22 and 33 |
-| static IR drop | at most 3% at 1.25 times full load, 0.48% of it the slice's at full load | slice 0.312% (VSS) in sign-off (run 67), 0.273% (VDD) and 0.312% (VSS) (runs 64 and 57; run 50 read 0.481% on VSS before the row-end straps); top 3.80% and 4.02% against its 1.92% in sign-off (run 33), and 1.14% and 1.26% in OpenROAD's analyzer on the grid of `56c720d` (run 41, placed, an estimate) | runs 67, 64, 57 and 33 |
+| static IR drop | at most 3% at 1.25 times full load, 0.48% of it the slice's at full load | slice 0.312% in sign-off (runs 73 and 67), 0.273% (VDD) and 0.312% (VSS) (runs 64 and 57; run 50 read 0.481% on VSS before the row-end straps); top 3.80% and 4.02% against its 1.92% in sign-off (run 33), and 1.14% and 1.26% in OpenROAD's analyzer on the grid of `56c720d` (run 41, placed, an estimate) | runs 73, 67, 64, 57 and 33 |
 | scan chains | at most 400 flops | 20 of 358 (slice), all 20 shifted on run 57's routed netlist (7,161 flops); 35 of 320 to 327 and 1 of 56 (top), all 116 shifted on the routed netlists of runs 22 and 33 | runs 57, 22 and 33 |
 | cells, slice | 24,000 planned | 33,849 at synthesis, 39,332 routed (3,807 hold buffers at the tree stage) | runs 55 and 57 |
 | cells, top | 102,000 planned, at most 153,000 | 51,029 at synthesis without buffers and ties on commit `90d16a7`; 79,500 routed, 15,962 of them taps (run 33); 77,665 after the current tree stage (run 47) | runs 41, 33 and 47 |
@@ -140,7 +122,10 @@ is an estimate.
   without clock latency, below the request synchronizer's two
   (`flow/heron_pxc.func.sdc`, specification section 8.1); met by 302.7 ps
   at run 66's placement, not yet in a sign-off run of the top.
-- The slice signed off on this machine after a port skew miss: run 66
+- The slice of the current sources signed off from an empty build folder
+  on a new machine: run 73 (commit `c7e5b00`), `SIGNOFF PASS heron_slice`
+  with 29 checks (`runs/slice-backend.rst`).
+- The slice signed off on an earlier machine after a port skew miss: run 66
   missed it by 3.5 ps, and with the ECO stage's clock step judging port
   paths against 0 ps (`3aae2f3`), run 67 gives `SIGNOFF PASS heron_slice`
   with 28 checks (`runs/slice-backend.rst`).
@@ -218,41 +203,33 @@ is an estimate.
 
 ## Open
 
-- The slice's hold after the ECO stage (+0.56 ps at FF in run 67's
-  sign-off run, at the scan input `slot_data[88]_reg/SI`) is under the
-  stage's own 6 ps floor for flat timing. The split stage buffers only D
-  endpoints under that floor (runs/slice-backend.rst, runs 64 and 67).
+- The slice's hold after the ECO stage (+5.9 ps at FF in run 73's
+  sign-off run, at the scan input `slot_data[257]_reg/SI`; +0.56 ps in
+  run 67) is under the stage's own 6 ps floor for flat timing. The split
+  stage buffers only D endpoints under that floor (runs/slice-backend.rst,
+  runs 64, 67 and 73).
 - The slice's stages do not repeat from one machine to the next: runs 55,
-  64 and 66 of the same sources end at 12,499, 12,503 and 12,500 um2, and
-  run 66 missed the port skew that run 64 met.
+  64, 66 and 73 of the same sources end at 12,499, 12,503, 12,500 and
+  12,496 um2, and run 66 missed the port skew that runs 64 and 73 met.
 - The top of the current sources has no finished detailed route and no
-  sign-off run. Run 68's detailed route left 1,970 markers after 13 passes
-  in 3 hours 28 minutes and was stopped; after its second pass 87% of its
-  markers lay within 50 um of the slices' pin edges (runs/top-backend.rst,
-  sections 27 to 29). Run 71 keeps a 10 um band under those edges free of
-  cells, which moves the crowd of buffers to the rows below the band. Its
-  tree stage ends 23.6 ps worse than run 70's (-78.3 against -54.7 ps),
-  and its global-route stage 4.7 ps better than run 68's (-31.4 against
-  -36.1 ps). Made again from its global routes, its detailed route fell
-  to 2,194 markers after ten passes, by under 10% a pass from the seventh
-  on, and was stopped. Run 72 routes run 71's tree globally at a layer
-  adjustment of 0.15 (0.10 before, 0.15 in run 33, whose markers fell to
-  40 in five passes); its detailed route gave 55,990, 15,239, 13,757,
-  2,020, 1,074 and 870 markers after its first six passes and was
-  stopped in its seventh. Whether it converges is not known. After its
-  second pass 71% of its markers lie 10 to 40 um below the slices' edge;
-  after its sixth, 792 of 870 lie in the 20 by 10 um block of the 156
-  merge registers under slice 2, where 624 slice response nets meet. Not yet
-  tried are spreading those registers over more rows and a deeper,
-  partial blockage that spreads the buffers on the slice outputs.
+  sign-off run. The detailed routes of runs 68, 71 and 72 were stopped
+  unfinished, and that of run 73 was stopped in its 41st pass with two
+  markers left (runs/top-backend.rst, sections 27 to 30). In runs 72 and
+  73 most markers from the fourth pass on lie in the block of the 156
+  response merge registers under slice 2, where 624 slice response nets
+  meet. Commit `e8ccfc2` leaves three register widths free beside each of
+  them, which takes the block's densest tiles from 51% to 39% at
+  placement, and its tree stage ends at -63.0 ps against run 73's -69.6
+  ps (run 74, placed and taken through its tree only). No global or
+  detailed route of it has been made.
 - The router's error GRT-0183 (heap underflow during 3D maze routing)
   stopped run 70's global-route stage in its electrical repair, on a net
   from one of repair's long-wire buffers to a pin of slice 3, and recurs
   when the stage is run again. Its cause is not known, and the flow has no
-  guard against it; run 71 did not meet it.
-- The top's setup: -23.7 ps (TNS -1.2 ns) after run 72's global-route
-  stage (run 71: -31.4 ps), worst from the engine 0 request data into the
-  head registers.
+  guard against it; runs 71 to 73 did not meet it.
+- The top's setup: -33.8 ps (TNS -0.53 ns) after run 73's global-route
+  stage (run 72: -23.7 ps), worst from the engine 0 request inputs into
+  the head registers.
   The register's clock is near the mean, but the budgets' reference
   register is timed with its late arrival and the register with its early
   one, and the hold buffers for the engine inputs' 68 ps of hold
@@ -263,7 +240,7 @@ is an estimate.
 - The top's clock slew on the two engine response skid gates: 34 pins
   over 320 ps after run 68's global-route stage (at most 523.6 ps). With
   the driver buffer of commit `70a1ae9`, the global-route stages of runs
-  71 and 72 leave no pin over the slew or load limits; no routed top has
+  71 to 73 leave no pin over the slew or load limits; no routed top has
   shown it yet.
 - The top's hold (-53.4 ps at SS, -33.1 ps at FF), slew (2,731 pins),
   clock slew (154.1 ps) and port skew (55.0 ps) in run 33's sign-off run.
@@ -283,16 +260,19 @@ is an estimate.
   the slice for it, but the 440/440 ps boundary split has not been judged
   on routed levels of the current sources.
 - The levels check of the top, which needs a top sign-off run on the
-  signed-off slice: runs 68 and 71 build the top on run 67's views, and
-  neither has had a sign-off run (`heron_pxc:levels:*` in `signoff/pending`).
+  signed-off slice: runs 68 and 71 to 73 build the top on the views of
+  the signed-off slices of runs 67 and 73, and none has had a sign-off run
+  (`heron_pxc:levels:*` in `signoff/pending`).
 - `make signoff` from an empty build folder needed at least 11 h 44 min by
   the stage times of the earlier machine, against a bar of six hours. On
   the replacement machines the slice takes 53 to 65 minutes and the top
   reaches its tree in 76 to 93 (runs 64 and 66, runs/build-digests.rst,
   section 9, and runs/top-backend.rst, section 26), and its global-route
-  stage takes 69 to 89 (runs 65, 66, 68 and 71); run 68's detailed route
-  had not ended after 3 hours 28 minutes on 14 threads, its sign-off run
-  there is not yet timed, and `make signoff` itself has not been run.
+  stage takes 69 to 89 (runs 65, 66, 68 and 71). On the machine of run 73
+  the slice took 49 minutes, and the top's placement, tree and global
+  route 2 hours 49 minutes on 14 threads. No detailed route of the current
+  sources has ended, the top's sign-off run is not timed, and `make
+  signoff` itself has not been run.
 - A snoop's row in the top is freed when its line enters the link's
   output buffer, so a RdOwn can follow an RspIFwdM whose data waits at the
   pins; the interface states no rule for it and no case tests it. The new
